@@ -1,0 +1,5 @@
+# Tool-specific rules: simulation, synthesis, equivalence and layout runs
+-include tools/sim_tile.mk
+-include tools/sim_top.mk
+-include tools/synth.mk
+-include tools/layout.mk
