@@ -1,0 +1,37 @@
+// Sizes, widths and constants shared by the tile and the top
+package mld_pkg;
+
+  // Sizing
+  localparam int M = 8;
+  localparam int BEATS = M / 2;
+  localparam int KEEP = M / 4;
+  localparam int STATES = 4;
+  localparam int PW = $clog2(M);
+  localparam int EW = PW + 4;
+  localparam int TILE_LATENCY = 12;
+  localparam int RCTX_SLOTS = (TILE_LATENCY + BEATS - 1 + BEATS - 1) / BEATS;
+  localparam int BEAT_W = $clog2(BEATS) > 0 ? $clog2(BEATS) : 1;
+
+  // Widths
+  localparam int DIMS = 8;
+  localparam int METRIC_W = 16;
+  localparam int SLOT_W = 14;
+  localparam int R_W = 12;
+  localparam int SYMBOL_W = 4;
+  localparam int WORD_W = METRIC_W + DIMS * SLOT_W;
+  localparam int R_ENTRIES = DIMS * (DIMS + 1) / 2;
+  localparam int ROW_W = R_ENTRIES * R_W;
+  localparam int T_W = 16;
+  localparam int LEVEL_W = 3;
+  localparam int TAG_W = 8;
+  localparam int VSLOT_W = 6;
+  localparam int PATH_BEAT_W = 3;
+
+  // First R row entry of column i (its diagonal)
+  localparam int START [DIMS] = '{35, 33, 30, 26, 21, 15, 8, 0};
+
+  // Empty survivor
+  localparam logic [METRIC_W-1:0] METRIC_EMPTY = '1;
+  localparam logic [WORD_W-1:0] EMPTY_WORD = {{(DIMS * SLOT_W){1'b0}}, METRIC_EMPTY};
+
+endpackage
