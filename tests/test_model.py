@@ -1,0 +1,226 @@
+"""Checks of the reference model and the case generator."""
+
+import filecmp
+import random
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+REPOSITORY = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(REPOSITORY / "model"))
+import mld_model as model  # noqa: E402
+
+EMPTY_METRIC = 65535
+
+
+# Brute-force formulation
+
+def column_of(row, level):
+    dimension = 8 - level
+    start = sum(column + 1 for column in range(dimension + 1, 8))
+    return row[start], row[start + 1:start + 1 + dimension]
+
+
+def brute_children(parent, level, row):
+    """Nearest symbol of every state by searching all 16, ties to the lower k (R[i][i] > 0 only)."""
+    rii, column = column_of(row, level)
+    metric, slots = parent
+    children = []
+    for state in range(4):
+        distance, k = min((abs(slots[0] - rii * (2 * k - 15)), k) for k in range(state, 16, 4))
+        v = 2 * k - 15
+        child_slots = [0] * 8
+        for j in range(8 - level):
+            child_slots[j] = max(-8192, min(8191, slots[j + 1] - column[j] * v))
+        children.append((min(EMPTY_METRIC, metric + distance * distance // 64), k, tuple(child_slots)))
+    return children
+
+
+def brute_level(parents, row, level, threshold, margin, m):
+    per_state = [[] for _ in range(4)]
+    for p, parent in enumerate(parents):
+        if parent[0] == EMPTY_METRIC:
+            continue
+        for state, (metric, k, slots) in enumerate(brute_children(parent, level, row)):
+            if metric < threshold:
+                per_state[state].append((metric, p, k, slots))
+    kept = [sorted(candidates, key=lambda c: c[0])[:m // 4] for candidates in per_state]
+    metrics = [c[0] for held in kept for c in held]
+    limit = min(EMPTY_METRIC, min(metrics) + margin) if metrics else 0
+    survivors = []
+    for held in kept:
+        held = [c for c in held if c[0] <= limit]
+        survivors += held + [None] * (m // 4 - len(held))
+    return survivors
+
+
+def brute_detect(row, z, thresholds, margins, m):
+    """Carries each survivor's symbols forward, so no traceback is needed."""
+    parents = [(0, tuple(z[7 - j] for j in range(8)), ())] + [(EMPTY_METRIC, (0,) * 8, ())] * (m - 1)
+    for level in range(1, 9):
+        survivors = brute_level([parent[:2] for parent in parents], row, level,
+                                thresholds[level - 1], margins[level - 1], m)
+        parents = [(EMPTY_METRIC, (0,) * 8, ()) if s is None
+                   else (s[0], s[3], parents[s[1]][2] + (s[2],)) for s in survivors]
+    return [(EMPTY_METRIC, (0,) * 8) if metric == EMPTY_METRIC else (metric, symbols)
+            for metric, _, symbols in parents]
+
+
+# Random stimulus with R[i][i] > 0
+
+def random_row(rng):
+    row = [rng.randrange(-2048, 2048) for _ in range(36)]
+    for column in range(8):
+        start = sum(c + 1 for c in range(column + 1, 8))
+        row[start] = rng.choice([1, 2, rng.randrange(1, 64), rng.randrange(1, 2048), 2047])
+    return row
+
+
+def random_parents(rng, row, level, m):
+    rii, _ = column_of(row, level)
+    parents = []
+    for _ in range(m):
+        if parents and rng.random() < 0.15:
+            parents.append(rng.choice(parents))
+            continue
+        metric = rng.choice([EMPTY_METRIC, rng.randrange(0, 64), rng.randrange(0, 65535),
+                             rng.randrange(65000, 65535)])
+        slots = [rng.randrange(-8192, 8192) for _ in range(8)]
+        if rng.random() < 0.3:
+            slots[0] = max(-8192, min(8191, rii * (2 * rng.randrange(16) - 15)))
+        parents.append(model.Survivor(metric, tuple(slots)))
+    return parents
+
+
+def random_cfg(rng):
+    return (rng.choice([0, 65535, rng.randrange(65536), rng.randrange(4096)]),
+            rng.choice([0, 65535, rng.randrange(65536), rng.randrange(1024)]))
+
+
+@pytest.mark.parametrize("m", [4, 8, 12])
+def test_tile_matches_brute_force(m):
+    rng = random.Random(m)
+    for _ in range(1500):
+        row = random_row(rng)
+        level = rng.randrange(1, 9)
+        parents = random_parents(rng, row, level, m)
+        threshold, margin = random_cfg(rng)
+        survivors, entries = model.tile_level(parents, row, level, threshold, margin, m)
+        expected = brute_level(parents, row, level, threshold, margin, m)
+        for n, (word, entry, reference) in enumerate(zip(survivors, entries, expected)):
+            if reference is None:
+                assert word == model.EMPTY and entry == (0, 0), n
+            else:
+                assert (word.metric, entry.parent, entry.symbol, word.slots) == reference, n
+
+
+@pytest.mark.parametrize("m", [4, 8, 12])
+def test_detector_matches_brute_force(m):
+    rng = random.Random(100 + m)
+    for _ in range(300):
+        row = random_row(rng)
+        z = [rng.randrange(-8192, 8192) for _ in range(8)]
+        cfgs = [random_cfg(rng) if rng.random() < 0.3 else (65535, 65535) for _ in range(8)]
+        thresholds = [cfg[0] for cfg in cfgs]
+        margins = [cfg[1] for cfg in cfgs]
+        paths = model.detect(row, z, thresholds, margins, m)
+        assert [(path.metric, path.symbols) for path in paths] == brute_detect(row, z, thresholds, margins, m)
+
+
+def test_slicer_nonpositive_diagonal_as_written():
+    table = model.symbol_table(0)
+    assert [model.slice_state(1, table, state) for state in range(4)] == [12, 13, 14, 15]
+    assert [model.slice_state(0, table, state) for state in range(4)] == [0, 1, 2, 3]
+    table = model.symbol_table(-100)
+    assert model.slice_state(-1500, table, 0) == 0
+    assert model.slice_state(1500, table, 0) == 12
+
+
+def test_clean_channel_returns_transmitted_path():
+    rng = random.Random(7)
+    for trial in range(50):
+        matrix = [[0] * 8 for _ in range(8)]
+        for i in range(8):
+            matrix[i][i] = rng.randrange(120, 300)
+            for j in range(i + 1, 8):
+                matrix[i][j] = rng.randrange(-25, 26)
+        symbols = [rng.randrange(16) for _ in range(8)]
+        if trial < 10:
+            symbols[0] &= 12
+        z = [sum(matrix[i][j] * (2 * symbols[j] - 15) for j in range(8)) for i in range(8)]
+        assert max(abs(value) for value in z) <= 8191
+        paths = model.detect(model.r_row_from_matrix(matrix), z, [65535] * 8, [65535] * 8)
+        transmitted = tuple(symbols[8 - level] for level in range(1, 9))
+        best = (symbols[0] % 4) * 2
+        assert paths[best] == (0, transmitted)
+        assert min(path.metric for path in paths) == 0
+        if symbols[0] % 4 == 0:
+            assert paths[0] == (0, transmitted)
+
+
+# Formats
+
+def test_round_trips():
+    rng = random.Random(3)
+    for _ in range(200):
+        word = model.Survivor(rng.randrange(65536), tuple(rng.randrange(-8192, 8192) for _ in range(8)))
+        assert model.unpack_survivor(model.pack_survivor(word)) == word
+        row = [rng.randrange(-2048, 2048) for _ in range(36)]
+        assert model.unpack_r_row(model.pack_r_row(row)) == row
+        assert model.r_row_from_matrix(model.matrix_from_r_row(row)) == row
+        z = [rng.randrange(-8192, 8192) for _ in range(8)]
+        assert model.unpack_z(model.pack_z(z)) == z
+        for m in (4, 8, 12):
+            entry = model.PathEntry(rng.randrange(m), rng.randrange(16))
+            assert model.unpack_entry(model.pack_entry(entry, m), m) == entry
+            paths = [model.Path(rng.randrange(65536), tuple(rng.randrange(16) for _ in range(8)))
+                     for _ in range(m)]
+            assert model.unpack_output_record(model.pack_output_record(paths), m) == paths
+            words = [model.Survivor(rng.randrange(65536), tuple(rng.randrange(-8192, 8192) for _ in range(8)))
+                     for _ in range(m)]
+            assert model.words_from_surv_beats(model.surv_beats(words, m), m) == words
+        thresholds = [rng.randrange(65536) for _ in range(8)]
+        margins = [rng.randrange(65536) for _ in range(8)]
+        assert model.unpack_set(model.pack_set(thresholds, margins)) == (thresholds, margins)
+        fields = dict(mark=rng.randrange(2), level_index=rng.randrange(8), tag=rng.randrange(256),
+                      slot=rng.randrange(64), surv=rng.getrandbits(256), r=rng.getrandbits(432))
+        packed = model.pack_tile_beat(fields["mark"], fields["level_index"], fields["tag"], fields["slot"],
+                                      fields["surv"], fields["r"])
+        assert packed >> 706 == 0
+        assert model.unpack_tile_beat(packed) == fields
+        entries = [model.PathEntry(rng.randrange(8), rng.randrange(16)) for _ in range(2)]
+        pair = model.pack_entry(entries[0]) | model.pack_entry(entries[1]) << 7
+        unpacked = model.unpack_path_beat(model.pack_path_beat(5, 3, pair))
+        assert unpacked == dict(slot=5, beat=3, entries=entries)
+
+
+def test_format_positions():
+    word = model.Survivor(0x1234, (1, -1, 0, 0, 0, 0, 0, -8192))
+    packed = model.pack_survivor(word)
+    assert packed & 0xFFFF == 0x1234
+    assert (packed >> 16) & 0x3FFF == 1
+    assert (packed >> 30) & 0x3FFF == 0x3FFF
+    assert packed >> 114 == 0x2000
+    assert model.pack_entry(model.PathEntry(5, 9)) == 0x59
+    path = model.Path(0xBEEF, (1, 2, 3, 4, 5, 6, 7, 8))
+    assert model.pack_path(path) == 0xBEEF_87654321
+    row = list(range(36))
+    assert model.level_column(row, 1) == (0, (1, 2, 3, 4, 5, 6, 7))
+    assert model.level_column(row, 8) == (35, ())
+    assert model.level_column(row, 5) == (26, (27, 28, 29))
+
+
+# Generator
+
+def test_generator_is_deterministic(tmp_path):
+    committed = REPOSITORY / "tests" / "cases"
+    subprocess.run([sys.executable, str(REPOSITORY / "model" / "gen_cases.py"), "--out", str(tmp_path)],
+                   check=True, capture_output=True, timeout=120)
+    generated = sorted(path.relative_to(tmp_path) for path in tmp_path.rglob("*") if path.is_file())
+    expected = sorted(path.relative_to(committed) for path in committed.rglob("*") if path.is_file())
+    assert generated == expected
+    assert generated
+    for name in generated:
+        assert filecmp.cmp(tmp_path / name, committed / name, shallow=False), name
