@@ -1,0 +1,836 @@
+============================
+Butterfly-MLD specification
+============================
+
+Butterfly-MLD is the 4x4 MIMO detector of the modem. For every subcarrier it takes the real-valued 8x8
+upper-triangular matrix R from the QR block and the rotated receive vector z from the combiner, searches the
+tree of 16-PAM symbols one dimension at a time, and hands the M best complete paths, each with its metric, to
+the LLR generator. The search is the M-algorithm with M = 8. The design is one row of eight identical hardened
+tiles, one per tree level, inside a top that buffers R and z at the west end, keeps the survivor paths in SRAMs
+along the north side and traces the paths back at the east end. Data flows west to east and never turns back.
+
+Two 100 MHz carriers of 4x4 256-QAM need about 180 M vectors a second. At M = 8 a tile takes one vector every
+four cycles, which at 1.1 GHz gives 275 M vectors a second.
+
+This document gives every rule that the reference model, the RTL and the testbenches share. What is seen at the
+ports and registers, with its timing, is specified in the Butterfly-MLD interface document.
+
+
+Operation
+=========
+
+The tree and the levels
+-----------------------
+
+The real-valued system has eight dimensions. Level l (1 to 8) decides dimension i = 8 - l, so level 1 decides
+x[7] and level 8 decides x[0], which is the order of back-substitution in an upper-triangular system. Tile k
+(``u_tile0`` to ``u_tile7``, west to east) serves level k + 1. The tiles are identical. A vector carries its
+level with it and each tile picks its column of R from that.
+
+A symbol is a 4-bit index k that stands for the 16-PAM value v = 2k - 15. A level is treated as a trellis of
+four states. State s holds the four symbols with k mod 4 = s, so the nearest symbol of each state to a point
+gives a parent's four nearest 16-PAM values, and a parent has exactly four children, one per state.
+
+Each level receives up to M parents (the survivors of the level before), expands each into four children,
+and keeps M of them: the best M/4 = 2 in each state whose metric is below the level's threshold, and then
+only those within the level's margin of the best child of the level. The survivors are numbered in a fixed
+order, and a survivor's number is its parent index at the next level.
+
+The parameter ``M`` in the package ``mld_pkg`` may be 4, 8 or 12 and is 8. Everything in this document is
+written for M = 8. At M = 4 the R stream (three beats a row) limits the rate to one vector every three cycles.
+At M = 12 a level's path entries take two addresses in each of its path SRAMs and the slot is the sequence
+number mod 32.
+
+Derived sizes at M = 8:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Quantity
+     - Value
+     - Source
+   * - Beats per vector (BEATS)
+     - 4
+     - M/2, two survivors a beat
+   * - Survivors kept per state (KEEP)
+     - 2
+     - M/4
+   * - Parent index width
+     - 3 bits
+     - log2(M)
+   * - Path entry width
+     - 7 bits
+     - parent index and 4-bit symbol
+   * - Tile latency
+     - 12 cycles
+     - pipeline below
+   * - R context slots
+     - 4
+     - ceil((12 + 4 - 1) / 4)
+
+
+Formats
+-------
+
+Bit fields are given MSB:LSB. Signed values are two's complement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - Item
+     - Bits
+     - Contents
+   * - Survivor word
+     - 128
+     - Metric (unsigned) in [15:0]. Residual slot j (j = 0 to 7, signed 14-bit) in [16+14j+13 : 16+14j].
+       Slot 0 is the residual of the dimension that the receiving level decides.
+   * - Empty word
+     - 128
+     - Metric 0xFFFF and every slot 0. A parent is empty exactly when its metric is 0xFFFF.
+   * - R row
+     - 432
+     - The 36 entries of R, 12 bits each, entry e in [12e+11 : 12e], by column in the order the levels use
+       them (see below).
+   * - z vector
+     - 112
+     - z[j] (signed 14-bit) in [14j+13 : 14j], j = 0 to 7.
+   * - Root word
+     - 128
+     - Metric 0 and slot j = z[7-j]. Tile 0 receives it as parent 0, with parents 1 to 7 empty.
+   * - Path entry
+     - 7
+     - Parent index in [6:4], symbol index k in [3:0]. An empty survivor's entry is 0.
+   * - Output path
+     - 48
+     - Symbol index of level l in [4(l-1)+3 : 4(l-1)], metric in [47:32].
+   * - Output beat
+     - 96
+     - Path 2b in [47:0] and path 2b+1 in [95:48] on beat b (b = 0 to 3).
+   * - Tag
+     - 8
+     - Vector sequence number mod 256. Bit 7 is the chunk parity and [6:0] the subcarrier index within the
+       128-vector chunk.
+   * - Slot
+     - 6
+     - Vector sequence number mod 64, the vector's address in the path SRAMs.
+
+The R row lists column 7 first, diagonal entry first, then column 6, and so on down to column 0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 16
+
+   * - Column i
+     - Entries
+     - Index e
+   * - 7
+     - R[7][7], R[6][7] ... R[0][7]
+     - 0 to 7
+   * - 6
+     - R[6][6], R[5][6] ... R[0][6]
+     - 8 to 14
+   * - 5
+     - R[5][5] ... R[0][5]
+     - 15 to 20
+   * - 4
+     - R[4][4] ... R[0][4]
+     - 21 to 25
+   * - 3
+     - R[3][3] ... R[0][3]
+     - 26 to 29
+   * - 2
+     - R[2][2] ... R[0][2]
+     - 30 to 32
+   * - 1
+     - R[1][1], R[0][1]
+     - 33 and 34
+   * - 0
+     - R[0][0]
+     - 35
+
+So column i starts at START[i] = 0, 8, 15, 21, 26, 30, 33, 35 for i = 7 down to 0, the level's diagonal entry
+Rii is entry START[i], and R[i-1-j][i] is entry START[i] + 1 + j for j = 0 to i - 1. The R stream carries a
+row as three 144-bit beats, beat b holding row bits [144b+143 : 144b], beat 0 first.
+
+Vector N (counted from 0 after the last core reset) uses R row N and z vector N, also counted from that reset.
+Its tag is N mod 256 and its slot N mod 64.
+
+
+Arithmetic
+----------
+
+Every step below is bit exact. Level l decides dimension i = 8 - l, and Rii is that level's diagonal entry.
+
+Decision boundaries.
+  T[k] = Rii * (2k - 15) for k = 0 to 15, a 16-bit signed value. It fits, since Rii lies in [-2048, 2047],
+  so T[k] lies in [-30,720, 30,720]. The table is computed once per vector.
+
+Slicer.
+  For each non-empty parent and each state s, the child's symbol index is
+  k_s = s + 4 * (number of m in {0, 1, 2} with slot0 > T[s + 4m + 2]), with a signed comparison. For Rii > 0
+  this is the symbol of state s nearest to slot0 / Rii, ties going to the lower k. For other values of Rii the
+  formula is applied exactly as written (see Special cases).
+
+Metric.
+  e = slot0 - T[k_s] (17-bit signed), d = (e * e) >> 6, and the child's metric is min(0xFFFF, parent metric + d).
+
+Residual update.
+  With v = 2k_s - 15, the child's slot j is sat14(in[j+1] - R[i-1-j][i] * v) for j < i and 0 for j >= i.
+  sat14 clamps to [-8192, 8191]. At level 8 (i = 0) every slot of the child is 0.
+
+Candidates and threshold.
+  The candidates of state s are the state-s children of every non-empty parent p (p = 0 to 7, parent p being
+  word p mod 2 of input beat p / 2). A child is a candidate only if its metric is strictly below the level's
+  threshold.
+
+Per-state selection.
+  Each state keeps its first KEEP = 2 candidates in ascending order of (metric, p), so ties go to the lower
+  parent index.
+
+Margin rule.
+  Let B be the smallest metric among the kept children of all four states. If any child is kept, the limit is
+  min(0xFFFF, B + margin), and every kept child whose metric is above the limit is dropped and becomes empty.
+  Because B is always the best candidate that passed the threshold, the limit equals the running minimum of
+  min(0xFFFF, metric + margin) over the passing candidates, which is how the tile computes it.
+
+Survivor order.
+  State 0's list first, then states 1, 2 and 3. Within a state the best comes first and empty entries come last.
+  Survivor n = 2s + rank is parent n at the next level. Its path entry is {p, k_s}, or 0 if it is empty.
+
+Output.
+  Final path n (n = 0 to 7) takes its metric from tile 7's output word n. Its symbols come from traceback: level
+  8's entry n gives (p8, k8), level 7's entry p8 gives (p7, k7), and so on until level 1's entry p2 gives k1. A
+  path whose final metric is 0xFFFF is empty and is sent as metric 0xFFFF with all eight symbols 0.
+
+A child whose metric saturates at 0xFFFF never passes a threshold, since no threshold is above 0xFFFF. A kept
+survivor therefore never has metric 0xFFFF, and 0xFFFF always means empty.
+
+
+Worked example
+--------------
+
+Level 1, tile 0, with Rii = R[7][7] = 64, R[6][7] = 10, z[7] = 300 and z[6] = -50. The root has metric 0,
+slot 0 = z[7] = 300 and slot 1 = z[6] = -50. The level's threshold is 0xFFFF and its margin 400.
+
+The boundaries are T[k] = 64 (2k - 15), from -960 at k = 0 to 960 at k = 15. For state 0 the slicer compares
+300 with T[2] = -704, T[6] = -192 and T[10] = 320. It is above the first two, so k_0 = 0 + 4 * 2 = 8 (v = 1).
+The other states give k = 9, 10 and 11 (v = 3, 5 and 7), which are the nearest values of each state to
+300 / 64 = 4.7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 10 12 12 14 32
+
+   * - State
+     - k
+     - v
+     - T[k]
+     - e
+     - Metric
+     - Slot 0 of the child
+   * - 0
+     - 8
+     - 1
+     - 64
+     - 236
+     - 870
+     - -50 - 10 * 1 = -60
+   * - 1
+     - 9
+     - 3
+     - 192
+     - 108
+     - 182
+     - -80
+   * - 2
+     - 10
+     - 5
+     - 320
+     - -20
+     - 6
+     - -100
+   * - 3
+     - 11
+     - 7
+     - 448
+     - -148
+     - 342
+     - -120
+
+Each child passes the threshold and is the only candidate of its state. The best is B = 6, so the limit is
+406 and the state-0 child (870) is dropped. The survivors leave in state order: survivors 0 and 1 (state 0)
+are empty, survivor 2 has metric 182 and entry {0, 9} = 0x09, survivor 4 has metric 6 and entry 0x0A,
+survivor 6 has metric 342 and entry 0x0B, and survivors 3, 5 and 7 are empty. On ``path_`` beat 1 carries
+``path_entry`` = {entry 3, entry 2} = 0x0009. With a threshold of 300 instead, the children at 870 and 342
+would not be candidates at all.
+
+
+The tile
+--------
+
+A tile takes a vector as four beats of two survivor words, expands two parents a cycle and sends its eight
+survivors as four beats. The latency from the first input beat to the first output beat is exactly 12 cycles
+for every vector. A new vector may start in the cycle after the last beat of the one before, so at M = 8 up
+to four vectors are inside a tile at once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Cycle
+     - Unit
+     - Work on pair b (the pair of beat b, one cycle behind pair b - 1)
+   * - t + b
+     - ``mld_regfile``, ``mld_rctx``
+     - The pair is written from ``west_`` into two register-file entries, allocated round robin. At b = 0 the
+       level's column is taken from ``west_r`` and the row and context go into an R context slot.
+   * - + 1
+     - ``mld_regfile``
+     - Ports A and B read the metric and slot 0 of both parents. The T table is formed from Rii.
+   * - + 2
+     - ``mld_slicer``
+     - The symbol of each state for both parents.
+   * - + 3
+     - ``mld_metric``, ``mld_regfile``
+     - e = slot0 - T[k]. Ports C and D read slots 1 to 7 of both parents, which frees the entries.
+   * - + 4
+     - ``mld_metric``, ``mld_residual``
+     - Partial squares. Products R * v.
+   * - + 5
+     - ``mld_metric``, ``mld_residual``
+     - Metric add and saturate. Residual subtract and sat14. Eight children into the child registers.
+   * - + 6
+     - ``mld_sorter``
+     - Threshold test and ordering of the pair per state. Running margin limit.
+   * - + 7
+     - ``mld_sorter``
+     - Merge of the ordered pair into the state's held list of two.
+   * - t + 10
+     - ``mld_sorter``
+     - Last merge (pair 3).
+   * - t + 11
+     - ``mld_sorter``
+     - Lists into the output buffer, with the margin drop.
+   * - t + 12
+     - ``mld_tile_ctrl``
+     - Output beat 0 on ``east_`` and ``path_``. Beats 1 to 3 follow without gaps.
+
+Only the merge is a loop, because a pair arrives every cycle and each state must fold it into its list before
+the next. Ordering the pair and testing the threshold one cycle earlier leaves the loop with one compare and
+select.
+
+The register file holds 12 entries of 128 bits in flip-flops, with two write ports and four read ports and one
+clock gate per entry. An entry is live from its write until its C/D read three cycles later, so at most six
+are live. The R context keeps each vector's row for 12 + 4 - 1 = 15 cycles, from capture until its last
+output beat has carried it out on ``east_r``, which four slots of four cycles cover.
+
+Each tile has its own threshold and margin register. A vector that carries the new-set mark loads it from
+``cfg_`` when its first pair reaches the stage that orders the pairs, and every pair from that one on uses the new
+values. Threshold and margin are both applied at that stage, the margin as the running limit, so one register
+pair serves two vectors that overlap in the tile: the older vector's pairs have all passed the stage before
+the marked vector's first pair reaches it. After reset the register holds 0xFFFF for both. Clock gates also
+sit on the held lists, the R context slots and the pipeline stages, which idle whenever no pair is present.
+
+
+The top
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Module
+     - Job
+   * - ``mld_rbuf``
+     - Seven 256x64 SRAMs, one R row per address {bank, index in chunk}, bank being the chunk parity. One
+       128-row chunk is written while the other is read. Beats 0 and 1 are staged in registers and the row is
+       written with beat 2. SRAM q holds row bits [64q+63 : 64q], and SRAM 6 holds [431:384] in its low 48
+       bits with the upper 16 written 0.
+   * - ``mld_zbuf``
+     - One 256x128 SRAM used as a 256-entry FIFO, z in bits [111:0] and the upper 16 written 0.
+   * - ``mld_dispatch``
+     - Starts vector N when z N and all three beats of row N have been accepted, a threshold set has arrived
+       since the last core reset, and at least four cycles have passed since the previous start. Tile 0 gets
+       the root and seven empty parents, row N, level 0, the tag, the slot and the mark. A bank is released
+       when the last (128th) vector of its chunk has started.
+   * - ``mld_pathmem``
+     - Sixteen 64x28 SRAMs, two per level (tile k writes SRAMs 2k and 2k + 1). Survivors 0 to 3 form one
+       28-bit word {e3, e2, e1, e0} (entry e in [7e+6 : 7e]) written when beat 1 is in, survivors 4 to 7 the
+       word of the second SRAM written with beat 3, both at the vector's slot. Traceback reads have priority.
+       A write that meets a read waits in a one-entry buffer of its SRAM, and a read of the slot that buffer
+       holds is served from it.
+   * - ``mld_traceback``
+     - Reads the vector's slot in all sixteen SRAMs once tile 7's last path word of that vector has been
+       written or sits in its write buffer, carries the words east on the spine and follows the parent
+       pointers of all eight paths.
+   * - ``mld_out``
+     - Sends four beats with ``out_valid`` and ``out_tag``, without gaps inside a vector and without
+       backpressure.
+   * - ``mld_ahb_regs``
+     - AHB-Lite slave on ``hclk``: ID, STATUS, COMMIT and the eight LEVEL registers, plus the committed set.
+   * - ``mld_cfg_cdc``
+     - Carries the committed set to ``clk``, continuously (below).
+
+The SRAMs are single-port. Each unit arbitrates its reads against its writes, with the outcomes listed in the
+interface document. A read returns its data in the cycle after the access. Every SRAM, clock gate and
+synchronizer is instantiated through a wrapper (``mld_sram_256x64``, ``mld_sram_256x128``, ``mld_sram_64x28``,
+``mld_clock_gate``, ``mld_sync``, ``mld_reset_sync``). The instances are ``u_rbuf.u_ram0`` to ``u_ram6``,
+``u_zbuf.u_ram`` and ``u_pathmem.u_ram0`` to ``u_ram15``, with the macro itself at ``u_macro`` inside each
+wrapper.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 36 30
+
+   * - Macro (kit)
+     - Count
+     - Use
+     - Accesses per vector
+   * - ``fakeram_256x64``
+     - 7
+     - R buffer, 448 bits a row, 432 used
+     - one write, one read
+   * - ``fakeram_256x128``
+     - 1
+     - z FIFO, 112 bits used
+     - one write, one read
+   * - ``fakeram7_64x28``
+     - 16
+     - path memory, two per level
+     - one write, one read each
+
+The SRAM Liberty views are typical-only, so every timing and power figure that involves an SRAM is an estimate.
+
+Thresholds and their crossing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Software writes the threshold and margin of each level into the LEVEL registers and then writes COMMIT, which
+copies all eight LEVEL registers into the committed set in one ``hclk`` cycle. Only the committed set
+crosses to ``clk``, so a set that is half written never reaches the core.
+
+The crossing runs all the time. The ``hclk`` side loads a snapshot register (which has no reset) from the
+committed set when it starts a transfer, and toggles a request. The request passes a two-flop synchronizer
+to ``clk``. When the synchronized request differs from the acknowledge, the ``clk`` side captures the
+snapshot and toggles the acknowledge, which passes a two-flop synchronizer back. As soon as the synchronized
+acknowledge equals the request, the ``hclk`` side starts the next transfer. The snapshot therefore changes
+only while no capture can be pending, and it has been stable for at least two ``clk`` cycles whenever it is
+captured. A transfer takes a few ``hclk`` cycles, and AHB writes never wait for it.
+
+Every capture is an arrival. The core holds the newest arrival in a pending register, a newer one replacing
+it. The first vector dispatched while a set is pending and no marked vector is in flight carries the mark. At
+that dispatch the pending set becomes the driven set on the tiles' ``cfg_`` pins (tile k gets LEVEL k + 1) and
+stays there until the next mark. A marked vector is in flight from its dispatch until its first beat leaves
+tile 7. Because each tile loads the set when the marked vector reaches it, every vector uses one set at all
+eight levels: the set carried by the latest marked vector dispatched at or before it.
+
+STATUS.commit_pending is set by a COMMIT write and cleared when a transfer whose snapshot was taken after that
+write (at a later ``hclk`` edge) is acknowledged. The sets are used in commit order, though one may be skipped
+when commits come faster than marks. Every vector whose z is accepted 160 or more ``clk`` cycles after
+STATUS.commit_pending was read as 0 uses the latest committed set. The 160 cycles cover the wait for a marked
+vector in flight to leave tile 7 (at most about 100 cycles) with margin.
+
+
+Latency and rate
+----------------
+
+Latencies count ``clk`` cycles between the edges at which the two events happen, with no contention. A vector
+meets contention when its R row is not complete as its z is accepted, an earlier vector still waits for
+dispatch, the previous dispatch was less than four cycles before, or no set has arrived since a core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 18 32
+
+   * - Segment
+     - Cycles
+     - Note
+   * - z accepted to tile 0's first input beat
+     - at most 6
+     - SRAM write and read, root formed
+   * - Eight tiles
+     - 8 x 12 = 96
+     - fixed, first beat in to first beat out
+   * - Tile 7's first output beat to the first ``out`` beat
+     - at most 12
+     - includes the level-8 word written with beat 3, the traceback read and eight pointer steps
+   * - z accepted to the first ``out`` beat
+     - at most 138
+     - 114 at the planned figures, against the specification's 150
+
+The 138-cycle bound is the sum at a tile latency of 15, which leaves the RTL room. The RTL's measured latency
+from the top testbench replaces these bounds here as the exact figure, and the testbench then checks that
+figure for every vector without contention.
+
+The rate is one vector every four cycles, 275 M vectors a second at 1.1 GHz. The R stream then uses three
+cycles in four and the z stream one.
+
+
+Floorplan
+=========
+
+The block is a strip about 640 by 185 um, 3.5 to 1, with the long axis west to east.
+
+.. code-block:: text
+
+    north: clk, rst_n, hclk, hresetn, AHB-Lite, scan
+   +--------+-----------------------------------------------------------+---------+
+   | R and z|  path SRAM pair above each tile, registers and crossing   | trace-  |
+   | SRAMs  |  spine: clock trunk, cfg_, path_ and traceback buses      | back,   |
+   | 3 cols |  T0 | T1 | T2 | T3 | T4 | T5 | T6 | T7                   | output  |
+   +--------+-----------------------------------------------------------+---------+
+    west: r_*, z_*                                              east: out_*
+
+Tile size
+---------
+
+A tile holds about 25,000 cells, of which about 8,000 are flip-flops:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 20
+
+   * - Unit
+     - Flip-flops
+   * - Register file, 12 x 128
+     - 1,536
+   * - R context, 4 x 432 (5 slots at a latency of 15)
+     - 1,728 (2,160)
+   * - Child registers
+     - about 1,080
+   * - Held lists
+     - about 1,080
+   * - Output buffer
+     - about 1,080
+   * - Ports and stage registers
+     - the rest, to about 8,000
+
+A scan flip-flop (``SDFHx1``) is 1.35 x 0.27 um = 0.36 um2, so 8,000 of them take about 2,900 um2, and the
+other 17,000 cells at about 0.1 um2 each add about 1,600 um2. That is about 4,500 um2 of cells, which at 52%
+utilization needs about 8,700 um2 of core. The tile is planned at 56 x 157 um (8,790 um2). Its size is set
+from the first synthesis and the outline is re-derived from it. The register file's flip-flops (about 560 um2)
+sit in one contiguous region of at most 30% of the tile, beside the metric array.
+
+Inside, the tile follows its data flow west to east: the input registers and R context, then the register
+file with the metric array on one side and the multiplier array on the other, then the sorters and the output
+registers. The tile routes M1 to M6.
+
+Outline
+-------
+
+The eight tiles and seven channels of at most 12 um take 8 x 56 + 7 x 12 = 532 um. At the west end the eight
+buffer SRAMs stand in three columns of 126 um (three 256x64 macros of 16.7 x 42 um each in two columns, and one
+256x64 with the 256x128 of 16.7 x 84 um in the third), about 70 um wide with their pin channels. Traceback and
+output take about 40 um at the east end, which gives about 640 um. The height is the tile's 157 um plus about
+28 um of north band, in which each tile's two path SRAMs (14.6 x 6 um each) sit side by side above it, next to
+the spine.
+
+The kit's SRAM pins lie on the macro's west edge, on M4. The west SRAMs are therefore mirrored so that their
+pins face east, toward the dispatcher. The channels between tiles are plain: they hold only the wires that
+cross them.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Edge
+     - Top
+     - Tile
+   * - West
+     - ``r_*`` and ``z_*`` (260 pins)
+     - ``west_*`` (708 pins)
+   * - East
+     - ``out_*`` (105 pins)
+     - ``east_*`` (708 pins), at exactly the heights of the matching ``west_*`` pins
+   * - North
+     - ``clk``, ``rst_n``, ``hclk``, ``hresetn``, ``ahb_*``, ``scan_*`` (159 pins)
+     - ``path_*``, ``cfg_*``, ``clk``, ``rst_n``, ``scan_*`` (67 pins)
+   * - South
+     - none
+     - none
+
+Because every ``east_`` pin sits at the height of its ``west_`` pin, the survivor bus and the R row cross
+each channel as straight wires. The 708 side pins of a tile spread over 157 um at about 0.22 um each, four to
+five M4 tracks.
+
+Layers
+------
+
+The tiles use M1 to M6. The top routes signals up to M7, over the SRAMs (which block M1 to M4) and in the
+north band. M8 and M9 carry power only. The binding top path is the traceback bus on the spine, estimated at
+about 650 of the 882 ps that a stage has at SS.
+
+
+Clocks, timing and test
+=======================
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - Clock
+     - Period
+     - Use
+   * - ``clk``
+     - 909 ps (1.1 GHz)
+     - core: tiles, buffers, dispatch, path memory, traceback, output
+   * - ``hclk``
+     - 2.5 ns (400 MHz)
+     - AHB-Lite registers and the ``hclk`` side of the crossing, asynchronous to ``clk``
+   * - both, scan shift
+     - 10 ns (100 MHz)
+     - mode ``shift``, with ``scan_en`` high
+
+The modes are ``func`` and ``shift``. Timing is signed off at SS (0.63 V, 100 C) for setup and at FF for hold,
+with extracted parasitics and 5% OCV. The uncertainty is 27 ps for setup and 8 ps for hold on every clock.
+
+A ``clk`` stage has 909 - 27 = 882 ps. With 5% OCV on about 840 ps of path, a scan flip-flop's clock to output
+(about 90 ps at SS) and its setup (about 30 ps), about 720 ps remain for logic. The stages expected to bind are
+the register-file read multiplexers into the metric and multiplier arrays, the sorter merge and the spine
+buses of the top.
+
+The only signals between ``clk`` and ``hclk`` are the crossing's request and acknowledge toggles, each into
+a two-flop synchronizer, and the snapshot bus. The snapshot bus gets a maximum delay of one ``clk`` period
+without clock skew, because it is stable for at least two ``clk`` cycles before it is captured. ``rst_n`` is
+asynchronous and goes only to its synchronizer, so its path from the port to the synchronizer's first flop gets a maximum delay of one ``clk`` period
+instead of a clock edge.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 22 40
+
+   * - Ports
+     - Budget outside the block
+     - Left inside (period - uncertainty - budget)
+   * - ``r_*``, ``z_*`` inputs and ``r_ready``, ``z_ready``
+     - 360 ps
+     - 522 ps
+   * - ``out_*``
+     - 410 ps
+     - 472 ps
+   * - ``ahb_*`` and ``hresetn``, each way
+     - 1.25 ns
+     - 1.223 ns
+   * - tile ``west_*``, ``cfg_*``, ``rst_n``
+     - 350 ps
+     - 532 ps
+   * - tile ``east_*``, ``path_*``
+     - 500 ps
+     - 382 ps
+   * - every port in ``shift``
+     - 2.5 ns each way (a quarter of the period)
+     -
+
+The top's budgets are the specification's. Channel estimation abuts the west edge, so its registers drive
+the west streams directly. The AHB-Lite fabric gets half of its 2.5 ns period each way.
+
+Every tile port is registered inside the tile, so each side of a tile-to-tile path is one flip-flop and a
+buffer next to the pin. The input budget of 350 ps stands for the driving port register's clock to output,
+its buffer, up to 12 um of channel and the difference in clock arrival between two tiles, and is about the
+same as the west streams' 360 ps. The output side gets the larger share outside (500 ps) because the input
+side needs the more room inside, for hold buffers at FF between two port registers that sit close together.
+Across a channel the two budgets describe one path from its two ends. Tile A reserves 500 ps for the channel
+and tile B's input side, and tile B reserves 350 ps for tile A's output side and the channel. Together they
+claim 850 ps of the 882 ps a stage has, so both can hold at once, and the real halves are far inside them.
+The flat timing run of the top checks the joined paths. The port registers of a tile are clocked near its
+mean clock arrival, so these budgets stay valid when the tile is placed eight times.
+
+Clock gating
+------------
+
+Clock gates are ``ICGx1`` cells behind ``mld_clock_gate``, with ``scan_en`` as their test enable. In the tile
+there is one per register-file entry and others on the held lists, the R context slots and the idle pipeline
+stages. A gate is held open while its logic is in reset, so that gated registers see the reset.
+
+Scan
+----
+
+Scan is full. Mux-D flip-flops are swapped in after the floorplan, and the chains are stitched by location
+after a first placement. In the RTL ``scan_in`` is not read and ``scan_out`` is 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 12 36
+
+   * - Chains
+     - Pins
+     - Clock
+     - Length
+   * - four in each tile
+     - tile k on [4k+3 : 4k]
+     - ``clk``
+     - about 2,000 each
+   * - three in the top
+     - [34:32]
+     - ``clk``
+     - about 600 each
+   * - one in the top
+     - [35]
+     - ``hclk``
+     - about 300
+
+That makes 36 chains. No chain mixes clocks, and the chains of one clock at one level are within 10% of their
+mean length. The ``hclk`` chain is alone in its group, and being shorter costs nothing, since the shift time
+follows the longest chain (about 2,000 cycles of 10 ns). ``scan_en`` gets its own buffer tree.
+
+
+Power
+=====
+
+The grid has one VDD and one VSS. The tiles carry M1 rails and M5/M6 straps with their supply pins on M6. The
+top adds M7 straps that drop onto the tile pins and an M8/M9 mesh. The supply enters on the M9 straps,
+modelled as feed points every 50 um along each strap, which stand for the chip's grid above the block.
+
+The specification allows a static IR drop of 3% of the supply on each rail. Because the drops of the two
+levels add, 1% is given to the tile (from its M6 pins to its cells) and 2% to the top (from the feed points to
+the tile pins and the top's own cells and macros). For the analysis the SRAMs count 2.0 mW per 256x64,
+3.5 mW for the 256x128 and 0.8 mW per 64x28, 30.3 mW in all, all of them estimates.
+
+Cells are LVT, and SLVT is used on critical paths only, at most 35% of the cells at each level (8,750 cells
+in a tile of 25,000).
+
+
+Special cases
+=============
+
+Empty parents
+-------------
+
+An empty parent (metric 0xFFFF) gives no candidates, whatever its slots hold. At level 1 only parent 0 is
+non-empty. A tile always sends four beats and four path beats for a vector, even when every survivor is empty.
+
+A level where nothing passes
+----------------------------
+
+If no child of a level is below the threshold (a threshold of 0 always does this), every survivor of the
+level is empty and no margin is applied. Every later level then receives only empty parents and sends only
+empty survivors. The vector still leaves the top as four beats with its tag, each of its eight paths being
+metric 0xFFFF with all symbols 0. All its path entries are 0.
+
+R[i][i] zero or negative
+------------------------
+
+The slicer formula is applied as written and is not replaced by a nearest-symbol search. With Rii = 0 every
+T[k] is 0, each state takes k = s + 12 when slot0 > 0 and k = s otherwise, and the four children have the same
+metric, (slot0 * slot0) >> 6 added to the parent's. With Rii < 0 the boundaries fall as k rises and the
+result is generally not the nearest symbol. For example, Rii = -10 and slot0 = 50 give T[2] = 110,
+T[6] = 30 and T[10] = -50, so state 0 takes k = 8 (v = 1), although the nearest value of slot0 / Rii = -5 in
+that state is v = -7. The metric and residual formulas are unchanged.
+
+Saturation
+----------
+
+The metric saturates at 0xFFFF, and a saturated child never passes a threshold. A slot saturates to
+[-8192, 8191]. The extremes fit the stated widths: T[k] stays within 30,720 of 0 in 16 bits and e within
+38,912 in 17 bits.
+A threshold of 0xFFFF removes only saturated children, and a margin of 0xFFFF removes nothing, so the reset
+values of the LEVEL registers leave the plain M-algorithm.
+
+Chunks and banks
+----------------
+
+Row N goes to bank (N / 128) mod 2, at index N mod 128. Rows 0 to 127 fill bank 0 and rows 128 to 255 bank 1.
+Row 256 can enter bank 0 only once vector 127 has been dispatched, and until then ``r_ready`` is low. The
+dispatcher pairs z and R by count alone, so a chunk boundary needs no marker. The z FIFO holds 256 vectors, and
+``z_ready`` is low while 256 wait.
+
+The 64-slot wrap
+----------------
+
+Vectors N and N + 64 share a path slot, and tags repeat every 256 vectors. Vector N + 64 starts at least 256
+cycles after vector N, but vector N is traced back about 110 cycles after its start, so its slot is always read
+before the later vector overwrites it. The pipeline has no backpressure, so this margin cannot shrink.
+
+A commit in mid-traffic
+-----------------------
+
+A committed set reaches the core as an arrival and is marked on the next vector dispatched while no marked
+vector is in flight. Vectors dispatched before that vector keep the old set at every level, and that vector and
+those after it use the new one at every level. A set committed while an earlier one is still pending may
+replace it before it is marked, in which case the earlier set is never used. The reference model is run with
+the set that this rule gives each vector.
+
+Because the crossing keeps running, the same set arrives again and again. Each arrival is marked like a new
+one, which changes nothing for the vectors.
+
+LEVEL writes without COMMIT
+---------------------------
+
+A LEVEL write changes that register and its read-back value, and nothing else. The committed set, the crossing,
+STATUS and every vector stay as they were until COMMIT is written.
+
+
+Resets
+======
+
+Core reset
+----------
+
+``rst_n`` is asynchronous and active low. It passes ``mld_reset_sync`` (two flip-flops), then one register
+stage in the top, which resets the top's logic, and one more stage in each tile. Resets are synchronous in
+the logic, since no ASAP7 scan flip-flop has an asynchronous reset.
+
+Let E1 be the first ``clk`` edge at which ``rst_n`` is sampled low, and F1 the first at which it is sampled high
+again. The top's logic is in reset from E3 until F3 and the tiles' logic from E4 until F4. ``r_ready``,
+``z_ready`` and ``out_valid`` are low in every cycle from E3 on (before E3 they may still be high), and
+neither stream accepts a beat before edge F4.
+
+``rst_n`` must be low for at least 8 ``clk`` cycles. A shorter pulse can fall between edges or be lost in the
+synchronizer, and 8 cycles give every register, including those behind a clock gate, several edges in reset
+after the four stages of the reset path.
+
+A core reset clears the R and z buffers' pointers, the dispatcher's counters, the vectors in flight, the path
+memory's write buffers, the traceback and the output, and the pending and driven threshold sets. The tiles'
+threshold and margin registers return to 0xFFFF. Vectors in flight are lost, and a vector whose output had
+begun is cut short. The SRAM contents are not cleared but are never read before they are written again.
+
+After a core reset both stream sources must restart. The first R beat accepted is beat 0 of row 0 and the
+first z accepted is vector 0. The streams carry no row marker, so a source that does not restart leaves R and
+z misaligned until the next core reset. The tag and slot count from 0 again.
+
+While the core is in reset, its side of the crossing acknowledges every request without capturing it, so
+the ``hclk`` side keeps starting transfers. After the reset the first transfer that reaches the core is
+captured, normally within a few tens of ``clk`` cycles, and the dispatcher starts no vector before that
+arrival. The first vector after a core reset is therefore marked and uses the committed set, never a reset
+value, whatever happened on the bus before.
+
+Bus reset
+---------
+
+``hresetn`` is the AHB-Lite bus reset, deasserted on an ``hclk`` edge. It is used directly, through a buffer
+tree, as the synchronous reset of the ``hclk`` logic and is timed like the other AHB-Lite inputs (1.25 ns).
+It must be low for at least 4 ``hclk`` cycles. It resets the LEVEL registers and the committed set to
+0xFFFF_FFFF, clears STATUS.commit_pending and returns the request toggle to 0. The snapshot register keeps its
+value, and no transfer starts while the reset lasts.
+
+Returning the request to 0 can look like one more request to the core, which may then capture the unchanged
+snapshot once more. Its acknowledge is back on the ``hclk`` side within four ``hclk`` edges of the first edge of
+the reset, a late synchronizer included. The 4-cycle minimum covers this, so the first transfer after the reset starts from a settled
+handshake. The synchronizers themselves have no reset and keep running through either reset.
+
+An address phase in the first ``hclk`` cycle after ``hresetn`` ends is served, and a read there returns the
+reset values. Transfers presented while ``hresetn`` is low are ignored, as the AHB-Lite protocol requires that
+masters issue none.
+
+A bus reset alone does not touch the core. Vectors keep flowing with the set the tiles hold. The first
+transfer after the reset carries the default set, which becomes an arrival and is marked like any other, so
+every vector whose z is accepted 160 or more ``clk`` cycles after ``hresetn`` ends runs with threshold and
+margin 0xFFFF.
+
+Both resets
+-----------
+
+With both resets, each at least its minimum length, in either order and with any overlap, the block ends in
+the same state as after power-up. The first transfer that the core captures after both have ended carries the
+committed set (the default set, unless COMMIT was written since), and the dispatcher waits for it. A core reset alone leaves every register on the bus as it was, and a bus reset alone
+never interrupts the streams.
