@@ -1,0 +1,625 @@
+========================
+Butterfly-MLD interface
+========================
+
+``mld_top`` is the detector as the chip sees it. R rows and z vectors enter as two valid/ready streams on the
+west edge, the detected paths leave on the east edge without backpressure, and an AHB-Lite slave on the north
+edge holds the threshold and margin of each level. ``mld_tile`` is the hardened tile, placed eight times inside
+the top. Everything here is synchronous to the clock named in each table. Formats, arithmetic and the
+reasons behind the figures are in the Butterfly-MLD specification.
+
+
+mld_top
+=======
+
+Ports
+-----
+
+R stream, west edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 8 56
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``r_valid``
+     - in
+     - 1
+     - ``clk``
+     - A beat is on ``r_data``.
+   * - ``r_ready``
+     - out
+     - 1
+     - ``clk``
+     - The block takes the beat at the end of this cycle if ``r_valid`` is high.
+   * - ``r_data``
+     - in
+     - 144
+     - ``clk``
+     - Beat b (0 to 2) of an R row, row bits [144b+143 : 144b].
+
+z stream, west edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 8 56
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``z_valid``
+     - in
+     - 1
+     - ``clk``
+     - A z vector is on ``z_data``.
+   * - ``z_ready``
+     - out
+     - 1
+     - ``clk``
+     - The block takes the vector at the end of this cycle if ``z_valid`` is high.
+   * - ``z_data``
+     - in
+     - 112
+     - ``clk``
+     - z[j] (signed 14-bit) in [14j+13 : 14j], j = 0 to 7.
+
+Output, east edge, to the LLR generator:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 8 56
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``out_valid``
+     - out
+     - 1
+     - ``clk``
+     - A beat is on ``out_data``.
+   * - ``out_tag``
+     - out
+     - 8
+     - ``clk``
+     - The vector's tag, sequence number mod 256 since the last core reset (bit 7 chunk parity, [6:0] index in
+       the chunk).
+   * - ``out_data``
+     - out
+     - 96
+     - ``clk``
+     - Paths 2b ([47:0]) and 2b + 1 ([95:48]) on beat b. A path holds the symbol index of level l in
+       [4(l-1)+3 : 4(l-1)] and its metric in [47:32].
+
+Clocks and resets, north edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 8 56
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock, 909 ps.
+   * - ``rst_n``
+     - in
+     - 1
+     - none
+     - Core reset, active low, asynchronous, at least 8 ``clk`` cycles low.
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - AHB-Lite clock, 2.5 ns, asynchronous to ``clk``.
+   * - ``hresetn``
+     - in
+     - 1
+     - ``hclk``
+     - AHB-Lite bus reset, active low, deasserted on an ``hclk`` edge, at least 4 ``hclk`` cycles low.
+
+AHB-Lite slave, north edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 8 56
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``ahb_hsel``
+     - in
+     - 1
+     - ``hclk``
+     - Slave select.
+   * - ``ahb_haddr``
+     - in
+     - 8
+     - ``hclk``
+     - Byte address. Bits [7:2] select the register.
+   * - ``ahb_htrans``
+     - in
+     - 2
+     - ``hclk``
+     - Transfer type. NONSEQ and SEQ (bit 1 high) are transfers, IDLE and BUSY are not.
+   * - ``ahb_hwrite``
+     - in
+     - 1
+     - ``hclk``
+     - High for a write.
+   * - ``ahb_hsize``
+     - in
+     - 3
+     - ``hclk``
+     - Transfer size. Writes must be words (3'b010).
+   * - ``ahb_hwdata``
+     - in
+     - 32
+     - ``hclk``
+     - Write data, in the data phase.
+   * - ``ahb_hready``
+     - in
+     - 1
+     - ``hclk``
+     - The previous transfer on the bus has completed.
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+     - ``hclk``
+     - Always 1 (no wait states).
+   * - ``ahb_hrdata``
+     - out
+     - 32
+     - ``hclk``
+     - Read data, in the data phase of a read.
+   * - ``ahb_hresp``
+     - out
+     - 1
+     - ``hclk``
+     - Always 0 (OKAY).
+
+Scan, north edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 8 56
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - Scan shift enable and test enable of every clock gate. Low in ``func``.
+   * - ``scan_in``
+     - in
+     - 36
+     - see text
+     - Chain inputs. Tile k uses [4k+3 : 4k], the top's ``clk`` chains [34:32] and its ``hclk`` chain [35].
+   * - ``scan_out``
+     - out
+     - 36
+     - see text
+     - Chain outputs, numbered as ``scan_in``.
+
+In the RTL ``scan_in`` is not read and ``scan_out`` is 0. The chains are stitched after placement.
+
+Timing
+------
+
+Every figure is the time outside the block, from the clock edge at the pin, at SS. Setup uncertainty is 27 ps
+and hold uncertainty 8 ps on both clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 42
+
+   * - Ports
+     - Mode
+     - Budget
+   * - ``r_valid``, ``r_data``, ``z_valid``, ``z_data``
+     - ``func``
+     - input delay 360 ps, driven by a ``BUFx2``
+   * - ``r_ready``, ``z_ready``
+     - ``func``
+     - output delay 360 ps, 4 fF load
+   * - ``out_valid``, ``out_tag``, ``out_data``
+     - ``func``
+     - output delay 410 ps, 4 fF load
+   * - ``ahb_*`` inputs and ``hresetn``
+     - ``func``
+     - input delay 1.25 ns, driven by a ``BUFx2``
+   * - ``ahb_hreadyout``, ``ahb_hrdata``, ``ahb_hresp``
+     - ``func``
+     - output delay 1.25 ns, 8 fF load
+   * - every port
+     - ``shift``
+     - 2.5 ns each way (a quarter of the 10 ns period)
+   * - ``rst_n``
+     - both
+     - asynchronous, bounded to its synchronizer
+
+Streams
+-------
+
+A transfer happens at a ``clk`` edge at which both valid and ready are high. A source raises valid without
+waiting for ready and then holds valid and data unchanged until the transfer. Ready may rise and fall in any
+cycle.
+
+An R row is three beats, beat 0 first. Rows follow one another with no marker, so the block counts beats from
+the last core reset, and the first R beat accepted after it is beat 0 of row 0. A z vector is one beat, and the
+first z accepted after a core reset is vector 0. Vector N is formed from row N and z vector N. The two streams
+are independent: either may run ahead of the other, up to the buffer limits below.
+
+``r_ready`` is low:
+
+- while the core is in reset;
+- while the row being received belongs in the bank that still holds a chunk whose 128 vectors have not all
+  been dispatched (row N goes to bank (N / 128) mod 2);
+- at a third beat, in a cycle in which the R buffer is read.
+
+``z_ready`` is low:
+
+- while the core is in reset;
+- while 256 z vectors wait for dispatch;
+- in a cycle in which the z buffer is read.
+
+At full rate the block needs three R beats and one z vector every four cycles.
+
+Output
+------
+
+Each vector leaves as four beats with ``out_valid`` high in four consecutive cycles, beat 0 first, and with
+``out_tag`` constant over them. The next vector may follow in the next cycle. There is no backpressure, so
+the receiver must take every beat. While ``out_valid`` is low, ``out_data`` and ``out_tag`` hold the values of
+the last beat. Before the first beat after a core reset their value is not specified.
+
+An empty path (no survivor reached level 8 in that position) is sent as metric 0xFFFF with all symbols 0. A
+vector whose list emptied at some level therefore still sends its four beats.
+
+Without contention, the first beat of vector N leaves at most 138 cycles after z N was accepted. A vector is
+in contention when its R row is not complete as its z is accepted, an earlier vector still waits for dispatch,
+the previous dispatch was less than four cycles before, or no threshold set has arrived since a core reset.
+The rate is one vector every four cycles.
+
+Registers
+---------
+
+The AHB-Lite slave has no wait states and never answers with an error. A transfer is taken when ``ahb_hsel``,
+``ahb_htrans[1]`` and ``ahb_hready`` are high at the end of its address phase. Write data is taken in the data
+phase, the cycle after, and the register changes at the edge that ends the data phase. Writes whose
+``ahb_hsize`` is not 3'b010 are ignored, and reads of any size return the whole register. Addresses not in the
+table read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 8 46 20
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+     - Reset
+   * - 0x00
+     - ID
+     - RO
+     - [31:0] 0x4D4C_4400 + M
+     - 0x4D4C_4408
+   * - 0x04
+     - STATUS
+     - RO
+     - [0] commit_pending, [31:1] 0
+     - 0x0000_0000
+   * - 0x08
+     - COMMIT
+     - WO
+     - [0] write 1 to commit, [31:1] ignored. Reads 0.
+     -
+   * - 0x20 + 4(l-1), l = 1 to 8
+     - LEVEL_l
+     - RW
+     - [15:0] threshold, [31:16] margin of level l
+     - 0xFFFF_FFFF
+
+A COMMIT write with bit 0 high copies all eight LEVEL registers, as they stand after every earlier write, into
+the committed set in one ``hclk`` cycle, and sets commit_pending. A COMMIT write with bit 0 low does nothing.
+The committed set is not readable. It resets to 0xFFFF_FFFF in every level and is the only set that crosses to
+the core.
+
+commit_pending is cleared when a transfer of the crossing whose snapshot was taken at an ``hclk`` edge after
+the latest COMMIT is acknowledged by the core. Every vector whose z is accepted 160 or more ``clk`` cycles
+after STATUS has been read with commit_pending 0 uses the latest committed set at all eight levels. Before
+that, each vector still uses one committed set at all eight levels, and the sets are used in commit order,
+though a set may be skipped.
+
+Reset behaviour
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Ports
+     - ``rst_n`` low (core reset)
+     - ``hresetn`` low (bus reset)
+   * - ``r_ready``, ``z_ready``
+     - low, see below
+     - unaffected
+   * - ``out_valid``
+     - low, see below
+     - unaffected
+   * - ``out_data``, ``out_tag``
+     - not specified until the first beat after the reset
+     - unaffected
+   * - ``ahb_hreadyout``, ``ahb_hresp``
+     - 1 and 0, unaffected
+     - 1 and 0
+   * - AHB-Lite transfers
+     - served as usual, registers keep their values
+     - ignored, registers take their reset values
+   * - thresholds used by vectors
+     - the committed set, from the first vector after the reset
+     - the default set (0xFFFF_FFFF), from a vector whose z is accepted 160 ``clk`` cycles after the reset
+
+Let E1 be the first ``clk`` edge at which ``rst_n`` is sampled low and F1 the first at which it is sampled
+high again. ``r_ready``, ``z_ready`` and ``out_valid`` are low in every cycle from E3 on (before E3 they may
+still be high). No R or z beat is accepted before F4, and a beat offered from the cycle after F3 on is taken
+as soon as ready rises. The first R beat taken is beat 0 of row 0 and the first z is vector 0, so both
+sources must restart after a core reset. A source that does not restart misaligns R and z until the next core
+reset. Vectors in flight at the reset are lost, and a vector whose beats had begun stops.
+
+An address phase in the first ``hclk`` cycle after ``hresetn`` ends is served. A read there returns the reset
+values and a write takes effect. Masters issue no transfer while ``hresetn`` is low, and any that is presented
+is ignored.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - Resource
+     - Requests
+     - Outcome
+   * - Path SRAM of a level
+     - a path write and a traceback read in one cycle
+     - The read goes first. The write waits in the SRAM's one-entry buffer and is written in a following
+       cycle. A read of the slot that the buffer holds is served from the buffer. The buffer is always empty
+       again before the next write to that SRAM.
+   * - Path SRAM slot
+     - vector N's read and vector N + 64's write
+     - The read always comes first, at least 150 cycles before the write.
+   * - R buffer
+     - a row write (third beat) and a dispatcher read in one cycle
+     - The read wins. ``r_ready`` is low for that third beat, which is taken in a later cycle. Beats 0 and 1
+       are staged in registers and never meet a read.
+   * - R buffer row
+     - its write and its read
+     - A row is read only after its third beat has been written.
+   * - R buffer bank
+     - a row for a bank that still holds an undispatched chunk
+     - ``r_ready`` stays low until the chunk's last vector has been dispatched.
+   * - z buffer
+     - a z write and a read in one cycle
+     - The read wins and ``z_ready`` is low in that cycle.
+   * - Committed set
+     - a COMMIT and the start of a crossing transfer at one ``hclk`` edge
+     - The transfer carries the set from before the COMMIT. The new set goes with the next transfer, and
+       commit_pending stays set until that transfer is acknowledged.
+   * - Committed set
+     - a LEVEL write or a COMMIT while a transfer runs
+     - The snapshot is taken only when a transfer starts, so the running transfer is unaffected and the write
+       or commit goes with the next transfer.
+   * - LEVEL_l
+     - a write, then a read of the same register in the next transfer
+     - The read returns the new value.
+   * - LEVEL_l
+     - a read, then a write in the next transfer
+     - The read returns the old value.
+   * - LEVEL_l and COMMIT
+     - a LEVEL write, then COMMIT in the next transfer
+     - The committed set includes the write.
+   * - LEVEL_l and COMMIT
+     - COMMIT, then a LEVEL write in the next transfer
+     - The committed set does not include the write.
+   * - STATUS
+     - COMMIT, then a STATUS read in the next transfer
+     - commit_pending reads 1.
+   * - STATUS
+     - a COMMIT at the same edge as an acknowledgement
+     - commit_pending stays set, since that transfer's snapshot was taken before the COMMIT.
+   * - Pending set of the core
+     - an arrival at the edge of a dispatch that takes the mark
+     - The order is free. Either way the vector uses one whole committed set.
+   * - Registers and streams
+     - AHB-Lite traffic during a core reset, or stream traffic during a bus reset
+     - Each side runs as usual.
+
+
+mld_tile
+========
+
+The tile is one tree level. It takes a vector as four beats of two survivor words on ``west_``, and sends its
+eight survivors as four beats on ``east_``, together with their path entries on ``path_``. Every input and
+every output is registered inside the tile. All ports are on ``clk``.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 64
+
+   * - Name
+     - Dir
+     - Width
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - Core clock.
+   * - ``rst_n``
+     - in
+     - 1
+     - Synchronous reset, active low, from the top's reset stage. The tile adds one more stage.
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable and test enable of every clock gate.
+   * - ``scan_in``
+     - in
+     - 4
+     - Chain inputs. Not read in the RTL.
+   * - ``scan_out``
+     - out
+     - 4
+     - Chain outputs. 0 in the RTL.
+   * - ``west_valid``
+     - in
+     - 1
+     - A beat is present.
+   * - ``west_first``
+     - in
+     - 1
+     - The beat is the first of a vector.
+   * - ``west_level``
+     - in
+     - 3
+     - Level minus 1 of the work this tile does on the vector (0 for level 1).
+   * - ``west_tag``
+     - in
+     - 8
+     - The vector's tag.
+   * - ``west_slot``
+     - in
+     - 6
+     - The vector's slot, sequence number mod 64.
+   * - ``west_mark``
+     - in
+     - 1
+     - The vector carries the new-set mark.
+   * - ``west_surv``
+     - in
+     - 256
+     - Parents 2b ([127:0]) and 2b + 1 ([255:128]) on beat b.
+   * - ``west_r``
+     - in
+     - 432
+     - The vector's R row.
+   * - ``east_valid``
+     - out
+     - 1
+     - A beat is present.
+   * - ``east_first``
+     - out
+     - 1
+     - The beat is the first of a vector.
+   * - ``east_level``
+     - out
+     - 3
+     - ``west_level`` + 1, mod 8.
+   * - ``east_tag``, ``east_slot``, ``east_mark``
+     - out
+     - 8, 6, 1
+     - As received on ``west_``.
+   * - ``east_surv``
+     - out
+     - 256
+     - Survivors 2b ([127:0]) and 2b + 1 ([255:128]) on beat b.
+   * - ``east_r``
+     - out
+     - 432
+     - The vector's R row.
+   * - ``path_valid``
+     - out
+     - 1
+     - A path write beat is present.
+   * - ``path_slot``
+     - out
+     - 6
+     - The vector's slot.
+   * - ``path_beat``
+     - out
+     - 3
+     - Beat index b, 0 to 3.
+   * - ``path_entry``
+     - out
+     - 14
+     - Path entries of survivor 2b ([6:0]) and 2b + 1 ([13:7]).
+   * - ``cfg_threshold``
+     - in
+     - 16
+     - Threshold of this tile's level.
+   * - ``cfg_margin``
+     - in
+     - 16
+     - Margin of this tile's level.
+
+Timing
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 42
+
+   * - Ports
+     - Mode
+     - Budget
+   * - ``west_*``, ``cfg_*``, ``rst_n``
+     - ``func``
+     - input delay 350 ps
+   * - ``east_*``, ``path_*``
+     - ``func``
+     - output delay 500 ps
+   * - ``scan_en``
+     - ``func``
+     - constant 0
+   * - every port
+     - ``shift``
+     - 2.5 ns each way
+
+Protocol
+--------
+
+A vector is four consecutive beats with ``west_valid`` high, the first with ``west_first`` high. The context
+(``west_level``, ``west_tag``, ``west_slot``, ``west_mark``) and ``west_r`` are constant over the four beats,
+and the tile samples them at the first. A new vector may start in the cycle after the last beat of the one
+before, or in any later cycle.
+
+If the first beat of a vector is on ``west_`` at edge t, its first beat is on ``east_`` at edge t + 12, and
+its four output beats are consecutive. The ``path_`` beats come in the same cycles as the ``east_`` beats.
+While ``east_valid`` is low, every other ``east_`` output holds the value of the last beat, and the same holds
+for ``path_``. Before the first beat after a reset these values are not specified.
+
+A vector with ``west_mark`` high and every later vector up to the next mark use the ``cfg_`` values present
+while the marked vector is in the tile. ``cfg_`` must be stable from the marked vector's first beat on
+``west_`` until its first beat on ``east_``. A vector that arrives before the marked one keeps the earlier
+values for all its pairs, even when the two vectors overlap in the tile. After reset and before the first
+mark the tile uses 0xFFFF for both threshold and margin.
+
+Reset
+-----
+
+``rst_n`` must be low for at least 4 ``clk`` cycles at the tile's pin. The top delivers at least 7. If it is
+first sampled low at edge T1, the tile's logic takes its reset values at T2 and ``east_valid`` and
+``path_valid`` are low from T2 on. If it is first sampled high at U1, beats on ``west_`` are ignored up to U1,
+and a beat at U2 or later is taken. After a reset the first beat taken must be a first beat. A vector that
+was inside the tile at the reset is lost, and its output stops.
