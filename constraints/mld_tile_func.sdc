@@ -1,0 +1,49 @@
+# mld_tile, functional mode (ps, fF)
+
+# Core clock
+set period 909
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Scan enable
+# Sign-off holds scan_en low in this mode. The layout flow, which sets no
+# SIGNOFF_MODE, leaves it free so that shift paths also get hold repair.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  # functional mode: no shift
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# Port budgets
+# Every tile port is registered inside the tile, so the rest of the cycle
+# belongs to the neighbouring tile or the top logic across the channel.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# West, configuration and reset inputs
+set inputs [get_ports {west_* cfg_* rst_n}]
+set_input_delay {*}$outside -max 350 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+
+# East and path outputs
+set outputs [get_ports {east_* path_*}]
+set_output_delay {*}$outside -max 500 $outputs
+set_output_delay {*}$outside -min 0 $outputs
+
+# Scan ports
+set quarter [expr {$period / 4.0}]
+set scan_inputs [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -max $quarter $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max $quarter [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]

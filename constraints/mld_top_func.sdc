@@ -1,0 +1,100 @@
+# mld_top, functional mode (ps, fF)
+
+# Core clock
+set period 909
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# AHB-Lite clock
+set bus_period 2500
+create_clock -name hclk -period $bus_period [get_ports hclk]
+set_clock_uncertainty -setup 27 [get_clocks hclk]
+set_clock_uncertainty -hold 8 [get_clocks hclk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# SRAMs
+# Their views are typical-only, so they get twice the derate of the cells.
+foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_64x28} {
+  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
+  set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
+}
+
+# Scan enable
+# Sign-off holds scan_en low in this mode. The layout flow, which sets no
+# SIGNOFF_MODE, leaves it free so that shift paths also get hold repair.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  # functional mode: no shift
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+set_load 8 [get_ports ahb_*]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set bus [at_mean_arrival hclk]
+
+# West streams, from channel estimation
+set west_inputs [get_ports {r_valid r_data* z_valid z_data*}]
+set_input_delay {*}$core -max 360 $west_inputs
+set_input_delay {*}$core -min 0 $west_inputs
+set west_outputs [get_ports {r_ready z_ready}]
+set_output_delay {*}$core -max 360 $west_outputs
+set_output_delay {*}$core -min 0 $west_outputs
+
+# East stream, to the LLR generator
+set east_outputs [get_ports out_*]
+set_output_delay {*}$core -max 410 $east_outputs
+set_output_delay {*}$core -min 0 $east_outputs
+
+# AHB-Lite, with its bus reset
+set bus_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready hresetn}]
+set_input_delay {*}$bus -max 1250 $bus_inputs
+set_input_delay {*}$bus -min 0 $bus_inputs
+set bus_outputs [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp}]
+set_output_delay {*}$bus -max 1250 $bus_outputs
+set_output_delay {*}$bus -min 0 $bus_outputs
+
+# Core reset, a quarter of the period like the scan ports
+set_input_delay {*}$core -max [expr {$period / 4.0}] [get_ports rst_n]
+set_input_delay {*}$core -min 0 [get_ports rst_n]
+
+# Scan ports, a quarter of the period of their chain's clock
+# Chains 0 to 34 shift on clk and chain 35 on hclk. scan_en reaches both domains.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 35} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set core_scan_in [get_ports [concat $core_scan_in scan_en]]
+set_input_delay {*}$core -max [expr {$period / 4.0}] $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max [expr {$period / 4.0}] [get_ports $core_scan_out]
+set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
+set bus_scan_in [get_ports {scan_in[35]}]
+set_input_delay {*}$bus -max [expr {$bus_period / 4.0}] $bus_scan_in
+set_input_delay {*}$bus -min 0 $bus_scan_in
+set_input_delay {*}$bus -max [expr {$bus_period / 4.0}] [get_ports scan_en] -add_delay
+set_input_delay {*}$bus -min 0 [get_ports scan_en] -add_delay
+set_output_delay {*}$bus -max [expr {$bus_period / 4.0}] [get_ports {scan_out[35]}]
+set_output_delay {*}$bus -min 0 [get_ports {scan_out[35]}]
+
+# Crossings
+# Each crossing is bounded to one core period from the launching register,
+# whatever the clock latencies, and has no hold check: the receiving side
+# samples it through a synchronizer or only once a synchronized toggle says
+# that it is stable.
+
+# rst_n is asynchronous and enters mld_reset_sync only
+set_max_delay $period -ignore_clock_latency -from [get_ports rst_n]
+# hold of rst_n is not checked: the synchronizer takes it at any time
+set_false_path -hold -from [get_ports rst_n]
