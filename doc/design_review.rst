@@ -1,0 +1,120 @@
+==============================
+Butterfly-MLD design review
+==============================
+
+The plan was checked against concrete cases before the design work: area and pins against the floorplan,
+budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each row below
+is a fault that was shown with a failing case, together with the fix now in the specification and the test or
+run that covers it. R1 to R8 were found in the plan. S1 to S4 were found in the revised threshold and reset
+handling that fixed R1 and R2, before the RTL was written.
+
+A serious fault gives wrong results or loses data without any sign at the ports. A minor one breaks a corner
+of the design, or a setting of M other than 8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The set crossed to ``clk`` once per write, on a toggle. After ``rst_n`` alone the core's set went back to
+       0xFFFF, but after an even number of writes its last-seen toggle matched the ``hclk`` side, so nothing
+       was sent again. The core ran on reset values while the registers read back the programmed ones.
+       ``hresetn`` alone gave the mirror case.
+     - serious
+     - The crossing runs all the time from a snapshot register that has no reset, so both sides agree within
+       a few tens of cycles after any write or reset. After a core reset no vector starts before a set has
+       arrived.
+     - Top testbench, ``+test=core_reset`` and ``+test=bus_reset``: each reset alone in mid-traffic after an
+       even and an odd number of writes, then every vector checked against the model.
+   * - R2
+     - A new set reached all tiles in the same cycle. The 24 or so vectors in flight used old thresholds at
+       some levels and new ones at others, even within one level's merges, at a cycle that depends on the
+       synchronizer. Neither the model nor a gate-level run could predict them.
+     - serious
+     - The set travels with the vectors. The first vector dispatched after a set arrives carries a mark, each
+       tile loads the set when that vector reaches it, and the next mark waits until tile 7 has loaded the
+       last. Every vector uses one set at every level.
+     - Top testbench, ``+test=thresholds``: commits in mid-traffic, each output checked against the model run
+       with the set that the specification gives that vector.
+   * - R3
+     - Traceback read the sixteen path SRAMs as soon as the last tile began to send a vector. Level 8's words
+       are written only with its beats 1 and 3, since the SRAMs have no bit mask, so every path took its last
+       symbol and pointer from the vector 64 slots earlier, or from power-up contents.
+     - serious
+     - The read waits until tile 7's last path word is written or sits in the write buffer, which serves a read
+       of its own slot. The 12 cycles from the last tile to the first beat include this wait.
+     - Top testbench, ``+test=single`` (one vector through an idle pipeline after reset) and
+       ``+test=workload`` (back-to-back vectors), checked path by path.
+   * - R4
+     - ``hresetn`` passed a two-flop synchronizer and a register stage, so the slave stayed in reset for three
+       ``hclk`` edges after the bus had left it. An address phase in that window completed OKAY and was lost,
+       and AHB-Lite cannot refuse one.
+     - serious
+     - ``hresetn`` is used directly as the bus reset, deasserted on an ``hclk`` edge, through a buffer tree, and
+       is timed like the other AHB-Lite inputs (1.25 ns).
+     - Top testbench, ``+test=bus_reset`` (a write and a read in the first cycle after ``hresetn`` ends) and
+       ``+test=both_resets`` (the same with ``rst_n`` held low).
+   * - R5
+     - The tile was sized as if a quarter of its cells were flip-flops. Its units hold about 8,000, a third,
+       so 25,000 cells take about 4,500 um2, and a 52 x 145 um tile would run near 60% utilization instead of
+       52%.
+     - serious
+     - The tile is planned near 56 x 157 um and the outline near 640 x 185 um. The tile is sized from its first
+       synthesis and the outline derived again from it.
+     - The run record of the first tile synthesis: cell area, flip-flops per unit and the core that 52% gives.
+       Not written yet.
+   * - R6
+     - Four R context slots keep a row for a tile latency of 13 cycles at most. At a latency of 15, output beats
+       2 and 3 of vector N carried the R row of vector N + 4 on ``east_r``.
+     - minor
+     - The slot count is ceil((L + M/2 - 1) / (M/2)), set in the package from the tile latency L.
+     - Tile testbench, ``+test=workload``: back-to-back vectors with ``east_r`` checked on every output beat.
+   * - R7
+     - At M = 12 a level's twelve 8-bit path entries (96 bits) do not fit in two 28-bit words at one address.
+       At M = 4 the R stream's three beats a row allow one vector every three cycles, not two.
+     - minor
+     - At M = 12 each level takes two addresses in each of its SRAMs and the slot is the sequence number
+       mod 32. The M = 4 rate is stated as one vector every three cycles.
+     - The model and the testbenches take M from the package. No run covers M other than 8.
+   * - R8
+     - The top's ``hclk`` chain (about 300 flip-flops) cannot come within 10% of a mean that includes the top's
+       ``clk`` chains (about 600 each), and no chain may mix clocks.
+     - minor
+     - The 10% rule applies to the chains of one clock at one level.
+     - The chain check in the placement check script (``scripts/check_floorplan.py``), and the scan shift
+       simulation, which is not built yet.
+   * - S1
+     - A set committed while the block was idle waited behind a default set that had arrived earlier, because
+       a new set was taken only after tile 7 had loaded the last one. The first 40 and more vectors after
+       traffic started ran on the defaults.
+     - serious
+     - Each newly arrived set replaces the one waiting until a vector is marked. Arrivals are held back only
+       from that dispatch until tile 7 has loaded the set.
+     - Top testbench, ``+test=idle_config``.
+   * - S2
+     - One ``cfg_`` register per tile cannot serve two vectors that overlap in the tile. With the margin applied
+       at the output, vector A's margin came from the register after vector B's first pair had loaded B's set.
+     - serious
+     - Threshold and margin are both applied where each pair is ordered, with the margin limit kept as a
+       running minimum, so one register loaded with the marked vector's first pair serves both vectors.
+     - Tile testbench, ``+test=marks``, and top testbench, ``+test=thresholds``.
+   * - S3
+     - A core reset in mid-traffic, with a source that carries on where it was, leaves R and z misaligned, and
+       an R source stopped inside a row shifts every later row by one or two beats. The streams carry no
+       marker to recover from.
+     - serious
+     - The specification requires both sources to restart after a core reset. The first R beat accepted is
+       beat 0 of row 0 and the first z is vector 0.
+     - Top testbench, ``+test=core_reset``.
+   * - S4
+     - The continuous crossing copied the LEVEL registers as they stood, so a snapshot taken while software
+       was writing them could carry some levels old and some new.
+     - serious
+     - A COMMIT write copies all eight LEVEL registers into a committed set in one ``hclk`` cycle, and the
+       crossing takes only that set. ``hresetn`` sets it to the defaults.
+     - Top testbench, ``+test=thresholds``, which also checks that LEVEL writes without a commit change nothing.
