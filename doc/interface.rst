@@ -249,12 +249,16 @@ and hold uncertainty 8 ps on both clocks.
    * - ``ahb_hreadyout``, ``ahb_hrdata``, ``ahb_hresp``
      - ``func``
      - output delay 1.25 ns, 8 fF load
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - ``func``
+     - a quarter of the period of the chain's clock each way, ``scan_en`` held at 0
    * - every port
      - ``shift``
      - 2.5 ns each way (a quarter of the 10 ns period)
    * - ``rst_n``
      - both
-     - asynchronous, bounded to its synchronizer
+     - asynchronous, input delay a quarter of the ``clk`` period and at most one period to its synchronizer,
+       no hold check
 
 Streams
 -------
@@ -589,9 +593,9 @@ Timing
    * - ``east_*``, ``path_*``
      - ``func``
      - output delay 500 ps
-   * - ``scan_en``
+   * - ``scan_en``, ``scan_in``, ``scan_out``
      - ``func``
-     - constant 0
+     - a quarter of the period each way, ``scan_en`` held at 0
    * - every port
      - ``shift``
      - 2.5 ns each way

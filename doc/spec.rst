@@ -327,8 +327,8 @@ are live. The R context keeps each vector's row for 12 + 4 - 1 = 15 cycles, from
 output beat has carried it out on ``east_r``, which four slots of four cycles cover.
 
 Each tile has its own threshold and margin register. A vector that carries the new-set mark loads it from
-``cfg_`` when its first pair reaches the stage that orders the pairs, and every pair from that one on uses the new
-values. Threshold and margin are both applied at that stage, the margin as the running limit, so one register
+``cfg_`` when its first pair reaches the stage that orders the pairs, and every pair from that one on uses the
+new values. Threshold and margin are both applied at that stage, the margin as the running limit, so one register
 pair serves two vectors that overlap in the tile: the older vector's pairs have all passed the stage before
 the marked vector's first pair reaches it. After reset the register holds 0xFFFF for both. Clock gates also
 sit on the held lists, the R context slots and the pipeline stages, which idle whenever no pair is present.
@@ -598,9 +598,9 @@ buses of the top.
 
 The only signals between ``clk`` and ``hclk`` are the crossing's request and acknowledge toggles, each into
 a two-flop synchronizer, and the snapshot bus. The snapshot bus gets a maximum delay of one ``clk`` period
-without clock skew, because it is stable for at least two ``clk`` cycles before it is captured. ``rst_n`` is
-asynchronous and goes only to its synchronizer, so its path from the port to the synchronizer's first flop gets a maximum delay of one ``clk`` period
-instead of a clock edge.
+without clock latency and no hold check, because it is stable for at least two ``clk`` cycles before it is
+captured. ``rst_n`` is asynchronous and goes only to its synchronizer. Its path from the port gets a maximum
+delay of one ``clk`` period and no hold check, since the synchronizer may take it at any time.
 
 Port budgets
 ------------
@@ -627,6 +627,9 @@ Port budgets
    * - tile ``east_*``, ``path_*``
      - 500 ps
      - 382 ps
+   * - scan ports in ``func``
+     - a quarter of their clock's period
+     -
    * - every port in ``shift``
      - 2.5 ns each way (a quarter of the period)
      -
@@ -732,9 +735,8 @@ Saturation
 
 The metric saturates at 0xFFFF, and a saturated child never passes a threshold. A slot saturates to
 [-8192, 8191]. The extremes fit the stated widths: T[k] stays within 30,720 of 0 in 16 bits and e within
-38,912 in 17 bits.
-A threshold of 0xFFFF removes only saturated children, and a margin of 0xFFFF removes nothing, so the reset
-values of the LEVEL registers leave the plain M-algorithm.
+38,912 in 17 bits. A threshold of 0xFFFF removes only saturated children, and a margin of 0xFFFF removes
+nothing, so the reset values of the LEVEL registers leave the plain M-algorithm.
 
 Chunks and banks
 ----------------
@@ -785,9 +787,9 @@ again. The top's logic is in reset from E3 until F3 and the tiles' logic from E4
 ``z_ready`` and ``out_valid`` are low in every cycle from E3 on (before E3 they may still be high), and
 neither stream accepts a beat before edge F4.
 
-``rst_n`` must be low for at least 8 ``clk`` cycles. A shorter pulse can fall between edges or be lost in the
-synchronizer, and 8 cycles give every register, including those behind a clock gate, several edges in reset
-after the four stages of the reset path.
+``rst_n`` must be low for at least 8 ``clk`` cycles. The synchronizer may resolve a change one edge late,
+and 8 cycles still give every register, including those behind a clock gate, several edges in reset after
+the four stages of the reset path. The top's reset stage and the tiles' stages see at least 7 cycles.
 
 A core reset clears the R and z buffers' pointers, the dispatcher's counters, the vectors in flight, the path
 memory's write buffers, the traceback and the output, and the pending and driven threshold sets. The tiles'
@@ -798,11 +800,11 @@ After a core reset both stream sources must restart. The first R beat accepted i
 first z accepted is vector 0. The streams carry no row marker, so a source that does not restart leaves R and
 z misaligned until the next core reset. The tag and slot count from 0 again.
 
-While the core is in reset, its side of the crossing acknowledges every request without capturing it, so
-the ``hclk`` side keeps starting transfers. After the reset the first transfer that reaches the core is
-captured, normally within a few tens of ``clk`` cycles, and the dispatcher starts no vector before that
-arrival. The first vector after a core reset is therefore marked and uses the committed set, never a reset
-value, whatever happened on the bus before.
+While the core is in reset, its acknowledge follows the synchronized request and nothing is captured, so
+the ``hclk`` side keeps starting transfers and notices nothing. STATUS.commit_pending clears as usual. After
+the reset the first request toggle that reaches the core is captured, normally within a few tens of ``clk``
+cycles, and the dispatcher starts no vector before that arrival. The first vector after a core reset is
+therefore marked and uses the committed set, never a reset value, whatever happened on the bus before.
 
 Bus reset
 ---------
@@ -814,9 +816,10 @@ It must be low for at least 4 ``hclk`` cycles. It resets the LEVEL registers and
 value, and no transfer starts while the reset lasts.
 
 Returning the request to 0 can look like one more request to the core, which may then capture the unchanged
-snapshot once more. Its acknowledge is back on the ``hclk`` side within four ``hclk`` edges of the first edge of
-the reset, a late synchronizer included. The 4-cycle minimum covers this, so the first transfer after the reset starts from a settled
-handshake. The synchronizers themselves have no reset and keep running through either reset.
+snapshot once more. The core settles within a few ``clk`` cycles, and its last acknowledge has passed the ``hclk``
+synchronizer by the fourth ``hclk`` edge of the reset, even when the synchronizer resolves late. The 4-cycle
+minimum therefore lets the first transfer after the reset start from a settled handshake. The synchronizers
+have no reset and keep running through either reset.
 
 An address phase in the first ``hclk`` cycle after ``hresetn`` ends is served, and a read there returns the
 reset values. Transfers presented while ``hresetn`` is low are ignored, as the AHB-Lite protocol requires that
@@ -832,5 +835,5 @@ Both resets
 
 With both resets, each at least its minimum length, in either order and with any overlap, the block ends in
 the same state as after power-up. The first transfer that the core captures after both have ended carries the
-committed set (the default set, unless COMMIT was written since), and the dispatcher waits for it. A core reset alone leaves every register on the bus as it was, and a bus reset alone
-never interrupts the streams.
+committed set (the default set, unless COMMIT was written since), and the dispatcher waits for it. A core
+reset alone leaves every register on the bus as it was, and a bus reset alone never interrupts the streams.
