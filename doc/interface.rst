@@ -380,7 +380,8 @@ Reset behaviour
      - ignored, registers take their reset values
    * - thresholds used by vectors
      - the committed set, from the first vector after the reset
-     - the default set (0xFFFF_FFFF), from a vector whose z is accepted 160 ``clk`` cycles after the reset
+     - the default set (0xFFFF_FFFF), for every vector whose z is accepted 160 or more ``clk`` cycles after the
+       reset ends
 
 Let E1 be the first ``clk`` edge at which ``rst_n`` is sampled low and F1 the first at which it is sampled
 high again. ``r_ready``, ``z_ready`` and ``out_valid`` are low in every cycle from E3 on (before E3 they may
