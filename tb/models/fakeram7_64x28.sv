@@ -1,0 +1,27 @@
+// Behavioural model of the kit macro fakeram7_64x28, for simulation only
+module fakeram7_64x28 (
+  output logic [27:0] rd_out,
+  input  logic [5:0] addr_in,
+  input  logic        we_in,
+  input  logic [27:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  logic [27:0] memory [64];
+
+  // A read returns the old word, also on a write. Without ce_in the output is unknown.
+  always_ff @(posedge clk) begin
+    if (ce_in === 1'b1) begin
+      rd_out <= memory[addr_in];
+      if (we_in === 1'b1) begin
+        memory[addr_in] <= wd_in;
+      end else if (we_in !== 1'b0) begin
+        memory[addr_in] <= 'x;
+      end
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
