@@ -1,0 +1,100 @@
+{
+  "top": "mld_top",
+  "files": [
+    "rtl/mld_pkg.sv",
+    "rtl/mld_clock_gate.sv",
+    "rtl/mld_regfile.sv",
+    "rtl/mld_slicer.sv",
+    "rtl/mld_metric.sv",
+    "rtl/mld_residual.sv",
+    "rtl/mld_sorter.sv",
+    "rtl/mld_rctx.sv",
+    "rtl/mld_tile_ctrl.sv",
+    "rtl/mld_tile.sv",
+    "rtl/mld_sync.sv",
+    "rtl/mld_reset_sync.sv",
+    "rtl/mld_sram_256x64.sv",
+    "rtl/mld_sram_256x128.sv",
+    "rtl/mld_sram_64x28.sv",
+    "rtl/mld_rbuf.sv",
+    "rtl/mld_zbuf.sv",
+    "rtl/mld_dispatch.sv",
+    "rtl/mld_pathmem.sv",
+    "rtl/mld_traceback.sv",
+    "rtl/mld_out.sv",
+    "rtl/mld_ahb_regs.sv",
+    "rtl/mld_cfg_cdc.sv",
+    "rtl/mld_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "mld_top_tb",
+    "files": [
+      "tb/mld_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/top"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=special",
+      "+test=chunks",
+      "+test=thresholds",
+      "+test=idle_config",
+      "+test=core_reset",
+      "+test=bus_reset",
+      "+test=both_resets",
+      "+test=single"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/mld_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128",
+    "fakeram7_64x28",
+    "mld_tile"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/top/settings.tcl",
+    "sdc": [
+      "constraints/mld_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_latency_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
