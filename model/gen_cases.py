@@ -2,6 +2,8 @@
 """Generates the tile and top test cases in tests/cases from the reference model."""
 
 import argparse
+import concurrent.futures
+import functools
 import math
 import random
 import sys
@@ -132,6 +134,14 @@ def write_readme(folder, text):
 
 # Tile cases
 
+class ThresholdSet(NamedTuple):
+    thresholds: list
+    margins: list
+
+
+OPEN_SET = ThresholdSet([OPEN] * 8, [OPEN] * 8)
+
+
 class TileVector(NamedTuple):
     level_index: int
     parents: list
@@ -185,14 +195,20 @@ def write_tile_case(root, name, vectors, readme, tag_offset=0):
     return len(vectors)
 
 
-def detector_lists(rng, count, kind="well", noise=(0.05, 0.3), thresholds=None, margins=None):
-    """(level index, parents entering that level, R row) taken from detector runs."""
-    thresholds = thresholds or [OPEN] * 8
-    margins = margins or [OPEN] * 8
+def detector_list(rng, level_index, kind="well", noise=(0.05, 0.3), chosen=None):
+    """Parents entering one level of a detector run, with the run's R row."""
+    chosen = chosen or OPEN_SET
+    channel = make_channel(rng, kind, rng.uniform(*noise))
+    levels = model.detect_levels(channel.row, channel.z, chosen.thresholds, chosen.margins, M)
+    return levels[level_index].parents, channel.row
+
+
+def detector_lists(rng, count, kind="well", noise=(0.05, 0.3), chosen=None):
+    """(level index, parents, R row) taken from detector runs at random levels."""
     lists = []
     for _ in range(count):
         channel = make_channel(rng, kind, rng.uniform(*noise))
-        levels = model.detect_levels(channel.row, channel.z, thresholds, margins, M)
+        levels = model.detect_levels(channel.row, channel.z, *(chosen or OPEN_SET), M)
         level_index = rng.randrange(8)
         lists.append((level_index, levels[level_index].parents, channel.row))
     return lists
@@ -243,8 +259,8 @@ def random_parents(rng, row, level_index):
     return parents
 
 
-def log_uniform(rng):
-    return min(OPEN, int(2 ** rng.uniform(0, 16.1)))
+def log_uniform(rng, low=0.0):
+    return min(OPEN, int(2 ** rng.uniform(low, 16.1)))
 
 
 def random_cfg(rng):
@@ -252,10 +268,10 @@ def random_cfg(rng):
     if choice < 0.25:
         return OPEN, OPEN
     if choice < 0.5:
-        return log_uniform(rng), OPEN
+        return log_uniform(rng, 6.0), OPEN
     if choice < 0.75:
         return OPEN, log_uniform(rng)
-    return log_uniform(rng), log_uniform(rng)
+    return log_uniform(rng, 6.0), log_uniform(rng)
 
 
 def segments(rng, count, shortest=4, longest=30):
@@ -295,11 +311,22 @@ def tile_random(rng):
     return apply_cfg(vectors, starts, settings)
 
 
+def moderate_cfg(rng):
+    """A level's pair from the workload set, sometimes doubled."""
+    pruning = workload_set()
+    level = rng.randrange(8)
+    return (min(OPEN, pruning.thresholds[level] * rng.choice([1, 2])),
+            min(OPEN, pruning.margins[level] * rng.choice([1, 2])))
+
+
 def tile_back_to_back(rng):
-    real = detector_lists(rng, 300, noise=(0.05, 0.4))
-    vectors = [TileVector(n % 8, *pick[1:]) for n, pick in enumerate(real)]
+    vectors = []
+    for n in range(300):
+        parents, row = detector_list(rng, n % 8, noise=(0.05, 0.4))
+        vectors.append(TileVector(n % 8, parents, row))
     starts = segments(rng, len(vectors), 4, 40)
-    settings = [random_cfg(rng) for _ in starts]
+    settings = [rng.choice([(OPEN, OPEN), moderate_cfg(rng), moderate_cfg(rng), random_cfg(rng)])
+                for _ in starts]
     return apply_cfg(vectors, starts, settings)
 
 
@@ -311,6 +338,230 @@ def tile_ill_conditioned(rng):
     return apply_cfg(vectors, starts, settings)
 
 
+def child_metrics(parents, row, level_index):
+    """Metric of the child of every non-empty parent in every state, None for an empty parent."""
+    level = level_index + 1
+    rii, column = model.level_column(row, level)
+    table = model.symbol_table(rii)
+    return [None if model.is_empty(parent) else
+            [model.expand(parent, state, level, rii, column, table)[0].metric for state in range(4)]
+            for parent in parents]
+
+
+def shift_metrics(parents, delta, only=None):
+    shifted = []
+    for p, parent in enumerate(parents):
+        if model.is_empty(parent) or (only is not None and p != only):
+            shifted.append(parent)
+        else:
+            shifted.append(parent._replace(metric=max(0, min(0xFFFE, parent.metric + delta))))
+    return shifted
+
+
+def empty_word(rng):
+    if rng.random() < 0.5:
+        return model.EMPTY
+    return model.Survivor(OPEN, tuple(rng.randrange(-8192, 8192) for _ in range(8)))
+
+
+def with_diagonal(row, level_index, value):
+    changed = list(row)
+    changed[model.COLUMN_START[7 - level_index]] = value
+    return changed
+
+
+def tile_saturate(rng):
+    vectors = []
+    for n in range(200):
+        level_index = rng.randrange(8)
+        style = n % 5
+        if style == 0:
+            parents, row = detector_list(rng, level_index, noise=(0.1, 0.5))
+            parents = [parent._replace(metric=0xFFFF - rng.randrange(1, 4000)) if not model.is_empty(parent)
+                       else parent for parent in parents]
+        elif style == 1:
+            # land one child of each parent on 0xFFFE (passes an open threshold) or 0xFFFF (never passes)
+            parents, row = detector_list(rng, level_index, noise=(0.1, 1.0))
+            metrics = child_metrics(parents, row, level_index)
+            tuned = []
+            for parent, children in zip(parents, metrics):
+                if children is None:
+                    tuned.append(parent)
+                    continue
+                growth = children[rng.randrange(4)] - parent.metric
+                target = rng.choice([0xFFFE, 0xFFFE, 0xFFFF])
+                tuned.append(parent._replace(metric=max(0, min(0xFFFE, target - growth))))
+            parents = tuned
+        elif style == 2:
+            row = [rng.choice([-2048, R_MAX, rng.randrange(-2048, 2048)]) for _ in range(model.R_ENTRIES)]
+            parents = [model.Survivor(rng.randrange(0, 3000),
+                                      tuple(rng.choice([-8192, Z_MAX, rng.randrange(-8192, 8192)])
+                                            for _ in range(8))) for _ in range(M)]
+        elif style == 3:
+            row = with_diagonal(random_row(rng), level_index, rng.choice([1, 3, R_MAX, -2048]))
+            parents = [model.Survivor(rng.randrange(0, 60000),
+                                      (rng.choice([-8192, Z_MAX]),) + tuple(rng.randrange(-8192, 8192)
+                                                                            for _ in range(7)))
+                       for _ in range(M)]
+        else:
+            row = random_row(rng)
+            parents = random_parents(rng, row, level_index)
+        vectors.append(TileVector(level_index, parents, row))
+    starts = list(range(0, 200, 20))
+    settings = [(OPEN, OPEN), (OPEN, 0x8000), (0xFFFE, OPEN), (OPEN, 0xFFFE), (OPEN, 0xF000),
+                (OPEN, OPEN), (0xFFFE, 0x7FFF), (OPEN, 1), (0x8000, OPEN), (OPEN, OPEN)]
+    return apply_cfg(vectors, starts, settings)
+
+
+def tile_empty_parents(rng):
+    patterns = [0x00, 0x01, 0x80, 0x55, 0xAA, 0x0F, 0xF0, 0x7F, 0xFE, 0x81, 0x18, 0xFF, 0x02, 0x40]
+    vectors = []
+    for n in range(200):
+        level_index = rng.randrange(8)
+        if n % 2:
+            parents, row = detector_list(rng, level_index, noise=(0.05, 0.5))
+        else:
+            row = random_row(rng)
+            parents = random_parents(rng, row, level_index)
+        mask = patterns[n % len(patterns)] if n < 3 * len(patterns) else rng.getrandbits(M)
+        filled = []
+        for p, parent in enumerate(parents):
+            if not mask >> p & 1:
+                filled.append(empty_word(rng))
+            elif model.is_empty(parent):
+                filled.append(model.Survivor(rng.randrange(0, 5000), tuple(random_slot(rng) for _ in range(8))))
+            else:
+                filled.append(parent)
+        vectors.append(TileVector(level_index, [word._replace(slots=tuple(max(-8192, min(Z_MAX, x))
+                                                                         for x in word.slots))
+                                                for word in filled], row))
+    starts = segments(rng, len(vectors), 20, 50)
+    settings = [(OPEN, OPEN)] + [random_cfg(rng) for _ in starts[1:]]
+    return apply_cfg(vectors, starts, settings)
+
+
+def tile_none_pass(rng):
+    vectors = []
+    settings = []
+    for group in range(15):
+        style = group % 5
+        if style == 0:
+            settings.append((0, OPEN))
+        elif style == 1:
+            settings.append((1, rng.choice([OPEN, 0])))
+        elif style == 4:
+            settings.append((16, OPEN))
+        else:
+            settings.append((rng.randrange(3000, 9000), OPEN))
+        threshold = settings[-1][0]
+        for n in range(10):
+            level_index = rng.randrange(8) if style != 1 else rng.choice([0, 0, rng.randrange(8)])
+            noise = (0.0, 0.0) if style == 1 else (0.3, 2.0) if style == 4 else (0.05, 0.5)
+            parents, row = detector_list(rng, level_index, noise=noise)
+            metrics = child_metrics(parents, row, level_index)
+            states = sorted(min(children[state] for children in metrics if children is not None)
+                            for state in range(4)) if any(metrics) else []
+            if states and style == 2:
+                # the smallest child lands on the threshold (none pass) or one below it
+                parents = shift_metrics(parents, threshold - states[0] - (n % 2))
+            elif states and style == 3:
+                # some states pass, the others get nothing
+                parents = shift_metrics(parents, threshold - states[1 + n % 3])
+            vectors.append(TileVector(level_index, parents, row))
+    return apply_cfg(vectors, list(range(0, 150, 10)), settings)
+
+
+def tile_rii_nonpositive(rng):
+    vectors = []
+    for n in range(200):
+        level_index = rng.randrange(8)
+        if n % 5 < 3:
+            parents, row = detector_list(rng, level_index, noise=(0.0, 0.5))
+        else:
+            row = random_row(rng)
+            parents = random_parents(rng, row, level_index)
+        original = row[model.COLUMN_START[7 - level_index]]
+        value = [0, 0, -1, -rng.randrange(2, 300), -2048, -abs(original)][n % 6]
+        row = with_diagonal(row, level_index, value)
+        table = model.symbol_table(value)
+        edited = []
+        for parent in parents:
+            if model.is_empty(parent) or rng.random() < 0.5:
+                edited.append(parent)
+                continue
+            boundary = table[rng.randrange(16)] if value else 0
+            slot0 = max(-8192, min(Z_MAX, boundary + rng.choice([-1, 0, 0, 1])))
+            edited.append(parent._replace(slots=(slot0,) + parent.slots[1:]))
+        vectors.append(TileVector(level_index, edited, row))
+    starts = segments(rng, len(vectors), 20, 50)
+    settings = [(OPEN, OPEN)] + [random_cfg(rng) for _ in starts[1:]]
+    return apply_cfg(vectors, starts, settings)
+
+
+def tune_to_limit(parents, row, level_index, threshold, margin, offset):
+    """Moves one non-best parent so that one of its children sits at the margin limit plus offset."""
+    level = level_index + 1
+    survivors, entries = model.tile_level(parents, row, level, threshold, OPEN, M)
+    kept = [(word.metric, entry.parent) for word, entry in zip(survivors, entries) if not model.is_empty(word)]
+    if len(kept) < 2:
+        return parents
+    best_metric, best_parent = min(kept)
+    others = [(metric, p) for metric, p in kept if p != best_parent]
+    if not others:
+        return parents
+    metric, p = others[len(others) // 2]
+    limit = min(OPEN, best_metric + margin)
+    return shift_metrics(parents, limit + offset - metric, only=p)
+
+
+def tile_margin(rng):
+    settings = [(OPEN, 0), (OPEN, 1), (OPEN, 16), (OPEN, 100), (OPEN, 500), (OPEN, 2000), (4000, 300),
+                (OPEN, 0x7FFF), (OPEN, 0xFFFE), (OPEN, OPEN), (OPEN, 0), (2500, 0), (OPEN, 50), (OPEN, 250),
+                (OPEN, 1000), (6000, 1500), (OPEN, 0x7FFF), (OPEN, 3), (OPEN, 8000), (OPEN, 0)]
+    vectors = []
+    for group, (threshold, margin) in enumerate(settings):
+        for n in range(12):
+            level_index = rng.randrange(1, 8)
+            parents, row = detector_list(rng, level_index, noise=(0.05, 0.6))
+            if n % 4 == 0:
+                source = rng.randrange(M)
+                if not model.is_empty(parents[source]):
+                    parents = list(parents)
+                    parents[rng.randrange(M)] = parents[source]
+            if margin >= 0x7FFF:
+                parents = shift_metrics(parents, rng.randrange(0xE000, 0xF800))
+            elif 0 < margin and n % 4 != 0:
+                parents = tune_to_limit(parents, row, level_index, threshold, margin, n % 2)
+            vectors.append(TileVector(level_index, parents, row))
+    return apply_cfg(vectors, list(range(0, 240, 12)), settings)
+
+
+def tile_mark_overlap(rng):
+    changes = [((OPEN, OPEN), (OPEN, 0)), ((OPEN, 0x4000), (OPEN, 8)), ((OPEN, 0), (OPEN, OPEN)),
+               ((OPEN, OPEN), (64, OPEN)), ((300, OPEN), (OPEN, OPEN)), ((OPEN, 3000), (OPEN, 1))]
+    vectors = []
+    settings = []
+    for group in range(20):
+        old, new = changes[group % len(changes)]
+        settings += [old, new]
+        for n in range(8):
+            level_index = rng.randrange(2, 8)
+            parents, row = detector_list(rng, level_index, noise=(0.1, 0.6))
+            vectors.append(TileVector(level_index, parents, row))
+    return apply_cfg(vectors, list(range(0, 160, 4)), settings)
+
+
+def tile_levels_mixed(rng):
+    order = list(range(8)) * 8 + list(range(7, -1, -1)) * 8 + [rng.randrange(8) for _ in range(112)]
+    vectors = []
+    for level_index in order:
+        parents, row = detector_list(rng, level_index, noise=(0.05, 0.5), chosen=workload_set())
+        vectors.append(TileVector(level_index, parents, row))
+    starts = segments(rng, len(vectors), 16, 32)
+    settings = [(OPEN, OPEN) if index % 2 else moderate_cfg(rng) for index in range(len(starts))]
+    return apply_cfg(vectors, starts, settings)
+
+
 TILE_CASES = {
     "random": (tile_random, "Random tile vectors at random levels, half with parent lists from detector runs "
                             "and half with random lists (ties, empties, duplicates, slicer boundaries), random "
@@ -319,18 +570,27 @@ TILE_CASES = {
                                         "in turn 0..7, lists from detector runs, random sets."),
     "ill_conditioned": (tile_ill_conditioned, "Lists from detector runs on ill-conditioned channels, noise from "
                                               "clean to heavy, random sets."),
+    "saturate": (tile_saturate, "Metric saturation (parents near 0xFFFF, children landing on exactly 0xFFFE and "
+                                "0xFFFF), sat14 of the slots against full-range R columns, slot 0 at the rails, "
+                                "and margin limits that saturate."),
+    "empty_parents": (tile_empty_parents, "Empty parents in fixed and random patterns, from none to all M, half "
+                                          "of them with nonzero slots (a parent is empty by its metric alone)."),
+    "none_pass": (tile_none_pass, "Levels where nothing passes: threshold 0 and 1, the smallest child exactly "
+                                  "at the threshold or one below, states left without candidates, and noisy "
+                                  "lists under a threshold of 16."),
+    "rii_nonpositive": (tile_rii_nonpositive, "R[i][i] of the level set to 0, -1, small negative, -2048 and minus "
+                                              "itself, with slot 0 on and next to the decision values."),
+    "margin": (tile_margin, "Margin rule: margins 0, 1 and larger, children exactly at the limit and one above "
+                            "it, tied parents, and limits that saturate at 0xFFFF."),
+    "mark_overlap": (tile_mark_overlap, "Send back to back. Marks every four vectors, so every marked vector "
+                                        "follows an old-set vector directly, and the new margin or threshold is "
+                                        "far smaller (or far larger) than the old."),
+    "levels_mixed": (tile_levels_mixed, "Levels ascending 0..7, descending and random from vector to vector "
+                                        "(level index 7 wraps to 0 on east), lists from pruned detector runs."),
 }
 
 
 # Top cases
-
-class ThresholdSet(NamedTuple):
-    thresholds: list
-    margins: list
-
-
-OPEN_SET = ThresholdSet([OPEN] * 8, [OPEN] * 8)
-
 
 def write_top_case(root, name, channels, sets, readme):
     folder = root / "top" / name
@@ -367,41 +627,138 @@ def pruning_set(rng, count=300, noise=(0.1, 0.25), metric_fraction=0.7, gap_frac
     return ThresholdSet(thresholds, margins)
 
 
-def top_workload(rng):
-    programmed = pruning_set(random.Random(77))
-    channels = [make_channel(rng, "well", rng.uniform(0.1, 0.25)) for _ in range(1280)]
-    return channels, [programmed]
+@functools.lru_cache(maxsize=None)
+def workload_set():
+    return pruning_set(random.Random(77))
 
+
+def top_workload(rng):
+    channels = [make_channel(rng, "well", rng.uniform(0.1, 0.25)) for _ in range(1280)]
+    return channels, [workload_set()]
+
+
+def top_random(rng):
+    channels = []
+    for n in range(400):
+        style = n % 10
+        if style < 5:
+            channels.append(make_channel(rng, "ill", 10 ** rng.uniform(-1.3, 0.5)))
+        elif style < 8:
+            channels.append(make_channel(rng, "well", rng.uniform(0.5, 3.0)))
+        else:
+            channels.append(make_channel(rng, rng.choice(["well", "ill"]), rng.uniform(0.1, 1.0), full_range=True))
+    return channels, [OPEN_SET]
+
+
+def nonpositive_diagonal(rng):
+    """R[i][i] <= 0 at one or two levels, z mostly from the changed R so that some paths survive."""
+    upper = well_conditioned_channel(rng)
+    scale = channel_scale(upper)
+    matrix = quantize(upper, scale)
+    changed = [list(line) for line in matrix]
+    for dimension in rng.sample(range(8), rng.randint(1, 2)):
+        changed[dimension][dimension] = rng.choice([0, 0, -1, -rng.randrange(2, 40), -rng.randrange(40, 300),
+                                                    -2048, -matrix[dimension][dimension]])
+    symbols = [rng.randrange(16) for _ in range(8)]
+    source = changed if rng.random() < 0.75 else matrix
+    z = transmit(rng, source, symbols, rng.uniform(0.0, 0.3) * scale)
+    return Channel(model.r_row_from_matrix(changed), z, symbols)
+
+
+def saturating_channel(rng):
+    """Mostly ill-conditioned R at full range (slots saturate on surviving paths), else R and z at the rails."""
+    if rng.random() < 0.75:
+        return make_channel(rng, "ill", rng.uniform(0.0, 0.5), full_range=True)
+    matrix = [[rng.choice([-2048, R_MAX, rng.randrange(-2048, 2048)]) if j >= i else 0 for j in range(8)]
+              for i in range(8)]
+    z = [rng.choice([-8192, Z_MAX, rng.randrange(-8192, 8192)]) for _ in range(8)]
+    return Channel(model.r_row_from_matrix(matrix), z, [0] * 8)
+
+
+SPECIAL_SET = ThresholdSet([OPEN, OPEN, 0xC000, OPEN, 0xA000, OPEN, OPEN, 0x9000],
+                           [OPEN, OPEN, OPEN, 0, OPEN, 0x6000, OPEN, OPEN])
+
+
+def top_special(rng):
+    styles = ["rii", "empty", "saturate", "plain"] * 100
+    rng.shuffle(styles)
+    channels = []
+    for style in styles:
+        if style == "rii":
+            channels.append(nonpositive_diagonal(rng))
+        elif style == "empty":
+            channels.append(make_channel(rng, "well", 10 ** rng.uniform(0.5, 1.8)))
+        elif style == "saturate":
+            channels.append(saturating_channel(rng))
+        else:
+            channels.append(make_channel(rng, "well", rng.uniform(0.05, 0.3)))
+    return channels, [SPECIAL_SET]
+
+
+def top_thresholds(rng):
+    pruning = workload_set()
+    tight = pruning_set(random.Random(78), metric_fraction=0.3, gap_fraction=0.2)
+    margin_only = ThresholdSet([OPEN] * 7 + [2 * pruning.thresholds[7]], [margin // 2 for margin in pruning.margins])
+    channels = [make_channel(rng, "well", rng.uniform(0.05, 0.6)) for _ in range(400)]
+    return channels, [OPEN_SET, pruning, tight, margin_only]
+
+
+def top_chunks(rng):
+    channels = [make_channel(rng, "well", rng.uniform(0.05, 0.5)) for _ in range(384)]
+    return channels, [OPEN_SET]
+
+
+OPEN_FIRST = "Set 0 is the reset default (all ones), so the testbench needs to program nothing before the first vector."
 
 TOP_CASES = {
     "workload": (top_workload, "Sustained workload: 1280 vectors on well-conditioned channels with moderate noise. "
-                               "Set 0 is a programmed set that prunes at every level (thresholds and margins "
-                               "from open runs), and the testbench commits it before the first vector."),
+                               "Set 0 is a programmed set that prunes at every level (thresholds and margins from "
+                               "open runs). The testbench programs and commits set 0 before the first vector."),
+    "random": (top_random, "Ill-conditioned and noisy channels, a fifth of them with R scaled to the full 12-bit "
+                           "range so that z saturates. " + OPEN_FIRST),
+    "special": (top_special, "R[i][i] <= 0 at one to three levels, noise that empties the lists, saturated z and "
+                             "full-range R, mixed with plain vectors. Set 0 is a programmed set (high thresholds at "
+                             "levels 3, 5 and 8, margin 0 at level 4, a margin at level 6). The testbench programs and commits set 0 "
+                             "before the first vector."),
+    "thresholds": (top_thresholds, "Sets committed in mid-traffic: set 0 open (the reset default, in force "
+                                   "first), set 1 the workload set, set 2 tight (lists empty), set 3 margins only. "
+                                   "The testbench commits sets 1, 2, 3 and then 0 again, in this order, spread over "
+                                   "the traffic."),
+    "chunks": (top_chunks, "384 vectors: three 128-vector chunks (banks 0, 1, 0), six passes over the 64 path "
+                           "slots and a tag wrap at 256. " + OPEN_FIRST),
 }
 
 
-def generate(root, only=None):
-    counts = {}
-    for offset, (name, (build, readme)) in enumerate(TILE_CASES.items()):
-        if only and f"tile/{name}" not in only:
-            continue
-        rng = random.Random(1000 + offset)
-        counts[f"tile/{name}"] = write_tile_case(root, name, build(rng), readme, tag_offset=17 * offset)
-    for offset, (name, (build, readme)) in enumerate(TOP_CASES.items()):
-        if only and f"top/{name}" not in only:
-            continue
-        rng = random.Random(2000 + offset)
-        channels, sets = build(rng)
-        counts[f"top/{name}"] = write_top_case(root, name, channels, sets, readme)
-    return counts
+# Generation
+
+def tile_job(name, offset, root):
+    build, readme = TILE_CASES[name]
+    return f"tile/{name}", write_tile_case(root, name, build(random.Random(1000 + offset)), readme, 17 * offset)
+
+
+def top_job(name, offset, root):
+    build, readme = TOP_CASES[name]
+    channels, sets = build(random.Random(2000 + offset))
+    return f"top/{name}", write_top_case(root, name, channels, sets, readme)
+
+
+def generate(root, only=None, jobs=4):
+    """Every case is built from its own seed, so the files do not depend on the job count or order."""
+    work = [(tile_job, name, offset) for offset, name in enumerate(TILE_CASES)]
+    work += [(top_job, name, offset) for offset, name in enumerate(TOP_CASES)]
+    work = [item for item in work if not only or f"{item[0].__name__[:-4]}/{item[1]}" in only]
+    with concurrent.futures.ProcessPoolExecutor(max_workers=jobs) as pool:
+        futures = [pool.submit(job, name, offset, root) for job, name, offset in work]
+        return dict(future.result() for future in futures)
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", type=Path, default=REPOSITORY / "tests" / "cases")
+    parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("cases", nargs="*", help="cases to write, as tile/NAME or top/NAME (default all)")
     arguments = parser.parse_args()
-    counts = generate(arguments.out, set(arguments.cases))
+    counts = generate(arguments.out, set(arguments.cases), arguments.jobs)
     for name, count in counts.items():
         print(f"{name}: {count} vectors")
 
