@@ -340,11 +340,10 @@ def tile_ill_conditioned(rng):
 
 def child_metrics(parents, row, level_index):
     """Metric of the child of every non-empty parent in every state, None for an empty parent."""
-    level = level_index + 1
-    rii, column = model.level_column(row, level)
+    rii, column = model.level_column(row, level_index + 1)
     table = model.symbol_table(rii)
     return [None if model.is_empty(parent) else
-            [model.expand(parent, state, level, rii, column, table)[0].metric for state in range(4)]
+            [model.expand(parent, state, rii, column, table)[0].metric for state in range(4)]
             for parent in parents]
 
 

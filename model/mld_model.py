@@ -315,36 +315,37 @@ def slice_state(slot0, table, state):
 
 # Child of one parent in one state
 
-def expand(parent, state, level, rii, column, table):
-    dimension = LEVELS - level
+def expand(parent, state, rii, column, table):
+    """Child of the parent in the state; column holds R[i-1-j][i] for j < i, so its length is i."""
     slot0 = parent.slots[0]
     k = slice_state(slot0, table, state)
     error = slot0 - table[k]
     metric = min(METRIC_EMPTY, parent.metric + ((error * error) >> 6))
     v = symbol_value(k)
     slots = [0] * LEVELS
-    for j in range(dimension):
+    for j in range(len(column)):
         slots[j] = sat14(parent.slots[j + 1] - column[j] * v)
     return Survivor(metric, tuple(slots)), k
 
 
 # One tree level (one tile)
 
-def state_candidates(parents, state, level, rii, column, table, threshold):
+def state_candidates(parents, state, rii, column, table, threshold):
     candidates = []
     for p, parent in enumerate(parents):
         if is_empty(parent):
             continue
-        child, k = expand(parent, state, level, rii, column, table)
+        child, k = expand(parent, state, rii, column, table)
         if child.metric < threshold:
             candidates.append((child.metric, p, k, child))
     return candidates
 
 
 def margin_limit(lists, margin):
+    """Level's best kept metric plus the margin, saturating; 0xFFFF drops nothing."""
     kept = [candidate[0] for held in lists for candidate in held]
     if not kept:
-        return None
+        return METRIC_EMPTY
     return min(METRIC_EMPTY, min(kept) + margin)
 
 
@@ -357,7 +358,7 @@ def tile_level(parents, row, level, threshold, margin, m=8):
 
     lists = []
     for state in range(STATES):
-        candidates = state_candidates(parents, state, level, rii, column, table, threshold)
+        candidates = state_candidates(parents, state, rii, column, table, threshold)
         candidates.sort(key=lambda candidate: (candidate[0], candidate[1]))
         lists.append(candidates[:keep(m)])
 

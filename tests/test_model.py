@@ -160,6 +160,22 @@ def test_clean_channel_returns_transmitted_path():
             assert paths[0] == (0, transmitted)
 
 
+def test_clean_qr_channel_returns_transmitted_path():
+    sys.path.insert(0, str(REPOSITORY / "model"))
+    import gen_cases
+    rng = random.Random(11)
+    checked = 0
+    for _ in range(100):
+        channel = gen_cases.make_channel(rng, "well", 0.0)
+        if max(abs(value) for value in channel.z) >= 8191:
+            continue
+        paths = model.detect(channel.row, channel.z, [65535] * 8, [65535] * 8)
+        transmitted = tuple(channel.symbols[8 - level] for level in range(1, 9))
+        assert paths[(channel.symbols[0] % 4) * 2] == (0, transmitted)
+        checked += 1
+    assert checked > 90
+
+
 # Formats
 
 def test_round_trips():
@@ -224,3 +240,53 @@ def test_generator_is_deterministic(tmp_path):
     assert generated
     for name in generated:
         assert filecmp.cmp(tmp_path / name, committed / name, shallow=False), name
+
+
+def read_records(path, digits):
+    lines = path.read_text().split()
+    assert int(lines[0], 16) == len(lines) - 1, path
+    assert all(len(line) == digits for line in lines[1:]), path
+    return [int(line, 16) for line in lines[1:]]
+
+
+def test_committed_case_files_follow_the_formats():
+    cases = REPOSITORY / "tests" / "cases"
+    tile_cases = sorted((cases / "tile").iterdir())
+    top_cases = sorted((cases / "top").iterdir())
+    assert [case.name for case in tile_cases] == sorted(
+        ["random", "back_to_back", "ill_conditioned", "saturate", "empty_parents", "none_pass",
+         "rii_nonpositive", "margin", "mark_overlap", "levels_mixed"])
+    assert [case.name for case in top_cases] == sorted(["workload", "random", "special", "thresholds", "chunks"])
+    for case in tile_cases:
+        inputs = read_records(case / "in.hex", 177)
+        cfgs = read_records(case / "cfg.hex", 8)
+        outputs = read_records(case / "east.hex", 177)
+        paths = read_records(case / "path.hex", 6)
+        assert 100 <= len(cfgs) <= 400
+        assert len(inputs) == len(outputs) == len(paths) == 4 * len(cfgs)
+        for n in range(0, len(cfgs), 7):
+            beats = [model.unpack_tile_beat(record) for record in inputs[4 * n:4 * n + 4]]
+            parents = model.words_from_surv_beats([beat["surv"] for beat in beats])
+            level = beats[0]["level_index"] + 1
+            survivors, entries = model.tile_level(parents, model.unpack_r_row(beats[0]["r"]), level,
+                                                  *model.unpack_level_register(cfgs[n]))
+            east = [model.unpack_tile_beat(record) for record in outputs[4 * n:4 * n + 4]]
+            assert model.words_from_surv_beats([beat["surv"] for beat in east]) == survivors
+            assert all(beat["level_index"] == level % 8 and beat["r"] == beats[0]["r"] for beat in east)
+            written = [model.unpack_path_beat(record) for record in paths[4 * n:4 * n + 4]]
+            assert [entry for beat in written for entry in beat["entries"]] == entries
+            assert [beat["beat"] for beat in written] == [0, 1, 2, 3]
+            assert all(beat["slot"] == beats[0]["slot"] for beat in written)
+    for case in top_cases:
+        rows = read_records(case / "r.hex", 108)
+        zs = read_records(case / "z.hex", 28)
+        sets = read_records(case / "sets.hex", 64)
+        assert len(rows) == len(zs) and (len(rows) <= 400 or case.name == "workload")
+        assert len(rows) >= {"workload": 1200, "chunks": 300}.get(case.name, 100)
+        assert len(sets) >= (3 if case.name == "thresholds" else 1)
+        for index, chosen in enumerate(sets):
+            expected = read_records(case / f"exp_{index}.hex", 96)
+            assert len(expected) == len(rows)
+            for n in range(0, len(rows), 11):
+                paths = model.detect(model.unpack_r_row(rows[n]), model.unpack_z(zs[n]), *model.unpack_set(chosen))
+                assert model.unpack_output_record(expected[n]) == paths
