@@ -45,10 +45,16 @@ module mld_rbuf
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_q <= '0;
-      written_q <= '0;
     end else if (accept) begin
       beat_q <= (beat_q == 2'd2) ? 2'd0 : beat_q + 2'd1;
-      written_q <= written_q + {8'd0, row_write};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      written_q <= '0;
+    end else if (row_write) begin
+      written_q <= written_q + 9'd1;
     end
   end
 
@@ -78,7 +84,8 @@ module mld_rbuf
   // Macros
   assign row = {r_data, stage1_q, stage0_q};
   assign write_data = {16'd0, row};
-  assign address = row_write ? written_q[7:0] : read_address;
+  // The address is chosen from registers alone, so r_valid reaches only ce_in and we_in
+  assign address = (beat_q == 2'd2 && !read_enable) ? written_q[7:0] : read_address;
   assign ram_enable = row_write || read_enable;
 
   mld_sram_256x64 u_ram0 (

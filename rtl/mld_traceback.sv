@@ -19,10 +19,9 @@ module mld_traceback
 
   localparam int HALF = M / 2;
   localparam int EPW = HALF / WORDS;
-  localparam int SPLIT = 4;
 
   logic [7:0][M*EW-1:0]        level_row;
-  logic [SPLIT-1:0][M*EW-1:0]  near_q;
+  logic [3:0][M*EW-1:0]  near_q;
   logic                        near_clk;
   logic                        valid_a_q;
   logic                        stage_a_clk;
@@ -32,6 +31,8 @@ module mld_traceback
   logic [M-1:0][15:0]          symbols_a_q;
   logic                        valid_b_q;
   logic                        stage_b_clk;
+  logic [M-1:0][PW+7:0]        upper_table;
+  logic [M-1:0][7:0]           lower_table;
   logic [M-1:0][15:0]          symbols_b;
   logic [M-1:0][31:0]          path_q;
 
@@ -55,10 +56,10 @@ module mld_traceback
   );
 
   always_ff @(posedge near_clk) begin
-    near_q <= level_row[SPLIT-1:0];
+    near_q <= level_row[3:0];
   end
 
-  // Stage A: levels 8 down to SPLIT + 1
+  // Stage A: levels 8 down to 5
   always_comb begin
     for (int n = 0; n < M; n++) begin
       logic [EW-1:0] entry;
@@ -66,9 +67,9 @@ module mld_traceback
 
       parent = PW'(n);
       symbols_a[n] = '0;
-      for (int l = 7; l >= SPLIT; l--) begin
+      for (int l = 7; l >= 4; l--) begin
         entry = level_row[l][EW*parent +: EW];
-        symbols_a[n][4*(l-SPLIT) +: 4] = entry[3:0];
+        symbols_a[n][4*(l-4) +: 4] = entry[3:0];
         parent = entry[EW-1:4];
       end
       pointer[n] = parent;
@@ -97,20 +98,29 @@ module mld_traceback
     symbols_a_q <= symbols_a;
   end
 
-  // Stage B: levels SPLIT down to 1
-  always_comb begin
-    for (int n = 0; n < M; n++) begin
-      logic [EW-1:0] entry;
-      logic [PW-1:0] parent;
+  // Stage B: levels 4 down to 1
+  // Levels 4 and 3, and levels 2 and 1, are first joined into tables by entry,
+  // which do not wait for the pointer. Each path then makes two selections
+  // where a plain chain would make four.
+  for (genvar e = 0; e < M; e++) begin : g_pair_table
+    logic [EW-1:0] entry4;
+    logic [EW-1:0] entry3;
+    logic [EW-1:0] entry2;
+    logic [EW-1:0] entry1;
 
-      parent = pointer_q[n];
-      symbols_b[n] = '0;
-      for (int l = SPLIT - 1; l >= 0; l--) begin
-        entry = near_q[l][EW*parent +: EW];
-        symbols_b[n][4*l +: 4] = entry[3:0];
-        parent = entry[EW-1:4];
-      end
-    end
+    assign entry4 = near_q[3][EW*e +: EW];
+    assign entry3 = near_q[2][EW*entry4[EW-1:4] +: EW];
+    assign upper_table[e] = {entry3[EW-1:4], entry4[3:0], entry3[3:0]};
+    assign entry2 = near_q[1][EW*e +: EW];
+    assign entry1 = near_q[0][EW*entry2[EW-1:4] +: EW];
+    assign lower_table[e] = {entry2[3:0], entry1[3:0]};
+  end
+
+  for (genvar n = 0; n < M; n++) begin : g_path
+    logic [PW+7:0] upper;
+
+    assign upper = upper_table[pointer_q[n]];
+    assign symbols_b[n] = {upper[7:0], lower_table[upper[PW+7:8]]};
   end
 
   mld_clock_gate u_gate_stage_b (

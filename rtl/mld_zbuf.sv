@@ -33,7 +33,8 @@ module mld_zbuf (
   end
 
   // Macro
-  assign address = accept ? written_q[7:0] : read_address;
+  // The address is chosen from registers alone, so z_valid reaches only ce_in and we_in
+  assign address = read_enable ? read_address : written_q[7:0];
 
   mld_sram_256x128 u_ram (
     .clk         (clk),
