@@ -1,0 +1,49 @@
+# Stage entry and exit shared by both levels
+
+set flow_root $::env(FLOW_ROOT)
+set design $::env(FLOW_DESIGN)
+set results_dir $::env(FLOW_RESULTS)
+set reports_dir $results_dir/reports
+file mkdir $reports_dir
+
+source $flow_root/common/platform.tcl
+source $flow_root/$level/settings.tcl
+set_thread_count $threads
+
+proc read_views {corners} {
+  global liberty macro_liberty
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach file [concat $liberty($corner) $macro_liberty($corner)] {
+      read_liberty -corner $corner $file
+    }
+  }
+}
+
+proc open_netlist {netlist} {
+  global tech_lef cell_lefs macro_lefs design
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+  }
+  read_verilog $netlist
+  link_design $design
+}
+
+proc open_stage {stage} {
+  global results_dir
+  read_db $results_dir/$stage.odb
+}
+
+proc save_stage {stage} {
+  global results_dir
+  write_db $results_dir/$stage.odb
+}
+
+# Constraints, with their on-chip variation, and wire values
+proc load_constraints {sdc} {
+  global rc_script dont_use_cells
+  read_sdc $sdc
+  source $rc_script
+  set_dont_use $dont_use_cells
+}

@@ -1,0 +1,41 @@
+# Placed timing and area reports
+
+# Worst slack of a path report, the first slack line in it
+proc report_slack {file} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line {^\s*(-?[0-9.]+)\s+slack} $text -> slack]} {
+    error "reports: no slack in $file"
+  }
+  return $slack
+}
+
+proc report_placed_timing {corners groups} {
+  global reports_dir
+  set summary [open $reports_dir/timing_summary.txt w]
+  foreach corner $corners {
+    set scene [sta::find_scene $corner]
+    set wns [expr {1e12 * [sta::worst_slack_scene $scene max]}]
+    set tns [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}]
+    puts $summary [format "setup %s wns_ps %.1f tns_ps %.1f" $corner $wns $tns]
+    puts [format "timing: setup at %s, WNS %.1f ps, TNS %.1f ps" $corner $wns $tns]
+    report_checks -path_delay max -corner $corner -group_path_count 5 \
+      -fields {slew capacitance fanout} > $reports_dir/setup_$corner.rpt
+    foreach group $groups {
+      report_checks -path_delay max -corner $corner -path_group $group -group_path_count 5 \
+        -fields {slew capacitance fanout} > $reports_dir/setup_${corner}_$group.rpt
+      set slack [report_slack $reports_dir/setup_${corner}_$group.rpt]
+      puts $summary [format "group %s %s wns_ps %s" $group $corner $slack]
+      puts "timing: group $group at $corner, worst slack $slack ps"
+    }
+  }
+  close $summary
+  report_check_types -max_transition -max_capacitance -max_fanout -violators > $reports_dir/electrical.rpt
+}
+
+proc report_utilization {} {
+  global reports_dir
+  report_design_area
+  report_cell_usage -file $reports_dir/cell_usage.rpt
+}

@@ -1,0 +1,15 @@
+# Tile slew, capacitance and fanout repair, then legal placement
+
+set level tile
+source $::env(FLOW_ROOT)/common/open.tcl
+
+read_views $corners
+open_stage 5_place
+load_constraints $::env(FLOW_SDC)
+
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_utilization [expr {100 * $utilization_max}]
+detailed_placement
+check_placement
+
+save_stage 6_repair_design

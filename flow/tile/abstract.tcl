@@ -1,0 +1,32 @@
+# Tile abstract for the top: LEF once, Liberty for one corner per session
+
+set level tile
+source $::env(FLOW_ROOT)/common/open.tcl
+
+set corner $::env(FLOW_CORNER)
+read_views [list $corner]
+open_stage $abstract_source
+
+# The models take the SDC without set_driving_cell, because a driver on the clock port
+# would be counted into every arc of the model and hide hold at the top.
+set channel [open $::env(FLOW_SDC)]
+set lines [split [read $channel] "\n"]
+close $channel
+set channel [open $results_dir/abstract_$corner.sdc w]
+foreach line $lines {
+  if {![string match "*set_driving_cell*" $line]} {
+    puts $channel $line
+  }
+}
+close $channel
+load_constraints $results_dir/abstract_$corner.sdc
+
+# The top derates the model as it derates its own cells
+set_timing_derate -late 1.0
+set_timing_derate -early 1.0
+
+estimate_parasitics -placement
+write_timing_model -library_name ${design}_$corner -cell_name $design $results_dir/${design}_$corner.lib
+if {$corner eq [lindex $corners 0]} {
+  write_abstract_lef -bloat_occupied_layers $results_dir/$design.lef
+}

@@ -1,0 +1,72 @@
+# mld_tile layout settings, by stage
+
+# Run
+set threads 8
+set corners {ss ff}
+set macro_lefs {}
+set macro_liberty(ss) {}
+set macro_liberty(ff) {}
+
+# Floorplan
+set core_utilization 0.52
+set core_aspect 2.8
+set core_margin 1.08
+set min_routing_layer M2
+set max_routing_layer M6
+
+# Pins
+set side_pin_layer M4
+set north_pin_layer M5
+set pin_length 0.240
+set west_prefix west_
+set east_prefix east_
+set north_pin_order {rst_n scan_en scan_in clk scan_out cfg_threshold cfg_margin path_valid path_slot path_beat path_entry}
+set pin_sides {west {west_*} east {east_*} north {clk rst_n scan_* cfg_* path_*}}
+set mirrored_prefixes {west_ east_}
+
+# Register file region
+set regfile_pattern u_regfile.*
+set regfile_region_density 0.40
+set regfile_region_max_fraction 0.30
+set regfile_region_center 0.45
+
+# Taps
+set tap_distance 25
+
+# Power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set strap_m5_width 0.12
+set strap_m5_spacing 0.072
+set strap_m5_pitch 5.4
+set strap_m5_offset 0.300
+set strap_m6_width 0.288
+set strap_m6_spacing 0.096
+set strap_m6_pitch 5.4
+set strap_m6_offset 0.513
+set power_pin_layer M6
+
+# Scan
+set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_exclude {}
+set scan_enable_port scan_en
+set scan_chains {clk {0 1 2 3}}
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_balance 0.10
+
+# Placement
+set place_density 0.62
+set utilization_max 0.65
+
+# Repair
+set setup_margin 0.0
+set slew_margin 10
+set cap_margin 10
+
+# Reports
+set wns_target_ps -45
+set regfile_group regfile_read
+
+# Abstract
+set abstract_source 7_repair_timing
