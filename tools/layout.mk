@@ -1,0 +1,95 @@
+# Layout (laypnr) from the netlists to placed and repaired databases, the tile's abstract and pictures
+
+.PHONY: place-tile place-top abstract-tile pictures check-floorplan-tile check-floorplan-top
+
+LAYPNR ?= laypnr
+OPENROAD ?= openroad
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+FLOW_OUT ?= $(BUILD)/flow
+TILE_NETLIST ?= $(BUILD)/synth/mld_tile/synth.v
+TOP_NETLIST ?= $(BUILD)/synth/mld_top/synth.v
+TILE_SDC ?= constraints/mld_tile_func.sdc
+TOP_SDC ?= constraints/mld_top_func.sdc
+TILE_OUT := $(FLOW_OUT)/mld_tile
+TOP_OUT := $(FLOW_OUT)/mld_top
+
+STAGES := 1_floorplan 2_scan_swap 3_power 4_place_scan 5_place 6_repair_design 7_repair_timing
+FLOW_COMMON := $(wildcard flow/common/*.tcl)
+
+# Stage runs
+# LEVEL DESIGN NETLIST SDC STAGE [CORNER]
+# A stage that fails leaves no database, so make never takes an old one for new.
+define layout_stage
+@mkdir -p $(@D)
+@echo "layout: $(2) $(5)$(if $(6), $(6))"
+@rm -f $@
+@start=$$(date +%s); \
+FLOW_ROOT=$(CURDIR)/flow FLOW_DESIGN=$(2) FLOW_RESULTS=$(abspath $(@D)) \
+FLOW_NETLIST=$(abspath $(3)) FLOW_SDC=$(abspath $(4)) FLOW_CORNER=$(6) \
+FLOW_TILE_ABSTRACT=$(abspath $(TILE_OUT)) PLATFORM_DIR=$(PLATFORM_DIR) \
+$(LAYPNR) -exit flow/$(1)/$(5).tcl > $(@D)/$(5)$(if $(6),_$(6)).log 2>&1 \
+  || { grep -E '^(Error|\[ERROR)' $(@D)/$(5)$(if $(6),_$(6)).log | head -20; rm -f $@; \
+       echo "layout: $(2) $(5) failed, see $(@D)/$(5)$(if $(6),_$(6)).log"; exit 1; }; \
+echo "$(5)$(if $(6),_$(6)) runtime_s $$(( $$(date +%s) - start ))" >> $(@D)/runtimes.txt
+@grep -hE '^(floorplan|scan|timing|pins|macros):' $(@D)/$(5)$(if $(6),_$(6)).log || true
+endef
+
+# Tile
+TILE_DEPS := flow/tile/settings.tcl $(FLOW_COMMON)
+
+$(TILE_OUT)/1_floorplan.odb: flow/tile/1_floorplan.tcl $(TILE_NETLIST) $(TILE_SDC) $(TILE_DEPS)
+	$(call layout_stage,tile,mld_tile,$(TILE_NETLIST),$(TILE_SDC),1_floorplan)
+
+$(foreach i,2 3 4 5 6 7,$(eval \
+$(TILE_OUT)/$(word $(i),$(STAGES)).odb: flow/tile/$(word $(i),$(STAGES)).tcl \
+  $(TILE_OUT)/$(word $(shell expr $(i) - 1),$(STAGES)).odb $(TILE_SDC) $(TILE_DEPS) ; \
+	$$(call layout_stage,tile,mld_tile,$(TILE_NETLIST),$(TILE_SDC),$(word $(i),$(STAGES)))))
+
+place-tile: $(TILE_OUT)/7_repair_timing.odb
+	@cat $(TILE_OUT)/reports/timing_summary.txt
+
+# Tile abstract: one corner per session
+$(TILE_OUT)/mld_tile_%.lib: flow/tile/abstract.tcl $(TILE_OUT)/7_repair_timing.odb $(TILE_SDC) $(TILE_DEPS)
+	$(call layout_stage,tile,mld_tile,$(TILE_NETLIST),$(TILE_SDC),abstract,$*)
+
+$(TILE_OUT)/mld_tile.lef: $(TILE_OUT)/mld_tile_ss.lib
+	@test -s $@ || { echo "layout: the ss abstract run wrote no $@"; exit 1; }
+
+abstract-tile: $(TILE_OUT)/mld_tile.lef $(TILE_OUT)/mld_tile_ss.lib $(TILE_OUT)/mld_tile_ff.lib
+
+# Top, with the tile's abstract as its eight macros
+TOP_DEPS := flow/top/settings.tcl $(FLOW_COMMON) $(TILE_OUT)/mld_tile.lef \
+  $(TILE_OUT)/mld_tile_ss.lib $(TILE_OUT)/mld_tile_ff.lib
+
+$(TOP_OUT)/1_floorplan.odb: flow/top/1_floorplan.tcl $(TOP_NETLIST) $(TOP_SDC) $(TOP_DEPS)
+	$(call layout_stage,top,mld_top,$(TOP_NETLIST),$(TOP_SDC),1_floorplan)
+
+$(foreach i,2 3 4 5 6 7,$(eval \
+$(TOP_OUT)/$(word $(i),$(STAGES)).odb: flow/top/$(word $(i),$(STAGES)).tcl \
+  $(TOP_OUT)/$(word $(shell expr $(i) - 1),$(STAGES)).odb $(TOP_SDC) $(TOP_DEPS) ; \
+	$$(call layout_stage,top,mld_top,$(TOP_NETLIST),$(TOP_SDC),$(word $(i),$(STAGES)))))
+
+place-top: $(TOP_OUT)/7_repair_timing.odb
+	@cat $(TOP_OUT)/reports/timing_summary.txt
+
+# Placed design against the floorplan and scan targets
+check-floorplan-tile: $(TILE_OUT)/7_repair_timing.odb
+	python3 scripts/check_floorplan.py --def $(TILE_OUT)/placed.def --settings flow/tile/settings.tcl \
+	  --limits signoff/mld_tile.limits.toml --platform $(PLATFORM_DIR)
+
+check-floorplan-top: $(TOP_OUT)/7_repair_timing.odb
+	python3 scripts/check_floorplan.py --def $(TOP_OUT)/placed.def --settings flow/top/settings.tcl \
+	  --limits signoff/mld_top.limits.toml --platform $(PLATFORM_DIR) --lef $(TILE_OUT)/mld_tile.lef
+
+# Pictures of the placed designs, drawn by OpenROAD from the DEF
+PICTURES := $(FLOW_OUT)/pictures
+
+$(PICTURES)/%.png: $(FLOW_OUT)/%/7_repair_timing.odb scripts/layout_picture.tcl
+	@mkdir -p $(@D)
+	PICTURE_DEF=$(FLOW_OUT)/$*/placed.def PICTURE_PNG=$@ PICTURE_LEFS="$(wildcard $(TILE_OUT)/mld_tile.lef)" \
+	PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
+	$(OPENROAD) -exit -no_splash scripts/layout_picture.tcl > $(@D)/$*.log 2>&1 \
+	  || { tail -20 $(@D)/$*.log; exit 1; }
+	@test -s $@
+
+pictures: $(PICTURES)/mld_tile.png $(if $(wildcard $(TOP_NETLIST)),$(PICTURES)/mld_top.png)
