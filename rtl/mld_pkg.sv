@@ -12,6 +12,11 @@ package mld_pkg;
   localparam int RCTX_SLOTS = (TILE_LATENCY + BEATS - 1 + BEATS - 1) / BEATS;
   localparam int BEAT_W = $clog2(BEATS) > 0 ? $clog2(BEATS) : 1;
 
+  // Register file entry pairs. A pair is written with a beat and read again
+  // for the residual update six cycles later, so six pairs cover back-to-back
+  // vectors.
+  localparam int PAIRS = 6;
+
   // Widths
   localparam int DIMS = 8;
   localparam int METRIC_W = 16;
@@ -19,6 +24,10 @@ package mld_pkg;
   localparam int R_W = 12;
   localparam int SYMBOL_W = 4;
   localparam int WORD_W = METRIC_W + DIMS * SLOT_W;
+  localparam int CHILD_SLOTS = DIMS - 1;
+  localparam int HEAD_W = METRIC_W + SLOT_W;
+  localparam int TAIL_W = CHILD_SLOTS * SLOT_W;
+  localparam int SYMBOLS = 16;
   localparam int R_ENTRIES = DIMS * (DIMS + 1) / 2;
   localparam int ROW_W = R_ENTRIES * R_W;
   localparam int T_W = 16;
