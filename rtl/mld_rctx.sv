@@ -1,0 +1,197 @@
+// R context of the tile. The R row and context of every vector in the tile
+// wait in a ring of row slots, written at the first beat and read when the
+// vector leaves, into the east_ registers that hold them for its output beats.
+// At the first beat the level also picks the vector's diagonal entry and
+// column out of west_r: the diagonal gives the symbol table Rii * (2k - 15)
+// for the slicer, and the column is handed on twice so that it reaches the
+// residual update with the vector's first pair.
+module mld_rctx
+  import mld_pkg::*;
+#(
+  // The east_r register holds the row of the vector that is leaving, so the
+  // ring needs one slot fewer than the rows alive in the tile.
+  parameter int ROW_SLOTS = RCTX_SLOTS - 1
+) (
+  input  logic                              clk,
+  input  logic                              scan_en,
+
+  // Capture at the first beat
+  input  logic                              capture,
+  input  logic [ROW_SLOTS-1:0]              capture_slot,
+  input  logic [ROW_W-1:0]                  west_r,
+  input  logic [LEVEL_W-1:0]                west_level,
+  input  logic [TAG_W-1:0]                  west_tag,
+  input  logic [VSLOT_W-1:0]                west_slot,
+  input  logic                              west_mark,
+
+  // Per-vector loads down the pipeline
+  input  logic                              table_load,
+  input  logic                              middle_load,
+  input  logic                              column_load,
+  output logic [SYMBOLS-1:0][T_W-1:0]       symbol_table,
+  output logic [CHILD_SLOTS-1:0][R_W-1:0]   column,
+  output logic [CHILD_SLOTS-1:0]            column_mask,
+
+  // Row and context of the leaving vector
+  input  logic                              out_load,
+  input  logic [ROW_SLOTS-1:0]              out_slot,
+  output logic [ROW_W-1:0]                  east_r,
+  output logic [LEVEL_W-1:0]                east_level,
+  output logic [TAG_W-1:0]                  east_tag,
+  output logic [VSLOT_W-1:0]                east_slot,
+  output logic                              east_mark
+);
+
+  localparam int CONTEXT_W = LEVEL_W + TAG_W + VSLOT_W + 1;
+  localparam int HALF = SYMBOLS / 2;
+
+  // Row slots
+  logic [ROW_W+CONTEXT_W-1:0] row_slot [ROW_SLOTS];
+
+  for (genvar s = 0; s < ROW_SLOTS; s++) begin : g_row_slot
+    logic slot_clk;
+    logic [ROW_W+CONTEXT_W-1:0] row;
+
+    mld_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (capture & capture_slot[s]),
+      .test_enable(scan_en),
+      .gated_clk  (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      row <= {west_mark, west_slot, west_tag, west_level, west_r};
+    end
+
+    assign row_slot[s] = row;
+  end
+
+  // Column pick by level
+  logic [DIMS-1:0] level_hit;
+  logic [R_W-1:0] pick_diagonal;
+  logic [CHILD_SLOTS-1:0][R_W-1:0] pick_column;
+  logic [CHILD_SLOTS-1:0] pick_mask;
+
+  always_comb begin
+    for (int i = 0; i < DIMS; i++) begin
+      level_hit[i] = west_level == LEVEL_W'(DIMS - 1 - i);
+    end
+  end
+
+  always_comb begin
+    pick_diagonal = '0;
+    pick_column = '0;
+    pick_mask = '0;
+    for (int i = 0; i < DIMS; i++) begin
+      pick_diagonal = pick_diagonal | (west_r[R_W * START[i] +: R_W] & {R_W{level_hit[i]}});
+      for (int j = 0; j < i; j++) begin
+        pick_column[j] = pick_column[j] | (west_r[R_W * (START[i] + 1 + j) +: R_W] & {R_W{level_hit[i]}});
+        pick_mask[j] = pick_mask[j] | level_hit[i];
+      end
+    end
+  end
+
+  // First column stage, loaded with the row
+  logic capture_clk;
+  logic signed [R_W-1:0] diagonal;
+  logic [CHILD_SLOTS-1:0][R_W-1:0] first_column;
+  logic [CHILD_SLOTS-1:0] first_mask;
+
+  mld_clock_gate u_capture_gate (
+    .clk        (clk),
+    .enable     (capture),
+    .test_enable(scan_en),
+    .gated_clk  (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    diagonal <= pick_diagonal;
+    first_column <= pick_column;
+    first_mask <= pick_mask;
+  end
+
+  // Symbol table
+  // Entries k and 15 - k are negatives of each other, so only the odd
+  // multiples 1 to 15 of the diagonal are formed.
+  logic [HALF-1:0][T_W-1:0] multiple;
+  logic [SYMBOLS-1:0][T_W-1:0] table_next;
+  logic table_clk;
+
+  always_comb begin
+    for (int o = 0; o < HALF; o++) begin
+      multiple[o] = T_W'(diagonal * signed'(T_W'(2 * o + 1)));
+    end
+    for (int o = 0; o < HALF; o++) begin
+      table_next[HALF + o] = multiple[o];
+      table_next[HALF - 1 - o] = -multiple[o];
+    end
+  end
+
+  mld_clock_gate u_table_gate (
+    .clk        (clk),
+    .enable     (table_load),
+    .test_enable(scan_en),
+    .gated_clk  (table_clk)
+  );
+
+  always_ff @(posedge table_clk) begin
+    symbol_table <= table_next;
+  end
+
+  // Middle and last column stages
+  logic middle_clk;
+  logic column_clk;
+  logic [CHILD_SLOTS-1:0][R_W-1:0] middle_column;
+  logic [CHILD_SLOTS-1:0] middle_mask;
+
+  mld_clock_gate u_middle_gate (
+    .clk        (clk),
+    .enable     (middle_load),
+    .test_enable(scan_en),
+    .gated_clk  (middle_clk)
+  );
+
+  always_ff @(posedge middle_clk) begin
+    middle_column <= first_column;
+    middle_mask <= first_mask;
+  end
+
+  mld_clock_gate u_column_gate (
+    .clk        (clk),
+    .enable     (column_load),
+    .test_enable(scan_en),
+    .gated_clk  (column_clk)
+  );
+
+  always_ff @(posedge column_clk) begin
+    column <= middle_column;
+    column_mask <= middle_mask;
+  end
+
+  // Leaving vector
+  logic [ROW_W+CONTEXT_W-1:0] out_pick;
+  logic out_clk;
+
+  always_comb begin
+    out_pick = '0;
+    for (int s = 0; s < ROW_SLOTS; s++) begin
+      out_pick = out_pick | (row_slot[s] & {(ROW_W + CONTEXT_W){out_slot[s]}});
+    end
+  end
+
+  mld_clock_gate u_out_gate (
+    .clk        (clk),
+    .enable     (out_load),
+    .test_enable(scan_en),
+    .gated_clk  (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    east_r <= out_pick[ROW_W-1:0];
+    east_level <= out_pick[ROW_W +: LEVEL_W] + LEVEL_W'(1);
+    east_tag <= out_pick[ROW_W + LEVEL_W +: TAG_W];
+    east_slot <= out_pick[ROW_W + LEVEL_W + TAG_W +: VSLOT_W];
+    east_mark <= out_pick[ROW_W + CONTEXT_W - 1];
+  end
+
+endmodule
