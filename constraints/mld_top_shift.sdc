@@ -44,7 +44,7 @@ set bus [at_mean_arrival hclk]
 
 # Functional ports
 # In shift every port gets a quarter of the period of its clock each way.
-set core_inputs [get_ports {r_valid r_data* z_valid z_data* rst_n}]
+set core_inputs [get_ports {r_valid r_data* z_valid z_data*}]
 set_input_delay {*}$core -max [expr {$period / 4.0}] $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 set core_outputs [get_ports {r_ready z_ready out_*}]
@@ -56,6 +56,12 @@ set_input_delay {*}$bus -min 0 $bus_inputs
 set bus_outputs [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp}]
 set_output_delay {*}$bus -max [expr {$bus_period / 4.0}] $bus_outputs
 set_output_delay {*}$bus -min 0 $bus_outputs
+
+# Core reset
+# rst_n keeps its functional delay, because its bound below counts from that
+# delay and is the same in every mode.
+set_input_delay {*}$core -max 227.25 [get_ports rst_n]
+set_input_delay {*}$core -min 0 [get_ports rst_n]
 
 # Scan ports, a quarter of the period of their chain's clock
 # Chains 0 to 34 shift on clk and chain 35 on hclk. scan_en reaches both domains.
@@ -81,11 +87,36 @@ set_output_delay {*}$bus -min 0 [get_ports {scan_out[35]}]
 # Crossings
 # The bounds are those of the functional mode, well inside the shift period.
 # Each crossing is bounded to one core period from the launching register,
-# whatever the clock latencies, and has no hold check: the receiving side
-# samples it through a synchronizer or only once a synchronized toggle says
-# that it is stable.
+# whatever the clock latencies. None has a hold check, because the receiving
+# side samples it through a synchronizer, or only once a synchronized toggle
+# shows that it is stable.
 
 # rst_n is asynchronous and enters mld_reset_sync only
 set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n]
-# hold of rst_n is not checked: the synchronizer takes it at any time
+# no hold check on rst_n, because its synchronizer takes it at any time
 set_false_path -hold -from [get_ports rst_n]
+
+# Threshold set crossing
+set request [get_cells u_cfg_cdc.req_q*]
+set request_sync [get_cells u_cfg_cdc.u_sync_req.sync_stage1_q*]
+set acknowledge [get_cells u_cfg_cdc.ack_q*]
+set acknowledge_sync [get_cells u_cfg_cdc.u_sync_ack.sync_stage1_q*]
+set snapshot [get_cells u_cfg_cdc.snapshot_q*]
+set core_copy [get_cells u_cfg_cdc.set_q*]
+
+# request toggle from hclk into its synchronizer on clk
+set_max_delay 909 -ignore_clock_latency -from $request -to $request_sync
+# no hold check on the request, because its synchronizer takes it at any time
+set_false_path -hold -from $request -to $request_sync
+
+# acknowledge toggle from clk into its synchronizer on hclk
+set_max_delay 909 -ignore_clock_latency -from $acknowledge -to $acknowledge_sync
+# no hold check on the acknowledge, because its synchronizer takes it at any time
+set_false_path -hold -from $acknowledge -to $acknowledge_sync
+
+# snapshot words into the core copy, which hold still from the request toggle
+# until the acknowledge returns, and the copy is clocked two or more core
+# cycles after the toggle, so one core period bounds their skew to it
+set_max_delay 909 -ignore_clock_latency -from $snapshot -to $core_copy
+# no hold check on the snapshot, because the copy takes it cycles after it settled
+set_false_path -hold -from $snapshot -to $core_copy
