@@ -50,7 +50,10 @@ set_dont_use {DFFHQx4_* DFFLQ* DFFASRHQNx1_* DHLx* DLLx* SDF* *x1p*_ASAP7* *xp*_
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
-set_keep_hierarchy -all -across
+
+# The tile keeps its units as modules, for the report by unit. The top is
+# built flat, so that the crossing exceptions find the names that layout sees.
+if {$level eq "mld_tile"} { set_keep_hierarchy -all -across }
 
 # Sources, from the level's design file
 set design [read [set channel [open designs/$level.json]]]
@@ -88,7 +91,13 @@ report_results > $out_dir/results.txt
 report_cell_usage > $out_dir/cells_by_module.txt
 report_estimate -path_count 4 > $out_dir/estimate.txt
 report_checks -path_count 20 -format end > $out_dir/endpoints.txt
-report_checks -path_count 5 > $out_dir/paths.txt
+
+# Functional paths
+# scan_en reaches every clock gate over a net that layout buffers later, and
+# sign-off holds it constant in both modes, so its paths are reported apart.
+set starts [concat [all_registers] [delete_from_list [all_inputs -no_clocks] [get_ports scan_en]]]
+report_checks -from $starts -path_count 20 -format end > $out_dir/functional_endpoints.txt
+report_checks -from $starts -path_count 5 > $out_dir/paths.txt
 
 # Summary by unit and by Vt
 set total 0
@@ -101,7 +110,8 @@ foreach cell [get_cells *] {
   set ref [get_property $cell ref_name]
   set name [get_full_name $cell]
   incr total
-  set area [expr {$area + [get_property $cell area]}]
+  set cell_area [get_property $cell area]
+  if {$cell_area ne ""} { set area [expr {$area + $cell_area}] }
   switch -glob -- $ref {
     *_ASAP7_75t_R { incr by_vt(RVT) }
     *_ASAP7_75t_L { incr by_vt(LVT) }
@@ -128,18 +138,19 @@ puts $summary [format "area_um2 %.1f" $area]
 puts $summary [format "flip_flops %d" $flops]
 puts $summary [format "worst_slack_ideal_ps %.1f" [worst_slack -max]]
 puts $summary [format "total_negative_slack_ideal_ps %.1f" [total_negative_slack -max]]
-set channel [open $out_dir/estimate.txt]
-set slacks [regexp -all -inline {slack (-?[0-9.]+)} [read $channel]]
-close $channel
-set estimated {}
-foreach {match value} $slacks { lappend estimated $value }
-if {[llength $estimated]} {
-  puts $summary [format "worst_slack_estimate_ps %.1f" [tcl::mathfunc::min {*}$estimated]]
+set channel [open $out_dir/functional_endpoints.txt]
+if {[regexp {slack (-?[0-9.]+)} [read $channel] -> functional]} {
+  puts $summary [format "worst_slack_functional_ideal_ps %.1f" $functional]
 }
+close $channel
 foreach vt {RVT LVT SLVT other} {
   puts $summary [format "vt %-5s %7d %5.1f%%" $vt $by_vt($vt) [expr {100.0 * $by_vt($vt) / max($total, 1)}]]
 }
 foreach unit [lsort [array names unit_cells]] {
-  puts $summary [format "unit %-24s cells %7d flip_flops %6d" $unit $unit_cells($unit) $unit_flops($unit)]
+  if {$level eq "mld_tile"} {
+    puts $summary [format "unit %-24s cells %7d flip_flops %6d" $unit $unit_cells($unit) $unit_flops($unit)]
+  } else {
+    puts $summary [format "unit %-24s flip_flops %6d" $unit $unit_flops($unit)]
+  }
 }
 close $summary
