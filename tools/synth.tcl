@@ -74,13 +74,21 @@ if {$level eq "mld_top" && $tile_lib eq ""} {
 }
 
 # Constraints of the functional mode
+# scan_en is held low here as sign-off holds it in this mode. Its net to every
+# clock gate is buffered in layout, and left free it would set the clock that
+# synthesis aims at.
 read_sdc -read_dir /opt/signoff constraints/${level}_func.sdc
+set_case_analysis 0 [get_ports scan_en]
 
 # Clock gates of the wrapper stay, enabled or not
 set gates [get_cells -hierarchical -quiet u_icg]
 if {[llength $gates]} { set_dont_touch $gates }
 
-synthesize -stages $out_dir/stages
+# Build
+# A late derate of 5% beyond the SDC's leaves room for what placement and
+# routing lose. At high effort it cost no area against medium on the tile.
+set_layout_estimate -figures {derate 0.05}
+synthesize -effort high -stages $out_dir/stages
 
 # Netlist
 write_netlist -flat -paths $out_dir/synth.v
@@ -92,12 +100,7 @@ report_cell_usage > $out_dir/cells_by_module.txt
 report_estimate -path_count 4 > $out_dir/estimate.txt
 report_checks -path_count 20 -format end > $out_dir/endpoints.txt
 
-# Functional paths
-# scan_en reaches every clock gate over a net that layout buffers later, and
-# sign-off holds it constant in both modes, so its paths are reported apart.
-set starts [concat [all_registers] [delete_from_list [all_inputs -no_clocks] [get_ports scan_en]]]
-report_checks -from $starts -path_count 20 -format end > $out_dir/functional_endpoints.txt
-report_checks -from $starts -path_count 5 > $out_dir/paths.txt
+report_checks -path_count 5 > $out_dir/paths.txt
 
 # Summary by unit and by Vt
 set total 0
@@ -119,7 +122,7 @@ foreach cell [get_cells *] {
     default { incr by_vt(other) }
   }
   set unit top
-  regexp {^(u_[A-Za-z0-9_]+(\[[0-9]+\])?)[./]} $name -> unit
+  regexp {^((g_[A-Za-z0-9_]+\[[0-9]+\]\.)*u_[A-Za-z0-9_]+(\[[0-9]+\])?)[./]} $name -> unit
   if {![info exists unit_cells($unit)]} {
     set unit_cells($unit) 0
     set unit_flops($unit) 0
@@ -138,11 +141,6 @@ puts $summary [format "area_um2 %.1f" $area]
 puts $summary [format "flip_flops %d" $flops]
 puts $summary [format "worst_slack_ideal_ps %.1f" [worst_slack -max]]
 puts $summary [format "total_negative_slack_ideal_ps %.1f" [total_negative_slack -max]]
-set channel [open $out_dir/functional_endpoints.txt]
-if {[regexp {slack (-?[0-9.]+)} [read $channel] -> functional]} {
-  puts $summary [format "worst_slack_functional_ideal_ps %.1f" $functional]
-}
-close $channel
 foreach vt {RVT LVT SLVT other} {
   puts $summary [format "vt %-5s %7d %5.1f%%" $vt $by_vt($vt) [expr {100.0 * $by_vt($vt) / max($total, 1)}]]
 }
