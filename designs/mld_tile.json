@@ -9,6 +9,7 @@
     "rtl/mld_residual.sv",
     "rtl/mld_sorter.sv",
     "rtl/mld_rctx.sv",
+    "rtl/mld_outbuf.sv",
     "rtl/mld_tile_ctrl.sv",
     "rtl/mld_tile.sv"
   ],
