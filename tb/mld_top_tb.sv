@@ -1,0 +1,1356 @@
+// Self-checking top-level testbench of mld_top, driven by the model's case files
+`timescale 1ns / 1ps
+
+module mld_top_tb;
+
+  import mld_pkg::*;
+
+  localparam int MAX_VECTORS = 2048;
+  localparam int MAX_SETS = 8;
+  localparam int RECORD_W = BEATS * 96;
+  localparam int PATH_W = 48;
+  localparam int ROW_BEAT_W = 144;
+  localparam int Z_W = 112;
+  localparam int CHUNK = 128;
+  localparam int Z_DEPTH = 256;
+  localparam int LATENCY_MAX = 150;
+  localparam real RATE_MIN = 180.0;
+  localparam int SET_SETTLE = 161;
+  localparam int CORE_RESET_CYCLES = 8;
+  localparam int BUS_RESET_CYCLES = 4;
+  localparam int STALL_WAIT = 3000;
+  localparam int SWEEP_CYCLES = 24;
+  localparam logic [31:0] ID_VALUE = 32'h4D4C_4400 + M;
+  localparam logic [7:0] ADDR_ID = 8'h00;
+  localparam logic [7:0] ADDR_STATUS = 8'h04;
+  localparam logic [7:0] ADDR_COMMIT = 8'h08;
+  localparam logic [7:0] ADDR_LEVEL = 8'h20;
+  localparam logic [2:0] SIZE_WORD = 3'b010;
+
+  // Design ports
+  logic clk;
+  logic rst_n;
+  logic hclk;
+  logic hresetn;
+  logic r_valid;
+  wire r_ready;
+  logic [ROW_BEAT_W-1:0] r_data;
+  logic z_valid;
+  wire z_ready;
+  logic [Z_W-1:0] z_data;
+  wire out_valid;
+  wire [7:0] out_tag;
+  wire [95:0] out_data;
+  logic ahb_hsel;
+  logic [7:0] ahb_haddr;
+  logic [1:0] ahb_htrans;
+  logic ahb_hwrite;
+  logic [2:0] ahb_hsize;
+  logic [31:0] ahb_hwdata;
+  wire ahb_hready;
+  wire ahb_hreadyout;
+  wire [31:0] ahb_hrdata;
+  wire ahb_hresp;
+  logic scan_en;
+  logic [35:0] scan_in;
+  wire [35:0] scan_out;
+
+  mld_top dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .hclk         (hclk),
+    .hresetn      (hresetn),
+    .r_valid      (r_valid),
+    .r_ready      (r_ready),
+    .r_data       (r_data),
+    .z_valid      (z_valid),
+    .z_ready      (z_ready),
+    .z_data       (z_data),
+    .out_valid    (out_valid),
+    .out_tag      (out_tag),
+    .out_data     (out_data),
+    .ahb_hsel     (ahb_hsel),
+    .ahb_haddr    (ahb_haddr),
+    .ahb_htrans   (ahb_htrans),
+    .ahb_hwrite   (ahb_hwrite),
+    .ahb_hsize    (ahb_hsize),
+    .ahb_hwdata   (ahb_hwdata),
+    .ahb_hready   (ahb_hready),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hrdata   (ahb_hrdata),
+    .ahb_hresp    (ahb_hresp),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // The only slave on the bus
+  assign ahb_hready = ahb_hreadyout;
+
+  // Run settings
+  string test;
+  string case_root;
+  string case_name;
+  int seed;
+  real period_ns;
+  real clk_high_ns;
+  real hclk_phase_ns;
+
+  // Case data: element 0 of each memory holds the record count
+  logic [431:0] rows [0:MAX_VECTORS];
+  logic [Z_W-1:0] zs [0:MAX_VECTORS];
+  logic [255:0] sets [0:MAX_SETS];
+  logic [RECORD_W-1:0] expected [0:MAX_SETS*(MAX_VECTORS+1)-1];
+  int vector_count;
+  int set_count;
+  int default_set;
+  int programmed [$];
+
+  // Failures
+  int errors;
+  int diagnosed;
+
+  // Random numbers (own generators, so every simulator draws the same sequence)
+  int unsigned main_random;
+  int unsigned r_random;
+  int unsigned z_random;
+
+  // clk domain state
+  int cycle;
+  int low_run;
+  int high_run;
+  int last_low_run;
+  bit quiet_now;
+  bit quiet_prev;
+  bit reset_acted;
+  int epoch;
+  int epoch_release;
+
+  // Stream sources
+  bit src_run;
+  bit src_abort;
+  int r_limit;
+  int z_limit;
+  int r_gap_pct;
+  int r_gap_max;
+  int z_gap_pct;
+  int z_gap_max;
+  int r_row;
+  int r_beat;
+  int rows_done;
+  int z_next;
+  int z_done;
+  int r_gap;
+  int z_gap;
+  int r_stall_run;
+  int z_stall_run;
+  int r_cycle [0:MAX_VECTORS-1];
+  int z_cycle [0:MAX_VECTORS-1];
+
+  // Output monitor
+  int out_beat;
+  int out_index;
+  int out_first;
+  logic [7:0] out_vector_tag;
+  logic [RECORD_W-1:0] out_record;
+  bit hold_armed;
+  logic [95:0] hold_data;
+  logic [7:0] hold_tag;
+  int vector_first [0:MAX_VECTORS-1];
+  int checked;
+  int free_count;
+  int free_latency_max;
+  int latency_max;
+  int used_commit;
+
+  // Committed sets in commit order (index into sets, -1 when not in the case), and STATUS reads of zero
+  int commit_set [$];
+  int commit_cycle [$];
+  int zero_cycle [$];
+  int zero_commit [$];
+  int zero_guard [$];
+  int status_guard;
+
+  // Bus model
+  logic [31:0] shadow_level [0:DIMS-1];
+  bit bus_in_reset;
+  int bus_edges;
+  bit bus_committed;
+  bit phase_valid;
+  bit phase_write;
+  logic [7:0] phase_addr;
+  logic [2:0] phase_size;
+  logic [31:0] phase_data;
+  logic [31:0] driven_data;
+  bit driven_select;
+  int bus_driven;
+  int bus_completed;
+  int bus_reset_left;
+  bit xfer_write [$];
+  logic [7:0] xfer_addr [$];
+  logic [31:0] xfer_data [$];
+  logic [2:0] xfer_size [$];
+  logic [31:0] read_results [$];
+
+  // Failure reporting
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40) begin
+      $display("[%0.3f ns, clk cycle %0d] ERROR %s", $realtime, cycle, message);
+    end
+  endfunction
+
+  task automatic finish_run();
+    if (checked == 0) begin
+      fail("no output vector was checked");
+    end
+    $display("SUMMARY test=%s case=%s vectors_checked=%0d commits=%0d errors=%0d", test, case_name, checked,
+             commit_set.size(), errors);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors)", errors);
+      $error("mld_top_tb: %0d errors", errors);
+    end
+    $finish;
+  endtask
+
+  task automatic fatal(string message);
+    fail(message);
+    finish_run();
+  endtask
+
+  function automatic int unsigned next_random(int unsigned state);
+    state ^= state << 13;
+    state ^= state >> 17;
+    state ^= state << 5;
+    return state;
+  endfunction
+
+  function automatic int unsigned draw();
+    main_random = next_random(main_random);
+    return main_random;
+  endfunction
+
+  function automatic logic [159:0] noise();
+    return {draw(), draw(), draw(), draw(), draw()};
+  endfunction
+
+  // Case files
+
+  function automatic int count_records(string path);
+    int fd;
+    int lines;
+    string line;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      return -1;
+    end
+    lines = 0;
+    while ($fgets(line, fd) > 0) begin
+      if (line.len() > 1) begin
+        lines++;
+      end
+    end
+    $fclose(fd);
+    return lines - 1;
+  endfunction
+
+  task automatic check_case_file(string path, int count, int want);
+    int records;
+    records = count_records(path);
+    if (records < 0) begin
+      fatal($sformatf("case file %s is missing", path));
+    end
+    if (records < 1 || count < 1) begin
+      fatal($sformatf("case file %s is empty", path));
+    end
+    if (records != count) begin
+      fatal($sformatf("case file %s holds %0d records but its count says %0d", path, records, count));
+    end
+    if (want >= 0 && count != want) begin
+      fatal($sformatf("case file %s holds %0d records, expected %0d", path, count, want));
+    end
+  endtask
+
+  task automatic load_case(string name);
+    string folder;
+    string path;
+    int count;
+    int base;
+    case_name = name;
+    folder = {case_root, "/", name, "/"};
+
+    path = {folder, "r.hex"};
+    rows[0] = '0;
+    if (count_records(path) > 0) $readmemh(path, rows);
+    count = int'(rows[0]);
+    check_case_file(path, count, -1);
+    if (count > MAX_VECTORS) begin
+      fatal($sformatf("case %s has %0d vectors, the bench holds %0d", name, count, MAX_VECTORS));
+    end
+    vector_count = count;
+
+    path = {folder, "z.hex"};
+    zs[0] = '0;
+    if (count_records(path) > 0) $readmemh(path, zs);
+    check_case_file(path, int'(zs[0]), vector_count);
+
+    path = {folder, "sets.hex"};
+    sets[0] = '0;
+    if (count_records(path) > 0) $readmemh(path, sets);
+    count = int'(sets[0]);
+    check_case_file(path, count, -1);
+    if (count > MAX_SETS) begin
+      fatal($sformatf("case %s has %0d sets, the bench holds %0d", name, count, MAX_SETS));
+    end
+    set_count = count;
+
+    for (int s = 0; s < set_count; s++) begin
+      path = $sformatf("%sexp_%0d.hex", folder, s);
+      base = s * (MAX_VECTORS + 1);
+      expected[base] = '0;
+      if (count_records(path) > 0) $readmemh(path, expected, base);
+      check_case_file(path, int'(expected[base]), vector_count);
+    end
+
+    // Default and programmed sets
+    default_set = -1;
+    programmed.delete();
+    for (int s = 0; s < set_count; s++) begin
+      if (sets[s + 1] == '1) begin
+        if (default_set < 0) default_set = s;
+      end else begin
+        programmed.push_back(s);
+      end
+    end
+    if (programmed.size() == 0) begin
+      programmed.push_back(0);
+    end
+    programmed.rsort(item) with (kept_paths(item));
+    $display("case %s: %0d vectors, %0d sets, default set %0d, programmed sets by kept paths %p", name, vector_count,
+             set_count, default_set, programmed);
+  endtask
+
+  // Paths that a set keeps over the first vectors, to prefer sets that leave something to check
+  function automatic int kept_paths(int set_index);
+    int count;
+    logic [RECORD_W-1:0] record;
+    count = 0;
+    for (int n = 0; n < vector_count && n < 64; n++) begin
+      record = expected[set_index * (MAX_VECTORS + 1) + 1 + n];
+      for (int p = 0; p < M; p++) begin
+        if (record[PATH_W*p + 32 +: 16] != 16'hFFFF) count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic logic [RECORD_W-1:0] expected_record(int set_index, int vector);
+    return expected[set_index * (MAX_VECTORS + 1) + 1 + vector];
+  endfunction
+
+  function automatic logic [31:0] set_level(int set_index, int level);
+    return sets[set_index + 1][32*level +: 32];
+  endfunction
+
+  function automatic int find_set(logic [31:0] levels [0:DIMS-1]);
+    for (int s = 0; s < set_count; s++) begin
+      bit same;
+      same = 1;
+      for (int l = 0; l < DIMS; l++) begin
+        if (set_level(s, l) !== levels[l]) same = 0;
+      end
+      if (same) return s;
+    end
+    return -1;
+  endfunction
+
+  function automatic int pick(int k);
+    return programmed[k % programmed.size()];
+  endfunction
+
+  // Set and latency rules
+
+  function automatic int required_commit(int z_at);
+    int required;
+    required = 0;
+    for (int i = 0; i < zero_cycle.size(); i++) begin
+      if (zero_cycle[i] + zero_guard[i] <= z_at && zero_commit[i] > required) begin
+        required = zero_commit[i];
+      end
+    end
+    return required;
+  endfunction
+
+  function automatic bit settled(int z_at);
+    for (int i = 0; i < zero_cycle.size(); i++) begin
+      if (zero_cycle[i] + SET_SETTLE <= z_at) return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic string path_text(logic [PATH_W-1:0] path);
+    return $sformatf("metric %04h symbols l1..l8 %0h %0h %0h %0h %0h %0h %0h %0h", path[47:32], path[3:0], path[7:4],
+                     path[11:8], path[15:12], path[19:16], path[23:20], path[27:24], path[31:28]);
+  endfunction
+
+  function automatic void diagnose(int n, int low, int high);
+    int reference;
+    string allowed;
+    logic [RECORD_W-1:0] want;
+    allowed = "";
+    reference = -1;
+    for (int c = low; c <= high; c++) begin
+      allowed = {allowed, $sformatf(" %0d", commit_set[c])};
+      if (commit_set[c] >= 0) reference = commit_set[c];
+    end
+    for (int s = 0; s < set_count; s++) begin
+      if (expected_record(s, n) === out_record) begin
+        fail($sformatf("vector %0d (tag %02h) used set %0d, but the sets it may use are:%s", n, out_vector_tag, s,
+                       allowed));
+        return;
+      end
+    end
+    fail($sformatf("vector %0d (tag %02h, first beat at cycle %0d, z at cycle %0d) matches no set it may use:%s", n,
+                   out_vector_tag, out_first, z_cycle[n], allowed));
+    if (reference < 0 || diagnosed >= 4) return;
+    diagnosed++;
+    want = expected_record(reference, n);
+    for (int p = 0; p < M; p++) begin
+      if (want[PATH_W*p +: PATH_W] !== out_record[PATH_W*p +: PATH_W]) begin
+        $display("    path %0d (beat %0d): expected %s (set %0d)", p, p / 2, path_text(want[PATH_W*p +: PATH_W]),
+                 reference);
+        $display("    path %0d (beat %0d): got      %s", p, p / 2, path_text(out_record[PATH_W*p +: PATH_W]));
+      end
+    end
+  endfunction
+
+  function automatic void check_vector();
+    int n;
+    int low;
+    int high;
+    int latency;
+    bit matched;
+    n = out_index;
+    out_index++;
+
+    if (n >= z_done || n >= rows_done) begin
+      fail($sformatf("vector %0d came out with only %0d z and %0d R rows accepted", n, z_done, rows_done));
+      return;
+    end
+    if (out_vector_tag !== n[7:0]) begin
+      fail($sformatf("vector %0d carries tag %02h, expected %02h", n, out_vector_tag, n[7:0]));
+    end
+    if (out_first <= z_cycle[n] || out_first <= r_cycle[n]) begin
+      fail($sformatf("vector %0d came out at cycle %0d, before its inputs (z %0d, R %0d)", n, out_first, z_cycle[n],
+                     r_cycle[n]));
+    end
+    vector_first[n] = out_first;
+
+    // Latency, where the vector met no contention
+    latency = out_first - z_cycle[n];
+    if (latency > latency_max) latency_max = latency;
+    if (r_cycle[n] < z_cycle[n] && (n == 0 || vector_first[n-1] + BEATS <= z_cycle[n]) &&
+        z_cycle[n] >= epoch_release + SET_SETTLE && settled(z_cycle[n])) begin
+      free_count++;
+      if (latency > free_latency_max) free_latency_max = latency;
+      if (latency > LATENCY_MAX) begin
+        fail($sformatf("vector %0d took %0d cycles from z to its first beat without contention, the limit is %0d", n,
+                       latency, LATENCY_MAX));
+      end
+    end
+
+    // One whole committed set, in commit order
+    low = used_commit;
+    if (required_commit(z_cycle[n]) > low) low = required_commit(z_cycle[n]);
+    high = commit_set.size() - 1;
+    matched = 0;
+    for (int c = low; c <= high && !matched; c++) begin
+      if (commit_set[c] >= 0 && expected_record(commit_set[c], n) === out_record) begin
+        matched = 1;
+        if (c != used_commit || checked == 0) begin
+          $display("vector %0d (epoch %0d, cycle %0d) uses set %0d of commit %0d", n, epoch, out_first, commit_set[c], c);
+        end
+        used_commit = c;
+      end
+    end
+    if (!matched) begin
+      diagnose(n, low, high);
+    end
+    checked++;
+  endfunction
+
+  // clk domain: reset tracking, output monitor and stream sources, in one process so that their order is fixed
+
+  function automatic void track_reset();
+    quiet_prev = quiet_now;
+    if (rst_n !== 1'b1) begin
+      low_run++;
+      high_run = 0;
+    end else begin
+      if (low_run > 0) begin
+        last_low_run = low_run;
+        low_run = 0;
+      end
+      high_run++;
+    end
+    quiet_now = low_run >= 3 || (low_run == 0 && last_low_run >= 3 && high_run <= 2);
+  endfunction
+
+  function automatic void monitor_edge();
+    // While the core is in reset its ports stay quiet
+    if (quiet_prev) begin
+      if (r_ready !== 1'b0) fail("r_ready is not low in core reset");
+      if (z_ready !== 1'b0) fail("z_ready is not low in core reset");
+      if (out_valid !== 1'b0) fail("out_valid is not low in core reset");
+      if (!reset_acted || out_index != 0 || out_beat != 0) epoch++;
+      reset_acted = 1;
+      out_beat = 0;
+      out_index = 0;
+      hold_armed = 0;
+      return;
+    end
+    if (!reset_acted) return;
+
+    // Output beats
+    if (out_valid === 1'b1) begin
+      if (out_beat == 0) begin
+        out_vector_tag = out_tag;
+        out_first = cycle;
+      end else if (out_tag !== out_vector_tag) begin
+        fail($sformatf("out_tag changed from %02h to %02h inside a vector", out_vector_tag, out_tag));
+      end
+      out_record[96*out_beat +: 96] = out_data;
+      out_beat++;
+      if (out_beat == BEATS) begin
+        check_vector();
+        out_beat = 0;
+      end
+      hold_armed = 1;
+      hold_data = out_data;
+      hold_tag = out_tag;
+    end else begin
+      if (out_valid !== 1'b0) fail("out_valid is unknown");
+      if (out_beat != 0) begin
+        fail($sformatf("out_valid dropped after beat %0d of vector %0d", out_beat, out_index));
+        out_beat = 0;
+      end
+      if (hold_armed && (out_data !== hold_data || out_tag !== hold_tag)) begin
+        fail("out_data or out_tag changed while out_valid was low");
+        hold_armed = 0;
+      end
+    end
+  endfunction
+
+  function automatic void stream_edge();
+    int rows_before;
+    int z_before;
+    bit r_taken;
+    bit z_taken;
+    rows_before = rows_done;
+    z_before = z_done;
+    r_taken = 0;
+    z_taken = 0;
+
+    // Transfers at this edge
+    if (r_valid === 1'b1 && r_ready === 1'b1) begin
+      r_taken = 1;
+      if (r_beat == 0 && r_row >= 2 * CHUNK && z_before < CHUNK * (r_row / CHUNK - 1)) begin
+        fail($sformatf("R row %0d accepted while its bank still holds vectors not dispatched (only %0d z in)", r_row,
+                       z_before));
+      end
+      r_beat++;
+      if (r_beat == 3) begin
+        r_cycle[r_row] = cycle;
+        r_row++;
+        r_beat = 0;
+        rows_done = r_row;
+      end
+      r_random = next_random(r_random);
+      if (r_random % 100 < r_gap_pct) r_gap = 1 + (r_random >> 8) % r_gap_max;
+    end
+    if (z_valid === 1'b1 && z_ready === 1'b1) begin
+      z_taken = 1;
+      if (z_next >= rows_before + Z_DEPTH) begin
+        fail($sformatf("z %0d accepted with %0d vectors already waiting for their R rows", z_next,
+                       z_next - rows_before));
+      end
+      z_cycle[z_next] = cycle;
+      z_next++;
+      z_done = z_next;
+      z_random = next_random(z_random);
+      if (z_random % 100 < z_gap_pct) z_gap = 1 + (z_random >> 8) % z_gap_max;
+    end
+    r_stall_run = (r_valid === 1'b1 && r_ready !== 1'b1) ? r_stall_run + 1 : 0;
+    z_stall_run = (z_valid === 1'b1 && z_ready !== 1'b1) ? z_stall_run + 1 : 0;
+
+    // Next offers: a beat on offer is held until it is taken
+    if (!r_taken && r_gap > 0) r_gap--;
+    if (!z_taken && z_gap > 0) z_gap--;
+    if (src_abort) begin
+      r_valid <= 1'b0;
+      z_valid <= 1'b0;
+    end else begin
+      if (r_valid === 1'b1 && !r_taken) begin
+      end else if (src_run && r_gap == 0 && r_row < r_limit && r_row < vector_count) begin
+        r_valid <= 1'b1;
+        r_data <= rows[r_row + 1][ROW_BEAT_W*r_beat +: ROW_BEAT_W];
+      end else begin
+        r_valid <= 1'b0;
+        r_data <= ROW_BEAT_W'(noise());
+      end
+      if (z_valid === 1'b1 && !z_taken) begin
+      end else if (src_run && z_gap == 0 && z_next < z_limit && z_next < vector_count) begin
+        z_valid <= 1'b1;
+        z_data <= zs[z_next + 1];
+      end else begin
+        z_valid <= 1'b0;
+        z_data <= Z_W'(noise());
+      end
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    cycle++;
+    track_reset();
+    monitor_edge();
+    stream_edge();
+  end
+
+  // hclk domain: register model, read checks and bus port checks
+
+  function automatic logic [31:0] register_value(logic [7:0] address);
+    if (address == ADDR_ID) return ID_VALUE;
+    if (address == ADDR_COMMIT) return '0;
+    if (address >= ADDR_LEVEL && address < ADDR_LEVEL + 4 * DIMS && address[1:0] == 2'b00) begin
+      return shadow_level[(address - ADDR_LEVEL) / 4];
+    end
+    return '0;
+  endfunction
+
+  function automatic void commit_now();
+    commit_set.push_back(find_set(shadow_level));
+    commit_cycle.push_back(cycle);
+    bus_committed = 1;
+  endfunction
+
+  function automatic void complete_phase();
+    logic [31:0] want;
+    if (phase_write) begin
+      if (phase_size != SIZE_WORD) return;
+      if (phase_addr == ADDR_COMMIT && ahb_hwdata[0]) commit_now();
+      if (phase_addr >= ADDR_LEVEL && phase_addr < ADDR_LEVEL + 4 * DIMS && phase_addr[1:0] == 2'b00) begin
+        shadow_level[(phase_addr - ADDR_LEVEL) / 4] = ahb_hwdata;
+      end
+      return;
+    end
+    read_results.push_back(ahb_hrdata);
+    if (phase_addr == ADDR_STATUS) begin
+      if (ahb_hrdata[31:1] !== '0 || $isunknown(ahb_hrdata[0])) begin
+        fail($sformatf("STATUS read %08h", ahb_hrdata));
+      end else if (!bus_committed && ahb_hrdata[0]) begin
+        fail("STATUS.commit_pending reads 1 with no COMMIT since the bus reset");
+      end
+      if (ahb_hrdata[0] === 1'b0) begin
+        zero_cycle.push_back(cycle);
+        zero_commit.push_back(commit_set.size() - 1);
+        zero_guard.push_back(status_guard);
+      end
+      return;
+    end
+    want = register_value(phase_addr);
+    if (ahb_hrdata !== want) begin
+      fail($sformatf("read of %02h returned %08h, expected %08h", phase_addr, ahb_hrdata, want));
+    end
+  endfunction
+
+  // The master drives from the same process that models the slave, so that every sample is taken at the edge
+  function automatic void bus_idle();
+    int unsigned choice;
+    choice = draw();
+    ahb_hsel <= choice[0] & choice[1];
+    ahb_htrans <= (choice[0] & choice[1]) ? {1'b0, choice[2]} : choice[3:2];
+    ahb_hwrite <= choice[4];
+    ahb_haddr <= {choice[12:8], 2'b00};
+    ahb_hsize <= SIZE_WORD;
+  endfunction
+
+  always @(posedge hclk) begin
+    // Slave model for the cycle that this edge ends
+    if (hresetn !== 1'b1) begin
+      if (!bus_in_reset) begin
+        for (int l = 0; l < DIMS; l++) shadow_level[l] = '1;
+        commit_set.push_back(default_set);
+        commit_cycle.push_back(cycle);
+      end
+      bus_in_reset = 1;
+      bus_committed = 0;
+      phase_valid = 0;
+      bus_completed = bus_driven;
+    end else begin
+      bus_in_reset = 0;
+      if (phase_valid && ahb_hreadyout === 1'b1) begin
+        complete_phase();
+        phase_valid = 0;
+        bus_completed++;
+      end
+      if (ahb_hreadyout === 1'b1) begin
+        phase_valid = ahb_hsel === 1'b1 && ahb_htrans[1] === 1'b1;
+        phase_write = ahb_hwrite;
+        phase_addr = ahb_haddr;
+        phase_size = ahb_hsize;
+        phase_data = driven_data;
+        if (!phase_valid && driven_select) bus_completed++;
+      end
+    end
+
+    // Zero wait states and no errors, in and out of reset
+    if (bus_edges >= 2) begin
+      if (ahb_hreadyout !== 1'b1) fail("ahb_hreadyout is not high");
+      if (ahb_hresp !== 1'b0) fail("ahb_hresp is not low");
+    end
+    bus_edges++;
+
+    // Master: bus reset, then the queued transfers back to back
+    if (bus_reset_left > 0) begin
+      hresetn <= 1'b0;
+      bus_reset_left--;
+      bus_idle();
+      ahb_hwdata <= draw();
+      driven_select = 0;
+    end else begin
+      hresetn <= 1'b1;
+      if (hresetn !== 1'b1 || ahb_hreadyout === 1'b1) begin
+        ahb_hwdata <= (phase_valid && phase_write) ? phase_data : draw();
+        driven_select = 0;
+        if (xfer_write.size() > 0) begin
+          ahb_hsel <= 1'b1;
+          ahb_htrans <= 2'b10;
+          ahb_haddr <= xfer_addr[0];
+          ahb_hwrite <= xfer_write[0];
+          ahb_hsize <= xfer_size[0];
+          driven_data = xfer_data[0];
+          driven_select = 1;
+          bus_driven++;
+          void'(xfer_write.pop_front());
+          void'(xfer_addr.pop_front());
+          void'(xfer_data.pop_front());
+          void'(xfer_size.pop_front());
+        end else begin
+          bus_idle();
+        end
+      end
+    end
+  end
+
+  // AHB-Lite master tasks
+
+  function automatic void bus_queue(bit write, logic [7:0] address, logic [31:0] data, logic [2:0] size = SIZE_WORD);
+    xfer_write.push_back(write);
+    xfer_addr.push_back(address);
+    xfer_data.push_back(data);
+    xfer_size.push_back(size);
+  endfunction
+
+  // Waits until every queued transfer has finished its data phase
+  task automatic bus_run();
+    while (xfer_write.size() > 0 || bus_completed != bus_driven) @(negedge hclk);
+  endtask
+
+  task automatic bus_write(logic [7:0] address, logic [31:0] data, logic [2:0] size = SIZE_WORD);
+    bus_queue(1, address, data, size);
+    bus_run();
+  endtask
+
+  task automatic bus_read(logic [7:0] address, output logic [31:0] data);
+    read_results.delete();
+    bus_queue(0, address, '0);
+    bus_run();
+    data = read_results[0];
+  endtask
+
+  task automatic write_levels(int set_index, bit commit);
+    for (int l = 0; l < DIMS; l++) begin
+      bus_queue(1, ADDR_LEVEL + 4 * l, set_level(set_index, l));
+    end
+    if (commit) bus_queue(1, ADDR_COMMIT, 32'h1);
+    bus_run();
+  endtask
+
+  task automatic poll_status(int guard = SET_SETTLE);
+    logic [31:0] value;
+    status_guard = guard;
+    for (int i = 0; i < 400; i++) begin
+      bus_read(ADDR_STATUS, value);
+      if (value[0] === 1'b0) begin
+        status_guard = SET_SETTLE;
+        return;
+      end
+    end
+    status_guard = SET_SETTLE;
+    fatal("STATUS.commit_pending did not clear within 400 reads");
+  endtask
+
+  task automatic read_all_registers();
+    bus_queue(0, ADDR_ID, '0);
+    bus_queue(0, ADDR_STATUS, '0);
+    bus_queue(0, ADDR_COMMIT, '0);
+    for (int l = 0; l < DIMS; l++) bus_queue(0, ADDR_LEVEL + 4 * l, '0);
+    bus_queue(0, 8'h0C, '0);
+    bus_queue(0, 8'h40, '0);
+    bus_queue(0, 8'hFC, '0);
+    bus_run();
+  endtask
+
+  task automatic configure(int set_index);
+    write_levels(set_index, 1);
+    poll_status();
+    wait_clk(SET_SETTLE);
+  endtask
+
+  // Resets
+
+  task automatic wait_clk(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic restart_sources();
+    r_row = 0;
+    r_beat = 0;
+    rows_done = 0;
+    z_next = 0;
+    z_done = 0;
+    r_gap = 0;
+    z_gap = 0;
+    r_stall_run = 0;
+    z_stall_run = 0;
+  endtask
+
+  // rst_n goes low now; sources stop, then restart from row 0 and vector 0 once the core is in reset
+  realtime core_reset_at;
+  task automatic core_reset_begin();
+    rst_n = 1'b0;
+    core_reset_at = $realtime;
+    src_abort = 1;
+    do @(negedge clk); while (low_run < 3);
+    restart_sources();
+    src_abort = 0;
+  endtask
+
+  task automatic core_reset_end();
+    while (low_run < CORE_RESET_CYCLES || $realtime - core_reset_at < CORE_RESET_CYCLES * period_ns) begin
+      @(negedge clk);
+    end
+    rst_n = 1'b1;
+    epoch_release = cycle;
+  endtask
+
+  task automatic core_reset_pulse();
+    core_reset_begin();
+    core_reset_end();
+  endtask
+
+  // hresetn for the minimum length, then the queued transfers from the first hclk cycle after it
+  task automatic bus_reset_pulse();
+    bus_reset_left = BUS_RESET_CYCLES;
+    @(negedge hresetn);
+    bus_run();
+  endtask
+
+  task automatic start_up();
+    wait_clk(12);
+    while (hresetn !== 1'b1) @(negedge clk);
+    rst_n = 1'b1;
+    epoch_release = cycle;
+    wait_clk(6);
+  endtask
+
+  // Traffic
+
+  task automatic gaps(int r_pct, int r_max, int z_pct, int z_max);
+    r_gap_pct = r_pct;
+    r_gap_max = r_max;
+    z_gap_pct = z_pct;
+    z_gap_max = z_max;
+  endtask
+
+  task automatic traffic(int limit);
+    r_limit = limit;
+    z_limit = limit;
+    src_run = 1;
+  endtask
+
+  task automatic wait_z(int count);
+    int idle;
+    int seen;
+    if (count > z_limit) count = z_limit;
+    if (count > vector_count) count = vector_count;
+    idle = 0;
+    seen = z_done;
+    while (z_done < count) begin
+      @(negedge clk);
+      idle = (z_done == seen) ? idle + 1 : 0;
+      seen = z_done;
+      if (idle > STALL_WAIT) begin
+        fatal($sformatf("no z accepted for %0d cycles (waiting for %0d, %0d in, %0d R rows in)", STALL_WAIT, count,
+                        z_done, rows_done));
+      end
+    end
+  endtask
+
+  task automatic wait_rows(int count);
+    int idle;
+    idle = 0;
+    while (rows_done < count) begin
+      @(negedge clk);
+      idle++;
+      if (idle > STALL_WAIT) fatal($sformatf("R row %0d was not accepted", count - 1));
+    end
+  endtask
+
+  task automatic wait_outputs(int count);
+    int idle;
+    int seen;
+    idle = 0;
+    seen = out_index;
+    while (out_index < count) begin
+      @(negedge clk);
+      idle = (out_index == seen) ? idle + 1 : 0;
+      seen = out_index;
+      if (idle > STALL_WAIT) begin
+        fatal($sformatf("no output vector for %0d cycles (waiting for vector %0d, %0d z in, %0d R rows in)",
+                        STALL_WAIT, count - 1, z_done, rows_done));
+      end
+    end
+  endtask
+
+  // Every vector offered so far (up to the limits) accepted and out
+  task automatic drain();
+    int want;
+    want = z_limit < vector_count ? z_limit : vector_count;
+    wait_z(want);
+    wait_outputs(want);
+    wait_clk(BEATS + 2);
+  endtask
+
+  // Tests
+
+  task automatic test_workload();
+    int probes;
+    int first;
+    int last;
+    real rate;
+    load_case("workload");
+    start_up();
+    configure(0);
+
+    // A few vectors through an empty pipeline, for the latency
+    probes = vector_count > 8 ? 4 : 1;
+    gaps(0, 1, 0, 1);
+    r_limit = vector_count;
+    z_limit = 0;
+    src_run = 1;
+    for (int i = 0; i < probes; i++) begin
+      wait_rows(i + 1);
+      wait_clk(2);
+      z_limit = i + 1;
+      wait_outputs(i + 1);
+      wait_clk(BEATS + 2);
+    end
+
+    // Sustained full rate
+    z_limit = vector_count;
+    drain();
+    first = vector_count > probes + 64 ? probes + 32 : probes;
+    last = vector_count - 1;
+    if (last <= first) fatal("the workload case is too short for a sustained window");
+    rate = real'(last - first) * 1000.0 / (real'(vector_first[last] - vector_first[first]) * period_ns);
+    $display("sustained window: vectors %0d to %0d, cycles %0d to %0d", first, last, vector_first[first],
+             vector_first[last]);
+    if (free_count == 0) fail("no vector met no contention, so the latency is not measured");
+    $display("FIGURE latency_cycles %0d", free_latency_max);
+    $display("FIGURE vectors_per_us %0.1f", rate);
+    if (rate < RATE_MIN) fail($sformatf("sustained rate %0.1f vectors/us is below %0.1f", rate, RATE_MIN));
+  endtask
+
+  task automatic test_random();
+    load_case("random");
+    start_up();
+    configure(0);
+    traffic(vector_count);
+    for (int phase = 0; z_done < vector_count; phase++) begin
+      case (phase % 3)
+        0: gaps(20, 4, 40, 10);
+        1: gaps(70, 12, 5, 2);
+        default: begin
+          gaps(10, 3, 10, 3);
+          r_limit = rows_done;
+          wait_clk(60 + draw() % 60);
+          r_limit = vector_count;
+        end
+      endcase
+      wait_z(z_done + 32 < vector_count ? z_done + 32 : vector_count);
+    end
+    drain();
+  endtask
+
+  task automatic test_special();
+    load_case("special");
+    start_up();
+    configure(0);
+    gaps(10, 3, 10, 3);
+    traffic(vector_count);
+    drain();
+  endtask
+
+  task automatic test_chunks();
+    load_case("chunks");
+    start_up();
+    configure(0);
+    gaps(0, 1, 0, 1);
+
+    // R alone fills both banks and must then stop
+    r_limit = vector_count;
+    z_limit = 0;
+    src_run = 1;
+    if (vector_count > 2 * CHUNK) begin
+      while (r_stall_run < 40) begin
+        @(negedge clk);
+        if (cycle > epoch_release + 40 * CHUNK) fatal("R was never held back");
+      end
+      if (rows_done != 2 * CHUNK || r_beat != 0) begin
+        fail($sformatf("R was held back after %0d rows and %0d beats, expected %0d rows", rows_done, r_beat,
+                       2 * CHUNK));
+      end
+    end
+
+    // Then z, with gaps, through the chunk, bank and slot boundaries
+    gaps(5, 2, 15, 4);
+    z_limit = vector_count;
+    drain();
+
+    // z alone fills its buffer and must then stop
+    if (vector_count > Z_DEPTH) begin
+      r_limit = 0;
+      gaps(0, 1, 0, 1);
+      core_reset_pulse();
+      z_limit = vector_count;
+      while (z_stall_run < 40) begin
+        @(negedge clk);
+        if (cycle > epoch_release + 4 * Z_DEPTH) fatal("z was never held back");
+      end
+      if (z_done != Z_DEPTH) begin
+        fail($sformatf("z was held back after %0d vectors, expected %0d", z_done, Z_DEPTH));
+      end
+      r_limit = vector_count;
+      drain();
+    end
+  endtask
+
+  // Commits in mid-traffic, in the case's order: 1, 2, 3 and 0 again (3 may be skipped)
+  task automatic test_thresholds();
+    load_case("thresholds");
+    start_up();
+    poll_status();
+    gaps(10, 3, 15, 3);
+    traffic(vector_count);
+    for (int s = 1; s < set_count; s++) begin
+      wait_z(s * vector_count / (set_count + 2));
+      write_levels(s, 1);
+    end
+
+    // LEVEL writes alone change nothing
+    wait_z((set_count - 1) * vector_count / (set_count + 2) + vector_count / 12);
+    poll_status();
+    write_levels(0, 0);
+    poll_status();
+
+    wait_z(set_count * vector_count / (set_count + 2));
+    write_levels(set_count - 1, 1);
+    write_levels(0, 1);
+    poll_status();
+    drain();
+  endtask
+
+  task automatic test_idle_config();
+    logic [31:0] value;
+    load_case("thresholds");
+    start_up();
+    gaps(10, 3, 10, 3);
+
+    // Committed while idle, then every vector uses it
+    write_levels(pick(0), 1);
+    bus_read(ADDR_STATUS, value);
+    if (value !== 32'h1) fail($sformatf("STATUS read %08h just after a COMMIT, expected 00000001", value));
+    poll_status(1);
+    traffic(vector_count / 3);
+    drain();
+
+    wait_clk(40);
+    write_levels(pick(1), 1);
+    poll_status(1);
+    traffic(2 * vector_count / 3);
+    drain();
+
+    wait_clk(40);
+    write_levels(pick(2), 0);
+    poll_status(1);
+    traffic(vector_count);
+    drain();
+  endtask
+
+  task automatic test_core_reset();
+    load_case("thresholds");
+    start_up();
+    gaps(10, 3, 15, 3);
+
+    // After one commit
+    configure(pick(0));
+    traffic(vector_count);
+    wait_z(30);
+    core_reset_pulse();
+    wait_z(30);
+    read_all_registers();
+
+    // After two
+    configure(pick(1));
+    wait_z(z_done + 20);
+    core_reset_pulse();
+    traffic(40);
+    drain();
+    read_all_registers();
+  endtask
+
+  task automatic test_bus_reset();
+    logic [31:0] value;
+    load_case("thresholds");
+    start_up();
+    gaps(10, 3, 15, 3);
+
+    // After one commit: write and read back in the first cycle, then the reset values
+    configure(pick(0));
+    traffic(vector_count);
+    wait_z(30);
+    bus_queue(1, ADDR_LEVEL + 8, set_level(pick(1), 2));
+    bus_queue(0, ADDR_LEVEL + 8, '0);
+    bus_reset_pulse();
+    read_all_registers();
+    bus_write(ADDR_LEVEL, 32'h0000_1234, 3'b000);
+    bus_write(ADDR_ID, 32'h1234_5678);
+    bus_write(ADDR_COMMIT, 32'h0);
+    bus_read(ADDR_LEVEL, value);
+    bus_read(ADDR_ID, value);
+    poll_status();
+    wait_z(z_done + 60);
+
+    // After two commits
+    configure(pick(0));
+    configure(pick(1));
+    bus_queue(0, ADDR_STATUS, '0);
+    bus_queue(1, ADDR_LEVEL + 4, set_level(pick(0), 1));
+    bus_queue(0, ADDR_LEVEL + 4, '0);
+    bus_reset_pulse();
+    read_all_registers();
+    poll_status();
+    wait_z(z_done + 60);
+
+    // With the core held in reset
+    core_reset_begin();
+    bus_queue(0, ADDR_ID, '0);
+    bus_queue(1, ADDR_LEVEL + 16, set_level(pick(1), 4));
+    bus_queue(0, ADDR_LEVEL + 16, '0);
+    bus_reset_pulse();
+    read_all_registers();
+    write_levels(pick(1), 1);
+    core_reset_end();
+    poll_status();
+    traffic(60);
+    drain();
+  endtask
+
+  task automatic test_both_resets();
+    load_case("thresholds");
+    start_up();
+    gaps(10, 3, 15, 3);
+    configure(pick(0));
+    traffic(vector_count);
+    wait_z(20);
+
+    // Both resets together, each at its minimum length
+    bus_reset_left = BUS_RESET_CYCLES;
+    bus_queue(1, ADDR_LEVEL, set_level(pick(1), 0));
+    bus_queue(0, ADDR_LEVEL, '0);
+    @(negedge hresetn);
+    fork
+      core_reset_pulse();
+      bus_run();
+    join
+    read_all_registers();
+    poll_status();
+    wait_clk(SET_SETTLE);
+    wait_outputs(z_done + 4);
+
+    // rst_n in each clk cycle after a commit
+    for (int offset = 0; offset < SWEEP_CYCLES; offset++) begin
+      int start;
+      write_levels(pick(offset), 1);
+      @(negedge clk);
+      wait_clk(offset);
+      core_reset_pulse();
+      poll_status();
+      wait_clk(SET_SETTLE);
+      start = z_done;
+      wait_outputs(start + 3);
+    end
+    drain();
+  endtask
+
+  task automatic test_single();
+    load_case("workload");
+    start_up();
+    configure(0);
+    gaps(0, 1, 0, 1);
+
+    // One vector through the idle pipeline
+    r_limit = 1;
+    z_limit = 0;
+    src_run = 1;
+    wait_rows(1);
+    wait_clk(4);
+    z_limit = 1;
+    wait_outputs(1);
+    $display("single vector: %0d cycles from z to the first beat", vector_first[0] - z_cycle[0]);
+
+    // Back to back
+    r_limit = 13;
+    wait_rows(13);
+    z_limit = 13;
+    drain();
+
+    // And one more after the pipeline has emptied
+    wait_clk(60);
+    r_limit = 14;
+    wait_rows(14);
+    z_limit = 14;
+    drain();
+  endtask
+
+  // Run
+
+  initial begin
+    // Every input is defined from time zero
+    clk = 1'b0;
+    hclk = 1'b0;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    r_valid = 1'b0;
+    r_data = '0;
+    z_valid = 1'b0;
+    z_data = '0;
+    ahb_hsel = 1'b0;
+    ahb_haddr = '0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = SIZE_WORD;
+    ahb_hwdata = '0;
+    scan_en = 1'b0;
+    scan_in = '0;
+
+    errors = 0;
+    diagnosed = 0;
+    cycle = 0;
+    low_run = 0;
+    high_run = 0;
+    last_low_run = 0;
+    quiet_now = 0;
+    quiet_prev = 0;
+    reset_acted = 0;
+    epoch = 0;
+    epoch_release = 0;
+    src_run = 0;
+    src_abort = 0;
+    r_limit = 0;
+    z_limit = 0;
+    gaps(0, 1, 0, 1);
+    restart_sources();
+    out_beat = 0;
+    out_index = 0;
+    out_first = 0;
+    hold_armed = 0;
+    checked = 0;
+    free_count = 0;
+    free_latency_max = 0;
+    latency_max = 0;
+    used_commit = 0;
+    status_guard = SET_SETTLE;
+    bus_in_reset = 0;
+    bus_edges = 0;
+    bus_committed = 0;
+    phase_valid = 0;
+    driven_select = 0;
+    bus_driven = 0;
+    bus_completed = 0;
+    bus_reset_left = 6;
+    default_set = -1;
+    vector_count = 0;
+    set_count = 0;
+    for (int l = 0; l < DIMS; l++) shadow_level[l] = '1;
+
+    // Plusargs
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.909;
+    if (!$value$plusargs("cases=%s", case_root)) case_root = "tests/cases/top";
+
+    // Seeds and the hclk phase follow the run's name
+    main_random = 32'h9E37_79B9 ^ seed;
+    for (int i = 0; i < test.len(); i++) main_random = next_random(main_random ^ test[i]);
+    if (main_random == 0) main_random = 1;
+    r_random = next_random(main_random ^ 32'h5151);
+    z_random = next_random(main_random ^ 32'h7A7A);
+    hclk_phase_ns = 0.1 + real'(main_random % 2300) / 1000.0;
+    clk_high_ns = $floor(period_ns * 500.0) / 1000.0;
+    $display("test %s seed %0d: clk %0.3f ns, hclk 2.500 ns with its first edge at %0.3f ns", test, seed, period_ns,
+             hclk_phase_ns);
+
+    fork
+      forever begin
+        #(period_ns - clk_high_ns);
+        clk = 1'b1;
+        #(clk_high_ns);
+        clk = 1'b0;
+      end
+      begin
+        #(hclk_phase_ns);
+        forever begin
+          hclk = 1'b1;
+          #1.25;
+          hclk = 1'b0;
+          #1.25;
+        end
+      end
+      begin
+        #200000;
+        fatal("watchdog: the test did not finish within 200 us");
+      end
+    join_none
+
+    case (test)
+      "workload": test_workload();
+      "random": test_random();
+      "special": test_special();
+      "chunks": test_chunks();
+      "thresholds": test_thresholds();
+      "idle_config": test_idle_config();
+      "core_reset": test_core_reset();
+      "bus_reset": test_bus_reset();
+      "both_resets": test_both_resets();
+      "single": test_single();
+      default: fatal($sformatf("unknown test %s", test));
+    endcase
+    finish_run();
+  end
+
+endmodule
