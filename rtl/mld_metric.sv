@@ -1,7 +1,8 @@
 // Metric array for the eight children of a beat, in three stages: the error
-// e = slot0 - T[k] as a magnitude, its square with six LSBs dropped, and the
-// saturating sum with the parent metric. An error of 2048 or more saturates
-// the metric whatever the parent's, so the square only takes 11 bits.
+// e = slot0 - T[k] as a magnitude, the parts of its square, and the
+// saturating sum of the parts (six LSBs dropped) with the parent metric. An
+// error of 2048 or more saturates the metric whatever the parent's, so the
+// square only takes 11 bits.
 module mld_metric
   import mld_pkg::*;
 (
@@ -68,19 +69,30 @@ module mld_metric
     error_occupied <= occupied;
   end
 
-  // Square
-  logic [1:0][STATES-1:0][2*MAGNITUDE_W-1:0] square;
+  // Square in three parts
+  // With e = 64h + l the dropped-LSB square is 64 h^2 + 2 h l + (l^2 >> 6).
+  // The parts are added with the parent metric in the next stage, so that
+  // the square's carry network merges with the metric sum.
+  localparam int HIGH_W = MAGNITUDE_W - 6;
+
+  logic [1:0][STATES-1:0][2*HIGH_W-1:0] square_high;
+  logic [1:0][STATES-1:0][HIGH_W+6-1:0] square_cross;
+  logic [1:0][STATES-1:0][5:0] square_low;
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       for (int s = 0; s < STATES; s++) begin
-        square[p][s] = magnitude[p][s] * magnitude[p][s];
+        square_high[p][s] = magnitude[p][s][MAGNITUDE_W-1:6] * magnitude[p][s][MAGNITUDE_W-1:6];
+        square_cross[p][s] = magnitude[p][s][MAGNITUDE_W-1:6] * magnitude[p][s][5:0];
+        square_low[p][s] = 6'((12'(magnitude[p][s][5:0]) * 12'(magnitude[p][s][5:0])) >> 6);
       end
     end
   end
 
   logic square_clk;
-  logic [1:0][STATES-1:0][METRIC_W-1:0] distance;
+  logic [1:0][STATES-1:0][2*HIGH_W-1:0] part_high;
+  logic [1:0][STATES-1:0][HIGH_W+6-1:0] part_cross;
+  logic [1:0][STATES-1:0][5:0] part_low;
   logic [1:0][STATES-1:0] distance_over;
   logic [1:0][STATES-1:0][1:0] square_symbol_high;
   logic [1:0][METRIC_W-1:0] square_parent_metric;
@@ -94,11 +106,9 @@ module mld_metric
   );
 
   always_ff @(posedge square_clk) begin
-    for (int p = 0; p < 2; p++) begin
-      for (int s = 0; s < STATES; s++) begin
-        distance[p][s] <= square[p][s][2*MAGNITUDE_W-1:6];
-      end
-    end
+    part_high <= square_high;
+    part_cross <= square_cross;
+    part_low <= square_low;
     distance_over <= error_over;
     square_symbol_high <= error_symbol_high;
     square_parent_metric <= error_parent_metric;
@@ -112,7 +122,7 @@ module mld_metric
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       for (int s = 0; s < STATES; s++) begin
-        sum[p][s] = {1'b0, square_parent_metric[p]} + {1'b0, distance[p][s]};
+        sum[p][s] = (METRIC_W + 1)'(square_parent_metric[p]) + ((METRIC_W + 1)'(part_high[p][s]) << 6) + ((METRIC_W + 1)'(part_cross[p][s]) << 1) + (METRIC_W + 1)'(part_low[p][s]);
         sum_saturated[p][s] = (sum[p][s][METRIC_W] | distance_over[p][s]) ? METRIC_EMPTY : sum[p][s][METRIC_W-1:0];
       end
     end

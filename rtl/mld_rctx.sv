@@ -43,7 +43,6 @@ module mld_rctx
 );
 
   localparam int CONTEXT_W = LEVEL_W + TAG_W + VSLOT_W + 1;
-  localparam int HALF = SYMBOLS / 2;
 
   // Row slots
   logic [ROW_W+CONTEXT_W-1:0] row_slot [ROW_SLOTS];
@@ -111,19 +110,12 @@ module mld_rctx
   end
 
   // Symbol table
-  // Entries k and 15 - k are negatives of each other, so only the odd
-  // multiples 1 to 15 of the diagonal are formed.
-  logic [HALF-1:0][T_W-1:0] multiple;
   logic [SYMBOLS-1:0][T_W-1:0] table_next;
   logic table_clk;
 
   always_comb begin
-    for (int o = 0; o < HALF; o++) begin
-      multiple[o] = T_W'(diagonal * signed'(T_W'(2 * o + 1)));
-    end
-    for (int o = 0; o < HALF; o++) begin
-      table_next[HALF + o] = multiple[o];
-      table_next[HALF - 1 - o] = -multiple[o];
+    for (int k = 0; k < SYMBOLS; k++) begin
+      table_next[k] = T_W'(diagonal * signed'(T_W'(2 * k - 15)));
     end
   end
 

@@ -43,7 +43,10 @@ module mld_tile
   input  logic [METRIC_W-1:0]       cfg_margin
 );
 
-  localparam int ROW_SLOTS = RCTX_SLOTS - 1;
+  // A row moves to east_r when its vector's last pair has merged, BEATS + 7
+  // cycles after the first beat, so this many slots rotate. At M = 8 that is
+  // RCTX_SLOTS less the east_r register.
+  localparam int ROW_SLOTS = (2 * BEATS + 6) / BEATS;
 
   // Scan chains are stitched after placement.
   assign scan_out = '0;
