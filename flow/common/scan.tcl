@@ -68,7 +68,8 @@ proc scan_swap_flops {} {
   set left {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isSequential] && [$master findMTerm SI] eq "NULL" && ![scan_excluded [$inst getName]]} {
+    set flop [expr {[$master findMTerm QN] ne "NULL" || [$master findMTerm Q] ne "NULL"}]
+    if {[$master isSequential] && $flop && [$master findMTerm SI] eq "NULL" && ![scan_excluded [$inst getName]]} {
       lappend left [$inst getName]
     }
   }

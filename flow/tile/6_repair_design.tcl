@@ -8,7 +8,7 @@ open_stage 5_place
 load_constraints $::env(FLOW_SDC)
 
 estimate_parasitics -placement
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_utilization [expr {100 * $utilization_max}]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_utilization $repair_max_utilization
 detailed_placement
 check_placement
 

@@ -9,7 +9,7 @@ open_stage 6_repair_design
 load_constraints $::env(FLOW_SDC)
 
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin -max_utilization [expr {100 * $utilization_max}]
+repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -60,6 +60,7 @@ set place_density 0.62
 set utilization_max 0.65
 
 # Repair
+set repair_max_utilization 65
 set setup_margin 0.0
 set slew_margin 10
 set cap_margin 10
