@@ -333,7 +333,7 @@ def main():
     facing = tcl_list(settings.get("macro_pins_face", ""))
     for name, component in sorted(macros.items()):
         for i in range(0, len(facing), 2):
-            if fnmatch.fnmatch(component["master"], facing[i]):
+            if fnmatch.fnmatchcase(component["master"], facing[i]) or fnmatch.fnmatchcase(name, facing[i]):
                 sides = {transform_side(s, component["orient"])
                          for s in pin_side(masters[component["master"]])}
                 report.check(sides == {facing[i + 1]},

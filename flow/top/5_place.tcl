@@ -1,0 +1,12 @@
+# Top timing-driven placement of the stitched netlist
+
+set level top
+source $::env(FLOW_ROOT)/common/open.tcl
+
+read_views $corners
+open_stage 4_place_scan
+load_constraints $::env(FLOW_SDC)
+
+global_placement -timing_driven -density $place_density
+
+save_stage 5_place

@@ -1,0 +1,100 @@
+# mld_top layout settings, by stage
+
+# Run
+set threads 8
+set corners {ss ff}
+set tile_abstract_dir $::env(FLOW_TILE_ABSTRACT)
+set macro_masters {fakeram_256x64 fakeram_256x128 fakeram7_64x28}
+set macro_lefs [list $tile_abstract_dir/mld_tile.lef]
+foreach master $macro_masters {
+  lappend macro_lefs $platform_dir/lef/$master.lef
+}
+foreach corner $corners {
+  set macro_liberty($corner) [list $tile_abstract_dir/mld_tile_$corner.lib]
+  foreach master $macro_masters {
+    lappend macro_liberty($corner) $platform_dir/lib/NLDM/$master.lib
+  }
+}
+
+# Floorplan
+set core_margin 1.08
+set min_routing_layer M2
+set max_routing_layer M7
+set tile_pattern u_tile*
+set tile_count 8
+set tile_channel 10.8
+set spine_height 16.2
+set east_block_width 32.4
+
+# Macros
+set macro_halo 2.0
+set r_sram_pattern u_rbuf.u_ram*.u_macro
+set z_sram_pattern u_zbuf.u_ram.u_macro
+set path_sram_pattern u_pathmem.u_ram*.u_macro
+set sram_channel 8.1
+set west_logic_width 8.1
+set path_pair_gap 8.1
+set macro_orient {mld_tile N fakeram_256x* FN fakeram7_64x28 {N FN}}
+set macro_pins_face {fakeram_256x* east u_pathmem.u_ram*[02468].u_macro east u_pathmem.u_ram*[13579].u_macro west}
+
+# Pins
+set side_pin_layer M4
+set north_pin_layer M5
+set pin_length 0.240
+set west_pin_order {r_valid r_ready r_data z_valid z_ready z_data}
+set east_pin_order {out_valid out_tag out_data}
+set north_pin_order {rst_n scan_en scan_in clk scan_out hclk hresetn ahb_hsel ahb_haddr ahb_htrans ahb_hwrite ahb_hsize ahb_hready ahb_hwdata ahb_hreadyout ahb_hresp ahb_hrdata}
+set pin_sides {west {r_* z_*} east {out_*} north {clk rst_n hclk hresetn ahb_* scan_*}}
+
+# Taps
+set tap_distance 25
+
+# Power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set strap_m5_width 0.12
+set strap_m5_spacing 0.072
+set strap_m5_pitch 5.4
+set strap_m5_offset 0.300
+set strap_m6_width 0.288
+set strap_m6_spacing 0.096
+set strap_m6_pitch 5.4
+set strap_m6_offset 0.513
+set strap_m7_width 0.544
+set strap_m7_spacing 0.192
+set strap_m7_pitch 10.8
+set strap_m7_offset 2.0
+set strap_m8_width 1.6
+set strap_m8_spacing 0.8
+set strap_m8_pitch 20.0
+set strap_m8_offset 5.0
+set strap_m9_width 1.6
+set strap_m9_spacing 0.8
+set strap_m9_pitch 20.0
+set strap_m9_offset 5.0
+set cut_pitch_m6_m7 0.078
+set cut_pitch_m8_m9 0.114
+set power_pin_layer M9
+
+# Scan
+set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_exclude {*sync_stage1_q*}
+set scan_enable_port scan_en
+set scan_chains {clk {32 33 34} hclk {35}}
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_balance 0.10
+
+# Placement
+set place_density 0.55
+set utilization_max 0.60
+
+# Repair
+# The resizer counts the macros into its utilization, so its limit stands above the cells' own
+set repair_max_utilization 90
+set setup_margin 0.0
+set slew_margin 10
+set cap_margin 10
+
+# Reports
+set wns_target_ps 0
