@@ -20,6 +20,7 @@ module mld_top_tb;
   localparam int BUS_RESET_CYCLES = 4;
   localparam int STALL_WAIT = 3000;
   localparam int SWEEP_CYCLES = 24;
+  localparam int SWEEP_BUS_CYCLES = 8;
   localparam logic [31:0] ID_VALUE = 32'h4D4C_4400 + M;
   localparam logic [7:0] ADDR_ID = 8'h00;
   localparam logic [7:0] ADDR_STATUS = 8'h04;
@@ -123,6 +124,7 @@ module mld_top_tb;
   bit quiet_now;
   bit quiet_prev;
   bit reset_acted;
+  bit quiet_seen;
   int epoch;
   int epoch_release;
 
@@ -505,7 +507,11 @@ module mld_top_tb;
       if (r_ready !== 1'b0) fail("r_ready is not low in core reset");
       if (z_ready !== 1'b0) fail("z_ready is not low in core reset");
       if (out_valid !== 1'b0) fail("out_valid is not low in core reset");
-      if (!reset_acted || out_index != 0 || out_beat != 0) epoch++;
+      if (!quiet_seen) begin
+        epoch++;
+        $display("core reset: epoch %0d from clk cycle %0d, %0d vectors out in the last", epoch, cycle, out_index);
+      end
+      quiet_seen = 1;
       reset_acted = 1;
       out_beat = 0;
       out_index = 0;
@@ -513,6 +519,8 @@ module mld_top_tb;
       return;
     end
     if (!reset_acted) return;
+
+    quiet_seen = 0;
 
     // Output beats
     if (out_valid === 1'b1) begin
@@ -1074,30 +1082,37 @@ module mld_top_tb;
     drain();
   endtask
 
+  // Each set committed while idle, with the R rows of the next vectors already in: z follows the STATUS read at once
   task automatic test_idle_config();
     logic [31:0] value;
     load_case("thresholds");
     start_up();
-    gaps(10, 3, 10, 3);
+    gaps(0, 1, 10, 3);
+    src_run = 1;
 
-    // Committed while idle, then every vector uses it
+    r_limit = vector_count / 3;
+    wait_rows(r_limit);
     write_levels(pick(0), 1);
     bus_read(ADDR_STATUS, value);
     if (value !== 32'h1) fail($sformatf("STATUS read %08h just after a COMMIT, expected 00000001", value));
     poll_status(1);
-    traffic(vector_count / 3);
+    z_limit = r_limit;
     drain();
 
     wait_clk(40);
+    r_limit = 2 * vector_count / 3;
+    wait_rows(r_limit);
     write_levels(pick(1), 1);
     poll_status(1);
-    traffic(2 * vector_count / 3);
+    z_limit = r_limit;
     drain();
 
+    // LEVEL writes alone change nothing
     wait_clk(40);
+    r_limit = vector_count;
     write_levels(pick(2), 0);
     poll_status(1);
-    traffic(vector_count);
+    z_limit = r_limit;
     drain();
   endtask
 
@@ -1109,7 +1124,7 @@ module mld_top_tb;
     // After one commit
     configure(pick(0));
     traffic(vector_count);
-    wait_z(30);
+    wait_outputs(20);
     core_reset_pulse();
     wait_z(30);
     read_all_registers();
@@ -1132,7 +1147,7 @@ module mld_top_tb;
     // After one commit: write and read back in the first cycle, then the reset values
     configure(pick(0));
     traffic(vector_count);
-    wait_z(30);
+    wait_outputs(20);
     bus_queue(1, ADDR_LEVEL + 8, set_level(pick(1), 2));
     bus_queue(0, ADDR_LEVEL + 8, '0);
     bus_reset_pulse();
@@ -1176,7 +1191,7 @@ module mld_top_tb;
     gaps(10, 3, 15, 3);
     configure(pick(0));
     traffic(vector_count);
-    wait_z(20);
+    wait_outputs(10);
 
     // Both resets together, each at its minimum length
     bus_reset_left = BUS_RESET_CYCLES;
@@ -1192,13 +1207,28 @@ module mld_top_tb;
     wait_clk(SET_SETTLE);
     wait_outputs(z_done + 4);
 
-    // rst_n in each clk cycle after a commit
+    // rst_n in each clk cycle after a commit, with traffic thinned out so that every epoch has vectors left
+    gaps(10, 3, 60, 16);
     for (int offset = 0; offset < SWEEP_CYCLES; offset++) begin
       int start;
       write_levels(pick(offset), 1);
       @(negedge clk);
       wait_clk(offset);
       core_reset_pulse();
+      poll_status();
+      wait_clk(SET_SETTLE);
+      start = z_done;
+      wait_outputs(start + 3);
+    end
+
+    // hresetn in each hclk cycle after a commit: the core comes to the default set
+    core_reset_pulse();
+    gaps(10, 3, 80, 30);
+    for (int offset = 0; offset < SWEEP_BUS_CYCLES; offset++) begin
+      int start;
+      write_levels(pick(offset), 1);
+      repeat (offset) @(negedge hclk);
+      bus_reset_pulse();
       poll_status();
       wait_clk(SET_SETTLE);
       start = z_done;
@@ -1267,6 +1297,7 @@ module mld_top_tb;
     quiet_now = 0;
     quiet_prev = 0;
     reset_acted = 0;
+    quiet_seen = 0;
     epoch = 0;
     epoch_release = 0;
     src_run = 0;
