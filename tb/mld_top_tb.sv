@@ -27,6 +27,7 @@ module mld_top_tb;
   localparam logic [7:0] ADDR_COMMIT = 8'h08;
   localparam logic [7:0] ADDR_LEVEL = 8'h20;
   localparam logic [2:0] SIZE_WORD = 3'b010;
+  localparam logic [511:0] MARKER = {16{32'hDEAD_BEEF}};
 
   // Design ports
   logic clk;
@@ -240,40 +241,16 @@ module mld_top_tb;
   endfunction
 
   // Case files
+  // Every memory is filled with a marker first, so that a missing, empty, short or long file shows up after
+  // $readmemh, which only warns about a missing file.
 
-  function automatic int count_records(string path);
-    int fd;
-    int lines;
-    string line;
-    fd = $fopen(path, "r");
-    if (fd == 0) begin
-      return -1;
-    end
-    lines = 0;
-    while ($fgets(line, fd) > 0) begin
-      if (line.len() > 1) begin
-        lines++;
-      end
-    end
-    $fclose(fd);
-    return lines - 1;
-  endfunction
-
-  task automatic check_case_file(string path, int count, int want);
-    int records;
-    records = count_records(path);
-    if (records < 0) begin
-      fatal($sformatf("case file %s is missing", path));
-    end
-    if (records < 1 || count < 1) begin
-      fatal($sformatf("case file %s is empty", path));
-    end
-    if (records != count) begin
-      fatal($sformatf("case file %s holds %0d records but its count says %0d", path, records, count));
-    end
-    if (want >= 0 && count != want) begin
-      fatal($sformatf("case file %s holds %0d records, expected %0d", path, count, want));
-    end
+  task automatic check_case_file(string path, bit no_count, int count, bit short, bit long, int want);
+    if (no_count) fatal($sformatf("case file %s is missing or empty", path));
+    if (count < 1) fatal($sformatf("case file %s holds no records", path));
+    if (count > MAX_VECTORS) fatal($sformatf("case file %s holds %0d records, the bench takes %0d", path, count, MAX_VECTORS));
+    if (short) fatal($sformatf("case file %s holds fewer records than its count of %0d", path, count));
+    if (long) fatal($sformatf("case file %s holds more records than its count of %0d", path, count));
+    if (want >= 0 && count != want) fatal($sformatf("case file %s holds %0d records, expected %0d", path, count, want));
   endtask
 
   task automatic load_case(string name);
@@ -285,36 +262,38 @@ module mld_top_tb;
     folder = {case_root, "/", name, "/"};
 
     path = {folder, "r.hex"};
-    rows[0] = '0;
-    if (count_records(path) > 0) $readmemh(path, rows);
+    foreach (rows[i]) rows[i] = 432'(MARKER);
+    $readmemh(path, rows);
     count = int'(rows[0]);
-    check_case_file(path, count, -1);
-    if (count > MAX_VECTORS) begin
-      fatal($sformatf("case %s has %0d vectors, the bench holds %0d", name, count, MAX_VECTORS));
-    end
+    check_case_file(path, rows[0] === 432'(MARKER), count, count <= MAX_VECTORS && rows[count] === 432'(MARKER),
+                    count < MAX_VECTORS && rows[count + 1] !== 432'(MARKER), -1);
     vector_count = count;
 
     path = {folder, "z.hex"};
-    zs[0] = '0;
-    if (count_records(path) > 0) $readmemh(path, zs);
-    check_case_file(path, int'(zs[0]), vector_count);
+    foreach (zs[i]) zs[i] = Z_W'(MARKER);
+    $readmemh(path, zs);
+    count = int'(zs[0]);
+    check_case_file(path, zs[0] === Z_W'(MARKER), count, count <= MAX_VECTORS && zs[count] === Z_W'(MARKER),
+                    count < MAX_VECTORS && zs[count + 1] !== Z_W'(MARKER), vector_count);
 
     path = {folder, "sets.hex"};
-    sets[0] = '0;
-    if (count_records(path) > 0) $readmemh(path, sets);
+    foreach (sets[i]) sets[i] = 256'(MARKER);
+    $readmemh(path, sets);
     count = int'(sets[0]);
-    check_case_file(path, count, -1);
-    if (count > MAX_SETS) begin
-      fatal($sformatf("case %s has %0d sets, the bench holds %0d", name, count, MAX_SETS));
-    end
+    check_case_file(path, sets[0] === 256'(MARKER), count, count <= MAX_SETS && sets[count] === 256'(MARKER),
+                    count < MAX_SETS && sets[count + 1] !== 256'(MARKER), -1);
+    if (count > MAX_SETS) fatal($sformatf("case %s has %0d sets, the bench takes %0d", name, count, MAX_SETS));
     set_count = count;
 
+    foreach (expected[i]) expected[i] = RECORD_W'(MARKER);
     for (int s = 0; s < set_count; s++) begin
       path = $sformatf("%sexp_%0d.hex", folder, s);
       base = s * (MAX_VECTORS + 1);
-      expected[base] = '0;
-      if (count_records(path) > 0) $readmemh(path, expected, base);
-      check_case_file(path, int'(expected[base]), vector_count);
+      $readmemh(path, expected, base, base + MAX_VECTORS);
+      count = int'(expected[base]);
+      check_case_file(path, expected[base] === RECORD_W'(MARKER), count,
+                      count <= MAX_VECTORS && expected[base + count] === RECORD_W'(MARKER),
+                      count < MAX_VECTORS && expected[base + count + 1] !== RECORD_W'(MARKER), vector_count);
     end
 
     // Default and programmed sets
@@ -521,6 +500,7 @@ module mld_top_tb;
     if (!reset_acted) return;
 
     quiet_seen = 0;
+    if ($isunknown({r_ready, z_ready})) fail("r_ready or z_ready is unknown");
 
     // Output beats
     if (out_valid === 1'b1) begin
