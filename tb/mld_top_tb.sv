@@ -609,10 +609,18 @@ module mld_top_tb;
 
   // hclk domain: register model, read checks and bus port checks
 
+  function automatic bit is_level(logic [7:0] address);
+    return address >= ADDR_LEVEL && address < 8'(ADDR_LEVEL + 4 * DIMS) && address[1:0] == 2'b00;
+  endfunction
+
+  function automatic logic [7:0] level_address(int level);
+    return 8'(ADDR_LEVEL + 4 * level);
+  endfunction
+
   function automatic logic [31:0] register_value(logic [7:0] address);
     if (address == ADDR_ID) return ID_VALUE;
     if (address == ADDR_COMMIT) return '0;
-    if (address >= ADDR_LEVEL && address < ADDR_LEVEL + 4 * DIMS && address[1:0] == 2'b00) begin
+    if (is_level(address)) begin
       return shadow_level[(address - ADDR_LEVEL) / 4];
     end
     return '0;
@@ -629,7 +637,7 @@ module mld_top_tb;
     if (phase_write) begin
       if (phase_size != SIZE_WORD) return;
       if (phase_addr == ADDR_COMMIT && ahb_hwdata[0]) commit_now();
-      if (phase_addr >= ADDR_LEVEL && phase_addr < ADDR_LEVEL + 4 * DIMS && phase_addr[1:0] == 2'b00) begin
+      if (is_level(phase_addr)) begin
         shadow_level[(phase_addr - ADDR_LEVEL) / 4] = ahb_hwdata;
       end
       return;
@@ -661,7 +669,7 @@ module mld_top_tb;
     ahb_hsel <= choice[0] & choice[1];
     ahb_htrans <= (choice[0] & choice[1]) ? {1'b0, choice[2]} : choice[3:2];
     ahb_hwrite <= choice[4];
-    ahb_haddr <= {choice[12:8], 2'b00};
+    ahb_haddr <= {choice[13:8], 2'b00};
     ahb_hsize <= SIZE_WORD;
   endfunction
 
@@ -761,7 +769,7 @@ module mld_top_tb;
 
   task automatic write_levels(int set_index, bit commit);
     for (int l = 0; l < DIMS; l++) begin
-      bus_queue(1, ADDR_LEVEL + 4 * l, set_level(set_index, l));
+      bus_queue(1, level_address(l), set_level(set_index, l));
     end
     if (commit) bus_queue(1, ADDR_COMMIT, 32'h1);
     bus_run();
@@ -785,7 +793,7 @@ module mld_top_tb;
     bus_queue(0, ADDR_ID, '0);
     bus_queue(0, ADDR_STATUS, '0);
     bus_queue(0, ADDR_COMMIT, '0);
-    for (int l = 0; l < DIMS; l++) bus_queue(0, ADDR_LEVEL + 4 * l, '0);
+    for (int l = 0; l < DIMS; l++) bus_queue(0, level_address(l), '0);
     bus_queue(0, 8'h0C, '0);
     bus_queue(0, 8'h40, '0);
     bus_queue(0, 8'hFC, '0);
@@ -1128,8 +1136,8 @@ module mld_top_tb;
     configure(pick(0));
     traffic(vector_count);
     wait_outputs(20);
-    bus_queue(1, ADDR_LEVEL + 8, set_level(pick(1), 2));
-    bus_queue(0, ADDR_LEVEL + 8, '0);
+    bus_queue(1, level_address(2), set_level(pick(1), 2));
+    bus_queue(0, level_address(2), '0);
     bus_reset_pulse();
     read_all_registers();
     bus_write(ADDR_LEVEL, 32'h0000_1234, 3'b000);
@@ -1144,8 +1152,8 @@ module mld_top_tb;
     configure(pick(0));
     configure(pick(1));
     bus_queue(0, ADDR_STATUS, '0);
-    bus_queue(1, ADDR_LEVEL + 4, set_level(pick(0), 1));
-    bus_queue(0, ADDR_LEVEL + 4, '0);
+    bus_queue(1, level_address(1), set_level(pick(0), 1));
+    bus_queue(0, level_address(1), '0);
     bus_reset_pulse();
     read_all_registers();
     poll_status();
@@ -1154,8 +1162,8 @@ module mld_top_tb;
     // With the core held in reset
     core_reset_begin();
     bus_queue(0, ADDR_ID, '0);
-    bus_queue(1, ADDR_LEVEL + 16, set_level(pick(1), 4));
-    bus_queue(0, ADDR_LEVEL + 16, '0);
+    bus_queue(1, level_address(4), set_level(pick(1), 4));
+    bus_queue(0, level_address(4), '0);
     bus_reset_pulse();
     read_all_registers();
     write_levels(pick(1), 1);
@@ -1317,7 +1325,7 @@ module mld_top_tb;
 
     // Seeds and the hclk phase follow the run's name
     main_random = 32'h9E37_79B9 ^ seed;
-    for (int i = 0; i < test.len(); i++) main_random = next_random(main_random ^ test[i]);
+    for (int i = 0; i < test.len(); i++) main_random = next_random(main_random ^ 32'(test[i]));
     if (main_random == 0) main_random = 1;
     r_random = next_random(main_random ^ 32'h5151);
     z_random = next_random(main_random ^ 32'h7A7A);
