@@ -101,6 +101,8 @@ report_estimate -path_count 4 > $out_dir/estimate.txt
 report_checks -path_count 20 -format end > $out_dir/endpoints.txt
 
 report_checks -path_count 5 > $out_dir/paths.txt
+report_checks -from [all_registers] -to [all_registers] -path_count 20 -format end > $out_dir/register_endpoints.txt
+report_checks -from [all_registers] -to [all_registers] -path_count 3 > $out_dir/register_paths.txt
 
 # Summary by unit and by Vt
 set total 0
@@ -141,6 +143,11 @@ puts $summary [format "area_um2 %.1f" $area]
 puts $summary [format "flip_flops %d" $flops]
 puts $summary [format "worst_slack_ideal_ps %.1f" [worst_slack -max]]
 puts $summary [format "total_negative_slack_ideal_ps %.1f" [total_negative_slack -max]]
+set channel [open $out_dir/register_endpoints.txt]
+if {[regexp {slack (-?[0-9.]+)} [read $channel] -> between_registers]} {
+  puts $summary [format "worst_slack_registers_ideal_ps %.1f" $between_registers]
+}
+close $channel
 foreach vt {RVT LVT SLVT other} {
   puts $summary [format "vt %-5s %7d %5.1f%%" $vt $by_vt($vt) [expr {100.0 * $by_vt($vt) / max($total, 1)}]]
 }
