@@ -1,0 +1,18 @@
+Runs
+====
+
+Each row is one run that decided something, with its record beside this file.
+Synthesis rows give the slack with ideal clocks and wires estimated from
+fan-out, before any buffering, and do not time hold. Areas are cell areas in
+um2, and a top's area and cells leave out its SRAMs and tiles.
+
+============================ ======= ========== ========= ========= ====== ======== ===== ======== ========
+Run                          Commit  Stage      WNS (ps)  TNS (ns)  Hold   Overflow DRC   Area     Cells
+============================ ======= ========== ========= ========= ====== ======== ===== ======== ========
+`synth-first`_ tile          f2ca738 synthesis  -81.6     -2.64     -      -        -     4,389.8  26,695
+`synth-first`_ top           f2ca738 synthesis  -205.3    -3.51     -      -        -     2,053.1  13,337
+`synth-first`_ tile, M = 4   f2ca738 synthesis  -34.2     -1.81     -      -        -     4,193.7  24,861
+`synth-first`_ tile, M = 12  f2ca738 synthesis  -27.1     -0.39     -      -        -     4,965.7  30,488
+============================ ======= ========== ========= ========= ====== ======== ===== ======== ========
+
+.. _synth-first: synth-first.rst
