@@ -76,7 +76,7 @@ eqcheck-tile: $(EQCHECK_TILE_NETLIST) $(EQCHECK_TILE_JOB) $(TILE_RTL)
 	if grep -qE '^(x|undriven|full_case|parallel_case|z|latch|stop) ' $$work/in/ref.findings; then \
 	  grep -E '^(x|undriven|full_case|parallel_case|z|latch|stop) ' $$work/in/ref.findings; \
 	  echo "eqcheck-tile: the reference has findings that the job does not cover"; exit 1; fi; \
-	cp $(EQCHECK_TILE_NETLIST) $$work/in/netlist.v; \
+	$(if $(EQCHECK_TILE_REMOVE),python3 tools/eqcheck/drop_outputs.py $(EQCHECK_TILE_NETLIST) mld_tile $(EQCHECK_TILE_REMOVE) > $$work/in/netlist.v,cp $(EQCHECK_TILE_NETLIST) $$work/in/netlist.v); \
 	cp -r $(dir $(EQCHECK_TILE_NETLIST))stages $$work/in/stages; \
 	sed -e "s|@LIBERTY@|$(LIBERTY_LIST)|" -e "s|@THREADS@|$(THREADS)|" $(EQCHECK_TILE_JOB) > $$work/job.yaml; \
 	cd $$work && start=$$(date +%s); \
