@@ -24,9 +24,9 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
-# Port budgets
-# Every tile port is registered inside the tile, so the rest of the cycle
-# belongs to the neighbouring tile or the top logic across the channel.
+# Port budgets, counted from the mean clock arrival at the registers
+# The neighbouring tile or the top logic across the channel takes 350 ps of
+# the cycle before a tile input and 500 ps after a tile output.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 

@@ -24,7 +24,7 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
-# Port budgets
+# Port budgets, counted from the mean clock arrival at the registers
 # In shift every port gets a quarter of the period each way.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
