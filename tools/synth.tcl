@@ -99,7 +99,6 @@ report_results > $out_dir/results.txt
 report_cell_usage > $out_dir/cells_by_module.txt
 report_estimate -path_count 4 > $out_dir/estimate.txt
 report_checks -path_count 20 -format end > $out_dir/endpoints.txt
-
 report_checks -path_count 5 > $out_dir/paths.txt
 report_checks -from [all_registers] -to [all_registers] -path_count 20 -format end > $out_dir/register_endpoints.txt
 report_checks -from [all_registers] -to [all_registers] -path_count 3 > $out_dir/register_paths.txt
