@@ -182,8 +182,9 @@ Not checked
 -----------
 
 - Nothing here is timed after placement, and hold is not timed at all.
-- The trial netlists at M = 4 and M = 12 were neither simulated nor proved
-  equal to their RTL, and the top was not built at those sizes.
+- The trial netlists at M = 4 and M = 12 were proved equal to the RTL with
+  their package copy (17 s and 21 s), but the RTL was not simulated at those
+  sizes, and the top was not built at them.
 - The top netlist was not proved equal to its RTL.
 - SRAM timing comes from typical-only views, so the top's paths to and from
   the SRAMs are estimates.
