@@ -14,7 +14,8 @@ SUM_sim_top = $(SIM_TOP_DESIGN) $(SIM_TOP_RTL) $(SIM_TOP_MODELS) $(SIM_TOP_BENCH
 sim-top: sim-top-poppy sim-top-verilator
 
 # Runs every plusargs entry of the design description with the clk period added last. A run passes only
-# when it exits 0, prints no failure and its last line is BENCH PASS.
+# when it exits 0, prints no failure and its last line is BENCH PASS. Verilator's closing report lines
+# (starting "- ") are left out of that.
 # SIMULATOR LOG_DIR COMMAND_PREFIX
 define sim_top_runs
 @mkdir -p $(2)
@@ -28,7 +29,7 @@ while read -r plusargs; do \
   start=$$(date +%s.%N); \
   $(3) $$plusargs +period_ns=$(SIM_TOP_PERIOD_NS) > $(2)/$$name.log 2>&1 < /dev/null; status=$$?; \
   seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(2)/$$name.log)" = "BENCH PASS" ] \
+  if [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $(2)/$$name.log | tail -n 1)" = "BENCH PASS" ] \
      && ! grep -qE 'BENCH FAIL|%Error|error:|Assertion failed' $(2)/$$name.log; then \
     result=pass; \
   else \
