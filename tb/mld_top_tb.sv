@@ -15,6 +15,7 @@ module mld_top_tb;
   localparam int Z_DEPTH = 256;
   localparam int LATENCY_MAX = 150;
   localparam real RATE_MIN = 180.0;
+  // A STATUS read is stamped with the clk cycle count at its hclk edge, which can lag by one
   localparam int SET_SETTLE = 161;
   localparam int CORE_RESET_CYCLES = 8;
   localparam int BUS_RESET_CYCLES = 4;
@@ -208,8 +209,8 @@ module mld_top_tb;
     if (checked == 0) begin
       fail("no output vector was checked");
     end
-    $display("SUMMARY test=%s case=%s vectors_checked=%0d commits=%0d errors=%0d", test, case_name, checked,
-             commit_set.size(), errors);
+    $display("SUMMARY test=%s case=%s vectors_checked=%0d commits=%0d core_resets=%0d latency_free=%0d (%0d vectors) latency_any=%0d errors=%0d",
+             test, case_name, checked, commit_set.size(), epoch - 1, free_latency_max, free_count, latency_max, errors);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
