@@ -120,6 +120,18 @@ which layout will buffer.
 SLVT cells are 10.3% of the tile and 1.1% of the top, 9.8% of the whole
 design with eight tiles, against the limit of 35%.
 
+Constraints
+-----------
+
+An early sign-off run (``signoff run ... --early``) on each netlist passed its
+sdc, constrained and exceptions checks in both modes. Over both modes the
+top has 18 exceptions: the bounds and hold cuts on ``rst_n`` and on the
+threshold set crossing, and the case analysis of ``scan_en``. Every path
+between ``clk`` and ``hclk`` falls under one of these bounds. The tile has
+only the case analysis of ``scan_en``.
+The run judged no path into or out of the tiles at the top, as the tile has
+no timing view yet.
+
 Settings that changed
 ---------------------
 
