@@ -13,7 +13,7 @@ module mld_top_tb;
   localparam int Z_W = 112;
   localparam int CHUNK = 128;
   localparam int Z_DEPTH = 256;
-  localparam int LATENCY_MAX = 150;
+  localparam int LATENCY_MAX = 138;
   localparam real RATE_MIN = 180.0;
   // A STATUS read is stamped with the clk cycle count at its hclk edge, which can lag by one
   localparam int SET_SETTLE = 161;
@@ -129,6 +129,7 @@ module mld_top_tb;
   bit quiet_seen;
   int epoch;
   int epoch_release;
+  int epoch_commit;
 
   // Stream sources
   bit src_run;
@@ -436,6 +437,10 @@ module mld_top_tb;
     if (latency > latency_max) latency_max = latency;
     if (r_cycle[n] < z_cycle[n] && (n == 0 || vector_first[n-1] + BEATS <= z_cycle[n]) &&
         z_cycle[n] >= epoch_release + SET_SETTLE && settled(z_cycle[n])) begin
+      if (free_count > 0 && latency != free_latency_max) begin
+        fail($sformatf("vector %0d took %0d cycles from z to its first beat without contention, others %0d", n,
+                       latency, free_latency_max));
+      end
       free_count++;
       if (latency > free_latency_max) free_latency_max = latency;
       if (latency > LATENCY_MAX) begin
@@ -447,6 +452,7 @@ module mld_top_tb;
     // One whole committed set, in commit order
     low = used_commit;
     if (required_commit(z_cycle[n]) > low) low = required_commit(z_cycle[n]);
+    if (epoch_commit > low) low = epoch_commit;
     high = commit_set.size() - 1;
     matched = 0;
     for (int c = low; c <= high && !matched; c++) begin
@@ -489,6 +495,8 @@ module mld_top_tb;
       if (out_valid !== 1'b0) fail("out_valid is not low in core reset");
       if (!quiet_seen) begin
         epoch++;
+        epoch_commit = 0;
+        foreach (zero_commit[i]) if (zero_commit[i] > epoch_commit) epoch_commit = zero_commit[i];
         $display("core reset: epoch %0d from clk cycle %0d, %0d vectors out in the last", epoch, cycle, out_index);
       end
       quiet_seen = 1;
@@ -687,6 +695,11 @@ module mld_top_tb;
       phase_valid = 0;
       bus_completed = bus_driven;
     end else begin
+      if (bus_in_reset) begin
+        zero_cycle.push_back(cycle);
+        zero_commit.push_back(commit_set.size() - 1);
+        zero_guard.push_back(SET_SETTLE);
+      end
       bus_in_reset = 0;
       if (phase_valid && ahb_hreadyout === 1'b1) begin
         complete_phase();
@@ -1289,6 +1302,7 @@ module mld_top_tb;
     quiet_seen = 0;
     epoch = 0;
     epoch_release = 0;
+    epoch_commit = 0;
     src_run = 0;
     src_abort = 0;
     r_limit = 0;
