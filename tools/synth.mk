@@ -32,7 +32,7 @@ define synthesize
 THREADS=$(THREADS) TILE_LIB=$(TILE_LIB) gatesyn tools/synth.tcl $(1) $(2) $(3) > $(2)/synth.log 2>&1 \
   || { grep -E 'ERROR|Warning' $(2)/synth.log | head -40; rm -f $(2)/synth.v; echo "synth: $(1) failed, see $(2)/synth.log"; exit 1; }; \
 echo "runtime_s $$(( $$(date +%s) - start ))" >> $(2)/summary.txt
-@grep -E 'FLOW-04[0-2]|PROOF-001' $(2)/synth.log >> $(2)/summary.txt
+@grep -E 'FLOW-04[0-2]|PROOF-001|SLVT cells' $(2)/synth.log >> $(2)/summary.txt
 @cat $(2)/summary.txt
 endef
 

@@ -150,6 +150,10 @@ close $channel
 foreach vt {RVT LVT SLVT other} {
   puts $summary [format "vt %-5s %7d %5.1f%%" $vt $by_vt($vt) [expr {100.0 * $by_vt($vt) / max($total, 1)}]]
 }
+set slvt_share [expr {100.0 * $by_vt(SLVT) / max($total, 1)}]
+if {$slvt_share > 35.0} {
+  flow_warning [format "SLVT cells are %.1f%% of the cells, over the specification's 35%%" $slvt_share]
+}
 foreach unit [lsort [array names unit_cells]] {
   if {$level eq "mld_tile"} {
     puts $summary [format "unit %-24s cells %7d flip_flops %6d" $unit $unit_cells($unit) $unit_flops($unit)]
