@@ -195,7 +195,10 @@ module mld_tile_ctrl
   end
 
   always_ff @(posedge clk) begin
-    if (out_step) begin
+    if (reset) begin
+      east_first <= 1'b0;
+      path_beat <= '0;
+    end else if (out_step) begin
       east_first <= out_load;
       path_beat <= PATH_BEAT_W'(out_beat);
     end
