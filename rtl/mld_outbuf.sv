@@ -1,9 +1,8 @@
-// Output buffer of the tile. Next to the merge it keeps the running margin
-// limit, the smallest bound min(0xFFFF, metric + margin) of any child that
+// Output buffer of the tile. Beside the merge it keeps the running margin
+// limit, the smallest min(0xFFFF, metric + margin) over the children that
 // passed the threshold, which equals the limit of the level's best survivor.
-// When a vector's last pair has merged, the held lists are taken over in
-// one cycle (the next vector merges into them from then on), the margin
-// drop is decided, and the survivors leave two per beat.
+// Once a vector's last pair has merged, we take the held lists over in one
+// cycle, decide the margin drop, and send the survivors two per beat.
 module mld_outbuf
   import mld_pkg::*;
 (

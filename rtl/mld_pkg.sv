@@ -17,6 +17,11 @@ package mld_pkg;
   // vectors.
   localparam int PAIRS = 6;
 
+  // R row slots. A row moves to east_r once its vector's last pair has merged,
+  // BEATS + 7 cycles after the first beat, so this many slots rotate. At M = 8
+  // that is RCTX_SLOTS less the east_r register.
+  localparam int ROW_SLOTS = (2 * BEATS + 6) / BEATS;
+
   // Widths
   localparam int DIMS = 8;
   localparam int METRIC_W = 16;

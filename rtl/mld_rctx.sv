@@ -1,17 +1,12 @@
-// R context of the tile. The R row and context of every vector in the tile
-// wait in a ring of row slots, written at the first beat and read when the
-// vector leaves, into the east_ registers that hold them for its output beats.
-// At the first beat the level also picks the vector's diagonal entry and
-// column out of west_r: the diagonal gives the symbol table Rii * (2k - 15)
-// for the slicer, and the column is handed on twice so that it reaches the
-// residual update with the vector's first pair.
+// R context of the tile. Each vector's R row and context wait in a ring of
+// row slots from its first beat until it leaves, when they move into the east_
+// registers for its output beats. At the first beat we also pick the level's
+// diagonal entry and column out of west_r. The diagonal gives the symbol table
+// Rii * (2k - 15) for the slicer, and the column is handed down two registers
+// so that it reaches the residual update with the vector's first pair.
 module mld_rctx
   import mld_pkg::*;
-#(
-  // The east_r register holds the row of the vector that is leaving, so the
-  // ring needs one slot fewer than the rows alive in the tile.
-  parameter int ROW_SLOTS = RCTX_SLOTS - 1
-) (
+(
   input  logic                              clk,
   input  logic                              scan_en,
 

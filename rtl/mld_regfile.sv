@@ -1,9 +1,9 @@
-// Survivor register file of twelve 128-bit entries in flip-flops. A beat
-// writes its two parents into one entry pair, parent 2b into the even entry
-// through write port 0 and parent 2b+1 into the odd entry through port 1, so
-// each port only reaches its own half of the entries. Ports A and B read the
-// metric and slot 0 of a pair for the slicer, ports C and D slots 1 to 7 of a
-// pair for the residual update. Every entry has its own clock gate.
+// Survivor register file, twelve 128-bit entries in flip-flops with a clock
+// gate each. A beat writes its two parents into one entry pair, parent 2b
+// through write port 0 into the even entry and parent 2b+1 through port 1
+// into the odd one, so each port reaches only its half. Ports A and B read the
+// metric and slot 0 of a pair for the slicer, ports C and D its slots 1 to 7
+// for the residual update.
 module mld_regfile
   import mld_pkg::*;
 (

@@ -1,7 +1,7 @@
-// Slicer for the two parents of a beat. For every state s the nearest
-// symbol k = s + 4n is found by counting the boundaries T[s + 4m + 2]
-// (m = 0..2) that slot 0 lies above, and its table entry T[k] is passed on
-// so that the metric array needs the table no longer.
+// Slicer for the two parents of a beat. For each state s we count the
+// boundaries T[s + 4m + 2] (m = 0..2) that slot 0 lies above, which gives the
+// symbol k = s + 4n, and pass its table entry T[k] on, so that the metric
+// array no longer needs the table.
 module mld_slicer
   import mld_pkg::*;
 (

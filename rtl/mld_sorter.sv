@@ -1,10 +1,9 @@
-// Compare-select sorter of one state. The order stage applies the threshold
-// to the state's two new children, orders them (ties to the lower parent) and
-// forms their margin bound. The next cycle merges the ordered pair into the
-// held list of the KEEP best, which is the one-cycle loop: every element's new
-// position follows from the candidate-against-held compares, and held entries
-// win ties because they come from lower parents. At a vector's first pair the
-// held list counts as empty.
+// Compare-select sorter of one state. The order stage applies the threshold to
+// the state's two new children, orders them with ties to the lower parent, and
+// forms the pair's margin bound. The merge then places every element of the
+// held list and the ordered pair by candidate-against-held compares in one
+// cycle, and held entries win ties because they come from lower parents. At a
+// vector's first pair the held list counts as empty.
 module mld_sorter
   import mld_pkg::*;
 #(

@@ -1,8 +1,9 @@
-// Butterfly-MLD tile, one tree level. Two parents a beat are written into the
-// register file, sliced, expanded into eight children by the metric and
-// residual arrays, and merged by four state sorters into the lists of the
-// M best; the lists leave two survivors a beat, 12 cycles after the vector's
-// first beat came in. Every port is registered inside the tile.
+// Butterfly-MLD tile, one tree level. Each beat's two parents are written into
+// the register file, sliced, and expanded into eight children by the metric
+// and residual arrays, and four state sorters merge the children into the
+// lists of the M best. The lists leave two survivors a beat, 12 cycles after
+// the vector's first beat came in, and every port is registered inside the
+// tile.
 module mld_tile
   import mld_pkg::*;
 (
@@ -43,11 +44,6 @@ module mld_tile
   input  logic [METRIC_W-1:0]       cfg_margin
 );
 
-  // A row moves to east_r when its vector's last pair has merged, BEATS + 7
-  // cycles after the first beat, so this many slots rotate. At M = 8 that is
-  // RCTX_SLOTS less the east_r register.
-  localparam int ROW_SLOTS = (2 * BEATS + 6) / BEATS;
-
   // Scan chains are stitched after placement.
   assign scan_out = '0;
 
@@ -75,9 +71,7 @@ module mld_tile
   logic out_step;
   logic [BEAT_W-1:0] out_beat;
 
-  mld_tile_ctrl #(
-    .ROW_SLOTS(ROW_SLOTS)
-  ) u_ctrl (
+  mld_tile_ctrl u_ctrl (
     .clk          (clk),
     .rst_n        (rst_n),
     .west_valid   (west_valid),
@@ -118,9 +112,7 @@ module mld_tile
   logic [CHILD_SLOTS-1:0][R_W-1:0] column;
   logic [CHILD_SLOTS-1:0] column_mask;
 
-  mld_rctx #(
-    .ROW_SLOTS(ROW_SLOTS)
-  ) u_rctx (
+  mld_rctx u_rctx (
     .clk         (clk),
     .scan_en     (scan_en),
     .capture     (capture),

@@ -1,14 +1,12 @@
-// Control of the tile. It counts the beats of each vector as they arrive,
-// hands out register file entry pairs and row slots in turn, and walks a
-// valid and beat pipeline along the datapath stages, which also gives every
-// stage its clock gate enable. A vector leaves in the cycle after its last pair
-// has merged, for BEATS contiguous beats. The threshold and margin are taken
-// from cfg_ when a marked vector's first pair reaches the order stage.
+// Control of the tile. It counts the beats of each vector, hands out entry
+// pairs and row slots in turn, and walks a valid and beat pipeline along the
+// datapath stages, which also gives every stage its clock gate enable. A
+// vector leaves in the cycle after its last pair has merged, and the threshold
+// and margin are loaded from cfg_ when a marked vector's first pair reaches
+// the order stage.
 module mld_tile_ctrl
   import mld_pkg::*;
-#(
-  parameter int ROW_SLOTS = RCTX_SLOTS - 1
-) (
+(
   input  logic                      clk,
   input  logic                      rst_n,
 
@@ -101,6 +99,8 @@ module mld_tile_ctrl
     end
   end
 
+  // The entry and row slot gates open on west_valid itself, because the
+  // register file and the row slots are the input registers of their data.
   assign write_enable = write_pair & {PAIRS{west_valid}};
   assign capture = west_valid & west_first;
 
