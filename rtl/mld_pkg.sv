@@ -22,6 +22,12 @@ package mld_pkg;
   // that is RCTX_SLOTS less the east_r register.
   localparam int ROW_SLOTS = (2 * BEATS + 6) / BEATS;
 
+  // Column hops. The level's column, picked at the first beat, must reach the
+  // residual stage five cycles later, and each register on the way holds it
+  // for only BEATS cycles before the next vector's column arrives.
+  localparam int COLUMN_HOPS = (BEATS + 4) / BEATS;
+  localparam int COLUMN_STAGE = 5;
+
   // Widths
   localparam int DIMS = 8;
   localparam int METRIC_W = 16;

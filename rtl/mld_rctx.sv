@@ -2,8 +2,9 @@
 // row slots from its first beat until it leaves, when they move into the east_
 // registers for its output beats. At the first beat we also pick the level's
 // diagonal entry and column out of west_r. The diagonal gives the symbol table
-// Rii * (2k - 15) for the slicer, and the column is handed down two registers
-// so that it reaches the residual update with the vector's first pair.
+// Rii * (2k - 15) for the slicer, and the column is handed down a chain of
+// registers so that it reaches the residual update with the vector's first
+// pair.
 module mld_rctx
   import mld_pkg::*;
 (
@@ -21,8 +22,7 @@ module mld_rctx
 
   // Per-vector loads down the pipeline
   input  logic                              table_load,
-  input  logic                              middle_load,
-  input  logic                              column_load,
+  input  logic [COLUMN_HOPS-1:0]            column_load,
   output logic [SYMBOLS-1:0][T_W-1:0]       symbol_table,
   output logic [CHILD_SLOTS-1:0][R_W-1:0]   column,
   output logic [CHILD_SLOTS-1:0]            column_mask,
@@ -125,35 +125,31 @@ module mld_rctx
     symbol_table <= table_next;
   end
 
-  // Middle and last column stages
-  logic middle_clk;
-  logic column_clk;
-  logic [CHILD_SLOTS-1:0][R_W-1:0] middle_column;
-  logic [CHILD_SLOTS-1:0] middle_mask;
+  // Column hops to the residual stage
+  logic [COLUMN_HOPS:0][CHILD_SLOTS-1:0][R_W-1:0] hop_column;
+  logic [COLUMN_HOPS:0][CHILD_SLOTS-1:0] hop_mask;
 
-  mld_clock_gate u_middle_gate (
-    .clk        (clk),
-    .enable     (middle_load),
-    .test_enable(scan_en),
-    .gated_clk  (middle_clk)
-  );
+  assign hop_column[0] = first_column;
+  assign hop_mask[0] = first_mask;
 
-  always_ff @(posedge middle_clk) begin
-    middle_column <= first_column;
-    middle_mask <= first_mask;
+  for (genvar h = 1; h <= COLUMN_HOPS; h++) begin : g_hop
+    logic hop_clk;
+
+    mld_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (column_load[h - 1]),
+      .test_enable(scan_en),
+      .gated_clk  (hop_clk)
+    );
+
+    always_ff @(posedge hop_clk) begin
+      hop_column[h] <= hop_column[h - 1];
+      hop_mask[h] <= hop_mask[h - 1];
+    end
   end
 
-  mld_clock_gate u_column_gate (
-    .clk        (clk),
-    .enable     (column_load),
-    .test_enable(scan_en),
-    .gated_clk  (column_clk)
-  );
-
-  always_ff @(posedge column_clk) begin
-    column <= middle_column;
-    column_mask <= middle_mask;
-  end
+  assign column = hop_column[COLUMN_HOPS];
+  assign column_mask = hop_mask[COLUMN_HOPS];
 
   // Leaving vector
   logic [ROW_W+CONTEXT_W-1:0] out_pick;

@@ -54,11 +54,10 @@ module mld_tile
   logic table_load;
   logic [PAIRS-1:0] select_head;
   logic slice_enable;
-  logic middle_load;
   logic error_enable;
   logic square_enable;
   logic sum_enable;
-  logic column_load;
+  logic [COLUMN_HOPS-1:0] column_load;
   logic [PAIRS-1:0] select_tail;
   logic order_enable;
   logic [BEAT_W-1:0] order_beat;
@@ -83,7 +82,6 @@ module mld_tile
     .table_load   (table_load),
     .select_head  (select_head),
     .slice_enable (slice_enable),
-    .middle_load  (middle_load),
     .error_enable (error_enable),
     .square_enable(square_enable),
     .sum_enable   (sum_enable),
@@ -123,7 +121,6 @@ module mld_tile
     .west_slot   (west_slot),
     .west_mark   (west_mark),
     .table_load  (table_load),
-    .middle_load (middle_load),
     .column_load (column_load),
     .symbol_table(symbol_table),
     .column      (column),

@@ -22,11 +22,10 @@ module mld_tile_ctrl
   output logic                      table_load,
   output logic [PAIRS-1:0]          select_head,
   output logic                      slice_enable,
-  output logic                      middle_load,
   output logic                      error_enable,
   output logic                      square_enable,
   output logic                      sum_enable,
-  output logic                      column_load,
+  output logic [COLUMN_HOPS-1:0]    column_load,
   output logic [PAIRS-1:0]          select_tail,
   output logic                      order_enable,
   output logic [BEAT_W-1:0]         order_beat,
@@ -145,15 +144,21 @@ module mld_tile_ctrl
   assign select_head = head_pair;
   assign slice_enable = stage_valid[1];
   assign error_enable = stage_valid[2];
-  assign middle_load = stage_valid[2] & (stage_beat[2] == '0);
   assign square_enable = stage_valid[3];
   assign sum_enable = stage_valid[4];
-  assign column_load = stage_valid[4] & (stage_beat[4] == '0);
+
   assign select_tail = tail_pair;
   assign order_enable = stage_valid[ORDER_STAGE];
   assign order_beat = stage_beat[ORDER_STAGE];
   assign merge_enable = stage_valid[MERGE_STAGE];
   assign merge_first = stage_beat[MERGE_STAGE] == '0;
+
+  // Column hops, the last one into the residual stage's register
+  for (genvar h = 0; h < COLUMN_HOPS; h++) begin : g_column_load
+    localparam int HOP_STAGE = COLUMN_STAGE - 1 - (COLUMN_HOPS - 1 - h) * BEATS;
+
+    assign column_load[h] = stage_valid[HOP_STAGE] & (stage_beat[HOP_STAGE] == '0);
+  end
 
   // Threshold set
   logic set_load;
