@@ -32,9 +32,9 @@ model = ["tb/models/fakeram7_64x28.sv"]
 # the hardened tile, placed eight times
 [[macro]]
 name = "mld_tile"
-lef = "build/flow/mld_tile/views/mld_tile.lef"
+lef = "build/flow/mld_tile/mld_tile.lef"
 gds = "build/flow/mld_tile/final.gds"
-lib = { slow = "build/flow/mld_tile/views/mld_tile_ss.lib", fast = "build/flow/mld_tile/views/mld_tile_ff.lib" }
+lib = { slow = "build/flow/mld_tile/mld_tile_ss.lib", fast = "build/flow/mld_tile/mld_tile_ff.lib" }
 
 # core reset
 [[crossing]]
