@@ -123,6 +123,6 @@ module mld_out
   assign out_data = out_data_q;
 
   // The traced paths are ready for the first beat
-  assert property (@(posedge clk) disable iff (!rst_n) (last_valid && last_first) |-> path_valid);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (last_valid && last_first) |-> path_valid);
 
 endmodule

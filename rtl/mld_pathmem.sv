@@ -214,7 +214,7 @@ module mld_pathmem
     assign rows[m] = row_q;
 
     // Never more than one write waits
-    assert property (@(posedge clk) disable iff (!rst_n) !(reading && buffer_valid_q));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(reading && buffer_valid_q));
   end
 
   // Macro instances
