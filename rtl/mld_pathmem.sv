@@ -132,7 +132,26 @@ module mld_pathmem
     assign beat_entry[0] = path_entry[K][EW-1:0];
     assign beat_entry[1] = path_entry[K][2*EW-1:EW];
 
-    // Entries that arrive before their word is complete are staged
+    // Entries that arrive before their word is complete are staged, under one
+    // clock gate for each beat that brings such an entry
+    logic [HALF/2-1:0] stage_clk;
+
+    for (genvar b = 0; b < HALF / 2; b++) begin : g_stage_beat
+      localparam int BEAT = H * HALF / 2 + b;
+      localparam int LAST_BEAT = (H * HALF + ((2 * b + 1) / EPW + 1) * EPW - 1) / 2;
+
+      if (BEAT != LAST_BEAT) begin : g_gate
+        mld_clock_gate u_gate_stage (
+          .clk        (clk),
+          .enable     (path_valid[K] && path_beat[K] == PATH_BEAT_W'(BEAT)),
+          .test_enable(scan_en),
+          .gated_clk  (stage_clk[b])
+        );
+      end else begin : g_none
+        assign stage_clk[b] = 1'b0;
+      end
+    end
+
     for (genvar e = 0; e < HALF; e++) begin : g_entry
       localparam int ENTRY = H * HALF + e;
       localparam int BEAT = ENTRY / 2;
@@ -144,10 +163,8 @@ module mld_pathmem
       end else begin : g_staged
         logic [EW-1:0] entry_q;
 
-        always_ff @(posedge clk) begin
-          if (path_valid[K] && path_beat[K] == PATH_BEAT_W'(BEAT)) begin
-            entry_q <= beat_entry[ENTRY%2];
-          end
+        always_ff @(posedge stage_clk[e/2]) begin
+          entry_q <= beat_entry[ENTRY%2];
         end
 
         assign word[W][EW*(e%EPW) +: EW] = entry_q;
