@@ -287,17 +287,28 @@ def path_port_entries(entries, m=8):
             for b in range(beats(m))]
 
 
+def path_entry_field(m=8):
+    """Entry field of a path.hex record: the 2*EW port bits, zero-extended to at least 14."""
+    return max(14, 2 * entry_bits(m))
+
+
+def path_record_bits(m=8):
+    return 10 + path_entry_field(m)
+
+
 def pack_path_beat(slot, beat, entry_pair, m=8):
-    """{1'b0, slot[5:0], beat[2:0], entry[2*EW-1:0]}"""
-    width = 2 * entry_bits(m)
+    """{1'b0, slot[5:0], beat[2:0], entry[13:0]} with the 2*EW port bits in the low end of entry"""
+    if entry_pair >> (2 * entry_bits(m)):
+        raise ValueError(f"path entry pair {entry_pair:#x} wider than 2*EW")
+    width = path_entry_field(m)
     return (slot << (3 + width)) | (beat << width) | entry_pair
 
 
 def unpack_path_beat(packed, m=8):
-    width = 2 * entry_bits(m)
-    pair = field(packed, 0, width)
+    width = path_entry_field(m)
     half = entry_bits(m)
-    return dict(slot=field(packed, 3 + width, 6), beat=field(packed, width, 3),
+    pair = field(packed, 0, width)
+    return dict(slot=field(packed, 3 + width, 6), beat=field(packed, width, 3), padding=pair >> (2 * half),
                 entries=[unpack_entry(field(pair, 0, half), m), unpack_entry(field(pair, half, half), m)])
 
 

@@ -9,7 +9,9 @@ from pathlib import Path
 import pytest
 
 REPOSITORY = Path(__file__).resolve().parent.parent
+GENERATOR = REPOSITORY / "model" / "gen_cases.py"
 sys.path.insert(0, str(REPOSITORY / "model"))
+import gen_cases  # noqa: E402
 import mld_model as model  # noqa: E402
 
 EMPTY_METRIC = 65535
@@ -161,8 +163,6 @@ def test_clean_channel_returns_transmitted_path():
 
 
 def test_clean_qr_channel_returns_transmitted_path():
-    sys.path.insert(0, str(REPOSITORY / "model"))
-    import gen_cases
     rng = random.Random(11)
     checked = 0
     for _ in range(100):
@@ -206,10 +206,12 @@ def test_round_trips():
                                       fields["surv"], fields["r"])
         assert packed >> 706 == 0
         assert model.unpack_tile_beat(packed) == fields
-        entries = [model.PathEntry(rng.randrange(8), rng.randrange(16)) for _ in range(2)]
-        pair = model.pack_entry(entries[0]) | model.pack_entry(entries[1]) << 7
-        unpacked = model.unpack_path_beat(model.pack_path_beat(5, 3, pair))
-        assert unpacked == dict(slot=5, beat=3, entries=entries)
+        for m in (4, 8, 12):
+            entries = [model.PathEntry(rng.randrange(m), rng.randrange(16)) for _ in range(2)]
+            pair = model.pack_entry(entries[0], m) | model.pack_entry(entries[1], m) << model.entry_bits(m)
+            packed = model.pack_path_beat(5, 1, pair, m)
+            assert packed >> model.path_record_bits(m) - 1 == 0
+            assert model.unpack_path_beat(packed, m) == dict(slot=5, beat=1, padding=0, entries=entries)
 
 
 def test_format_positions():
@@ -222,6 +224,12 @@ def test_format_positions():
     assert model.pack_entry(model.PathEntry(5, 9)) == 0x59
     path = model.Path(0xBEEF, (1, 2, 3, 4, 5, 6, 7, 8))
     assert model.pack_path(path) == 0xBEEF_87654321
+    assert model.pack_entry(model.PathEntry(3, 9), 4) == 0x39
+    assert model.pack_path_beat(0x2A, 3, 0x3FFF) == 0x2A << 17 | 3 << 14 | 0x3FFF
+    assert model.pack_path_beat(0x2A, 1, 0xFFF, 4) == 0x2A << 17 | 1 << 14 | 0xFFF
+    assert model.path_record_bits(4) == model.path_record_bits(8) == 24
+    with pytest.raises(ValueError):
+        model.pack_path_beat(0, 0, 0x1000, 4)
     row = list(range(36))
     assert model.level_column(row, 1) == (0, (1, 2, 3, 4, 5, 6, 7))
     assert model.level_column(row, 8) == (35, ())
@@ -230,16 +238,64 @@ def test_format_positions():
 
 # Generator
 
+def generate(out, *options):
+    subprocess.run([sys.executable, str(GENERATOR), "--out", str(out), *options],
+                   check=True, capture_output=True, timeout=300)
+    return sorted(path.relative_to(out) for path in out.rglob("*") if path.is_file())
+
+
+def readme_lines(path):
+    return path.read_text().splitlines()
+
+
 def test_generator_is_deterministic(tmp_path):
     committed = REPOSITORY / "tests" / "cases"
-    subprocess.run([sys.executable, str(REPOSITORY / "model" / "gen_cases.py"), "--out", str(tmp_path)],
-                   check=True, capture_output=True, timeout=120)
-    generated = sorted(path.relative_to(tmp_path) for path in tmp_path.rglob("*") if path.is_file())
+    generated = generate(tmp_path)
     expected = sorted(path.relative_to(committed) for path in committed.rglob("*") if path.is_file())
     assert generated == expected
     assert generated
+    m_line = f"Written for M = {gen_cases.package_m()} ({model.beats(gen_cases.package_m())} beats per vector)."
     for name in generated:
-        assert filecmp.cmp(tmp_path / name, committed / name, shallow=False), name
+        if name.name != "README":
+            assert filecmp.cmp(tmp_path / name, committed / name, shallow=False), name
+            continue
+        # Cases written before the README stated M lack that line and are otherwise the same.
+        lines = readme_lines(tmp_path / name)
+        assert m_line in lines, name
+        if m_line not in readme_lines(committed / name):
+            lines.remove(m_line)
+        assert readme_lines(committed / name) == lines, name
+
+
+@pytest.fixture(scope="module")
+def cases_m4(tmp_path_factory):
+    out = tmp_path_factory.mktemp("cases_m4")
+    generate(out, "--m", "4", "--jobs", "4")
+    return out
+
+
+def test_generator_m4_does_not_depend_on_jobs(cases_m4, tmp_path):
+    files = generate(tmp_path, "--m", "4", "--jobs", "1")
+    assert files == sorted(path.relative_to(cases_m4) for path in cases_m4.rglob("*") if path.is_file())
+    for name in files:
+        assert filecmp.cmp(tmp_path / name, cases_m4 / name, shallow=False), name
+
+
+def test_package_m_is_read_or_refused(tmp_path):
+    assert gen_cases.package_m() in (4, 8, 12)
+    package = tmp_path / "mld_pkg.sv"
+    package.write_text("package mld_pkg;\n  localparam int M = 4;\n  localparam int MM = 8;\nendpackage\n")
+    assert gen_cases.package_m(package) == 4
+    for text in ["package mld_pkg;\n  localparam M = 4;\nendpackage\n",
+                 "  localparam int M = 4;\n  localparam int M = 8;\n", ""]:
+        package.write_text(text)
+        with pytest.raises(SystemExit):
+            gen_cases.package_m(package)
+    with pytest.raises(SystemExit):
+        gen_cases.package_m(tmp_path / "missing.sv")
+    refused = subprocess.run([sys.executable, str(GENERATOR), "--out", str(tmp_path / "cases"), "--m", "6"],
+                             capture_output=True, timeout=60)
+    assert refused.returncode != 0 and not (tmp_path / "cases").exists()
 
 
 def read_records(path, digits):
@@ -249,44 +305,100 @@ def read_records(path, digits):
     return [int(line, 16) for line in lines[1:]]
 
 
-def test_committed_case_files_follow_the_formats():
-    cases = REPOSITORY / "tests" / "cases"
+TILE_NAMES = sorted(["random", "back_to_back", "ill_conditioned", "saturate", "empty_parents", "none_pass",
+                     "rii_nonpositive", "margin", "mark_overlap", "levels_mixed"])
+TOP_NAMES = sorted(["workload", "random", "special", "thresholds", "chunks"])
+
+
+def check_tile_case(case, m):
+    beats = model.beats(m)
+    inputs = read_records(case / "in.hex", 177)
+    cfgs = read_records(case / "cfg.hex", 8)
+    outputs = read_records(case / "east.hex", 177)
+    paths = read_records(case / "path.hex", (model.path_record_bits(m) + 3) // 4)
+    assert 100 <= len(cfgs) <= 400
+    assert len(inputs) == len(outputs) == len(paths) == beats * len(cfgs)
+
+    # marks far enough apart for back-to-back vectors
+    marks = [n for n in range(len(cfgs)) if model.unpack_tile_beat(inputs[beats * n])["mark"]]
+    assert all(later - earlier >= -(-13 // beats) for earlier, later in zip(marks, marks[1:]))
+    for n in range(1, len(cfgs)):
+        assert cfgs[n] == cfgs[n - 1] or n in marks
+
+    for n in range(0, len(cfgs), 7):
+        vector = [model.unpack_tile_beat(record) for record in inputs[beats * n:beats * (n + 1)]]
+        context = {key: vector[0][key] for key in ("mark", "level_index", "tag", "slot", "r")}
+        assert all({key: beat[key] for key in context} == context for beat in vector)
+        parents = model.words_from_surv_beats([beat["surv"] for beat in vector], m)
+        level = context["level_index"] + 1
+        survivors, entries = model.tile_level(parents, model.unpack_r_row(context["r"]), level,
+                                              *model.unpack_level_register(cfgs[n]), m)
+        east = [model.unpack_tile_beat(record) for record in outputs[beats * n:beats * (n + 1)]]
+        assert model.words_from_surv_beats([beat["surv"] for beat in east], m) == survivors
+        assert all(beat["level_index"] == level % 8 and beat["r"] == context["r"] and beat["mark"] == context["mark"]
+                   and (beat["tag"], beat["slot"]) == (context["tag"], context["slot"]) for beat in east)
+        written = [model.unpack_path_beat(record, m) for record in paths[beats * n:beats * (n + 1)]]
+        assert [entry for beat in written for entry in beat["entries"]] == entries
+        assert [beat["beat"] for beat in written] == list(range(beats))
+        assert all(beat["slot"] == context["slot"] and beat["padding"] == 0 for beat in written)
+        assert all(record >> model.path_record_bits(m) - 1 == 0 for record in paths[beats * n:beats * (n + 1)])
+    return len(cfgs), marks
+
+
+def check_top_case(case, m):
+    rows = read_records(case / "r.hex", 108)
+    zs = read_records(case / "z.hex", 28)
+    sets = read_records(case / "sets.hex", 64)
+    assert len(rows) == len(zs) and (len(rows) <= 400 or case.name == "workload")
+    assert len(rows) >= {"workload": 1200, "chunks": 300}.get(case.name, 100)
+    assert len(sets) >= (3 if case.name == "thresholds" else 1)
+    changed = sampled = 0
+    for index, chosen in enumerate(sets):
+        expected = read_records(case / f"exp_{index}.hex", 24 * model.beats(m))
+        assert len(expected) == len(rows)
+        for n in range(0, len(rows), 11):
+            row, z = model.unpack_r_row(rows[n]), model.unpack_z(zs[n])
+            paths = model.detect(row, z, *model.unpack_set(chosen), m)
+            assert model.unpack_output_record(expected[n], m) == paths
+            if case.name == "workload":
+                sampled += 1
+                changed += paths != model.detect(row, z, [0xFFFF] * 8, [0xFFFF] * 8, m)
+                assert any(path.metric != 0xFFFF for path in paths)
+    if case.name == "workload":
+        assert changed >= sampled // 2, f"the workload set changes only {changed} of {sampled} vectors"
+    return len(rows)
+
+
+def check_case_tree(cases, m):
     tile_cases = sorted((cases / "tile").iterdir())
     top_cases = sorted((cases / "top").iterdir())
-    assert [case.name for case in tile_cases] == sorted(
-        ["random", "back_to_back", "ill_conditioned", "saturate", "empty_parents", "none_pass",
-         "rii_nonpositive", "margin", "mark_overlap", "levels_mixed"])
-    assert [case.name for case in top_cases] == sorted(["workload", "random", "special", "thresholds", "chunks"])
+    assert [case.name for case in tile_cases] == TILE_NAMES
+    assert [case.name for case in top_cases] == TOP_NAMES
+    counts = {}
     for case in tile_cases:
-        inputs = read_records(case / "in.hex", 177)
-        cfgs = read_records(case / "cfg.hex", 8)
-        outputs = read_records(case / "east.hex", 177)
-        paths = read_records(case / "path.hex", 6)
-        assert 100 <= len(cfgs) <= 400
-        assert len(inputs) == len(outputs) == len(paths) == 4 * len(cfgs)
-        for n in range(0, len(cfgs), 7):
-            beats = [model.unpack_tile_beat(record) for record in inputs[4 * n:4 * n + 4]]
-            parents = model.words_from_surv_beats([beat["surv"] for beat in beats])
-            level = beats[0]["level_index"] + 1
-            survivors, entries = model.tile_level(parents, model.unpack_r_row(beats[0]["r"]), level,
-                                                  *model.unpack_level_register(cfgs[n]))
-            east = [model.unpack_tile_beat(record) for record in outputs[4 * n:4 * n + 4]]
-            assert model.words_from_surv_beats([beat["surv"] for beat in east]) == survivors
-            assert all(beat["level_index"] == level % 8 and beat["r"] == beats[0]["r"] for beat in east)
-            written = [model.unpack_path_beat(record) for record in paths[4 * n:4 * n + 4]]
-            assert [entry for beat in written for entry in beat["entries"]] == entries
-            assert [beat["beat"] for beat in written] == [0, 1, 2, 3]
-            assert all(beat["slot"] == beats[0]["slot"] for beat in written)
+        counts[f"tile/{case.name}"] = check_tile_case(case, m)
     for case in top_cases:
-        rows = read_records(case / "r.hex", 108)
-        zs = read_records(case / "z.hex", 28)
-        sets = read_records(case / "sets.hex", 64)
-        assert len(rows) == len(zs) and (len(rows) <= 400 or case.name == "workload")
-        assert len(rows) >= {"workload": 1200, "chunks": 300}.get(case.name, 100)
-        assert len(sets) >= (3 if case.name == "thresholds" else 1)
-        for index, chosen in enumerate(sets):
-            expected = read_records(case / f"exp_{index}.hex", 96)
-            assert len(expected) == len(rows)
-            for n in range(0, len(rows), 11):
-                paths = model.detect(model.unpack_r_row(rows[n]), model.unpack_z(zs[n]), *model.unpack_set(chosen))
-                assert model.unpack_output_record(expected[n]) == paths
+        counts[f"top/{case.name}"] = check_top_case(case, m)
+    return counts
+
+
+def test_committed_case_files_follow_the_formats():
+    check_case_tree(REPOSITORY / "tests" / "cases", gen_cases.package_m())
+
+
+def test_m4_case_files_follow_the_formats(cases_m4):
+    counts = check_case_tree(cases_m4, 4)
+    for case in cases_m4.glob("*/*"):
+        assert "Written for M = 4 (2 beats per vector)." in readme_lines(case / "README"), case
+
+    # mark_overlap marks only on multiples of seven vectors, the closest that back-to-back vectors allow
+    vectors, marks = counts["tile/mark_overlap"]
+    assert vectors == 280 and len(marks) >= 30
+    assert all(n % 7 == 0 for n in marks) and 7 in marks and 14 in marks
+
+
+def test_m4_case_files_fail_the_m8_checks(cases_m4):
+    with pytest.raises(AssertionError):
+        check_tile_case(cases_m4 / "tile" / "margin", 8)
+    with pytest.raises(AssertionError):
+        check_top_case(cases_m4 / "top" / "chunks", 8)
