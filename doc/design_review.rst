@@ -9,7 +9,8 @@ run that covers it. R1 to R8 were found in the plan. S1 to S4 were found in the 
 handling that fixed R1 and R2, before the RTL was written.
 
 A serious fault gives wrong results or loses data without any sign at the ports. A minor one breaks a corner
-of the design, or a setting of M other than 8.
+of the design, or one of the legal settings of M. The plan was reviewed at M = 8, and M has since moved to 4,
+so the rows that quote beat numbers describe the M = 8 case.
 
 .. list-table::
    :header-rows: 1
@@ -66,8 +67,8 @@ of the design, or a setting of M other than 8.
      - serious
      - The tile is planned near 56 x 157 um and the outline near 640 x 185 um. The tile is sized from its first
        synthesis and the outline derived again from it.
-     - The run record of the first tile synthesis: cell area, flip-flops per unit and the core that 52% gives.
-       Not written yet.
+     - Run record "First synthesis of the tile and the top": cell area, flip-flops per unit and the core that
+       52% gives.
    * - R6
      - Four R context slots keep a row for a tile latency of 13 cycles at most. At a latency of 15, output beats
        2 and 3 of vector N carried the R row of vector N + 4 on ``east_r``.
@@ -79,8 +80,10 @@ of the design, or a setting of M other than 8.
        At M = 4 the R stream's three beats a row allow one vector every three cycles, not two.
      - minor
      - At M = 12 each level takes two addresses in each of its SRAMs and the slot is the sequence number
-       mod 32. The M = 4 rate is stated as one vector every three cycles.
-     - The model and the testbenches take M from the package. No run covers M other than 8.
+       mod 32. The M = 4 rate is stated as one vector every three cycles (366 M vectors/s).
+     - M = 4 is now the setting that is built and run. The model and the testbenches take M from the package,
+       and the top testbench's sustained workload (``+test=workload``) measures the rate. No run covers
+       M = 12.
    * - R8
      - The top's ``hclk`` chain (about 300 flip-flops) cannot come within 10% of a mean that includes the top's
        ``clk`` chains (about 600 each), and no chain may mix clocks.

@@ -95,8 +95,8 @@ Output, east edge, to the LLR generator:
      - out
      - 96
      - ``clk``
-     - Paths 2b ([47:0]) and 2b + 1 ([95:48]) on beat b. A path holds the symbol index of level l in
-       [4(l-1)+3 : 4(l-1)] and its metric in [47:32].
+     - Paths 2b ([47:0]) and 2b + 1 ([95:48]) on beat b (b = 0 to M/2 - 1, so 0 and 1 at M = 4). A path
+       holds the symbol index of level l in [4(l-1)+3 : 4(l-1)] and its metric in [47:32].
 
 Clocks and resets, north edge:
 
@@ -285,23 +285,25 @@ are independent: either may run ahead of the other, up to the buffer limits belo
 - while 256 z vectors wait for dispatch;
 - in a cycle in which the z buffer is read.
 
-At full rate the block needs three R beats and one z vector every four cycles.
+At M = 4 the block takes one vector every three cycles at full rate, which is an R beat in every cycle and a
+z vector in one cycle of three.
 
 Output
 ------
 
-Each vector leaves as four beats with ``out_valid`` high in four consecutive cycles, beat 0 first, and with
-``out_tag`` constant over them. The next vector may follow in the next cycle. There is no backpressure, so
-the receiver must take every beat. While ``out_valid`` is low, ``out_data`` and ``out_tag`` hold the values of
-the last beat. Before the first beat after a core reset their value is not specified.
+Each vector leaves as M/2 beats, with ``out_valid`` high in consecutive cycles, beat 0 first, and with
+``out_tag`` constant over them. At M = 4 a list holds four paths and takes two beats. The specification's output
+of 96 bits over four beats is the case M = 8. The next vector may follow in the next cycle. There is no
+backpressure, so the receiver must take every beat. While ``out_valid`` is low, ``out_data`` and ``out_tag``
+hold the values of the last beat. Before the first beat after a core reset their value is not specified.
 
 An empty path (no survivor reached level 8 in that position) is sent as metric 0xFFFF with all symbols 0. A
-vector whose list emptied at some level therefore still sends its four beats.
+vector whose list emptied at some level therefore still sends its two beats.
 
 Without contention, the first beat of vector N leaves at most 138 cycles after z N was accepted. A vector is
 in contention when its R row is not complete as its z is accepted, an earlier vector still waits for dispatch,
-the previous dispatch was less than four cycles before, or no threshold set has arrived since a core reset.
-The rate is one vector every four cycles.
+the previous dispatch was less than M/2 cycles (two at M = 4) before, or no threshold set has arrived since a
+core reset. At M = 4 the sustained rate is one vector every three cycles, set by the three R beats of a row.
 
 Registers
 ---------
@@ -325,7 +327,7 @@ table read 0 and ignore writes.
      - ID
      - RO
      - [31:0] 0x4D4C_4400 + M
-     - 0x4D4C_4408
+     - 0x4D4C_4404
    * - 0x04
      - STATUS
      - RO
@@ -379,7 +381,9 @@ Reset behaviour
      - served as usual, registers keep their values
      - ignored, registers take their reset values
    * - thresholds used by vectors
-     - the committed set, from the first vector after the reset
+     - a committed set, from the first vector after the reset: the one committed when the crossing's waiting
+       transfer started. A COMMIT written later, during the reset for example, reaches the vectors with the
+       next transfer, and commit_pending stays set until then.
      - the default set (0xFFFF_FFFF), for every vector whose z is accepted 160 or more ``clk`` cycles after the
        reset ends
 
@@ -411,7 +415,7 @@ Requests that meet
        again before the next write to that SRAM.
    * - Path SRAM slot
      - vector N's read and vector N + 64's write
-     - The read always comes first, at least 150 cycles before the write.
+     - The read always comes first, at least 40 cycles before the write at M = 4.
    * - R buffer
      - a row write (third beat) and a dispatcher read in one cycle
      - The read wins. ``r_ready`` is low for that third beat, which is taken in a later cycle. Beats 0 and 1
@@ -462,9 +466,9 @@ Requests that meet
 mld_tile
 ========
 
-The tile is one tree level. It takes a vector as four beats of two survivor words on ``west_``, and sends its
-eight survivors as four beats on ``east_``, together with their path entries on ``path_``. Every input and
-every output is registered inside the tile. All ports are on ``clk``.
+The tile is one tree level. It takes a vector as M/2 beats of two survivor words on ``west_``, and sends its M
+survivors as M/2 beats on ``east_``, together with their path entries on ``path_``. At M = 4 that is two beats
+in and two beats out. Every input and every output is registered inside the tile. All ports are on ``clk``.
 
 Ports
 -----
@@ -564,11 +568,12 @@ Ports
    * - ``path_beat``
      - out
      - 3
-     - Beat index b, 0 to 3.
+     - Beat index b, 0 to M/2 - 1 (0 and 1 at M = 4).
    * - ``path_entry``
      - out
-     - 14
-     - Path entries of survivor 2b ([6:0]) and 2b + 1 ([13:7]).
+     - 12
+     - Path entries of survivor 2b ([5:0]) and 2b + 1 ([11:6]), each {parent, symbol}. The width is
+       2 (log2(M) + 4).
    * - ``cfg_threshold``
      - in
      - 16
@@ -604,13 +609,13 @@ Timing
 Protocol
 --------
 
-A vector is four consecutive beats with ``west_valid`` high, the first with ``west_first`` high. The context
-(``west_level``, ``west_tag``, ``west_slot``, ``west_mark``) and ``west_r`` are constant over the four beats,
-and the tile samples them at the first. A new vector may start in the cycle after the last beat of the one
-before, or in any later cycle.
+A vector is M/2 consecutive beats (two at M = 4) with ``west_valid`` high, the first with ``west_first`` high.
+The context (``west_level``, ``west_tag``, ``west_slot``, ``west_mark``) and ``west_r`` are constant over the
+vector's beats, and the tile samples them at the first. A new vector may start in the cycle after the last beat
+of the one before, or in any later cycle.
 
 If the first beat of a vector is on ``west_`` at edge t, its first beat is on ``east_`` at edge t + 12, and
-its four output beats are consecutive. The ``path_`` beats come in the same cycles as the ``east_`` beats.
+its output beats are consecutive. The ``path_`` beats come in the same cycles as the ``east_`` beats.
 While ``east_valid`` is low, every other ``east_`` output holds the value of the last beat, and the same holds
 for ``path_``. Before the first beat after a reset these values are not specified.
 

@@ -5,12 +5,13 @@ Butterfly-MLD specification
 Butterfly-MLD is the 4x4 MIMO detector of the modem. For every subcarrier it takes the real-valued 8x8
 upper-triangular matrix R from the QR block and the rotated receive vector z from the combiner, searches the
 tree of 16-PAM symbols one dimension at a time, and hands the M best complete paths, each with its metric, to
-the LLR generator. The search is the M-algorithm with M = 8. The design is one row of eight identical hardened
+the LLR generator. The search is the M-algorithm with M = 4. The design is one row of eight identical hardened
 tiles, one per tree level, inside a top that buffers R and z at the west end, keeps the survivor paths in SRAMs
 along the north side and traces the paths back at the east end. Data flows west to east and never turns back.
 
-Two 100 MHz carriers of 4x4 256-QAM need about 180 M vectors a second. At M = 8 a tile takes one vector every
-four cycles, which at 1.1 GHz gives 275 M vectors a second.
+Two 100 MHz carriers of 4x4 256-QAM need about 180 M vectors a second. At M = 4 a tile could take a vector
+every two cycles, but an R row arrives as three stream beats, so the block takes one vector every three cycles.
+That is 366 M vectors a second at 1.1 GHz, about twice the specification's 180 M.
 
 This document gives every rule that the reference model, the RTL and the testbenches share. What is seen at the
 ports and registers, with its timing, is specified in the Butterfly-MLD interface document.
@@ -31,17 +32,15 @@ A symbol is a 4-bit index k that stands for the 16-PAM value v = 2k - 15. A leve
 four states. State s holds the four symbols with k mod 4 = s, so the nearest symbol of each state to a point
 gives a parent's four nearest 16-PAM values, and a parent has exactly four children, one per state.
 
-Each level receives up to M parents (the survivors of the level before), expands each into four children,
-and keeps M of them: the best M/4 = 2 in each state whose metric is below the level's threshold, and then
+Each level receives up to M parents (the survivors of the level before), expands each into four children, and
+keeps M of them: the best M/4 in each state (one at M = 4) whose metric is below the level's threshold, and then
 only those within the level's margin of the best child of the level. The survivors are numbered in a fixed
 order, and a survivor's number is its parent index at the next level.
 
-The parameter ``M`` in the package ``mld_pkg`` may be 4, 8 or 12 and is 8. Everything in this document is
-written for M = 8. At M = 4 the R stream (three beats a row) limits the rate to one vector every three cycles.
-At M = 12 a level's path entries take two addresses in each of its path SRAMs and the slot is the sequence
-number mod 32.
+The parameter ``M`` in the package ``mld_pkg`` may be 4, 8 or 12 and is 4. The rules below are written for
+any M, and every figure is given for M = 4. What changes at M = 8 and 12 is listed under Other values of M.
 
-Derived sizes at M = 8:
+Derived sizes at M = 4:
 
 .. list-table::
    :header-rows: 1
@@ -51,23 +50,47 @@ Derived sizes at M = 8:
      - Value
      - Source
    * - Beats per vector (BEATS)
-     - 4
+     - 2
      - M/2, two survivors a beat
    * - Survivors kept per state (KEEP)
-     - 2
+     - 1
      - M/4
    * - Parent index width
-     - 3 bits
+     - 2 bits
      - log2(M)
    * - Path entry width
-     - 7 bits
+     - 6 bits
      - parent index and 4-bit symbol
+   * - ``path_entry`` port width
+     - 12 bits
+     - two path entries a beat
    * - Tile latency
      - 12 cycles
      - pipeline below
    * - R context slots
-     - 4
-     - ceil((12 + 4 - 1) / 4)
+     - 7
+     - ceil((12 + 2 - 1) / 2)
+   * - Output beats per vector
+     - 2
+     - M/2, two paths a beat
+   * - Cycles per vector
+     - 3
+     - three R stream beats a row (the tile alone takes two)
+
+Choice of M
+-----------
+
+The plan started from M = 8. The first synthesis built the tile at each legal M (run record "First synthesis of
+the tile and the top", section Trial sizes of M), and with the top's own 13,337 cells eight tiles and the top
+come to 212,225 cells at M = 4, 226,897 at M = 8 and 257,241 at M = 12. Against the 214,000 cells planned,
+that is -0.8%, +6.0% and +20.2%. A first placement of the M = 8 tile has 28,383 cells, which puts the placed
+totals near 225,000 at M = 4 and 242,000 at M = 8. We set M to the value that comes nearest the planned cell
+count, which is 4.
+
+The tile barely shrinks with M (24,861 cells at M = 4, 26,695 at M = 8). The slicer, the metric and residual
+arrays and the register file handle two parents a cycle whatever M is, and they make up more than half of the
+tile. M sizes only the held lists, the output buffer and the control, and at M = 4 the R context grows from
+four row slots to seven, which takes back part of what the shorter lists save.
 
 
 Formats
@@ -98,16 +121,17 @@ Bit fields are given MSB:LSB. Signed values are two's complement.
      - z[j] (signed 14-bit) in [14j+13 : 14j], j = 0 to 7.
    * - Root word
      - 128
-     - Metric 0 and slot j = z[7-j]. Tile 0 receives it as parent 0, with parents 1 to 7 empty.
+     - Metric 0 and slot j = z[7-j]. Tile 0 receives it as parent 0, with parents 1 to M - 1 (1 to 3) empty.
    * - Path entry
-     - 7
-     - Parent index in [6:4], symbol index k in [3:0]. An empty survivor's entry is 0.
+     - 6
+     - Parent index in [5:4], symbol index k in [3:0]. An empty survivor's entry is 0. In general the parent
+       index takes log2(M) bits above the symbol.
    * - Output path
      - 48
      - Symbol index of level l in [4(l-1)+3 : 4(l-1)], metric in [47:32].
    * - Output beat
      - 96
-     - Path 2b in [47:0] and path 2b+1 in [95:48] on beat b (b = 0 to 3).
+     - Path 2b in [47:0] and path 2b+1 in [95:48] on beat b (b = 0 to M/2 - 1, so 0 and 1).
    * - Tag
      - 8
      - Vector sequence number mod 256. Bit 7 is the chunk parity and [6:0] the subcarrier index within the
@@ -181,13 +205,13 @@ Residual update.
   sat14 clamps to [-8192, 8191]. At level 8 (i = 0) every slot of the child is 0.
 
 Candidates and threshold.
-  The candidates of state s are the state-s children of every non-empty parent p (p = 0 to 7, parent p being
-  word p mod 2 of input beat p / 2). A child is a candidate only if its metric is strictly below the level's
-  threshold.
+  The candidates of state s are the state-s children of every non-empty parent p (p = 0 to M - 1, parent p
+  being word p mod 2 of input beat p / 2). A child is a candidate only if its metric is strictly below the
+  level's threshold.
 
 Per-state selection.
-  Each state keeps its first KEEP = 2 candidates in ascending order of (metric, p), so ties go to the lower
-  parent index.
+  Each state keeps its first KEEP = M/4 candidates in ascending order of (metric, p), so ties go to the lower
+  parent index. At M = 4 a state keeps only its best candidate.
 
 Margin rule.
   Let B be the smallest metric among the kept children of all four states. If any child is kept, the limit is
@@ -197,12 +221,13 @@ Margin rule.
 
 Survivor order.
   State 0's list first, then states 1, 2 and 3. Within a state the best comes first and empty entries come last.
-  Survivor n = 2s + rank is parent n at the next level. Its path entry is {p, k_s}, or 0 if it is empty.
+  Survivor n = KEEP * s + rank is parent n at the next level, so at M = 4 survivor n is the survivor of state n.
+  Its path entry is {p, k_s}, or 0 if it is empty.
 
 Output.
-  Final path n (n = 0 to 7) takes its metric from tile 7's output word n. Its symbols come from traceback: level
-  8's entry n gives (p8, k8), level 7's entry p8 gives (p7, k7), and so on until level 1's entry p2 gives k1. A
-  path whose final metric is 0xFFFF is empty and is sent as metric 0xFFFF with all eight symbols 0.
+  Final path n (n = 0 to M - 1) takes its metric from tile 7's output word n. Its symbols come from traceback:
+  level 8's entry n gives (p8, k8), level 7's entry p8 gives (p7, k7), and so on until level 1's entry p2 gives
+  k1. A path whose final metric is 0xFFFF is empty and is sent as metric 0xFFFF with all eight symbols 0.
 
 A child whose metric saturates at 0xFFFF never passes a threshold, since no threshold is above 0xFFFF. A kept
 survivor therefore never has metric 0xFFFF, and 0xFFFF always means empty.
@@ -260,20 +285,63 @@ The other states give k = 9, 10 and 11 (v = 3, 5 and 7), which are the nearest v
      - -120
 
 Each child passes the threshold and is the only candidate of its state. The best is B = 6, so the limit is
-406 and the state-0 child (870) is dropped. The survivors leave in state order: survivors 0 and 1 (state 0)
-are empty, survivor 2 has metric 182 and entry {0, 9} = 0x09, survivor 4 has metric 6 and entry 0x0A,
-survivor 6 has metric 342 and entry 0x0B, and survivors 3, 5 and 7 are empty. On ``path_`` beat 1 carries
-``path_entry`` = {entry 3, entry 2} = 0x0009. With a threshold of 300 instead, the children at 870 and 342
-would not be candidates at all.
+406 and the state-0 child (870) is dropped. With one survivor per state, survivor n is the survivor of state
+n: survivor 0 is empty, survivor 1 has metric 182 and entry {0, 9} = 0x09, survivor 2 has metric 6 and entry
+0x0A, and survivor 3 has metric 342 and entry 0x0B. On ``path_`` beat 0 carries ``path_entry`` = {entry 1,
+entry 0} = 0x240 and beat 1 carries {entry 3, entry 2} = 0x2CA. These are also the low 12 bits of the words
+written into the level's two path SRAMs. With a threshold of 300 instead, the children at 870 and 342 would not
+be candidates at all.
+
+Level 2 shows the selection. Let R[6][6] = 40, with the rest of column 6 and z[5] to z[0] zero, and the same
+threshold and margin. The three survivors of level 1 are its non-empty parents, with slot 0 = -80, -100 and
+-120 (slot0 / Rii = -2, -2.5 and -3). Their children have these metrics:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 12 15 15 15 15
+
+   * - Parent
+     - Metric
+     - Slot 0
+     - State 0
+     - State 1
+     - State 2
+     - State 3
+   * - 1
+     - 182
+     - -80
+     - 407
+     - 407
+     - 207
+     - 207
+   * - 2
+     - 6
+     - -100
+     - 312
+     - 162
+     - 12
+     - 62
+   * - 3
+     - 342
+     - -120
+     - 742
+     - 442
+     - 342
+     - 442
+
+Parent 2 has the best child in every state (k = 8, 5, 6 and 7), so all four survivors descend from it, with
+metrics 312, 162, 12 and 62 and entries {2, 8} = 0x28, 0x25, 0x26 and 0x27 (``path_entry`` 0x968, then 0x9E6).
+The limit is 12 + 400 = 412 and drops none of them. At M = 8 each state would also keep its second best, the
+children of the parent with metric 182.
 
 
 The tile
 --------
 
-A tile takes a vector as four beats of two survivor words, expands two parents a cycle and sends its eight
-survivors as four beats. The latency from the first input beat to the first output beat is exactly 12 cycles
-for every vector. A new vector may start in the cycle after the last beat of the one before, so at M = 8 up
-to four vectors are inside a tile at once.
+A tile takes a vector as M/2 beats of two survivor words, expands two parents a cycle and sends its M
+survivors as M/2 beats, two beats of two survivors at M = 4. The latency from the first input beat to the first
+output beat is exactly 12 cycles for every vector. A new vector may start in the cycle after the last beat of
+the one before, so at M = 4 up to seven vectors are inside a tile at once.
 
 .. list-table::
    :header-rows: 1
@@ -306,16 +374,20 @@ to four vectors are inside a tile at once.
      - Threshold test and ordering of the pair per state. Running margin limit.
    * - + 7
      - ``mld_sorter``
-     - Merge of the ordered pair into the state's held list of two.
-   * - t + 10
+     - Merge of the ordered pair into the state's held list of M/4, one entry at M = 4.
+   * - t + 8
      - ``mld_sorter``
-     - Last merge (pair 3).
-   * - t + 11
+     - Last merge (pair 1).
+   * - t + 9
      - ``mld_sorter``
      - Lists into the output buffer, with the margin drop.
    * - t + 12
      - ``mld_tile_ctrl``
-     - Output beat 0 on ``east_`` and ``path_``. Beats 1 to 3 follow without gaps.
+     - Output beat 0 on ``east_`` and ``path_``. Beat 1 follows without a gap.
+
+At M = 4 the lists are ready two cycles before the survivors are due, and the tile delays its output by those
+two cycles. The latency then stays at 12, for which the top's latency budget and the R context are sized. At
+M = 8 the last pair merges at t + 10 and the output follows directly.
 
 Only the merge is a loop, because a pair arrives every cycle and each state must fold it into its list before
 the next. Ordering the pair and testing the threshold one cycle earlier leaves the loop with one compare and
@@ -323,8 +395,9 @@ select.
 
 The register file holds 12 entries of 128 bits in flip-flops, with two write ports and four read ports and one
 clock gate per entry. An entry is live from its write until its C/D read three cycles later, so at most six
-are live. The R context keeps each vector's row for 12 + 4 - 1 = 15 cycles, from capture until its last
-output beat has carried it out on ``east_r``, which four slots of four cycles cover.
+are live. The R context keeps each vector's row for 12 + 2 - 1 = 13 cycles, from capture until its last
+output beat has carried it out on ``east_r``. A new row can arrive every two cycles, so seven slots are needed
+(ceil(13 / 2)), where M = 8 needs four slots of four cycles.
 
 Each tile has its own threshold and margin register. A vector that carries the new-set mark loads it from
 ``cfg_`` when its first pair reaches the stage that orders the pairs, and every pair from that one on uses the
@@ -352,21 +425,22 @@ The top
      - One 256x128 SRAM used as a 256-entry FIFO, z in bits [111:0] and the upper 16 written 0.
    * - ``mld_dispatch``
      - Starts vector N when z N and all three beats of row N have been accepted, a threshold set has arrived
-       since the last core reset, and at least four cycles have passed since the previous start. Tile 0 gets
-       the root and seven empty parents, row N, level 0, the tag, the slot and the mark. A bank is released
-       when the last (128th) vector of its chunk has started.
+       since the last core reset, and at least M/2 cycles (two) have passed since the previous start. Tile 0
+       gets the root and M - 1 (three) empty parents, row N, level 0, the tag, the slot and the mark. A bank
+       is released when the last (128th) vector of its chunk has started.
    * - ``mld_pathmem``
-     - Sixteen 64x28 SRAMs, two per level (tile k writes SRAMs 2k and 2k + 1). Survivors 0 to 3 form one
-       28-bit word {e3, e2, e1, e0} (entry e in [7e+6 : 7e]) written when beat 1 is in, survivors 4 to 7 the
-       word of the second SRAM written with beat 3, both at the vector's slot. Traceback reads have priority.
-       A write that meets a read waits in a one-entry buffer of its SRAM, and a read of the slot that buffer
-       holds is served from it.
+     - Sixteen 64x28 SRAMs, two per level (tile k writes SRAMs 2k and 2k + 1). Survivors 0 to M/2 - 1 go to
+       the first SRAM and the others to the second, each word written whole once its last entry is in. At
+       M = 4 the first word is {e1, e0} (entry e in [6e+5 : 6e]) written with beat 0, and the second is
+       {e3, e2} written with beat 1, both at the vector's slot, with bits [27:12] written 0. Traceback reads
+       have priority. A write that meets a read waits in a one-entry buffer of its SRAM, and a read of the
+       slot that buffer holds is served from it.
    * - ``mld_traceback``
      - Reads the vector's slot in all sixteen SRAMs once tile 7's last path word of that vector has been
        written or sits in its write buffer, carries the words east on the spine and follows the parent
-       pointers of all eight paths.
+       pointers of all M paths.
    * - ``mld_out``
-     - Sends four beats with ``out_valid`` and ``out_tag``, without gaps inside a vector and without
+     - Sends M/2 beats (two) with ``out_valid`` and ``out_tag``, without gaps inside a vector and without
        backpressure.
    * - ``mld_ahb_regs``
      - AHB-Lite slave on ``hclk``: ID, STATUS, COMMIT and the eight LEVEL registers, plus the committed set.
@@ -416,7 +490,8 @@ to ``clk``. When the synchronized request differs from the acknowledge, the ``cl
 snapshot and toggles the acknowledge, which passes a two-flop synchronizer back. As soon as the synchronized
 acknowledge equals the request, the ``hclk`` side starts the next transfer. The snapshot therefore changes
 only while no capture can be pending, and it has been stable for at least two ``clk`` cycles whenever it is
-captured. A transfer takes a few ``hclk`` cycles, and AHB writes never wait for it.
+captured. A transfer takes a few ``hclk`` cycles, and AHB writes never wait for it. After a core reset the
+``clk`` side holds off its first capture for eight cycles (see Core reset).
 
 Every capture is an arrival. The core holds the newest arrival in a pending register, a newer one replacing
 it. The first vector dispatched while a set is pending and no marked vector is in flight carries the mark. At
@@ -437,7 +512,8 @@ Latency and rate
 
 Latencies count ``clk`` cycles between the edges at which the two events happen, with no contention. A vector
 meets contention when its R row is not complete as its z is accepted, an earlier vector still waits for
-dispatch, the previous dispatch was less than four cycles before, or no set has arrived since a core reset.
+dispatch, the previous dispatch was less than M/2 cycles (two) before, or no set has arrived since a core
+reset.
 
 .. list-table::
    :header-rows: 1
@@ -454,7 +530,8 @@ dispatch, the previous dispatch was less than four cycles before, or no set has 
      - fixed, first beat in to first beat out
    * - Tile 7's first output beat to the first ``out`` beat
      - at most 12
-     - includes the level-8 word written with beat 3, the traceback read and eight pointer steps
+     - includes the level-8 word written with the last beat (beat 1), the traceback read and eight pointer
+       steps
    * - z accepted to the first ``out`` beat
      - at most 138
      - 114 at the planned figures, against the specification's 150
@@ -463,8 +540,10 @@ The 138-cycle bound is the sum at a tile latency of 15, which leaves the RTL roo
 from the top testbench replaces these bounds here as the exact figure, and the testbench then checks that
 figure for every vector without contention.
 
-The rate is one vector every four cycles, 275 M vectors a second at 1.1 GHz. The R stream then uses three
-cycles in four and the z stream one.
+The tiles and the dispatcher could start a vector every two cycles, but each R row takes three stream beats,
+so the sustained rate is one vector every three cycles, 366 M vectors a second at 1.1 GHz against the
+specification's 180 M. The R stream then carries a beat in every cycle and the z stream in one cycle of three.
+A burst of rows that waits in the R buffer is dispatched at one vector every two cycles.
 
 
 Floorplan
@@ -485,7 +564,7 @@ The block is a strip about 640 by 185 um, 3.5 to 1, with the long axis west to e
 Tile size
 ---------
 
-A tile holds about 25,000 cells, of which about 8,000 are flip-flops:
+A tile holds about 25,000 cells, of which about 8,000 are flip-flops. At M = 4 they are:
 
 .. list-table::
    :header-rows: 1
@@ -495,22 +574,24 @@ A tile holds about 25,000 cells, of which about 8,000 are flip-flops:
      - Flip-flops
    * - Register file, 12 x 128
      - 1,536
-   * - R context, 4 x 432 (5 slots at a latency of 15)
-     - 1,728 (2,160)
+   * - R context, 7 x 432
+     - 3,024
    * - Child registers
      - about 1,080
-   * - Held lists
-     - about 1,080
-   * - Output buffer
-     - about 1,080
+   * - Held lists, four of one entry
+     - about 540
+   * - Output buffer, four survivors
+     - about 540
    * - Ports and stage registers
      - the rest, to about 8,000
 
 A scan flip-flop (``SDFHx1``) is 1.35 x 0.27 um = 0.36 um2, so 8,000 of them take about 2,900 um2, and the
 other 17,000 cells at about 0.1 um2 each add about 1,600 um2. That is about 4,500 um2 of cells, which at 52%
 utilization needs about 8,700 um2 of core. The tile is planned at 56 x 157 um (8,790 um2). Its size is set
-from the first synthesis and the outline is re-derived from it. The register file's flip-flops (about 560 um2)
-sit in one contiguous region of at most 30% of the tile, beside the metric array.
+from the first synthesis and the outline is re-derived from it. At M = 4 that synthesis gave 24,861 cells,
+7,643 flip-flops and 4,194 um2, or about 4,750 um2 once the scan flip-flops are swapped in, which at 52% needs
+about 9,100 um2 (58 x 157 um). The register file's flip-flops (about 560 um2) sit in one contiguous region
+of at most 30% of the tile, beside the metric array.
 
 Inside, the tile follows its data flow west to east: the input registers and R context, then the register
 file with the metric array on one side and the multiplier array on the other, then the sorters and the output
@@ -548,7 +629,7 @@ Pins
      - ``east_*`` (708 pins), at exactly the heights of the matching ``west_*`` pins
    * - North
      - ``clk``, ``rst_n``, ``hclk``, ``hresetn``, ``ahb_*``, ``scan_*`` (159 pins)
-     - ``path_*``, ``cfg_*``, ``clk``, ``rst_n``, ``scan_*`` (67 pins)
+     - ``path_*``, ``cfg_*``, ``clk``, ``rst_n``, ``scan_*`` (65 pins)
    * - South
      - none
      - none
@@ -710,14 +791,15 @@ Empty parents
 -------------
 
 An empty parent (metric 0xFFFF) gives no candidates, whatever its slots hold. At level 1 only parent 0 is
-non-empty. A tile always sends four beats and four path beats for a vector, even when every survivor is empty.
+non-empty. A tile always sends M/2 beats and M/2 path beats for a vector (two of each), even when every
+survivor is empty.
 
 A level where nothing passes
 ----------------------------
 
 If no child of a level is below the threshold (a threshold of 0 always does this), every survivor of the
 level is empty and no margin is applied. Every later level then receives only empty parents and sends only
-empty survivors. The vector still leaves the top as four beats with its tag, each of its eight paths being
+empty survivors. The vector still leaves the top as two beats with its tag, each of its four paths being
 metric 0xFFFF with all symbols 0. All its path entries are 0.
 
 R[i][i] zero or negative
@@ -749,9 +831,11 @@ dispatcher pairs z and R by count alone, so a chunk boundary needs no marker. Th
 The 64-slot wrap
 ----------------
 
-Vectors N and N + 64 share a path slot, and tags repeat every 256 vectors. Vector N + 64 starts at least 256
-cycles after vector N, but vector N is traced back about 110 cycles after its start, so its slot is always read
-before the later vector overwrites it. The pipeline has no backpressure, so this margin cannot shrink.
+Vectors N and N + 64 share a path slot, and tags repeat every 256 vectors. Starts are at least two cycles
+apart, so vector N + 64 starts at least 128 cycles after vector N. Vector N is traced back about 100 cycles
+after its start, and vector N + 64 writes its first path word (level 1) about 15 cycles after its own, so the
+slot is read at least 40 cycles before it is overwritten. The pipeline has no backpressure, so this margin
+cannot shrink.
 
 A commit in mid-traffic
 -----------------------
@@ -800,11 +884,21 @@ After a core reset both stream sources must restart. The first R beat accepted i
 first z accepted is vector 0. The streams carry no row marker, so a source that does not restart leaves R and
 z misaligned until the next core reset. The tag and slot count from 0 again.
 
-While the core is in reset, its acknowledge follows the synchronized request and nothing is captured, so
-the ``hclk`` side keeps starting transfers and notices nothing. STATUS.commit_pending clears as usual. After
-the reset the first request toggle that reaches the core is captured, normally within a few tens of ``clk``
-cycles, and the dispatcher starts no vector before that arrival. The first vector after a core reset is
-therefore marked and uses the committed set, never a reset value, whatever happened on the bus before.
+A core reset returns the crossing's acknowledge to 0 and captures nothing. The ``hclk`` side starts at most
+one more transfer (if its request was 0) and then waits with its request at 1 until the core answers. AHB-Lite
+transfers go on as usual meanwhile, but STATUS.commit_pending stays set if it was set. When the reset ends the
+core waits eight cycles and then captures the waiting transfer, about ten ``clk`` cycles after the reset, and
+the handshake carries on. The dispatcher starts no vector before that arrival, so the first vector after a
+core reset is marked and uses a committed set, never a reset value, whatever happened on the bus before. It is
+the set committed when the waiting transfer started. A COMMIT written after that, during the core reset for
+example, reaches the vectors with the next transfer, and STATUS.commit_pending shows when it has.
+
+The eight-cycle wait covers an acknowledge toggled just before the reset. The ``hclk`` side may still see
+that toggle, after the core's acknowledge has already returned to 0, and start a transfer that changes the
+snapshot. Its request reaches the core's synchronizer at most four ``hclk`` and three ``clk`` cycles after the
+toggle, about 12.7 ns. The reset lasts at least 7 cycles at the crossing and the wait 8 more, 13.6 ns in all,
+so the core sees that request, finds it equal to its acknowledge and captures nothing until the next transfer,
+whose snapshot is stable.
 
 Bus reset
 ---------
@@ -835,5 +929,69 @@ Both resets
 
 With both resets, each at least its minimum length, in either order and with any overlap, the block ends in
 the same state as after power-up. The first transfer that the core captures after both have ended carries the
-committed set (the default set, unless COMMIT was written since), and the dispatcher waits for it. A core
+set committed when that transfer started (the default set, unless COMMIT was written after the bus reset), and
+the dispatcher waits for it. A core
 reset alone leaves every register on the bus as it was, and a bus reset alone never interrupts the streams.
+
+
+Other values of M
+=================
+
+M is set once, in ``mld_pkg``, and the tile, the top, the model and the testbenches take it from there. The
+rules of this document hold for each legal value. The figures that change are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Quantity
+     - M = 4
+     - M = 8
+     - M = 12
+   * - Beats per vector, tile and output
+     - 2
+     - 4
+     - 6
+   * - Survivors kept per state
+     - 1
+     - 2
+     - 3
+   * - Parent index, path entry
+     - 2 bits, 6 bits
+     - 3 bits, 7 bits
+     - 4 bits, 8 bits
+   * - ``path_entry`` port
+     - 12 bits
+     - 14 bits
+     - 16 bits
+   * - Tile latency
+     - 12 cycles, output held two cycles
+     - 12 cycles
+     - 14 cycles, the sixth pair merging at t + 12
+   * - R context slots
+     - 7
+     - 4
+     - 4
+   * - Words of a level in its two path SRAMs
+     - {e1, e0} with beat 0, {e3, e2} with beat 1
+     - {e3 ... e0} with beat 1, {e7 ... e4} with beat 3
+     - two addresses per SRAM, three entries a word, written with beats 1, 2, 4 and 5
+   * - Path slot
+     - N mod 64
+     - N mod 64
+     - N mod 32, SRAM address {slot, word}
+   * - Rate
+     - one vector in 3 cycles (R stream), 366 M/s
+     - one vector in 4 cycles, 275 M/s
+     - one vector in 6 cycles, 183 M/s
+   * - ID register
+     - 0x4D4C_4404
+     - 0x4D4C_4408
+     - 0x4D4C_440C
+   * - Tile cells in the first synthesis
+     - 24,861
+     - 26,695
+     - 30,488
+
+At M = 12 the tile latency of 14 gives 6 + 8 x 14 + 12 = 130 cycles from z to the first output beat, still
+inside the 138-cycle bound. Every other format and the register map stay as they are.
