@@ -223,9 +223,13 @@ module mld_pathmem
 
     // Rows of the traced vector, held beside the macro
     for (genvar w = 0; w < WORDS; w++) begin : g_row
+      logic [27:0] word_q;
+
       always_ff @(posedge row_clk[K][w]) begin
-        row_q[28*w +: 28] <= read_data[m];
+        word_q <= read_data[m];
       end
+
+      assign row_q[28*w +: 28] = word_q;
     end
 
     assign rows[m] = row_q;
