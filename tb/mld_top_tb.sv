@@ -1138,6 +1138,15 @@ module mld_top_tb;
     traffic(40);
     drain();
     read_all_registers();
+
+    // A commit served while the core is held in reset
+    core_reset_begin();
+    write_levels(pick(2), 1);
+    read_all_registers();
+    core_reset_end();
+    traffic(80);
+    poll_status();
+    drain();
   endtask
 
   task automatic test_bus_reset();
