@@ -14,7 +14,7 @@ TILE_OUT := $(FLOW_OUT)/mld_tile
 TOP_OUT := $(FLOW_OUT)/mld_top
 
 STAGES := 1_floorplan 2_scan_swap 3_power 4_place_scan 5_place 6_repair_design 7_repair_timing
-FLOW_COMMON := $(wildcard flow/common/*.tcl)
+FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl))
 
 # Stage runs
 # LEVEL DESIGN NETLIST SDC STAGE [CORNER]
@@ -31,25 +31,42 @@ $(LAYPNR) -exit flow/$(1)/$(5).tcl > $(@D)/$(5)$(if $(6),_$(6)).log 2>&1 \
   || { grep -E '^(Error|\[ERROR)' $(@D)/$(5)$(if $(6),_$(6)).log | head -20; rm -f $@; \
        echo "layout: $(2) $(5) failed, see $(@D)/$(5)$(if $(6),_$(6)).log"; exit 1; }; \
 echo "$(5)$(if $(6),_$(6)) runtime_s $$(( $$(date +%s) - start ))" >> $(@D)/runtimes.txt
-@grep -hE '^(floorplan|scan|timing|pins|macros):' $(@D)/$(5)$(if $(6),_$(6)).log || true
+@grep -hE '^(floorplan|scan|timing|pins|macros|checks):' $(@D)/$(5)$(if $(6),_$(6)).log || true
+endef
+
+# Stages by content
+# Each stage runs again only when its own script, the settings, the shared
+# scripts, the constraints or the database of the stage before it change in
+# content (a stamp in $(BUILD)/sums). Stage 1 takes the netlist instead.
+# LEVEL OUT NETLIST SDC SHARED
+define level_stages
+SUM_layout_$(1)_1_floorplan = flow/$(1)/1_floorplan.tcl $(3) $(4) $(5)
+$(BUILD)/sums/layout_$(1)_1_floorplan.sum: $(3) $(filter $(FLOW_OUT)/%,$(5))
+$(2)/1_floorplan.odb: $(BUILD)/sums/layout_$(1)_1_floorplan.sum
+	$$(call layout_stage,$(1),mld_$(1),$(3),$(4),1_floorplan)
+
+$(foreach i,2 3 4 5 6 7,
+SUM_layout_$(1)_$(word $(i),$(STAGES)) = flow/$(1)/$(word $(i),$(STAGES)).tcl \
+  $(2)/$(word $(shell expr $(i) - 1),$(STAGES)).odb $(4) $(5)
+$(BUILD)/sums/layout_$(1)_$(word $(i),$(STAGES)).sum: $(2)/$(word $(shell expr $(i) - 1),$(STAGES)).odb \
+  $(filter $(FLOW_OUT)/%,$(5))
+$(2)/$(word $(i),$(STAGES)).odb: $(BUILD)/sums/layout_$(1)_$(word $(i),$(STAGES)).sum
+	$$(call layout_stage,$(1),mld_$(1),$(3),$(4),$(word $(i),$(STAGES)))
+)
 endef
 
 # Tile
 TILE_DEPS := flow/tile/settings.tcl $(FLOW_COMMON)
-
-$(TILE_OUT)/1_floorplan.odb: flow/tile/1_floorplan.tcl $(TILE_NETLIST) $(TILE_SDC) $(TILE_DEPS)
-	$(call layout_stage,tile,mld_tile,$(TILE_NETLIST),$(TILE_SDC),1_floorplan)
-
-$(foreach i,2 3 4 5 6 7,$(eval \
-$(TILE_OUT)/$(word $(i),$(STAGES)).odb: flow/tile/$(word $(i),$(STAGES)).tcl \
-  $(TILE_OUT)/$(word $(shell expr $(i) - 1),$(STAGES)).odb $(TILE_SDC) $(TILE_DEPS) ; \
-	$$(call layout_stage,tile,mld_tile,$(TILE_NETLIST),$(TILE_SDC),$(word $(i),$(STAGES)))))
+$(eval $(call level_stages,tile,$(TILE_OUT),$(TILE_NETLIST),$(TILE_SDC),$(TILE_DEPS)))
 
 place-tile: $(TILE_OUT)/7_repair_timing.odb
 	@cat $(TILE_OUT)/reports/timing_summary.txt
 
 # Tile abstract: one corner per session
-$(TILE_OUT)/mld_tile_%.lib: flow/tile/abstract.tcl $(TILE_OUT)/7_repair_timing.odb $(TILE_SDC) $(TILE_DEPS)
+SUM_layout_tile_abstract = flow/tile/abstract.tcl $(TILE_OUT)/7_repair_timing.odb $(TILE_SDC) $(TILE_DEPS)
+$(BUILD)/sums/layout_tile_abstract.sum: $(TILE_OUT)/7_repair_timing.odb
+
+$(TILE_OUT)/mld_tile_%.lib: $(BUILD)/sums/layout_tile_abstract.sum
 	$(call layout_stage,tile,mld_tile,$(TILE_NETLIST),$(TILE_SDC),abstract,$*)
 
 $(TILE_OUT)/mld_tile.lef: $(TILE_OUT)/mld_tile_ss.lib
@@ -60,14 +77,7 @@ abstract-tile: $(TILE_OUT)/mld_tile.lef $(TILE_OUT)/mld_tile_ss.lib $(TILE_OUT)/
 # Top, with the tile's abstract as its eight macros
 TOP_DEPS := flow/top/settings.tcl $(FLOW_COMMON) $(TILE_OUT)/mld_tile.lef \
   $(TILE_OUT)/mld_tile_ss.lib $(TILE_OUT)/mld_tile_ff.lib
-
-$(TOP_OUT)/1_floorplan.odb: flow/top/1_floorplan.tcl $(TOP_NETLIST) $(TOP_SDC) $(TOP_DEPS)
-	$(call layout_stage,top,mld_top,$(TOP_NETLIST),$(TOP_SDC),1_floorplan)
-
-$(foreach i,2 3 4 5 6 7,$(eval \
-$(TOP_OUT)/$(word $(i),$(STAGES)).odb: flow/top/$(word $(i),$(STAGES)).tcl \
-  $(TOP_OUT)/$(word $(shell expr $(i) - 1),$(STAGES)).odb $(TOP_SDC) $(TOP_DEPS) ; \
-	$$(call layout_stage,top,mld_top,$(TOP_NETLIST),$(TOP_SDC),$(word $(i),$(STAGES)))))
+$(eval $(call level_stages,top,$(TOP_OUT),$(TOP_NETLIST),$(TOP_SDC),$(TOP_DEPS)))
 
 place-top: $(TOP_OUT)/7_repair_timing.odb
 	@cat $(TOP_OUT)/reports/timing_summary.txt
