@@ -31,6 +31,12 @@ foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_64x28} {
 if {[info exists ::env(SIGNOFF_MODE)]} {
   # functional mode: no shift
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  # scan_en has a delay on each clock because it reaches both domains. Each
+  # delay is meant for the flops of its own clock, and the crossed pairs are
+  # cut because the two unrelated periods would leave them a few picoseconds.
+  set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
+  set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
 }
 
 # Drivers and loads
