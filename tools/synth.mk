@@ -17,6 +17,10 @@ SS_LIBS := $(foreach vt,RVT LVT SLVT,\
 # Netlists
 # A run that fails leaves no netlist behind, so make never takes an old one for new.
 SYNTH := $(BUILD)/synth
+
+# The top is built against the placed tile's slow view, which layout makes
+# first; TILE_LIB= on the command line gives a black box instead.
+TILE_LIB ?= $(BUILD)/flow/mld_tile/mld_tile_ss.lib
 SUM_synth_tile = tools/synth.tcl designs/mld_tile.json constraints/mld_tile_func.sdc $(TILE_RTL)
 SUM_synth_top = tools/synth.tcl designs/mld_top.json constraints/mld_top_func.sdc $(TOP_RTL) $(TILE_LIB)
 
@@ -40,6 +44,7 @@ $(SYNTH)/mld_tile/synth.v: $(BUILD)/sums/synth_tile.sum
 	@test -n "$(TILE_RTL)" || { echo "synth: no file list in designs/mld_tile.json"; exit 1; }
 	$(call synthesize,mld_tile,$(@D))
 
+$(BUILD)/sums/synth_top.sum: $(TILE_LIB)
 $(SYNTH)/mld_top/synth.v: $(BUILD)/sums/synth_top.sum
 	@test -n "$(TOP_RTL)" || { echo "synth: no file list in designs/mld_top.json"; exit 1; }
 	$(call synthesize,mld_top,$(@D))
