@@ -20,8 +20,13 @@ proc report_placed_timing {corners groups} {
     set tns [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}]
     puts $summary [format "setup %s wns_ps %.1f tns_ps %.1f" $corner $wns $tns]
     puts [format "timing: setup at %s, WNS %.1f ps, TNS %.1f ps" $corner $wns $tns]
+    set hold_wns [expr {1e12 * [sta::worst_slack_scene $scene min]}]
+    set hold_tns [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene min]}]
+    puts $summary [format "hold %s wns_ps %.1f tns_ps %.1f" $corner $hold_wns $hold_tns]
+    puts [format "timing: hold at %s, WNS %.1f ps, TNS %.1f ps" $corner $hold_wns $hold_tns]
     report_checks -path_delay max -corner $corner -group_path_count 5 \
       -fields {slew capacitance fanout} > $reports_dir/setup_$corner.rpt
+    report_checks -path_delay min -corner $corner -group_path_count 5 > $reports_dir/hold_$corner.rpt
     foreach group $groups {
       report_checks -path_delay max -corner $corner -path_group $group -group_path_count 5 \
         -fields {slew capacitance fanout} > $reports_dir/setup_${corner}_$group.rpt

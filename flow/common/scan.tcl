@@ -195,3 +195,149 @@ proc scan_stitch {} {
     }
   }
 }
+
+# Enable tree
+# scan_en reaches every scan flop and clock gate. Its loads are split in two
+# along the longer side of their spread, again and again, until each group fits
+# one buffer at its centre; those buffers are grouped the same way, up to one
+# root buffer beside the port. The tree is kept from later repairs, which
+# otherwise rebuild it as a deep chain for the slack of the moment, and is
+# built again from the loads' final places after timing-driven placement.
+
+proc split_by_location {items groups} {
+  if {$groups <= 1} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
+  set first_groups [expr {$groups / 2}]
+  set cut [expr {[llength $items] * $first_groups / $groups}]
+  return [concat \
+    [split_by_location [lrange $sorted 0 [expr {$cut - 1}]] $first_groups] \
+    [split_by_location [lrange $sorted $cut end] [expr {$groups - $first_groups}]]]
+}
+
+proc pin_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+
+# A buffer at a point, driving the given input pins on a net of its own
+proc add_tree_buffer {name master_name x y loads} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "scan: no cell $master_name"
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block $name]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $net
+    }
+  }
+  return [$inst findITerm A]
+}
+
+proc build_enable_tree {port} {
+  global scan_tree_leaf_fanout scan_tree_fanout scan_tree_leaf_cell scan_tree_cell
+  set net [port_net $port]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {$loads eq {}} {
+    error "scan: $port drives nothing"
+  }
+  set sinks [llength $loads]
+
+  set level 0
+  set fanout $scan_tree_leaf_fanout
+  set cell $scan_tree_leaf_cell
+  while {$level == 0 || [llength $loads] > 1} {
+    incr level
+    set items [lmap iterm $loads {list {*}[pin_location $iterm] $iterm}]
+    set groups [expr {max(1, ([llength $items] + $fanout - 1) / $fanout)}]
+    set inputs {}
+    set index 0
+    foreach group [split_by_location $items $groups] {
+      set xs [lmap item $group {lindex $item 0}]
+      set ys [lmap item $group {lindex $item 1}]
+      set x [expr {([tcl::mathop::+ {*}$xs]) / [llength $xs]}]
+      set y [expr {([tcl::mathop::+ {*}$ys]) / [llength $ys]}]
+      if {$groups == 1} {
+        # the root stands by the port
+        set pin [lindex [[lindex [$net getBTerms] 0] getBPins] 0]
+        set box [$pin getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      lappend inputs [add_tree_buffer "${port}_tree_${level}_$index" $cell $x $y \
+        [lmap item $group {lindex $item 2}]]
+      incr index
+    }
+    set loads $inputs
+    set fanout $scan_tree_fanout
+    set cell $scan_tree_cell
+  }
+  [lindex $loads 0] connect $net
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match "${port}_tree_*" [$inst getName]]} {
+      $inst setDoNotTouch 1
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          [$iterm getNet] setDoNotTouch 1
+        }
+      }
+    }
+  }
+  puts "scan: $port drives $sinks pins through a tree of $level levels"
+}
+
+proc remove_enable_tree {port} {
+  set block [ord::get_db_block]
+  set net [port_net $port]
+  set tree {}
+  foreach inst [$block getInsts] {
+    if {[string match "${port}_tree_*" [$inst getName]]} {
+      lappend tree $inst
+    }
+  }
+  foreach inst $tree {
+    $inst setDoNotTouch 0
+  }
+  foreach inst $tree {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set branch [$iterm getNet]
+        $branch setDoNotTouch 0
+        foreach load [$branch getITerms] {
+          if {[$load isInputSignal] && ![string match "${port}_tree_*" [[$load getInst] getName]]} {
+            $load disconnect
+            $load connect $net
+          }
+        }
+        odb::dbNet_destroy $branch
+      }
+    }
+  }
+  foreach inst $tree {
+    odb::dbInst_destroy $inst
+  }
+}

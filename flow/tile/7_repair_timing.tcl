@@ -12,6 +12,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization
 detailed_placement
 check_placement
+global_connect
 estimate_parasitics -placement
 
 # Register file read paths as their own group

@@ -54,6 +54,10 @@ set scan_chains {clk {0 1 2 3}}
 set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_balance 0.10
+set scan_tree_leaf_fanout 24
+set scan_tree_leaf_cell BUFx4f_ASAP7_75t_L
+set scan_tree_fanout 12
+set scan_tree_cell BUFx12f_ASAP7_75t_L
 
 # Placement
 set place_density 0.62

@@ -2,14 +2,18 @@
 
 set level top
 source $::env(FLOW_ROOT)/common/open.tcl
+source $flow_root/common/scan.tcl
 
 read_views $corners
 open_stage 5_place
+remove_enable_tree $scan_enable_port
+build_enable_tree $scan_enable_port
 load_constraints $::env(FLOW_SDC)
 
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_utilization $repair_max_utilization
 detailed_placement
 check_placement
+global_connect
 
 save_stage 6_repair_design
