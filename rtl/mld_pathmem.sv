@@ -11,7 +11,8 @@
 module mld_pathmem
   import mld_pkg::*;
 #(
-  localparam int WORDS = (M == 12) ? 2 : 1
+  localparam int WORDS = (M == 12) ? 2 : 1,
+  localparam int PATH_WORD_W = M / 2 / WORDS * EW
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
@@ -24,7 +25,7 @@ module mld_pathmem
   input  logic [7:0][2*EW-1:0]        path_entry,
 
   // Rows of the traced vector
-  output logic [15:0][WORDS*28-1:0]   rows,
+  output logic [15:0][WORDS*PATH_WORD_W-1:0] rows,
   output logic                        rows_valid
 );
 
@@ -115,19 +116,19 @@ module mld_pathmem
     localparam int H = m % 2;
 
     logic [EW-1:0]          beat_entry [2];
-    logic [EPW*EW-1:0]      word [WORDS];
+    logic [PATH_WORD_W-1:0]      word [WORDS];
     logic [WORDS-1:0]       word_done;
     logic                   request;
     logic [5:0]             request_address;
-    logic [27:0]            request_data;
+    logic [PATH_WORD_W-1:0]      request_data;
     logic                   reading;
     logic [5:0]             read_address;
     logic                   buffer_valid_q;
     logic [5:0]             buffer_address_q;
-    logic [27:0]            buffer_data_q;
+    logic [PATH_WORD_W-1:0]      buffer_data_q;
     logic                   buffer_load;
     logic                   buffer_clk;
-    logic [WORDS*28-1:0]    row_q;
+    logic [WORDS*PATH_WORD_W-1:0] row_q;
 
     assign beat_entry[0] = path_entry[K][EW-1:0];
     assign beat_entry[1] = path_entry[K][2*EW-1:EW];
@@ -182,11 +183,11 @@ module mld_pathmem
 
     if (WORDS == 1) begin : g_one
       assign request_address = path_slot[K];
-      assign request_data = 28'(word[0]);
+      assign request_data = word[0];
       assign read_address = read_slot_q[K];
     end else begin : g_two
       assign request_address = {path_slot[K][SLOT_BITS-1:0], word_done[1]};
-      assign request_data = word_done[1] ? 28'(word[1]) : 28'(word[0]);
+      assign request_data = word_done[1] ? word[1] : word[0];
       assign read_address = {read_slot_q[K], read_word[K][1]};
     end
 
@@ -219,17 +220,17 @@ module mld_pathmem
     assign ram_enable[m] = reading || buffer_valid_q || request;
     assign ram_write[m] = !reading && (buffer_valid_q || request);
     assign ram_address[m] = reading ? read_address : (buffer_valid_q ? buffer_address_q : request_address);
-    assign ram_data[m] = buffer_valid_q ? buffer_data_q : request_data;
+    assign ram_data[m] = 28'(buffer_valid_q ? buffer_data_q : request_data);
 
     // Rows of the traced vector, held beside the macro
     for (genvar w = 0; w < WORDS; w++) begin : g_row
-      logic [27:0] word_q;
+      logic [PATH_WORD_W-1:0] word_q;
 
       always_ff @(posedge row_clk[K][w]) begin
-        word_q <= read_data[m];
+        word_q <= read_data[m][PATH_WORD_W-1:0];
       end
 
-      assign row_q[28*w +: 28] = word_q;
+      assign row_q[PATH_WORD_W*w +: PATH_WORD_W] = word_q;
     end
 
     assign rows[m] = row_q;

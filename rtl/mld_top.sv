@@ -39,6 +39,7 @@ module mld_top
 );
 
   localparam int PATH_WORDS = (M == 12) ? 2 : 1;
+  localparam int PATH_WORD_W = M / 2 / PATH_WORDS * EW;
 
   logic                                rst_n_sync;
   logic                                core_rst_n_q;
@@ -67,7 +68,7 @@ module mld_top
   logic [7:0][VSLOT_W-1:0]             path_slot;
   logic [7:0][PATH_BEAT_W-1:0]         path_beat;
   logic [7:0][2*EW-1:0]                path_entry;
-  logic [15:0][PATH_WORDS*28-1:0]      rows;
+  logic [15:0][PATH_WORDS*PATH_WORD_W-1:0] rows;
   logic                                rows_valid;
   logic [M-1:0][31:0]                  path_symbols;
   logic                                path_symbols_valid;

@@ -6,12 +6,13 @@
 module mld_traceback
   import mld_pkg::*;
 #(
-  localparam int WORDS = (M == 12) ? 2 : 1
+  localparam int WORDS = (M == 12) ? 2 : 1,
+  localparam int PATH_WORD_W = M / 2 / WORDS * EW
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
   input  logic                      scan_en,
-  input  logic [15:0][WORDS*28-1:0] rows,
+  input  logic [15:0][WORDS*PATH_WORD_W-1:0] rows,
   input  logic                      rows_valid,
   output logic [M-1:0][31:0]        path_symbols,
   output logic                      path_valid
@@ -43,7 +44,7 @@ module mld_traceback
       localparam int W = (e % HALF) / EPW;
       localparam int P = (e % HALF) % EPW;
 
-      assign level_row[l][EW*e +: EW] = rows[MACRO][28*W + EW*P +: EW];
+      assign level_row[l][EW*e +: EW] = rows[MACRO][PATH_WORD_W*W + EW*P +: EW];
     end
   end
 
