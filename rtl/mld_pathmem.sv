@@ -26,7 +26,7 @@ module mld_pathmem
 
   // Rows of the traced vector
   output logic [15:0][WORDS*PATH_WORD_W-1:0] rows,
-  output logic                        rows_valid
+  output logic                               rows_valid
 );
 
   // Layout
@@ -35,7 +35,6 @@ module mld_pathmem
   localparam int SLOT_BITS = (M == 12) ? 5 : 6;
   localparam int READ_GAP = 3;
 
-  // Read schedule, one copy per macro pair
   logic [7:0]                  read_q;
   logic [7:0][SLOT_BITS-1:0]   read_slot_q;
   logic [7:0][WORDS-1:0]       read_word;
@@ -48,6 +47,7 @@ module mld_pathmem
   logic [15:0][27:0]           ram_data;
   logic [15:0][27:0]           read_data;
 
+  // Read schedule, one copy per macro pair
   // Tile 7's last path beat starts the read of its vector in the next cycle,
   // when that beat's word is already written.
   for (genvar k = 0; k < 8; k++) begin : g_pair
@@ -115,27 +115,27 @@ module mld_pathmem
     localparam int K = m / 2;
     localparam int H = m % 2;
 
-    logic [EW-1:0]          beat_entry [2];
-    logic [PATH_WORD_W-1:0]      word [WORDS];
-    logic [WORDS-1:0]       word_done;
-    logic                   request;
-    logic [5:0]             request_address;
-    logic [PATH_WORD_W-1:0]      request_data;
-    logic                   reading;
-    logic [5:0]             read_address;
-    logic                   buffer_valid_q;
-    logic [5:0]             buffer_address_q;
-    logic [PATH_WORD_W-1:0]      buffer_data_q;
-    logic                   buffer_load;
-    logic                   buffer_clk;
-    logic [WORDS*PATH_WORD_W-1:0] row_q;
+    logic [EW-1:0]                 beat_entry [2];
+    logic [PATH_WORD_W-1:0]        word [WORDS];
+    logic [WORDS-1:0]              word_done;
+    logic                          request;
+    logic [5:0]                    request_address;
+    logic [PATH_WORD_W-1:0]        request_data;
+    logic                          reading;
+    logic [5:0]                    read_address;
+    logic                          buffer_valid_q;
+    logic [5:0]                    buffer_address_q;
+    logic [PATH_WORD_W-1:0]        buffer_data_q;
+    logic                          buffer_load;
+    logic                          buffer_clk;
+    logic [HALF/2-1:0]             stage_clk;
+    logic [WORDS*PATH_WORD_W-1:0]  row_q;
 
     assign beat_entry[0] = path_entry[K][EW-1:0];
     assign beat_entry[1] = path_entry[K][2*EW-1:EW];
 
     // Entries that arrive before their word is complete are staged, under one
     // clock gate for each beat that brings such an entry
-    logic [HALF/2-1:0] stage_clk;
 
     for (genvar b = 0; b < HALF / 2; b++) begin : g_stage_beat
       localparam int BEAT = H * HALF / 2 + b;

@@ -1,7 +1,8 @@
 // Traceback of the M final paths. The rows of the traced vector arrive from
 // the path memory, and each path follows its parent pointers from level 8 down
-// to level 1 over two stages. Levels 8 to 5 come from macros at the east end
-// and are used at once. Levels 4 to 1 come from the west half of the spine, so
+// to level 1 over two stages. Levels 8 to 5 come from macros in the east half
+// and are used at once, the farthest last in the chain, so their wires overlap
+// the first selections. Levels 4 to 1 come from the west half of the spine, so
 // they are registered again here and used one cycle later.
 module mld_traceback
   import mld_pkg::*;
@@ -9,20 +10,20 @@ module mld_traceback
   localparam int WORDS = (M == 12) ? 2 : 1,
   localparam int PATH_WORD_W = M / 2 / WORDS * EW
 ) (
-  input  logic                      clk,
-  input  logic                      rst_n,
-  input  logic                      scan_en,
+  input  logic                               clk,
+  input  logic                               rst_n,
+  input  logic                               scan_en,
   input  logic [15:0][WORDS*PATH_WORD_W-1:0] rows,
-  input  logic                      rows_valid,
-  output logic [M-1:0][31:0]        path_symbols,
-  output logic                      path_valid
+  input  logic                               rows_valid,
+  output logic [M-1:0][31:0]                 path_symbols,
+  output logic                               path_valid
 );
 
   localparam int HALF = M / 2;
   localparam int EPW = HALF / WORDS;
 
   logic [7:0][M*EW-1:0]        level_row;
-  logic [3:0][M*EW-1:0]  near_q;
+  logic [3:0][M*EW-1:0]        near_q;
   logic                        near_clk;
   logic                        valid_a_q;
   logic                        stage_a_clk;
