@@ -15,8 +15,10 @@ module mld_dispatch
   input  logic                  z_available,
   input  logic                  row_available,
   output logic                  read_enable,
+  output logic                  read_next,
   output logic [7:0]            read_address,
   output logic [8:0]            dispatched,
+  output logic [8:0]            dispatched_next,
   input  logic [111:0]          read_z,
   input  logic [ROW_W-1:0]      read_row,
 
@@ -42,6 +44,7 @@ module mld_dispatch
   logic                  returned_q;
   logic [BEAT_W-1:0]     spacing_q;
   logic [8:0]            dispatched_q;
+  logic [8:0]            dispatched_d;
   logic                  start;
   logic                  start_mark;
   logic                  read_q;
@@ -67,13 +70,18 @@ module mld_dispatch
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       spacing_q <= '0;
-      dispatched_q <= '0;
     end else if (start) begin
       spacing_q <= BEAT_W'(BEATS - 1);
-      dispatched_q <= dispatched_q + 9'd1;
     end else if (spacing_q != '0) begin
       spacing_q <= spacing_q - 1'b1;
     end
+  end
+
+  // The buffers form their ready outputs from the next count
+  assign dispatched_d = !rst_n ? 9'd0 : dispatched_q + {8'd0, start};
+
+  always_ff @(posedge clk) begin
+    dispatched_q <= dispatched_d;
   end
 
   // Set arrival and mark
@@ -120,6 +128,8 @@ module mld_dispatch
     end
   end
 
+  assign read_next = rst_n && start;
+
   always_ff @(posedge clk) begin
     if (start) begin
       read_address_q <= dispatched_q[7:0];
@@ -130,6 +140,7 @@ module mld_dispatch
   assign read_enable = read_q;
   assign read_address = read_address_q;
   assign dispatched = dispatched_q;
+  assign dispatched_next = dispatched_d;
 
   // Vector registers
   mld_clock_gate u_gate_vector (

@@ -6,6 +6,7 @@ module mld_out
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  rst_n_next,
   input  logic                  scan_en,
 
   // Tile 7
@@ -96,12 +97,10 @@ module mld_out
   end
 
   // Output registers
+  // out_valid takes the next reset state, so it drops in the first cycle of a
+  // core reset straight from its register
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      out_valid_q <= 1'b0;
-    end else begin
-      out_valid_q <= last_valid;
-    end
+    out_valid_q <= rst_n_next && last_valid;
   end
 
   mld_clock_gate u_gate_out (
@@ -117,8 +116,7 @@ module mld_out
     out_data_q <= {beat_paths[1], beat_paths[0]};
   end
 
-  // out_valid drops in the first cycle of a core reset
-  assign out_valid = out_valid_q && rst_n;
+  assign out_valid = out_valid_q;
   assign out_tag = out_tag_q;
   assign out_data = out_data_q;
 

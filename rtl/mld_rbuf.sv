@@ -7,13 +7,16 @@ module mld_rbuf
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               rst_n_next,
   input  logic               scan_en,
   input  logic               r_valid,
   output logic               r_ready,
   input  logic [143:0]       r_data,
   input  logic               read_enable,
+  input  logic               read_next,
   input  logic [7:0]         read_address,
   input  logic [8:0]         dispatched,
+  input  logic [8:0]         dispatched_next,
   output logic               row_available,
   output logic [ROW_W-1:0]   read_row
 );
@@ -21,10 +24,18 @@ module mld_rbuf
   localparam int RAMS = 7;
 
   logic [1:0]       beat_q;
+  logic [1:0]       beat_after;
+  logic [1:0]       beat_next;
   logic [8:0]       written_q;
+  logic [8:0]       written_after;
+  logic [8:0]       written_next;
+  logic             busy_after;
+  logic             busy_now;
+  logic             busy_next;
+  logic             ready_q;
+  logic             write_ready_q;
   logic [143:0]     stage0_q;
   logic [143:0]     stage1_q;
-  logic             bank_busy;
   logic             accept;
   logic             row_write;
   logic             stage0_clk;
@@ -36,27 +47,30 @@ module mld_rbuf
   logic             ram_enable;
 
   // Stream handshake
-  assign bank_busy = (written_q[8:7] - dispatched[8:7]) == 2'd2;
-  assign r_ready = rst_n && !bank_busy && !(beat_q == 2'd2 && read_enable);
-  assign accept = r_valid && r_ready;
-  assign row_write = accept && beat_q == 2'd2;
+  // r_ready leaves from a register, formed a cycle ahead from the next counts,
+  // so neither the reset tree nor the bank compare reaches the port.
+  assign accept = r_valid && ready_q;
+  assign row_write = r_valid && write_ready_q;
   assign row_available = written_q != dispatched;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      beat_q <= '0;
-    end else if (accept) begin
-      beat_q <= (beat_q == 2'd2) ? 2'd0 : beat_q + 2'd1;
-    end
-  end
+  // Both outcomes of a cycle are formed from registers, and the handshake
+  // only selects between them, because r_valid arrives late in the cycle.
+  assign beat_after = (beat_q == 2'd2) ? 2'd0 : beat_q + 2'd1;
+  assign beat_next = !rst_n ? 2'd0 : (accept ? beat_after : beat_q);
+  assign written_after = written_q + 9'd1;
+  assign written_next = !rst_n ? 9'd0 : (row_write ? written_after : written_q);
+  assign busy_after = (written_after[8:7] - dispatched_next[8:7]) == 2'd2;
+  assign busy_now = (written_q[8:7] - dispatched_next[8:7]) == 2'd2;
+  assign busy_next = rst_n && (row_write ? busy_after : busy_now);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      written_q <= '0;
-    end else if (row_write) begin
-      written_q <= written_q + 9'd1;
-    end
+    beat_q <= beat_next;
+    written_q <= written_next;
+    ready_q <= rst_n_next && !busy_next && !(beat_next == 2'd2 && read_next);
+    write_ready_q <= rst_n_next && !busy_next && beat_next == 2'd2 && !read_next;
   end
+
+  assign r_ready = ready_q;
 
   // Beat staging
   mld_clock_gate u_gate_stage0 (

@@ -44,6 +44,8 @@ module mld_top
   logic                                rst_n_sync;
   logic                                core_rst_n_q;
   logic                                read_enable;
+  logic                                read_next;
+  logic [8:0]                          dispatched_next;
   logic [7:0]                          read_address;
   logic [8:0]                          dispatched;
   logic                                z_available;
@@ -86,57 +88,65 @@ module mld_top
 
   // Input buffers
   mld_rbuf u_rbuf (
-    .clk          (clk),
-    .rst_n        (core_rst_n_q),
-    .scan_en      (scan_en),
-    .r_valid      (r_valid),
-    .r_ready      (r_ready),
-    .r_data       (r_data),
-    .read_enable  (read_enable),
-    .read_address (read_address),
-    .dispatched   (dispatched),
-    .row_available(row_available),
-    .read_row     (read_row)
+    .clk            (clk),
+    .rst_n          (core_rst_n_q),
+    .rst_n_next     (rst_n_sync),
+    .scan_en        (scan_en),
+    .r_valid        (r_valid),
+    .r_ready        (r_ready),
+    .r_data         (r_data),
+    .read_enable    (read_enable),
+    .read_next      (read_next),
+    .read_address   (read_address),
+    .dispatched     (dispatched),
+    .dispatched_next(dispatched_next),
+    .row_available  (row_available),
+    .read_row       (read_row)
   );
 
   mld_zbuf u_zbuf (
-    .clk         (clk),
-    .rst_n       (core_rst_n_q),
-    .z_valid     (z_valid),
-    .z_ready     (z_ready),
-    .z_data      (z_data),
-    .read_enable (read_enable),
-    .read_address(read_address),
-    .dispatched  (dispatched),
-    .z_available (z_available),
-    .read_z      (read_z)
+    .clk            (clk),
+    .rst_n          (core_rst_n_q),
+    .rst_n_next     (rst_n_sync),
+    .z_valid        (z_valid),
+    .z_ready        (z_ready),
+    .z_data         (z_data),
+    .read_enable    (read_enable),
+    .read_next      (read_next),
+    .read_address   (read_address),
+    .dispatched     (dispatched),
+    .dispatched_next(dispatched_next),
+    .z_available    (z_available),
+    .read_z         (read_z)
   );
 
   // Dispatch to tile 0
   assign mark_returned = chain_valid[8] && chain_first[8] && chain_mark[8];
 
   mld_dispatch u_dispatch (
-    .clk          (clk),
-    .rst_n        (core_rst_n_q),
-    .scan_en      (scan_en),
-    .z_available  (z_available),
-    .row_available(row_available),
-    .read_enable  (read_enable),
-    .read_address (read_address),
-    .dispatched   (dispatched),
-    .read_z       (read_z),
-    .read_row     (read_row),
-    .set_arrived  (set_arrived),
-    .set_data     (set_data),
-    .mark_returned(mark_returned),
-    .cfg_set      (cfg_set),
-    .west_valid   (chain_valid[0]),
-    .west_first   (chain_first[0]),
-    .west_tag     (chain_tag[0]),
-    .west_slot    (chain_slot[0]),
-    .west_mark    (chain_mark[0]),
-    .west_surv    (chain_surv[0]),
-    .west_r       (chain_r[0])
+    .clk            (clk),
+    .rst_n          (core_rst_n_q),
+    .scan_en        (scan_en),
+    .z_available    (z_available),
+    .row_available  (row_available),
+    .read_enable    (read_enable),
+    .read_next      (read_next),
+    .read_address   (read_address),
+    .dispatched     (dispatched),
+    .dispatched_next(dispatched_next),
+    .read_z         (read_z),
+    .read_row       (read_row),
+    .set_arrived    (set_arrived),
+    .set_data       (set_data),
+    .mark_returned  (mark_returned),
+    .cfg_set        (cfg_set),
+    .west_valid     (chain_valid[0]),
+    .west_first     (chain_first[0]),
+    .west_tag       (chain_tag[0]),
+    .west_slot      (chain_slot[0]),
+    .west_mark      (chain_mark[0]),
+    .west_surv      (chain_surv[0]),
+    .west_r         (chain_r[0])
   );
 
   assign chain_level[0] = '0;
@@ -411,6 +421,7 @@ module mld_top
   mld_out u_out (
     .clk         (clk),
     .rst_n       (core_rst_n_q),
+    .rst_n_next  (rst_n_sync),
     .scan_en     (scan_en),
     .east_valid  (chain_valid[8]),
     .east_first  (chain_first[8]),
