@@ -37,6 +37,11 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   # cut because the two unrelated periods would leave them a few picoseconds.
   set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
   set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
+  # scan_en settles while the clocks run at the shift rate, never at the core
+  # period, and it crosses the whole tile row to each tile's own tree. Two core
+  # cycles keep its tree short without timing it at a rate it never meets.
+  set_multicycle_path -setup 2 -from [get_ports scan_en]
+  set_multicycle_path -hold 1 -from [get_ports scan_en]
 }
 
 # Drivers and loads
