@@ -201,8 +201,9 @@ proc scan_stitch {} {
 # along the longer side of their spread, again and again, until each group fits
 # one buffer at its centre; those buffers are grouped the same way, up to one
 # root buffer beside the port. The tree is kept from later repairs, which
-# otherwise rebuild it as a deep chain for the slack of the moment, and is
-# built again from the loads' final places after timing-driven placement.
+# otherwise rebuild it as a deep chain for the slack of the moment. It is built
+# again from the loads' final places after timing-driven placement, and only
+# its long wires get repeaters before it is kept.
 
 proc split_by_location {items groups} {
   if {$groups <= 1} {
@@ -297,6 +298,10 @@ proc build_enable_tree {port} {
     set cell $scan_tree_cell
   }
   [lindex $loads 0] connect $net
+  puts "scan: $port drives $sinks pins through a tree of $level levels"
+}
+
+proc keep_enable_tree {port} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {[string match "${port}_tree_*" [$inst getName]]} {
       $inst setDoNotTouch 1
@@ -307,7 +312,6 @@ proc build_enable_tree {port} {
       }
     }
   }
-  puts "scan: $port drives $sinks pins through a tree of $level levels"
 }
 
 proc remove_enable_tree {port} {

@@ -11,7 +11,9 @@ build_enable_tree $scan_enable_port
 load_constraints $::env(FLOW_SDC)
 
 estimate_parasitics -placement
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_utilization $repair_max_utilization
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_utilization $repair_max_utilization \
+  -max_wire_length $repair_max_wire_length
+keep_enable_tree $scan_enable_port
 detailed_placement
 check_placement
 global_connect

@@ -67,6 +67,7 @@ set utilization_max 0.65
 set repair_max_utilization 65
 set setup_margin 0.0
 set slew_margin 10
+set repair_max_wire_length 0
 set cap_margin 10
 
 # Reports

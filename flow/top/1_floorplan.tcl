@@ -152,6 +152,39 @@ foreach tile $tiles {
 }
 puts "macros: [llength $tiles] tiles, [llength [concat $r_srams $z_srams]] R and z SRAMs in [llength $columns] columns, [llength $path_srams] path SRAMs"
 
+# Units kept by their neighbours, in regions given in microns
+proc unit_region {name pattern x0 y0 x1 y1} {
+  global block dbu
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  if {$members == 0} {
+    error "floorplan: no instance matches $pattern"
+  }
+  puts [format "floorplan: %d cells of %s in x %.1f to %.1f um" $members $pattern $x0 $x1]
+}
+
+# The output unit sits in the east block beside the out_ pins, because the
+# placer otherwise spreads it along the spine towards the traceback.
+unit_region output $output_pattern [expr {$tiles_x1 + $macro_halo}] $core_margin \
+  [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]
+
+# The traceback trigger takes the last tile's path_ outputs late in the cycle,
+# so it sits in the spine above that tile and has the whole next cycle to
+# reach the path SRAMs.
+set last_tile_x0 [expr {$tiles_x0 + ($tile_count - 1) * $tile_pitch}]
+unit_region trigger $trigger_pattern $last_tile_x0 [expr {$tiles_y0 + $tile_height + $macro_halo}] \
+  $tiles_x1 [expr {$path_y - $macro_halo}]
+
 # Pins: streams on the west and east edges, clocks, bus and scan on the north edge
 proc ports_in_order {names} {
   set ports {}

@@ -25,6 +25,8 @@ set tile_count 8
 set tile_channel 10.8
 set spine_height 16.2
 set east_block_width 32.4
+set output_pattern u_out.*
+set trigger_pattern u_pathmem.read_*
 
 # Macros
 set macro_halo 2.0
@@ -98,6 +100,8 @@ set utilization_max 0.60
 set repair_max_utilization 90
 set setup_margin 0.0
 set slew_margin 10
+# Spine wires get a repeater at least every 100 um
+set repair_max_wire_length 100
 set cap_margin 10
 
 # Reports
