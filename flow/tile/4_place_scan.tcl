@@ -13,3 +13,5 @@ global_placement -density $place_density
 scan_stitch
 
 save_stage 4_place_scan
+write_verilog $results_dir/4_place_scan.v
+write_def $results_dir/4_place_scan.def
