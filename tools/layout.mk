@@ -1,6 +1,6 @@
 # Layout (laypnr) from the netlists to placed and repaired databases, the tile's abstract and pictures
 
-.PHONY: place-tile place-top abstract-tile pictures check-floorplan-tile check-floorplan-top
+.PHONY: place-tile place-top abstract-tile pictures check-floorplan-tile check-floorplan-top ci-flow eqcheck-tile-placed
 
 LAYPNR ?= laypnr
 OPENROAD ?= openroad
@@ -28,7 +28,7 @@ FLOW_ROOT=$(CURDIR)/flow FLOW_DESIGN=$(2) FLOW_RESULTS=$(abspath $(@D)) \
 FLOW_NETLIST=$(abspath $(3)) FLOW_SDC=$(abspath $(4)) FLOW_CORNER=$(6) \
 FLOW_TILE_ABSTRACT=$(abspath $(TILE_OUT)) PLATFORM_DIR=$(PLATFORM_DIR) \
 $(LAYPNR) -exit flow/$(1)/$(5).tcl > $(@D)/$(5)$(if $(6),_$(6)).log 2>&1 \
-  || { grep -E '^(Error|\[ERROR)' $(@D)/$(5)$(if $(6),_$(6)).log | head -20; rm -f $@; \
+  || { grep -E '^(Error|\[ERROR|checks: FAIL)' $(@D)/$(5)$(if $(6),_$(6)).log | head -20; rm -f $@; \
        echo "layout: $(2) $(5) failed, see $(@D)/$(5)$(if $(6),_$(6)).log"; exit 1; }; \
 echo "$(5)$(if $(6),_$(6)) runtime_s $$(( $$(date +%s) - start ))" >> $(@D)/runtimes.txt
 @grep -hE '^(floorplan|scan|timing|pins|macros|checks):' $(@D)/$(5)$(if $(6),_$(6)).log || true
@@ -61,6 +61,25 @@ $(eval $(call level_stages,tile,$(TILE_OUT),$(TILE_NETLIST),$(TILE_SDC),$(TILE_D
 
 place-tile: $(TILE_OUT)/7_repair_timing.odb
 	@cat $(TILE_OUT)/reports/timing_summary.txt
+
+# Tile checks for every landing: synthesis through the first placement, whose
+# netlist and DEF the stage writes beside its database
+SUM_layout_tile_checks = flow/tile/checks.tcl $(TILE_OUT)/4_place_scan.odb $(TILE_SDC) $(TILE_DEPS)
+$(BUILD)/sums/layout_tile_checks.sum: $(TILE_OUT)/4_place_scan.odb
+
+$(TILE_OUT)/checks.txt: $(BUILD)/sums/layout_tile_checks.sum
+	$(call layout_stage,tile,mld_tile,$(TILE_NETLIST),$(TILE_SDC),checks)
+
+$(TILE_OUT)/4_place_scan.v $(TILE_OUT)/4_place_scan.def: $(TILE_OUT)/4_place_scan.odb
+	@test -s $@ || { echo "layout: the first placement wrote no $@"; exit 1; }
+
+ci-flow: $(TILE_OUT)/checks.txt
+
+# The first placed netlist, with its scan chains, against the RTL
+eqcheck-tile-placed: $(TILE_OUT)/4_place_scan.v
+	$(MAKE) --no-print-directory eqcheck-tile EQCHECK_TILE_NETLIST=$(TILE_OUT)/4_place_scan.v \
+	  EQCHECK_TILE_JOB=tools/eqcheck/mld_tile_scan.yaml EQCHECK_TILE_REMOVE=scan_out \
+	  EQCHECK_TILE_STAGES=$(BUILD)/synth/mld_tile/stages
 
 # Tile abstract: one corner per session
 SUM_layout_tile_abstract = flow/tile/abstract.tcl $(TILE_OUT)/7_repair_timing.odb $(TILE_SDC) $(TILE_DEPS)

@@ -66,6 +66,7 @@ synth-trial-m%: $(SYNTH)/trial-m%/mld_pkg.sv $(BUILD)/sums/synth_tile.sum
 EQCHECK_TILE_NETLIST ?= $(SYNTH)/mld_tile/synth.v
 EQCHECK_TILE_JOB ?= tools/eqcheck/mld_tile.yaml
 EQCHECK_TILE_REMOVE ?=
+EQCHECK_TILE_STAGES ?= $(dir $(EQCHECK_TILE_NETLIST))stages
 comma := ,
 space := $(subst ,, )
 LIBERTY_LIST := $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(SS_LIBS),'$(lib)')))
@@ -82,7 +83,7 @@ eqcheck-tile: $(EQCHECK_TILE_NETLIST) $(EQCHECK_TILE_JOB) $(TILE_RTL)
 	  grep -E '^(x|undriven|full_case|parallel_case|z|latch|stop) ' $$work/in/ref.findings; \
 	  echo "eqcheck-tile: the reference has findings that the job does not cover"; exit 1; fi; \
 	$(if $(EQCHECK_TILE_REMOVE),python3 tools/eqcheck/drop_outputs.py $(EQCHECK_TILE_NETLIST) mld_tile $(EQCHECK_TILE_REMOVE) > $$work/in/netlist.v,cp $(EQCHECK_TILE_NETLIST) $$work/in/netlist.v); \
-	cp -r $(dir $(EQCHECK_TILE_NETLIST))stages $$work/in/stages; \
+	cp -r $(EQCHECK_TILE_STAGES) $$work/in/stages; \
 	sed -e "s|@LIBERTY@|$(LIBERTY_LIST)|" -e "s|@THREADS@|$(THREADS)|" $(EQCHECK_TILE_JOB) > $$work/job.yaml; \
 	cd $$work && start=$$(date +%s); \
 	status=0; eqcheck --config job.yaml > eqcheck.log 2>&1 || status=$$?; \
