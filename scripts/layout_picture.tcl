@@ -13,6 +13,11 @@ foreach lef $::env(PICTURE_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# Cells and macros only, because the grid and the rails would cover them
-save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+# Cells and macros only, because the grid and the rails would cover them.
+# The longer side of the die gets PICTURE_PIXELS pixels, to keep the file small.
+set die [[ord::get_db_block] getDieArea]
+set longer [expr {max([$die dx], [$die dy]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+save_image -resolution [expr {$longer / double($::env(PICTURE_PIXELS))}] \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Misc/Instances/Pins false} -display_option {Misc/Instances/Blockages false} \
   $::env(PICTURE_PNG)
