@@ -112,13 +112,26 @@ check-floorplan-top: $(TOP_OUT)/7_repair_timing.odb
 
 # Pictures of the placed designs, drawn by OpenROAD from the DEF
 PICTURES := $(FLOW_OUT)/pictures
+# Standard cells are drawn only at 0.2 um a pixel or finer
+PICTURE_PIXELS_mld_tile := 1200
+PICTURE_PIXELS_mld_top := 3400
 
-$(PICTURES)/%.png: $(FLOW_OUT)/%/7_repair_timing.odb scripts/layout_picture.tcl
+$(PICTURES)/%.png: $(FLOW_OUT)/%/7_repair_timing.odb scripts/layout_picture.tcl tools/layout.mk
 	@mkdir -p $(@D)
-	PICTURE_DEF=$(FLOW_OUT)/$*/placed.def PICTURE_PNG=$@ PICTURE_LEFS="$(wildcard $(TILE_OUT)/mld_tile.lef)" \
+	PICTURE_DEF=$(FLOW_OUT)/$*/placed.def PICTURE_PNG=$@ PICTURE_PIXELS=$(PICTURE_PIXELS_$*) \
+	PICTURE_LEFS="$(wildcard $(TILE_OUT)/mld_tile.lef)" \
 	PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
 	$(OPENROAD) -exit -no_splash scripts/layout_picture.tcl > $(@D)/$*.log 2>&1 \
 	  || { tail -20 $(@D)/$*.log; exit 1; }
 	@test -s $@
 
 pictures: $(PICTURES)/mld_tile.png $(if $(wildcard $(TOP_NETLIST)),$(PICTURES)/mld_top.png)
+
+# The committed pictures in doc/images, cut to 16 colours to keep them small
+.PHONY: doc-pictures
+doc/images/%_placed.png: $(PICTURES)/%.png
+	@mkdir -p $(@D)
+	magick $< -colors 16 PNG8:$@
+	@test $$(stat -c %s $@) -lt 307200 || { echo "layout: $@ is over 300 KB"; exit 1; }
+
+doc-pictures: doc/images/mld_tile_placed.png doc/images/mld_top_placed.png
