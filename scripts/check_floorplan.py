@@ -403,7 +403,7 @@ def main():
     def single_stage(master):
         inputs = [p for p, v in masters[master]["pins"].items() if v["direction"] == "INPUT" and v["use"] == "SIGNAL"]
         outputs = [p for p, v in masters[master]["pins"].items() if v["direction"] == "OUTPUT"]
-        if len(inputs) == 1 and len(outputs) == 1 and re.match(r"(BUF|INV|HB)", master):
+        if len(inputs) == 1 and len(outputs) == 1 and re.match(r"(BUF|INV|HB|CKINV)", master):
             return outputs[0]
         return None
 
