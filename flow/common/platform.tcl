@@ -19,7 +19,7 @@ set liberty_families {
   SIMPLE nldm_211120.lib.gz
   SEQ    nldm_220123.lib
 }
-set corner_tags {ss SS ff FF}
+set corner_tags {ss SS tt TT ff FF}
 foreach {corner tag} $corner_tags {
   set liberty($corner) {}
   foreach vt $vt_flavors {

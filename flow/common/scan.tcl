@@ -302,6 +302,7 @@ proc build_enable_tree {port} {
 }
 
 proc keep_enable_tree {port} {
+  [port_net $port] setDoNotTouch 1
   foreach inst [[ord::get_db_block] getInsts] {
     if {[string match "${port}_tree_*" [$inst getName]]} {
       $inst setDoNotTouch 1
@@ -317,6 +318,7 @@ proc keep_enable_tree {port} {
 proc remove_enable_tree {port} {
   set block [ord::get_db_block]
   set net [port_net $port]
+  $net setDoNotTouch 0
   set tree {}
   foreach inst [$block getInsts] {
     if {[string match "${port}_tree_*" [$inst getName]]} {

@@ -6,6 +6,7 @@ set corners {ss ff}
 set macro_lefs {}
 set macro_liberty(ss) {}
 set macro_liberty(ff) {}
+set macro_liberty(tt) {}
 
 # Floorplan
 set core_utilization 0.52
