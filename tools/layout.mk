@@ -91,7 +91,9 @@ $(TILE_OUT)/mld_tile_%.lib: $(BUILD)/sums/layout_tile_abstract.sum
 $(TILE_OUT)/mld_tile.lef: $(TILE_OUT)/mld_tile_ss.lib
 	@test -s $@ || { echo "layout: the ss abstract run wrote no $@"; exit 1; }
 
-abstract-tile: $(TILE_OUT)/mld_tile.lef $(TILE_OUT)/mld_tile_ss.lib $(TILE_OUT)/mld_tile_ff.lib
+# The typical view serves sign-off's typical corner only
+abstract-tile: $(TILE_OUT)/mld_tile.lef $(TILE_OUT)/mld_tile_ss.lib $(TILE_OUT)/mld_tile_ff.lib \
+  $(TILE_OUT)/mld_tile_tt.lib
 
 # Top, with the tile's abstract as its eight macros
 TOP_DEPS := flow/top/settings.tcl $(FLOW_COMMON) $(TILE_OUT)/mld_tile.lef \
