@@ -18,3 +18,16 @@ $(BUILD)/sums/%.sum: FORCE
 
 -include tools/tools.mk
 -include flow/flow.mk
+
+# Early sign-off of each level: constraints and taps before routing
+# The tile is judged on its first placed DEF, the top on its synthesized
+# netlist unless EARLY_TOP_INPUT names its placed DEF.
+.PHONY: early-tile early-top
+EARLY_TILE_INPUT ?= $(BUILD)/flow/mld_tile/4_place_scan.def
+EARLY_TOP_INPUT ?= $(BUILD)/synth/mld_top/synth.v
+
+early-tile: $(EARLY_TILE_INPUT)
+	signoff run signoff/mld_tile.toml --early $(EARLY_TILE_INPUT)
+
+early-top: $(EARLY_TOP_INPUT)
+	signoff run signoff/mld_top.toml --early $(EARLY_TOP_INPUT)
