@@ -2,13 +2,13 @@
 package mld_pkg;
 
   // Sizing
-  localparam int M = 8;
+  localparam int M = 4;
   localparam int BEATS = M / 2;
   localparam int KEEP = M / 4;
   localparam int STATES = 4;
   localparam int PW = $clog2(M);
   localparam int EW = PW + 4;
-  localparam int TILE_LATENCY = 12;
+  localparam int TILE_LATENCY = BEATS + 8;
   localparam int RCTX_SLOTS = (TILE_LATENCY + BEATS - 1 + BEATS - 1) / BEATS;
   localparam int BEAT_W = $clog2(BEATS) > 0 ? $clog2(BEATS) : 1;
 
