@@ -973,7 +973,9 @@ module mld_top_tb;
     // Sustained full rate
     z_limit = vector_count;
     drain();
-    first = vector_count > probes + 64 ? probes + 32 : probes;
+    // Rows that ran ahead during the probes are used up first, faster than the R stream refills them,
+    // so the window is the last 256 vectors, where the rate is the streams' own.
+    first = vector_count > probes + 320 ? vector_count - 257 : probes;
     last = vector_count - 1;
     if (last <= first) fatal("the workload case is too short for a sustained window");
     rate = real'(last - first) * 1000.0 / (real'(vector_first[last] - vector_first[first]) * period_ns);
