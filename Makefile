@@ -31,3 +31,18 @@ early-tile: $(EARLY_TILE_INPUT)
 
 early-top: $(EARLY_TOP_INPUT)
 	signoff run signoff/mld_top.toml --early $(EARLY_TOP_INPUT)
+
+# Continuous integration: the README's test command
+# Each step runs in order and scripts/ci.sh prints one closing count.
+.PHONY: ci test
+CI_SIGNOFF_OUT := $(BUILD)/signoff-ci
+ci test:
+	bash scripts/ci.sh \
+	  "model=python3 -m pytest -q tests/test_model.py" \
+	  "signoff-function-tile=signoff run signoff/mld_tile.toml --only lock,design,bench,mutants --out $(CI_SIGNOFF_OUT)/mld_tile" \
+	  "signoff-function-top=signoff run signoff/mld_top.toml --only lock,design,bench,mutants --out $(CI_SIGNOFF_OUT)/mld_top" \
+	  "flow-tile=$(MAKE) --no-print-directory ci-flow" \
+	  "equivalence-tile=$(MAKE) --no-print-directory eqcheck-tile-placed" \
+	  "floorplan-tile=$(MAKE) --no-print-directory check-floorplan-tile" \
+	  "early-tile=$(MAKE) --no-print-directory early-tile" \
+	  "early-top=$(MAKE) --no-print-directory synth-top early-top"
