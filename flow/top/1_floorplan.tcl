@@ -203,7 +203,30 @@ set heights [spread_on_tracks $side_pin_layer y $core_margin [expr {$die_height 
 foreach port $east_ports y $heights {
   place_side_pin $port $side_pin_layer $die_width $y
 }
-set north_ports [ports_in_order $north_pin_order]
+
+# Each tile's scan pins stand above that tile, on a layer of their own, so its
+# chain ends cross no more of the die than the tile's width
+set tile_scan_ports {}
+set index 0
+foreach tile $tiles {
+  set ports {}
+  for {set chain [expr {$index * $tile_scan_chains}]} {$chain < ($index + 1) * $tile_scan_chains} {incr chain} {
+    lappend ports "$scan_in_port\[$chain\]" "$scan_out_port\[$chain\]"
+  }
+  set x0 [expr {$tiles_x0 + $index * $tile_pitch}]
+  foreach port $ports x [spread_on_tracks $tile_scan_pin_layer x $x0 [expr {$x0 + $tile_width}] [llength $ports]] {
+    place_north_pin $port $tile_scan_pin_layer $x $die_height
+  }
+  lappend tile_scan_ports {*}$ports
+  incr index
+}
+
+set north_ports {}
+foreach port [ports_in_order $north_pin_order] {
+  if {$port ni $tile_scan_ports} {
+    lappend north_ports $port
+  }
+}
 set columns [spread_on_tracks $north_pin_layer x $core_margin [expr {$die_width - $core_margin}] [llength $north_ports]]
 foreach port $north_ports x $columns {
   place_north_pin $port $north_pin_layer $x $die_height

@@ -45,6 +45,8 @@ set north_pin_layer M5
 set pin_length 0.240
 set west_pin_order {r_valid r_ready r_data z_valid z_ready z_data}
 set east_pin_order {out_valid out_tag out_data}
+set tile_scan_pin_layer M3
+set tile_scan_chains 4
 set north_pin_order {rst_n scan_en scan_in clk scan_out hclk hresetn ahb_hsel ahb_haddr ahb_htrans ahb_hwrite ahb_hsize ahb_hready ahb_hwdata ahb_hreadyout ahb_hresp ahb_hrdata}
 set pin_sides {west {r_* z_*} east {out_*} north {clk rst_n hclk hresetn ahb_* scan_*}}
 
