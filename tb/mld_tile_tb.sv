@@ -8,7 +8,7 @@ module mld_tile_tb;
   import mld_pkg::EW;
 
   // Specification figures
-  localparam int LATENCY = mld_pkg::TILE_LATENCY;
+  localparam int LATENCY = BEATS + 8;
   localparam int RESET_CYCLES = 4;
 
   // Case file layout
