@@ -3,8 +3,10 @@ Runs
 
 Each row is one run that decided something, with its record beside this file.
 Synthesis rows give the slack with ideal clocks and wires estimated from
-fan-out, before any buffering, and do not time hold. Areas are cell areas in
-um2, and a top's area and cells leave out its SRAMs and tiles.
+fan-out, before any buffering, and do not time hold. Placement rows give the
+slow corner's setup and the fast corner's hold with ideal clocks, before hold
+repair. Areas are cell areas in um2, and a top's area and cells leave out its
+SRAMs and tiles.
 
 ============================ ======= ========== ========= ========= ====== ======== ===== ======== ========
 Run                          Commit  Stage      WNS (ps)  TNS (ns)  Hold   Overflow DRC   Area     Cells
@@ -13,6 +15,9 @@ Run                          Commit  Stage      WNS (ps)  TNS (ns)  Hold   Overf
 `synth-first`_ top           f2ca738 synthesis  -205.3    -3.51     -      -        -     2,053.1  13,337
 `synth-first`_ tile, M = 4   f2ca738 synthesis  -34.2     -1.81     -      -        -     4,193.7  24,861
 `synth-first`_ tile, M = 12  f2ca738 synthesis  -27.1     -0.39     -      -        -     4,965.7  30,488
+`place-first`_ tile, M = 4   82447c2 placement  +45.4     0.00      -8.3   -        -     4,960.3  26,679
+`place-first`_ top, M = 4    82447c2 placement  +69.3     0.00      -10.0  -        -     3,143.2  21,421
 ============================ ======= ========== ========= ========= ====== ======== ===== ======== ========
 
 .. _synth-first: synth-first.rst
+.. _place-first: place-first.rst
