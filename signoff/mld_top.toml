@@ -34,7 +34,7 @@ model = ["tb/models/fakeram7_64x28.sv"]
 name = "mld_tile"
 lef = "build/flow/mld_tile/mld_tile.lef"
 gds = "build/flow/mld_tile/final.gds"
-lib = { slow = "build/flow/mld_tile/mld_tile_ss.lib", fast = "build/flow/mld_tile/mld_tile_ff.lib" }
+lib = { slow = "build/flow/mld_tile/mld_tile_ss.lib", typical = "build/flow/mld_tile/mld_tile_tt.lib", fast = "build/flow/mld_tile/mld_tile_ff.lib" }
 
 # core reset
 [[crossing]]
