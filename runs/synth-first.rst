@@ -184,19 +184,22 @@ takes back 1,350 of the 3,060 cells that the smaller lists, output buffer and
 control save. At M = 12 the
 lists and the output buffer grow by half.
 
-The difference between M = 4 and M = 8 (1,834 cells a tile) is smaller than
-what placement, the clock tree and repair will add to either, and M = 4 keeps
-one survivor per state. The trial gives no size reason to leave the planned
-M = 8, so the package keeps it. The placed counts will be recorded with the
-first layout.
+The rule for this choice is to take the M whose count comes nearest the
+planned 214,000 cells, so the package moved to M = 4 (commit ``e073d97``),
+with every case regenerated and both benches passing at that size. The first
+placement (``place-first.rst``) then gave 26,679 cells a tile and 21,421 in
+the top, 234,853 in all, 9.7% over the plan; at M = 8 the placed tile had
+28,383 cells, which puts that size near 248,000. M = 4 keeps one survivor per
+state, and the R stream then limits the rate to one vector every three
+cycles (366.7 M vectors/s against the specification's 180 M).
 
 Not checked
 -----------
 
 - Nothing here is timed after placement, and hold is not timed at all.
 - The trial netlists at M = 4 and M = 12 were proved equal to the RTL with
-  their package copy (17 s and 21 s), but the RTL was not simulated at those
-  sizes, and the top was not built at them.
+  their package copy (17 s and 21 s). The RTL was simulated at M = 4 once the
+  package moved; M = 12 was neither simulated nor built at the top.
 - The top netlist was not proved equal to its RTL.
 - SRAM timing comes from typical-only views, so the top's paths to and from
   the SRAMs are estimates.
