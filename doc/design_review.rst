@@ -31,7 +31,8 @@ so the rows that quote beat numbers describe the M = 8 case.
        a few tens of cycles after any write or reset. After a core reset no vector starts before a set has
        arrived.
      - Top testbench, ``+test=core_reset`` and ``+test=bus_reset``: each reset alone in mid-traffic after an
-       even and an odd number of writes, then every vector checked against the model.
+       even and an odd number of commits, then every vector checked against the model with the set that it
+       must use.
    * - R2
      - A new set reached all tiles in the same cycle. The 24 or so vectors in flight used old thresholds at
        some levels and new ones at others, even within one level's merges, at a cycle that depends on the
@@ -47,10 +48,13 @@ so the rows that quote beat numbers describe the M = 8 case.
        are written only with its beats 1 and 3, since the SRAMs have no bit mask, so every path took its last
        symbol and pointer from the vector 64 slots earlier, or from power-up contents.
      - serious
-     - The read waits until tile 7's last path word is written or sits in the write buffer, which serves a read
-       of its own slot. The 12 cycles from the last tile to the first beat include this wait.
+     - The read starts in the cycle after tile 7's last path beat, when that beat's word has been written. A
+       read never meets a write that waits in a path SRAM's buffer, because reads come at least M/2 cycles
+       apart and a waiting write goes in the next cycle. The 7 cycles from tile 7's first beat to the first
+       ``out`` beat include the wait.
      - Top testbench, ``+test=single`` (one vector through an idle pipeline after reset) and
-       ``+test=workload`` (back-to-back vectors), checked path by path.
+       ``+test=workload`` (back-to-back vectors), checked path by path. An assertion in ``mld_pathmem``
+       checks in every simulation that no read finds a write waiting.
    * - R4
      - ``hresetn`` passed a two-flop synchronizer and a register stage, so the slave stayed in reset for three
        ``hclk`` edges after the bus had left it. An address phase in that window completed OKAY and was lost,
@@ -73,17 +77,18 @@ so the rows that quote beat numbers describe the M = 8 case.
      - Four R context slots keep a row for a tile latency of 13 cycles at most. At a latency of 15, output beats
        2 and 3 of vector N carried the R row of vector N + 4 on ``east_r``.
      - minor
-     - The slot count is ceil((L + M/2 - 1) / (M/2)), set in the package from the tile latency L.
+     - The R context holds ceil((L + M/2 - 1) / (M/2)) rows, set in the package from the tile latency L. At
+       M = 4 (L = 10) that is six rows, five row slots and the ``east_r`` register.
      - Tile testbench, ``+test=workload``: back-to-back vectors with ``east_r`` checked on every output beat.
    * - R7
      - At M = 12 a level's twelve 8-bit path entries (96 bits) do not fit in two 28-bit words at one address.
        At M = 4 the R stream's three beats a row allow one vector every three cycles, not two.
      - minor
      - At M = 12 each level takes two addresses in each of its SRAMs and the slot is the sequence number
-       mod 32. The M = 4 rate is stated as one vector every three cycles (366 M vectors/s).
+       mod 32. The M = 4 rate is stated as one vector every three cycles (366.7 M vectors/s).
      - M = 4 is now the setting that is built and run. The model and the testbenches take M from the package,
-       and the top testbench's sustained workload (``+test=workload``) measures the rate. No run covers
-       M = 12.
+       and the top testbench's sustained workload (``+test=workload``) measures the rate, 366.7 vectors a
+       microsecond. No run covers M = 12.
    * - R8
      - The top's ``hclk`` chain (about 300 flip-flops) cannot come within 10% of a mean that includes the top's
        ``clk`` chains (about 600 each), and no chain may mix clocks.

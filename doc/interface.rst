@@ -300,10 +300,11 @@ hold the values of the last beat. Before the first beat after a core reset their
 An empty path (no survivor reached level 8 in that position) is sent as metric 0xFFFF with all symbols 0. A
 vector whose list emptied at some level therefore still sends its two beats.
 
-Without contention, the first beat of vector N leaves at most 138 cycles after z N was accepted. A vector is
-in contention when its R row is not complete as its z is accepted, an earlier vector still waits for dispatch,
-the previous dispatch was less than M/2 cycles (two at M = 4) before, or no threshold set has arrived since a
-core reset. At M = 4 the sustained rate is one vector every three cycles, set by the three R beats of a row.
+Without contention, the first beat of vector N leaves a fixed number of cycles after z N was accepted. The
+figure and its parts are given in the specification, section Latency and rate. A vector is in contention when
+its R row is not complete as its z is accepted, an earlier vector still waits for dispatch, the previous
+dispatch was less than M/2 cycles (two at M = 4) before, or no threshold set has arrived since a core reset.
+At M = 4 the sustained rate is one vector every three cycles, set by the three R beats of a row.
 
 Registers
 ---------
@@ -381,9 +382,10 @@ Reset behaviour
      - served as usual, registers keep their values
      - ignored, registers take their reset values
    * - thresholds used by vectors
-     - a committed set, from the first vector after the reset: the one committed when the crossing's waiting
-       transfer started. A COMMIT written later, during the reset for example, reaches the vectors with the
-       next transfer, and commit_pending stays set until then.
+     - a committed set for every vector. The first vectors after the reset may still use the set of the
+       transfer that was in flight when the reset began (started by the ``hclk`` side before the reset or in
+       its first few ``hclk`` cycles). A set committed during the reset is used from its arrival with the next
+       transfer on, within the 160-cycle rule, and commit order holds.
      - the default set (0xFFFF_FFFF), for every vector whose z is accepted 160 or more ``clk`` cycles after the
        reset ends
 
@@ -410,12 +412,13 @@ Requests that meet
      - Outcome
    * - Path SRAM of a level
      - a path write and a traceback read in one cycle
-     - The read goes first. The write waits in the SRAM's one-entry buffer and is written in a following
-       cycle. A read of the slot that the buffer holds is served from the buffer. The buffer is always empty
-       again before the next write to that SRAM.
+     - The read goes first. The write waits in the SRAM's one-entry buffer and is written in the next cycle.
+       A read of the slot that the buffer holds cannot occur, because traceback reads come at least M/2
+       cycles apart, so a read never finds the buffer full and none is served from it. An assertion in
+       ``mld_pathmem`` checks this in every simulation.
    * - Path SRAM slot
      - vector N's read and vector N + 64's write
-     - The read always comes first, at least 40 cycles before the write at M = 4.
+     - The read always comes first, at least 56 cycles before the write at M = 4.
    * - R buffer
      - a row write (third beat) and a dispatcher read in one cycle
      - The read wins. ``r_ready`` is low for that third beat, which is taken in a later cycle. Beats 0 and 1
@@ -614,10 +617,10 @@ The context (``west_level``, ``west_tag``, ``west_slot``, ``west_mark``) and ``w
 vector's beats, and the tile samples them at the first. A new vector may start in the cycle after the last beat
 of the one before, or in any later cycle.
 
-If the first beat of a vector is on ``west_`` at edge t, its first beat is on ``east_`` at edge t + 12, and
-its output beats are consecutive. The ``path_`` beats come in the same cycles as the ``east_`` beats.
-While ``east_valid`` is low, every other ``east_`` output holds the value of the last beat, and the same holds
-for ``path_``. Before the first beat after a reset these values are not specified.
+If the first beat of a vector is on ``west_`` at edge t, its first beat is on ``east_`` at edge t + M/2 + 8
+(t + 10 at M = 4), and its output beats are consecutive. The ``path_`` beats come in the same cycles as the
+``east_`` beats. While ``east_valid`` is low, every other ``east_`` output holds the value of the last beat,
+and the same holds for ``path_``. Before the first beat after a reset these values are not specified.
 
 A vector with ``west_mark`` high and every later vector up to the next mark use the ``cfg_`` values present
 while the marked vector is in the tile. ``cfg_`` must be stable from the marked vector's first beat on

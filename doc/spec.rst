@@ -11,7 +11,7 @@ along the north side and traces the paths back at the east end. Data flows west 
 
 Two 100 MHz carriers of 4x4 256-QAM need about 180 M vectors a second. At M = 4 a tile could take a vector
 every two cycles, but an R row arrives as three stream beats, so the block takes one vector every three cycles.
-That is 366 M vectors a second at 1.1 GHz, about twice the specification's 180 M.
+That is 366.7 M vectors a second at 1.1 GHz, about twice the specification's 180 M.
 
 This document gives every rule that the reference model, the RTL and the testbenches share. What is seen at the
 ports and registers, with its timing, is specified in the Butterfly-MLD interface document.
@@ -65,11 +65,11 @@ Derived sizes at M = 4:
      - 12 bits
      - two path entries a beat
    * - Tile latency
-     - 12 cycles
-     - pipeline below
-   * - R context slots
-     - 7
-     - ceil((12 + 2 - 1) / 2)
+     - 10 cycles
+     - M/2 + 8, pipeline below
+   * - R context rows
+     - 6
+     - five row slots, ceil((2 + 7) / 2), and the ``east_r`` register
    * - Output beats per vector
      - 2
      - M/2, two paths a beat
@@ -90,7 +90,7 @@ count, which is 4.
 The tile barely shrinks with M (24,861 cells at M = 4, 26,695 at M = 8). The slicer, the metric and residual
 arrays and the register file handle two parents a cycle whatever M is, and they make up more than half of the
 tile. M sizes only the held lists, the output buffer and the control, and at M = 4 the R context grows from
-four row slots to seven, which takes back part of what the shorter lists save.
+four rows to six, which takes back part of what the shorter lists save.
 
 
 Formats
@@ -340,8 +340,9 @@ The tile
 
 A tile takes a vector as M/2 beats of two survivor words, expands two parents a cycle and sends its M
 survivors as M/2 beats, two beats of two survivors at M = 4. The latency from the first input beat to the first
-output beat is exactly 12 cycles for every vector. A new vector may start in the cycle after the last beat of
-the one before, so at M = 4 up to seven vectors are inside a tile at once.
+output beat is M/2 + 8 cycles for every vector, 10 at M = 4. A new vector may start in the cycle after the last
+beat of the one before. From its first input beat to its last output beat a vector stays in the tile for the
+latency and its two output beats, so up to six vectors are inside a tile at once at M = 4.
 
 .. list-table::
    :header-rows: 1
@@ -352,52 +353,56 @@ the one before, so at M = 4 up to seven vectors are inside a tile at once.
      - Work on pair b (the pair of beat b, one cycle behind pair b - 1)
    * - t + b
      - ``mld_regfile``, ``mld_rctx``
-     - The pair is written from ``west_`` into two register-file entries, allocated round robin. At b = 0 the
-       level's column is taken from ``west_r`` and the row and context go into an R context slot.
+     - The pair on ``west_`` is written into an entry pair of the register file, the pairs being used in turn.
+       At b = 0 the row and context go into an R context row slot, and the level's diagonal entry and column
+       are taken from ``west_r``.
    * - + 1
-     - ``mld_regfile``
-     - Ports A and B read the metric and slot 0 of both parents. The T table is formed from Rii.
+     - ``mld_rctx``
+     - At b = 0 the T table is formed from Rii.
    * - + 2
-     - ``mld_slicer``
-     - The symbol of each state for both parents.
+     - ``mld_regfile``, ``mld_slicer``
+     - Ports A and B read the metric and slot 0 of both parents, and the slicer picks the symbol of each state.
    * - + 3
-     - ``mld_metric``, ``mld_regfile``
-     - e = slot0 - T[k]. Ports C and D read slots 1 to 7 of both parents, which frees the entries.
+     - ``mld_metric``
+     - e = slot0 - T[k], as a magnitude.
    * - + 4
-     - ``mld_metric``, ``mld_residual``
-     - Partial squares. Products R * v.
+     - ``mld_metric``
+     - Partial squares.
    * - + 5
-     - ``mld_metric``, ``mld_residual``
-     - Metric add and saturate. Residual subtract and sat14. Eight children into the child registers.
+     - ``mld_metric``
+     - Metric add and saturate. Eight child metrics into their registers.
    * - + 6
-     - ``mld_sorter``
-     - Threshold test and ordering of the pair per state. Running margin limit.
+     - ``mld_sorter``, ``mld_regfile``, ``mld_residual``
+     - Threshold test and ordering of the pair per state, and the running margin limit. Ports C and D read
+       slots 1 to 7 of both parents, which frees the entry pair, and the residual array forms the products
+       R * v, subtracts and saturates. Eight children's slots into their registers.
    * - + 7
      - ``mld_sorter``
      - Merge of the ordered pair into the state's held list of M/4, one entry at M = 4.
-   * - t + 8
-     - ``mld_sorter``
-     - Last merge (pair 1).
-   * - t + 9
-     - ``mld_sorter``
-     - Lists into the output buffer, with the margin drop.
-   * - t + 12
+   * - t + M/2 + 7
+     - ``mld_outbuf``
+     - The last pair has merged in the cycle before. Lists into the output buffer with the margin drop, and
+       beat 0 into the ``east_`` and ``path_`` registers. At M = 4 this is t + 9.
+   * - t + M/2 + 8
      - ``mld_tile_ctrl``
-     - Output beat 0 on ``east_`` and ``path_``. Beat 1 follows without a gap.
-
-At M = 4 the lists are ready two cycles before the survivors are due, and the tile delays its output by those
-two cycles. The latency then stays at 12, for which the top's latency budget and the R context are sized. At
-M = 8 the last pair merges at t + 10 and the output follows directly.
+     - Output beat 0 on ``east_`` and ``path_``, t + 10 at M = 4. The other beats follow without a gap.
 
 Only the merge is a loop, because a pair arrives every cycle and each state must fold it into its list before
 the next. Ordering the pair and testing the threshold one cycle earlier leaves the loop with one compare and
-select.
+select. The order stage passes a child when its parent is non-empty and its metric is below the threshold.
+The first of these tests never changes the outcome, because the children of an empty parent saturate at
+0xFFFF and no threshold is above that.
 
 The register file holds 12 entries of 128 bits in flip-flops, with two write ports and four read ports and one
-clock gate per entry. An entry is live from its write until its C/D read three cycles later, so at most six
-are live. The R context keeps each vector's row for 12 + 2 - 1 = 13 cycles, from capture until its last
-output beat has carried it out on ``east_r``. A new row can arrive every two cycles, so seven slots are needed
-(ceil(13 / 2)), where M = 8 needs four slots of four cycles.
+clock gate per entry. A beat's two parents go into one entry pair, which stays live from its write until its
+C/D read six cycles later. The six pairs are used in turn, so back-to-back vectors keep all twelve entries
+busy and a pair is written again at the edge at which its C/D read is taken.
+
+The R context keeps each vector's row and context in a row slot from the first beat until the vector's last
+pair has merged, M/2 + 7 cycles, and then moves them into the ``east_r`` register for the output beats. A new
+row can arrive every M/2 cycles, so ceil((M/2 + 7) / (M/2)) row slots are needed (``ROW_SLOTS`` in
+``mld_pkg``), five at M = 4 and three at M = 8. With ``east_r`` the tile holds six rows at M = 4 and four at
+M = 8, which is the rule ceil((L + M/2 - 1) / (M/2)) for a tile latency L.
 
 Each tile has its own threshold and margin register. A vector that carries the new-set mark loads it from
 ``cfg_`` when its first pair reaches the stage that orders the pairs, and every pair from that one on uses the
@@ -433,12 +438,12 @@ The top
        the first SRAM and the others to the second, each word written whole once its last entry is in. At
        M = 4 the first word is {e1, e0} (entry e in [6e+5 : 6e]) written with beat 0, and the second is
        {e3, e2} written with beat 1, both at the vector's slot, with bits [27:12] written 0. Traceback reads
-       have priority. A write that meets a read waits in a one-entry buffer of its SRAM, and a read of the
-       slot that buffer holds is served from it.
+       have priority. A write that meets a read waits in a one-entry buffer of its SRAM and is written in the
+       next cycle.
    * - ``mld_traceback``
-     - Reads the vector's slot in all sixteen SRAMs once tile 7's last path word of that vector has been
-       written or sits in its write buffer, carries the words east on the spine and follows the parent
-       pointers of all M paths.
+     - Reads the vector's slot in all sixteen SRAMs in the cycle after tile 7's last path beat of that
+       vector, when the word of that beat has been written, carries the words east on the spine and follows
+       the parent pointers of all M paths.
    * - ``mld_out``
      - Sends M/2 beats (two) with ``out_valid`` and ``out_tag``, without gaps inside a vector and without
        backpressure.
@@ -504,7 +509,7 @@ STATUS.commit_pending is set by a COMMIT write and cleared when a transfer whose
 write (at a later ``hclk`` edge) is acknowledged. The sets are used in commit order, though one may be skipped
 when commits come faster than marks. Every vector whose z is accepted 160 or more ``clk`` cycles after
 STATUS.commit_pending was read as 0 uses the latest committed set. The 160 cycles cover the wait for a marked
-vector in flight to leave tile 7 (at most about 100 cycles) with margin.
+vector in flight to leave tile 7 (at most about 85 cycles) with margin.
 
 
 Latency and rate
@@ -523,27 +528,28 @@ reset.
      - Cycles
      - Note
    * - z accepted to tile 0's first input beat
-     - at most 6
-     - SRAM write and read, root formed
+     - 4
+     - z written to its SRAM and read back, root formed
    * - Eight tiles
-     - 8 x 12 = 96
-     - fixed, first beat in to first beat out
+     - 8 x 10 = 80
+     - M/2 + 8 each, first beat in to first beat out
    * - Tile 7's first output beat to the first ``out`` beat
-     - at most 12
-     - includes the level-8 word written with the last beat (beat 1), the traceback read and eight pointer
-       steps
+     - 7
+     - the level-8 word written with the last beat (beat 1), the path SRAM read, two traceback stages and
+       the output register
    * - z accepted to the first ``out`` beat
-     - at most 138
-     - 114 at the planned figures, against the specification's 150
+     - 91
+     - against the specification's 150
 
-The 138-cycle bound is the sum at a tile latency of 15, which leaves the RTL room. The RTL's measured latency
-from the top testbench replaces these bounds here as the exact figure, and the testbench then checks that
-figure for every vector without contention.
+Without contention the total is exact, the same for every vector. The top testbench's workload run on the
+RTL measured it (FIGURE latency_cycles 91), and the testbench checks that every vector without contention
+takes the same number of cycles.
 
 The tiles and the dispatcher could start a vector every two cycles, but each R row takes three stream beats,
-so the sustained rate is one vector every three cycles, 366 M vectors a second at 1.1 GHz against the
-specification's 180 M. The R stream then carries a beat in every cycle and the z stream in one cycle of three.
-A burst of rows that waits in the R buffer is dispatched at one vector every two cycles.
+so the sustained rate is one vector every three cycles, 366.7 M vectors a second at 1.1 GHz against the
+specification's 180 M. The same workload run measured 366.7 vectors a microsecond (FIGURE vectors_per_us
+366.7). The R stream then carries a beat in every cycle and the z stream in one cycle of three. A burst of
+rows that waits in the R buffer is dispatched at one vector every two cycles.
 
 
 Floorplan
@@ -574,8 +580,8 @@ A tile holds about 25,000 cells, of which about 8,000 are flip-flops. At M = 4 t
      - Flip-flops
    * - Register file, 12 x 128
      - 1,536
-   * - R context, 7 x 432
-     - 3,024
+   * - R context, 6 rows of 432
+     - 2,592
    * - Child registers
      - about 1,080
    * - Held lists, four of one entry
@@ -832,10 +838,11 @@ The 64-slot wrap
 ----------------
 
 Vectors N and N + 64 share a path slot, and tags repeat every 256 vectors. Starts are at least two cycles
-apart, so vector N + 64 starts at least 128 cycles after vector N. Vector N is traced back about 100 cycles
-after its start, and vector N + 64 writes its first path word (level 1) about 15 cycles after its own, so the
-slot is read at least 40 cycles before it is overwritten. The pipeline has no backpressure, so this margin
-cannot shrink.
+apart, so vector N + 64 enters tile 0 at least 128 cycles after vector N. The slot of vector N is read 82
+cycles after its first beat entered tile 0 (8 x 10 cycles in the tiles, tile 7's second beat and the read in
+the cycle after it). Vector N + 64 writes its first path word (level 1) with tile 0's first output beat, 10
+cycles after it entered, so the slot is read at least 56 cycles before it is overwritten. The pipeline has no
+backpressure, so this margin cannot shrink.
 
 A commit in mid-traffic
 -----------------------
@@ -889,9 +896,13 @@ one more transfer (if its request was 0) and then waits with its request at 1 un
 transfers go on as usual meanwhile, but STATUS.commit_pending stays set if it was set. When the reset ends the
 core waits eight cycles and then captures the waiting transfer, about ten ``clk`` cycles after the reset, and
 the handshake carries on. The dispatcher starts no vector before that arrival, so the first vector after a
-core reset is marked and uses a committed set, never a reset value, whatever happened on the bus before. It is
-the set committed when the waiting transfer started. A COMMIT written after that, during the core reset for
-example, reaches the vectors with the next transfer, and STATUS.commit_pending shows when it has.
+core reset is marked and uses a committed set, never a reset value, whatever happened on the bus before.
+
+That first set is the snapshot of the waiting transfer, which the ``hclk`` side started before the reset or
+within a few ``hclk`` cycles of its start. The first vectors after the reset may therefore still use the set
+from before a COMMIT written while the core was held in reset. The set of that COMMIT arrives with the next
+transfer and is used from that arrival on, within the 160-cycle rule of Thresholds and their crossing, and
+the sets keep their commit order. STATUS.commit_pending shows when it has arrived.
 
 The eight-cycle wait covers an acknowledge toggled just before the reset. The ``hclk`` side may still see
 that toggle, after the core's acknowledge has already returned to 0, and start a transfer that changes the
@@ -964,12 +975,12 @@ rules of this document hold for each legal value. The figures that change are th
      - 12 bits
      - 14 bits
      - 16 bits
-   * - Tile latency
-     - 12 cycles, output held two cycles
+   * - Tile latency, M/2 + 8
+     - 10 cycles
      - 12 cycles
-     - 14 cycles, the sixth pair merging at t + 12
-   * - R context slots
-     - 7
+     - 14 cycles
+   * - R context rows, row slots and ``east_r``
+     - 6
      - 4
      - 4
    * - Words of a level in its two path SRAMs
@@ -981,7 +992,7 @@ rules of this document hold for each legal value. The figures that change are th
      - N mod 64
      - N mod 32, SRAM address {slot, word}
    * - Rate
-     - one vector in 3 cycles (R stream), 366 M/s
+     - one vector in 3 cycles (R stream), 366.7 M/s
      - one vector in 4 cycles, 275 M/s
      - one vector in 6 cycles, 183 M/s
    * - ID register
@@ -993,5 +1004,7 @@ rules of this document hold for each legal value. The figures that change are th
      - 26,695
      - 30,488
 
-At M = 12 the tile latency of 14 gives 6 + 8 x 14 + 12 = 130 cycles from z to the first output beat, still
-inside the 138-cycle bound. Every other format and the register map stay as they are.
+Counted from the RTL in the same way as at M = 4 (4 cycles to tile 0, 8 (M/2 + 8) in the tiles and M/2 + 5
+from tile 7's first beat to the first ``out`` beat, with 3 more at M = 12, where each path SRAM is read at two
+addresses), a vector takes 109 cycles from z to its first ``out`` beat at M = 8 and 130 at M = 12. Only M = 4
+is built and run. Every other format and the register map stay as they are.
