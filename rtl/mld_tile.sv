@@ -1,7 +1,7 @@
 // Butterfly-MLD tile, one tree level. Each beat's two parents are written into
 // the register file, sliced, and expanded into eight children by the metric
 // and residual arrays, and four state sorters merge the children into the
-// lists of the M best. The lists leave two survivors a beat, 12 cycles after
+// lists of the M best. The lists leave two survivors a beat, M/2 + 8 cycles after
 // the vector's first beat came in, and every port is registered inside the
 // tile.
 module mld_tile
