@@ -13,7 +13,8 @@ module mld_top_tb;
   localparam int Z_W = 112;
   localparam int CHUNK = 128;
   localparam int Z_DEPTH = 256;
-  localparam int LATENCY_MAX = 138;
+  // the specification's latency without contention, z acceptance to the first beat
+  localparam int LATENCY_MAX = 91;
   localparam real RATE_MIN = 180.0;
   // A STATUS read is stamped with the clk cycle count at its hclk edge, which can lag by one
   localparam int SET_SETTLE = 161;
