@@ -460,31 +460,102 @@ def tile_saturate(rng):
     return apply_cfg(vectors, starts, settings)
 
 
+def masked_vector(rng, n, patterns):
+    """Vector n of the empty-parent patterns: fixed masks first, then random ones."""
+    level_index = rng.randrange(8)
+    if n % 2:
+        parents, row = detector_list(rng, level_index, noise=(0.05, 0.5))
+    else:
+        row = random_row(rng)
+        parents = random_parents(rng, row, level_index)
+    mask = patterns[n % len(patterns)] if n < 3 * len(patterns) else rng.getrandbits(M)
+    filled = []
+    for p, parent in enumerate(parents):
+        if not mask >> p & 1:
+            filled.append(empty_word(rng))
+        elif model.is_empty(parent):
+            filled.append(model.Survivor(rng.randrange(0, 5000), tuple(random_slot(rng) for _ in range(8))))
+        else:
+            filled.append(parent)
+    return TileVector(level_index, [word._replace(slots=tuple(max(-8192, min(Z_MAX, x)) for x in word.slots))
+                                    for word in filled], row)
+
+
+NEAR_EMPTY_METRICS = [OPEN ^ (1 << bit) for bit in range(16)]
+
+
+def near_empty_parent(rng, row, level_index, metric, state):
+    """A parent with the given metric whose child in the state keeps that metric.
+
+    Slot 0 lies within 7 of a decision value of the state, so the square drops to 0 after the shift
+    and even a parent at 0xFFFE has a child that passes an open threshold."""
+    rii, _ = model.level_column(row, level_index + 1)
+    table = model.symbol_table(rii)
+    offset = rng.randint(-7, 7)
+    fitting = [k for k in range(state, 16, 4) if -8192 <= table[k] + offset <= Z_MAX]
+    slot0 = table[rng.choice(fitting)] + offset
+    return model.Survivor(metric, (slot0,) + tuple(max(-8192, min(Z_MAX, random_slot(rng))) for _ in range(7)))
+
+
+def near_empty_vectors(rng):
+    """Parents one bit away from empty in every position, each with a child that the level keeps.
+
+    In the first group every position holds such a parent, on a diagonal of 1024 or more. A child
+    outside the parent's own state then gains more than 0xFE00 and saturates, so each parent keeps
+    its own state's child whatever the others hold. The second group has one such parent among
+    empty words, on a detector run's R row."""
+    vectors = []
+    for n in range(16):
+        level_index = rng.randrange(8)
+        _, row = detector_list(rng, level_index, noise=(0.05, 0.5))
+        row = with_diagonal(row, level_index, rng.randrange(1024, R_MAX + 1))
+        parents = [near_empty_parent(rng, row, level_index, NEAR_EMPTY_METRICS[(n + 5 * p) % 16], p % 4)
+                   for p in range(M)]
+        vectors.append(TileVector(level_index, parents, row))
+    for n in range(64):
+        level_index = rng.randrange(8)
+        _, row = detector_list(rng, level_index, noise=(0.05, 0.5))
+        p = n % M
+        parents = [empty_word(rng) for _ in range(M)]
+        metric = NEAR_EMPTY_METRICS[(n // M + p) % 16]
+        parents[p] = near_empty_parent(rng, row, level_index, metric, rng.randrange(4))
+        vectors.append(TileVector(level_index, parents, row))
+    return vectors
+
+
+def check_near_empty(vectors):
+    """Every position and every one-bit-off metric appears in a vector whose output changes when that
+    parent is taken for empty."""
+    shown = set()
+    for vector in vectors:
+        level = vector.level_index + 1
+        result = model.tile_level(vector.parents, vector.row, level, vector.threshold, vector.margin, M)
+        for p, parent in enumerate(vector.parents):
+            if parent.metric not in NEAR_EMPTY_METRICS:
+                continue
+            emptied = list(vector.parents)
+            emptied[p] = model.EMPTY
+            if model.tile_level(emptied, vector.row, level, vector.threshold, vector.margin, M) != result:
+                shown.add((p, parent.metric))
+    missing = {(p, metric) for p in range(M) for metric in NEAR_EMPTY_METRICS} - shown
+    if missing:
+        listed = ", ".join(f"parent {p} at {metric:#06x}" for p, metric in sorted(missing))
+        raise ValueError(f"empty_parents: no vector loses a child when these are taken for empty: {listed}")
+
+
 def tile_empty_parents(rng):
     patterns = empty_patterns()
-    vectors = []
-    for n in range(200):
-        level_index = rng.randrange(8)
-        if n % 2:
-            parents, row = detector_list(rng, level_index, noise=(0.05, 0.5))
-        else:
-            row = random_row(rng)
-            parents = random_parents(rng, row, level_index)
-        mask = patterns[n % len(patterns)] if n < 3 * len(patterns) else rng.getrandbits(M)
-        filled = []
-        for p, parent in enumerate(parents):
-            if not mask >> p & 1:
-                filled.append(empty_word(rng))
-            elif model.is_empty(parent):
-                filled.append(model.Survivor(rng.randrange(0, 5000), tuple(random_slot(rng) for _ in range(8))))
-            else:
-                filled.append(parent)
-        vectors.append(TileVector(level_index, [word._replace(slots=tuple(max(-8192, min(Z_MAX, x))
-                                                                         for x in word.slots))
-                                                for word in filled], row))
+    vectors = [masked_vector(rng, n, patterns) for n in range(200)]
     starts = segments(rng, len(vectors), 20, 50)
     settings = [(OPEN, OPEN)] + [random_cfg(rng) for _ in starts[1:]]
-    return apply_cfg(vectors, starts, settings)
+
+    # Near-empty parents need open settings. More patterned vectors go first when the last mark
+    # is too close for another.
+    open_start = max(len(vectors), starts[-1] + mark_gap())
+    vectors += [masked_vector(rng, n, patterns) for n in range(len(vectors), open_start)]
+    near_empty = apply_cfg(near_empty_vectors(rng), [0], [(OPEN, OPEN)])
+    check_near_empty(near_empty)
+    return apply_cfg(vectors, starts, settings) + near_empty
 
 
 def tile_none_pass(rng):
@@ -622,7 +693,11 @@ TILE_CASES = {
                                 "0xFFFF), sat14 of the slots against full-range R columns, slot 0 at the rails, "
                                 "and margin limits that saturate."),
     "empty_parents": (tile_empty_parents, "Empty parents in fixed and random patterns, from none to all M, half "
-                                          "of them with nonzero slots (a parent is empty by its metric alone)."),
+                                          "of them with nonzero slots (a parent is empty by its metric alone). "
+                                          "Then, under an open threshold and margin, parents whose metric is one "
+                                          "bit away from 0xFFFF (0x7FFF to 0xFFFE) in every position, each with a "
+                                          "child that is kept and would be lost if the parent were taken for "
+                                          "empty."),
     "none_pass": (tile_none_pass, "Levels where nothing passes: threshold 0 and 1, the smallest child exactly "
                                   "at the threshold or one below, states left without candidates, and noisy "
                                   "lists under a threshold of 16."),
