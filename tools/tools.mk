@@ -3,3 +3,4 @@
 -include tools/sim_top.mk
 -include tools/synth.mk
 -include tools/layout.mk
+-include tools/scan_shift.mk
