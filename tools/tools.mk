@@ -4,3 +4,4 @@
 -include tools/synth.mk
 -include tools/layout.mk
 -include tools/scan_shift.mk
+-include tools/xcheck.mk
