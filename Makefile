@@ -45,4 +45,7 @@ ci test:
 	  "equivalence-tile=$(MAKE) --no-print-directory eqcheck-tile-placed" \
 	  "floorplan-tile=$(MAKE) --no-print-directory check-floorplan-tile" \
 	  "early-tile=$(MAKE) --no-print-directory early-tile" \
-	  "early-top=$(MAKE) --no-print-directory synth-top early-top"
+	  "early-top=$(MAKE) --no-print-directory synth-top early-top" \
+	  "scan-shift-tile=$(MAKE) --no-print-directory scan-shift-tile" \
+	  "xcheck-tile=$(MAKE) --no-print-directory xcheck-tile" \
+	  "xcheck-top=$(MAKE) --no-print-directory xcheck-top"
