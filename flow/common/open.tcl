@@ -47,3 +47,23 @@ proc load_constraints {sdc} {
   source $rc_script
   set_dont_use $dont_use_cells
 }
+
+# Wire values for the clock tree and later stages: clock wires as on the
+# trunk's layer, unless the tool's own hook (FLOW_ESTIMATE_HOOK) gives
+# estimates that follow the extraction rules
+proc set_wire_values {} {
+  global clock_wire_layer
+  set_wire_rc -clock -layer $clock_wire_layer
+  if {[info exists ::env(FLOW_ESTIMATE_HOOK)] && $::env(FLOW_ESTIMATE_HOOK) ne ""} {
+    uplevel #0 [list source $::env(FLOW_ESTIMATE_HOOK)]
+  }
+}
+
+# Constraints once the tree stands: propagated clocks, and port budgets read
+# again so that they count from the registers' mean clock arrival
+proc load_constraints_after_tree {sdc} {
+  set ::clock_tree_built 1
+  load_constraints $sdc
+  set_wire_values
+  set_propagated_clock [all_clocks]
+}

@@ -1,4 +1,4 @@
-# Tile abstract for the top: LEF once, Liberty for one corner per session
+# Tile abstract for the top from the routed tile: LEF once, Liberty for one corner per session
 
 set level tile
 source $::env(FLOW_ROOT)/common/open.tcl
@@ -19,13 +19,18 @@ foreach line $lines {
   }
 }
 close $channel
-load_constraints $results_dir/abstract_$corner.sdc
+
+# Extracted parasitics first, then the constraints, so that port budgets count
+# from the mean arrival on the routed tree
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $results_dir/abstract_$corner.spef
+read_spef $results_dir/abstract_$corner.spef
+load_constraints_after_tree $results_dir/abstract_$corner.sdc
 
 # The top derates the model as it derates its own cells
 set_timing_derate -late 1.0
 set_timing_derate -early 1.0
 
-estimate_parasitics -placement
 write_timing_model -library_name ${design}_$corner -cell_name $design $results_dir/${design}_$corner.lib
 if {$corner eq [lindex $corners 0]} {
   write_abstract_lef -bloat_occupied_layers $results_dir/$design.lef

@@ -75,5 +75,29 @@ set cap_margin 10
 set wns_target_ps -45
 set regfile_group regfile_read
 
+# Clock tree
+set clock_wire_layer M5
+set clock_routing_layers M5-M6
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root_buffer BUFx16f_ASAP7_75t_R
+set clock_max_skew 25
+set clock_leaf_fanout 24
+
+# Repair after the tree
+set post_cts_setup_margin 5
+set hold_margin 5
+set hold_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}
+set hold_max_buffer_percent 60
+
+# Fill
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# Global route
+set global_route_adjustment 0.25
+set route_setup_margin 0
+
+# Detailed route
+set route_drc_report drc.rpt
+
 # Abstract
-set abstract_source 7_repair_timing
+set abstract_source 10_detailed_route

@@ -1,0 +1,39 @@
+# Tile detailed route on M2 to M6, antenna check and the final database
+
+set level tile
+source $::env(FLOW_ROOT)/common/open.tcl
+source $flow_root/common/reports.tcl
+
+read_views $corners
+open_stage 9_global_route
+load_constraints_after_tree $::env(FLOW_SDC)
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
+detailed_route -output_drc $reports_dir/$route_drc_report \
+  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
+check_antennas -report_file $reports_dir/antenna.rpt
+
+save_stage 10_detailed_route
+
+# Final views, written before extraction
+write_db $results_dir/final.odb
+write_def $results_dir/final.def
+write_verilog $results_dir/final.v
+
+# Extracted timing, with the register file read paths as their own group. The
+# constraints are read again once the parasitics are in, so that the port
+# budgets count from the mean arrival on the extracted tree.
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $results_dir/final.spef
+read_spef $results_dir/final.spef
+load_constraints_after_tree $::env(FLOW_SDC)
+set regfile_flops {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isSequential] && [string match $regfile_pattern [$inst getName]]} {
+    lappend regfile_flops [sta::db_inst_to_sta $inst]
+  }
+}
+group_path -name $regfile_group -from $regfile_flops
+report_placed_timing $corners $regfile_group
+report_clock_skew > $reports_dir/final_skew.rpt
+report_utilization
