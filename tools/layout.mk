@@ -1,6 +1,7 @@
-# Layout (laypnr) from the netlists to placed and repaired databases, the tile's abstract and pictures
+# Layout (laypnr) from the netlists to routed databases and GDS, the tile's abstract and pictures
 
-.PHONY: place-tile place-top abstract-tile pictures check-floorplan-tile check-floorplan-top ci-flow eqcheck-tile-placed
+.PHONY: place-tile place-top route-tile route-top gds-tile gds-top abstract-tile pictures check-floorplan-tile \
+  check-floorplan-top ci-flow eqcheck-tile-placed
 
 LAYPNR ?= laypnr
 OPENROAD ?= openroad
@@ -13,7 +14,10 @@ TOP_SDC ?= constraints/mld_top_func.sdc
 TILE_OUT := $(FLOW_OUT)/mld_tile
 TOP_OUT := $(FLOW_OUT)/mld_top
 
-STAGES := 1_floorplan 2_scan_swap 3_power 4_place_scan 5_place 6_repair_design 7_repair_timing
+STAGES := 1_floorplan 2_scan_swap 3_power 4_place_scan 5_place 6_repair_design 7_repair_timing \
+  8_cts 9_global_route 10_detailed_route
+# laypnr's estimates follow the extraction rules from the clock tree on
+ESTIMATE_HOOK := $(CURDIR)/tools/layout/estimates.tcl
 FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl))
 
 # Stage runs
@@ -26,12 +30,12 @@ define layout_stage
 @start=$$(date +%s); \
 FLOW_ROOT=$(CURDIR)/flow FLOW_DESIGN=$(2) FLOW_RESULTS=$(abspath $(@D)) \
 FLOW_NETLIST=$(abspath $(3)) FLOW_SDC=$(abspath $(4)) FLOW_CORNER=$(6) \
-FLOW_TILE_ABSTRACT=$(abspath $(TILE_OUT)) PLATFORM_DIR=$(PLATFORM_DIR) \
+FLOW_TILE_ABSTRACT=$(abspath $(TILE_OUT)) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_ESTIMATE_HOOK=$(ESTIMATE_HOOK) \
 $(LAYPNR) -exit flow/$(1)/$(5).tcl > $(@D)/$(5)$(if $(6),_$(6)).log 2>&1 \
   || { grep -E '^(Error|\[ERROR|checks: FAIL)' $(@D)/$(5)$(if $(6),_$(6)).log | head -20; rm -f $@; \
        echo "layout: $(2) $(5) failed, see $(@D)/$(5)$(if $(6),_$(6)).log"; exit 1; }; \
 echo "$(5)$(if $(6),_$(6)) runtime_s $$(( $$(date +%s) - start ))" >> $(@D)/runtimes.txt
-@grep -hE '^(floorplan|scan|timing|pins|macros|checks):' $(@D)/$(5)$(if $(6),_$(6)).log || true
+@grep -hE '^(floorplan|scan|timing|pins|macros|checks|route):' $(@D)/$(5)$(if $(6),_$(6)).log || true
 endef
 
 # Stages by content
@@ -45,14 +49,35 @@ $(BUILD)/sums/layout_$(1)_1_floorplan.sum: $(3) $(filter $(FLOW_OUT)/%,$(5))
 $(2)/1_floorplan.odb: $(BUILD)/sums/layout_$(1)_1_floorplan.sum
 	$$(call layout_stage,$(1),mld_$(1),$(3),$(4),1_floorplan)
 
-$(foreach i,2 3 4 5 6 7,
+$(foreach i,2 3 4 5 6 7 8 9 10,
 SUM_layout_$(1)_$(word $(i),$(STAGES)) = flow/$(1)/$(word $(i),$(STAGES)).tcl \
-  $(2)/$(word $(shell expr $(i) - 1),$(STAGES)).odb $(4) $(5)
+  $(2)/$(word $(shell expr $(i) - 1),$(STAGES)).odb $(4) $(5) $(if $(filter 8 9 10,$(i)),$(ESTIMATE_HOOK))
 $(BUILD)/sums/layout_$(1)_$(word $(i),$(STAGES)).sum: $(2)/$(word $(shell expr $(i) - 1),$(STAGES)).odb \
   $(filter $(FLOW_OUT)/%,$(5))
 $(2)/$(word $(i),$(STAGES)).odb: $(BUILD)/sums/layout_$(1)_$(word $(i),$(STAGES)).sum
 	$$(call layout_stage,$(1),mld_$(1),$(3),$(4),$(word $(i),$(STAGES)))
 )
+endef
+
+# GDS: the routed DEF merged with the cells' layouts by KLayout, as the
+# platform's flow does it. The technology file is written beside the DEF,
+# because its LEF paths count from the DEF's folder.
+KLAYOUT ?= klayout
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+# OUT DESIGN EXTRA_LEFS EXTRA_GDS
+define level_gds
+$(1)/klayout.lyt: $(1)/final.def
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $$@ --lef-files $(CELL_LEFS) $(3) --reference-dir $(1) > $(1)/klayout_tech.log 2>&1 \
+	  || { tail -5 $(1)/klayout_tech.log; exit 1; }
+
+$(1)/final.gds: $(1)/final.def $(1)/klayout.lyt $(4)
+	@rm -f $$@
+	$(KLAYOUT) -zz -rd design_name=$(2) -rd in_def=$(1)/final.def -rd in_files="$(CELL_GDS) $(4)" \
+	  -rd seal_file= -rd out_file=$$@ -rd tech_file=$(1)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(1)/gds_merge.log 2>&1 || { tail -20 $(1)/gds_merge.log; rm -f $$@; exit 1; }
 endef
 
 # Tile
@@ -81,9 +106,9 @@ eqcheck-tile-placed: $(TILE_OUT)/4_place_scan.v
 	  EQCHECK_TILE_JOB=tools/eqcheck/mld_tile_scan.yaml EQCHECK_TILE_REMOVE=scan_out \
 	  EQCHECK_TILE_STAGES=$(BUILD)/synth/mld_tile/stages
 
-# Tile abstract: one corner per session
-SUM_layout_tile_abstract = flow/tile/abstract.tcl $(TILE_OUT)/7_repair_timing.odb $(TILE_SDC) $(TILE_DEPS)
-$(BUILD)/sums/layout_tile_abstract.sum: $(TILE_OUT)/7_repair_timing.odb
+# Tile abstract from the routed tile: one corner per session
+SUM_layout_tile_abstract = flow/tile/abstract.tcl $(TILE_OUT)/10_detailed_route.odb $(TILE_SDC) $(TILE_DEPS)
+$(BUILD)/sums/layout_tile_abstract.sum: $(TILE_OUT)/10_detailed_route.odb
 
 $(TILE_OUT)/mld_tile_%.lib: $(BUILD)/sums/layout_tile_abstract.sum
 	$(call layout_stage,tile,mld_tile,$(TILE_NETLIST),$(TILE_SDC),abstract,$*)
@@ -94,6 +119,17 @@ $(TILE_OUT)/mld_tile.lef: $(TILE_OUT)/mld_tile_ss.lib
 # The typical view serves sign-off's typical corner only
 abstract-tile: $(TILE_OUT)/mld_tile.lef $(TILE_OUT)/mld_tile_ss.lib $(TILE_OUT)/mld_tile_ff.lib \
   $(TILE_OUT)/mld_tile_tt.lib
+
+# Routed tile and its GDS
+$(TILE_OUT)/final.def $(TILE_OUT)/final.v $(TILE_OUT)/final.odb: $(TILE_OUT)/10_detailed_route.odb
+	@test -s $@ || { echo "layout: the detailed route wrote no $@"; exit 1; }
+
+route-tile: $(TILE_OUT)/final.def
+	@cat $(TILE_OUT)/reports/timing_summary.txt
+
+$(eval $(call level_gds,$(TILE_OUT),mld_tile,))
+
+gds-tile: $(TILE_OUT)/final.gds
 
 # Top, with the tile's abstract as its eight macros
 TOP_DEPS := flow/top/settings.tcl $(FLOW_COMMON) $(TILE_OUT)/mld_tile.lef \
