@@ -29,7 +29,8 @@ EARLY_TOP_INPUT ?= $(BUILD)/synth/mld_top/synth.v
 early-tile: $(EARLY_TILE_INPUT)
 	signoff run signoff/mld_tile.toml --early $(EARLY_TILE_INPUT)
 
-early-top: $(EARLY_TOP_INPUT)
+# The top's corners read the tile's view of each corner
+early-top: $(EARLY_TOP_INPUT) abstract-tile
 	signoff run signoff/mld_top.toml --early $(EARLY_TOP_INPUT)
 
 # Continuous integration: the README's test command
