@@ -95,7 +95,7 @@ so the rows that quote beat numbers describe the M = 8 case.
      - minor
      - The 10% rule applies to the chains of one clock at one level.
      - The chain check in the placement check script (``scripts/check_floorplan.py``), and the scan shift
-       simulation, which is not built yet.
+       simulation of every chain (``make scan-shift-tile``, ``make scan-shift-top``).
    * - S1
      - A set committed while the block was idle waited behind a default set that had arrived earlier, because
        a new set was taken only after tile 7 had loaded the last one. The first 40 and more vectors after
