@@ -11,6 +11,16 @@ import tomllib
 
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 NOT_CELLS = ("TAPCELL", "FILLER", "DECAP")
+VT_NAMES = {"R": "RVT", "L": "LVT", "SL": "SLVT", "SRAM": "SRAM"}
+
+# Floorplan targets of the specification that its limits file has no key for
+CHANNEL_MAX = 12.0
+SLVT_SHARE_MAX = 0.35
+OUTLINE_ASPECT = 3.5
+# "About 3.5:1" is read as within 10% of 3.5
+OUTLINE_ASPECT_TOLERANCE = 0.10
+# Used when the settings give no core_utilization_tolerance
+UTILIZATION_TOLERANCE = 0.03
 
 
 class CheckError(Exception):
@@ -289,10 +299,45 @@ def main():
             cell_area += master["size"][0] * master["size"][1]
     utilization = cell_area / free_area if free_area > 0 else 0.0
     upper = float(setting(settings, "utilization_max"))
-    lower = float(settings.get("core_utilization", 0.0)) - 0.03
+    if "core_utilization_tolerance" in settings:
+        tolerance = float(settings["core_utilization_tolerance"])
+        tolerance_source = "from the settings"
+    else:
+        tolerance = UTILIZATION_TOLERANCE
+        tolerance_source = "the settings state none"
+    lower = float(settings.get("core_utilization", 0.0)) - tolerance
     report.check(lower <= utilization <= upper,
                  f"utilization {100 * utilization:.1f}% of the free rows, "
                  f"allowed {100 * max(lower, 0):.0f} to {100 * upper:.0f}%")
+
+    # Utilization against the planned figure
+    if "core_utilization" in settings:
+        target = float(settings["core_utilization"])
+        report.check(abs(utilization - target) <= tolerance + 1e-9,
+                     f"utilization: {100 * utilization:.1f}% against the {100 * target:.0f}% target "
+                     f"({100 * (utilization - target):+.1f} points, tolerance {100 * tolerance:.0f} points, "
+                     f"{tolerance_source})")
+
+    # Vt mix of the standard cells by instance count
+    vt_counts, unknown_vt = {}, []
+    for component in components.values():
+        master = component["master"]
+        if masters[master]["class"] == "BLOCK" or master.startswith(NOT_CELLS):
+            continue
+        match = re.search(r"_ASAP7_\w+?_(R|L|SL|SRAM)$", master)
+        if match:
+            vt_counts[match.group(1)] = vt_counts.get(match.group(1), 0) + 1
+        else:
+            unknown_vt.append(master)
+    counted = sum(vt_counts.values()) + len(unknown_vt)
+    mix = ", ".join(f"{VT_NAMES[vt]} {100 * vt_counts.get(vt, 0) / max(counted, 1):.1f}%" for vt in VT_NAMES)
+    print(f"      Vt mix: {mix} of {counted} standard cells")
+    report.check(not unknown_vt, f"every standard cell has a known Vt ({len(unknown_vt)} not"
+                                 f"{': ' + ' '.join(sorted(set(unknown_vt))[:3]) if unknown_vt else ''})")
+    slvt_share = vt_counts.get("SL", 0) / counted if counted else 1.0
+    report.check(counted and slvt_share <= SLVT_SHARE_MAX,
+                 f"SLVT share: {100 * slvt_share:.1f}% of {counted} standard cells "
+                 f"(limit {100 * SLVT_SHARE_MAX:.0f}%)")
 
     # Macros: inside the die, apart, halos kept, orientation and pin side
     for name, component in macros.items():
@@ -338,6 +383,42 @@ def main():
                          for s in pin_side(masters[component["master"]])}
                 report.check(sides == {facing[i + 1]},
                              f"macro {name} has its pins facing {facing[i + 1]} ({' '.join(sorted(sides))})")
+
+    # Tiles in one row, west to east in index order, across narrow channels
+    if "tile_pattern" in settings:
+        pattern = setting(settings, "tile_pattern")
+        count = int(setting(settings, "tile_count"))
+        expected = [pattern.replace("*", str(i)) for i in range(count)]
+        found = sorted(n for n in macros if fnmatch.fnmatchcase(n, pattern))
+        missing = [n for n in expected if n not in macros]
+        extra = [n for n in found if n not in expected]
+        report.check(not missing and not extra,
+                     f"tiles: {len(found)} found, {count} expected as {expected[0]} to {expected[-1]} "
+                     f"(missing {' '.join(missing) or 'none'}, extra {' '.join(extra) or 'none'})")
+        row = [n for n in expected if n in boxes]
+        heights = sorted({round(boxes[n][1], 3) for n in row})
+        report.check(len(heights) == 1,
+                     f"tiles at one height: y {' '.join(f'{y:.3f}' for y in heights)} um")
+        west_edges = [boxes[n][0] for n in row]
+        report.check(west_edges == sorted(west_edges) and len(set(west_edges)) == len(west_edges),
+                     f"tiles west to east in index order: x {' '.join(f'{x:.1f}' for x in west_edges)} um")
+        channels = [boxes[b][0] - boxes[a][2] for a, b in zip(row, row[1:])]
+        if channels:
+            flow_channel = settings.get("tile_channel", "not set")
+            report.check(0 <= min(channels) and max(channels) <= CHANNEL_MAX + 1e-6,
+                         f"channels: {max(channels):.3f} um max, {min(channels):.3f} um min over "
+                         f"{len(channels)} (limit {CHANNEL_MAX:g}, flow setting {flow_channel})")
+        else:
+            report.check(False, "channels: no two neighbouring tiles to measure")
+
+        # Outline aspect of the level that holds the tiles
+        width, height = die_x1 - die_x0, die_y1 - die_y0
+        aspect = width / height if height > 0 else 0.0
+        low = OUTLINE_ASPECT * (1 - OUTLINE_ASPECT_TOLERANCE)
+        high = OUTLINE_ASPECT * (1 + OUTLINE_ASPECT_TOLERANCE)
+        report.check(low <= aspect <= high,
+                     f"outline: {width:.1f} by {height:.1f} um, aspect {aspect:.2f}:1 west to east "
+                     f"(target {OUTLINE_ASPECT:g}:1, allowed {low:.2f} to {high:.2f})")
 
     # Register file region
     if "regfile_pattern" in settings:
