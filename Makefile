@@ -40,8 +40,8 @@ CI_SIGNOFF_OUT := $(BUILD)/signoff-ci
 ci test:
 	bash scripts/ci.sh \
 	  "model=python3 -m pytest -q tests/test_model.py" \
-	  "signoff-function-tile=signoff run signoff/mld_tile.toml --only lock,design,bench,mutants --out $(CI_SIGNOFF_OUT)/mld_tile" \
-	  "signoff-function-top=signoff run signoff/mld_top.toml --only lock,design,bench,mutants --out $(CI_SIGNOFF_OUT)/mld_top" \
+	  "signoff-function-tile=signoff run signoff/mld_tile.toml --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF_OUT)/mld_tile" \
+	  "signoff-function-top=signoff run signoff/mld_top.toml --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF_OUT)/mld_top" \
 	  "flow-tile=$(MAKE) --no-print-directory ci-flow" \
 	  "equivalence-tile=$(MAKE) --no-print-directory eqcheck-tile-placed" \
 	  "floorplan-tile=$(MAKE) --no-print-directory check-floorplan-tile" \
