@@ -239,7 +239,8 @@ proc add_tree_buffer {name master_name x y loads} {
     error "scan: no cell $master_name"
   }
   set inst [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $name]
+  # a net of the buffer's own name would clash with it in the written netlist
+  set net [odb::dbNet_create $block ${name}_net]
   $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
   $inst setPlacementStatus PLACED
   foreach iterm $loads {
