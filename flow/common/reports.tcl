@@ -44,3 +44,23 @@ proc report_utilization {} {
   report_design_area
   report_cell_usage -file $reports_dir/cell_usage.rpt
 }
+
+# Router markers left in its report, and antenna violations
+proc report_routed {drc_file antenna_count} {
+  global reports_dir
+  set markers 0
+  if {[file exists $drc_file]} {
+    set channel [open $drc_file]
+    foreach line [split [read $channel] "\n"] {
+      if {[string match "violation type:*" [string trim $line]]} {
+        incr markers
+      }
+    }
+    close $channel
+  }
+  set summary [open $reports_dir/route_summary.txt w]
+  puts $summary "router_violations $markers"
+  puts $summary "antenna_violations $antenna_count"
+  close $summary
+  puts "route: $markers router violations, $antenna_count antenna violations"
+}

@@ -11,7 +11,8 @@ load_constraints_after_tree $::env(FLOW_SDC)
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
 detailed_route -output_drc $reports_dir/$route_drc_report \
   -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
-check_antennas -report_file $reports_dir/antenna.rpt
+set antenna_count [check_antennas -report_file $reports_dir/antenna.rpt]
+report_routed $reports_dir/$route_drc_report $antenna_count
 
 save_stage 10_detailed_route
 

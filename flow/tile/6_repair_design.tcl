@@ -10,6 +10,10 @@ remove_enable_tree $scan_enable_port
 build_enable_tree $scan_enable_port
 load_constraints $::env(FLOW_SDC)
 
+# Every port that switches gets its own buffer, so that the port's load and
+# drive stay apart from the logic behind it
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_utilization $repair_max_utilization \
   -max_wire_length $repair_max_wire_length
