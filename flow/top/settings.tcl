@@ -69,11 +69,11 @@ set strap_m7_spacing 0.192
 set strap_m7_pitch 10.8
 set strap_m7_offset 2.0
 set strap_m8_width 1.6
-set strap_m8_spacing 0.8
+set strap_m8_spacing 1.04
 set strap_m8_pitch 20.0
 set strap_m8_offset 5.0
 set strap_m9_width 1.6
-set strap_m9_spacing 0.8
+set strap_m9_spacing 1.04
 set strap_m9_pitch 20.0
 set strap_m9_offset 5.0
 set cut_pitch_m6_m7 0.078
@@ -108,3 +108,28 @@ set cap_margin 10
 
 # Reports
 set wns_target_ps 0
+
+# Clock tree
+# The trunk runs along the spine on M6 and drops to the tiles on M7
+set clock_wire_layer M6
+set clock_routing_layers M6-M7
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root_buffer BUFx16f_ASAP7_75t_R
+set clock_max_skew 30
+set clock_leaf_fanout 24
+
+# Repair after the tree
+set post_cts_setup_margin 5
+set hold_margin 5
+set hold_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}
+set hold_max_buffer_percent 60
+
+# Fill
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# Global route
+set global_route_adjustment 0.25
+set route_setup_margin 0
+
+# Detailed route
+set route_drc_report drc.rpt
