@@ -66,7 +66,7 @@ KLAYOUT ?= klayout
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-# OUT DESIGN EXTRA_LEFS EXTRA_GDS
+# OUT DESIGN EXTRA_LEFS EXTRA_GDS [CELLS_WITHOUT_GDS]
 define level_gds
 $(1)/klayout.lyt: $(1)/final.def
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
@@ -75,7 +75,7 @@ $(1)/klayout.lyt: $(1)/final.def
 
 $(1)/final.gds: $(1)/final.def $(1)/klayout.lyt $(4)
 	@rm -f $$@
-	$(KLAYOUT) -zz -rd design_name=$(2) -rd in_def=$(1)/final.def -rd in_files="$(CELL_GDS) $(4)" \
+	GDS_ALLOW_EMPTY='$(5)' $(KLAYOUT) -zz -rd design_name=$(2) -rd in_def=$(1)/final.def -rd in_files="$(CELL_GDS) $(4)" \
 	  -rd seal_file= -rd out_file=$$@ -rd tech_file=$(1)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(1)/gds_merge.log 2>&1 || { tail -20 $(1)/gds_merge.log; rm -f $$@; exit 1; }
 endef
@@ -138,6 +138,19 @@ $(eval $(call level_stages,top,$(TOP_OUT),$(TOP_NETLIST),$(TOP_SDC),$(TOP_DEPS))
 
 place-top: $(TOP_OUT)/7_repair_timing.odb
 	@cat $(TOP_OUT)/reports/timing_summary.txt
+
+# Routed top and its GDS, with the tile's GDS; the kit's SRAMs have no layout
+# and stay as their abstracts
+$(TOP_OUT)/final.def $(TOP_OUT)/final.v $(TOP_OUT)/final.odb: $(TOP_OUT)/10_detailed_route.odb
+	@test -s $@ || { echo "layout: the detailed route wrote no $@"; exit 1; }
+
+route-top: $(TOP_OUT)/final.def
+	@cat $(TOP_OUT)/reports/timing_summary.txt
+
+SRAM_LEFS := $(foreach macro,fakeram_256x64 fakeram_256x128 fakeram7_64x28,$(PLATFORM_DIR)/lef/$(macro).lef)
+$(eval $(call level_gds,$(TOP_OUT),mld_top,$(TILE_OUT)/mld_tile.lef $(SRAM_LEFS),$(TILE_OUT)/final.gds,fakeram.*))
+
+gds-top: $(TOP_OUT)/final.gds
 
 # Placed design against the floorplan and scan targets
 check-floorplan-tile: $(TILE_OUT)/7_repair_timing.odb
