@@ -50,3 +50,20 @@ ci test:
 	  "scan-shift-tile=$(MAKE) --no-print-directory scan-shift-tile" \
 	  "xcheck-tile=$(MAKE) --no-print-directory xcheck-tile" \
 	  "xcheck-top=$(MAKE) --no-print-directory xcheck-top"
+
+# Sign-off of every level, from the sources to GDS
+# The tile runs first, since the top's levels check reads the tile's report.
+# A failing step does not stop the others; the target fails if any failed.
+.PHONY: signoff
+SIGNOFF_OUT := $(BUILD)/signoff
+signoff:
+	$(MAKE) --no-print-directory gds-tile abstract-tile gds-top
+	bash scripts/ci.sh \
+	  "signoff-tile=signoff run signoff/mld_tile.toml --out $(SIGNOFF_OUT)/mld_tile" \
+	  "signoff-top=signoff run signoff/mld_top.toml --out $(SIGNOFF_OUT)/mld_top" \
+	  "floorplan-tile=$(MAKE) --no-print-directory check-floorplan-tile" \
+	  "floorplan-top=$(MAKE) --no-print-directory check-floorplan-top" \
+	  "scan-shift-tile=$(MAKE) --no-print-directory scan-shift-tile NETLIST=$(BUILD)/flow/mld_tile/final.v" \
+	  "scan-shift-top=$(MAKE) --no-print-directory scan-shift-top" \
+	  "xcheck-tile=$(MAKE) --no-print-directory xcheck-tile" \
+	  "xcheck-top=$(MAKE) --no-print-directory xcheck-top"
