@@ -5,7 +5,10 @@ Each row is one run that decided something, with its record beside this file.
 Synthesis rows give the slack with ideal clocks and wires estimated from
 fan-out, before any buffering, and do not time hold. Placement rows give the
 slow corner's setup and the fast corner's hold with ideal clocks, before hold
-repair. Areas are cell areas in um2, and a top's area and cells leave out its
+repair. Clock tree and route rows give the same with the built tree, after
+repair, and route rows time extracted wires. Overflow counts the global
+router's tracks over its adjusted capacity, and DRC the detailed router's
+violations. Areas are cell areas in um2, and a top's area and cells leave out its
 SRAMs and tiles.
 
 ============================ ======= ========== ========= ========= ====== ======== ===== ======== ========
@@ -17,7 +20,12 @@ Run                          Commit  Stage      WNS (ps)  TNS (ns)  Hold   Overf
 `synth-first`_ tile, M = 12  f2ca738 synthesis  -27.1     -0.39     -      -        -     4,965.7  30,488
 `place-first`_ tile, M = 4   82447c2 placement  +45.4     0.00      -8.3   -        -     4,960.3  26,679
 `place-first`_ top, M = 4    82447c2 placement  +69.3     0.00      -10.0  -        -     3,143.2  21,421
+`route-first`_ tile, tree     77aeb9b clock tree +3.8      0.00      +6.2   -        -     5,397.5  31,820
+`route-first`_ tile, routed   77aeb9b route      +11.1     0.00      +6.2   1        0     5,415.1  32,382
+`route-first`_ top, tree      53c000d clock tree +10.0     0.00      +5.6   -        -     2,234.6  14,565
+`route-first`_ top, routed    53c000d route      +11.5     0.00      +7.9   3        0     2,332.1  15,833
 ============================ ======= ========== ========= ========= ====== ======== ===== ======== ========
 
 .. _synth-first: synth-first.rst
 .. _place-first: place-first.rst
+.. _route-first: route-first.rst

@@ -1,0 +1,15 @@
+name,figure,value
+mld_tile,bench_cycles,609
+mld_tile,bench_latency_cycles,10
+mld_tile,cell_area_um2,5415.1
+mld_tile,core_area_um2,9237.13
+mld_tile,die_area_um2,9713.37
+mld_tile,excepted_endpoints,0
+mld_tile,exceptions,2
+mld_tile,hold_slack_ns,0.006018
+mld_tile,period_ns,0.909
+mld_tile,power_mw,17.3123
+mld_tile,setup_slack_ns,0.01877
+mld_tile,synth_cells,25028
+mld_tile,timed_endpoints,32410
+mld_tile,wire_length_um,219357
