@@ -64,3 +64,12 @@ proc report_routed {drc_file antenna_count} {
   close $summary
   puts "route: $markers router violations, $antenna_count antenna violations"
 }
+
+# Detailed routing starts only from a global route whose setup is nearly met
+proc require_setup {corner limit_ps} {
+  set wns [expr {1e12 * [sta::worst_slack_scene [sta::find_scene $corner] max]}]
+  if {$wns < $limit_ps} {
+    error [format "route: setup WNS at %s is %.1f ps at global route, under the %.1f ps that detailed routing may start from" \
+      $corner $wns $limit_ps]
+  }
+}

@@ -11,6 +11,7 @@ load_constraints_after_tree $::env(FLOW_SDC)
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $global_route_adjustment
+# The router stops on any overflow that it cannot remove
 global_route -congestion_report_file $reports_dir/congestion.rpt -verbose
 
 # Repair on the global routes
@@ -33,5 +34,6 @@ check_placement
 estimate_parasitics -global_routing
 report_placed_timing $corners {}
 report_utilization
+require_setup [lindex $corners 0] $route_start_wns_ps
 
 save_stage 9_global_route

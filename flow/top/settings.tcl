@@ -130,6 +130,7 @@ set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 # Global route
 set global_route_adjustment 0.25
 set route_setup_margin 0
+set route_start_wns_ps -20
 
 # Detailed route
 set route_drc_report drc.rpt
