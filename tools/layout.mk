@@ -73,11 +73,15 @@ $(1)/klayout.lyt: $(1)/final.def
 	  --output $$@ --lef-files $(CELL_LEFS) $(3) --reference-dir $(1) > $(1)/klayout_tech.log 2>&1 \
 	  || { tail -5 $(1)/klayout_tech.log; exit 1; }
 
-$(1)/final.gds: $(1)/final.def $(1)/klayout.lyt $(4)
-	@rm -f $$@
+$(1)/final.gds: $(1)/final.def $(1)/klayout.lyt $(4) scripts/gds_without_dates.py
+	@rm -f $$@ $(1)/merged.gds
 	GDS_ALLOW_EMPTY='$(5)' $(KLAYOUT) -zz -rd design_name=$(2) -rd in_def=$(1)/final.def -rd in_files="$(CELL_GDS) $(4)" \
-	  -rd seal_file= -rd out_file=$$@ -rd tech_file=$(1)/klayout.lyt -rd layer_map= \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(1)/gds_merge.log 2>&1 || { tail -20 $(1)/gds_merge.log; rm -f $$@; exit 1; }
+	  -rd seal_file= -rd out_file=$(1)/merged.gds -rd tech_file=$(1)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(1)/gds_merge.log 2>&1 || { tail -20 $(1)/gds_merge.log; exit 1; }
+	$(KLAYOUT) -zz -rd in_gds=$(1)/merged.gds -rd out_gds=$$@ -r scripts/gds_without_dates.py >> $(1)/gds_merge.log 2>&1 \
+	  || { tail -5 $(1)/gds_merge.log; rm -f $$@; exit 1; }
+	@test -s $$@ || { echo "layout: no GDS written for $(2)"; exit 1; }
+	@rm -f $(1)/merged.gds
 endef
 
 # Tile
