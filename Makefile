@@ -18,6 +18,7 @@ $(BUILD)/sums/%.sum: FORCE
 
 -include tools/tools.mk
 -include flow/flow.mk
+include scripts/flat.mk
 
 # Early sign-off of each level: constraints and taps before routing
 # The tile is judged on its first placed DEF, the top on its synthesized
@@ -67,3 +68,21 @@ signoff:
 	  "scan-shift-top=$(MAKE) --no-print-directory scan-shift-top" \
 	  "xcheck-tile=$(MAKE) --no-print-directory xcheck-tile" \
 	  "xcheck-top=$(MAKE) --no-print-directory xcheck-top"
+
+# Hand-off views for chip integration
+# GDS, LEF, Liberty by corner, netlist, SPEF and SDC of each level, gathered
+# from the routed databases into one folder.
+.PHONY: views
+VIEWS := $(BUILD)/views
+TILE_VIEWS := final.gds final.v final.spef mld_tile.lef mld_tile_ss.lib mld_tile_tt.lib mld_tile_ff.lib
+TOP_VIEWS := final.gds final.v final.spef
+views:
+	$(MAKE) --no-print-directory gds-tile abstract-tile gds-top
+	@rm -rf $(VIEWS)
+	@mkdir -p $(VIEWS)/mld_tile $(VIEWS)/mld_top
+	@for file in $(TILE_VIEWS); do cp $(BUILD)/flow/mld_tile/$$file $(VIEWS)/mld_tile/ || exit 1; done
+	@for file in $(TOP_VIEWS); do cp $(BUILD)/flow/mld_top/$$file $(VIEWS)/mld_top/ || exit 1; done
+	@cp constraints/mld_tile_func.sdc constraints/mld_tile_shift.sdc $(VIEWS)/mld_tile/
+	@cp constraints/mld_top_func.sdc constraints/mld_top_shift.sdc $(VIEWS)/mld_top/
+	@cd $(VIEWS) && find . -type f | sort | xargs sha256sum > MANIFEST.sha256
+	@echo "views: $$(find $(VIEWS) -type f | wc -l) files in $(VIEWS)"

@@ -1,0 +1,119 @@
+# Butterfly-MLD
+
+Butterfly-MLD is the 4x4 MIMO detector of the modem: an M-algorithm search of
+the 16-PAM tree of each subcarrier's real-valued 8x8 system, one tree level per
+tile. Eight identical hardened tiles stand in one row inside a top that buffers
+R and z in SRAMs at the west end, keeps the survivor paths in SRAMs along the
+north side and traces the paths back at the east end. It is built on ASAP7 for
+1.1 GHz at the slow corner. The sizing parameter M is 4 (four survivors a
+level), chosen from the first synthesis as the value nearest the planned cell
+count.
+
+![Top level after placement: R and z SRAMs at the west end, path SRAM pairs above the eight tiles, traceback and output at the east end](doc/images/mld_top_placed.png)
+
+The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
+in [doc/interface.rst](doc/interface.rst), and the review of the plan with the
+test that covers each fault is in [doc/design_review.rst](doc/design_review.rst).
+
+## Targets and results
+
+The tile signs off (SIGNOFF PASS). The top is not signed off yet. Every
+figure names the run that made it; the run records are in runs/, and
+runs/README.rst has the table of runs with their commits. The figures below
+are from commit 078c99e unless a row says otherwise.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C | 909 ps, 27 ps uncertainty, 5% OCV | tile +18.8 ps setup (sign-off); top +7.4 ps (sign-off, slack check alone) | runs/route-first.rst |
+| Hold at FF | 8 ps uncertainty | tile +6.0 ps (sign-off); top +5.5 ps (sign-off, slack check alone) | runs/route-first.rst |
+| Tile latency | at most 17 cycles | 10 cycles | tile bench, workload run |
+| z acceptance to first output beat | at most 150 cycles | 91 cycles | top bench, workload run |
+| Throughput | 180 M vectors/s | 366.7 M vectors/s (one vector every three cycles) | top bench, workload run |
+| Cells, eight tiles and the top | about 214,000 placed | 208,472 synthesized; 234,853 placed; 274,889 routed with clock trees and hold buffers (8 x 32,382 + 15,833) | runs/synth-first.rst, place-first.rst, route-first.rst |
+| Tile utilization | 52% | 54% after placement | runs/place-first.rst |
+| Outline | about 3.5:1, tiles in one row | 669.2 x 191.4 um (3.50:1); tile 59.6 x 163.1 um | runs/place-first.rst |
+| Channels between tiles | at most 12 um | 10.8 um | runs/place-first.rst |
+| SLVT share | at most 35% of cells | tile 11.1%, top 4.4% (placed) | runs/place-first.rst |
+| Register file region | contiguous, at most 30% of the tile | one band of 14.7% of the core; read paths +44.2 ps at SS | runs/place-first.rst, route-first.rst |
+| Static IR drop | 3% per rail: 1% tile, 2% top | tile 0.34% (sign-off); top not measured yet | runs/route-first.rst |
+| Coverage | 90% of lines and branches | 100% at both levels | sign-off coverage check |
+| Mutants caught | 26 of 30, and 14 of 20 in control | tile 29 of 30 and 20 of 20; top 28 of 30 and 18 of 20 | runs/mutants-first.rst |
+
+SRAM timing and power rest on the kit's typical-only views, so every figure
+that involves the SRAMs is an estimate.
+
+## What is closed and what is open
+
+Closed: the specification, the bit-exact model with its generated cases, the
+full RTL of both levels with M set from the first synthesis, both testbenches
+(sign-off's design, bench, coverage and mutant checks pass at both levels),
+constraints for the functional and scan shift modes, synthesis, scan chains,
+placement, clock trees and routing of both levels, GDS and hand-off views of
+the tile, and the tile's full sign-off (SIGNOFF PASS, figures in
+runs/signoff.csv). The project's own checks run: the floorplan and scan
+targets, the scan shift simulation of every chain and the four-state reset
+check of both levels.
+
+Open: the top's full sign-off (so far its slack, clock, routing, grid and
+placement checks pass), flat timing across the hierarchy, the top's IR drop,
+RTL freeze, and two mutants of the top that have no catching test yet (see
+runs/mutants-first.rst). Items that fail stand in
+[signoff/pending](signoff/pending); two of its rows record that the locked
+planned cell counts are twice the specification's.
+
+## Building and testing
+
+The project needs the installed `signoff` command, which is its sign-off, and
+the synthesis, layout, simulation and equivalence tools that
+[tools/README.rst](tools/README.rst) lists with their versions and steps, as
+well as Python 3 with pytest, Verilator, OpenROAD and KLayout.
+
+The test command, which CI runs through `.ci/run`, is:
+
+    make ci
+
+It runs the model's tests, sign-off's function checks (lock, design, bench,
+coverage and mutants) at both levels, the tile's flow from synthesis through
+its first placement with its checks, the equivalence of that placed netlist
+with the RTL, the floorplan and scan check of the placed tile, sign-off's
+early checks of both levels, the scan shift simulation of the tile's chains
+and the four-state reset check of both levels. It ends with one line counting
+passed, failed and skipped steps. `make signoff` builds both levels to GDS and
+runs the full sign-off of the tile, then the top, and the project's own
+checks; it runs outside CI.
+
+Other targets:
+
+| Target | Result |
+|---|---|
+| `make synth-tile`, `make synth-top` | netlists in build/synth/ |
+| `make place-tile`, `make route-tile`, `make gds-tile`, `make abstract-tile` | the tile's databases by stage, DEFs, GDS and views in build/flow/mld_tile/ |
+| `make place-top`, `make route-top`, `make gds-top` | the top's databases by stage, DEFs and GDS in build/flow/mld_top/ |
+| `make scan-shift-tile`, `make scan-shift-top` | every scan chain traced and shifted in the simulator |
+| `make xcheck-tile`, `make xcheck-top` | control outputs known after the minimum reset, from an all-X start |
+| `make sim-tile`, `make sim-top` | every bench run in the simulator and in Verilator |
+| `make eqcheck-tile`, `make eqcheck-tile-placed` | equivalence of the tile netlists with the RTL |
+| `make check-floorplan-tile`, `make check-floorplan-top` | the placed design against the floorplan and scan targets |
+| `make early-tile`, `make early-top` | sign-off's early checks |
+| `make views` | hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) in build/views/ |
+| `make doc-pictures` | the layout pictures in doc/images/ |
+
+Stages are redone only when the content of their inputs changes. Keep build/
+as a link to a folder outside the work tree, so that a fresh clone starts
+empty.
+
+## Repository
+
+| Folder | Contents |
+|---|---|
+| rtl/ | SystemVerilog of the tile and the top, one module per file |
+| tb/ | tile and top testbenches, simulation models of the SRAMs and the clock gate cell |
+| model/ | bit-exact Python model and the case generator |
+| tests/ | model tests and the generated cases |
+| constraints/ | SDC by level and mode |
+| flow/ | layout stages of both levels |
+| tools/ | tool-specific rules and scripts |
+| scripts/ | own checks and pictures |
+| designs/, signoff/ | design descriptions and sign-off configurations with the locked limits |
+| runs/ | table of runs and a record of each run that decided something |
+| doc/ | specification, interface and design review |
