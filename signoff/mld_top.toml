@@ -59,3 +59,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched by location after a first placement"
+
+# AHB-Lite slave without wait states or error responses
+[[allow]]
+what = "constant_output"
+names = ["ahb_hreadyout", "ahb_hresp"]
+reason = "the registers answer every transfer in its data phase with OKAY, so HREADYOUT is always high and HRESP always low"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
+reason = "every register is a word decoded on haddr[7:2] and only word writes take effect; SEQ and NONSEQ transfers are served alike, so only htrans[1] is read"
