@@ -152,7 +152,9 @@ views as given: every item passed, with +7.4 ps of setup and +5.5 ps of hold.
 A second partial run passed ``placement``, ``electrical``, ``grid``,
 ``clocks`` and ``routing`` on the routed top (cell area 2,332.5 um2, 328,440
 um of signal wire). A full run of the top (``--out
-build/signoff/mld_top-full``) then failed two checks while the rest passed:
+build/signoff/mld_top-full``) then failed two checks, passed ``lvs``, ``macros``, ``power``, ``clocks``,
+``sdc`` and the others that finished, and was stopped for time during
+``drc``, so ``drc``, ``levels`` and ``record`` of the top did not run:
 
 ::
 
