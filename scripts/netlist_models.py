@@ -20,6 +20,13 @@ def write_flavors(kit, flavors, output):
     files = sorted(pathlib.Path(kit).glob("asap7sc7p5t_*_RVT_*.v"))
     if not files:
         raise SystemExit(f"netlist_models: no RVT cell models in {kit}")
+
+    # A routed netlist also holds fill and tap cells of every flavor, whose
+    # empty models the kit gives for RVT alone.
+    physical = pathlib.Path(kit) / "empty.v"
+    if not physical.is_file():
+        raise SystemExit(f"netlist_models: no fill and tap cell models {physical}")
+    files.append(physical)
     text = []
     for flavor in flavors:
         for path in files:

@@ -66,7 +66,7 @@ planned cell counts are twice the specification's.
 The project needs the installed `signoff` command, which is its sign-off, and
 the synthesis, layout, simulation and equivalence tools that
 [tools/README.rst](tools/README.rst) lists with their versions and steps, as
-well as Python 3 with pytest, Verilator, OpenROAD and KLayout.
+well as Python 3 with pytest, Verilator, OpenROAD, KLayout and ImageMagick (pictures only).
 
 The test command, which CI runs through `.ci/run`, is:
 
