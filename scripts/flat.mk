@@ -25,6 +25,7 @@ FLAT_THREADS ?= 4
 FLAT_CPUS_ss ?= 0-3
 FLAT_CPUS_ff ?= 4-7
 FLAT_MAX_UNANNOTATED_PERCENT ?= 2
+FLAT_MAX_UNCLOCKED_PERCENT ?= 2
 FLAT_INPUTS := $(FLAT_OUT)/inputs
 
 # Fill and tap cells have no timing view, so the top's netlist loses them.
@@ -103,5 +104,5 @@ flat-timing:
 	@start=$$(date +%s); status=0; \
 	$(MAKE) --no-print-directory -k -j$(FLAT_JOBS) $(addprefix flat-session-,$(FLAT_SESSIONS)) || status=1; \
 	python3 scripts/flat_summary.py --out $(FLAT_OUT) --sessions $(FLAT_SESSIONS) \
-	  --runtime $$(( $$(date +%s) - start )) || status=1; \
+	  --runtime $$(( $$(date +%s) - start )) --max-unclocked-percent $(FLAT_MAX_UNCLOCKED_PERCENT) || status=1; \
 	exit $$status

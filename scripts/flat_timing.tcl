@@ -232,6 +232,9 @@ foreach side {setup hold} {
 # Clock arrival at the registers of each side, late and rising
 puts "flat: [clock format [clock seconds] -format %T] section clocks"
 # Late rising arrival at each register clock pin, by side
+# In shift mode OpenSTA passes no edge through a clock gate whose test enable
+# is held at 1, so the registers behind it have no arrival and no timed path.
+# They are counted apart.
 proc arrivals {clock} {
   set found {}
   foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
@@ -240,7 +243,12 @@ proc arrivals {clock} {
       error "flat: no clock arrival at [get_full_name $pin]"
     }
     set index [tile_of $pin]
-    dict lappend found [expr {$index eq "" ? "top" : "u_tile$index"}] $arrival
+    set side [expr {$index eq "" ? "top" : "u_tile$index"}]
+    if {abs($arrival) > 1e20} {
+      dict incr ::unclocked $side
+      continue
+    }
+    dict lappend found $side $arrival
   }
   return $found
 }
@@ -250,6 +258,7 @@ proc spread {times} {
   list [tcl::mathfunc::min {*}$times] [expr {$total / [llength $times]}] [tcl::mathfunc::max {*}$times]
 }
 
+set unclocked {}
 foreach clock [get_clocks *] {
   set name [get_name $clock]
   set found [arrivals $name]
@@ -275,6 +284,12 @@ foreach clock [get_clocks *] {
   figure clock_${name}_tile_minus_top_mean_ps [format %.1f $worst_offset]
   figure clock_${name}_spread_ps [format %.1f [expr {$high - $low}]]
 }
+set unclocked_total 0
+dict for {side count} $unclocked {
+  figure unclocked_registers_$side $count
+  incr unclocked_total $count
+}
+figure unclocked_registers $unclocked_total
 report_clock_skew -setup > $out_dir/skew_setup.rpt
 report_clock_skew -hold > $out_dir/skew_hold.rpt
 
