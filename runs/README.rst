@@ -9,7 +9,8 @@ repair. Clock tree and route rows give the same with the built tree, after
 repair, and route rows time extracted wires. Overflow counts the global
 router's tracks over its adjusted capacity, and DRC the detailed router's
 violations. Areas are cell areas in um2, and a top's area and cells leave out its
-SRAMs and tiles.
+SRAMs and tiles. The flat row times the top with its tiles' own netlists in the
+functional mode, setup at SS and hold at FF.
 
 ============================ ======= ========== ========= ========= ====== ======== ===== ======== ========
 Run                          Commit  Stage      WNS (ps)  TNS (ns)  Hold   Overflow DRC   Area     Cells
@@ -24,8 +25,10 @@ Run                          Commit  Stage      WNS (ps)  TNS (ns)  Hold   Overf
 `route-first`_ tile, routed   77aeb9b route      +11.1     0.00      +6.2   1        0     5,415.1  32,382
 `route-first`_ top, tree      53c000d clock tree +10.0     0.00      +5.6   -        -     2,234.6  14,565
 `route-first`_ top, routed    53c000d route      +11.5     0.00      +7.9   3        0     2,332.1  15,833
+`flat-timing-first`_ func    09a9a26 flat       +18.7     0.00      +6.3   -        -     -        -
 ============================ ======= ========== ========= ========= ====== ======== ===== ======== ========
 
 .. _synth-first: synth-first.rst
 .. _place-first: place-first.rst
 .. _route-first: route-first.rst
+.. _flat-timing-first: flat-timing-first.rst
