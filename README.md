@@ -24,8 +24,8 @@ are from commit 078c99e unless a row says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 909 ps, 27 ps uncertainty, 5% OCV | tile +18.8 ps setup (sign-off); top +7.4 ps (sign-off, slack check alone) | runs/route-first.rst |
-| Hold at FF | 8 ps uncertainty | tile +6.0 ps (sign-off); top +5.5 ps (sign-off, slack check alone) | runs/route-first.rst |
+| Core clock at SS, 0.63 V, 100 C | 909 ps, 27 ps uncertainty, 5% OCV | tile +18.8 ps setup (sign-off); top +7.4 ps (sign-off); +18.7 ps flat across both levels | runs/route-first.rst, flat-timing-first.rst |
+| Hold at FF | 8 ps uncertainty | tile +6.0 ps (sign-off); top +5.5 ps (sign-off); +6.3 ps flat | runs/route-first.rst, flat-timing-first.rst |
 | Tile latency | at most 17 cycles | 10 cycles | tile bench, workload run |
 | z acceptance to first output beat | at most 150 cycles | 91 cycles | top bench, workload run |
 | Throughput | 180 M vectors/s | 366.7 M vectors/s (one vector every three cycles) | top bench, workload run |
@@ -35,7 +35,7 @@ are from commit 078c99e unless a row says otherwise.
 | Channels between tiles | at most 12 um | 10.8 um | runs/place-first.rst |
 | SLVT share | at most 35% of cells | tile 11.1%, top 4.4% (placed) | runs/place-first.rst |
 | Register file region | contiguous, at most 30% of the tile | one band of 14.7% of the core; read paths +44.2 ps at SS | runs/place-first.rst, route-first.rst |
-| Static IR drop | 3% per rail: 1% tile, 2% top | tile 0.34% (sign-off); top not measured yet | runs/route-first.rst |
+| Static IR drop | 3% per rail: 1% tile, 2% top | tile 0.34% (sign-off); top 3.44% VDD, 3.06% VSS (sign-off, over its share) | runs/route-first.rst |
 | Coverage | 90% of lines and branches | 100% at both levels | sign-off coverage check |
 | Mutants caught | 26 of 30, and 14 of 20 in control | tile 29 of 30 and 20 of 20; top 28 of 30 and 18 of 20 | runs/mutants-first.rst |
 
@@ -54,12 +54,16 @@ runs/signoff.csv). The project's own checks run: the floorplan and scan
 targets, the scan shift simulation of every chain and the four-state reset
 check of both levels.
 
-Open: the top's full sign-off (so far its slack, clock, routing, grid and
-placement checks pass), flat timing across the hierarchy, the top's IR drop,
-RTL freeze, and two mutants of the top that have no catching test yet (see
-runs/mutants-first.rst). Items that fail stand in
-[signoff/pending](signoff/pending); two of its rows record that the locked
-planned cell counts are twice the specification's.
+Open: the top's static IR drop, 3.4% on VDD and 3.1% on VSS against its 2%
+share, at the path SRAMs on the north edge; the rest of the top's full
+sign-off passed in the run at commit e236216 (its DRC, levels and record
+checks had not finished when this README was written, see
+signoff/pending); the shift mode of the flat timing check, which the timer
+leaves untimed behind the clock gates (the functional mode meets setup and
+hold flat, runs/flat-timing-first.rst); RTL freeze; and two mutants of the
+top with no catching test yet (runs/mutants-first.rst). Items that fail
+stand in [signoff/pending](signoff/pending); two of its rows record that the
+locked planned cell counts are twice the specification's.
 
 ## Building and testing
 
