@@ -17,7 +17,7 @@ test that covers each fault is in [doc/design_review.rst](doc/design_review.rst)
 
 ## Targets and results
 
-The tile signs off (SIGNOFF PASS). The top is not signed off yet. Every
+The tile signs off (SIGNOFF PASS). The top is not signed off: its whole run is open on IR drop alone. Every
 figure names the run that made it; the run records are in runs/, and
 runs/README.rst has the table of runs with their commits. The figures below
 are from commit 078c99e unless a row says otherwise.
@@ -55,10 +55,10 @@ targets, the scan shift simulation of every chain and the four-state reset
 check of both levels.
 
 Open: the top's static IR drop, 3.4% on VDD and 3.1% on VSS against its 2%
-share, at the path SRAMs on the north edge; the rest of the top's full
-sign-off passed in the run at commit e236216 (its DRC, levels and record
-checks had not finished when this README was written, see
-signoff/pending); the shift mode of the flat timing check, which the timer
+share, at the path SRAMs on the north edge. The top's full sign-off run at
+commit e236216 ended SIGNOFF OPEN with 28 checks passed (DRC, LVS, slack,
+clocks, levels and goals among them) and only the IR drop and the record
+open. Also open: the shift mode of the flat timing check, which the timer
 leaves untimed behind the clock gates (the functional mode meets setup and
 hold flat, runs/flat-timing-first.rst); RTL freeze; and two mutants of the
 top with no catching test yet (runs/mutants-first.rst). Items that fail
