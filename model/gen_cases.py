@@ -827,8 +827,9 @@ def top_thresholds(rng):
     pruning = workload_set()
     tight = pruning_set(random.Random(78), metric_fraction=0.3, gap_fraction=0.2)
     margin_only = ThresholdSet([OPEN] * 7 + [2 * pruning.thresholds[7]], [margin // 2 for margin in pruning.margins])
+    level_one_empty = ThresholdSet([0] + [OPEN] * 7, [OPEN] * 8)
     channels = [make_channel(rng, "well", rng.uniform(0.05, 0.6)) for _ in range(400)]
-    return channels, [OPEN_SET, pruning, tight, margin_only]
+    return channels, [OPEN_SET, pruning, tight, margin_only, level_one_empty]
 
 
 def top_chunks(rng):
@@ -849,9 +850,10 @@ TOP_CASES = {
                              "levels 3, 5 and 8, margin 0 at level 4, a margin at level 6). The testbench programs and commits set 0 "
                              "before the first vector."),
     "thresholds": (top_thresholds, "Sets committed in mid-traffic: set 0 open (the reset default, in force "
-                                   "first), set 1 the workload set, set 2 tight (lists empty), set 3 margins only. "
-                                   "The testbench commits sets 1, 2, 3 and then 0 again, in this order, spread over "
-                                   "the traffic."),
+                                   "first), set 1 the workload set, set 2 tight (lists empty), set 3 margins only, "
+                                   "set 4 threshold 0 at level 1 and open elsewhere (every path empty). The "
+                                   "testbench commits sets 1, 2 and 3, then 3 and 0 again, spread over the traffic, "
+                                   "and last 3 and then 4."),
     "chunks": (top_chunks, "384 vectors: three 128-vector chunks (banks 0, 1, 0), six passes over the 64 path "
                            "slots and a tag wrap at 256. " + OPEN_FIRST),
 }

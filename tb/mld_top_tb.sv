@@ -299,13 +299,13 @@ module mld_top_tb;
                       count < MAX_VECTORS && expected[base + count + 1] !== RECORD_W'(MARKER), vector_count);
     end
 
-    // Default and programmed sets
+    // Default and programmed sets, leaving out a set that keeps no path, since it leaves nothing to check
     default_set = -1;
     programmed.delete();
     for (int s = 0; s < set_count; s++) begin
       if (sets[s + 1] == '1) begin
         if (default_set < 0) default_set = s;
-      end else begin
+      end else if (kept_paths(s) > 0) begin
         programmed.push_back(s);
       end
     end
@@ -1062,27 +1062,37 @@ module mld_top_tb;
     end
   endtask
 
-  // Commits in mid-traffic, in the case's order: 1, 2, 3 and 0 again (3 may be skipped)
+  // Commits in mid-traffic: 1, 2, 3, then 3 and 0 again (3 may be skipped), then 3 and 4
   task automatic test_thresholds();
     load_case("thresholds");
+    if (set_count != 5) fatal($sformatf("the thresholds case has %0d sets, the test commits 5", set_count));
     start_up();
     poll_status();
     gaps(10, 3, 15, 3);
     traffic(vector_count);
-    for (int s = 1; s < set_count; s++) begin
-      wait_z(s * vector_count / (set_count + 2));
+    for (int s = 1; s <= 3; s++) begin
+      wait_z(s * vector_count / 6);
       write_levels(s, 1);
     end
 
     // LEVEL writes alone change nothing
-    wait_z((set_count - 1) * vector_count / (set_count + 2) + vector_count / 12);
+    wait_z(3 * vector_count / 6 + vector_count / 12);
     poll_status();
     write_levels(0, 0);
     poll_status();
 
-    wait_z(set_count * vector_count / (set_count + 2));
-    write_levels(set_count - 1, 1);
+    wait_z(4 * vector_count / 6);
+    write_levels(3, 1);
     write_levels(0, 1);
+    poll_status();
+
+    // Set 4 keeps nothing at level 1, so its marked vector shows whether level 1 took it on the first beat. It
+    // follows a set that prunes there, late in the traffic, so that the commits above keep their times.
+    wait_outputs(3 * vector_count / 4);
+    write_levels(3, 1);
+    poll_status();
+    wait_outputs(3 * vector_count / 4 + vector_count / 12);
+    write_levels(4, 1);
     poll_status();
     drain();
   endtask
