@@ -11,7 +11,7 @@ unless the RTL text around them changes.
 Level       All modules                  Control logic                Commit
 =========== ============================ ============================ ===========
 Tile        28 of 30, then 29 of 30      20 of 20                     a3981cf, 65f35da
-Top         28 of 30                     18 of 20                     a3981cf
+Top         28 of 30                     17 of 20, then 18 of 20      1f96dbb, 6b63500
 =========== ============================ ============================ ===========
 
 Tile
@@ -34,6 +34,10 @@ so the two always belong to the same beat.
 Top
 ---
 
+The first top run left survivors 6, 8, 90, 100 and 108. Survivor 100 is now
+caught, and the rerun (``signoff run signoff/mld_top.toml -j 4 --only mutants``
+on commit ``6b63500``) leaves the four below.
+
 ============ ======================================================= ===========================================
 Survivor     Mutant                                                  Reading
 ============ ======================================================= ===========================================
@@ -41,22 +45,48 @@ Survivor     Mutant                                                  Reading
                                                                      always an empty parent there
 8            bit 87 of the empty word sent by the dispatcher         A slot bit of an empty word, whose metric
                                                                      stays 0xFFFF, so no tile reads it
-90           ``u_cfg_cdc.arrived_q`` stuck at 1                      Extra marks reload the same set, and a
-                                                                     slower change of set stays inside the
-                                                                     specification's 160-cycle rule. Not shown
-                                                                     to be unreachable
-100          u_tile0 ``set_load`` on beat 1 instead of beat 0        Reachable: see below
+90           ``u_cfg_cdc.arrived_q`` stuck at 1                      Reachable at power-up: see below
 108          u_tile0 ``table_load`` on every beat                    The extra load reads the diagonal, which is
                                                                      captured on first beats only, so the table
                                                                      keeps its value
 ============ ======================================================= ===========================================
 
-Survivor 100 is caught when the thresholds case holds a set whose level-1
-threshold is 0 and the bench commits it right after a set that prunes. Adding
-that set to the commit order moved every later commit, because the bench
-spaces its commits by the number of sets, and then mutant 103 (the same fault
-in u_tile5) survived instead; a screen of all 24 orders of the four sets
-showed that none keeps both. The fix that would catch both is a bench change
-that keeps the four commit times and adds the level-1-empty commit as an
-extra step. It is not made yet, so survivor 100 stays a listed weakness of
-the top bench, together with 90, whose reachability is not settled.
+Survivor 100 (u_tile0 ``set_load`` on beat 1 instead of beat 0) lets the
+marked vector's first pair, which holds the root, pass level 1 under the old
+set. It shows only when the new set empties level 1 and the old one keeps
+something there. An earlier attempt added such a set to the commit order, but
+the thresholds test spaced its commits by the number of sets, so every commit
+moved and the same fault in u_tile5 (mutant 103) survived instead. The
+thresholds case now has a set 4 with threshold 0 at level 1 and open
+elsewhere, and the test keeps its four commit times and then commits set 3
+and set 4 once three quarters of the vectors are out. With mutant 100 the
+marked vector comes out as if open:
+
+::
+
+    ERROR vector 373 (tag 75) used set 0, but the sets it may use are: 3 4
+
+Set 4 keeps no path, so the tests that pick sets from the case leave it out,
+and their runs are unchanged. The thresholds run took the same commit cycles
+(173, 272, 382, 503 and 533) and marked the same vectors before and after the
+change, and it passes on the RTL (``--only bench,coverage``, all ten runs,
+lines and branches 100%).
+
+======================== ============================== ==============================
+Draw                     Bench at 1f96dbb               Bench at 6b63500
+======================== ============================== ==============================
+All modules              28 of 30 (6, 8)                28 of 30 (6, 8)
+Control logic            17 of 20 (90, 100, 108)        18 of 20 (90, 108)
+Mutant 103 (u_tile5)     caught (thresholds)            caught (thresholds)
+======================== ============================== ==============================
+
+No other mutant changed its verdict.
+
+Survivor 90 makes every captured snapshot look new, so it also arms the
+dispatcher before the first arrival after a reset. After a core reset the
+held set is the one in force, so this changes nothing the bench can judge.
+After power-up the held set is unwritten, and a vector dispatched before the
+first capture runs under it. A trial run that offers R and z before the first
+release of ``rst_n`` and expects the default set catches the mutant at
+vector 0 and passes without it. It is not in the bench yet, since it needs a
+run of its own.
