@@ -944,6 +944,11 @@ set committed when that transfer started (the default set, unless COMMIT was wri
 the dispatcher waits for it. A core
 reset alone leaves every register on the bus as it was, and a bus reset alone never interrupts the streams.
 
+At power-up both resets must be applied, and R and z may already be on offer while ``rst_n`` is low for the first
+time. They are taken from F4 on as after any core reset, and the vectors they form wait for that first transfer
+even when ``hresetn`` ends long after ``rst_n``, so no vector runs with the power-up contents of the core's set
+registers.
+
 
 Other values of M
 =================
