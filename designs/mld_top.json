@@ -72,7 +72,8 @@
       "+test=core_reset",
       "+test=bus_reset",
       "+test=both_resets",
-      "+test=single"
+      "+test=single",
+      "+test=powerup"
     ]
   },
   "spec": "doc/spec.rst",

@@ -20,6 +20,7 @@ module mld_top_tb;
   localparam int SET_SETTLE = 161;
   localparam int CORE_RESET_CYCLES = 8;
   localparam int BUS_RESET_CYCLES = 4;
+  localparam int POWERUP_BUS_CYCLES = 80;
   localparam int STALL_WAIT = 3000;
   localparam int SWEEP_CYCLES = 24;
   localparam int SWEEP_BUS_CYCLES = 8;
@@ -1291,6 +1292,29 @@ module mld_top_tb;
     drain();
   endtask
 
+  // Power-up with R and z on offer before rst_n is first released, and hresetn held well past that release.
+  // The core's set registers hold whatever they powered up with, which may equal the default set, so a vector
+  // dispatched under them could pass the set check. No set can cross while the bus is in reset, so any vector
+  // that leaves before hresetn ends was started without one.
+  task automatic test_powerup();
+    bus_reset_left = POWERUP_BUS_CYCLES;
+    load_case("thresholds");
+    gaps(0, 1, 0, 1);
+    while (low_run < 3) @(negedge clk);
+    traffic(40);
+    wait_clk(CORE_RESET_CYCLES);
+    if (r_valid !== 1'b1 || z_valid !== 1'b1) fatal("R and z are not on offer before rst_n is released");
+    if (hresetn !== 1'b0) fatal("hresetn ended before rst_n was released");
+    rst_n = 1'b1;
+    epoch_release = cycle;
+
+    while (hresetn !== 1'b1) begin
+      @(negedge clk);
+      if (out_index != 0 || out_beat != 0) fatal("a vector came out while hresetn held back every threshold set");
+    end
+    drain();
+  endtask
+
   // Run
 
   initial begin
@@ -1404,6 +1428,7 @@ module mld_top_tb;
       "bus_reset": test_bus_reset();
       "both_resets": test_both_resets();
       "single": test_single();
+      "powerup": test_powerup();
       default: fatal($sformatf("unknown test %s", test));
     endcase
     finish_run();
