@@ -11,7 +11,7 @@ unless the RTL text around them changes.
 Level       All modules                  Control logic                Commit
 =========== ============================ ============================ ===========
 Tile        28 of 30, then 29 of 30      20 of 20                     a3981cf, 65f35da
-Top         28 of 30                     17 of 20, then 18 of 20      1f96dbb, 6b63500
+Top         28 of 30                     17, 18, then 19 of 20        1f96dbb, 6b63500, d694e99
 =========== ============================ ============================ ===========
 
 Tile
@@ -34,9 +34,9 @@ so the two always belong to the same beat.
 Top
 ---
 
-The first top run left survivors 6, 8, 90, 100 and 108. Survivor 100 is now
-caught, and the rerun (``signoff run signoff/mld_top.toml -j 4 --only mutants``
-on commit ``6b63500``) leaves the four below.
+The first top run left survivors 6, 8, 90, 100 and 108. Survivors 100 and 90
+are now caught, and the latest rerun (``signoff run signoff/mld_top.toml -j 4
+--only mutants`` on commit ``d694e99``) leaves the three below.
 
 ============ ======================================================= ===========================================
 Survivor     Mutant                                                  Reading
@@ -45,7 +45,6 @@ Survivor     Mutant                                                  Reading
                                                                      always an empty parent there
 8            bit 87 of the empty word sent by the dispatcher         A slot bit of an empty word, whose metric
                                                                      stays 0xFFFF, so no tile reads it
-90           ``u_cfg_cdc.arrived_q`` stuck at 1                      Reachable at power-up: see below
 108          u_tile0 ``table_load`` on every beat                    The extra load reads the diagonal, which is
                                                                      captured on first beats only, so the table
                                                                      keeps its value
@@ -72,21 +71,47 @@ and their runs are unchanged. The thresholds run took the same commit cycles
 change, and it passes on the RTL (``--only bench,coverage``, all ten runs,
 lines and branches 100%).
 
-======================== ============================== ==============================
-Draw                     Bench at 1f96dbb               Bench at 6b63500
-======================== ============================== ==============================
-All modules              28 of 30 (6, 8)                28 of 30 (6, 8)
-Control logic            17 of 20 (90, 100, 108)        18 of 20 (90, 108)
-Mutant 103 (u_tile5)     caught (thresholds)            caught (thresholds)
-======================== ============================== ==============================
+Survivor 90 (``u_cfg_cdc.arrived_q`` stuck at 1) makes every captured snapshot
+look new, so it also arms the dispatcher before the first arrival after a
+reset. After a core reset the held set is the one in force, so this changes
+nothing the bench can judge. After power-up the held set is whatever the
+registers powered up with, and a vector dispatched before the first capture
+runs under it.
 
-No other mutant changed its verdict.
+A first form of the new ``powerup`` test offered R and z before the first
+release of ``rst_n`` and expected the default set. It fails the mutant at
+vector 0 from a start of zeros (the unwritten set then empties every path,
+like set 4 of the thresholds case) and passes the design, but a mutant check
+with it (``--out build/mut_top_c/mutants``, not committed) still listed 90 as
+a survivor. The mutant check starts every register at ones
+(``+verilator+rand+reset+1``), so the unwritten set is the default set and the
+early vectors come out exactly right, only three cycles sooner.
 
-Survivor 90 makes every captured snapshot look new, so it also arms the
-dispatcher before the first arrival after a reset. After a core reset the
-held set is the one in force, so this changes nothing the bench can judge.
-After power-up the held set is unwritten, and a vector dispatched before the
-first capture runs under it. A trial run that offers R and z before the first
-release of ``rst_n`` and expects the default set catches the mutant at
-vector 0 and passes without it. It is not in the bench yet, since it needs a
-run of its own.
+The committed test also holds ``hresetn`` for 80 ``hclk`` cycles, well past
+the release of ``rst_n``. No set can cross while the bus is in reset, so the
+design must hold vector 0 until ``hresetn`` ends and a transfer arrives. With
+the mutant its first beat leaves about 95 cycles after the release (clk cycle
+108). The bench fails any vector that leaves before ``hresetn`` ends,
+whatever the set registers hold:
+
+::
+
+    [98.172 ns, clk cycle 108] ERROR a vector came out while hresetn held back every threshold set
+
+On the design the first vector leaves at clk cycle 318 and all 40 use the
+default set, from starts of zeros, ones and random values. The specification's
+section on both resets now states the power-up rule that the test checks.
+
+======================== ============================== ============================== ==============================
+Draw                     Bench at 1f96dbb               Bench at 6b63500               Bench at d694e99
+======================== ============================== ============================== ==============================
+All modules              28 of 30 (6, 8)                28 of 30 (6, 8)                28 of 30 (6, 8)
+Control logic            17 of 20 (90, 100, 108)        18 of 20 (90, 108)             19 of 20 (108)
+Mutant 103 (u_tile5)     caught (thresholds)            caught (thresholds)            caught (thresholds)
+======================== ============================== ============================== ==============================
+
+No other mutant changed its verdict at either step. At ``d694e99`` the bench
+and coverage check (``--only bench,coverage``) passes all eleven runs with
+lines and branches at 100%, and the RTL simulation of all runs takes 1.7 s, of
+which the powerup run takes 0.03 s. The mutant check took 810 s at ``-j 4``.
+The gate-level runs of the new test (``gatesim``) were not run.
