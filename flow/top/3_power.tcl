@@ -59,12 +59,21 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 define_pdn_grid -name tiles -macro -cells mld_tile -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 
-# SRAMs: M5 straps over their M4 supply pins
+# SRAMs: a dense grid of their own from their M4 supply pins up to the M8 straps
+# A 64x28 SRAM draws about 5.6 mA through a 14.6 x 6 um outline. With the core's
+# straps it hung on three M5 straps, one pair of V5 cuts and one M7 strap, and its
+# own supply path took over half of a 3.4% drop.
 define_pdn_grid -name srams -macro -cells $macro_masters -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_stripe -grid srams -layer M5 -width $strap_m5_width -spacing $strap_m5_spacing \
-  -pitch $strap_m5_pitch -offset $strap_m5_offset
+add_pdn_stripe -grid srams -layer M5 -width $sram_m5_width -spacing $sram_m5_spacing \
+  -pitch $sram_m5_pitch -offset $sram_m5_offset
+add_pdn_stripe -grid srams -layer M6 -width $sram_m6_width -spacing $sram_m6_spacing \
+  -pitch $sram_m6_pitch -offset $sram_m6_offset
+add_pdn_stripe -grid srams -layer M7 -width $sram_m7_width -spacing $sram_m7_spacing \
+  -pitch $sram_m7_pitch -offset $sram_m7_offset
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
+add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+add_pdn_connect -grid srams -layers {M7 M8}
 
 pdngen
 

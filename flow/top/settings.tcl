@@ -70,13 +70,25 @@ set strap_m7_pitch 10.8
 set strap_m7_offset 2.0
 set strap_m8_width 1.6
 set strap_m8_spacing 1.04
-set strap_m8_pitch 20.0
+set strap_m8_pitch 10.0
 set strap_m8_offset 5.0
 set strap_m9_width 1.6
 set strap_m9_spacing 1.04
-set strap_m9_pitch 20.0
+set strap_m9_pitch 10.0
 set strap_m9_offset 5.0
 set cut_pitch_m6_m7 0.078
+set sram_m5_width 0.312
+set sram_m5_spacing 0.096
+set sram_m5_pitch 2.16
+set sram_m5_offset 0.3
+set sram_m6_width 0.288
+set sram_m6_spacing 0.096
+set sram_m6_pitch 2.16
+set sram_m6_offset 0.3
+set sram_m7_width 0.544
+set sram_m7_spacing 0.192
+set sram_m7_pitch 4.32
+set sram_m7_offset 1.0
 set cut_pitch_m8_m9 0.114
 set power_pin_layer M9
 
