@@ -60,14 +60,22 @@ SIGNOFF_OUT := $(BUILD)/signoff
 signoff:
 	$(MAKE) --no-print-directory gds-tile abstract-tile gds-top
 	bash scripts/ci.sh \
-	  "signoff-tile=signoff run signoff/mld_tile.toml --out $(SIGNOFF_OUT)/mld_tile" \
-	  "signoff-top=signoff run signoff/mld_top.toml --out $(SIGNOFF_OUT)/mld_top" \
+	  "feed-points=python3 scripts/feed_points.py $(BUILD)/flow/mld_top/final.def --check signoff/mld_top.toml" \
+	  "signoff-tile=signoff run signoff/mld_tile.toml --record --out $(SIGNOFF_OUT)/mld_tile" \
+	  "signoff-top=signoff run signoff/mld_top.toml --record --out $(SIGNOFF_OUT)/mld_top" \
+	  "ir-split=$(MAKE) --no-print-directory ir-split" \
 	  "floorplan-tile=$(MAKE) --no-print-directory check-floorplan-tile" \
 	  "floorplan-top=$(MAKE) --no-print-directory check-floorplan-top" \
 	  "scan-shift-tile=$(MAKE) --no-print-directory scan-shift-tile NETLIST=$(BUILD)/flow/mld_tile/final.v" \
 	  "scan-shift-top=$(MAKE) --no-print-directory scan-shift-top" \
 	  "xcheck-tile=$(MAKE) --no-print-directory xcheck-tile" \
 	  "xcheck-top=$(MAKE) --no-print-directory xcheck-top"
+
+# IR drop of the two levels stacked, from the sign-off runs' tables
+.PHONY: ir-split
+ir-split:
+	python3 scripts/ir_split.py --tile $(SIGNOFF_OUT)/mld_tile/ir --top $(SIGNOFF_OUT)/mld_top/ir \
+	  --out $(SIGNOFF_OUT)/ir_split.txt
 
 # Hand-off views for chip integration
 # GDS, LEF, Liberty by corner, netlist, SPEF and SDC of each level, gathered
