@@ -180,6 +180,16 @@ $(PICTURES)/%.png: $(FLOW_OUT)/%/7_repair_timing.odb scripts/layout_picture.tcl 
 	  || { tail -20 $(@D)/$*.log; exit 1; }
 	@test -s $@
 
+# The routed designs, from their final DEF, wires drawn and the supply grid left out
+$(PICTURES)/%_routed.png: $(FLOW_OUT)/%/final.def scripts/layout_picture.tcl tools/layout.mk
+	@mkdir -p $(@D)
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_PIXELS=$(PICTURE_PIXELS_$*) \
+	PICTURE_LEFS="$(wildcard $(TILE_OUT)/mld_tile.lef)" \
+	PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
+	$(OPENROAD) -exit -no_splash scripts/layout_picture.tcl > $(@D)/$*_routed.log 2>&1 \
+	  || { tail -20 $(@D)/$*_routed.log; exit 1; }
+	@test -s $@
+
 pictures: $(PICTURES)/mld_tile.png $(if $(wildcard $(TOP_NETLIST)),$(PICTURES)/mld_top.png)
 
 # The committed pictures in doc/images, cut to 16 colours to keep them small
@@ -189,4 +199,10 @@ doc/images/%_placed.png: $(PICTURES)/%.png
 	magick $< -colors 16 PNG8:$@
 	@test $$(stat -c %s $@) -lt 307200 || { echo "layout: $@ is over 300 KB"; exit 1; }
 
-doc-pictures: doc/images/mld_tile_placed.png doc/images/mld_top_placed.png
+doc/images/%_routed.png: $(PICTURES)/%_routed.png
+	@mkdir -p $(@D)
+	magick $< -colors 16 PNG8:$@
+	@test $$(stat -c %s $@) -lt 307200 || { echo "layout: $@ is over 300 KB"; exit 1; }
+
+doc-pictures: doc/images/mld_tile_placed.png doc/images/mld_top_placed.png \
+  doc/images/mld_tile_routed.png doc/images/mld_top_routed.png
