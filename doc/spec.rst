@@ -613,6 +613,10 @@ output take about 40 um at the east end, which gives about 640 um. The height is
 28 um of north band, in which each tile's two path SRAMs (14.6 x 6 um each) sit side by side above it, next to
 the spine.
 
+The outline at RTL freeze follows from the tile's first synthesis at 52% utilization. The tile is
+59.562 x 163.080 um, a die area of 9,713 um2, and the top is 669.222 x 191.430 um (3.50:1), a die area of
+128,109 um2, with channels of 10.8 um between the tiles.
+
 The kit's SRAM pins lie on the macro's west edge, on M4. The west SRAMs are therefore mirrored so that their
 pins face east, toward the dispatcher. The channels between tiles are plain: they hold only the wires that
 cross them.
@@ -949,6 +953,15 @@ time. They are taken from F4 on as after any core reset, and the vectors they fo
 even when ``hresetn`` ends long after ``rst_n``, so no vector runs with the power-up contents of the core's set
 registers.
 
+
+RTL freeze
+==========
+
+The RTL of both levels is frozen at commit ``01beb5c``, the last change to ``rtl/``. The first full pass of
+layout and sign-off on it called for no RTL change: both levels route with no router violation, meet setup
+and hold at SS and FF, and their remaining items were settled in the layout, the testbenches and the
+constraints. After freeze, an RTL change needs a reason from a report, a review finding or a failing test,
+and that reason is written in its commit message.
 
 Other values of M
 =================
