@@ -32,7 +32,8 @@ so the rows that quote beat numbers describe the M = 8 case.
        arrived.
      - Top testbench, ``+test=core_reset`` and ``+test=bus_reset``: each reset alone in mid-traffic after an
        even and an odd number of commits, then every vector checked against the model with the set that it
-       must use.
+       must use. ``+test=powerup`` offers traffic before ``rst_n`` is first released and holds ``hresetn``
+       longer, and fails any vector that leaves before a set can cross.
    * - R2
      - A new set reached all tiles in the same cycle. The 24 or so vectors in flight used old thresholds at
        some levels and new ones at others, even within one level's merges, at a cycle that depends on the
