@@ -81,7 +81,7 @@ flat-session-$(1)_$(2): flat-inputs
 	@mkdir -p $(FLAT_OUT)/$(1)_$(2)
 	@echo "flat: $(1) at $(2)"
 	@start=$$$$(date +%s); \
-	FLAT_CORNER=$(2) SIGNOFF_MODE=$(1) FLAT_OUT=$(FLAT_OUT)/$(1)_$(2) PLATFORM_DIR=$(FLAT_PLATFORM_DIR) \
+	FLAT_CORNER=$(2) FLAT_MODE=$(1) FLAT_OUT=$(FLAT_OUT)/$(1)_$(2) PLATFORM_DIR=$(FLAT_PLATFORM_DIR) \
 	FLAT_TILE_NETLIST=$(FLAT_INPUTS)/mld_tile.v FLAT_TILE_SPEF=$(FLAT_INPUTS)/mld_tile_$(2).spef \
 	FLAT_TOP_NETLIST=$(FLAT_INPUTS)/mld_top.v FLAT_TOP_SPEF=$(FLAT_INPUTS)/mld_top.spef \
 	FLAT_SDC=constraints/mld_top_$(1).sdc FLAT_MAX_UNANNOTATED_PERCENT=$(FLAT_MAX_UNANNOTATED_PERCENT) \

@@ -92,6 +92,19 @@ def main():
             if percent > args.max_unclocked_percent:
                 failures.append(f"{session}: {percent:.1f}% of the registers untimed, over "
                                 f"{args.max_unclocked_percent}%")
+        if mode == "shift":
+            scan_inputs = int(figures.get("scan_inputs", 0))
+            untimed = figures.get("untimed_scan_inputs")
+            if untimed is None or not scan_inputs:
+                failures.append(f"{session}: no count of timed scan inputs")
+            else:
+                percent = 100.0 * int(untimed) / scan_inputs
+                lines.append(f"  scan inputs (SI) with scan_en {figures.get('scan_en', '?')}: {scan_inputs}, "
+                             f"{untimed} untimed ({percent:.1f}%), worst setup {figures['setup_scan_inputs_ps']} ps, "
+                             f"worst hold {figures['hold_scan_inputs_ps']} ps")
+                if percent > args.max_unclocked_percent:
+                    failures.append(f"{session}: {percent:.1f}% of the scan inputs untimed, over "
+                                    f"{args.max_unclocked_percent}%")
         for key, value in figures.items():
             if key.startswith(("clock_", "unclocked_registers_")):
                 lines.append(f"  {key} {value}")

@@ -4,7 +4,7 @@ set platform_dir $::env(PLATFORM_DIR)
 source [file dirname [info script]]/../flow/common/platform.tcl
 
 set corner $::env(FLAT_CORNER)
-set mode $::env(SIGNOFF_MODE)
+set mode $::env(FLAT_MODE)
 set out_dir $::env(FLAT_OUT)
 set tile_count 8
 set tile_module mld_tile
@@ -103,7 +103,28 @@ if {$unannotated_percent > $max_unannotated_percent} {
 # only once the tree is marked as built.
 puts "flat: [clock format [clock seconds] -format %T] section constraints"
 set ::clock_tree_built 1
+
+# Shift mode is read with scan_en free, without SIGNOFF_MODE. Sign-off holds
+# scan_en at 1 there, and OpenSTA passes no rising edge through an ICG cell
+# whose SE is held at 1, which left 98.6% of the registers without a clock.
+# Free, the clock passes every gate, and every SI path is timed at the shift
+# period along with the functional paths, a superset of the shift mode.
+if {$mode eq "shift"} {
+  unset -nocomplain ::env(SIGNOFF_MODE)
+} else {
+  set ::env(SIGNOFF_MODE) $mode
+}
+figure scan_en [expr {[info exists ::env(SIGNOFF_MODE)] ? "by_case_analysis" : "free"}]
 read_sdc $sdc
+
+# Free scan_en carries a delay on each clock, so its paths into the other
+# clock's flops are cut as the layout flow cuts them. Otherwise the hclk delay
+# fails hold at every clk flop's SE pin (-204 ps at SS), a path that shift
+# mode, with scan_en held, does not have.
+if {$mode eq "shift"} {
+  set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
+  set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
+}
 set_propagated_clock [all_clocks]
 puts "flat: [clock format [clock seconds] -format %T] section timing"
 
@@ -215,6 +236,15 @@ puts "flat: [clock format [clock seconds] -format %T] section inside"
 set inside_count 1000
 foreach side {setup hold} {
   set found [worst_by_class $side $inside_count]
+
+  # With scan_en free, its paths to every SE pin fill the worst setup
+  # endpoints, so a tile missing there is searched again from the registers.
+  for {set index 0} {$index < $tile_count} {incr index} {
+    if {![dict exists $found inside_u_tile$index]} {
+      set found [worst_by_class $side $inside_count -from [all_registers -clock_pins]]
+      break
+    }
+  }
   set worst {}
   for {set index 0} {$index < $tile_count} {incr index} {
     if {![dict exists $found inside_u_tile$index]} {
@@ -232,8 +262,8 @@ foreach side {setup hold} {
 # Clock arrival at the registers of each side, late and rising
 puts "flat: [clock format [clock seconds] -format %T] section clocks"
 # Late rising arrival at each register clock pin, by side
-# In shift mode OpenSTA passes no edge through a clock gate whose test enable
-# is held at 1, so the registers behind it have no arrival and no timed path.
+# OpenSTA passes no edge through a clock gate whose test enable is held at 1,
+# so the registers behind such a gate would have no arrival and no timed path.
 # They are counted apart.
 proc arrivals {clock} {
   set found {}
@@ -290,6 +320,35 @@ dict for {side count} $unclocked {
   incr unclocked_total $count
 }
 figure unclocked_registers $unclocked_total
+
+# Scan inputs
+# With scan_en free, each SI pin must have a setup and a hold slack.
+if {$mode eq "shift"} {
+  puts "flat: [clock format [clock seconds] -format %T] section scan inputs"
+  set scan_inputs 0
+  set untimed_scan_inputs 0
+  set setup_worst 1e30
+  set hold_worst 1e30
+  foreach pin [all_registers -data_pins] {
+    if {![string match */SI [get_full_name $pin]]} {
+      continue
+    }
+    incr scan_inputs
+    set setup [get_property $pin slack_max]
+    set hold [get_property $pin slack_min]
+    if {![string is double -strict $setup] || ![string is double -strict $hold]
+        || abs($setup) > 1e20 || abs($hold) > 1e20} {
+      incr untimed_scan_inputs
+      continue
+    }
+    set setup_worst [expr {min($setup_worst, $setup)}]
+    set hold_worst [expr {min($hold_worst, $hold)}]
+  }
+  figure scan_inputs $scan_inputs
+  figure untimed_scan_inputs $untimed_scan_inputs
+  figure setup_scan_inputs_ps [format %.1f $setup_worst]
+  figure hold_scan_inputs_ps [format %.1f $hold_worst]
+}
 report_clock_skew -setup > $out_dir/skew_setup.rpt
 report_clock_skew -hold > $out_dir/skew_hold.rpt
 
