@@ -19,6 +19,7 @@ $(BUILD)/sums/%.sum: FORCE
 -include tools/tools.mk
 -include flow/flow.mk
 -include scripts/flat.mk
+-include scripts/clock.mk
 
 # Early sign-off of each level: constraints and taps before routing
 # The tile is judged on its first placed DEF, the top on its synthesized

@@ -289,6 +289,8 @@ proc spread {times} {
 }
 
 set unclocked {}
+set arrival_table [open $out_dir/clock_arrivals.csv w]
+puts $arrival_table "clock,side,count,min_ps,mean_ps,max_ps"
 foreach clock [get_clocks *] {
   set name [get_name $clock]
   set found [arrivals $name]
@@ -302,6 +304,7 @@ foreach clock [get_clocks *] {
     lassign [spread $times] low mean high
     set mean_of($side) $mean
     figure clock_${name}_${side}_ps [format "min %.1f mean %.1f max %.1f count %d" $low $mean $high [llength $times]]
+    puts $arrival_table [format "%s,%s,%d,%.2f,%.2f,%.2f" $name $side [llength $times] $low $mean $high]
   }
   set worst_offset 0
   foreach side [dict keys $found] {
@@ -320,6 +323,7 @@ dict for {side count} $unclocked {
   incr unclocked_total $count
 }
 figure unclocked_registers $unclocked_total
+close $arrival_table
 
 # Scan inputs
 # With scan_en free, each SI pin must have a setup and a hold slack.
