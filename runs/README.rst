@@ -26,9 +26,11 @@ Run                          Commit  Stage      WNS (ps)  TNS (ns)  Hold   Overf
 `route-first`_ top, tree      53c000d clock tree +10.0     0.00      +5.6   -        -     2,234.6  14,565
 `route-first`_ top, routed    53c000d route      +11.5     0.00      +7.9   3        0     2,332.1  15,833
 `flat-timing-first`_ func    09a9a26 flat       +18.7     0.00      +6.3   -        -     -        -
+`signoff-top-second`_ top    a0fd7e3 sign-off   +21.5     0.00      +6.0   -        0     2,364.8  -
 ============================ ======= ========== ========= ========= ====== ======== ===== ======== ========
 
 .. _synth-first: synth-first.rst
 .. _place-first: place-first.rst
 .. _route-first: route-first.rst
 .. _flat-timing-first: flat-timing-first.rst
+.. _signoff-top-second: signoff-top-second.rst

@@ -70,3 +70,27 @@ specification's estimate, as sign-off adds ``macro_mw`` to each instance, so
 the SRAM currents are about five times the specification's 0.8 mW for a
 64x28. That is pessimistic, and no run with the estimate alone was made.
 Current density is not judged, since ASAP7 gives no limit.
+
+Whole run
+---------
+
+The whole run ``signoff run signoff/mld_top.toml --record -j 10`` on commit
+``a0fd7e3`` (the layout of ``da41e48``, with the bench of ``d694e99``) took
+55 minutes, 47 of them in DRC, and ended::
+
+   PASS  ir           2 of 2 items passed, 913 s
+   PASS  lvs          7 of 7 items passed, 970 s
+   PASS  drc          3 of 3 items passed, 2796 s
+   PASS  mutants      2 of 2 items passed, 1381 s
+   figures: ... power_mw=251.75 period_ns=0.909 setup_slack_ns=0.021478 hold_slack_ns=0.00601
+   SIGNOFF PASS mld_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures are in runs/signoff.csv. The IR split on this run and the tile's
+last whole run (``make ir-split`` reads the same tables) gave:
+
+============ ========= ========= ================ ==========
+Rail         Tile      Top       Top at tile pins Stacked
+============ ========= ========= ================ ==========
+VDD          0.304%    1.769%    0.765% (u_tile1) 1.069%
+VSS          0.335%    1.522%    0.650% (u_tile6) 0.986%
+============ ========= ========= ================ ==========

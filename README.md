@@ -9,7 +9,7 @@ north side and traces the paths back at the east end. It is built on ASAP7 for
 level), chosen from the first synthesis as the value nearest the planned cell
 count.
 
-![Top level after placement: R and z SRAMs at the west end, path SRAM pairs above the eight tiles, traceback and output at the east end](doc/images/mld_top_placed.png)
+![Routed top level: R and z SRAMs at the west end, path SRAM pairs above the eight tiles, traceback and output at the east end](doc/images/mld_top_routed.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the review of the plan with the
@@ -17,27 +17,28 @@ test that covers each fault is in [doc/design_review.rst](doc/design_review.rst)
 
 ## Targets and results
 
-The tile signs off (SIGNOFF PASS). The top is not signed off: its whole run is open on IR drop alone. Every
-figure names the run that made it; the run records are in runs/, and
-runs/README.rst has the table of runs with their commits. The figures below
-are from commit 078c99e unless a row says otherwise.
+Both levels sign off (SIGNOFF PASS): the tile at commit 078c99e and the top,
+with its eight tiles, at commit a0fd7e3. Every figure names the run that made
+it; the run records are in runs/, and runs/README.rst has the table of runs
+with their commits. The figures below are from commit 078c99e unless a row
+says otherwise. The RTL is frozen at commit 01beb5c.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 909 ps, 27 ps uncertainty, 5% OCV | tile +18.8 ps setup (sign-off); top +7.4 ps (sign-off); +18.7 ps flat across both levels | runs/route-first.rst, flat-timing-first.rst |
-| Hold at FF | 8 ps uncertainty | tile +6.0 ps (sign-off); top +5.5 ps (sign-off); +6.3 ps flat | runs/route-first.rst, flat-timing-first.rst |
+| Core clock at SS, 0.63 V, 100 C | 909 ps, 27 ps uncertainty, 5% OCV | tile +18.8 ps setup (sign-off); top +21.5 ps (sign-off, a0fd7e3); +18.7 ps flat across both levels | runs/route-first.rst, signoff-top-second.rst, flat-timing-first.rst |
+| Hold at FF | 8 ps uncertainty | tile +6.0 ps (sign-off); top +6.0 ps (sign-off, a0fd7e3); +6.3 ps flat | runs/route-first.rst, signoff-top-second.rst, flat-timing-first.rst |
 | Tile latency | at most 17 cycles | 10 cycles | tile bench, workload run |
 | z acceptance to first output beat | at most 150 cycles | 91 cycles | top bench, workload run |
 | Throughput | 180 M vectors/s | 366.7 M vectors/s (one vector every three cycles) | top bench, workload run |
 | Cells, eight tiles and the top | about 214,000 placed | 208,472 synthesized; 234,853 placed; 274,889 routed with clock trees and hold buffers (8 x 32,382 + 15,833) | runs/synth-first.rst, place-first.rst, route-first.rst |
 | Tile utilization | 52% | 54% after placement | runs/place-first.rst |
-| Outline | about 3.5:1, tiles in one row | 669.2 x 191.4 um (3.50:1); tile 59.6 x 163.1 um | runs/place-first.rst |
+| Outline | about 3.5:1, tiles in one row | 669.2 x 191.4 um (3.50:1), 128,109 um2; tile 59.6 x 163.1 um, 9,713 um2, from 52% utilization | runs/place-first.rst |
 | Channels between tiles | at most 12 um | 10.8 um | runs/place-first.rst |
 | SLVT share | at most 35% of cells | tile 11.1%, top 4.4% (placed) | runs/place-first.rst |
 | Register file region | contiguous, at most 30% of the tile | one band of 14.7% of the core; read paths +44.2 ps at SS | runs/place-first.rst, route-first.rst |
-| Static IR drop | 3% per rail: 1% tile, 2% top | tile 0.34% (sign-off); top 3.44% VDD, 3.06% VSS (sign-off, over its share) | runs/route-first.rst |
+| Static IR drop | 3% per rail: 1% tile, 2% top | tile 0.34% (sign-off); top 1.77% VDD, 1.52% VSS from feed points every 50 um (sign-off, a0fd7e3); stacked at a tile 1.07% VDD, 0.99% VSS (`make ir-split`) | runs/signoff-top-second.rst |
 | Coverage | 90% of lines and branches | 100% at both levels | sign-off coverage check |
-| Mutants caught | 26 of 30, and 14 of 20 in control | tile 29 of 30 and 20 of 20; top 28 of 30 and 18 of 20 | runs/mutants-first.rst |
+| Mutants caught | 26 of 30, and 14 of 20 in control | tile 29 of 30 and 20 of 20; top 28 of 30 and 19 of 20 (commit d694e99) | runs/mutants-first.rst |
 
 SRAM timing and power rest on the kit's typical-only views, so every figure
 that involves the SRAMs is an estimate.
@@ -45,25 +46,29 @@ that involves the SRAMs is an estimate.
 ## What is closed and what is open
 
 Closed: the specification, the bit-exact model with its generated cases, the
-full RTL of both levels with M set from the first synthesis, both testbenches
-(sign-off's design, bench, coverage and mutant checks pass at both levels),
-constraints for the functional and scan shift modes, synthesis, scan chains,
-placement, clock trees and routing of both levels, GDS and hand-off views of
-the tile, and the tile's full sign-off (SIGNOFF PASS, figures in
-runs/signoff.csv). The project's own checks run: the floorplan and scan
-targets, the scan shift simulation of every chain and the four-state reset
-check of both levels.
+full RTL of both levels with M set from the first synthesis and frozen at
+commit 01beb5c, both testbenches (sign-off's design, bench, coverage and
+mutant checks pass at both levels), constraints for the functional and scan
+shift modes, synthesis, scan chains, placement, clock trees, routing and GDS
+of both levels, the tile's hand-off views, and both levels' whole sign-off
+runs (SIGNOFF PASS, figures in runs/signoff.csv). The top's static IR drop is
+judged from feed points every 50 um along each M9 strap, as the plan models
+the chip's grid (runs/signoff-top-second.rst). The project's own checks run:
+the floorplan and scan targets, the scan shift simulation of every chain, the
+four-state reset check of both levels, flat timing in the functional mode and
+the IR split of the two levels.
 
-Open: the top's static IR drop, 3.4% on VDD and 3.1% on VSS against its 2%
-share, at the path SRAMs on the north edge. The top's full sign-off run at
-commit e236216 ended SIGNOFF OPEN with 28 checks passed (DRC, LVS, slack,
-clocks, levels and goals among them) and only the IR drop and the record
-open. Also open: the shift mode of the flat timing check, which the timer
-leaves untimed behind the clock gates (the functional mode meets setup and
-hold flat, runs/flat-timing-first.rst); RTL freeze; and two mutants of the
-top with no catching test yet (runs/mutants-first.rst). Items that fail
-stand in [signoff/pending](signoff/pending); two of its rows record that the
-locked planned cell counts are twice the specification's.
+Open: flat timing in the shift mode, which now leaves scan_en free so that
+the clock passes the clock gates, stays listed until its run is recorded; the
+clock report (`make clock-report`) has no record yet. `make signoff` has not
+yet been run end to end from a clean checkout,
+though each of its parts has been run on the current flow. The top's mutant
+survivors 6 and 8 are unreachable by reasoning and 108 is equivalent, none of
+them proven. Items that fail stand in [signoff/pending](signoff/pending); two
+of its rows record that the locked planned cell counts are twice the
+specification's. Sign-off adds the specification's SRAM power estimates to
+the kit's Liberty power of each SRAM, so the IR analysis is pessimistic for
+the SRAMs.
 
 ## Building and testing
 
@@ -101,6 +106,9 @@ Other targets:
 | `make early-tile`, `make early-top` | sign-off's early checks |
 | `make views` | hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) in build/views/ |
 | `make doc-pictures` | the layout pictures in doc/images/ |
+| `make flat-timing` | the top timed flat with its tiles' routed netlists, both modes, SS and FF |
+| `make clock-report` | clock insertion delay and skew by level and between tiles |
+| `make ir-split` | the two levels' IR drops stacked, from their sign-off runs |
 
 Stages are redone only when the content of their inputs changes. Keep build/
 as a link to a folder outside the work tree, so that a fresh clone starts
