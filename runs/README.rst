@@ -27,6 +27,7 @@ Run                          Commit  Stage      WNS (ps)  TNS (ns)  Hold   Overf
 `route-first`_ top, routed    53c000d route      +11.5     0.00      +7.9   3        0     2,332.1  15,833
 `flat-timing-first`_ func    09a9a26 flat       +18.7     0.00      +6.3   -        -     -        -
 `signoff-top-second`_ top    a0fd7e3 sign-off   +21.5     0.00      +6.0   -        0     2,364.8  -
+`flat-timing-shift`_ shift   c2c5b2c flat       +40.4     0.00      +6.3   -        -     -        -
 ============================ ======= ========== ========= ========= ====== ======== ===== ======== ========
 
 .. _synth-first: synth-first.rst
@@ -34,3 +35,4 @@ Run                          Commit  Stage      WNS (ps)  TNS (ns)  Hold   Overf
 .. _route-first: route-first.rst
 .. _flat-timing-first: flat-timing-first.rst
 .. _signoff-top-second: signoff-top-second.rst
+.. _flat-timing-shift: flat-timing-shift.rst
