@@ -47,6 +47,16 @@ def number(text, where):
     return value
 
 
+def read_sums(path):
+    sums = {}
+    for line in path.read_text().splitlines():
+        digest, _, name = line.partition("  ")
+        if not name:
+            raise ReportError(f"{path}: unparsed line {line!r}")
+        sums[name] = digest
+    return sums
+
+
 def spread(times):
     low, high = min(times), max(times)
     return len(times), low, sum(times) / len(times), high, high - low
@@ -102,6 +112,16 @@ def main():
         lines.append("")
     else:
         failures.append(f"no {sources}")
+
+    # The tiles' spread comes from flat timing, which must have read the same top
+    try:
+        ours = read_sums(args.out / "inputs" / "sums.txt")
+        theirs = read_sums(args.flat / "inputs" / "sums.txt")
+        for name in ("mld_top.v", "mld_top.spef"):
+            if ours.get(name) is None or ours.get(name) != theirs.get(name):
+                failures.append(f"flat timing read another {name} than this report")
+    except (OSError, ReportError) as error:
+        failures.append(f"no input sums to compare with flat timing: {error}")
 
     rows = []
     by_session = {}
