@@ -28,6 +28,7 @@ Run                          Commit  Stage      WNS (ps)  TNS (ns)  Hold   Overf
 `flat-timing-first`_ func    09a9a26 flat       +18.7     0.00      +6.3   -        -     -        -
 `signoff-top-second`_ top    a0fd7e3 sign-off   +21.5     0.00      +6.0   -        0     2,364.8  -
 `flat-timing-shift`_ shift   c2c5b2c flat       +40.4     0.00      +6.3   -        -     -        -
+`clock-tree-first`_ both     00998d0 clocks     -         -         -      -        -     -        -
 ============================ ======= ========== ========= ========= ====== ======== ===== ======== ========
 
 .. _synth-first: synth-first.rst
@@ -36,3 +37,4 @@ Run                          Commit  Stage      WNS (ps)  TNS (ns)  Hold   Overf
 .. _flat-timing-first: flat-timing-first.rst
 .. _signoff-top-second: signoff-top-second.rst
 .. _flat-timing-shift: flat-timing-shift.rst
+.. _clock-tree-first: clock-tree-first.rst
