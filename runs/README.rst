@@ -12,24 +12,24 @@ violations. Areas are cell areas in um2, and a top's area and cells leave out it
 SRAMs and tiles. The flat row times the top with its tiles' own netlists in the
 functional mode, setup at SS and hold at FF.
 
-============================ ======= ========== ========= ========= ====== ======== ===== ======== ========
-Run                          Commit  Stage      WNS (ps)  TNS (ns)  Hold   Overflow DRC   Area     Cells
-============================ ======= ========== ========= ========= ====== ======== ===== ======== ========
-`synth-first`_ tile          f2ca738 synthesis  -81.6     -2.64     -      -        -     4,389.8  26,695
-`synth-first`_ top           f2ca738 synthesis  -205.3    -3.51     -      -        -     2,053.1  13,337
-`synth-first`_ tile, M = 4   f2ca738 synthesis  -34.2     -1.81     -      -        -     4,193.7  24,861
-`synth-first`_ tile, M = 12  f2ca738 synthesis  -27.1     -0.39     -      -        -     4,965.7  30,488
-`place-first`_ tile, M = 4   82447c2 placement  +45.4     0.00      -8.3   -        -     4,960.3  26,679
-`place-first`_ top, M = 4    82447c2 placement  +69.3     0.00      -10.0  -        -     3,143.2  21,421
-`route-first`_ tile, tree     77aeb9b clock tree +3.8      0.00      +6.2   -        -     5,397.5  31,820
-`route-first`_ tile, routed   77aeb9b route      +11.1     0.00      +6.2   1        0     5,415.1  32,382
-`route-first`_ top, tree      53c000d clock tree +10.0     0.00      +5.6   -        -     2,234.6  14,565
-`route-first`_ top, routed    53c000d route      +11.5     0.00      +7.9   3        0     2,332.1  15,833
-`flat-timing-first`_ func    09a9a26 flat       +18.7     0.00      +6.3   -        -     -        -
-`signoff-top-second`_ top    a0fd7e3 sign-off   +21.5     0.00      +6.0   -        0     2,364.8  -
-`flat-timing-shift`_ shift   c2c5b2c flat       +40.4     0.00      +6.3   -        -     -        -
-`clock-tree-first`_ both     00998d0 clocks     -         -         -      -        -     -        -
-============================ ======= ========== ========= ========= ====== ======== ===== ======== ========
+============================== ======= ========== ========= ========= ====== ======== ===== ======== ========
+Run                            Commit  Stage      WNS (ps)  TNS (ns)  Hold   Overflow DRC   Area     Cells
+============================== ======= ========== ========= ========= ====== ======== ===== ======== ========
+`synth-first`_ tile            f2ca738 synthesis  -81.6     -2.64     -      -        -     4,389.8  26,695
+`synth-first`_ top             f2ca738 synthesis  -205.3    -3.51     -      -        -     2,053.1  13,337
+`synth-first`_ tile, M = 4     f2ca738 synthesis  -34.2     -1.81     -      -        -     4,193.7  24,861
+`synth-first`_ tile, M = 12    f2ca738 synthesis  -27.1     -0.39     -      -        -     4,965.7  30,488
+`place-first`_ tile, M = 4     82447c2 placement  +45.4     0.00      -8.3   -        -     4,960.3  26,679
+`place-first`_ top, M = 4      82447c2 placement  +69.3     0.00      -10.0  -        -     3,143.2  21,421
+`route-first`_ tile, tree      77aeb9b clock tree +3.8      0.00      +6.2   -        -     5,397.5  31,820
+`route-first`_ tile, routed    77aeb9b route      +11.1     0.00      +6.2   1        0     5,415.1  32,382
+`route-first`_ top, tree       53c000d clock tree +10.0     0.00      +5.6   -        -     2,234.6  14,565
+`route-first`_ top, routed     53c000d route      +11.5     0.00      +7.9   3        0     2,332.1  15,833
+`flat-timing-first`_ func      09a9a26 flat       +18.7     0.00      +6.3   -        -     -        -
+`signoff-top-second`_ top      a0fd7e3 sign-off   +21.5     0.00      +6.0   -        0     2,364.8  -
+`flat-timing-shift`_ shift     c2c5b2c flat       +40.4     0.00      +6.3   -        -     -        -
+`clock-tree-first`_ both       00998d0 clocks     -         -         -      -        -     -        -
+============================== ======= ========== ========= ========= ====== ======== ===== ======== ========
 
 .. _synth-first: synth-first.rst
 .. _place-first: place-first.rst

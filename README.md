@@ -55,13 +55,11 @@ runs (SIGNOFF PASS, figures in runs/signoff.csv). The top's static IR drop is
 judged from feed points every 50 um along each M9 strap, as the plan models
 the chip's grid (runs/signoff-top-second.rst). The project's own checks run:
 the floorplan and scan targets, the scan shift simulation of every chain, the
-four-state reset check of both levels, flat timing in the functional mode and
+four-state reset check of both levels, flat timing in both modes at SS and FF
+(runs/flat-timing-shift.rst), the clock report (runs/clock-tree-first.rst) and
 the IR split of the two levels.
 
-Open: flat timing in the shift mode, which now leaves scan_en free so that
-the clock passes the clock gates, stays listed until its run is recorded; the
-clock report (`make clock-report`) has no record yet. `make signoff` has not
-yet been run end to end from a clean checkout,
+Open: `make signoff` has not yet been run end to end from a clean checkout,
 though each of its parts has been run on the current flow. The top's mutant
 survivors 6 and 8 are unreachable by reasoning and 108 is equivalent, none of
 them proven. Items that fail stand in [signoff/pending](signoff/pending); two
