@@ -111,7 +111,24 @@ none at either level.
 The tile measured alone has 9 to 12 ps more insertion at SS (2 to 5 ps at
 FF) than the same tree in flat timing. The tile's SDC puts a driving cell on its
 ``clk`` port, and the tile alone reads the flow's SPEF while flat timing reads
-sign-off's. Either may explain it, and neither was checked.
+sign-off's. Both were tried at SS on the same tile netlist with
+``scripts/clock_report.tcl``, one change at a time (mean flop arrival, ps):
+
+============================================================ ========
+Session                                                      Mean
+============================================================ ========
+As reported: flow SPEF, functional SDC                       307.3
+Flow SPEF, SDC without ``set_driving_cell``                  286.7
+Sign-off's SPEF (tile sign-off run of 078c99e), SDC as is    305.7
+============================================================ ========
+
+The driving cell (BUFx2 at the ``clk`` port) adds 20.6 ps, the SPEF 1.6 ps.
+Flat, the tiles' trees take about 295 to 298 ps from their ``clk`` pin (flat mean
+less the arrival at the pin in the table above), which lies between the tile
+driven by a BUFx2 and the tile driven ideally: the top's clock buffer drives
+the pin with a sharper edge than a BUFx2 would. The difference is therefore
+the port's driving cell, which the tile's views leave out (they are written
+from the SDC without ``set_driving_cell``). The FF corner was not rerun.
 
 Not checked: the TT corner, the shift mode, early and falling arrivals (hold
 skew), and the flow's own skew reports. The report holds the figures to no
