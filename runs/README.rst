@@ -29,6 +29,7 @@ Run                            Commit  Stage      WNS (ps)  TNS (ns)  Hold   Ove
 `signoff-top-second`_ top      a0fd7e3 sign-off   +21.5     0.00      +6.0   -        0     2,364.8  -
 `flat-timing-shift`_ shift     c2c5b2c flat       +40.4     0.00      +6.3   -        -     -        -
 `clock-tree-first`_ both       00998d0 clocks     -         -         -      -        -     -        -
+`signoff-clean-first`_ both    09f7fbd sign-off   +18.8     0.00      +6.0   -        0     -        -
 ============================== ======= ========== ========= ========= ====== ======== ===== ======== ========
 
 .. _synth-first: synth-first.rst
@@ -38,3 +39,4 @@ Run                            Commit  Stage      WNS (ps)  TNS (ns)  Hold   Ove
 .. _signoff-top-second: signoff-top-second.rst
 .. _flat-timing-shift: flat-timing-shift.rst
 .. _clock-tree-first: clock-tree-first.rst
+.. _signoff-clean-first: signoff-clean-first.rst

@@ -18,7 +18,8 @@ test that covers each fault is in [doc/design_review.rst](doc/design_review.rst)
 ## Targets and results
 
 Both levels sign off (SIGNOFF PASS): the tile at commit 078c99e and the top,
-with its eight tiles, at commit a0fd7e3. Every figure names the run that made
+with its eight tiles, at commit a0fd7e3, and both again in one `make signoff`
+from a clean checkout of commit 09f7fbd with the same figures. Every figure names the run that made
 it; the run records are in runs/, and runs/README.rst has the table of runs
 with their commits. The figures below are from commit 078c99e unless a row
 says otherwise. The RTL is frozen at commit 01beb5c.
@@ -59,8 +60,12 @@ four-state reset check of both levels, flat timing in both modes at SS and FF
 (runs/flat-timing-shift.rst), the clock report (runs/clock-tree-first.rst) and
 the IR split of the two levels.
 
-Open: `make signoff` has not yet been run end to end from a clean checkout,
-though each of its parts has been run on the current flow. The top's mutant
+`make signoff` has run end to end from a clean checkout of commit 09f7fbd in
+61 minutes: every step passed, both levels SIGNOFF PASS, the recorded figures
+came out unchanged, and the GDS, netlists and tile views were bit for bit the
+same as the working build's (runs/signoff-clean-first.rst).
+
+Open: the top's mutant
 survivors 6 and 8 are unreachable by reasoning and 108 is equivalent, none of
 them proven. Items that fail stand in [signoff/pending](signoff/pending); two
 of its rows record that the locked planned cell counts are twice the
