@@ -1,0 +1,45 @@
+# Top abstract for chip integration from the routed top: LEF once, Liberty for one corner per session
+
+set level top
+source $::env(FLOW_ROOT)/common/open.tcl
+
+# The layout runs at SS and FF only, so the typical view takes its tile and
+# SRAM views here.
+set corner $::env(FLOW_CORNER)
+if {![info exists macro_liberty($corner)]} {
+  set macro_liberty($corner) [list $tile_abstract_dir/mld_tile_$corner.lib]
+  foreach master $macro_masters {
+    lappend macro_liberty($corner) $platform_dir/lib/NLDM/$master.lib
+  }
+}
+read_views [list $corner]
+open_stage 10_detailed_route
+
+# No driving cell, as for the tile's views, since a driver on a clock port is
+# counted into every arc of the model
+set channel [open $::env(FLOW_SDC)]
+set lines [split [read $channel] "\n"]
+close $channel
+set channel [open $results_dir/abstract_$corner.sdc w]
+foreach line $lines {
+  if {![string match "*set_driving_cell*" $line]} {
+    puts $channel $line
+  }
+}
+close $channel
+
+# Parasitics
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $results_dir/abstract_$corner.spef
+read_spef $results_dir/abstract_$corner.spef
+load_constraints_after_tree $results_dir/abstract_$corner.sdc
+
+# The chip derates the model as it derates its own cells. The SRAMs keep
+# their own derate, since their views are typical-only.
+set_timing_derate -late 1.0
+set_timing_derate -early 1.0
+
+write_timing_model -library_name mld_top_$corner -cell_name mld_top $results_dir/mld_top_$corner.lib
+if {$corner eq [lindex $corners 0]} {
+  write_abstract_lef -bloat_occupied_layers $results_dir/mld_top.lef
+}
