@@ -1,6 +1,6 @@
-# Layout (laypnr) from the netlists to routed databases and GDS, the tile's abstract and pictures
+# Layout (laypnr) from the netlists to routed databases and GDS, both levels' abstracts and pictures
 
-.PHONY: place-tile place-top route-tile route-top gds-tile gds-top abstract-tile pictures check-floorplan-tile \
+.PHONY: place-tile place-top route-tile route-top gds-tile gds-top abstract-tile abstract-top pictures check-floorplan-tile \
   check-floorplan-top ci-flow eqcheck-tile-placed
 
 LAYPNR ?= laypnr
@@ -155,6 +155,20 @@ SRAM_LEFS := $(foreach macro,fakeram_256x64 fakeram_256x128 fakeram7_64x28,$(PLA
 $(eval $(call level_gds,$(TOP_OUT),mld_top,$(TILE_OUT)/mld_tile.lef $(SRAM_LEFS),$(TILE_OUT)/final.gds,fakeram.*))
 
 gds-top: $(TOP_OUT)/final.gds
+
+# Top abstract for chip integration from the routed top: one corner per session
+SUM_layout_top_abstract = flow/top/abstract.tcl $(TOP_OUT)/10_detailed_route.odb $(TOP_SDC) $(TOP_DEPS) \
+  $(TILE_OUT)/mld_tile_tt.lib
+$(BUILD)/sums/layout_top_abstract.sum: $(TOP_OUT)/10_detailed_route.odb $(TILE_OUT)/mld_tile_tt.lib
+
+$(TOP_OUT)/mld_top_%.lib: $(BUILD)/sums/layout_top_abstract.sum
+	$(call layout_stage,top,mld_top,$(TOP_NETLIST),$(TOP_SDC),abstract,$*)
+
+$(TOP_OUT)/mld_top.lef: $(TOP_OUT)/mld_top_ss.lib
+	@test -s $@ || { echo "layout: the ss abstract run wrote no $@"; exit 1; }
+
+abstract-top: $(TOP_OUT)/mld_top.lef $(TOP_OUT)/mld_top_ss.lib $(TOP_OUT)/mld_top_ff.lib \
+  $(TOP_OUT)/mld_top_tt.lib
 
 # Placed design against the floorplan and scan targets
 check-floorplan-tile: $(TILE_OUT)/7_repair_timing.odb
