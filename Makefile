@@ -59,9 +59,10 @@ ci test:
 .PHONY: signoff
 SIGNOFF_OUT := $(BUILD)/signoff
 signoff:
-	$(MAKE) --no-print-directory gds-tile abstract-tile gds-top
+	$(MAKE) --no-print-directory gds-tile abstract-tile gds-top abstract-top
 	bash scripts/ci.sh \
 	  "feed-points=python3 scripts/feed_points.py $(BUILD)/flow/mld_top/final.def --check signoff/mld_top.toml" \
+	  "views=$(MAKE) --no-print-directory check-views" \
 	  "signoff-tile=signoff run signoff/mld_tile.toml --record --out $(SIGNOFF_OUT)/mld_tile" \
 	  "signoff-top=signoff run signoff/mld_top.toml --record --out $(SIGNOFF_OUT)/mld_top" \
 	  "ir-split=$(MAKE) --no-print-directory ir-split" \
@@ -71,6 +72,20 @@ signoff:
 	  "scan-shift-top=$(MAKE) --no-print-directory scan-shift-top" \
 	  "xcheck-tile=$(MAKE) --no-print-directory xcheck-tile" \
 	  "xcheck-top=$(MAKE) --no-print-directory xcheck-top"
+
+# Each level's LEF, DEF and Liberty views against each other
+# The top's AHB-Lite HREADYOUT and HRESP are tied (OKAY, no wait states), and
+# HADDR[1:0] and HTRANS[0] are unread, so these ports have no timing arc.
+.PHONY: check-views
+TOP_NO_ARC := ahb_hreadyout ahb_hresp ahb_haddr[0] ahb_haddr[1] ahb_htrans[0]
+check-views:
+	@mkdir -p $(BUILD)/views_check
+	python3 scripts/check_views.py --cell mld_tile --lef $(BUILD)/flow/mld_tile/mld_tile.lef \
+	  --def $(BUILD)/flow/mld_tile/final.def $(foreach corner,ss tt ff,--lib $(corner)=$(BUILD)/flow/mld_tile/mld_tile_$(corner).lib) \
+	  --out $(BUILD)/views_check/mld_tile.txt
+	python3 scripts/check_views.py --cell mld_top --lef $(BUILD)/flow/mld_top/mld_top.lef \
+	  --def $(BUILD)/flow/mld_top/final.def $(foreach corner,ss tt ff,--lib $(corner)=$(BUILD)/flow/mld_top/mld_top_$(corner).lib) \
+	  $(foreach port,$(TOP_NO_ARC),--no-arc '$(port)') --out $(BUILD)/views_check/mld_top.txt
 
 # IR drop of the two levels stacked, from the sign-off runs' tables
 .PHONY: ir-split
@@ -84,9 +99,9 @@ ir-split:
 .PHONY: views
 VIEWS := $(BUILD)/views
 TILE_VIEWS := final.gds final.v final.spef mld_tile.lef mld_tile_ss.lib mld_tile_tt.lib mld_tile_ff.lib
-TOP_VIEWS := final.gds final.v final.spef
+TOP_VIEWS := final.gds final.v final.spef mld_top.lef mld_top_ss.lib mld_top_tt.lib mld_top_ff.lib
 views:
-	$(MAKE) --no-print-directory gds-tile abstract-tile gds-top
+	$(MAKE) --no-print-directory gds-tile abstract-tile gds-top abstract-top check-views
 	@rm -rf $(VIEWS)
 	@mkdir -p $(VIEWS)/mld_tile $(VIEWS)/mld_top
 	@for file in $(TILE_VIEWS); do cp $(BUILD)/flow/mld_tile/$$file $(VIEWS)/mld_tile/ || exit 1; done
