@@ -108,5 +108,5 @@ views:
 	@for file in $(TOP_VIEWS); do cp $(BUILD)/flow/mld_top/$$file $(VIEWS)/mld_top/ || exit 1; done
 	@cp constraints/mld_tile_func.sdc constraints/mld_tile_shift.sdc $(VIEWS)/mld_tile/
 	@cp constraints/mld_top_func.sdc constraints/mld_top_shift.sdc $(VIEWS)/mld_top/
-	@cd $(VIEWS) && find . -type f | sort | xargs sha256sum > MANIFEST.sha256
+	@cd $(VIEWS) && find . -type f ! -name MANIFEST.sha256 | sort | xargs sha256sum > MANIFEST.sha256
 	@echo "views: $$(find $(VIEWS) -type f | wc -l) files in $(VIEWS)"

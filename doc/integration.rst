@@ -1,0 +1,205 @@
+=================================
+Butterfly-MLD integration notes
+=================================
+
+``mld_top`` is a hard macro of 669.222 x 191.430 um on ASAP7. It holds the eight tiles, the 24 SRAMs and the
+top's own logic, routed on M2 to M7, with its supply grid on M8 and M9. The chip places it as one block, joins
+its supply straps from above, delivers ``clk`` and ``hclk`` to two north-edge pins, and connects the west
+streams to channel estimation, the east stream to the LLR generator and the AHB-Lite slave to the bus. This
+note gives what the chip needs for that. The function is in the specification and the ports and registers in
+the interface description.
+
+Views
+=====
+
+``make views`` gathers the hand-off views of both levels from the routed databases into ``build/views``, with
+a SHA-256 manifest. ``make check-views`` holds each level's LEF to its routed DEF and to its Liberty views (the
+same pins and directions, an arc on every port except those listed below, and a clock to output that shrinks
+from SS to TT to FF).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``mld_top/final.gds``
+     - Layout of the top with the tiles' layout merged in. The SRAMs stand as empty cells of the kit's
+       abstract names (``fakeram_256x64``, ``fakeram_256x128``, ``fakeram7_64x28``), since the kit has no
+       layout for them. The chip's GDS merge must supply them.
+   * - ``mld_top/mld_top.lef``
+     - Abstract: pins, M9 supply straps, and obstructions over the whole outline on M1 to M9.
+   * - ``mld_top/mld_top_{ss,tt,ff}.lib``
+     - Timing model of the top at each corner, each written in a session with that corner alone.
+   * - ``mld_top/final.v``, ``final.spef``
+     - Routed netlist and its parasitics, the tiles as instances of ``mld_tile``.
+   * - ``mld_top/mld_top_{func,shift}.sdc``
+     - The top's constraints by mode.
+   * - ``mld_tile/...``
+     - The same for the tile (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC), for flat timing of the
+       whole block.
+
+The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C). Setup is signed off at SS and hold
+at FF, with extracted parasitics and 5% OCV. The models were written with the derate set back to 1.0, so the
+chip applies its own OCV to them as to its own cells. The SRAMs' views are typical-only, so they carry 10%
+derates of their own inside the model, and every figure that involves an SRAM is an estimate.
+
+The model leaves out the top SDC's exceptions that use ``-through`` (the ``scan_en`` paths between the two
+clocks), so it checks ``scan_en`` against both clocks, which is tighter than the block itself.
+
+Placement and pins
+==================
+
+The block's long axis runs west to east, with channel estimation to the west and the LLR generator to the
+east, as the streams' pins face them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 52 22
+
+   * - Edge
+     - Layer
+     - Ports
+     - Count
+   * - West
+     - M4
+     - ``r_*``, ``z_*``
+     - 260
+   * - East
+     - M4
+     - ``out_*``
+     - 105
+   * - North
+     - M3 and M5
+     - ``clk``, ``rst_n``, ``hclk``, ``hresetn``, ``ahb_*``, ``scan_*``
+     - 159
+   * - South
+     - none
+     -
+     -
+
+The abstract blocks M1 to M9 over the whole outline, so the chip routes no signal across the block.
+
+Power
+=====
+
+One VDD and one VSS. The supply pins are the block's M9 straps, 1.6 um wide, one of each net every 10 um
+across the whole width (66 VDD, 67 VSS), running the full height. The chip's grid or bumps must land on them
+from above, through V9. The block's static IR drop was signed off with the supply entering every 50 um along each M9 strap, which is
+how the chip's grid above the block is modelled. A coarser connection will drop more.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 20 34
+
+   * - Figure
+     - Value
+     - Source
+   * - Static IR drop, worst, top from its feed points
+     - 1.77% VDD, 1.52% VSS
+     - top sign-off run
+   * - Stacked at a tile, top to the tile pins plus the tile's own
+     - 1.07% VDD, 0.99% VSS
+     - ``make ir-split``
+   * - Power on the sustained workload, TT
+     - 251.7 mW
+     - top sign-off run
+   * - of which the eight tiles
+     - 138.5 mW (17.3 mW each)
+     - tile sign-off run
+   * - of which the SRAMs
+     - 105.2 mW, an estimate
+     - Liberty's 74.9 mW and the specification's 30.3 mW
+   * - of which the top's own logic
+     - 8.1 mW
+     - top sign-off run
+
+Every figure is from the ``make signoff`` run from a clean checkout of commit ``09f7fbd`` (the run record
+"First make signoff from a clean checkout"). The allowance is 3% on each rail, 2% of it for the top and 1% for
+the tile. The sign-off power analysis adds the specification's SRAM estimates to the kit's Liberty power of
+each SRAM, so the SRAM share, and the IR drop near the path SRAMs, are pessimistic.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 30 40
+
+   * - Clock
+     - Period
+     - Insertion, pin to registers (mean at SS / TT / FF)
+     - Note
+   * - ``clk``
+     - 909 ps
+     - 580 / 426 / 338 ps
+     - skew 36 ps at SS
+   * - ``hclk``
+     - 2.5 ns
+     - 289 / 213 / 169 ps
+     - asynchronous to ``clk``
+
+The chip's clock tree should treat each clock pin as a sink with the insertion delay in the table, so that the
+block's registers are clocked with the chip's. The port budgets in the interface description count from that
+mean register arrival, and the timing models already contain the insertion. In scan shift both clocks run at
+100 MHz.
+
+Resets
+======
+
+``rst_n`` is asynchronous, active low, and must be low for at least 8 ``clk`` cycles. It enters a synchronizer
+only, so it needs no hold relation to ``clk``, but it must reach the synchronizer within one ``clk`` period of
+the port. ``hresetn`` is the AHB-Lite bus reset, synchronous to ``hclk`` and timed like the other bus inputs,
+at least 4 ``hclk`` cycles long.
+
+At power-up both resets must be applied. R and z may already be offered while ``rst_n`` is low, and no vector
+leaves before a threshold set has crossed after ``hresetn`` ends. After a core reset both stream sources must
+restart from beat 0 of row 0 and vector 0.
+
+Ports without timing
+====================
+
+The AHB-Lite outputs ``ahb_hreadyout`` (1, no wait states) and ``ahb_hresp`` (0, OKAY) are tied, and
+``ahb_haddr[1:0]`` and ``ahb_htrans[0]`` are not read, since every register is a word and a sequential
+transfer is served as a non-sequential one. These five ports have no arc in the model.
+
+Test
+====
+
+Scan is full, with 36 mux-D chains on ``scan_in[35:0]`` and ``scan_out[35:0]`` and one ``scan_en`` for both
+clocks. The chip's test mode holds ``scan_en`` high for shift and low for capture and functional operation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 50
+
+   * - Chains
+     - Clock
+     - Length
+     - Note
+   * - 0 to 31, four a tile
+     - ``clk``
+     - 1,933 or 1,934
+     - tile k on chains 4k to 4k+3
+   * - 32 to 34
+     - ``clk``
+     - 870 or 871
+     - the top's ``clk`` flops
+   * - 35
+     - ``hclk``
+     - 780
+     - the top's ``hclk`` flops
+
+The scan flip-flops have only an inverted output, so a chain's output may be the complement of what was
+shifted in. ``make scan-shift-tile`` and ``make scan-shift-top`` shift a pattern through every chain of each
+level's netlist and print each chain's length and whether it inverts (chains 33 and 34 do, 32 and 35 do not).
+A load takes 1,934 shift cycles, about 19.3 us at 100 MHz. The SRAMs are on no chain, and the block has no
+memory built-in self-test.
+
+Sign-off status
+===============
+
+Both levels pass the project's sign-off (SIGNOFF PASS), most recently in one ``make signoff`` from a clean
+checkout of commit ``09f7fbd``, with setup slack +18.8 ps (tile) and +21.5 ps (top) at SS and hold slack
++6.0 ps at FF at both levels. The top was also timed flat, with the tiles' own netlists and parasitics, in both
+modes at SS and FF. What remains open is listed in the README.

@@ -12,8 +12,10 @@ count.
 ![Routed top level: R and z SRAMs at the west end, path SRAM pairs above the eight tiles, traceback and output at the east end](doc/images/mld_top_routed.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
-in [doc/interface.rst](doc/interface.rst), and the review of the plan with the
-test that covers each fault is in [doc/design_review.rst](doc/design_review.rst).
+in [doc/interface.rst](doc/interface.rst), the review of the plan with the
+test that covers each fault is in [doc/design_review.rst](doc/design_review.rst),
+and what the chip needs to place, supply, clock and test the block is in
+[doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
@@ -51,7 +53,7 @@ full RTL of both levels with M set from the first synthesis and frozen at
 commit 01beb5c, both testbenches (sign-off's design, bench, coverage and
 mutant checks pass at both levels), constraints for the functional and scan
 shift modes, synthesis, scan chains, placement, clock trees, routing and GDS
-of both levels, the tile's hand-off views, and both levels' whole sign-off
+of both levels, the hand-off views of both levels, and both levels' whole sign-off
 runs (SIGNOFF PASS, figures in runs/signoff.csv). The top's static IR drop is
 judged from feed points every 50 um along each M9 strap, as the plan models
 the chip's grid (runs/signoff-top-second.rst). The project's own checks run:
@@ -107,7 +109,8 @@ Other targets:
 | `make eqcheck-tile`, `make eqcheck-tile-placed` | equivalence of the tile netlists with the RTL |
 | `make check-floorplan-tile`, `make check-floorplan-top` | the placed design against the floorplan and scan targets |
 | `make early-tile`, `make early-top` | sign-off's early checks |
-| `make views` | hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) in build/views/ |
+| `make abstract-top` | the top's LEF and Liberty at SS, TT and FF in build/flow/mld_top/ |
+| `make views` | hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) in build/views/, checked by `make check-views` |
 | `make doc-pictures` | the layout pictures in doc/images/ |
 | `make flat-timing` | the top timed flat with its tiles' routed netlists, both modes, SS and FF |
 | `make clock-report` | clock insertion delay and skew by level and between tiles |
