@@ -134,4 +134,4 @@ empty.
 | scripts/ | own checks and pictures |
 | designs/, signoff/ | design descriptions and sign-off configurations with the locked limits |
 | runs/ | table of runs and a record of each run that decided something |
-| doc/ | specification, interface and design review |
+| doc/ | specification, interface, design review and integration notes |
