@@ -20,6 +20,7 @@ $(BUILD)/sums/%.sum: FORCE
 -include flow/flow.mk
 -include scripts/flat.mk
 -include scripts/clock.mk
+-include scripts/model.mk
 
 # Early sign-off of each level: constraints and taps before routing
 # The tile is judged on its first placed DEF, the top on its synthesized
