@@ -30,7 +30,7 @@ Run                            Commit  Stage      WNS (ps)  TNS (ns)  Hold   Ove
 `flat-timing-shift`_ shift     c2c5b2c flat       +40.4     0.00      +6.3   -        -     -        -
 `clock-tree-first`_ both       00998d0 clocks     -         -         -      -        -     -        -
 `signoff-clean-first`_ both    09f7fbd sign-off   +18.8     0.00      +6.0   -        0     -        -
-`model-compare-first`_ both    09c7d08 models     -         -         -      -        -     -        -
+`model-compare-first`_ both    b958d01 models     -         -         -      -        -     -        -
 ============================== ======= ========== ========= ========= ====== ======== ===== ======== ========
 
 .. _synth-first: synth-first.rst

@@ -44,8 +44,7 @@ ideal clock the timer subtracts the model's ``min_clock_tree_path`` and
 ``max_clock_tree_path`` from every arc, and the first trial had the tile's
 outputs 140 ps early at FF.
 
-The run used commit ``09c7d08`` with the check's scripts as committed beside
-this record. The routed files were those of the clock tree report
+The run used commit ``b958d01``. The routed files were those of the clock tree report
 (``build/flow/mld_tile/final.v`` and ``.spef`` of 07:11, the top's of 14:00),
 with the tile models of 07:12 and the top models of 18:31.
 
