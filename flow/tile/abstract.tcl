@@ -27,9 +27,9 @@ write_spef $results_dir/abstract_$corner.spef
 read_spef $results_dir/abstract_$corner.spef
 load_constraints_after_tree $results_dir/abstract_$corner.sdc
 
-# The top derates the model as it derates its own cells
-set_timing_derate -late 1.0
-set_timing_derate -early 1.0
+# The SDC's derates stay on. The model's setup and hold checks then hold the
+# on-chip variation of the clock insertion and the paths inside, which a parent
+# cannot add, while its delay arcs come out underated and take the parent's.
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $results_dir/${design}_$corner.lib
 if {$corner eq [lindex $corners 0]} {
