@@ -64,6 +64,7 @@ signoff:
 	bash scripts/ci.sh \
 	  "feed-points=python3 scripts/feed_points.py $(BUILD)/flow/mld_top/final.def --check signoff/mld_top.toml" \
 	  "views=$(MAKE) --no-print-directory check-views" \
+	  "models=$(MAKE) --no-print-directory check-model" \
 	  "signoff-tile=signoff run signoff/mld_tile.toml --record --out $(SIGNOFF_OUT)/mld_tile" \
 	  "signoff-top=signoff run signoff/mld_top.toml --record --out $(SIGNOFF_OUT)/mld_top" \
 	  "ir-split=$(MAKE) --no-print-directory ir-split" \
