@@ -40,12 +40,18 @@ from SS to TT to FF).
        whole block.
 
 The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C). Setup is signed off at SS and hold
-at FF, with extracted parasitics and 5% OCV. The models were written with the derate set back to 1.0, so the
-chip applies its own OCV to them as to its own cells. The SRAMs' views are typical-only, so they carry 10%
-derates of their own inside the model, and every figure that involves an SRAM is an estimate.
+at FF, with extracted parasitics and 5% OCV. The models were written with that OCV on. Their setup and hold
+checks then hold the variation of the clock insertion and the paths inside, while their delay arcs are
+underated, so the chip derates the model's cell as it derates its own cells (5%, early and late). Timed that
+way, every port of both models is within 0.3 ps of the routed level or pessimistic, at SS and FF
+(``make check-model``). The SRAMs' views are typical-only, so they carry 10% derates of their own inside the
+model, and every figure that involves an SRAM is an estimate.
 
 The model leaves out the top SDC's exceptions that use ``-through`` (the ``scan_en`` paths between the two
-clocks), so it checks ``scan_en`` against both clocks, which is tighter than the block itself.
+clocks), so it checks ``scan_en`` against both clocks, which is tighter than the block itself. It cannot hold
+the maximum delay of ``rst_n`` either, which counts without clock latency, and reads that port about 500 ps
+better than it is at SS. The chip must therefore constrain ``rst_n`` as the resets below say, and not take
+its timing from the model.
 
 Placement and pins
 ==================
@@ -149,7 +155,8 @@ Resets
 
 ``rst_n`` is asynchronous, active low, and must be low for at least 8 ``clk`` cycles. It enters a synchronizer
 only, so it needs no hold relation to ``clk``, but it must reach the synchronizer within one ``clk`` period of
-the port. ``hresetn`` is the AHB-Lite bus reset, synchronous to ``hclk`` and timed like the other bus inputs,
+the port. The chip's share is the interface description's input delay of a quarter period (227 ps), with
+which the routed top has +91.6 ps of slack on that path at SS (the model comparison's routed session). ``hresetn`` is the AHB-Lite bus reset, synchronous to ``hclk`` and timed like the other bus inputs,
 at least 4 ``hclk`` cycles long.
 
 At power-up both resets must be applied. R and z may already be offered while ``rst_n`` is low, and no vector

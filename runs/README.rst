@@ -31,6 +31,7 @@ Run                            Commit  Stage      WNS (ps)  TNS (ns)  Hold   Ove
 `clock-tree-first`_ both       00998d0 clocks     -         -         -      -        -     -        -
 `signoff-clean-first`_ both    09f7fbd sign-off   +18.8     0.00      +6.0   -        0     -        -
 `model-compare-first`_ both    b958d01 models     -         -         -      -        -     -        -
+`model-compare-second`_ both   a957361 models     -         -         -      -        -     -        -
 ============================== ======= ========== ========= ========= ====== ======== ===== ======== ========
 
 .. _synth-first: synth-first.rst
@@ -42,3 +43,4 @@ Run                            Commit  Stage      WNS (ps)  TNS (ns)  Hold   Ove
 .. _clock-tree-first: clock-tree-first.rst
 .. _signoff-clean-first: signoff-clean-first.rst
 .. _model-compare-first: model-compare-first.rst
+.. _model-compare-second: model-compare-second.rst
