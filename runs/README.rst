@@ -32,6 +32,7 @@ Run                            Commit  Stage      WNS (ps)  TNS (ns)  Hold   Ove
 `signoff-clean-first`_ both    09f7fbd sign-off   +18.8     0.00      +6.0   -        0     -        -
 `model-compare-first`_ both    b958d01 models     -         -         -      -        -     -        -
 `model-compare-second`_ both   a957361 models     -         -         -      -        -     -        -
+`flat-timing-third`_ func      a957361 flat       +16.7     0.00      +5.8   -        -     -        -
 ============================== ======= ========== ========= ========= ====== ======== ===== ======== ========
 
 .. _synth-first: synth-first.rst
@@ -44,3 +45,4 @@ Run                            Commit  Stage      WNS (ps)  TNS (ns)  Hold   Ove
 .. _signoff-clean-first: signoff-clean-first.rst
 .. _model-compare-first: model-compare-first.rst
 .. _model-compare-second: model-compare-second.rst
+.. _flat-timing-third: flat-timing-third.rst
