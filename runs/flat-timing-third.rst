@@ -44,3 +44,25 @@ with ``scan_en`` free (worst SI hold +16.6 ps at SS, +5.8 ps at FF).
 Not covered: the earlier records give only the functional mode's setup at SS
 and hold at FF, and the shift mode's figures, so the other "before" cells are
 empty. TT was not run.
+
+Clock report on the same top
+----------------------------
+
+``make clock-report`` was run again on this top and these flat timing
+results (``CLOCK REPORT PASS``). Arrivals in ps, SS, against the run of
+clock-tree-first:
+
+=============================== ============ ============
+Figure                          Before       Now
+=============================== ============ ============
+Top clk, registers, mean        606.8        579.1
+Top clk, registers, skew        35.8         28.6
+Top clk, tile clk pins, spread  20.1         15.2
+Spread of the tiles' flat means 20.4         16.9
+Top hclk, flops, mean           304.9        358.0
+Top hclk, flops, skew           8.1          11.3
+=============================== ============ ============
+
+At FF the tiles' flat means spread over 16.0 ps and the top's ``clk``
+registers over 28.3 ps. The tile's own tree is unchanged (17.6 ps of skew over
+307.3 ps of mean insertion at SS).
