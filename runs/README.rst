@@ -33,6 +33,7 @@ Run                            Commit  Stage      WNS (ps)  TNS (ns)  Hold   Ove
 `model-compare-first`_ both    b958d01 models     -         -         -      -        -     -        -
 `model-compare-second`_ both   a957361 models     -         -         -      -        -     -        -
 `flat-timing-third`_ func      a957361 flat       +16.7     0.00      +5.8   -        -     -        -
+`signoff-clean-second`_ both   2c2456f sign-off   +18.8     0.00      +5.5   -        0     -        -
 ============================== ======= ========== ========= ========= ====== ======== ===== ======== ========
 
 .. _synth-first: synth-first.rst
@@ -46,3 +47,4 @@ Run                            Commit  Stage      WNS (ps)  TNS (ns)  Hold   Ove
 .. _model-compare-first: model-compare-first.rst
 .. _model-compare-second: model-compare-second.rst
 .. _flat-timing-third: flat-timing-third.rst
+.. _signoff-clean-second: signoff-clean-second.rst
