@@ -108,7 +108,7 @@ how the chip's grid above the block is modelled. A coarser connection will drop 
      - 1.07% VDD, 0.99% VSS
      - ``make ir-split``
    * - Power on the sustained workload, TT
-     - 251.7 mW
+     - 250.9 mW
      - top sign-off run
    * - of which the eight tiles
      - 138.5 mW (17.3 mW each)
@@ -117,11 +117,11 @@ how the chip's grid above the block is modelled. A coarser connection will drop 
      - 105.2 mW, an estimate
      - Liberty's 74.9 mW and the specification's 30.3 mW
    * - of which the top's own logic
-     - 8.1 mW
+     - 7.3 mW
      - top sign-off run
 
-Every figure is from the ``make signoff`` run from a clean checkout of commit ``09f7fbd`` (the run record
-"First make signoff from a clean checkout"). The allowance is 3% on each rail, 2% of it for the top and 1% for
+Every figure is from the ``make signoff`` run from a clean checkout of commit ``2c2456f`` (the run record
+"Second make signoff from a clean checkout"). The allowance is 3% on each rail, 2% of it for the top and 1% for
 the tile. The sign-off power analysis adds the specification's SRAM estimates to the kit's Liberty power of
 each SRAM, so the SRAM share, and the IR drop near the path SRAMs, are pessimistic.
 
@@ -138,11 +138,11 @@ Clocks
      - Note
    * - ``clk``
      - 909 ps
-     - 580 / 426 / 338 ps
-     - skew 36 ps at SS
+     - 548 / 400 / 314 ps
+     - skew 33 ps at SS
    * - ``hclk``
      - 2.5 ns
-     - 289 / 213 / 169 ps
+     - 337 / 247 / 195 ps
      - asynchronous to ``clk``
 
 The chip's clock tree should treat each clock pin as a sink with the insertion delay in the table, so that the
@@ -207,6 +207,7 @@ Sign-off status
 ===============
 
 Both levels pass the project's sign-off (SIGNOFF PASS), most recently in one ``make signoff`` from a clean
-checkout of commit ``09f7fbd``, with setup slack +18.8 ps (tile) and +21.5 ps (top) at SS and hold slack
-+6.0 ps at FF at both levels. The top was also timed flat, with the tiles' own netlists and parasitics, in both
-modes at SS and FF. What remains open is listed in the README.
+checkout of commit ``2c2456f``, with setup slack +18.8 ps (tile) and +19.2 ps (top) at SS and hold slack
++6.0 ps (tile) and +5.5 ps (top) at FF. The top was also timed flat, with the tiles' own netlists and
+parasitics, in both modes at SS and FF (setup +16.7 ps, hold +5.8 ps in the functional mode). What remains
+open is listed in the README.

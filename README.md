@@ -19,17 +19,20 @@ and what the chip needs to place, supply, clock and test the block is in
 
 ## Targets and results
 
-Both levels sign off (SIGNOFF PASS): the tile at commit 078c99e and the top,
-with its eight tiles, at commit a0fd7e3, and both again in one `make signoff`
-from a clean checkout of commit 09f7fbd with the same figures. Every figure names the run that made
+Both levels sign off (SIGNOFF PASS), most recently together in one
+`make signoff` from a clean checkout of commit 2c2456f, whose checks of the
+hand-off views and timing models also pass (runs/signoff-clean-second.rst).
+The tile's figures there equal those of its first whole run at commit 078c99e.
+The top was laid out again at commit a957361 on tile views whose checks now
+hold the tile's on-chip variation. Every figure names the run that made
 it; the run records are in runs/, and runs/README.rst has the table of runs
 with their commits. The figures below are from commit 078c99e unless a row
 says otherwise. The RTL is frozen at commit 01beb5c.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 909 ps, 27 ps uncertainty, 5% OCV | tile +18.8 ps setup (sign-off); top +21.5 ps (sign-off, a0fd7e3); +18.7 ps flat across both levels | runs/route-first.rst, signoff-top-second.rst, flat-timing-first.rst |
-| Hold at FF | 8 ps uncertainty | tile +6.0 ps (sign-off); top +6.0 ps (sign-off, a0fd7e3); +6.3 ps flat | runs/route-first.rst, signoff-top-second.rst, flat-timing-first.rst |
+| Core clock at SS, 0.63 V, 100 C | 909 ps, 27 ps uncertainty, 5% OCV | tile +18.8 ps setup (sign-off); top +19.2 ps (sign-off, 2c2456f); +16.7 ps flat across both levels (a957361) | runs/route-first.rst, signoff-clean-second.rst, flat-timing-third.rst |
+| Hold at FF | 8 ps uncertainty | tile +6.0 ps (sign-off); top +5.5 ps (sign-off, 2c2456f); +5.8 ps flat (a957361) | runs/route-first.rst, signoff-clean-second.rst, flat-timing-third.rst |
 | Tile latency | at most 17 cycles | 10 cycles | tile bench, workload run |
 | z acceptance to first output beat | at most 150 cycles | 91 cycles | top bench, workload run |
 | Throughput | 180 M vectors/s | 366.7 M vectors/s (one vector every three cycles) | top bench, workload run |
@@ -39,9 +42,10 @@ says otherwise. The RTL is frozen at commit 01beb5c.
 | Channels between tiles | at most 12 um | 10.8 um | runs/place-first.rst |
 | SLVT share | at most 35% of cells | tile 11.1%, top 4.4% (placed) | runs/place-first.rst |
 | Register file region | contiguous, at most 30% of the tile | one band of 14.7% of the core; read paths +44.2 ps at SS | runs/place-first.rst, route-first.rst |
-| Static IR drop | 3% per rail: 1% tile, 2% top | tile 0.34% (sign-off); top 1.77% VDD, 1.52% VSS from feed points every 50 um (sign-off, a0fd7e3); stacked at a tile 1.07% VDD, 0.99% VSS (`make ir-split`) | runs/signoff-top-second.rst |
+| Static IR drop | 3% per rail: 1% tile, 2% top | tile 0.34% (sign-off); top 1.77% VDD, 1.52% VSS from feed points every 50 um (sign-off, 2c2456f); stacked at a tile 1.07% VDD, 0.99% VSS (`make ir-split`) | runs/signoff-top-second.rst, signoff-clean-second.rst |
 | Coverage | 90% of lines and branches | 100% at both levels | sign-off coverage check |
 | Mutants caught | 26 of 30, and 14 of 20 in control | tile 29 of 30 and 20 of 20; top 28 of 30 and 19 of 20 (commit d694e99) | runs/mutants-first.rst |
+| Hand-off timing models | (none given) | every port within 0.3 ps of its routed level or pessimistic, SS and FF, both levels (`make check-model`, a957361) | runs/model-compare-second.rst |
 
 SRAM timing and power rest on the kit's typical-only views, so every figure
 that involves the SRAMs is an estimate.
@@ -62,12 +66,15 @@ four-state reset check of both levels, flat timing in both modes at SS and FF
 (runs/flat-timing-shift.rst), the clock report (runs/clock-tree-first.rst) and
 the IR split of the two levels.
 
-`make signoff` has run end to end from a clean checkout of commit 09f7fbd in
-61 minutes: every step passed, both levels SIGNOFF PASS, the recorded figures
-came out unchanged, and the GDS, netlists and tile views were bit for bit the
-same as the working build's (runs/signoff-clean-first.rst).
+`make signoff` has run end to end from a clean checkout twice: on commit
+09f7fbd in 61 minutes, with the recorded figures unchanged and the GDS,
+netlists and views bit for bit the same as the working build's
+(runs/signoff-clean-first.rst), and on commit 2c2456f with the view and model
+checks added, every step passing (runs/signoff-clean-second.rst).
 
-Open: the top's mutant
+Open: the top's timing model cannot hold the maximum delay of `rst_n`, which
+counts without clock latency, so the chip must constrain that port as the
+integration notes say. The top's mutant
 survivors 6 and 8 are unreachable by reasoning and 108 is equivalent, none of
 them proven. Items that fail stand in [signoff/pending](signoff/pending); two
 of its rows record that the locked planned cell counts are twice the
@@ -113,6 +120,7 @@ Other targets:
 | `make views` | hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) in build/views/, checked by `make check-views` |
 | `make doc-pictures` | the layout pictures in doc/images/ |
 | `make flat-timing` | the top timed flat with its tiles' routed netlists, both modes, SS and FF |
+| `make check-model` | each level's Liberty model timed port by port against the routed level, SS and FF |
 | `make clock-report` | clock insertion delay and skew by level and between tiles |
 | `make ir-split` | the two levels' IR drops stacked, from their sign-off runs |
 
