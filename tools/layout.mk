@@ -1,7 +1,7 @@
 # Layout (laypnr) from the netlists to routed databases and GDS, both levels' abstracts and pictures
 
 .PHONY: place-tile place-top route-tile route-top gds-tile gds-top abstract-tile abstract-top pictures check-floorplan-tile \
-  check-floorplan-top ci-flow eqcheck-tile-placed
+  check-floorplan-top ci-flow equiv-tile-placed
 
 LAYPNR ?= laypnr
 OPENROAD ?= openroad
@@ -105,8 +105,8 @@ $(TILE_OUT)/4_place_scan.v $(TILE_OUT)/4_place_scan.def: $(TILE_OUT)/4_place_sca
 ci-flow: $(TILE_OUT)/checks.txt
 
 # The first placed netlist, with its scan chains, against the RTL
-eqcheck-tile-placed: $(TILE_OUT)/4_place_scan.v
-	$(MAKE) --no-print-directory eqcheck-tile EQCHECK_TILE_NETLIST=$(TILE_OUT)/4_place_scan.v \
+equiv-tile-placed: $(TILE_OUT)/4_place_scan.v
+	$(MAKE) --no-print-directory equiv-tile EQCHECK_TILE_NETLIST=$(TILE_OUT)/4_place_scan.v \
 	  EQCHECK_TILE_JOB=tools/eqcheck/mld_tile_scan.yaml EQCHECK_TILE_REMOVE=scan_out \
 	  EQCHECK_TILE_STAGES=$(BUILD)/synth/mld_tile/stages
 

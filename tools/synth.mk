@@ -1,6 +1,6 @@
 # Synthesis (gatesyn) and equivalence (eqcheck) of the tile and the top
 
-.PHONY: synth-tile synth-top eqcheck-tile
+.PHONY: synth-tile synth-top equiv-tile
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 TILE_RTL := $(call design_files,designs/mld_tile.json)
@@ -71,7 +71,7 @@ comma := ,
 space := $(subst ,, )
 LIBERTY_LIST := $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(SS_LIBS),'$(lib)')))
 
-eqcheck-tile: $(EQCHECK_TILE_NETLIST) $(EQCHECK_TILE_JOB) $(TILE_RTL)
+equiv-tile: $(EQCHECK_TILE_NETLIST) $(EQCHECK_TILE_JOB) $(TILE_RTL)
 	@rm -rf $(BUILD)/eqcheck/mld_tile
 	@mkdir -p $(BUILD)/eqcheck/mld_tile/in
 	@work=$$(realpath $(BUILD)/eqcheck/mld_tile); \
@@ -81,7 +81,7 @@ eqcheck-tile: $(EQCHECK_TILE_NETLIST) $(EQCHECK_TILE_JOB) $(TILE_RTL)
 	  || { tail -20 $$work/ref.log; exit 1; }; \
 	if grep -qE '^(x|undriven|full_case|parallel_case|z|latch|stop) ' $$work/in/ref.findings; then \
 	  grep -E '^(x|undriven|full_case|parallel_case|z|latch|stop) ' $$work/in/ref.findings; \
-	  echo "eqcheck-tile: the reference has findings that the job does not cover"; exit 1; fi; \
+	  echo "equiv-tile: the reference has findings that the job does not cover"; exit 1; fi; \
 	$(if $(EQCHECK_TILE_REMOVE),python3 tools/eqcheck/drop_outputs.py $(EQCHECK_TILE_NETLIST) mld_tile $(EQCHECK_TILE_REMOVE) > $$work/in/netlist.v,cp $(EQCHECK_TILE_NETLIST) $$work/in/netlist.v); \
 	cp -r $(EQCHECK_TILE_STAGES) $$work/in/stages; \
 	sed -e "s|@LIBERTY@|$(LIBERTY_LIST)|" -e "s|@THREADS@|$(THREADS)|" $(EQCHECK_TILE_JOB) > $$work/job.yaml; \
@@ -89,4 +89,4 @@ eqcheck-tile: $(EQCHECK_TILE_NETLIST) $(EQCHECK_TILE_JOB) $(TILE_RTL)
 	status=0; eqcheck --config job.yaml > eqcheck.log 2>&1 || status=$$?; \
 	echo "runtime_s $$(( $$(date +%s) - start ))"; \
 	grep -E 'Verdict' eqcheck.log; \
-	test $$status -eq 0 || { echo "eqcheck-tile: no proof (exit $$status), see $$work/eqcheck.log"; exit 1; }
+	test $$status -eq 0 || { echo "equiv-tile: no proof (exit $$status), see $$work/eqcheck.log"; exit 1; }
