@@ -46,7 +46,7 @@ ci test:
 	  "signoff-function-tile=signoff run signoff/mld_tile.toml --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF_OUT)/mld_tile" \
 	  "signoff-function-top=signoff run signoff/mld_top.toml --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF_OUT)/mld_top" \
 	  "flow-tile=$(MAKE) --no-print-directory ci-flow" \
-	  "equivalence-tile=$(MAKE) --no-print-directory eqcheck-tile-placed" \
+	  "equivalence-tile=$(MAKE) --no-print-directory equiv-tile-placed" \
 	  "floorplan-tile=$(MAKE) --no-print-directory check-floorplan-tile" \
 	  "early-tile=$(MAKE) --no-print-directory early-tile" \
 	  "early-top=$(MAKE) --no-print-directory synth-top early-top" \

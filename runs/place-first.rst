@@ -121,7 +121,7 @@ unconstrained), a database with two overlapping macros and one outside the
 core, and one with a flip-flop's VDD pin cut (7 pins unconnected with the
 macros' own).
 
-``make eqcheck-tile-placed`` proved the first placed netlist, with its chains,
+``make equiv-tile-placed`` proved the first placed netlist, with its chains,
 equal to the RTL in 22 s. A copy of the M = 8 netlist with one AND gate made
 an OR gave NOT-EQUIVALENT and a failing target. ``make check-floorplan-tile`` and
 ``-top`` passed, once the chain trace of ``scripts/check_floorplan.py`` also

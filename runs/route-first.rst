@@ -134,7 +134,7 @@ constraint audit at SS. Its ``drc`` ran on 36 of the die's 102 windows, and
 17,269 markers in 11 rules that stock blocks also break were not judged.
 The ``rtl`` proof left 855 of 23,932 compare points on 20,000 random cycles.
 
-``make eqcheck-tile`` with the scan job proved the routed netlist
+``make equiv-tile`` with the scan job proved the routed netlist
 (``final.v``) equal to the RTL in 24 s, with ``scan_en`` held at 0.
 
 A third run with ``--record`` wrote these figures to ``runs/signoff.csv``

@@ -113,7 +113,7 @@ Other targets:
 | `make scan-shift-tile`, `make scan-shift-top` | every scan chain traced and shifted in the simulator |
 | `make xcheck-tile`, `make xcheck-top` | control outputs known after the minimum reset, from an all-X start |
 | `make sim-tile`, `make sim-top` | every bench run in the simulator and in Verilator |
-| `make eqcheck-tile`, `make eqcheck-tile-placed` | equivalence of the tile netlists with the RTL |
+| `make equiv-tile`, `make equiv-tile-placed` | equivalence of the tile netlists with the RTL |
 | `make check-floorplan-tile`, `make check-floorplan-top` | the placed design against the floorplan and scan targets |
 | `make early-tile`, `make early-top` | sign-off's early checks |
 | `make abstract-top` | the top's LEF and Liberty at SS, TT and FF in build/flow/mld_top/ |
