@@ -26,3 +26,8 @@ uncertainty_ns = [0.008, 0.027]
 [[goal]]
 figure = "bench_latency_cycles"
 max = 17
+
+# outline at RTL freeze: 59.562 x 163.080 um, from 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 9714

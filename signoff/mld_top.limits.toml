@@ -77,3 +77,8 @@ max = 150
 [[goal]]
 figure = "bench_vectors_per_us"
 min = 180
+
+# outline at RTL freeze: 669.222 x 191.430 um (3.50:1), eight tiles in one row
+[[goal]]
+figure = "die_area_um2"
+max = 128110
