@@ -37,14 +37,18 @@ early-top: $(EARLY_TOP_INPUT) abstract-tile
 	signoff run signoff/mld_top.toml --early $(EARLY_TOP_INPUT)
 
 # Continuous integration: the README's test command
-# Each step runs in order and scripts/ci.sh prints one closing count.
+# The two levels' function checks read only the RTL and the benches, so they
+# run in the background, each with its own cores and folder, beside the
+# steps that build. scripts/ci.sh prints one closing count.
 .PHONY: ci test
 CI_SIGNOFF_OUT := $(BUILD)/signoff-ci
+CI_TOP_CORES ?= 7
+CI_TILE_CORES ?= 3
 ci test:
 	bash scripts/ci.sh \
+	  "&signoff-function-top=signoff run signoff/mld_top.toml -j $(CI_TOP_CORES) --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF_OUT)/mld_top" \
+	  "&signoff-function-tile=signoff run signoff/mld_tile.toml -j $(CI_TILE_CORES) --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF_OUT)/mld_tile" \
 	  "model=python3 -m pytest -q tests/test_model.py" \
-	  "signoff-function-tile=signoff run signoff/mld_tile.toml --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF_OUT)/mld_tile" \
-	  "signoff-function-top=signoff run signoff/mld_top.toml --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF_OUT)/mld_top" \
 	  "flow-tile=$(MAKE) --no-print-directory ci-flow" \
 	  "equivalence-tile=$(MAKE) --no-print-directory equiv-tile-placed" \
 	  "floorplan-tile=$(MAKE) --no-print-directory check-floorplan-tile" \
@@ -57,16 +61,21 @@ ci test:
 # Sign-off of every level, from the sources to GDS
 # The tile runs first, since the top's levels check reads the tile's report.
 # A failing step does not stop the others; the target fails if any failed.
-.PHONY: signoff
+# make signoff applies the release bars and judges the figures against
+# runs/signoff.csv. make record runs the same steps and writes this run's
+# figures there instead, after a change that is meant to move them.
+.PHONY: signoff record
 SIGNOFF_OUT := $(BUILD)/signoff
-signoff:
+SIGNOFF_FLAGS := --release
+record: SIGNOFF_FLAGS := --record
+signoff record:
 	$(MAKE) --no-print-directory gds-tile abstract-tile gds-top abstract-top
 	bash scripts/ci.sh \
 	  "feed-points=python3 scripts/feed_points.py $(BUILD)/flow/mld_top/final.def --check signoff/mld_top.toml" \
 	  "views=$(MAKE) --no-print-directory check-views" \
 	  "models=$(MAKE) --no-print-directory check-model" \
-	  "signoff-tile=signoff run signoff/mld_tile.toml --record --out $(SIGNOFF_OUT)/mld_tile" \
-	  "signoff-top=signoff run signoff/mld_top.toml --record --out $(SIGNOFF_OUT)/mld_top" \
+	  "signoff-tile=signoff run signoff/mld_tile.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mld_tile" \
+	  "signoff-top=signoff run signoff/mld_top.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mld_top" \
 	  "ir-split=$(MAKE) --no-print-directory ir-split" \
 	  "floorplan-tile=$(MAKE) --no-print-directory check-floorplan-tile" \
 	  "floorplan-top=$(MAKE) --no-print-directory check-floorplan-top" \
