@@ -60,6 +60,14 @@ $(SYNTH)/trial-m%/mld_pkg.sv: rtl/mld_pkg.sv
 synth-trial-m%: $(SYNTH)/trial-m%/mld_pkg.sv $(BUILD)/sums/synth_tile.sum
 	$(call synthesize,mld_tile,$(SYNTH)/trial-m$*,$<)
 
+# The top at a trial M sees the tile as a black box, because a tile view
+# exists only for the M that was laid out. Its count is then the top's own.
+SUM_synth_top_trial = tools/synth.tcl designs/mld_top.json constraints/mld_top_func.sdc $(TOP_RTL)
+synth-top-trial-m%: TILE_LIB =
+synth-top-trial-m%: $(SYNTH)/trial-m%/mld_pkg.sv $(BUILD)/sums/synth_top_trial.sum
+	@case $* in 4|8|12) ;; *) echo "synth: M = $* is not one of 4, 8 and 12"; exit 1;; esac
+	$(call synthesize,mld_top,$(SYNTH)/trial-top-m$*,$<)
+
 # Equivalence of the tile
 # eqcheck refuses paths through the build link and inputs in its own folder,
 # so it runs in the real folder with its inputs one level below.
