@@ -80,17 +80,48 @@ Derived sizes at M = 4:
 Choice of M
 -----------
 
-The plan started from M = 8. The first synthesis built the tile at each legal M (run record "First synthesis of
-the tile and the top", section Trial sizes of M), and with the top's own 13,337 cells eight tiles and the top
-come to 212,225 cells at M = 4, 226,897 at M = 8 and 257,241 at M = 12. Against the 214,000 cells planned,
-that is -0.8%, +6.0% and +20.2%. A first placement of the M = 8 tile has 28,383 cells, which puts the placed
-totals near 225,000 at M = 4 and 242,000 at M = 8. We set M to the value that comes nearest the planned cell
-count, which is 4.
+The plan started from M = 8. Both levels were synthesized at each legal M from the frozen RTL, with only M
+changed in a copy of the package (run record "Trial sizes of M at the tile and the top"). The top was built
+with the tile as a black box, so its figure counts the top's own standard cells, without the tiles and the
+SRAMs. The rule is to take the M whose eight tiles and top come nearest the 214,000 cells planned, keeping the
+function as specified and adding nothing to fill a gap.
 
-The tile barely shrinks with M (24,861 cells at M = 4, 26,695 at M = 8). The slicer, the metric and residual
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 16 24 20
+
+   * - M
+     - Tile cells
+     - Top's own cells
+     - Eight tiles and the top
+     - Against 214,000
+   * - 4
+     - 25,028
+     - 8,218
+     - 208,442
+     - -2.6%
+   * - 8
+     - 26,482
+     - 13,000
+     - 224,856
+     - +5.1%
+   * - 12
+     - 30,275
+     - 20,108
+     - 262,308
+     - +22.6%
+
+M = 4 comes nearest, 5,558 cells under the plan against 10,856 over at M = 8, so M is 4. The plan's 14,000
+cells for the top were an M = 8 figure, and at M = 4 the top's own logic is about 8,200 cells. The planned
+sizes at M = 4 are therefore about 25,000 cells a tile and about 8,200 in the top, about 208,000 in all at
+synthesis. Placement and routing add buffers, clock trees and hold repair to both levels, which the figures
+above leave out.
+
+The tile barely shrinks with M (25,028 cells at M = 4, 26,482 at M = 8). The slicer, the metric and residual
 arrays and the register file handle two parents a cycle whatever M is, and they make up more than half of the
 tile. M sizes only the held lists, the output buffer and the control, and at M = 4 the R context grows from
-four rows to six, which takes back part of what the shorter lists save.
+four rows to six, which takes back part of what the shorter lists save. The top moves much more, because its
+path memory, traceback and output hold M entries for every level.
 
 
 Formats
@@ -1017,10 +1048,14 @@ rules of this document hold for each legal value. The figures that change are th
      - 0x4D4C_4404
      - 0x4D4C_4408
      - 0x4D4C_440C
-   * - Tile cells in the first synthesis
-     - 24,861
-     - 26,695
-     - 30,488
+   * - Tile cells, synthesized
+     - 25,028
+     - 26,482
+     - 30,275
+   * - Top's own cells, synthesized
+     - 8,218
+     - 13,000
+     - 20,108
 
 Counted from the RTL in the same way as at M = 4 (4 cycles to tile 0, 8 (M/2 + 8) in the tiles and M/2 + 5
 from tile 7's first beat to the first ``out`` beat, with 3 more at M = 12, where each path SRAM is read at two
