@@ -808,6 +808,12 @@ That makes 36 chains. No chain mixes clocks, and the chains of one clock at one 
 mean length. The ``hclk`` chain is alone in its group, and being shorter costs nothing, since the shift time
 follows the longest chain (about 2,000 cycles of 10 ns). ``scan_en`` gets its own buffer tree.
 
+``scan_en`` must hold each value for at least two rising edges of ``clk`` and of ``hclk`` before it changes
+again, and it changes only while both clocks run at the shift rate. The tester or the chip's test controller
+must keep to this. It lets the layout give every path from ``scan_en`` two core cycles, so its buffer tree can
+cross the whole tile row without being timed at a rate it never meets. The scan shift simulation and the top
+testbench check the rule from the start of each run and through both resets.
+
 
 Power
 =====

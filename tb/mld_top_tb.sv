@@ -24,6 +24,8 @@ module mld_top_tb;
   localparam int STALL_WAIT = 3000;
   localparam int SWEEP_CYCLES = 24;
   localparam int SWEEP_BUS_CYCLES = 8;
+  localparam int SCAN_EN_HOLD = 2;
+  localparam int SCAN_EN_GLITCH_CYCLE = 100;
   localparam logic [31:0] ID_VALUE = 32'h4D4C_4400 + M;
   localparam logic [7:0] ADDR_ID = 8'h00;
   localparam logic [7:0] ADDR_STATUS = 8'h04;
@@ -133,6 +135,13 @@ module mld_top_tb;
   int epoch_release;
   int epoch_commit;
 
+  // scan_en hold
+  int scan_en_clk_edges;
+  int scan_en_hclk_edges;
+  logic scan_en_value;
+  bit scan_en_moved;
+  bit scan_en_glitch;
+
   // Stream sources
   bit src_run;
   bit src_abort;
@@ -209,6 +218,7 @@ module mld_top_tb;
   endfunction
 
   task automatic finish_run();
+    if (scan_en_moved) check_scan_en_hold("the end of the run");
     if (checked == 0) begin
       fail("no output vector was checked");
     end
@@ -754,6 +764,35 @@ module mld_top_tb;
           bus_idle();
         end
       end
+    end
+  end
+
+  // scan_en hold
+  // The top's layout constraints give every path from scan_en two cycles, so each value it takes must be seen by
+  // at least two rising edges of clk, and of hclk, whose registers the same multicycle path covers. The start
+  // of the run counts as a change, and the count goes on through both resets, which leave scan_en in charge of
+  // the scan multiplexers and the clock gates' test enables.
+
+  always @(posedge clk) scan_en_clk_edges++;
+  always @(posedge hclk) scan_en_hclk_edges++;
+
+  function automatic void check_scan_en_hold(string change);
+    if (scan_en_clk_edges < SCAN_EN_HOLD || scan_en_hclk_edges < SCAN_EN_HOLD) begin
+      fail($sformatf("scan_en held %b for %0d clk and %0d hclk rising edges before %s, at least %0d of each are needed",
+                     scan_en_value, scan_en_clk_edges, scan_en_hclk_edges, change, SCAN_EN_HOLD));
+    end
+  endfunction
+
+  always @(scan_en) begin
+    if ($realtime == 0) begin
+      scan_en_value = scan_en;
+    end else begin
+      check_scan_en_hold($sformatf("changing to %b", scan_en));
+      if ($isunknown(scan_en)) fail($sformatf("scan_en is %b", scan_en));
+      scan_en_value = scan_en;
+      scan_en_clk_edges = 0;
+      scan_en_hclk_edges = 0;
+      scan_en_moved = 1;
     end
   end
 
@@ -1335,6 +1374,10 @@ module mld_top_tb;
     ahb_hwdata = '0;
     scan_en = 1'b0;
     scan_in = '0;
+    scan_en_value = 1'b0;
+    scan_en_clk_edges = 0;
+    scan_en_hclk_edges = 0;
+    scan_en_moved = 0;
 
     errors = 0;
     diagnosed = 0;
@@ -1383,6 +1426,7 @@ module mld_top_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.909;
     if (!$value$plusargs("cases=%s", case_root)) case_root = "tests/cases/top";
+    scan_en_glitch = $test$plusargs("scan_en_glitch");
 
     // Seeds and the hclk phase follow the run's name
     main_random = 32'h9E37_79B9 ^ seed;
@@ -1414,6 +1458,13 @@ module mld_top_tb;
       begin
         #200000;
         fatal("watchdog: the test did not finish within 200 us");
+      end
+      // scan_en high for one clk cycle, driven between rising edges, to see its hold check fail
+      if (scan_en_glitch) begin
+        repeat (SCAN_EN_GLITCH_CYCLE) @(negedge clk);
+        scan_en = 1'b1;
+        @(negedge clk);
+        scan_en = 1'b0;
       end
     join_none
 

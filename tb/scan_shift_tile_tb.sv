@@ -8,6 +8,7 @@ module scan_shift_tile_tb;
   localparam int SHIFT_PERIOD_NS = 10;
 
   logic shift_clk = 1'b0;
+  logic scan_en = 1'b1;
   logic [3:0] scan_in = '0;
   wire  [3:0] scan_out;
 
@@ -15,7 +16,7 @@ module scan_shift_tile_tb;
 
   // Functional inputs idle, reset released
   mld_tile dut (
-    .clk(shift_clk), .rst_n(1'b1), .scan_en(1'b1), .scan_in(scan_in), .scan_out(scan_out),
+    .clk(shift_clk), .rst_n(1'b1), .scan_en(scan_en), .scan_in(scan_in), .scan_out(scan_out),
     .west_valid(1'b0), .west_first(1'b0), .west_level('0), .west_tag('0), .west_slot('0),
     .west_mark(1'b0), .west_surv('0), .west_r('0),
     .east_valid(), .east_first(), .east_level(), .east_tag(), .east_slot(), .east_mark(),

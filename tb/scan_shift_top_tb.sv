@@ -8,6 +8,7 @@ module scan_shift_top_tb;
   localparam int SHIFT_PERIOD_NS = 10;
 
   logic shift_clk = 1'b0;
+  logic scan_en = 1'b1;
   logic [35:0] scan_in = '0;
   wire  [35:0] scan_out;
 
@@ -20,7 +21,7 @@ module scan_shift_top_tb;
     .clk(shift_clk), .rst_n(1'b1), .hclk(shift_clk), .hresetn(1'b1),
     .ahb_hsel(1'b0), .ahb_haddr('0), .ahb_htrans('0), .ahb_hwrite(1'b0), .ahb_hsize('0),
     .ahb_hwdata('0), .ahb_hready(1'b1), .ahb_hreadyout(), .ahb_hrdata(), .ahb_hresp(),
-    .scan_en(1'b1), .scan_in(scan_in), .scan_out(scan_out)
+    .scan_en(scan_en), .scan_in(scan_in), .scan_out(scan_out)
   );
 
   `include "scan_shift_check.svh"
