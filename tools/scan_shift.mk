@@ -1,6 +1,6 @@
 # Scan shift through every chain of a placed netlist, in poppy with the kit's cell models
 
-.PHONY: scan-shift-tile scan-shift-top
+.PHONY: scan-shift-tile scan-shift-top scan-en-glitch
 
 SCAN_SHIFT := $(BUILD)/scan_shift
 SCAN_SHIFT_KIT := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -9,6 +9,7 @@ SCAN_SHIFT_CELLS := $(foreach family,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RV
 SCAN_SHIFT_FLAVORS := $(SCAN_SHIFT)/cells/asap7_lvt_slvt.v
 SCAN_SHIFT_TIMEOUT := 900
 SCAN_SHIFT_MACROS := fakeram_256x64 fakeram_256x128 fakeram7_64x28
+SCAN_SHIFT_PLUSARGS ?=
 
 # The tile's newest netlist in its flow folder, every one of which has its chains
 scan-shift-tile: NETLIST ?= $(firstword $(shell ls -t $(FLOW_OUT)/mld_tile/*.v 2>/dev/null) \
@@ -51,7 +52,7 @@ python3 scripts/scan_chains.py --netlist $(NETLIST) --module $(1) --settings $(2
 @start=$$(date +%s.%N); status=0; \
 timeout $(SCAN_SHIFT_TIMEOUT) poppy sim -nospecify +incdir+$(SCAN_SHIFT)/$(1) +incdir+tb \
   $(addprefix -v ,$(SCAN_SHIFT_CELLS) $(SCAN_SHIFT_FLAVORS) $(4)) $(NETLIST) $(3) \
-  --top $(basename $(notdir $(3))) --threads 4 > $(SCAN_SHIFT)/$(1)/shift.log 2>&1 < /dev/null || status=$$?; \
+  --top $(basename $(notdir $(3))) --threads 4 $(SCAN_SHIFT_PLUSARGS) > $(SCAN_SHIFT)/$(1)/shift.log 2>&1 < /dev/null || status=$$?; \
 seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 grep -E '^scan shift:' $(SCAN_SHIFT)/$(1)/shift.log | head -40; \
 if [ $$status -ne 0 ] || ! grep -q '^SCAN SHIFT PASS' $(SCAN_SHIFT)/$(1)/shift.log \
@@ -73,3 +74,27 @@ scan-shift-top: $(SCAN_SHIFT_FLAVORS) $(if $(NETLIST),,$(SCAN_SHIFT_TOP_NETLIST)
 	  -o $(SCAN_SHIFT)/mld_top/mld_tile_stub.v
 	$(call scan_shift_run,mld_top,flow/top/settings.tcl,tb/scan_shift_top_tb.sv,\
 	  $(SCAN_SHIFT)/mld_top/mld_tile_stub.v $(wildcard tb/models/fakeram*.sv))
+
+# scan_en held for one cycle, which the hold check of each bench must reject: the tile's shift, then the
+# top's testbench in poppy and in Verilator. A run passes here only when it fails with that check's message.
+SCAN_EN_GLITCH := $(BUILD)/scan_en_glitch
+SCAN_EN_GLITCH_TOP_ARGS := +test=single +scan_en_glitch +period_ns=$(SIM_TOP_PERIOD_NS)
+
+# NAME LOG MESSAGE COMMAND
+define scan_en_glitch_run
+status=0; $(4) > $(2) 2>&1 < /dev/null || status=$$?; \
+if { [ $$status -ne 0 ] || grep -qE 'SCAN SHIFT FAIL|BENCH FAIL' $(2); } && grep -qE '$(3)' $(2); then \
+  echo "scan-en-glitch: $(1) failed as it must (exit $$status): $$(grep -m 1 -E '$(3)' $(2))"; \
+else \
+  echo "scan-en-glitch: $(1) FAIL, the run did not fail on the scan_en check (exit $$status), see $(2)"; exit 1; \
+fi
+endef
+
+scan-en-glitch: $(SIM_TOP)/poppy/files.f $(SIM_TOP)/verilator/mld_top_tb
+	@mkdir -p $(SCAN_EN_GLITCH)
+	@$(call scan_en_glitch_run,tile scan shift,$(SCAN_EN_GLITCH)/scan_shift_tile.log,^scan shift: scan_en held,\
+	  $(MAKE) --no-print-directory scan-shift-tile SCAN_SHIFT=$(SCAN_EN_GLITCH)/scan_shift SCAN_SHIFT_PLUSARGS=+scan_en_glitch)
+	@$(call scan_en_glitch_run,top bench in poppy,$(SCAN_EN_GLITCH)/top_poppy.log,ERROR scan_en held,\
+	  poppy sim -f $(SIM_TOP)/poppy/files.f --top mld_top_tb --threads 4 --seed $(SIM_TOP_SEED) $(SCAN_EN_GLITCH_TOP_ARGS))
+	@$(call scan_en_glitch_run,top bench in Verilator,$(SCAN_EN_GLITCH)/top_verilator.log,ERROR scan_en held,\
+	  $(SIM_TOP)/verilator/mld_top_tb $(SCAN_EN_GLITCH_TOP_ARGS))
