@@ -1,4 +1,4 @@
-# Tile detailed route on M2 to M6, antenna check and the final database
+# Tile detailed route on M2 to M6 and antenna check
 
 set level tile
 source $::env(FLOW_ROOT)/common/open.tcl
@@ -15,26 +15,3 @@ set antenna_count [check_antennas -report_file $reports_dir/antenna.rpt]
 report_routed $reports_dir/$route_drc_report $antenna_count
 
 save_stage 10_detailed_route
-
-# Final views, written before extraction
-write_db $results_dir/final.odb
-write_def $results_dir/final.def
-write_verilog $results_dir/final.v
-
-# Extracted timing, with the register file read paths as their own group. The
-# constraints are read again once the parasitics are in, so that the port
-# budgets count from the mean arrival on the extracted tree.
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $results_dir/final.spef
-read_spef $results_dir/final.spef
-load_constraints_after_tree $::env(FLOW_SDC)
-set regfile_flops {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] isSequential] && [string match $regfile_pattern [$inst getName]]} {
-    lappend regfile_flops [sta::db_inst_to_sta $inst]
-  }
-}
-group_path -name $regfile_group -from $regfile_flops
-report_placed_timing $corners $regfile_group
-report_clock_skew > $reports_dir/final_skew.rpt
-report_utilization

@@ -101,4 +101,4 @@ set route_start_wns_ps -20
 set route_drc_report drc.rpt
 
 # Abstract
-set abstract_source 10_detailed_route
+set abstract_source 11_eco

@@ -1,4 +1,4 @@
-# Top detailed route on M2 to M7, antenna check and the final database
+# Top detailed route on M2 to M7 and antenna check
 
 set level top
 source $::env(FLOW_ROOT)/common/open.tcl
@@ -15,18 +15,3 @@ set antenna_count [check_antennas -report_file $reports_dir/antenna.rpt]
 report_routed $reports_dir/$route_drc_report $antenna_count
 
 save_stage 10_detailed_route
-
-# Final views, written before extraction
-write_db $results_dir/final.odb
-write_def $results_dir/final.def
-write_verilog $results_dir/final.v
-
-# Extracted timing. The constraints are read again once the parasitics are in,
-# so that the port budgets count from the mean arrival on the extracted tree.
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $results_dir/final.spef
-read_spef $results_dir/final.spef
-load_constraints_after_tree $::env(FLOW_SDC)
-report_placed_timing $corners {}
-report_clock_skew > $reports_dir/final_skew.rpt
-report_utilization

@@ -13,7 +13,7 @@ if {![info exists macro_liberty($corner)]} {
   }
 }
 read_views [list $corner]
-open_stage 10_detailed_route
+open_stage 11_eco
 
 # No driving cell, as for the tile's views, since a driver on a clock port is
 # counted into every arc of the model
