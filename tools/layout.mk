@@ -1,7 +1,7 @@
 # Layout (laypnr) from the netlists to routed databases and GDS, both levels' abstracts and pictures
 
 .PHONY: place-tile place-top route-tile route-top gds-tile gds-top abstract-tile abstract-top pictures check-floorplan-tile \
-  check-floorplan-top ci-flow equiv-tile-placed
+  check-floorplan-top ci-flow equiv-tile-placed eco-test-tile
 
 LAYPNR ?= laypnr
 OPENROAD ?= openroad
@@ -15,10 +15,13 @@ TILE_OUT := $(FLOW_OUT)/mld_tile
 TOP_OUT := $(FLOW_OUT)/mld_top
 
 STAGES := 1_floorplan 2_scan_swap 3_power 4_place_scan 5_place 6_repair_design 7_repair_timing \
-  8_cts 9_global_route 10_detailed_route
+  8_cts 9_global_route 10_detailed_route 11_eco
 # laypnr's estimates follow the extraction rules from the clock tree on
 ESTIMATE_HOOK := $(CURDIR)/tools/layout/estimates.tcl
-FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl))
+# The ECO's procedures count for the ECO stage alone, so that a change there
+# redoes no earlier stage
+ECO_COMMON := flow/common/eco.tcl
+FLOW_COMMON := $(filter-out $(ECO_COMMON),$(sort $(wildcard flow/common/*.tcl)))
 
 # Stage runs
 # LEVEL DESIGN NETLIST SDC STAGE [CORNER]
@@ -35,13 +38,15 @@ $(LAYPNR) -exit flow/$(1)/$(5).tcl > $(@D)/$(5)$(if $(6),_$(6)).log 2>&1 \
   || { grep -E '^(Error|\[ERROR|checks: FAIL)' $(@D)/$(5)$(if $(6),_$(6)).log | head -20; rm -f $@; \
        echo "layout: $(2) $(5) failed, see $(@D)/$(5)$(if $(6),_$(6)).log"; exit 1; }; \
 echo "$(5)$(if $(6),_$(6)) runtime_s $$(( $$(date +%s) - start ))" >> $(@D)/runtimes.txt
-@grep -hE '^(floorplan|scan|timing|pins|macros|checks|route):' $(@D)/$(5)$(if $(6),_$(6)).log || true
+@grep -hE '^(floorplan|scan|timing|pins|macros|checks|route|eco):' $(@D)/$(5)$(if $(6),_$(6)).log || true
 endef
 
 # Stages by content
 # Each stage runs again only when its own script, the settings, the shared
 # scripts, the constraints or the database of the stage before it change in
 # content (a stamp in $(BUILD)/sums). Stage 1 takes the netlist instead.
+# Stage 11, the ECO after detailed route, also takes the ECO's procedures and
+# writes the final views.
 # LEVEL OUT NETLIST SDC SHARED
 define level_stages
 SUM_layout_$(1)_1_floorplan = flow/$(1)/1_floorplan.tcl $(3) $(4) $(5)
@@ -49,9 +54,10 @@ $(BUILD)/sums/layout_$(1)_1_floorplan.sum: $(3) $(filter $(FLOW_OUT)/%,$(5))
 $(2)/1_floorplan.odb: $(BUILD)/sums/layout_$(1)_1_floorplan.sum
 	$$(call layout_stage,$(1),mld_$(1),$(3),$(4),1_floorplan)
 
-$(foreach i,2 3 4 5 6 7 8 9 10,
+$(foreach i,2 3 4 5 6 7 8 9 10 11,
 SUM_layout_$(1)_$(word $(i),$(STAGES)) = flow/$(1)/$(word $(i),$(STAGES)).tcl \
-  $(2)/$(word $(shell expr $(i) - 1),$(STAGES)).odb $(4) $(5) $(if $(filter 8 9 10,$(i)),$(ESTIMATE_HOOK))
+  $(2)/$(word $(shell expr $(i) - 1),$(STAGES)).odb $(4) $(5) $(if $(filter 8 9 10 11,$(i)),$(ESTIMATE_HOOK)) \
+  $(if $(filter 11,$(i)),$(ECO_COMMON))
 $(BUILD)/sums/layout_$(1)_$(word $(i),$(STAGES)).sum: $(2)/$(word $(shell expr $(i) - 1),$(STAGES)).odb \
   $(filter $(FLOW_OUT)/%,$(5))
 $(2)/$(word $(i),$(STAGES)).odb: $(BUILD)/sums/layout_$(1)_$(word $(i),$(STAGES)).sum
@@ -110,9 +116,9 @@ equiv-tile-placed: $(TILE_OUT)/4_place_scan.v
 	  EQCHECK_TILE_JOB=tools/eqcheck/mld_tile_scan.yaml EQCHECK_TILE_REMOVE=scan_out \
 	  EQCHECK_TILE_STAGES=$(BUILD)/synth/mld_tile/stages
 
-# Tile abstract from the routed tile: one corner per session
-SUM_layout_tile_abstract = flow/tile/abstract.tcl $(TILE_OUT)/10_detailed_route.odb $(TILE_SDC) $(TILE_DEPS)
-$(BUILD)/sums/layout_tile_abstract.sum: $(TILE_OUT)/10_detailed_route.odb
+# Tile abstract from the routed tile after its ECO: one corner per session
+SUM_layout_tile_abstract = flow/tile/abstract.tcl $(TILE_OUT)/11_eco.odb $(TILE_SDC) $(TILE_DEPS)
+$(BUILD)/sums/layout_tile_abstract.sum: $(TILE_OUT)/11_eco.odb
 
 $(TILE_OUT)/mld_tile_%.lib: $(BUILD)/sums/layout_tile_abstract.sum
 	$(call layout_stage,tile,mld_tile,$(TILE_NETLIST),$(TILE_SDC),abstract,$*)
@@ -124,9 +130,9 @@ $(TILE_OUT)/mld_tile.lef: $(TILE_OUT)/mld_tile_ss.lib
 abstract-tile: $(TILE_OUT)/mld_tile.lef $(TILE_OUT)/mld_tile_ss.lib $(TILE_OUT)/mld_tile_ff.lib \
   $(TILE_OUT)/mld_tile_tt.lib
 
-# Routed tile and its GDS
-$(TILE_OUT)/final.def $(TILE_OUT)/final.v $(TILE_OUT)/final.odb: $(TILE_OUT)/10_detailed_route.odb
-	@test -s $@ || { echo "layout: the detailed route wrote no $@"; exit 1; }
+# Routed tile and its GDS, as the ECO leaves them
+$(TILE_OUT)/final.def $(TILE_OUT)/final.v $(TILE_OUT)/final.odb $(TILE_OUT)/final.spef: $(TILE_OUT)/11_eco.odb
+	@test -s $@ || { echo "layout: the ECO stage wrote no $@"; exit 1; }
 
 route-tile: $(TILE_OUT)/final.def
 	@cat $(TILE_OUT)/reports/timing_summary.txt
@@ -134,6 +140,45 @@ route-tile: $(TILE_OUT)/final.def
 $(eval $(call level_gds,$(TILE_OUT),mld_tile,))
 
 gds-tile: $(TILE_OUT)/final.gds
+
+# ECO on planted violations
+# A copy of the routed tile gets an SDC with planted violations from
+# tests/eco/plant.tcl (the period 19 ps shorter, 8 ps more hold uncertainty, a
+# 250 ps slew limit and load limits at 90% of the loads of four outputs), and
+# the ECO stage runs on it in a scratch folder. The test passes when each
+# planted kind was found and none is left, and the route checks pass.
+ECO_TEST := $(BUILD)/eco-test/mld_tile
+ECO_PLANT_PERIOD_CUT ?= 19
+ECO_PLANT_HOLD_EXTRA ?= 8
+ECO_PLANT_SLEW ?= 250
+ECO_PLANT_CAP_PINS ?= 4
+
+$(ECO_TEST)/planted.sdc: $(TILE_OUT)/10_detailed_route.odb tests/eco/plant.tcl $(TILE_SDC) $(TILE_DEPS)
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@cp $(TILE_OUT)/10_detailed_route.odb $(@D)/
+	@FLOW_ROOT=$(CURDIR)/flow FLOW_DESIGN=mld_tile FLOW_RESULTS=$(abspath $(@D)) FLOW_SDC=$(abspath $(TILE_SDC)) \
+	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_ESTIMATE_HOOK=$(ESTIMATE_HOOK) ECO_PLANT_SDC=$(abspath $@) \
+	ECO_PLANT_PERIOD_CUT=$(ECO_PLANT_PERIOD_CUT) ECO_PLANT_HOLD_EXTRA=$(ECO_PLANT_HOLD_EXTRA) \
+	ECO_PLANT_SLEW=$(ECO_PLANT_SLEW) ECO_PLANT_CAP_PINS=$(ECO_PLANT_CAP_PINS) \
+	$(LAYPNR) -exit tests/eco/plant.tcl > $(@D)/plant.log 2>&1 \
+	  || { grep -E '^(Error|\[ERROR)' $(@D)/plant.log | head -5; rm -f $@; echo "eco-test: planting failed, see $(@D)/plant.log"; exit 1; }
+	@grep -h '^plant:' $(@D)/plant.log
+
+$(ECO_TEST)/11_eco.odb: $(ECO_TEST)/planted.sdc
+	$(call layout_stage,tile,mld_tile,$(TILE_NETLIST),$(ECO_TEST)/planted.sdc,11_eco)
+
+eco-test-tile: $(TILE_OUT)/10_detailed_route.odb
+	@rm -rf $(ECO_TEST)
+	@$(MAKE) --no-print-directory $(ECO_TEST)/11_eco.odb
+	@cat $(ECO_TEST)/reports/eco.txt
+	@awk '$$1 ~ /^(setup|hold|slew|cap)_violations$$/ { kinds++; \
+	    if ($$2 == 0) { print "eco-test: no " $$1 " planted"; bad = 1 } \
+	    if ($$3 != 0) { print "eco-test: " $$3 " " $$1 " left"; bad = 1 } } \
+	  END { if (kinds != 4) print "eco-test: the summary lacks violation counts"; exit bad || kinds != 4 }' \
+	  $(ECO_TEST)/reports/eco.txt
+	@grep -qx 'all checks passed' $(ECO_TEST)/11_eco_checks.txt 2>/dev/null \
+	  || { echo "eco-test: the ECO's route checks did not pass"; exit 1; }
+	@echo "eco-test: pass, every planted violation repaired and the route checks pass"
 
 # Top, with the tile's abstract as its eight macros
 TOP_DEPS := flow/top/settings.tcl $(FLOW_COMMON) $(TILE_OUT)/mld_tile.lef \
@@ -143,10 +188,10 @@ $(eval $(call level_stages,top,$(TOP_OUT),$(TOP_NETLIST),$(TOP_SDC),$(TOP_DEPS))
 place-top: $(TOP_OUT)/7_repair_timing.odb
 	@cat $(TOP_OUT)/reports/timing_summary.txt
 
-# Routed top and its GDS, with the tile's GDS; the kit's SRAMs have no layout
-# and stay as their abstracts
-$(TOP_OUT)/final.def $(TOP_OUT)/final.v $(TOP_OUT)/final.odb: $(TOP_OUT)/10_detailed_route.odb
-	@test -s $@ || { echo "layout: the detailed route wrote no $@"; exit 1; }
+# Routed top after its ECO and its GDS, with the tile's GDS; the kit's SRAMs
+# have no layout and stay as their abstracts
+$(TOP_OUT)/final.def $(TOP_OUT)/final.v $(TOP_OUT)/final.odb $(TOP_OUT)/final.spef: $(TOP_OUT)/11_eco.odb
+	@test -s $@ || { echo "layout: the ECO stage wrote no $@"; exit 1; }
 
 route-top: $(TOP_OUT)/final.def
 	@cat $(TOP_OUT)/reports/timing_summary.txt
@@ -156,10 +201,11 @@ $(eval $(call level_gds,$(TOP_OUT),mld_top,$(TILE_OUT)/mld_tile.lef $(SRAM_LEFS)
 
 gds-top: $(TOP_OUT)/final.gds
 
-# Top abstract for chip integration from the routed top: one corner per session
-SUM_layout_top_abstract = flow/top/abstract.tcl $(TOP_OUT)/10_detailed_route.odb $(TOP_SDC) $(TOP_DEPS) \
+# Top abstract for chip integration from the routed top after its ECO: one
+# corner per session
+SUM_layout_top_abstract = flow/top/abstract.tcl $(TOP_OUT)/11_eco.odb $(TOP_SDC) $(TOP_DEPS) \
   $(TILE_OUT)/mld_tile_tt.lib
-$(BUILD)/sums/layout_top_abstract.sum: $(TOP_OUT)/10_detailed_route.odb $(TILE_OUT)/mld_tile_tt.lib
+$(BUILD)/sums/layout_top_abstract.sum: $(TOP_OUT)/11_eco.odb $(TILE_OUT)/mld_tile_tt.lib
 
 $(TOP_OUT)/mld_top_%.lib: $(BUILD)/sums/layout_top_abstract.sum
 	$(call layout_stage,top,mld_top,$(TOP_NETLIST),$(TOP_SDC),abstract,$*)
