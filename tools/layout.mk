@@ -18,6 +18,8 @@ STAGES := 1_floorplan 2_scan_swap 3_power 4_place_scan 5_place 6_repair_design 7
   8_cts 9_global_route 10_detailed_route 11_eco
 # laypnr's estimates follow the extraction rules from the clock tree on
 ESTIMATE_HOOK := $(CURDIR)/tools/layout/estimates.tcl
+# laypnr times the abstracts as sign-off's timer does
+MODEL_HOOK := $(CURDIR)/tools/layout/model.tcl
 # The ECO's procedures count for the ECO stage alone, so that a change there
 # redoes no earlier stage
 ECO_COMMON := flow/common/eco.tcl
@@ -33,7 +35,7 @@ define layout_stage
 @start=$$(date +%s); \
 FLOW_ROOT=$(CURDIR)/flow FLOW_DESIGN=$(2) FLOW_RESULTS=$(abspath $(@D)) \
 FLOW_NETLIST=$(abspath $(3)) FLOW_SDC=$(abspath $(4)) FLOW_CORNER=$(6) \
-FLOW_TILE_ABSTRACT=$(abspath $(TILE_OUT)) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_ESTIMATE_HOOK=$(ESTIMATE_HOOK) \
+FLOW_TILE_ABSTRACT=$(abspath $(TILE_OUT)) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_ESTIMATE_HOOK=$(ESTIMATE_HOOK) FLOW_MODEL_HOOK=$(MODEL_HOOK) \
 $(LAYPNR) -exit flow/$(1)/$(5).tcl > $(@D)/$(5)$(if $(6),_$(6)).log 2>&1 \
   || { grep -E '^(Error|\[ERROR|checks: FAIL)' $(@D)/$(5)$(if $(6),_$(6)).log | head -20; rm -f $@; \
        echo "layout: $(2) $(5) failed, see $(@D)/$(5)$(if $(6),_$(6)).log"; exit 1; }; \
@@ -117,7 +119,7 @@ equiv-tile-placed: $(TILE_OUT)/4_place_scan.v
 	  EQCHECK_TILE_STAGES=$(BUILD)/synth/mld_tile/stages
 
 # Tile abstract from the routed tile after its ECO: one corner per session
-SUM_layout_tile_abstract = flow/tile/abstract.tcl $(TILE_OUT)/11_eco.odb $(TILE_SDC) $(TILE_DEPS)
+SUM_layout_tile_abstract = flow/tile/abstract.tcl $(TILE_OUT)/11_eco.odb $(TILE_SDC) $(TILE_DEPS) $(MODEL_HOOK)
 $(BUILD)/sums/layout_tile_abstract.sum: $(TILE_OUT)/11_eco.odb
 
 $(TILE_OUT)/mld_tile_%.lib: $(BUILD)/sums/layout_tile_abstract.sum
@@ -204,7 +206,7 @@ gds-top: $(TOP_OUT)/final.gds
 # Top abstract for chip integration from the routed top after its ECO: one
 # corner per session
 SUM_layout_top_abstract = flow/top/abstract.tcl $(TOP_OUT)/11_eco.odb $(TOP_SDC) $(TOP_DEPS) \
-  $(TILE_OUT)/mld_tile_tt.lib
+  $(TILE_OUT)/mld_tile_tt.lib $(MODEL_HOOK)
 $(BUILD)/sums/layout_top_abstract.sum: $(TOP_OUT)/11_eco.odb $(TILE_OUT)/mld_tile_tt.lib
 
 $(TOP_OUT)/mld_top_%.lib: $(BUILD)/sums/layout_top_abstract.sum
