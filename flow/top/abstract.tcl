@@ -38,6 +38,14 @@ load_constraints_after_tree $results_dir/abstract_$corner.sdc
 # on-chip variation of the clock insertion and the paths inside, which a parent
 # cannot add, while its delay arcs come out underated and take the parent's.
 
+# Delays as sign-off computes them
+# The router's own timer adds delay where several inputs of one gate carry the
+# same signal, which sign-off's timer does not. Its hook (FLOW_MODEL_HOOK)
+# turns that off, or the model's arcs keep up to 18 ps that the level lacks.
+if {[info exists ::env(FLOW_MODEL_HOOK)] && $::env(FLOW_MODEL_HOOK) ne ""} {
+  source $::env(FLOW_MODEL_HOOK)
+}
+
 write_timing_model -library_name mld_top_$corner -cell_name mld_top $results_dir/mld_top_$corner.lib
 if {$corner eq [lindex $corners 0]} {
   write_abstract_lef -bloat_occupied_layers $results_dir/mld_top.lef
