@@ -221,11 +221,76 @@ proc eco_detailed_route {drc_file attempts} {
   }
 }
 
-# One repair of what the extracted timing shows, placed and routed. Long
-# wires that meet their limits keep their routes, so repair_design gets no
-# wire length limit here.
+# Nets with a slew, load or fan-out violation at any corner
+proc eco_electrical_nets {} {
+  set nets [dict create]
+  with_output_to_variable text {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  foreach line [split $text "\n"] {
+    if {![string match "*(VIOLATED)*" $line]} {
+      continue
+    }
+    set name [lindex $line 0]
+    set pin [get_pins -quiet $name]
+    if {[llength $pin]} {
+      set net [get_nets -quiet -of_objects $pin]
+    } else {
+      set net [get_nets -quiet -of_objects [get_ports -quiet $name]]
+    }
+    if {![llength $net]} {
+      error "eco: no net found for the violating pin $name"
+    }
+    dict set nets [get_full_name $net] 1
+  }
+  return [dict keys $nets]
+}
+
+# Slew, load and fan-out repair of the violating nets alone
+# Every other net and every cell off those nets is held by dont_touch, since
+# repair_design on the whole routed design also buffers long wires that meet
+# their limits and resizes drivers on critical paths. The violating nets and
+# their cells are freed even where the flow holds them (the scan_en tree), and
+# every object takes back its own setting afterwards.
+proc eco_repair_electrical {} {
+  global repair_max_utilization
+  set block [ord::get_db_block]
+  set names [eco_electrical_nets]
+  puts "eco: electrical repair on [llength $names] nets: [lrange $names 0 4]"
+  set free_nets [dict create]
+  set free_cells [dict create]
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: no net $name in the database"
+    }
+    dict set free_nets $name 1
+    foreach iterm [$net getITerms] {
+      dict set free_cells [[$iterm getInst] getName] 1
+    }
+  }
+
+  set held {}
+  foreach net [$block getNets] {
+    if {[eco_is_supply $net]} {
+      continue
+    }
+    lappend held $net [$net isDoNotTouch]
+    $net setDoNotTouch [expr {![dict exists $free_nets [$net getName]]}]
+  }
+  foreach inst [$block getInsts] {
+    lappend held $inst [$inst isDoNotTouch]
+    $inst setDoNotTouch [expr {![dict exists $free_cells [$inst getName]]}]
+  }
+
+  repair_design -slew_margin 0 -cap_margin 0 -max_utilization $repair_max_utilization
+
+  foreach {object flag} $held {
+    $object setDoNotTouch $flag
+  }
+}
+
+# One repair of what the extracted timing shows, placed and routed
 proc eco_repair_round {violations reports} {
-  global slew_margin cap_margin repair_max_utilization route_setup_margin
+  global repair_max_utilization route_setup_margin
   global hold_margin hold_cells hold_max_buffer_percent dont_use_cells filler_cells
 
   remove_fillers
@@ -234,7 +299,7 @@ proc eco_repair_round {violations reports} {
 
   global_route -start_incremental
   if {[dict get $violations count slew] + [dict get $violations count cap] + [dict get $violations count fanout] > 0} {
-    repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_utilization $repair_max_utilization
+    eco_repair_electrical
   }
   if {[dict get $violations count setup] > 0} {
     repair_timing -setup -setup_margin $route_setup_margin -max_utilization $repair_max_utilization
