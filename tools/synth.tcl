@@ -77,6 +77,8 @@ if {$level eq "mld_top" && $tile_lib eq ""} {
 # scan_en is held low here as sign-off holds it in this mode. Its net to every
 # clock gate is buffered in layout, and left free it would set the clock that
 # synthesis aims at.
+# The layout's merged mode, from which the netlists are built
+set ::mld_layout_mode merged
 read_sdc -read_dir /opt/signoff constraints/${level}_func.sdc
 set_case_analysis 0 [get_ports scan_en]
 
