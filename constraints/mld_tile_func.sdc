@@ -13,9 +13,10 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Scan enable
-# Sign-off holds scan_en low in this mode. The layout flow, which sets no
-# SIGNOFF_MODE, leaves it free so that shift paths also get hold repair.
-if {[info exists ::env(SIGNOFF_MODE)]} {
+# scan_en is held low in this mode. The layout flow reads this file in its
+# merged mode (mld_layout_mode set by its stage scripts) and leaves scan_en
+# free there, so that shift paths also get hold repair.
+if {![info exists ::mld_layout_mode]} {
   # functional mode: no shift
   set_case_analysis 0 [get_ports scan_en]
 }

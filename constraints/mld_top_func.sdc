@@ -26,9 +26,10 @@ foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_64x28} {
 }
 
 # Scan enable
-# Sign-off holds scan_en low in this mode. The layout flow, which sets no
-# SIGNOFF_MODE, leaves it free so that shift paths also get hold repair.
-if {[info exists ::env(SIGNOFF_MODE)]} {
+# scan_en is held low in this mode. The layout flow reads this file in its
+# merged mode (mld_layout_mode set by its stage scripts) and leaves scan_en
+# free there, so that shift paths also get hold repair.
+if {![info exists ::mld_layout_mode]} {
   # functional mode: no shift
   set_case_analysis 0 [get_ports scan_en]
 } else {

@@ -26,9 +26,9 @@ foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_64x28} {
 }
 
 # Scan enable
-# Sign-off holds scan_en high in this mode. The layout flow, which sets no
-# SIGNOFF_MODE, leaves it free.
-if {[info exists ::env(SIGNOFF_MODE)]} {
+# scan_en is held high in this mode. The layout flow's merged mode
+# (mld_layout_mode set by its stage scripts) leaves it free.
+if {![info exists ::mld_layout_mode]} {
   # shift mode: every chain shifts
   set_case_analysis 1 [get_ports scan_en]
 }

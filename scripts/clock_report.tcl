@@ -79,7 +79,7 @@ if {$loaded > 0} {
 
 # Constraints of the functional mode, as sign-off reads them
 set ::clock_tree_built 1
-set ::env(SIGNOFF_MODE) func
+unset -nocomplain ::mld_layout_mode
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 

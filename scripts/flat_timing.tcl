@@ -104,17 +104,17 @@ if {$unannotated_percent > $max_unannotated_percent} {
 puts "flat: [clock format [clock seconds] -format %T] section constraints"
 set ::clock_tree_built 1
 
-# Shift mode is read with scan_en free, without SIGNOFF_MODE. Sign-off holds
+# Shift mode is read with scan_en free, in the layout's merged mode. Sign-off holds
 # scan_en at 1 there, and OpenSTA passes no rising edge through an ICG cell
 # whose SE is held at 1, which left 98.6% of the registers without a clock.
 # Free, the clock passes every gate, and every SI path is timed at the shift
 # period along with the functional paths, a superset of the shift mode.
 if {$mode eq "shift"} {
-  unset -nocomplain ::env(SIGNOFF_MODE)
+  set ::mld_layout_mode merged
 } else {
-  set ::env(SIGNOFF_MODE) $mode
+  unset -nocomplain ::mld_layout_mode
 }
-figure scan_en [expr {[info exists ::env(SIGNOFF_MODE)] ? "by_case_analysis" : "free"}]
+figure scan_en [expr {[info exists ::mld_layout_mode] ? "free" : "by_case_analysis"}]
 read_sdc $sdc
 
 # Free scan_en carries a delay on each clock, so its paths into the other

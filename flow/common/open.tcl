@@ -6,6 +6,10 @@ set results_dir $::env(FLOW_RESULTS)
 set reports_dir $results_dir/reports
 file mkdir $reports_dir
 
+# Constraints in their merged mode, with scan_en free so that shift paths
+# also get hold repair. Without this name the SDCs give the chip's modes.
+set ::mld_layout_mode merged
+
 source $flow_root/common/platform.tcl
 source $flow_root/$level/settings.tcl
 set_thread_count $threads
