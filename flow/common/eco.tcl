@@ -28,6 +28,7 @@ proc eco_violations {} {
   dict set result count slew [sta::max_slew_violation_count]
   dict set result count cap [sta::max_capacitance_violation_count]
   dict set result count fanout [sta::max_fanout_violation_count]
+  dict set result count port [llength [eco_unbuffered_ports]]
   return $result
 }
 
@@ -42,7 +43,7 @@ proc eco_describe {violations} {
     set slacks [lmap corner $corners {format "%s %.1f" $corner [dict get $violations $kind $corner wns]}]
     lappend parts "$kind [dict get $violations count $kind] (WNS [join $slacks {, }] ps)"
   }
-  foreach kind {slew cap fanout} {
+  foreach kind {slew cap fanout port} {
     lappend parts "$kind [dict get $violations count $kind]"
   }
   return [join $parts ", "]
@@ -221,6 +222,63 @@ proc eco_detailed_route {drc_file attempts} {
   }
 }
 
+# Ports whose net reaches logic with no buffer between
+# Timing repair may remove a port's buffer, and the chip then sees the block's
+# logic at its pins. An input counts as buffered when every load is a buffer,
+# an output when its driver is one. Clock and constant inputs are left out.
+proc eco_is_buffer {inst} {
+  set cell [get_lib_cells -quiet -of_objects $inst]
+  return [expr {[llength $cell] && [get_property [lindex $cell 0] is_buffer]}]
+}
+
+proc eco_unbuffered_ports {} {
+  set clock_ports [get_ports -quiet [lmap clock [all_clocks] {get_property $clock sources}]]
+  set found {}
+  foreach port [get_ports *] {
+    if {$port in $clock_ports} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $port]
+    if {![llength $net]} {
+      continue
+    }
+    set direction [get_property $port direction]
+    set side [expr {$direction eq "input" ? "input" : "output"}]
+    set pins [get_pins -quiet -of_objects $net -filter "direction == $side"]
+    if {![llength $pins]} {
+      continue
+    }
+    foreach pin $pins {
+      if {![eco_is_buffer [$pin instance]]} {
+        lappend found [get_full_name $port]
+        break
+      }
+    }
+  }
+  return $found
+}
+
+# A buffer by each unbuffered port, as the flow's port buffering gives
+set eco_port_buffer_cell BUFx2_ASAP7_75t_R
+
+proc eco_buffer_ports {} {
+  global eco_port_buffer_cell
+  foreach name [eco_unbuffered_ports] {
+    set port [get_ports $name]
+    set net [get_nets -of_objects $port]
+    set stem [regsub -all {[^A-Za-z0-9_]} $name _]
+    if {[get_property $port direction] eq "input"} {
+      set loads [get_pins -of_objects $net -filter "direction == input"]
+      insert_buffer -buffer_cell $eco_port_buffer_cell -load_pins $loads \
+        -buffer_name eco_port_$stem -net_name eco_port_${stem}_net
+    } else {
+      insert_buffer -buffer_cell $eco_port_buffer_cell -load_pins [list $port] \
+        -buffer_name eco_port_$stem -net_name eco_port_${stem}_net
+    }
+    puts "eco: buffer added at port $name"
+  }
+}
+
 # Nets with a slew, load or fan-out violation at any corner
 proc eco_electrical_nets {} {
   set nets [dict create]
@@ -301,6 +359,9 @@ proc eco_repair_round {violations reports} {
   if {[dict get $violations count slew] + [dict get $violations count cap] + [dict get $violations count fanout] > 0} {
     eco_repair_electrical
   }
+  if {[dict get $violations count port] > 0} {
+    eco_buffer_ports
+  }
   if {[dict get $violations count setup] > 0} {
     repair_timing -setup -setup_margin $route_setup_margin -max_utilization $repair_max_utilization
   }
@@ -356,7 +417,7 @@ proc eco_write_summary {file first last changes rounds} {
       }
     }
   }
-  foreach kind {setup hold slew cap fanout} {
+  foreach kind {setup hold slew cap fanout port} {
     puts $channel [format "%-22s %12d %12d" "${kind}_violations" \
       [dict get $first count $kind] [dict get $last count $kind]]
   }
@@ -419,7 +480,7 @@ proc eco_run {rounds} {
       lassign [lindex [lsort -real -index 1 $pairs] 0] corner slack
       lappend worst [format "%s WNS %.1f ps at %s" $kind $slack $corner]
     }
-    puts "eco: nothing to repair ([join $worst {, }], slew 0, cap 0, fanout 0)"
+    puts "eco: nothing to repair ([join $worst {, }], slew 0, cap 0, fanout 0, port 0)"
     eco_write_summary $reports_dir/eco.txt $first $first {} 0
     return
   }
