@@ -21,6 +21,9 @@ $(BUILD)/sums/%.sum: FORCE
 -include scripts/flat.mk
 -include scripts/clock.mk
 -include scripts/model.mk
+-include scripts/sdc.mk
+-include scripts/regfile.mk
+-include formal/formal.mk
 
 # Early sign-off of each level: constraints and taps before routing
 # The tile is judged on its first placed DEF, the top on its synthesized
@@ -72,9 +75,11 @@ signoff record:
 	$(MAKE) --no-print-directory gds-tile abstract-tile gds-top abstract-top
 	bash scripts/ci.sh \
 	  "feed-points=python3 scripts/feed_points.py $(BUILD)/flow/mld_top/final.def --check signoff/mld_top.toml" \
-	  "views=$(MAKE) --no-print-directory check-views" \
+	  "eco-test=$(MAKE) --no-print-directory eco-test-tile" \
+	  "views=$(MAKE) --no-print-directory views" \
 	  "models=$(MAKE) --no-print-directory check-model" \
 	  "signoff-tile=signoff run signoff/mld_tile.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mld_tile" \
+	  "regfile=$(MAKE) --no-print-directory regfile-report REGFILE_PARASITICS=$(SIGNOFF_OUT)/mld_tile/parasitics" \
 	  "signoff-top=signoff run signoff/mld_top.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mld_top" \
 	  "ir-split=$(MAKE) --no-print-directory ir-split" \
 	  "floorplan-tile=$(MAKE) --no-print-directory check-floorplan-tile" \
@@ -105,19 +110,21 @@ ir-split:
 	  --out $(SIGNOFF_OUT)/ir_split.txt
 
 # Hand-off views for chip integration
-# GDS, LEF, Liberty by corner, netlist, SPEF and SDC of each level, gathered
-# from the routed databases into one folder.
+# GDS, LEF, Liberty by corner, netlist, SPEF, and SDC by mode and corner of
+# each level, gathered from the routed databases into one folder.
 .PHONY: views
 VIEWS := $(BUILD)/views
 TILE_VIEWS := final.gds final.v final.spef mld_tile.lef mld_tile_ss.lib mld_tile_tt.lib mld_tile_ff.lib
 TOP_VIEWS := final.gds final.v final.spef mld_top.lef mld_top_ss.lib mld_top_tt.lib mld_top_ff.lib
+SDC_VIEWS = $(foreach mode,func shift,$(foreach corner,$(SDC_CORNERS),mld_$(1)_$(mode)_$(corner).sdc))
 views:
 	$(MAKE) --no-print-directory gds-tile abstract-tile gds-top abstract-top check-views
+	$(MAKE) --no-print-directory handoff-sdc check-sdc
 	@rm -rf $(VIEWS)
 	@mkdir -p $(VIEWS)/mld_tile $(VIEWS)/mld_top
 	@for file in $(TILE_VIEWS); do cp $(BUILD)/flow/mld_tile/$$file $(VIEWS)/mld_tile/ || exit 1; done
 	@for file in $(TOP_VIEWS); do cp $(BUILD)/flow/mld_top/$$file $(VIEWS)/mld_top/ || exit 1; done
-	@cp constraints/mld_tile_func.sdc constraints/mld_tile_shift.sdc $(VIEWS)/mld_tile/
-	@cp constraints/mld_top_func.sdc constraints/mld_top_shift.sdc $(VIEWS)/mld_top/
+	@for file in $(call SDC_VIEWS,tile); do cp $(SDC_OUT)/$$file $(VIEWS)/mld_tile/ || exit 1; done
+	@for file in $(call SDC_VIEWS,top); do cp $(SDC_OUT)/$$file $(VIEWS)/mld_top/ || exit 1; done
 	@cd $(VIEWS) && find . -type f ! -name MANIFEST.sha256 | sort | xargs sha256sum > MANIFEST.sha256
 	@echo "views: $$(find $(VIEWS) -type f | wc -l) files in $(VIEWS)"
