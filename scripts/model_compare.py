@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Each level's Liberty model against the routed level, port by port."""
+"""Each level's Liberty model against the routed level, port by port, in each mode and corner."""
 
 import argparse
 import csv
@@ -208,7 +208,12 @@ def compare(arguments):
     rows = []
     details = []
     for session in arguments.sessions:
-        level, corner = session.split("_")
+        try:
+            level, mode, corner = session.split("_")
+        except ValueError:
+            failures.append(f"{session}: not a session name of level, mode and corner")
+            summary.append((session, None))
+            continue
         routed_dir = os.path.join(arguments.out, session, "routed")
         model_dir = os.path.join(arguments.out, session, "model")
         try:
@@ -222,9 +227,8 @@ def compare(arguments):
             failures.append(f"{session}: {error}")
             summary.append((session, None))
             continue
-        level_untimed = {name for name in untimed if name.startswith(f"{level}:")}
-        level_untimed = {name.split(":", 1)[1] for name in level_untimed}
-        level_separate = {name.split(":", 1)[1] for name in separate if name.startswith(f"{level}:")}
+        level_untimed = {name.split(":", 1)[1] for name in untimed if name.startswith(f"{level}:")}
+        level_separate = {name.split(":", 2)[2] for name in separate if name.startswith(f"{mode}:{level}:")}
 
         # Same ports on both sides
         for name in sorted(set(routed) ^ set(model)):
@@ -258,13 +262,16 @@ def compare(arguments):
                         failures.append(f"{session}: {name} is listed as untimed, but {check} is timed")
                     continue
                 low, high = worst[check]
-                worst[check] = [difference if low is None else min(low, difference),
-                                difference if high is None else max(high, difference)]
+                if low is None or difference < low[0]:
+                    low = (difference, name)
+                if high is None or difference > high[0]:
+                    high = (difference, name)
+                worst[check] = [low, high]
                 if abs(difference) > tolerance:
                     large.append((check, name, a, b, difference))
                 if difference > tolerance:
                     failures.append(f"{session}: the model is {difference:.1f} ps optimistic on {check} of {name}")
-            rows.append([level, corner, name, direction, kind,
+            rows.append([level, mode, corner, name, direction, kind,
                          fmt(routed_setup), fmt(model_setup), fmt(differences["setup"]),
                          fmt(routed_hold), fmt(model_hold), fmt(differences["hold"])])
             if kind == "separate":
@@ -275,16 +282,26 @@ def compare(arguments):
 
     # Report
     lines = [f"Liberty model against the routed level, slack of the model minus routed, tolerance {tolerance} ps", ""]
-    lines.append(f"{'session':<10} {'ports':>6} {'untimed':>8} {'apart':>6} {'setup min':>10} {'setup max':>10} "
+    lines.append(f"{'session':<15} {'ports':>6} {'untimed':>8} {'apart':>6} {'setup min':>10} {'setup max':>10} "
                  f"{'hold min':>10} {'hold max':>10} {'over':>5}")
     for session, result in summary:
         if result is None:
-            lines.append(f"{session:<10} missing")
+            lines.append(f"{session:<15} missing")
             continue
         counts, worst = result["counts"], result["worst"]
-        lines.append(f"{session:<10} {counts['compared']:>6} {counts['untimed']:>8} {counts['separate']:>6} "
-                     f"{fmt(worst['setup'][0]):>10} {fmt(worst['setup'][1]):>10} "
-                     f"{fmt(worst['hold'][0]):>10} {fmt(worst['hold'][1]):>10} {len(result['large']):>5}")
+        extremes = [fmt(None if item is None else item[0]) for check in ("setup", "hold") for item in worst[check]]
+        lines.append(f"{session:<15} {counts['compared']:>6} {counts['untimed']:>8} {counts['separate']:>6} "
+                     + " ".join(f"{value:>10}" for value in extremes) + f" {len(result['large']):>5}")
+    lines.append("")
+    lines.append("Most pessimistic and most optimistic port of each session and check (difference, port)")
+    for session, result in summary:
+        if result is None:
+            continue
+        for check in ("setup", "hold"):
+            low, high = result["worst"][check]
+            if low is None:
+                continue
+            lines.append(f"  {session} {check} {low[0]:+.1f} {low[1]}, {high[0]:+.1f} {high[1]}")
     lines.append("")
     lines.append("Reference registers (early and late rising arrival, ps)")
     for session, result in summary:
@@ -318,7 +335,7 @@ def compare(arguments):
         handle.write("\n".join(lines) + "\n")
     with open(os.path.join(arguments.out, "model_compare.csv"), "w", newline="") as handle:
         writer = csv.writer(handle)
-        writer.writerow(["level", "corner", "port", "direction", "class", "routed_setup_ps", "model_setup_ps",
+        writer.writerow(["level", "mode", "corner", "port", "direction", "class", "routed_setup_ps", "model_setup_ps",
                          "setup_difference_ps", "routed_hold_ps", "model_hold_ps", "hold_difference_ps"])
         writer.writerows(rows)
     print("\n".join(lines))
@@ -346,7 +363,7 @@ def main():
     report.add_argument("--sessions", nargs="+", required=True)
     report.add_argument("--tolerance", type=float, default=10.0)
     report.add_argument("--untimed", nargs="*", help="level:port with no arc, untimed in both sessions")
-    report.add_argument("--separate", nargs="*", help="level:port or level:bus reported apart")
+    report.add_argument("--separate", nargs="*", help="mode:level:port or mode:level:bus reported apart")
     report.add_argument("--listed", type=int, default=20)
     report.add_argument("--make-status", type=int, default=0)
     arguments = parser.parse_args()

@@ -1,7 +1,8 @@
-# Port slacks of one level at one corner, timed either routed or through its Liberty model
+# Port slacks of one level in one mode at one corner, timed either routed or through its Liberty model
 
 set session $::env(MODEL_SESSION)
 set level $::env(MODEL_LEVEL)
+set mode $::env(MODEL_MODE)
 set corner $::env(MODEL_CORNER)
 set out_dir $::env(MODEL_OUT)
 set sram_masters {fakeram_256x64 fakeram_256x128 fakeram7_64x28}
@@ -22,6 +23,7 @@ proc figure {key value} {
 }
 figure session $session
 figure level $level
+figure mode $mode
 figure corner $corner
 
 # Inputs
@@ -89,12 +91,26 @@ if {$session eq "routed"} {
 }
 
 # Constraints
-# The routed level reads the functional SDC as sign-off does. The model's
-# SDC is generated from what the routed session wrote.
+# The routed level reads the functional SDC as sign-off does. The shift SDC is
+# read with scan_en free, in the layout's merged mode, as flat timing reads it,
+# because OpenSTA passes no rising edge through an ICG cell whose SE is held
+# at 1. Every SI path is then timed at the shift period, along with the
+# functional paths. The crossed scan_en pairs of the top are cut as in the
+# layout flow's functional SDC, since held scan_en has no such paths. The
+# model's SDC is generated from what the routed session wrote.
 if {$session eq "routed"} {
   set ::clock_tree_built 1
-  set ::env(SIGNOFF_MODE) func
+  if {$mode eq "shift"} {
+    set ::mld_layout_mode merged
+  } else {
+    unset -nocomplain ::mld_layout_mode
+  }
   read_sdc $sdc
+  if {$mode eq "shift" && $level eq "top"} {
+    set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
+    set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
+  }
+  figure scan_en [expr {[info exists ::mld_layout_mode] ? "free" : "held"}]
 } else {
   read_sdc $sdc
 }
