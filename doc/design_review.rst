@@ -71,9 +71,10 @@ so the rows that quote beat numbers describe the M = 8 case.
        52%.
      - serious
      - The tile is planned near 56 x 157 um and the outline near 640 x 185 um. The tile is sized from its first
-       synthesis and the outline derived again from it.
+       synthesis and the outline derived again from it. From that synthesis the tile is 59.562 x 163.080 um
+       and the outline 669.222 x 191.430 um, both now goals of the sign-off limits.
      - Run record "First synthesis of the tile and the top": cell area, flip-flops per unit and the core that
-       52% gives.
+       52% gives. Sign-off's goals check holds each level's die area to its outline.
    * - R6
      - Four R context slots keep a row for a tile latency of 13 cycles at most. At a latency of 15, output beats
        2 and 3 of vector N carried the R row of vector N + 4 on ``east_r``.
@@ -89,7 +90,8 @@ so the rows that quote beat numbers describe the M = 8 case.
        mod 32. The M = 4 rate is stated as one vector every three cycles (366.7 M vectors/s).
      - M = 4 is now the setting that is built and run. The model and the testbenches take M from the package,
        and the top testbench's sustained workload (``+test=workload``) measures the rate, 366.7 vectors a
-       microsecond. No run covers M = 12.
+       microsecond. At M = 8 and 12 both levels have only been synthesized (run record "Trial sizes of M at
+       the tile and the top"); no simulation covers them.
    * - R8
      - The top's ``hclk`` chain (about 300 flip-flops) cannot come within 10% of a mean that includes the top's
        ``clk`` chains (about 600 each), and no chain may mix clocks.
@@ -127,3 +129,57 @@ so the rows that quote beat numbers describe the M = 8 case.
      - A COMMIT write copies all eight LEVEL registers into a committed set in one ``hclk`` cycle, and the
        crossing takes only that set. ``hresetn`` sets it to the defaults.
      - Top testbench, ``+test=thresholds``, which also checks that LEVEL writes without a commit change nothing.
+
+Faults found during implementation
+==================================
+
+These were found after the RTL freeze, in the implementation and its records rather than in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - I1
+     - The choice of M added the M = 8 top (13,337 cells) to the tiles of every M. At M = 4 the top has about
+       8,200 cells of its own, so the totals that decided M were wrong.
+     - minor
+     - The top is synthesized at each M on a black-box tile, and the specification's table takes each M's own
+       top. M = 4 stays nearest the plan (208,442 cells against 214,000), and the planned sizes are about
+       25,000 cells a tile and 8,200 in the top.
+     - Run record "Trial sizes of M at the tile and the top", ``make synth-top-trial-m8`` and ``-m12``.
+   * - I2
+     - The top's layout constraints give every path from ``scan_en`` two core cycles, but nothing checked that
+       ``scan_en`` is held that long. A one-cycle pulse would go unseen in every simulation.
+     - minor
+     - The specification requires ``scan_en`` to hold each value for two rising edges of ``clk`` and
+       ``hclk``.
+     - The scan_en hold check in the scan shift simulation of both levels and in the top testbench, seen to
+       fail by ``make scan-en-glitch``.
+   * - I3
+     - The SDCs chose between the layout's merged mode and the functional mode by the sign-off command's own
+       variable, and sourced the sign-off installation for their port budgets, so the constraints handed to
+       the chip could not be read without it.
+     - minor
+     - The merged mode has a name of its own, set by the flow. The hand-off SDCs are written by the timer on
+       the routed levels, one for each mode and corner, with every value resolved.
+     - ``make check-sdc``: each hand-off SDC read with the sign-off installation hidden, every port timed
+       within 0.01 ps of the project's SDC.
+   * - I4
+     - The timing models kept the router's joint-switching delay on gates whose inputs share a signal, and
+       were up to 17.6 ps pessimistic at the top's ``ahb_hrdata`` and 14.3 ps at the tile's ``west_r``.
+     - minor
+     - The abstracts time those gates input by input, as sign-off's timer does.
+     - ``make check-model``, both modes at SS, TT and FF (run record "Third comparison of the hand-off models").
+   * - I5
+     - Timing repair can remove a port's buffer, and buffers or clock gates may move after the ``scan_en``
+       tree is built. On the top laid out on the new tile views, ``z_valid`` reached logic directly and one
+       ``scan_en`` leaf net ran 348 um with a 614 ps slew at a clock gate's SE pin.
+     - minor
+     - The ECO stage after detailed route repairs slew, load and fan-out on the violating nets alone and puts
+       a buffer back at every port that lost one.
+     - The ECO stage's own timing on both levels, ``make eco-test-tile``, and sign-off's electrical check.

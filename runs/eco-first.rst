@@ -110,12 +110,52 @@ then caught. The ECO now gives ``repair_design`` no wire length limit, counts
 the router's violations right after each route and stops when a round gains
 nothing.
 
+First real repair, on the top
+-----------------------------
+
+Once the abstracts wrote the tile's models without joint switching
+(model-compare-third), the top was synthesized and laid out again on them
+(commit ``0d81efa``). Its routed database then had two slew violations, and
+sign-off's electrical check later found ``z_valid`` meeting logic with no
+buffer. The stage as first written made things worse:
+
+::
+
+   eco: routed, setup 0 (WNS ss 21.5, ff 245.5 ps), hold 0 (WNS ss 19.8, ff 7.5 ps), slew 2, cap 0, fanout 0
+   eco: after round 1, setup 30 (WNS ss -265.1, ff 75.9 ps), hold 0 (WNS ss 20.0, ff 5.3 ps), slew 2, cap 0, fanout 0
+
+``repair_design`` on the whole routed top found 168 slews under its margin,
+202 long wires and 97 nets near the tiles, resized 265 cells and inserted 268
+buffers, which cost 287 ps of setup. The two real violations stayed, because
+both were SE pins of the traceback's clock gates on one ``scan_en`` leaf net,
+and the flow holds the ``scan_en`` tree with dont_touch. That net ran from its
+buffer at x = 570 um to a clock gate at x = 228 um (390 um of wire, 614 ps at
+the far SE pin against a 320 ps limit), since the gates moved after the tree
+was built. The timing repair of stage 8 had also taken the buffer off
+``z_valid``.
+
+The stage now frees only the violating nets and the cells on them, holds every
+other net and cell with dont_touch while ``repair_design`` runs at no margin,
+and gives every object back its own setting afterwards. It also counts the
+ports whose net reaches logic with no buffer between, and puts a ``BUFx2``
+back at each. On the same database (commit ``16fc5c2``):
+
+::
+
+   eco: routed, setup 0 (WNS ss 21.5, ff 245.5 ps), hold 0 (WNS ss 19.8, ff 7.5 ps), slew 2, cap 0, fanout 0, port 1
+   eco: electrical repair on 1 nets: scan_en_tree_1_122_net
+   eco: buffer added at port z_valid
+   eco: round 1, 9 cells added, 1 resized, 0 moved, 0 removed, 12 nets routed again
+   eco: after round 1, setup 0 (WNS ss 21.5, ff 245.5 ps), hold 0 (WNS ss 19.8, ff 7.5 ps), slew 0, cap 0, fanout 0, port 0
+
+The planted tile test still passes with the narrower repair: its 19 slew and
+4 load violations lie on four nets, which were mended in the same single
+round, with setup at +0.4 ps and hold at +4.7 ps after it.
+
 Not checked
 -----------
 
 The retry on a pin without an access point (DRT-1231) never ran, since no
-route stopped so. The abstract stages still open ``10_detailed_route``, which
-is the same database while the ECO changes nothing. With the tile's
-``abstract_source`` and the top's abstract set to ``11_eco`` the abstracts
-came out the same (tried in the same build). Sign-off was not run on the
-repaired test tile.
+route stopped so. The abstracts now open ``11_eco``. Sign-off was not run on
+the repaired test tile. A failing route check inside the ECO was never
+planted.
