@@ -34,6 +34,15 @@ Run                            Commit  Stage      WNS (ps)  TNS (ns)  Hold   Ove
 `model-compare-second`_ both   a957361 models     -         -         -      -        -     -        -
 `flat-timing-third`_ func      a957361 flat       +16.7     0.00      +5.8   -        -     -        -
 `signoff-clean-second`_ both   2c2456f sign-off   +18.8     0.00      +5.5   -        0     -        -
+`synth-trial-top`_ tile, M=4   e40779f synthesis  -45.1     -1.80     -      -        -     4,226.3  25,028
+`synth-trial-top`_ tile, M=8   e40779f synthesis  -39.4     -0.75     -      -        -     4,372.4  26,482
+`synth-trial-top`_ tile, M=12  e40779f synthesis  -35.7     -1.67     -      -        -     4,937.9  30,275
+`synth-trial-top`_ top, M=4    e40779f synthesis  -147.3    -1.55     -      -        -     1,342.4  8,218
+`synth-trial-top`_ top, M=8    e40779f synthesis  -7.7      -0.01     -      -        -     2,029.9  13,000
+`synth-trial-top`_ top, M=12   e40779f synthesis  -91.5     -1.19     -      -        -     2,953.8  20,108
+`regfile-read-first`_ tile     a50778a group      +57.9     0.00      +6.3   -        -     -        -
+`eco-first`_ tile, planted     e40779f eco        +0.4      0.00      +4.7   -        0     -        -
+`model-compare-third`_ both    a50778a models     -         -         -      -        -     -        -
 ============================== ======= ========== ========= ========= ====== ======== ===== ======== ========
 
 .. _synth-first: synth-first.rst
@@ -48,3 +57,7 @@ Run                            Commit  Stage      WNS (ps)  TNS (ns)  Hold   Ove
 .. _model-compare-second: model-compare-second.rst
 .. _flat-timing-third: flat-timing-third.rst
 .. _signoff-clean-second: signoff-clean-second.rst
+.. _synth-trial-top: synth-trial-top.rst
+.. _regfile-read-first: regfile-read-first.rst
+.. _eco-first: eco-first.rst
+.. _model-compare-third: model-compare-third.rst
