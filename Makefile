@@ -59,7 +59,9 @@ ci test:
 	  "early-top=$(MAKE) --no-print-directory synth-top early-top" \
 	  "scan-shift-tile=$(MAKE) --no-print-directory scan-shift-tile" \
 	  "xcheck-tile=$(MAKE) --no-print-directory xcheck-tile" \
-	  "xcheck-top=$(MAKE) --no-print-directory xcheck-top"
+	  "xcheck-top=$(MAKE) --no-print-directory xcheck-top" \
+	  "mutant-proofs=$(MAKE) --no-print-directory mutant-proofs" \
+	  "scan-en-glitch=$(MAKE) --no-print-directory scan-en-glitch"
 
 # Sign-off of every level, from the sources to GDS
 # The tile runs first, since the top's levels check reads the tile's report.
@@ -87,7 +89,11 @@ signoff record:
 	  "scan-shift-tile=$(MAKE) --no-print-directory scan-shift-tile NETLIST=$(BUILD)/flow/mld_tile/final.v" \
 	  "scan-shift-top=$(MAKE) --no-print-directory scan-shift-top" \
 	  "xcheck-tile=$(MAKE) --no-print-directory xcheck-tile" \
-	  "xcheck-top=$(MAKE) --no-print-directory xcheck-top"
+	  "xcheck-top=$(MAKE) --no-print-directory xcheck-top" \
+	  "mutant-proofs=$(MAKE) --no-print-directory mutant-proofs" \
+	  "scan-en-glitch=$(MAKE) --no-print-directory scan-en-glitch" \
+	  "flat-timing=$(MAKE) --no-print-directory flat-timing FLAT_TILE_SIGNOFF=$(SIGNOFF_OUT)/mld_tile" \
+	  "clock-report=$(MAKE) --no-print-directory clock-report"
 
 # Each level's LEF, DEF and Liberty views against each other
 # The top's AHB-Lite HREADYOUT and HRESP are tied (OKAY, no wait states), and
