@@ -15,16 +15,16 @@ mld_tile,timed_endpoints,32410
 mld_tile,wire_length_um,219357
 mld_top,bench_latency_cycles,91
 mld_top,bench_vectors_per_us,366.7
-mld_top,cell_area_um2,2253.4
+mld_top,cell_area_um2,2319.36
 mld_top,core_area_um2,126255
 mld_top,die_area_um2,128109
 mld_top,excepted_endpoints,1036
 mld_top,exceptions,18
-mld_top,hold_slack_ns,0.005516
+mld_top,hold_slack_ns,0.007217
 mld_top,max_delays_ns,0.909
 mld_top,period_ns,0.909
-mld_top,power_mw,250.916
-mld_top,setup_slack_ns,0.019216
+mld_top,power_mw,251.155
+mld_top,setup_slack_ns,0.011717
 mld_top,synth_cells,8259
 mld_top,timed_endpoints,27568
-mld_top,wire_length_um,326034
+mld_top,wire_length_um,326745
