@@ -87,42 +87,60 @@ the SRAMs.
 The project needs the installed `signoff` command, which is its sign-off, and
 the synthesis, layout, simulation and equivalence tools that
 [tools/README.rst](tools/README.rst) lists with their versions and steps, as
-well as Python 3 with pytest, Verilator, OpenROAD, KLayout and ImageMagick (pictures only).
+well as Python 3 with pytest, Verilator, OpenROAD, KLayout, sby with Yices
+(mutant proofs) and ImageMagick (pictures only).
 
 The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the model's tests, sign-off's function checks (lock, design, bench,
-coverage and mutants) at both levels, the tile's flow from synthesis through
-its first placement with its checks, the equivalence of that placed netlist
-with the RTL, the floorplan and scan check of the placed tile, sign-off's
-early checks of both levels, the scan shift simulation of the tile's chains
-and the four-state reset check of both levels. It ends with one line counting
-passed, failed and skipped steps. `make signoff` builds both levels to GDS and
-runs the full sign-off of the tile, then the top, and the project's own
-checks; it runs outside CI.
+It runs sign-off's function checks (lock, design, bench, coverage and
+mutants) of both levels in the background, each with its own cores and
+folder, and meanwhile the model's tests, the tile's flow from synthesis
+through its first placement with its checks, the equivalence of that placed
+netlist with the RTL, the floorplan and scan check of the placed tile,
+sign-off's early checks of both levels, the scan shift simulation of the
+tile's chains, the four-state reset check of both levels, the mutant proofs
+and the `scan_en` glitch run. It ends with one line counting passed, failed
+and skipped steps. A clean clone of d19447b passed it in 13 minutes on five
+cores shared with a sign-off run.
+
+`make signoff` builds both levels to GDS, runs the full sign-off of the tile
+and then of the top with the release bars (nothing may be open) and the
+figures judged against [runs/signoff.csv](runs/signoff.csv), and runs every
+check of the project's own: the feed points, the ECO's planted test, the
+hand-off views with their SDC check, the timing models, the register file
+report, the IR split, the floorplan, scan shift and reset checks, the mutant
+proofs, the `scan_en` glitch run, flat timing and the clock report. `make
+record` runs the same steps but writes the run's figures to runs/signoff.csv
+instead of judging them. It is run on purpose after a change that moves the
+figures, and its commit says why they moved. Neither runs in CI.
 
 Other targets:
 
 | Target | Result |
 |---|---|
 | `make synth-tile`, `make synth-top` | netlists in build/synth/ |
+| `make synth-trial-m8`, `make synth-top-trial-m8` | the tile, or the top on a black-box tile, at a trial M (4, 8 or 12) |
 | `make place-tile`, `make route-tile`, `make gds-tile`, `make abstract-tile` | the tile's databases by stage, DEFs, GDS and views in build/flow/mld_tile/ |
-| `make place-top`, `make route-top`, `make gds-top` | the top's databases by stage, DEFs and GDS in build/flow/mld_top/ |
-| `make scan-shift-tile`, `make scan-shift-top` | every scan chain traced and shifted in the simulator |
+| `make place-top`, `make route-top`, `make gds-top`, `make abstract-top` | the same for the top in build/flow/mld_top/ |
+| `make eco-test-tile` | violations planted in a copy of the routed tile, repaired by the ECO stage and routed clean |
+| `make views` | hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode and corner) in build/views/ with a manifest, checked by `make check-views` and `make check-sdc` |
+| `make handoff-sdc`, `make check-sdc` | each level's SDC by mode and corner, resolved on the routed level, and their check without the sign-off installation |
+| `make check-model` | each level's Liberty model timed port by port against the routed level, both modes, SS, TT and FF |
+| `make regfile-report` | the tile's register file read paths as their own group, setup and hold at SS, TT and FF |
+| `make scan-shift-tile`, `make scan-shift-top` | every scan chain traced and shifted in the simulator, with the `scan_en` hold check |
+| `make scan-en-glitch` | the `scan_en` hold check seen to fail in the shift and top benches on a one-cycle pulse |
+| `make mutant-proofs` | proofs on the mutated RTL that mutant survivors change no output |
 | `make xcheck-tile`, `make xcheck-top` | control outputs known after the minimum reset, from an all-X start |
 | `make sim-tile`, `make sim-top` | every bench run in the simulator and in Verilator |
 | `make equiv-tile`, `make equiv-tile-placed` | equivalence of the tile netlists with the RTL |
 | `make check-floorplan-tile`, `make check-floorplan-top` | the placed design against the floorplan and scan targets |
 | `make early-tile`, `make early-top` | sign-off's early checks |
-| `make abstract-top` | the top's LEF and Liberty at SS, TT and FF in build/flow/mld_top/ |
-| `make views` | hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) in build/views/, checked by `make check-views` |
-| `make doc-pictures` | the layout pictures in doc/images/ |
 | `make flat-timing` | the top timed flat with its tiles' routed netlists, both modes, SS and FF |
-| `make check-model` | each level's Liberty model timed port by port against the routed level, SS and FF |
 | `make clock-report` | clock insertion delay and skew by level and between tiles |
 | `make ir-split` | the two levels' IR drops stacked, from their sign-off runs |
+| `make doc-pictures` | the layout pictures in doc/images/ |
 
 Stages are redone only when the content of their inputs changes. Keep build/
 as a link to a folder outside the work tree, so that a fresh clone starts
@@ -135,11 +153,12 @@ empty.
 | rtl/ | SystemVerilog of the tile and the top, one module per file |
 | tb/ | tile and top testbenches, simulation models of the SRAMs and the clock gate cell |
 | model/ | bit-exact Python model and the case generator |
-| tests/ | model tests and the generated cases |
+| tests/ | model tests, the generated cases and the ECO's planted test |
 | constraints/ | SDC by level and mode |
-| flow/ | layout stages of both levels |
+| flow/ | layout stages of both levels, through the ECO stage and the abstracts |
 | tools/ | tool-specific rules and scripts |
-| scripts/ | own checks and pictures |
+| scripts/ | own checks, hand-off SDCs and pictures |
+| formal/ | proofs on the mutated RTL of mutant survivors |
 | designs/, signoff/ | design descriptions and sign-off configurations with the locked limits |
 | runs/ | table of runs and a record of each run that decided something |
 | doc/ | specification, interface, design review and integration notes |
