@@ -12,10 +12,13 @@ the interface description.
 Views
 =====
 
-``make views`` gathers the hand-off views of both levels from the routed databases into ``build/views``, with
-a SHA-256 manifest. ``make check-views`` holds each level's LEF to its routed DEF and to its Liberty views (the
-same pins and directions, an arc on every port except those listed below, and a clock to output that shrinks
-from SS to TT to FF).
+``make views`` builds the hand-off views of both levels from the routed databases into ``build/views``, with a
+SHA-256 manifest (``MANIFEST.sha256``). The views are built, never committed. The release record names the
+commit and the ``make signoff`` run that made them, with the manifest of that run. ``make check-views`` holds
+each level's LEF to its routed DEF and to its Liberty views (the same pins and directions, an arc on every port
+except those listed below, and a clock to output that shrinks from SS to TT to FF). ``make check-sdc`` reads
+each hand-off SDC without the sign-off installation and times every port within 0.01 ps of the project's own
+constraints.
 
 .. list-table::
    :header-rows: 1
@@ -33,25 +36,45 @@ from SS to TT to FF).
      - Timing model of the top at each corner, each written in a session with that corner alone.
    * - ``mld_top/final.v``, ``final.spef``
      - Routed netlist and its parasitics, the tiles as instances of ``mld_tile``.
-   * - ``mld_top/mld_top_{func,shift}.sdc``
-     - The top's constraints by mode.
+   * - ``mld_top/mld_top_{func,shift}_{ss,tt,ff}.sdc``
+     - The top's constraints for each mode and corner, with every value resolved (see Constraints).
    * - ``mld_tile/...``
-     - The same for the tile (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC), for flat timing of the
-       whole block.
+     - The same for the tile (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode and corner), for
+       flat timing of the whole block.
 
 The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C). Setup is signed off at SS and hold
 at FF, with extracted parasitics and 5% OCV. The models were written with that OCV on. Their setup and hold
 checks then hold the variation of the clock insertion and the paths inside, while their delay arcs are
 underated, so the chip derates the model's cell as it derates its own cells (5%, early and late). Timed that
-way, every port of both models is within 0.3 ps of the routed level or pessimistic, at SS and FF
-(``make check-model``). The SRAMs' views are typical-only, so they carry 10% derates of their own inside the
-model, and every figure that involves an SRAM is an estimate.
+way, every port of both models comes within 1.1 ps of the routed level, in the functional and the shift mode at
+SS, TT and FF (``make check-model``). The SRAMs' views are typical-only, so they carry 10% derates of their own
+inside the model, and every figure that involves an SRAM is an estimate.
 
 The model leaves out the top SDC's exceptions that use ``-through`` (the ``scan_en`` paths between the two
 clocks), so it checks ``scan_en`` against both clocks, which is tighter than the block itself. It cannot hold
-the maximum delay of ``rst_n`` either, which counts without clock latency, and reads that port about 500 ps
+the maximum delay of ``rst_n`` either, which counts without clock latency, and reads that port about 530 ps
 better than it is at SS. The chip must therefore constrain ``rst_n`` as the resets below say, and not take
 its timing from the model.
+
+Constraints
+===========
+
+Each level comes with one SDC for each mode and corner, such as ``mld_top_func_ss.sdc``. The timer writes them
+from the project's constraints on the routed netlist and its SPEF, so they hold no script, variable or
+environment lookup, and read in any SDC timer together with the views' netlist and SPEF. Times are in ps and
+capacitances in fF, as ``set_units`` states at the top of each file.
+
+Port budgets count from the mean clock arrival at the block's registers. In the files this is a
+``-reference_pin`` on every input and output delay, naming the clock pin of the register that stands for that
+mean at the file's corner. The register differs from corner to corner, so each corner's file goes with that
+corner's Liberty and SPEF. The clocks are propagated, as fits a routed block. The functional files hold
+``scan_en`` at 0 and the shift files hold it at 1. The reasons for the top's exceptions are given in the
+project's constraints, not in these files.
+
+OpenSTA passes no rising clock edge through the kit's clock gate cells while SE is held at 1. In the shift
+mode it therefore leaves the gated registers unclocked, and the shift files take their reference register among
+the ungated ones. That register's clock arrives up to 7.1 ps from the functional file's reference at the same
+corner (top, ``hclk``, SS), which is small against shift budgets of a quarter of the 10 ns shift period.
 
 Placement and pins
 ==================
@@ -108,7 +131,7 @@ how the chip's grid above the block is modelled. A coarser connection will drop 
      - 1.07% VDD, 0.99% VSS
      - ``make ir-split``
    * - Power on the sustained workload, TT
-     - 250.9 mW
+     - 251.2 mW
      - top sign-off run
    * - of which the eight tiles
      - 138.5 mW (17.3 mW each)
@@ -117,11 +140,11 @@ how the chip's grid above the block is modelled. A coarser connection will drop 
      - 105.2 mW, an estimate
      - Liberty's 74.9 mW and the specification's 30.3 mW
    * - of which the top's own logic
-     - 7.3 mW
+     - 7.5 mW
      - top sign-off run
 
-Every figure is from the ``make signoff`` run from a clean checkout of commit ``2c2456f`` (the run record
-"Second make signoff from a clean checkout"). The allowance is 3% on each rail, 2% of it for the top and 1% for
+Every figure is from the release run, ``make signoff`` on a fresh clone of commit ``2aeab71`` (the run record
+"Release 1.0"). The allowance is 3% on each rail, 2% of it for the top and 1% for
 the tile. The sign-off power analysis adds the specification's SRAM estimates to the kit's Liberty power of
 each SRAM, so the SRAM share, and the IR drop near the path SRAMs, are pessimistic.
 
@@ -130,20 +153,25 @@ Clocks
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 18 30 40
+   :widths: 12 14 34 40
 
    * - Clock
      - Period
-     - Insertion, pin to registers (mean at SS / TT / FF)
+     - Insertion, pin to the top's registers (mean at SS / TT / FF)
      - Note
    * - ``clk``
      - 909 ps
-     - 548 / 400 / 314 ps
-     - skew 33 ps at SS
+     - 604 / 433 / 335 ps
+     - skew 31.9 ps at SS over the top's registers; the tiles' own trees add 281 / 204 / 161 ps behind
+       their ``clk`` pins, with 18.4 ps of skew
    * - ``hclk``
      - 2.5 ns
-     - 337 / 247 / 195 ps
+     - 282 / 210 / 168 ps
      - asynchronous to ``clk``
+
+The insertions are sign-off's mean clock arrivals in the release run. ``make clock-report`` measures the same
+trees flat: the tiles' mean register arrivals spread over 12.7 ps at SS and 14.2 ps at FF, and the tiles' clk
+pins over 5.7 ps at SS.
 
 The chip's clock tree should treat each clock pin as a sink with the insertion delay in the table, so that the
 block's registers are clocked with the chip's. The port budgets in the interface description count from that
@@ -156,7 +184,8 @@ Resets
 ``rst_n`` is asynchronous, active low, and must be low for at least 8 ``clk`` cycles. It enters a synchronizer
 only, so it needs no hold relation to ``clk``, but it must reach the synchronizer within one ``clk`` period of
 the port. The chip's share is the interface description's input delay of a quarter period (227 ps), with
-which the routed top has +91.6 ps of slack on that path at SS (the model comparison's routed session). ``hresetn`` is the AHB-Lite bus reset, synchronous to ``hclk`` and timed like the other bus inputs,
+which the routed top has +59.8 ps of slack on that path at SS (the model comparison's routed session in the release
+run). ``hresetn`` is the AHB-Lite bus reset, synchronous to ``hclk`` and timed like the other bus inputs,
 at least 4 ``hclk`` cycles long.
 
 At power-up both resets must be applied. R and z may already be offered while ``rst_n`` is low, and no vector
@@ -175,6 +204,9 @@ Test
 
 Scan is full, with 36 mux-D chains on ``scan_in[35:0]`` and ``scan_out[35:0]`` and one ``scan_en`` for both
 clocks. The chip's test mode holds ``scan_en`` high for shift and low for capture and functional operation.
+``scan_en`` must hold each value for at least two rising edges of ``clk`` and of ``hclk`` before it changes
+again, and change only while both clocks run at the shift rate, because the top's layout gives every path from
+``scan_en`` two core cycles.
 
 .. list-table::
    :header-rows: 1
@@ -203,11 +235,25 @@ level's netlist and print each chain's length and whether it inverts (chains 33 
 A load takes 1,934 shift cycles, about 19.3 us at 100 MHz. The SRAMs are on no chain, and the block has no
 memory built-in self-test.
 
+Known limits of the views
+=========================
+
+- The SRAMs' views are typical-only. Every timing and power figure that involves an SRAM is an estimate, the
+  models carry 10% derates for them, and the GDS holds them as empty cells that the chip's merge must fill.
+- The top's model cannot hold the maximum delay of ``rst_n`` (about 530 ps optimistic at SS). Constrain the
+  port as the resets above say.
+- The top's model checks ``scan_en`` against both clocks, since it drops the exceptions that use
+  ``-through``. That is tighter than the block.
+- The shift-mode SDCs take their reference register among the ungated registers, up to 7.1 ps from the
+  functional file's at the same corner.
+- The views are for M = 4 only.
+
 Sign-off status
 ===============
 
-Both levels pass the project's sign-off (SIGNOFF PASS), most recently in one ``make signoff`` from a clean
-checkout of commit ``2c2456f``, with setup slack +18.8 ps (tile) and +19.2 ps (top) at SS and hold slack
-+6.0 ps (tile) and +5.5 ps (top) at FF. The top was also timed flat, with the tiles' own netlists and
-parasitics, in both modes at SS and FF (setup +16.7 ps, hold +5.8 ps in the functional mode). What remains
-open is listed in the README.
+Release 1.0 is commit ``2aeab71``. Its ``make signoff`` on a fresh clone gave SIGNOFF PASS at both levels
+under the release bars, with nothing open, and every check of the project's own passed (run record
+"Release 1.0"). Setup slack is +18.8 ps (tile) and +11.7 ps (top) at SS, and hold slack +6.0 ps (tile) and
++7.2 ps (top) at FF. The top was also timed flat, with the tiles' own netlists and parasitics, in both modes at
+SS and FF (functional setup +18.8 ps at SS and hold +6.3 ps at FF, shift setup +34.0 ps and every scan input
+timed). What remains open is listed in the README.

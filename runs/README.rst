@@ -43,6 +43,8 @@ Run                            Commit  Stage      WNS (ps)  TNS (ns)  Hold   Ove
 `regfile-read-first`_ tile     a50778a group      +57.9     0.00      +6.3   -        -     -        -
 `eco-first`_ tile, planted     e40779f eco        +0.4      0.00      +4.7   -        0     -        -
 `model-compare-third`_ both    a50778a models     -         -         -      -        -     -        -
+`release-1.0`_ top, record     dbf3f4a sign-off   +11.7     0.00      +7.2   -        0     2,319.4  16,322
+`release-1.0`_ top, release    2aeab71 sign-off   +11.7     0.00      +7.2   -        0     2,319.4  16,322
 ============================== ======= ========== ========= ========= ====== ======== ===== ======== ========
 
 .. _synth-first: synth-first.rst
@@ -61,3 +63,4 @@ Run                            Commit  Stage      WNS (ps)  TNS (ns)  Hold   Ove
 .. _regfile-read-first: regfile-read-first.rst
 .. _eco-first: eco-first.rst
 .. _model-compare-third: model-compare-third.rst
+.. _release-1.0: release-1.0.rst

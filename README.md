@@ -6,8 +6,8 @@ tile. Eight identical hardened tiles stand in one row inside a top that buffers
 R and z in SRAMs at the west end, keeps the survivor paths in SRAMs along the
 north side and traces the paths back at the east end. It is built on ASAP7 for
 1.1 GHz at the slow corner. The sizing parameter M is 4 (four survivors a
-level), chosen from the first synthesis as the value nearest the planned cell
-count.
+level), chosen from trial synthesis of both levels at M = 4, 8 and 12 as the
+value nearest the planned cell count.
 
 ![Routed top level: R and z SRAMs at the west end, path SRAM pairs above the eight tiles, traceback and output at the east end](doc/images/mld_top_routed.png)
 
@@ -17,70 +17,88 @@ test that covers each fault is in [doc/design_review.rst](doc/design_review.rst)
 and what the chip needs to place, supply, clock and test the block is in
 [doc/integration.rst](doc/integration.rst).
 
-## Targets and results
+## Release 1.0
 
-Both levels sign off (SIGNOFF PASS), most recently together in one
-`make signoff` from a clean checkout of commit 2c2456f, whose checks of the
-hand-off views and timing models also pass (runs/signoff-clean-second.rst).
-The tile's figures there equal those of its first whole run at commit 078c99e.
-The top was laid out again at commit a957361 on tile views whose checks now
-hold the tile's on-chip variation. Every figure names the run that made
-it; the run records are in runs/, and runs/README.rst has the table of runs
-with their commits. The figures below are from commit 078c99e unless a row
-says otherwise. The RTL is frozen at commit 01beb5c.
+Release 1.0 is commit 2aeab71. One `make signoff` from a fresh clone of that
+commit, with an empty home folder, ran every step and passed: both levels
+give SIGNOFF PASS under the release bars (nothing open), every figure lies
+within the record of runs/signoff.csv, and every check of the project's own
+passes (runs/release-1.0.rst). Every figure below is from that run unless a
+row names another. The hand-off views, their manifest and what the chip must
+do with them are described in the [integration notes](doc/integration.rst).
+The RTL is frozen at commit 01beb5c. The commits after the release change
+only documents: this README, the run records, the integration notes and the
+layout pictures, which `make doc-pictures` drew from a layout whose DEFs and
+GDS are identical (SHA-256) to the release run's.
+
+## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 909 ps, 27 ps uncertainty, 5% OCV | tile +18.8 ps setup (sign-off); top +19.2 ps (sign-off, 2c2456f); +16.7 ps flat across both levels (a957361) | runs/route-first.rst, signoff-clean-second.rst, flat-timing-third.rst |
-| Hold at FF | 8 ps uncertainty | tile +6.0 ps (sign-off); top +5.5 ps (sign-off, 2c2456f); +5.8 ps flat (a957361) | runs/route-first.rst, signoff-clean-second.rst, flat-timing-third.rst |
-| Tile latency | at most 17 cycles | 10 cycles | tile bench, workload run |
-| z acceptance to first output beat | at most 150 cycles | 91 cycles | top bench, workload run |
-| Throughput | 180 M vectors/s | 366.7 M vectors/s (one vector every three cycles) | top bench, workload run |
-| Cells, eight tiles and the top | about 214,000 placed | 208,472 synthesized; 234,853 placed; 274,889 routed with clock trees and hold buffers (8 x 32,382 + 15,833) | runs/synth-first.rst, place-first.rst, route-first.rst |
-| Tile utilization | 52% | 54% after placement | runs/place-first.rst |
-| Outline | about 3.5:1, tiles in one row | 669.2 x 191.4 um (3.50:1), 128,109 um2; tile 59.6 x 163.1 um, 9,713 um2, from 52% utilization | runs/place-first.rst |
+| Core clock at SS, 0.63 V, 100 C | 909 ps, 27 ps uncertainty, 5% OCV | setup +18.8 ps tile, +11.7 ps top (sign-off); +18.8 ps flat across both levels | release-1.0 |
+| Hold at FF | 8 ps uncertainty | +6.0 ps tile, +7.2 ps top (sign-off); +6.3 ps flat | release-1.0 |
+| Tile latency | at most 17 cycles | 10 cycles | release-1.0, tile bench |
+| z acceptance to first output beat | at most 150 cycles | 91 cycles | release-1.0, top bench |
+| Throughput | 180 M vectors/s | 366.7 M vectors/s (one vector every three cycles) | release-1.0, top bench |
+| Cells, eight tiles and the top | about 208,000 at synthesis for M = 4: 25,000 a tile and 8,200 in the top (the plan's 214,000 was sized at M = 8) | 208,483 synthesized (8 x 25,028 + 8,259); 238,558 placed (8 x 28,114 + 13,646); 275,378 routed with clock trees, hold and port buffers (8 x 32,382 + 16,322) | release-1.0; runs/synth-trial-top.rst for the planned size |
+| Outline | about 3.5:1, tiles in one row; goals at RTL freeze: tile at most 9,714 um2, top 128,110 um2 | tile 59.562 x 163.080 um (9,713.4 um2), top 669.222 x 191.430 um (128,109.2 um2, 3.50:1); sign-off's goals check passes | release-1.0 |
+| Tile utilization | 52% | 55.0% of the free rows after placement | release-1.0, floorplan check |
 | Channels between tiles | at most 12 um | 10.8 um | runs/place-first.rst |
-| SLVT share | at most 35% of cells | tile 11.1%, top 4.4% (placed) | runs/place-first.rst |
-| Register file region | contiguous, at most 30% of the tile | one band of 14.7% of the core; read paths +44.2 ps at SS | runs/place-first.rst, route-first.rst |
-| Static IR drop | 3% per rail: 1% tile, 2% top | tile 0.34% (sign-off); top 1.77% VDD, 1.52% VSS from feed points every 50 um (sign-off, 2c2456f); stacked at a tile 1.07% VDD, 0.99% VSS (`make ir-split`) | runs/signoff-top-second.rst, signoff-clean-second.rst |
-| Coverage | 90% of lines and branches | 100% at both levels | sign-off coverage check |
-| Mutants caught | 26 of 30, and 14 of 20 in control | tile 29 of 30 and 20 of 20; top 28 of 30 and 19 of 20 (commit d694e99) | runs/mutants-first.rst |
-| Hand-off timing models | (none given) | every port within 0.3 ps of its routed level or pessimistic, SS and FF, both levels (`make check-model`, a957361) | runs/model-compare-second.rst |
+| SLVT share | at most 35% of cells | tile 11.5%, top 7.6% (placed) | release-1.0, floorplan check |
+| Register file region | contiguous, at most 30% of the tile; read paths reported as their own group at both corners | one band of 15.1% of the core; read paths (2,526 endpoints) setup +57.9 ps at SS, hold +6.3 ps at FF, on sign-off's extraction | release-1.0, `make regfile-report` |
+| Static IR drop | 3% per rail: 1% tile, 2% top | tile 0.34%; top 1.77% VDD, 1.52% VSS from feed points every 50 um; stacked at a tile 1.07% VDD, 0.99% VSS | release-1.0, `make ir-split` |
+| Power, sustained workload at TT | (none given) | 251.2 mW: tiles 138.5 mW (17.3 mW each), SRAMs 105.2 mW with the specification's estimates added, the top's own logic 7.5 mW | release-1.0 |
+| Coverage | 90% of lines and branches | 100% at both levels | release-1.0 |
+| Mutants caught | 26 of 30, and 14 of 20 in control | tile 29 of 30 and 20 of 20; top 29 of 30 and 19 of 20; tile survivor 12 and top survivor 108 proven to change no output | release-1.0, runs/mutant-proofs-first.rst |
+| Hand-off timing models | (none given) | every port within 1.1 ps of its routed level, both modes at SS, TT and FF, both levels | release-1.0, `make check-model` |
+| Hand-off SDCs | read without the sign-off installation | 12 files, every port timed within 0.01 ps of the project's SDC | release-1.0, `make check-sdc` |
+| Clock skew | (none given) | top clk 31.9 ps, tile 18.4 ps (sign-off); in flat timing the tiles' mean register arrivals spread over 12.7 ps at SS and 14.2 ps at FF | release-1.0, `make clock-report` |
 
 SRAM timing and power rest on the kit's typical-only views, so every figure
 that involves the SRAMs is an estimate.
 
 ## What is closed and what is open
 
-Closed: the specification, the bit-exact model with its generated cases, the
-full RTL of both levels with M set from the first synthesis and frozen at
-commit 01beb5c, both testbenches (sign-off's design, bench, coverage and
-mutant checks pass at both levels), constraints for the functional and scan
-shift modes, synthesis, scan chains, placement, clock trees, routing and GDS
-of both levels, the hand-off views of both levels, and both levels' whole sign-off
-runs (SIGNOFF PASS, figures in runs/signoff.csv). The top's static IR drop is
-judged from feed points every 50 um along each M9 strap, as the plan models
-the chip's grid (runs/signoff-top-second.rst). The project's own checks run:
-the floorplan and scan targets, the scan shift simulation of every chain, the
-four-state reset check of both levels, flat timing in both modes at SS and FF
-(runs/flat-timing-shift.rst), the clock report (runs/clock-tree-first.rst) and
-the IR split of the two levels.
+Closed: the specification with the planned size corrected for M = 4, the
+bit-exact model with its generated cases, the full RTL of both levels frozen
+at commit 01beb5c, both testbenches, constraints for the functional and scan
+shift modes with the layout's merged mode under its own name, synthesis, scan
+chains, placement, clock trees, routing, the ECO stage and GDS of both
+levels, the hand-off views of both levels with stand-alone SDCs by mode and
+corner, and release 1.0: both levels' whole sign-off with the release bars
+and the judged record. The project's own checks all pass in the release run:
+the feed points, the ECO's planted test, the views and SDC checks, the model
+comparison, the register file report, the IR split, the floorplan and scan
+targets, the scan shift simulation of every chain with its `scan_en` hold
+check, the four-state reset check, the mutant proofs, the `scan_en` glitch
+run, flat timing in both modes and the clock report.
 
-`make signoff` has run end to end from a clean checkout twice: on commit
-09f7fbd in 61 minutes, with the recorded figures unchanged and the GDS,
-netlists and views bit for bit the same as the working build's
-(runs/signoff-clean-first.rst), and on commit 2c2456f with the view and model
-checks added, every step passing (runs/signoff-clean-second.rst).
+Open, and known weaknesses:
 
-Open: the top's timing model cannot hold the maximum delay of `rst_n`, which
-counts without clock latency, so the chip must constrain that port as the
-integration notes say. The top's mutant
-survivors 6 and 8 are unreachable by reasoning and 108 is equivalent, none of
-them proven. Items that fail stand in [signoff/pending](signoff/pending); two
-of its rows record that the locked planned cell counts are twice the
-specification's. Sign-off adds the specification's SRAM power estimates to
-the kit's Liberty power of each SRAM, so the IR analysis is pessimistic for
-the SRAMs.
+- The top's mutant survivor 6 (a constant bit in tile 0's slicer count, on a
+  parent word that is always empty there) is unreachable by reasoning, but
+  its equivalence proof is undecided (runs/mutant-proofs-first.rst). The
+  proofs of survivors 12 and 108 start from all registers at zero, and two
+  facts they rely on (which registers read the mutated signal) come from
+  reading the RTL.
+- Through its model, the top's `rst_n` reads about 530 ps better than routed
+  at SS, because a model arc cannot hold a maximum delay that ignores clock
+  latency. The integration notes tell the chip to constrain it apart. The
+  model check reports it and does not judge it.
+- The model check reads the shift mode with `scan_en` free, as flat timing
+  does, not held as sign-off reads it, because the timer passes no clock
+  through a clock gate whose SE is held at 1. For the same reason the shift
+  SDCs take their reference register among the ungated ones, up to 7.1 ps
+  from the functional reference.
+- The SRAM views are typical-only, so every SRAM timing and power figure is
+  an estimate, and the top's GDS holds the SRAMs as empty cells. Sign-off adds
+  the specification's SRAM power estimates to the kit's Liberty power, so the
+  IR analysis is pessimistic near the SRAMs.
+- M = 8 and 12 have been synthesized only, not simulated or laid out.
+- The ECO stage's retry on a pin without access points has never run, and no
+  failing route check inside it was ever planted.
+- [signoff/pending](signoff/pending) is empty. The locked limits' `cells`
+  setting is a ceiling against a runaway synthesis, not the planned count.
 
 ## Building and testing
 
@@ -102,8 +120,9 @@ netlist with the RTL, the floorplan and scan check of the placed tile,
 sign-off's early checks of both levels, the scan shift simulation of the
 tile's chains, the four-state reset check of both levels, the mutant proofs
 and the `scan_en` glitch run. It ends with one line counting passed, failed
-and skipped steps. A clean clone of d19447b passed it in 13 minutes on five
-cores shared with a sign-off run.
+and skipped steps. Clean clones passed it in 13 minutes on five cores shared
+with a sign-off run (d19447b) and in 10 minutes on seven (29fb73c, the
+release's code), against an aim of 20 minutes.
 
 `make signoff` builds both levels to GDS, runs the full sign-off of the tile
 and then of the top with the release bars (nothing may be open) and the
