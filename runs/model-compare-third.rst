@@ -123,8 +123,10 @@ typical models. The shift mode reads each level's shift SDC. Sign-off holds
 ``scan_en`` at 1 there, but OpenSTA passes no rising edge through an ICG cell
 whose SE is held, and a model cannot drop its D-side checks by case analysis.
 A first trial with ``scan_en`` held failed on 9,450 checks timed in the model
-only. The routed session therefore reads the shift SDC without
-``SIGNOFF_MODE``, as flat timing does, and cuts the top's crossed ``scan_en``
+only. The routed session therefore reads the shift SDC in the layout's merged
+mode (``mld_layout_mode`` set, since commit ``32cfd6d``; the run itself
+read it without ``SIGNOFF_MODE``, which was then the switch), as flat timing
+does, and cuts the top's crossed ``scan_en``
 pairs as the layout flow's functional SDC does. Every SI path is then timed at
 the shift period and its quarter-period port budgets, together with the
 functional paths.
