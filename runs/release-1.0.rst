@@ -140,7 +140,10 @@ CI
 passed 13 steps with none failed or skipped: on ``d19447b`` in 13 minutes on
 five cores while the record run used the others, and on ``29fb73c``, which
 holds the same code as the release, in 10 minutes on seven cores while flat
-timing used the others. Neither was run on an otherwise idle machine.
+timing used the others. A third, on ``dc6681d`` (the same code, with the
+release's records added), ran on the otherwise idle machine and passed all 13
+steps in 8 minutes 45 seconds; the top's function checks in the background
+took 523 s of it.
 
 Not covered
 -----------

@@ -120,9 +120,9 @@ netlist with the RTL, the floorplan and scan check of the placed tile,
 sign-off's early checks of both levels, the scan shift simulation of the
 tile's chains, the four-state reset check of both levels, the mutant proofs
 and the `scan_en` glitch run. It ends with one line counting passed, failed
-and skipped steps. Clean clones passed it in 13 minutes on five cores shared
-with a sign-off run (d19447b) and in 10 minutes on seven (29fb73c, the
-release's code), against an aim of 20 minutes.
+and skipped steps. A clean clone of dc6681d passed it in 8 minutes 45
+seconds on the otherwise idle machine (15 cores), against an aim of 20
+minutes; the top's mutant check, in the background, took 523 s of that.
 
 `make signoff` builds both levels to GDS, runs the full sign-off of the tile
 and then of the top with the release bars (nothing may be open) and the
