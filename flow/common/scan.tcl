@@ -111,30 +111,43 @@ proc center_of {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Order flops down one half of a band and up the other, rows snaking, so both chain ends face north
-proc order_band {flops row_pitch} {
-  set keyed {}
+# Flops of one band by the clock net at their clock pin, that is by clock gate.
+# A chain that runs through one gate's flops before it moves to the next keeps
+# each shift path on one branch of the tree, where the common clock path takes
+# out the on-chip variation. Stitched by location alone, about two thirds of the
+# shift paths crossed branches, and each of those needed a delay cell for hold.
+proc clock_groups {flops} {
+  set groups {}
+  foreach inst $flops {
+    set net [[$inst findITerm CLK] getNet]
+    set key [expr {$net eq "NULL" ? "" : [$net getName]}]
+    dict lappend groups $key $inst
+  }
+  return [dict values $groups]
+}
+
+# Order flops row by row, snaking, from north to south
+proc order_rows {flops row_pitch} {
+  set rows {}
   foreach inst $flops {
     lassign [center_of $inst] x y
-    lappend keyed [list $x $y $inst]
+    set row [expr {-($y / $row_pitch)}]
+    set snake [expr {($row % 2) ? -$x : $x}]
+    lappend rows [list $row $snake $inst]
   }
-  set keyed [lsort -integer -index 0 $keyed]
-  set half [expr {[llength $keyed] / 2}]
+  return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $rows]] {lindex $entry 2}]
+}
+
+# A band's clock groups from north to south by their centre, each snaking on its own
+proc order_band {flops row_pitch} {
+  set keyed {}
+  foreach group [clock_groups $flops] {
+    set ys [lmap inst $group {lindex [center_of $inst] 1}]
+    lappend keyed [list [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] $group]
+  }
   set ordered {}
-  foreach part [list [lrange $keyed 0 [expr {$half - 1}]] [lrange $keyed $half end]] direction {down up} {
-    set rows {}
-    foreach entry $part {
-      lassign $entry x y inst
-      set row [expr {$y / $row_pitch}]
-      if {$direction eq "down"} {
-        set row [expr {-$row}]
-      }
-      set snake [expr {($row % 2) ? -$x : $x}]
-      lappend rows [list $row $snake $inst]
-    }
-    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $rows]] {
-      lappend ordered [lindex $entry 2]
-    }
+  foreach entry [lsort -real -decreasing -index 0 $keyed] {
+    lappend ordered {*}[order_rows [lindex $entry 1] $row_pitch]
   }
   return $ordered
 }
