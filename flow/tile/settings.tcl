@@ -21,7 +21,7 @@ set north_pin_layer M5
 set pin_length 0.240
 set west_prefix west_
 set east_prefix east_
-set north_pin_order {rst_n scan_en scan_in clk scan_out cfg_threshold cfg_margin path_valid path_slot path_beat path_entry}
+set north_pin_order {rst_n scan_en scan_in cfg_threshold cfg_margin clk scan_out path_valid path_slot path_beat path_entry}
 set pin_sides {west {west_*} east {east_*} north {clk rst_n scan_* cfg_* path_*}}
 set mirrored_prefixes {west_ east_}
 
@@ -78,9 +78,10 @@ set regfile_group regfile_read
 # Clock tree
 set clock_wire_layer M5
 set clock_routing_layers M5-M6
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-set clock_root_buffer BUFx16f_ASAP7_75t_R
-set clock_max_skew 25
+# SLVT buffers: at SS they take about 100 ps off an RVT tree of the same shape
+set clock_buffers {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_max_skew 15
 set clock_leaf_fanout 24
 
 # Repair after the tree

@@ -125,8 +125,9 @@ set wns_target_ps 0
 # The trunk runs along the spine on M6 and drops to the tiles on M7
 set clock_wire_layer M6
 set clock_routing_layers M6-M7
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-set clock_root_buffer BUFx16f_ASAP7_75t_R
+# SLVT buffers, as in the tiles, for a shorter tree with less on-chip variation
+set clock_buffers {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_max_skew 30
 set clock_leaf_fanout 24
 
