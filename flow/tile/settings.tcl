@@ -89,6 +89,9 @@ set post_cts_setup_margin 5
 set hold_margin 5
 set hold_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}
 set hold_max_buffer_percent 60
+# Spare hold cells go only where the path keeps this much, because
+# the global route estimates read up to 3 ps kinder than extraction
+set hold_recover_margin 8
 
 # Fill
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -136,6 +136,9 @@ set post_cts_setup_margin 5
 set hold_margin 5
 set hold_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}
 set hold_max_buffer_percent 60
+# Spare hold cells go only where the path keeps this much, because
+# the spine and SRAM nets read up to 10 ps kinder at global route than extracted
+set hold_recover_margin 15
 
 # Fill
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
