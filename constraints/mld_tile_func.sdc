@@ -32,9 +32,12 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # West, configuration and reset inputs
+# Their earliest change comes 20 ps after the mean clock arrival: the fastest
+# clock-to-output of a neighbouring tile at FF, less the spread of the tiles'
+# clock pins and the variation on the top's tree between them.
 set inputs [get_ports {west_* cfg_* rst_n}]
 set_input_delay {*}$outside -max 350 $inputs
-set_input_delay {*}$outside -min 0 $inputs
+set_input_delay {*}$outside -min 20 $inputs
 
 # East and path outputs
 set outputs [get_ports {east_* path_*}]

@@ -31,9 +31,11 @@ set outside [at_mean_arrival clk]
 set quarter [expr {$period / 4.0}]
 
 # Functional and reset inputs
+# Their hold budget is that of the functional mode, since the clock trees and
+# the drivers are the same at the shift rate.
 set inputs [get_ports {west_* cfg_* rst_n}]
 set_input_delay {*}$outside -max $quarter $inputs
-set_input_delay {*}$outside -min 0 $inputs
+set_input_delay {*}$outside -min 20 $inputs
 
 # Functional outputs
 set outputs [get_ports {east_* path_*}]

@@ -19,7 +19,15 @@ sdc = ["constraints/mld_tile_shift.sdc"]
 [[timing.port]]
 name = ["west_*", "cfg_*", "rst_n"]
 modes = ["func"]
-input_ns = [0.0, 0.350]
+input_ns = [0.020, 0.350]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# the same inputs in scan shift: a quarter of the period, with the functional hold budget
+[[timing.port]]
+name = ["west_*", "cfg_*", "rst_n"]
+modes = ["shift"]
+input_ns = [0.020, 2.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
