@@ -33,3 +33,41 @@ proc place_gates_at_sinks {} {
   detailed_placement
   puts "clock: $moved clock gates placed at the centre of their registers"
 }
+
+# Macros clocked a few tree levels ahead of their registers
+
+# A macro's clock pin is moved from its leaf net to the input net of the
+# buffer that drives it, once for each level, so that the macro sees the edge
+# that much earlier than the registers that launch its inputs.
+proc advance_macro_clocks {pattern levels} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]]} {
+      continue
+    }
+    set pin [$inst findITerm clk]
+    if {$pin eq "NULL"} {
+      continue
+    }
+    for {set level 0} {$level < $levels} {incr level} {
+      set net [$pin getNet]
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || [$driver findITerm A] eq "NULL" || [[$driver findITerm A] getNet] eq "NULL"} {
+        error "clock: [$inst getName] has no clock buffer $level levels up"
+      }
+      $pin disconnect
+      $pin connect [[$driver findITerm A] getNet]
+    }
+    incr moved
+  }
+  if {$moved == 0} {
+    error "clock: no macro matches $pattern"
+  }
+  puts "clock: $moved macros clocked $levels tree levels ahead of their registers"
+}

@@ -130,6 +130,7 @@ set clock_buffers {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL B
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_max_skew 30
 set clock_leaf_fanout 24
+set path_sram_clock_advance 1
 
 # Repair after the tree
 set post_cts_setup_margin 5
