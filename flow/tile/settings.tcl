@@ -85,7 +85,7 @@ set clock_max_skew 15
 set clock_leaf_fanout 24
 
 # Repair after the tree
-set post_cts_setup_margin 5
+set post_cts_setup_margin 15
 set hold_margin 5
 set hold_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}
 set hold_max_buffer_percent 60
@@ -98,7 +98,7 @@ set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # Global route
 set global_route_adjustment 0.25
-set route_setup_margin 0
+set route_setup_margin 10
 set route_start_wns_ps -20
 
 # Detailed route
