@@ -23,6 +23,7 @@ $(BUILD)/sums/%.sum: FORCE
 -include scripts/model.mk
 -include scripts/sdc.mk
 -include scripts/regfile.mk
+-include scripts/count.mk
 -include formal/formal.mk
 
 # Early sign-off of each level: constraints and taps before routing
@@ -84,6 +85,7 @@ signoff record:
 	  "regfile=$(MAKE) --no-print-directory regfile-report REGFILE_PARASITICS=$(SIGNOFF_OUT)/mld_tile/parasitics" \
 	  "signoff-top=signoff run signoff/mld_top.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mld_top" \
 	  "ir-split=$(MAKE) --no-print-directory ir-split" \
+	  "cell-count=$(MAKE) --no-print-directory cell-count" \
 	  "floorplan-tile=$(MAKE) --no-print-directory check-floorplan-tile" \
 	  "floorplan-top=$(MAKE) --no-print-directory check-floorplan-top" \
 	  "scan-shift-tile=$(MAKE) --no-print-directory scan-shift-tile NETLIST=$(BUILD)/flow/mld_tile/final.v" \
