@@ -28,7 +28,7 @@ FLAT_MAX_UNANNOTATED_PERCENT ?= 2
 FLAT_MAX_UNCLOCKED_PERCENT ?= 2
 FLAT_INPUTS := $(FLAT_OUT)/inputs
 
-# Fill and tap cells have no timing view, so the top's netlist loses them.
+# Fill and tap cells have no timing view, so the netlists lose them.
 # Only instances of those masters without a single connection match.
 FLAT_PHYSICAL_ONLY := ^ *(FILLER|FILLERxp5|TAPCELL)_ASAP7_75t_(R|L|SL) [^ ]+ \(\);$$
 
@@ -41,7 +41,7 @@ flat-inputs:
 	@for file in $(FLAT_TILE_NETLIST) $(FLAT_TILE_PARASITICS)/SS.spef $(FLAT_TILE_PARASITICS)/FF.spef; do \
 	  test -s $$file || { echo "flat: missing input $$file"; exit 1; }; \
 	done
-	cp $(FLAT_TILE_NETLIST) $(FLAT_INPUTS)/mld_tile.v
+	grep -vE '$(FLAT_PHYSICAL_ONLY)' $(FLAT_TILE_NETLIST) > $(FLAT_INPUTS)/mld_tile.v
 	cp $(FLAT_TILE_PARASITICS)/SS.spef $(FLAT_INPUTS)/mld_tile_ss.spef
 	cp $(FLAT_TILE_PARASITICS)/FF.spef $(FLAT_INPUTS)/mld_tile_ff.spef
 	@if test -s $(FLAT_TOP_NETLIST); then \
@@ -106,3 +106,33 @@ flat-timing:
 	python3 scripts/flat_summary.py --out $(FLAT_OUT) --sessions $(FLAT_SESSIONS) \
 	  --runtime $$(( $$(date +%s) - start )) --max-unclocked-percent $(FLAT_MAX_UNCLOCKED_PERCENT) || status=1; \
 	exit $$status
+
+# Planted hold budget
+# A copy of the tile is laid out with a hold budget on its west, configuration
+# and reset inputs that is kinder than what drives them (PLANT_BUDGET ps), and
+# linked into the routed top in place of the real tile. Flat timing at FF must
+# then fail hold on paths into the tiles; the target passes only if it does.
+.PHONY: budget-plant
+PLANT_OUT ?= $(BUILD)/plant
+PLANT_BUDGET ?= 60
+PLANT_BUILD := $(PLANT_OUT)/build
+PLANT_SDC := $(PLANT_OUT)/mld_tile_func.sdc
+budget-plant:
+	@rm -rf $(PLANT_OUT)
+	@mkdir -p $(PLANT_BUILD)/synth $(PLANT_BUILD)/sums $(PLANT_OUT)/parasitics
+	sed -E 's/-min [0-9.]+ \$$inputs/-min $(PLANT_BUDGET) $$inputs/' $(TILE_SDC) > $(PLANT_SDC)
+	@grep -q -- '-min $(PLANT_BUDGET) $$inputs' $(PLANT_SDC) || { echo "plant: no input hold budget found in $(TILE_SDC)"; exit 1; }
+	@test -s $(BUILD)/synth/mld_tile/synth.v || { echo "plant: no synthesized tile in $(BUILD)/synth"; exit 1; }
+	cp -r $(BUILD)/synth/mld_tile $(PLANT_BUILD)/synth/
+	$(MAKE) --no-print-directory BUILD=$(PLANT_BUILD) TILE_SDC=$(PLANT_SDC) TILE_NETLIST=$(PLANT_BUILD)/synth/mld_tile/synth.v \
+	  $(PLANT_BUILD)/flow/mld_tile/final.spef
+	cp $(PLANT_BUILD)/flow/mld_tile/final.spef $(PLANT_OUT)/parasitics/SS.spef
+	cp $(PLANT_BUILD)/flow/mld_tile/final.spef $(PLANT_OUT)/parasitics/FF.spef
+	@status=0; $(MAKE) --no-print-directory flat-session-func_ff FLAT_OUT=$(PLANT_OUT)/flat \
+	  FLAT_TILE_NETLIST=$(PLANT_BUILD)/flow/mld_tile/final.v FLAT_TILE_PARASITICS=$(PLANT_OUT)/parasitics || status=1; \
+	hold=$$(awk '$$1 == "hold_wns_ps" { print $$2 }' $(PLANT_OUT)/flat/func_ff/figures.txt 2>/dev/null); \
+	into=$$(awk '$$1 ~ /^hold_(tile_to_tile|top_to_tile)_ps$$/ && $$2 < 0' $(PLANT_OUT)/flat/func_ff/figures.txt 2>/dev/null | wc -l); \
+	test -n "$$hold" || { echo "plant: flat timing gave no hold figure (status $$status)"; exit 1; }; \
+	grep -E '^hold_(wns|tile_to_tile|top_to_tile)' $(PLANT_OUT)/flat/func_ff/figures.txt; \
+	if [ "$$into" -gt 0 ]; then echo "plant: pass, a $(PLANT_BUDGET) ps budget fails hold into the tiles ($$hold ps)"; \
+	else echo "plant: FAIL, flat timing did not catch a $(PLANT_BUDGET) ps budget (hold $$hold ps)"; exit 1; fi
