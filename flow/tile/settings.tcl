@@ -78,10 +78,11 @@ set regfile_group regfile_read
 # Clock tree
 set clock_wire_layer M5
 set clock_routing_layers M5-M6
-# SLVT buffers: at SS they take about 100 ps off an RVT tree of the same shape
-set clock_buffers {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+# SLVT buffers: at SS they take about 100 ps off an RVT tree of the same shape.
+# A 15 ps skew bound with BUFx6f leaves cost 40 more buffers and 0.4 mW at TT.
+set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
-set clock_max_skew 15
+set clock_max_skew 20
 set clock_leaf_fanout 24
 
 # Repair after the tree
