@@ -108,10 +108,10 @@ flat-timing:
 	exit $$status
 
 # Planted hold budget
-# A copy of the tile is laid out with a hold budget on its west, configuration
-# and reset inputs that is kinder than what drives them (PLANT_BUDGET ps), and
-# linked into the routed top in place of the real tile. Flat timing at FF must
-# then fail hold on paths into the tiles; the target passes only if it does.
+# A copy of the tile is laid out with a hold budget on its inputs, scan_in
+# and scan_en included, that is kinder than what drives them (PLANT_BUDGET ps),
+# and linked into the routed top in place of the real tile. Flat timing at FF
+# must then fail hold on paths into the tiles; the target passes only if it does.
 .PHONY: budget-plant
 PLANT_OUT ?= $(BUILD)/plant
 PLANT_BUDGET ?= 60
@@ -120,10 +120,12 @@ PLANT_SDC := $(PLANT_OUT)/mld_tile_func.sdc
 budget-plant:
 	@rm -rf $(PLANT_OUT)
 	@mkdir -p $(PLANT_BUILD)/synth $(PLANT_BUILD)/sums $(PLANT_OUT)/parasitics
-	sed -E 's/-min [0-9.]+ \$$inputs/-min $(PLANT_BUDGET) $$inputs/' $(TILE_SDC) > $(PLANT_SDC)
-	@grep -q -- '-min $(PLANT_BUDGET) $$inputs' $(PLANT_SDC) || { echo "plant: no input hold budget found in $(TILE_SDC)"; exit 1; }
+	sed -E 's/-min [0-9.]+ \$$(inputs|scan_inputs)$$/-min $(PLANT_BUDGET) $$\1/' $(TILE_SDC) > $(PLANT_SDC)
+	@test $$(grep -cE -- '-min $(PLANT_BUDGET) \$$(inputs|scan_inputs)$$' $(PLANT_SDC)) -eq 2 \
+	  || { echo "plant: the input hold budgets of $(TILE_SDC) were not found"; exit 1; }
 	@test -s $(BUILD)/synth/mld_tile/synth.v || { echo "plant: no synthesized tile in $(BUILD)/synth"; exit 1; }
-	cp -r $(BUILD)/synth/mld_tile $(PLANT_BUILD)/synth/
+	cp -rp $(BUILD)/synth/mld_tile $(PLANT_BUILD)/synth/
+	cp -p $(BUILD)/sums/synth_tile.sum $(PLANT_BUILD)/sums/
 	$(MAKE) --no-print-directory BUILD=$(PLANT_BUILD) TILE_SDC=$(PLANT_SDC) TILE_NETLIST=$(PLANT_BUILD)/synth/mld_tile/synth.v \
 	  $(PLANT_BUILD)/flow/mld_tile/final.spef
 	cp $(PLANT_BUILD)/flow/mld_tile/final.spef $(PLANT_OUT)/parasitics/SS.spef
