@@ -183,3 +183,37 @@ These were found after the RTL freeze, in the implementation and its records rat
      - The ECO stage after detailed route repairs slew, load and fan-out on the violating nets alone and puts
        a buffer back at every port that lost one.
      - The ECO stage's own timing on both levels, ``make eco-test-tile``, and sign-off's electrical check.
+   * - I6
+     - Every tile input had a hold budget of zero from the mean clock arrival, although each is driven by a
+       register of the neighbouring tile or of the top. With 5% derates on the tile's tree, about 2,800 input
+       registers started 30 to 50 ps short at FF, and release 1.0 padded them with about 1,250 delay cells in
+       every tile. Flat timing showed those paths 54 ps past hold.
+     - minor
+     - ``west_*``, ``cfg_*`` and ``rst_n`` get a 20 ps minimum in both modes, derived from the fastest clock to
+       output of a neighbouring tile at FF less the spread of the tiles' clock pins (specification, "Hold budget
+       of the tile inputs"). ``scan_in`` and ``scan_en`` stay at zero.
+     - Flat timing at FF in both modes, the top's sign-off through the tile models, and ``make budget-plant``,
+       in which a 60 ps budget fails flat timing (run record "Hold budget of the tile inputs").
+   * - I7
+     - The tile's clock tree took about 300 ps from its ``clk`` pin at SS. It was built from RVT buffers, its
+       pin stood at the west end of the north edge, and its 39 clock gates arrived between 142 and 273 ps, so
+       every register paid 5% of OCV on a deep tree and the gated branches were padded to the latest one.
+     - minor
+     - SLVT buffers, ``clk`` near the middle of the north edge, each clock gate at the centre of its
+       registers before the tree, and a 15 ps skew bound (specification, "Clock trees").
+     - ``make clock-report`` and flat timing (run record "Planned clock tree of the tile").
+   * - I8
+     - The scan chains were stitched by location alone, so two thirds of the tile's shift paths ran from one
+       clock gate's branch to another's. 2,377 of the tile's 3,736 hold cells and about 700 of the top's sat on
+       them.
+     - minor
+     - A chain takes one gate's registers at a time, by location within the gate.
+     - ``make scan-shift-tile`` and ``make scan-shift-top`` on the routed netlists, and ``make cell-count``.
+   * - I9
+     - Hold repair left cells that a later, shared cell had made redundant, most of them 15 to 35 ps past the
+       margin. The top's path SRAMs, with 50 ps of input hold, took about 320 delay cells on the write buffer's
+       outputs.
+     - minor
+     - Spare hold cells are removed at global route where the path still meets the margin without them, and
+       the path SRAMs are clocked one buffer ahead of their write buffer.
+     - ``make cell-count``, and hold at FF in both levels' sign-off and flat timing.

@@ -770,6 +770,60 @@ claim 850 ps of the 882 ps a stage has, so both can hold at once, and the real h
 The flat timing run of the top checks the joined paths. The port registers of a tile are clocked near its
 mean clock arrival, so these budgets stay valid when the tile is placed eight times.
 
+Hold budget of the tile inputs
+------------------------------
+
+The minimum input delay is the hold side of a port budget. A tile's ``west_*``, ``cfg_*`` and ``rst_n`` are
+driven by registers of the neighbouring tile or of the top, so they cannot change before the driving
+register's clock edge plus its clock to output. With a minimum of zero the tile would pad each input register
+for that whole time and its own clock variation, which took about 1,250 delay cells a tile in release 1.0.
+These inputs therefore get a minimum of 20 ps from the mean clock arrival, in both modes, since the trees and
+drivers are the same at the shift rate. ``scan_in`` and ``scan_en`` keep a minimum of zero, because they come
+straight from the top's ports, whose own minimum is zero.
+
+The budget is derived at FF, where hold binds, from the routed views and the routed top of release 1.1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 62 14 24
+
+   * - Term
+     - Value
+     - Source
+   * - Fastest clock to output of a tile (``east_surv``, smallest slew and load)
+     - 174.4 ps
+     - tile Liberty view at FF
+   * - Less the 5% early derate that the top applies to that arc
+     - -8.7 ps
+     - top SDC
+   * - Less the tile's mean clock arrival after its ``clk`` pin, midway between early and late
+     - -123.9 ps
+     - routed tile at FF
+   * - Earliest change after the driving tile's own mean arrival
+     - 41.8 ps
+     -
+   * - Less the spread of the eight tiles' ``clk`` pins
+     - -20.4 ps
+     - routed top at FF
+   * - Less 10% of the clock path to a tile pin that two neighbours do not share
+     - -1.0 ps
+     - clock reconvergence in flat timing
+   * - Budget
+     - 20 ps
+     - rounded down
+
+Timed through the tile models at the routed top, the earliest change at an input driven by another tile comes
+25.9 ps after the receiving tile's mean. The top's own registers drive ``cfg_*``, ``rst_n`` and tile 0's
+``west_*``, and their earliest changes reach the tile pins 23.2 ps (``west_r``), 31.4 ps (``cfg_margin``) and
+78.2 ps (``rst_n``) after the tile's mean. The top's sign-off times these paths through the tile models and adds
+delay where a driver of its own comes earlier than the model needs.
+
+The budget only decides how the padding is shared between a tile and its drivers. Laid out with 60 ps on
+these inputs alone, the tile loses every delay cell there and still meets hold in flat timing (+30.1 ps tile
+to tile), since the input registers need less than the budget allows. With the same 60 ps on ``scan_in`` as
+well, whose driver is a top port with a zero minimum, flat timing fails hold into the tiles by 18.8 ps
+(``make budget-plant``, run record "Hold budget of the tile inputs").
+
 Clock gating
 ------------
 
@@ -777,11 +831,35 @@ Clock gates are ``ICGx1`` cells behind ``mld_clock_gate``, with ``scan_en`` as t
 there is one per register-file entry and others on the held lists, the R context slots and the idle pipeline
 stages. A gate is held open while its logic is in reset, so that gated registers see the reset.
 
+Clock trees
+-----------
+
+Both levels build their trees from SLVT buffers with a BUFx16f root, BUFx4f to BUFx16f in the tile and BUFx6f
+to BUFx24 at the top. At SS an SLVT buffer is about a third faster than the RVT buffer of the same size, so
+the tile's insertion drops by about 100 ps for a tree of the same shape.
+
+The tile's ``clk`` pin stands near the middle of its north edge, between the ``cfg_*`` and ``path_*`` pins.
+Before the tree is built, each of the 39 clock gates is moved to the centre of gravity of the registers that
+it drives, so that its own tree is as short as its group allows. The largest groups (the five R context row
+slots, the output row and the residual stage, 450 to 784 registers spread over most of the tile) then need two
+or three buffer levels behind their gate, and the trunk above reaches every gate within the skew bound of
+20 ps. In release 1.1 the tile's registers see the clock 198 to 212 ps after the ``clk`` pin at SS and 123 to
+140 ps at FF (late arrivals, with the 5% derate), when the tile is timed alone. Release 1.0 took about 300 ps
+at SS.
+
+The top's tree runs along the spine as before. The tiles are sinks with the insertion of their timing views,
+so the tiles' registers land near the top's own. The path SRAMs are clocked from the net one buffer above
+their leaf, so they see the edge about one buffer delay before the registers of the path memory's write
+buffer that drive their inputs. That covers most of the SRAMs' 50 ps input hold, which would otherwise take a
+delay cell on each input.
+
 Scan
 ----
 
-Scan is full. Mux-D flip-flops are swapped in after the floorplan, and the chains are stitched by location
-after a first placement. In the RTL ``scan_in`` is not read and ``scan_out`` is 0.
+Scan is full. Mux-D flip-flops are swapped in after the floorplan, and the chains are stitched after a first
+placement. A chain takes the registers of one clock gate, by location, before it moves to the next gate. A
+shift path then stays on one branch of the clock tree, where the common clock path removes the on-chip
+variation, and only about a hundred shift paths in a tile cross between branches. In the RTL ``scan_in`` is not read and ``scan_out`` is 0.
 
 .. list-table::
    :header-rows: 1
