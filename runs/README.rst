@@ -45,6 +45,10 @@ Run                            Commit  Stage      WNS (ps)  TNS (ns)  Hold   Ove
 `model-compare-third`_ both    a50778a models     -         -         -      -        -     -        -
 `release-1.0`_ top, record     dbf3f4a sign-off   +11.7     0.00      +7.2   -        0     2,319.4  16,322
 `release-1.0`_ top, release    2aeab71 sign-off   +11.7     0.00      +7.2   -        0     2,319.4  16,322
+`clock-tree-second`_ tile      36d7616 sign-off   +23.4     0.00      +5.0   -        0     5,134.9  28,759
+`hold-budget-first`_ flat      36d7616 flat       +18.8     0.00      +6.1   -        -     -        -
+`hold-budget-first`_ plant     3fe85a3 flat       -         -         -21.0  -        -     -        -
+`hold-cells-first`_ top        36d7616 route      +46.8     0.00      +6.1   -        0     2,262.3  15,021
 ============================== ======= ========== ========= ========= ====== ======== ===== ======== ========
 
 .. _synth-first: synth-first.rst
@@ -64,3 +68,6 @@ Run                            Commit  Stage      WNS (ps)  TNS (ns)  Hold   Ove
 .. _eco-first: eco-first.rst
 .. _model-compare-third: model-compare-third.rst
 .. _release-1.0: release-1.0.rst
+.. _clock-tree-second: clock-tree-second.rst
+.. _hold-budget-first: hold-budget-first.rst
+.. _hold-cells-first: hold-cells-first.rst
