@@ -819,10 +819,10 @@ Timed through the tile models at the routed top, the earliest change at an input
 delay where a driver of its own comes earlier than the model needs.
 
 The budget only decides how the padding is shared between a tile and its drivers. Laid out with 60 ps on
-these inputs alone, the tile loses every delay cell there and still meets hold in flat timing (+30.1 ps tile
-to tile), since the input registers need less than the budget allows. With the same 60 ps on ``scan_in`` as
-well, whose driver is a top port with a zero minimum, flat timing fails hold into the tiles by 18.8 ps
-(``make budget-plant``, run record "Hold budget of the tile inputs").
+these inputs alone, the tile loses every delay cell there and still meets hold in flat timing, since the input
+registers need less than the budget allows. With the same 60 ps on ``scan_in`` as well, whose driver is a top
+port with a zero minimum, flat timing fails hold into the tiles by 21.0 ps (``make budget-plant``, run record
+"Hold budget of the tile inputs").
 
 Clock gating
 ------------
