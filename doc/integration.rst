@@ -128,23 +128,23 @@ how the chip's grid above the block is modelled. A coarser connection will drop 
      - 1.77% VDD, 1.52% VSS
      - top sign-off run
    * - Stacked at a tile, top to the tile pins plus the tile's own
-     - 1.07% VDD, 0.99% VSS
+     - 1.04% VDD, 0.91% VSS
      - ``make ir-split``
    * - Power on the sustained workload, TT
-     - 251.2 mW
+     - 245.8 mW
      - top sign-off run
    * - of which the eight tiles
-     - 138.5 mW (17.3 mW each)
+     - 132.4 mW (16.55 mW each)
      - tile sign-off run
    * - of which the SRAMs
      - 105.2 mW, an estimate
      - Liberty's 74.9 mW and the specification's 30.3 mW
    * - of which the top's own logic
-     - 7.5 mW
+     - 8.3 mW
      - top sign-off run
 
-Every figure is from the release run, ``make signoff`` on a fresh clone of commit ``2aeab71`` (the run record
-"Release 1.0"). The allowance is 3% on each rail, 2% of it for the top and 1% for
+Every figure is from the release run, ``make signoff`` on a fresh clone of commit ``ec166fc`` (the run record
+"Release 1.1"). The allowance is 3% on each rail, 2% of it for the top and 1% for
 the tile. The sign-off power analysis adds the specification's SRAM estimates to the kit's Liberty power of
 each SRAM, so the SRAM share, and the IR drop near the path SRAMs, are pessimistic.
 
@@ -161,17 +161,18 @@ Clocks
      - Note
    * - ``clk``
      - 909 ps
-     - 604 / 433 / 335 ps
-     - skew 31.9 ps at SS over the top's registers; the tiles' own trees add 281 / 204 / 161 ps behind
-       their ``clk`` pins, with 18.4 ps of skew
+     - 399 / 314 / 268 ps
+     - skew 116.4 ps at SS over the top's registers and SRAMs, since the path SRAMs are clocked one buffer
+       ahead on purpose; the tiles' own trees add 206 / 158 / 132 ps behind their ``clk`` pins, with 16.3 ps
+       of skew
    * - ``hclk``
      - 2.5 ns
-     - 282 / 210 / 168 ps
+     - 187 / 149 / 128 ps
      - asynchronous to ``clk``
 
 The insertions are sign-off's mean clock arrivals in the release run. ``make clock-report`` measures the same
-trees flat: the tiles' mean register arrivals spread over 12.7 ps at SS and 14.2 ps at FF, and the tiles' clk
-pins over 5.7 ps at SS.
+trees flat: the tiles' mean register arrivals spread over 19.8 ps at SS and 21.4 ps at FF, and the tiles' clk
+pins over 18.4 ps at SS.
 
 The chip's clock tree should treat each clock pin as a sink with the insertion delay in the table, so that the
 block's registers are clocked with the chip's. The port budgets in the interface description count from that
@@ -184,7 +185,7 @@ Resets
 ``rst_n`` is asynchronous, active low, and must be low for at least 8 ``clk`` cycles. It enters a synchronizer
 only, so it needs no hold relation to ``clk``, but it must reach the synchronizer within one ``clk`` period of
 the port. The chip's share is the interface description's input delay of a quarter period (227 ps), with
-which the routed top has +59.8 ps of slack on that path at SS (the model comparison's routed session in the release
+which the routed top has +242.4 ps of slack on that path at SS (the model comparison's routed session in the release
 run). ``hresetn`` is the AHB-Lite bus reset, synchronous to ``hclk`` and timed like the other bus inputs,
 at least 4 ``hclk`` cycles long.
 
@@ -240,7 +241,7 @@ Known limits of the views
 
 - The SRAMs' views are typical-only. Every timing and power figure that involves an SRAM is an estimate, the
   models carry 10% derates for them, and the GDS holds them as empty cells that the chip's merge must fill.
-- The top's model cannot hold the maximum delay of ``rst_n`` (about 530 ps optimistic at SS). Constrain the
+- The top's model cannot hold the maximum delay of ``rst_n`` (about 340 ps optimistic at SS). Constrain the
   port as the resets above say.
 - The top's model checks ``scan_en`` against both clocks, since it drops the exceptions that use
   ``-through``. That is tighter than the block.
@@ -251,9 +252,11 @@ Known limits of the views
 Sign-off status
 ===============
 
-Release 1.0 is commit ``2aeab71``. Its ``make signoff`` on a fresh clone gave SIGNOFF PASS at both levels
+Release 1.1 is commit ``ec166fc``. Its ``make signoff`` on a fresh clone gave SIGNOFF PASS at both levels
 under the release bars, with nothing open, and every check of the project's own passed (run record
-"Release 1.0"). Setup slack is +18.8 ps (tile) and +11.7 ps (top) at SS, and hold slack +6.0 ps (tile) and
-+7.2 ps (top) at FF. The top was also timed flat, with the tiles' own netlists and parasitics, in both modes at
-SS and FF (functional setup +18.8 ps at SS and hold +6.3 ps at FF, shift setup +34.0 ps and every scan input
-timed). What remains open is listed in the README.
+"Release 1.1"). Setup slack is +23.4 ps (tile) and +61.3 ps (top) at SS, and hold slack +5.0 ps (tile) and
++5.9 ps (top) at FF. The top was also timed flat, with the tiles' own netlists and parasitics, in both modes at
+SS and FF (functional setup +23.4 ps at SS and hold +6.1 ps at FF, shift setup +225.8 ps and every scan input
+timed). The tile's west, configuration and reset inputs assume that their data changes no earlier than 20 ps
+after the tile's mean clock arrival; the top meets that for every tile, and a chip that drives a tile
+directly must too. Release 1.0 is commit ``2aeab71``. What remains open is listed in the README.

@@ -49,6 +49,9 @@ Run                            Commit  Stage      WNS (ps)  TNS (ns)  Hold   Ove
 `hold-budget-first`_ flat      36d7616 flat       +18.8     0.00      +6.1   -        -     -        -
 `hold-budget-first`_ plant     3fe85a3 flat       -         -         -21.0  -        -     -        -
 `hold-cells-first`_ top        36d7616 route      +46.8     0.00      +6.1   -        0     2,262.3  15,021
+`release-1.1`_ tile, release   ec166fc sign-off   +23.4     0.00      +5.0   -        0     5,134.9  28,759
+`release-1.1`_ top, release    ec166fc sign-off   +61.3     0.00      +5.9   -        0     2,262.3  15,021
+`release-1.1`_ flat, release   ec166fc flat       +23.4     0.00      +6.1   -        -     -        -
 ============================== ======= ========== ========= ========= ====== ======== ===== ======== ========
 
 .. _synth-first: synth-first.rst
@@ -71,3 +74,4 @@ Run                            Commit  Stage      WNS (ps)  TNS (ns)  Hold   Ove
 .. _clock-tree-second: clock-tree-second.rst
 .. _hold-budget-first: hold-budget-first.rst
 .. _hold-cells-first: hold-cells-first.rst
+.. _release-1.1: release-1.1.rst

@@ -75,14 +75,37 @@ at TT. The trees below the gates are two or three
 levels deep for the groups of 450 to 784 registers and one level for the
 register file entries.
 
+At the tree and at global route
+-------------------------------
+
+The layout's tile (``36d7616``), timed by the router on its own estimates at
+each stage, both corners loaded:
+
+======================== ===================== ============ ==========
+Stage                    Flops after the pin,  Setup WNS at Hold WNS at
+                         SS late (ps)          SS (ps)      FF (ps)
+======================== ===================== ============ ==========
+Tree, placement wires    226.0 / 232.2 / 239.7 +27.6        +6.1
+Global route             232.4 / 239.8 / 248.8 +14.0        +6.9
+Routed, extracted        197.8 / 205.0 / 211.5 +18.5        +5.1
+======================== ===================== ============ ==========
+
+The estimates read the tree some 30 ps slower than extraction does. Global
+route left 2 tracks of overflow on 2 gcell edges, which detailed routing
+closed with no violation. Of the 530 hold cells after the repair at global
+route, 304 were removed as spare.
+
 Results
 -------
 
-The release 1.1 run's clock report and flat timing give the insertion and skew
-that the README quotes. At the top, the tiles' registers land within about 15
-ps of the top's own at SS in flat timing of this layout (tile means less the
-top's mean, -14.6 ps at SS and +12.8 ps at FF), against -20.1 and +9.8 ps in
-release 1.0.
+In the release 1.1 run (``make clock-report`` after flat timing, both on
+sign-off's extraction), each tile's registers see the clock 212 to 213 ps
+after its ``clk`` pin at SS, against about 302 ps, and the tile's flop skew is
+13.7 ps at SS and 17.0 ps at FF, against 17.6 and 18.6 ps. The clock gates
+arrive between 114 and 186 ps at SS, against 142 and 273 ps. At the top the
+tiles' mean register arrivals lie between 14.8 ps before and 5.0 ps after
+the top's own registers at SS (8.0 ps before to 13.5 ps after at FF), and
+their ``clk`` pins spread over 18.4 ps.
 
 Failed or not checked
 ---------------------

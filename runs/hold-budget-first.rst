@@ -52,12 +52,12 @@ would not, which is why it keeps a zero minimum.
 Results
 -------
 
-Flat timing of the same layout (both netlists, the router's extraction of
-each level; ``build/try/flatC``) meets hold at FF in both modes: +20.9 ps top
-to tile, +21.3 ps tile to tile, +18.4 ps tile to top and +7.0 ps inside a
-tile. The top's own sign-off, through the tile models, gives +5.9 ps of hold
-and +61.3 ps of setup (``--only slack,clocks,electrical,sdc``, all passed).
-The tile's delay cells on its inputs fell from about 1,250 to 220 (of 226).
+Flat timing of the same layout, run by hand on the router's extraction of
+each level, meets hold at FF in both modes: +20.9 ps top to tile, +21.3 ps
+tile to tile, +18.4 ps tile to top and +7.0 ps inside a tile. On sign-off's
+extraction, in the release 1.1 run, the same paths give +20.8, +19.6, +17.7
+and +6.8 ps. The top's own sign-off, through the tile models, gives +5.9 ps of
+hold and +61.3 ps of setup. The tile's delay cells on its inputs fell from about 1,250 to 220 (of 226).
 
 Planted budgets
 ---------------
