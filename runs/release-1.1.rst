@@ -138,6 +138,14 @@ Hand-off views
     3eb5fb8e88f13fc2025022431e887b711124b5564281f7bf0913b3fa1cc428cc  ./mld_top/mld_top_ss.lib
     064201025e0b7bca5c8c9525f25d1d272d08d99c45f4954d8ff60d55c803ea76  ./mld_top/mld_top_tt.lib
 
+CI
+--
+
+``make ci`` through ``.ci/run``, on a fresh clone of ``8b88527`` (the code of
+the release with the specification's final figures) with an empty home
+folder, passed 13 steps with none failed or skipped in 523 s on the otherwise
+idle machine.
+
 Not covered
 -----------
 

@@ -17,42 +17,77 @@ test that covers each fault is in [doc/design_review.rst](doc/design_review.rst)
 and what the chip needs to place, supply, clock and test the block is in
 [doc/integration.rst](doc/integration.rst).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 2aeab71. One `make signoff` from a fresh clone of that
-commit, with an empty home folder, ran every step and passed: both levels
-give SIGNOFF PASS under the release bars (nothing open), every figure lies
-within the record of runs/signoff.csv, and every check of the project's own
-passes (runs/release-1.0.rst). Every figure below is from that run unless a
-row names another. The hand-off views, their manifest and what the chip must
-do with them are described in the [integration notes](doc/integration.rst).
-The RTL is frozen at commit 01beb5c. The commits after the release change
-only documents: this README, the run records, the integration notes and the
-layout pictures, which `make doc-pictures` drew from a layout whose DEFs and
-GDS are identical (SHA-256) to the release run's.
+Release 1.1 is commit ec166fc. It takes back the area and power that hold
+repair and deep clock trees took in release 1.0, in the layout and the
+constraints alone: the RTL is still frozen at commit 01beb5c, and the
+testbench and its cases are the locked ones. One `make signoff` from a fresh
+clone of that commit, with an empty home folder, ran every step and passed:
+both levels give SIGNOFF PASS under the release bars (nothing open), every
+figure lies within the record of runs/signoff.csv, and every check of the
+project's own passes (runs/release-1.1.rst). Every figure in this README is
+from that run unless a row names another.
+
+What changed:
+
+- The scan chains take one clock gate's registers at a time, so a shift path
+  stays on one branch of the clock tree (runs/hold-cells-first.rst).
+- The tile's west, configuration and reset inputs have a hold budget of 20 ps,
+  derived in the specification's section on the hold budget of the tile
+  inputs from the routed views (runs/hold-budget-first.rst).
+- The tile's clock tree is planned: SLVT buffers, `clk` near the middle of
+  the north edge, each clock gate at the centre of its registers
+  (runs/clock-tree-second.rst). The top's tree takes SLVT buffers too, and its
+  path SRAMs are clocked one buffer ahead of the registers that write them.
+- Hold cells that a later repair made redundant are removed at global route.
+- `make cell-count` counts the hold-repair cells, clock-tree cells and port
+  buffers of both levels in `make signoff`, and `make budget-plant` shows flat
+  timing failing on a tile with a budget kinder than its drivers.
+
+| Figure | Release 1.0 | Release 1.1 | Target | Run |
+|---|---|---|---|---|
+| Hold-repair cells, one tile | 3,736 | 226 | at most 1,200 | `make cell-count` |
+| Hold-repair cells, top | 3,321 | 1,497 | at most 2,000 | `make cell-count` |
+| Routed cells, one tile | 32,382 | 28,759 | at most 29,500 | `make cell-count`, tile sign-off |
+| Tile cell area | 5,415.1 um2 | 5,134.9 um2 | at most 5,150 um2 | tile sign-off |
+| Tile power, workload at TT | 17.31 mW | 16.55 mW | at most 16.6 mW | tile sign-off |
+| Top power with tiles and SRAM estimates, TT | 251.2 mW | 245.8 mW | at most 246 mW | top sign-off |
+| Tile insertion from its `clk` pin, SS, flat | about 302 ps | 212 to 213 ps, every tile | at most 230 ps | `make clock-report` |
+| Setup slack at SS: tile, top, flat | +18.8, +11.7, +18.8 ps | +23.4, +61.3, +23.4 ps | no worse | sign-off, `make flat-timing` |
+| Hold slack at FF, both modes: tile, top, flat | +6.0, +7.2, +6.3 ps | +5.0, +5.9, +6.1 ps | met | sign-off, `make flat-timing` |
+| Tile flop skew at SS | 17.6 ps | 13.7 ps | no worse | `make clock-report` |
+
+The top's 1,497 hold cells are named by endpoint in runs/hold-cells-first.rst.
+753 of them sit between the west ports and the R and z buffers, forced by the
+locked zero minimum on the top's own ports, and 477 on the R SRAMs' write data,
+whose 50 ps of hold cannot be taken from the tree because the same SRAMs also
+take `r_data` straight from the port.
+
+Release 1.0 stays commit 2aeab71 and builds from it.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 909 ps, 27 ps uncertainty, 5% OCV | setup +18.8 ps tile, +11.7 ps top (sign-off); +18.8 ps flat across both levels | release-1.0 |
-| Hold at FF | 8 ps uncertainty | +6.0 ps tile, +7.2 ps top (sign-off); +6.3 ps flat | release-1.0 |
-| Tile latency | at most 17 cycles | 10 cycles | release-1.0, tile bench |
-| z acceptance to first output beat | at most 150 cycles | 91 cycles | release-1.0, top bench |
-| Throughput | 180 M vectors/s | 366.7 M vectors/s (one vector every three cycles) | release-1.0, top bench |
-| Cells, eight tiles and the top | about 208,000 at synthesis for M = 4: 25,000 a tile and 8,200 in the top (the plan's 214,000 was sized at M = 8) | 208,483 synthesized (8 x 25,028 + 8,259); 238,558 placed (8 x 28,114 + 13,646); 275,378 routed with clock trees, hold and port buffers (8 x 32,382 + 16,322) | release-1.0; runs/synth-trial-top.rst for the planned size |
-| Outline | about 3.5:1, tiles in one row; goals at RTL freeze: tile at most 9,714 um2, top 128,110 um2 | tile 59.562 x 163.080 um (9,713.4 um2), top 669.222 x 191.430 um (128,109.2 um2, 3.50:1); sign-off's goals check passes | release-1.0 |
-| Tile utilization | 52% | 55.0% of the free rows after placement | release-1.0, floorplan check |
+| Core clock at SS, 0.63 V, 100 C | 909 ps, 27 ps uncertainty, 5% OCV | setup +23.4 ps tile, +61.3 ps top (sign-off); +23.4 ps flat across both levels | release-1.1 |
+| Hold at FF | 8 ps uncertainty | +5.0 ps tile, +5.9 ps top (sign-off); +6.1 ps flat | release-1.1 |
+| Tile latency | at most 17 cycles | 10 cycles | release-1.1, tile bench |
+| z acceptance to first output beat | at most 150 cycles | 91 cycles | release-1.1, top bench |
+| Throughput | 180 M vectors/s | 366.7 M vectors/s (one vector every three cycles) | release-1.1, top bench |
+| Cells, eight tiles and the top | about 208,000 at synthesis for M = 4: 25,000 a tile and 8,200 in the top (the plan's 214,000 was sized at M = 8) | 208,485 synthesized (8 x 25,028 + 8,261); 238,662 placed (8 x 28,168 + 13,318); 245,093 routed with clock trees, hold and port buffers (8 x 28,759 + 15,021) | release-1.1; runs/synth-trial-top.rst for the planned size |
+| Outline | about 3.5:1, tiles in one row; goals at RTL freeze: tile at most 9,714 um2, top 128,110 um2 | tile 59.562 x 163.080 um (9,713.4 um2), top 669.222 x 191.430 um (128,109.2 um2, 3.50:1); sign-off's goals check passes | release-1.1 |
+| Tile utilization | 52% | 54.8% of the free rows after placement | release-1.1, floorplan check |
 | Channels between tiles | at most 12 um | 10.8 um | runs/place-first.rst |
-| SLVT share | at most 35% of cells | tile 11.5%, top 7.6% (placed) | release-1.0, floorplan check |
-| Register file region | contiguous, at most 30% of the tile; read paths reported as their own group at both corners | one band of 15.1% of the core; read paths (2,526 endpoints) setup +57.9 ps at SS, hold +6.3 ps at FF, on sign-off's extraction | release-1.0, `make regfile-report` |
-| Static IR drop | 3% per rail: 1% tile, 2% top | tile 0.34%; top 1.77% VDD, 1.52% VSS from feed points every 50 um; stacked at a tile 1.07% VDD, 0.99% VSS | release-1.0, `make ir-split` |
-| Power, sustained workload at TT | (none given) | 251.2 mW: tiles 138.5 mW (17.3 mW each), SRAMs 105.2 mW with the specification's estimates added, the top's own logic 7.5 mW | release-1.0 |
-| Coverage | 90% of lines and branches | 100% at both levels | release-1.0 |
-| Mutants caught | 26 of 30, and 14 of 20 in control | tile 29 of 30 and 20 of 20; top 29 of 30 and 19 of 20; tile survivor 12 and top survivor 108 proven to change no output | release-1.0, runs/mutant-proofs-first.rst |
-| Hand-off timing models | (none given) | every port within 1.1 ps of its routed level, both modes at SS, TT and FF, both levels | release-1.0, `make check-model` |
-| Hand-off SDCs | read without the sign-off installation | 12 files, every port timed within 0.01 ps of the project's SDC | release-1.0, `make check-sdc` |
-| Clock skew | (none given) | top clk 31.9 ps, tile 18.4 ps (sign-off); in flat timing the tiles' mean register arrivals spread over 12.7 ps at SS and 14.2 ps at FF | release-1.0, `make clock-report` |
+| SLVT share | at most 35% of cells | tile 9.4%, top 6.7% (placed) | release-1.1, floorplan check |
+| Register file region | contiguous, at most 30% of the tile; read paths reported as their own group at both corners | one band of 15.1% of the core; read paths (2,526 endpoints) setup +39.8 ps at SS, hold +11.3 ps at FF, on sign-off's extraction | release-1.1, `make regfile-report` |
+| Static IR drop | 3% per rail: 1% tile, 2% top | tile 0.31%; top 1.77% VDD, 1.52% VSS from feed points every 50 um; stacked at a tile 1.04% VDD, 0.91% VSS | release-1.1, `make ir-split` |
+| Power, sustained workload at TT | (none given) | 245.8 mW: tiles 132.4 mW (16.55 mW each), SRAMs 105.2 mW with the specification's estimates added, the top's own logic 8.3 mW | release-1.1 |
+| Coverage | 90% of lines and branches | 100% at both levels | release-1.1 |
+| Mutants caught | 26 of 30, and 14 of 20 in control | tile 29 of 30 and 20 of 20; top 29 of 30 and 19 of 20; tile survivor 12 and top survivor 108 proven to change no output | release-1.1, runs/mutant-proofs-first.rst |
+| Hand-off timing models | (none given) | every port within 1.3 ps of its routed level, both modes at SS, TT and FF, both levels | release-1.1, `make check-model` |
+| Hand-off SDCs | read without the sign-off installation | 12 files, every port timed within 0.01 ps of the project's SDC | release-1.1, `make check-sdc` |
+| Clock skew | (none given) | top clk 116.4 ps, tile 16.3 ps (sign-off); the tiles' own trees take 212 to 213 ps from their `clk` pin at SS in flat timing, and their mean register arrivals spread over 19.8 ps at SS and 21.4 ps at FF | release-1.1, `make clock-report` |
 
 SRAM timing and power rest on the kit's typical-only views, so every figure
 that involves the SRAMs is an estimate.
@@ -61,27 +96,48 @@ that involves the SRAMs is an estimate.
 
 Closed: the specification with the planned size corrected for M = 4, the
 bit-exact model with its generated cases, the full RTL of both levels frozen
-at commit 01beb5c, both testbenches, constraints for the functional and scan
-shift modes with the layout's merged mode under its own name, synthesis, scan
-chains, placement, clock trees, routing, the ECO stage and GDS of both
-levels, the hand-off views of both levels with stand-alone SDCs by mode and
-corner, and release 1.0: both levels' whole sign-off with the release bars
-and the judged record. The project's own checks all pass in the release run:
-the feed points, the ECO's planted test, the views and SDC checks, the model
-comparison, the register file report, the IR split, the floorplan and scan
-targets, the scan shift simulation of every chain with its `scan_en` hold
-check, the four-state reset check, the mutant proofs, the `scan_en` glitch
-run, flat timing in both modes and the clock report.
+at commit 01beb5c, both testbenches (locked since release 1.0), constraints for
+the functional and scan shift modes with the layout's merged mode under its
+own name and the tile inputs' derived hold budget, synthesis, scan chains,
+placement, planned clock trees, routing, the ECO stage and GDS of both levels,
+the hand-off views of both levels with stand-alone SDCs by mode and corner,
+release 1.0, and release 1.1 with every target of its table met. The
+project's own checks all pass in the release run: the feed points, the ECO's
+planted test, the views and SDC checks, the model comparison, the register
+file report, the IR split, the cell count, the floorplan and scan targets,
+the scan shift simulation of every chain with its `scan_en` hold check, the
+four-state reset check, the mutant proofs, the `scan_en` glitch run, flat
+timing in both modes and the clock report. `make budget-plant`, run apart,
+passes (runs/hold-budget-first.rst).
 
 Open, and known weaknesses:
 
+- Hold slack at FF is +5.0 ps in the tile and +5.9 ps at the top, against
+  +6.0 and +7.2 ps in release 1.0. Both are met, with less in hand. The tile's
+  register file read paths keep +39.8 ps of setup at SS, against +57.9 ps.
+- The top's clock skew over its registers rose from 31.9 ps to 116.4 ps
+  (sign-off). The path SRAMs are clocked one buffer ahead on purpose, and the path memory's
+  write buffer registers sit up to 60 ps after the mean, on a gated branch
+  that the tree builder balances coarsely. No check binds them, and none is
+  on a port path. The top's own logic draws 8.3 mW against 7.5 mW.
+- The tile inputs' budget of 20 ps is conservative. Planted at 60 ps on the
+  west, configuration and reset inputs alone it removed every delay cell
+  there and no check failed, so the 220 delay cells still on the tile's
+  inputs could go with a larger budget, once the top's own drivers are
+  derived for it. `make budget-plant` therefore plants on `scan_in` as well,
+  where it is caught, and it is not a step of `make signoff`.
+- The top's port registers on `clk` lie within 36.6 ps of the mean arrival,
+  against sign-off's bound of 45.5 ps (15.1 ps in release 1.0). The tiles'
+  balance against the top's registers rests on the tree builder's estimates,
+  which read the top's tree about 10% slower than extraction does
+  (runs/clock-tree-second.rst).
 - The top's mutant survivor 6 (a constant bit in tile 0's slicer count, on a
   parent word that is always empty there) is unreachable by reasoning, but
   its equivalence proof is undecided (runs/mutant-proofs-first.rst). The
   proofs of survivors 12 and 108 start from all registers at zero, and two
   facts they rely on (which registers read the mutated signal) come from
   reading the RTL.
-- Through its model, the top's `rst_n` reads about 530 ps better than routed
+- Through its model, the top's `rst_n` reads about 340 ps better than routed
   at SS, because a model arc cannot hold a maximum delay that ignores clock
   latency. The integration notes tell the chip to constrain it apart. The
   model check reports it and does not judge it.
@@ -120,17 +176,18 @@ netlist with the RTL, the floorplan and scan check of the placed tile,
 sign-off's early checks of both levels, the scan shift simulation of the
 tile's chains, the four-state reset check of both levels, the mutant proofs
 and the `scan_en` glitch run. It ends with one line counting passed, failed
-and skipped steps. A clean clone of dc6681d passed it in 8 minutes 45
-seconds on the otherwise idle machine (15 cores), against an aim of 20
-minutes; the top's mutant check, in the background, took 523 s of that.
+and skipped steps. A clean clone of 8b88527, which holds the code of
+release 1.1, passed all 13 steps in 8 minutes 43 seconds on the otherwise
+idle machine (15 cores), against an aim of 20 minutes.
 
 `make signoff` builds both levels to GDS, runs the full sign-off of the tile
 and then of the top with the release bars (nothing may be open) and the
 figures judged against [runs/signoff.csv](runs/signoff.csv), and runs every
 check of the project's own: the feed points, the ECO's planted test, the
 hand-off views with their SDC check, the timing models, the register file
-report, the IR split, the floorplan, scan shift and reset checks, the mutant
-proofs, the `scan_en` glitch run, flat timing and the clock report. `make
+report, the IR split, the cell count, the floorplan, scan shift and reset
+checks, the mutant proofs, the `scan_en` glitch run, flat timing and the clock
+report. `make
 record` runs the same steps but writes the run's figures to runs/signoff.csv
 instead of judging them. It is run on purpose after a change that moves the
 figures, and its commit says why they moved. Neither runs in CI.
@@ -159,6 +216,8 @@ Other targets:
 | `make flat-timing` | the top timed flat with its tiles' routed netlists, both modes, SS and FF |
 | `make clock-report` | clock insertion delay and skew by level and between tiles |
 | `make ir-split` | the two levels' IR drops stacked, from their sign-off runs |
+| `make cell-count` | hold-repair cells, clock-tree cells, port buffers and the `scan_en` tree of both routed levels, with their area, from the DEFs |
+| `make budget-plant` | a tile laid out with a hold budget kinder than its drivers, linked into the routed top and timed flat at FF, where hold must fail |
 | `make doc-pictures` | the layout pictures in doc/images/ |
 
 Stages are redone only when the content of their inputs changes. Keep build/
