@@ -25,7 +25,7 @@ proc hold_cell_slack {name} {
   return [get_property [lindex $paths 0] slack]
 }
 
-proc remove_spare_hold_cells {margin} {
+proc remove_redundant_hold_cells {margin} {
   set block [ord::get_db_block]
   set candidates {}
   foreach inst [$block getInsts] {

@@ -5,10 +5,16 @@ set level tile
 source $::env(FLOW_ROOT)/common/open.tcl
 source $flow_root/common/reports.tcl
 source $flow_root/common/hold.tcl
+source $flow_root/common/scan.tcl
+source $flow_root/common/spares.tcl
 
 read_views $corners
 open_stage 8_cts
 load_constraints_after_tree $::env(FLOW_SDC)
+
+# Spare cells into the free space; their flops join the nearest ungated
+# leaves of the standing tree
+insert_spares
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $global_route_adjustment
@@ -24,7 +30,7 @@ repair_timing -setup -setup_margin $route_setup_margin -max_utilization $repair_
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
 set_dont_use $dont_use_cells
-remove_spare_hold_cells $hold_recover_margin
+remove_redundant_hold_cells $hold_recover_margin
 detailed_placement
 check_placement
 global_route -end_incremental

@@ -60,6 +60,40 @@ set scan_tree_leaf_cell BUFx4f_ASAP7_75t_L
 set scan_tree_fanout 12
 set scan_tree_cell BUFx12f_ASAP7_75t_L
 
+# Spare cells
+# 24 groups in 3 columns and 8 rows, about 19 by 20 um apart, with a group
+# added for any logic farther than spare_reach from them. RVT for low
+# leakage; the flops are the tile's own scan flop. The kit has no two-input
+# multiplexer, so an AO22 with the group's inverter serves as one.
+# The spares go in after the tree, which keeps its clusters: with their 48
+# flops as sinks the tree builder took 20 more buffers and setup lost 9 ps.
+# Each spare flop joins the ungated leaf of its nearest register instead.
+set spare_grid {3 8}
+set spare_min_free 0.2
+set spare_min_logic 20
+set spare_reach 20
+set spare_row_cells 6
+set spare_tie_low TIELOx1_ASAP7_75t_R
+set spare_tie_high TIEHIx1_ASAP7_75t_R
+set spare_clocks {dff clk}
+set spare_cells {
+  dff SDFHx1_ASAP7_75t_R 2
+  nand2 NAND2x1_ASAP7_75t_R 2
+  nor2 NOR2x1_ASAP7_75t_R 2
+  aoi AOI21x1_ASAP7_75t_R 1
+  oai OAI21x1_ASAP7_75t_R 1
+  aoi22 AOI22x1_ASAP7_75t_R 1
+  oai22 OAI22x1_ASAP7_75t_R 1
+  inv INVx2_ASAP7_75t_R 2
+  buf BUFx4f_ASAP7_75t_R 1
+  mux2 AO22x1_ASAP7_75t_R 1
+  xor2 XOR2x1_ASAP7_75t_R 1
+  xnor2 XNOR2x1_ASAP7_75t_R 1
+}
+set spare_extra_pattern {}
+set spare_extra_groups 0
+set spare_extra_cells {}
+
 # Placement
 set place_density 0.62
 set utilization_max 0.65
@@ -90,7 +124,7 @@ set post_cts_setup_margin 15
 set hold_margin 5
 set hold_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}
 set hold_max_buffer_percent 60
-# Spare hold cells go only where the path keeps this much, because
+# A redundant hold cell is removed only where the path keeps this much, because
 # the global route estimates read up to 3 ps kinder than extraction
 set hold_recover_margin 8
 

@@ -105,6 +105,47 @@ set scan_tree_leaf_cell BUFx4f_ASAP7_75t_L
 set scan_tree_fanout 12
 set scan_tree_cell BUFx12f_ASAP7_75t_L
 
+# Spare cells
+# A grid of 12 columns and 4 rows over the core keeps each square of which a
+# tenth is free for cells: the R and z buffer block at the west end, the
+# spine and path memory row along the north, and the east block with the
+# output. The two groups nearest the AHB-Lite registers and the crossing also
+# hold two flops on hclk and a second flop on clk. Logic left more than
+# spare_reach from every group, such as the port buffers along the north
+# edge, gets a group of its own; the reach leaves room for the cells that
+# later stages add. RVT for low leakage; the
+# flops are the top's own scan flop. The kit has no two-input multiplexer, so
+# an AO22 with the group's inverter serves as one.
+# The spares go in before the tree, whose builder then reaches their flops.
+# Few of the top's registers sit on ungated leaves, so a spare flop joined
+# to one after the tree took up to 118 um of clock wire.
+set spare_grid {12 4}
+set spare_min_free 0.1
+set spare_min_logic 20
+set spare_reach 34
+set spare_row_cells 6
+set spare_tie_low TIELOx1_ASAP7_75t_R
+set spare_tie_high TIEHIx1_ASAP7_75t_R
+set spare_clocks {dff clk hdff hclk}
+set spare_cells {
+  dff SDFHx1_ASAP7_75t_R 1
+  nand2 NAND2x1_ASAP7_75t_R 1
+  nor2 NOR2x1_ASAP7_75t_R 1
+  aoi AOI21x1_ASAP7_75t_R 1
+  oai OAI21x1_ASAP7_75t_R 1
+  inv INVx2_ASAP7_75t_R 2
+  buf BUFx4f_ASAP7_75t_R 1
+  mux2 AO22x1_ASAP7_75t_R 1
+  xor2 XOR2x1_ASAP7_75t_R 1
+  xnor2 XNOR2x1_ASAP7_75t_R 1
+}
+set spare_extra_pattern {u_ahb_regs.* u_cfg_cdc.*}
+set spare_extra_groups 2
+set spare_extra_cells {
+  dff SDFHx1_ASAP7_75t_R 1
+  hdff SDFHx1_ASAP7_75t_R 2
+}
+
 # Placement
 set place_density 0.55
 set utilization_max 0.60
@@ -137,7 +178,7 @@ set post_cts_setup_margin 5
 set hold_margin 5
 set hold_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}
 set hold_max_buffer_percent 60
-# Spare hold cells go only where the path keeps this much, because
+# A redundant hold cell is removed only where the path keeps this much, because
 # the spine and SRAM nets read up to 10 ps kinder at global route than extracted
 set hold_recover_margin 15
 
