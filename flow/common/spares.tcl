@@ -1,7 +1,7 @@
 # Spare cells for metal-only changes
 
-# Groups of spare cells stand on a grid over the level's core, each at the
-# centre of the area free for cells in its grid square, so that a later
+# Groups of spare cells stand on a grid over the level's core, each on free
+# ground at the centre of the logic in its grid square, so that a later
 # change finds a flop, gates and inverters within a short wire of any net.
 # They go into the free space of the placed level just before its clock tree
 # is built, so that they move none of its registers. Every input is tied to
@@ -256,19 +256,14 @@ proc add_spare_group {group x y cells} {
   }
 }
 
-# Scan flops of a clock, as {x y instance}; once the tree stands, only those
-# on its ungated leaves
-proc clock_registers {clock leaves_only} {
+# Scan flops of a clock, as {x y instance}
+proc clock_registers {clock} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set found {}
   foreach cell [all_registers -clock $clock -cells] {
     set inst [sta::sta_to_db_inst $cell]
     if {[string match spare_* [$inst getName]] || [$inst findITerm SI] eq "NULL"} {
-      continue
-    }
-    set net [[$inst findITerm CLK] getNet]
-    if {$leaves_only && ($net eq "NULL" || ![ungated_clock_net $net])} {
       continue
     }
     set box [$inst getBBox]
@@ -290,51 +285,15 @@ proc connect_kept {iterm net} {
   $net setDoNotTouch $kept
 }
 
-# Once the tree stands, the clock port drives its root buffer alone
-proc tree_built {clock} {
-  return [expr {[llength [[port_net $clock] getITerms]] <= 1}]
-}
-
-# Clock trees: whether a clock net reaches its port through buffers and
-# inverters alone, with no clock gate on the way
-proc ungated_clock_net {net} {
-  global ungated_net
-  set name [$net getName]
-  if {[info exists ungated_net($name)]} {
-    return $ungated_net($name)
-  }
-  set result 0
-  if {[$net getBTerms] ne {}} {
-    set result 1
-  } else {
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} {
-        continue
-      }
-      set driver [$iterm getInst]
-      set input [$driver findITerm A]
-      if {![string match ICG* [[$driver getMaster] getName]] && $input ne "NULL" && [$input getNet] ne "NULL"} {
-        set result [ungated_clock_net [$input getNet]]
-      }
-    }
-  }
-  set ungated_net($name) $result
-  return $result
-}
-
-# A spare flop stands just ahead of its neighbour in the chain, with the
-# neighbour's scan enable. Before the tree it takes the clock's root net, for
-# the tree builder to reach; after it, the neighbour's leaf.
+# A spare flop takes the clock's root net, for the tree builder to reach,
+# and stands just ahead of its neighbour in the chain, with the neighbour's
+# scan enable
 proc splice_spare_flop {spare clock neighbour} {
   set block [ord::get_db_block]
   foreach pin {CLK SE SI} {
     [$spare findITerm $pin] disconnect
   }
-  if {![tree_built $clock]} {
-    connect_kept [$spare findITerm CLK] [port_net $clock]
-  } else {
-    connect_kept [$spare findITerm CLK] [[$neighbour findITerm CLK] getNet]
-  }
+  connect_kept [$spare findITerm CLK] [port_net $clock]
   connect_kept [$spare findITerm SE] [[$neighbour findITerm SE] getNet]
   set chain [$neighbour findITerm SI]
   [$spare findITerm SI] connect [$chain getNet]
@@ -348,7 +307,7 @@ proc clock_spare_flops {clocks} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   foreach {kind clock} $clocks {
-    set registers [clock_registers $clock [tree_built $clock]]
+    set registers [clock_registers $clock]
     set spliced 0
     set farthest 0.0
     foreach inst [$block getInsts] {

@@ -5,16 +5,10 @@ set level tile
 source $::env(FLOW_ROOT)/common/open.tcl
 source $flow_root/common/reports.tcl
 source $flow_root/common/hold.tcl
-source $flow_root/common/scan.tcl
-source $flow_root/common/spares.tcl
 
 read_views $corners
 open_stage 8_cts
 load_constraints_after_tree $::env(FLOW_SDC)
-
-# Spare cells into the free space; their flops join the nearest ungated
-# leaves of the standing tree
-insert_spares
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $global_route_adjustment

@@ -65,9 +65,6 @@ set scan_tree_cell BUFx12f_ASAP7_75t_L
 # added for any logic farther than spare_reach from them. RVT for low
 # leakage; the flops are the tile's own scan flop. The kit has no two-input
 # multiplexer, so an AO22 with the group's inverter serves as one.
-# The spares go in after the tree, which keeps its clusters: with their 48
-# flops as sinks the tree builder took 20 more buffers and setup lost 9 ps.
-# Each spare flop joins the ungated leaf of its nearest register instead.
 set spare_grid {3 8}
 set spare_min_free 0.2
 set spare_min_logic 20

@@ -116,9 +116,6 @@ set scan_tree_cell BUFx12f_ASAP7_75t_L
 # later stages add. RVT for low leakage; the
 # flops are the top's own scan flop. The kit has no two-input multiplexer, so
 # an AO22 with the group's inverter serves as one.
-# The spares go in before the tree, whose builder then reaches their flops.
-# Few of the top's registers sit on ungated leaves, so a spare flop joined
-# to one after the tree took up to 118 um of clock wire.
 set spare_grid {12 4}
 set spare_min_free 0.1
 set spare_min_logic 20
