@@ -1,6 +1,7 @@
 # Layout (laypnr) from the netlists to routed databases and GDS, both levels' abstracts and pictures
 
 .PHONY: place-tile place-top route-tile route-top gds-tile gds-top abstract-tile abstract-top pictures check-floorplan-tile \
+  route-top-eco gds-top-eco \
   check-floorplan-top ci-flow equiv-tile-placed eco-test-tile
 
 LAYPNR ?= laypnr
@@ -23,7 +24,9 @@ MODEL_HOOK := $(CURDIR)/tools/layout/model.tcl
 # The ECO's procedures count for the ECO stage alone, so that a change there
 # redoes no earlier stage
 ECO_COMMON := flow/common/eco.tcl
-FLOW_COMMON := $(filter-out $(ECO_COMMON),$(sort $(wildcard flow/common/*.tcl)))
+# The metal-only change's procedures count for its own stage alone
+SPARE_ECO_COMMON := flow/common/spare_eco.tcl
+FLOW_COMMON := $(filter-out $(ECO_COMMON) $(SPARE_ECO_COMMON),$(sort $(wildcard flow/common/*.tcl)))
 
 # Stage runs
 # LEVEL DESIGN NETLIST SDC STAGE [CORNER]
@@ -40,7 +43,7 @@ $(LAYPNR) -exit flow/$(1)/$(5).tcl > $(@D)/$(5)$(if $(6),_$(6)).log 2>&1 \
   || { grep -E '^(Error|\[ERROR|checks: FAIL)' $(@D)/$(5)$(if $(6),_$(6)).log | head -20; rm -f $@; \
        echo "layout: $(2) $(5) failed, see $(@D)/$(5)$(if $(6),_$(6)).log"; exit 1; }; \
 echo "$(5)$(if $(6),_$(6)) runtime_s $$(( $$(date +%s) - start ))" >> $(@D)/runtimes.txt
-@grep -hE '^(floorplan|scan|timing|pins|macros|checks|route|eco):' $(@D)/$(5)$(if $(6),_$(6)).log || true
+@grep -hE '^(floorplan|scan|timing|pins|macros|checks|route|eco|spares|patch):' $(@D)/$(5)$(if $(6),_$(6)).log || true
 endef
 
 # Stages by content
@@ -203,6 +206,38 @@ SRAM_LEFS := $(foreach macro,fakeram_256x64 fakeram_256x128 fakeram7_64x28,$(PLA
 $(eval $(call level_gds,$(TOP_OUT),mld_top,$(TILE_OUT)/mld_tile.lef $(SRAM_LEFS),$(TILE_OUT)/final.gds,fakeram.*))
 
 gds-top: $(TOP_OUT)/final.gds
+
+# Tile views under the base top, for the check that the top's change of
+# function leaves the tile as it was
+TILE_VIEW_FILES := final.gds mld_tile.lef mld_tile_ss.lib mld_tile_tt.lib mld_tile_ff.lib final.v final.def
+$(TOP_OUT)/tile_views.sha256: $(TOP_OUT)/11_eco.odb $(addprefix $(TILE_OUT)/,$(TILE_VIEW_FILES))
+	cd $(TILE_OUT) && sha256sum $(TILE_VIEW_FILES) > $(abspath $@)
+
+# Change of function in metal alone on the routed top (stage 12): the patch
+# in eco/ takes spare cells, and the changed nets are routed again
+ECO_OUT := $(FLOW_OUT)/mld_top_eco
+ECO_PATCH := eco/list_emptied.tcl
+ECO_SDC := eco/list_emptied.sdc
+SUM_layout_top_eco = flow/top/12_spare_eco.tcl $(SPARE_ECO_COMMON) $(ECO_COMMON) $(ECO_PATCH) $(ECO_SDC) \
+  $(TOP_OUT)/final.odb $(TOP_SDC) $(TOP_DEPS) $(ESTIMATE_HOOK)
+$(BUILD)/sums/layout_top_eco.sum: $(TOP_OUT)/final.odb $(TOP_OUT)/tile_views.sha256
+
+$(ECO_OUT)/final.odb: export FLOW_BASE = $(abspath $(TOP_OUT))
+$(ECO_OUT)/final.odb: export FLOW_PATCH = $(abspath $(ECO_PATCH))
+$(ECO_OUT)/final.odb: export FLOW_ECO_SDC = $(abspath $(ECO_SDC))
+$(ECO_OUT)/final.odb: $(BUILD)/sums/layout_top_eco.sum
+	$(call layout_stage,top,mld_top,$(TOP_NETLIST),$(TOP_SDC),12_spare_eco)
+	@test -s $@ || { echo "layout: the metal-only stage wrote no $@"; exit 1; }
+
+$(ECO_OUT)/final.def $(ECO_OUT)/final.v $(ECO_OUT)/final.spef: $(ECO_OUT)/final.odb
+	@test -s $@ || { echo "layout: the metal-only stage wrote no $@"; exit 1; }
+
+route-top-eco: $(ECO_OUT)/final.def
+	@cat $(ECO_OUT)/reports/timing_summary.txt
+
+$(eval $(call level_gds,$(ECO_OUT),mld_top,$(TILE_OUT)/mld_tile.lef $(SRAM_LEFS),$(TILE_OUT)/final.gds,fakeram.*))
+
+gds-top-eco: $(ECO_OUT)/final.gds
 
 # Top abstract for chip integration from the routed top after its ECO: one
 # corner per session
