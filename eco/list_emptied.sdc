@@ -1,6 +1,6 @@
 # List-empty flag crossing, on the spare flops that the ECO takes
-set empty_snapshot [get_cells spare_g11_dff1]
-set empty_flag [get_cells spare_g12_hdff0]
+set empty_snapshot [get_cells spare_c05r3_dff1]
+set empty_flag [get_cells spare_c06r3_hdff0]
 
 # snapshot flag into the bus flag, which holds still from the ack toggle
 # until the next capture, and the flag takes it only when the synchronized

@@ -3,8 +3,9 @@
 # Groups of spare cells stand on a grid over the level's core, each on free
 # ground at the centre of the logic in its grid square, so that a later
 # change finds a flop, gates and inverters within a short wire of any net.
-# They go into the free space of the placed level just before its clock tree
-# is built, so that they move none of its registers. Every input is tied to
+# They go into the free space of the placed level, before its clock tree is
+# built where their flops are clocked, so that they move none of its
+# registers. Every input is tied to
 # the group's tie cell and outputs stay open. A flop of a kind that the
 # level's settings give a clock is a sink of that clock's tree and stands in
 # the chain just ahead of its nearest register of that clock, so that one
@@ -311,7 +312,7 @@ proc clock_spare_flops {clocks} {
     set spliced 0
     set farthest 0.0
     foreach inst [$block getInsts] {
-      if {![regexp "^spare_g\[0-9\]+_$kind\[0-9\]+\$" [$inst getName]]} {
+      if {![regexp "^spare_\[a-z0-9\]+_$kind\[0-9\]+\$" [$inst getName]]} {
         continue
       }
       set box [$inst getBBox]
@@ -336,8 +337,8 @@ proc clock_spare_flops {clocks} {
   }
 }
 
-# All groups of the level, numbered west to east. The groups nearest the
-# cells that extra_pattern matches also take extra_cells.
+# All groups of the level. The groups nearest the cells that extra_pattern
+# matches also take extra_cells.
 proc insert_spares {} {
   global spare_grid spare_min_free spare_min_logic spare_reach spare_cells spare_clocks spare_extra_pattern spare_extra_groups \
     spare_extra_cells
@@ -406,11 +407,32 @@ proc insert_spares {} {
   }
   puts [format "spares: logic at most %.1f um from a group centre before legalization" $farthest]
 
+  # Groups are named by their grid square, column from the west and row
+  # from the south; a group added in a square takes a letter after it
+  set core [$block getCoreArea]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign $spare_grid columns rows
+  set pitch_x [expr {([$core xMax] - [$core xMin]) / double($dbu) / $columns}]
+  set pitch_y [expr {([$core yMax] - [$core yMin]) / double($dbu) / $rows}]
+  set names {}
+  foreach centre $centres {
+    lassign $centre x y
+    set column [expr {max(0, min($columns - 1, int(($x - [$core xMin] / double($dbu)) / $pitch_x)))}]
+    set row [expr {max(0, min($rows - 1, int(($y - [$core yMin] / double($dbu)) / $pitch_y)))}]
+    set name [format "spare_c%02dr%d" $column $row]
+    foreach letter {{} a b c d e f g h} {
+      if {"$name$letter" ni $names} {
+        break
+      }
+    }
+    lappend names $name$letter
+  }
+
   set index 0
   set spare_count 0
   foreach centre $centres {
     lassign $centre x y
-    set group [format "spare_g%02d" $index]
+    set group [lindex $names $index]
     set cells $spare_cells
     if {$index in $extra} {
       lappend cells {*}$spare_extra_cells

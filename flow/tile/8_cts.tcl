@@ -4,8 +4,6 @@ set level tile
 source $::env(FLOW_ROOT)/common/open.tcl
 source $flow_root/common/reports.tcl
 source $flow_root/common/clock.tcl
-source $flow_root/common/scan.tcl
-source $flow_root/common/spares.tcl
 
 read_views $corners
 open_stage 7_repair_timing
@@ -15,9 +13,6 @@ load_constraints $::env(FLOW_SDC)
 # resistance of M5, where the trunk is routed.
 set_wire_values
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
-
-# Spare cells into the free space, their flops as sinks of the tree
-insert_spares
 
 place_gates_at_sinks
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \

@@ -5,10 +5,15 @@ set level tile
 source $::env(FLOW_ROOT)/common/open.tcl
 source $flow_root/common/reports.tcl
 source $flow_root/common/hold.tcl
+source $flow_root/common/scan.tcl
+source $flow_root/common/spares.tcl
 
 read_views $corners
 open_stage 8_cts
 load_constraints_after_tree $::env(FLOW_SDC)
+
+# Spare cells into the free space of the placed tile, its tree as it was
+insert_spares
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $global_route_adjustment

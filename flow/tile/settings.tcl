@@ -72,7 +72,12 @@ set spare_reach 20
 set spare_row_cells 6
 set spare_tie_low TIELOx1_ASAP7_75t_R
 set spare_tie_high TIEHIx1_ASAP7_75t_R
-set spare_clocks {dff clk}
+# The tile's spare flops have every input tied, clock included, and stay off
+# the chains: as sinks of the tree they drew 0.25 mW at TT (16.80 against
+# 16.55 mW) with 20 more clock buffers. A change that takes one joins its
+# clock to the nearest leaf of the tree in metal. The spares go in after the
+# tree, which then stays as it was without them.
+set spare_clocks {}
 set spare_cells {
   dff SDFHx1_ASAP7_75t_R 2
   nand2 NAND2x1_ASAP7_75t_R 2
