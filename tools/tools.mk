@@ -5,3 +5,4 @@
 -include tools/layout.mk
 -include tools/scan_shift.mk
 -include tools/xcheck.mk
+-include tools/equiv_top.mk
