@@ -228,11 +228,28 @@ def trace(netlist, module, settings, kit):
             chains.append({"index": index, "clock": clock, "length": length, "inverts": inverted,
                            "end": end, "problem": problem, "first": members[:1], "last": members[-1:]})
 
+    # A flop off every chain is allowed only as an unused spare: each of its
+    # inputs, clock included, is driven by a tie cell and nothing else, so it
+    # holds no state that a scan test would have to reach.
     scan_flops = {name for name, base in cells.items() if "SI" in pins.get(base, {})}
-    left_out = sorted(scan_flops - chained)
+    inputs_of = {}
+    for net, members in loads.items():
+        for inst, pin in members:
+            inputs_of.setdefault(inst, []).append(net)
+    tied, left_out = [], []
+    for name in sorted(scan_flops - chained):
+        directions = pins.get(cells[name], {})
+        wanted = [p for p, d in directions.items() if d == "input"]
+        nets = inputs_of.get(name, [])
+        by_tie = all(drivers.get(net) and all(re.match(r"TIE(LO|HI)", cells[d]) for d, _ in drivers[net])
+                     for net in nets)
+        if name.startswith("spare_") and nets and len(nets) >= len(wanted) and by_tie:
+            tied.append(name)
+        else:
+            left_out.append(name)
     if left_out:
         problems.append(f"{len(left_out)} scan flops in no chain, such as {' '.join(left_out[:3])}")
-    return chains, problems, len(scan_flops)
+    return chains, problems, len(scan_flops), len(tied)
 
 
 def write_include(chains, path, netlist):
@@ -260,7 +277,7 @@ def main():
     args = parser.parse_args()
 
     try:
-        chains, problems, flops = trace(args.netlist, args.module, read_settings(args.settings), args.kit)
+        chains, problems, flops, tied = trace(args.netlist, args.module, read_settings(args.settings), args.kit)
     except (TraceError, KeyError, OSError) as error:
         print(f"scan_chains: cannot trace: {error}")
         return 2
@@ -268,7 +285,8 @@ def main():
         print(f"scan_chains: chain {chain['index']} on {chain['clock']}: {chain['length']} flops, "
               f"{'inverting' if chain['inverts'] else 'not inverting'}, to {chain['end']}"
               + (f" ({chain['problem']})" if chain["problem"] else ""))
-    print(f"scan_chains: {flops} scan flops, {sum(c['length'] for c in chains)} in the traced chains")
+    print(f"scan_chains: {flops} scan flops, {sum(c['length'] for c in chains)} in the traced chains, "
+          f"{tied} unused spares off the chains with every input tied")
     if args.json:
         pathlib.Path(args.json).write_text(json.dumps({"netlist": args.netlist, "chains": chains,
                                                        "problems": problems}, indent=1))
