@@ -91,7 +91,9 @@ proc nearest_free_point {x y} {
 }
 
 # Group centres: one grid square of the core each, where enough of the square
-# is free for cells, at the free point nearest the centre of its logic. Macros with their halos and placement blockages are not free. The
+# is free for cells and it holds enough logic, at the free point nearest the
+# centre of that logic. A group far from any logic would hang a flop on a long
+# leaf of the clock tree. Macros with their halos and placement blockages are not free. The
 # free area is sampled on a 1 um lattice.
 proc spare_group_centres {columns rows min_free min_logic} {
   set block [ord::get_db_block]
@@ -148,17 +150,13 @@ proc spare_group_centres {columns rows min_free min_logic} {
           }
         }
       }
-      if {$free > 0 && $free >= $min_free * $samples} {
-        # the free point nearest the centre of the logic, or of the free
-        # area where the square holds little logic; either may lie in a macro
-        set key $column,$row
-        if {[info exists logic_count($key)] && $logic_count($key) >= $min_logic} {
-          set centre_x [expr {$logic_x($key) / $logic_count($key)}]
-          set centre_y [expr {$logic_y($key) / $logic_count($key)}]
-        } else {
-          set centre_x [expr {$sum_x / $free}]
-          set centre_y [expr {$sum_y / $free}]
-        }
+      set key $column,$row
+      set logic_here [expr {[info exists logic_count($key)] ? $logic_count($key) : 0}]
+      if {$free > 0 && $free >= $min_free * $samples && $logic_here >= $min_logic} {
+        # the free point nearest the centre of the logic, which may lie in a
+        # macro
+        set centre_x [expr {$logic_x($key) / $logic_count($key)}]
+        set centre_y [expr {$logic_y($key) / $logic_count($key)}]
         set best {}
         set best_distance 1e9
         foreach point $free_points {

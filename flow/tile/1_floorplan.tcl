@@ -77,7 +77,9 @@ foreach west $west_ports east $east_ports y $heights {
   place_side_pin $east $side_pin_layer $die_width $y
 }
 
-# North pins in data-flow order: reset and test, clock in the middle, cfg_ and path_ to the east
+# North pins west to east in the order of north_pin_order: reset, scan_en,
+# scan_in and the thresholds (cfg_) west of the clock, then scan_out and the
+# path memory outputs (path_) east of it
 set north_ports {}
 foreach name $north_pin_order {
   lappend north_ports {*}[ports_by_prefix $name]

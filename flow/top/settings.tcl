@@ -107,7 +107,7 @@ set scan_tree_cell BUFx12f_ASAP7_75t_L
 
 # Spare cells
 # A grid of 12 columns and 4 rows over the core keeps each square of which a
-# tenth is free for cells: the R and z buffer block at the west end, the
+# tenth is free for cells and that holds 20 cells of logic or more: the R and z buffer block at the west end, the
 # spine and path memory row along the north, and the east block with the
 # output. The two groups nearest the AHB-Lite registers and the crossing also
 # hold two flops on hclk and a second flop on clk. Logic left more than
