@@ -2,30 +2,47 @@
 # The RTL change is list_emptied.patch. Flops store the inverted value where
 # that saves a gate, since the scan flops have only QN.
 
-# Event at the east end, one cycle before the first beat of an empty list
-# leaves: the last delay line stage holds a first beat with path 0's metric
-# at 0xFFFF. The base already has that test, as the net that is 0 when
-# every metric bit is 1 and 1 when any is 0.
-set metric_pins {}
-set vectors [list [list [lrepeat 16 0] 0]]
-for {set bit 0} {$bit < 16} {incr bit} {
-  lappend metric_pins [list "u_out.g_line\[5\].stage_q\[$bit\]\$_DFF_P_" QN]
-  set one_zero [lrepeat 16 0]
-  lset one_zero $bit 1
-  lappend vectors [list $one_zero 1]
+# Event at the east end, as the last beat of a vector whose paths are all
+# empty leaves the delay line. Paths leave in state order, so every beat is
+# tested; spare_c11r3_dff0 holds whether the earlier beats were empty. The
+# base already tests each of the beat's two metrics, as a net that is 0 when
+# all its bits are 1 and 1 when any is 0.
+proc metric_test {word} {
+  set pins {}
+  set vectors [list [list [lrepeat 16 0] 0]]
+  for {set bit 0} {$bit < 16} {incr bit} {
+    lappend pins [list "u_out.g_line\[5\].stage_q\[[expr {16 * $word + $bit}]\]\$_DFF_P_" QN]
+    set one_zero [lrepeat 16 0]
+    lset one_zero $bit 1
+    lappend vectors [list $one_zero 1]
+  }
+  return [list function $pins $vectors]
 }
+set last_valid_n {pin {u_out.line_valid_q[5]$_DFF_P_} QN}
+set last_first_n {pin {u_out.g_line[5].stage_q[40]$_DFF_P_} QN}
 
-spare_cell spare_c11r3_mux20 {
-  A1 {pin {u_out.line_valid_q[5]$_DFF_P_} QN} A2 high
-  B1 {pin {u_out.g_line[5].stage_q[40]$_DFF_P_} QN} B2 high
-  Y {net eco_first_beat_n}
-}
-spare_cell spare_c11r3_nor20 [list A {net eco_first_beat_n} B [list function $metric_pins $vectors] Y {net eco_list_empty}]
+spare_cell spare_c11r3_nor20 [list A [metric_test 0] B [metric_test 1] Y {net eco_beat_empty}]
+spare_cell spare_c11r3_nand20 [list A $last_first_n B {pin spare_c11r3_dff0 QN} Y {net eco_first_or_earlier}]
+spare_cell spare_c11r3_mux20 {A1 {net eco_beat_empty} A2 {net eco_first_or_earlier} B1 low B2 low Y {net eco_empty_so_far}}
+spare_cell spare_c11r3_inv0 [list A $last_valid_n Y {net eco_last_valid}]
+spare_cell spare_c11r3_inv1 {A {pin spare_c11r3_dff0 QN} Y {net eco_earlier_empty}}
+spare_cell spare_c11r2_mux20 [list A1 {net eco_last_valid} A2 {net eco_empty_so_far} B1 $last_valid_n \
+  B2 {net eco_earlier_empty} Y {net eco_earlier_empty_d}]
+spare_cell spare_c11r3_dff0 {D {net eco_earlier_empty_d}}
+
+# The last beat: beat_q at 1 on a beat that is not the first
+spare_cell spare_c11r3_xor20 [list A $last_first_n B high Y {net eco_last_first}]
+spare_cell spare_c11r3_oai0 {A1 {net eco_last_first} A2 {pin {u_out.beat_q$_DFF_P_} QN} B high Y {net eco_last_beat}}
+spare_cell spare_c11r3_aoi0 {A1 {net eco_last_beat} A2 {net eco_empty_so_far} B low Y {net eco_list_empty_last_n}}
+spare_cell spare_c11r2_nor20 [list A $last_valid_n B {net eco_list_empty_last_n} Y {net eco_list_empty_d}]
+
+# The event register at the east end (spare_c11r2_dff0), whose QN carries
+# the event inverted across the die
+spare_cell spare_c11r2_dff0 {D {net eco_list_empty_d}}
 
 # Repeaters along the spine to the crossing
-spare_cell spare_c10r3_buf0 {A {net eco_list_empty} Y {net eco_list_empty_1}}
-spare_cell spare_c08r3_buf0 {A {net eco_list_empty_1} Y {net eco_list_empty_2}}
-spare_cell spare_c06r3_inv1 {A {net eco_list_empty_2} Y {net eco_list_empty_n}}
+spare_cell spare_c10r3_buf0 {A {pin spare_c11r2_dff0 QN} Y {net eco_list_empty_n1}}
+spare_cell spare_c08r3_buf0 {A {net eco_list_empty_n1} Y {net eco_list_empty_n}}
 
 # Core side of the crossing: pending events (spare_c05r3_dff0) and the
 # snapshot that changes with ack (spare_c05r3_dff1), both cleared by the core

@@ -422,3 +422,11 @@ def traceback(levels):
 def detect(row, z, thresholds, margins, m=8):
     """M output paths of one vector, path n from survivor n of level 8."""
     return traceback(detect_levels(row, z, thresholds, margins, m))
+
+
+def list_empty(paths):
+    """The vector's list-empty event for STATUS.list_emptied: every path is empty.
+
+    Paths leave in state order, best first only within a state, so path 0 can be empty while
+    another state keeps a path."""
+    return all(path.metric == METRIC_EMPTY for path in paths)

@@ -176,6 +176,25 @@ def test_clean_qr_channel_returns_transmitted_path():
     assert checked > 90
 
 
+
+@pytest.mark.parametrize("m", [4, 8, 12])
+def test_list_empty_needs_every_path(m):
+    rng = random.Random(200 + m)
+    level_one_empty = ([0] + [65535] * 7, [65535] * 8)
+    best_only = ([65535] * 8, [0] * 8)
+    path_zero_only = 0
+    for _ in range(100):
+        channel = gen_cases.make_channel(rng, "well", rng.uniform(0.05, 0.3))
+        assert model.list_empty(model.detect(channel.row, channel.z, *level_one_empty, m))
+        paths = model.detect(channel.row, channel.z, *best_only, m)
+        final = model.detect_levels(channel.row, channel.z, *best_only, m)[-1]
+        assert model.list_empty(paths) == all(model.is_empty(word) for word in final.survivors)
+        assert not model.list_empty(paths)
+        if model.is_empty(paths[0]):
+            path_zero_only += 1
+    assert path_zero_only > 20
+
+
 # Formats
 
 def test_round_trips():
