@@ -25,6 +25,8 @@ $(BUILD)/sums/%.sum: FORCE
 -include scripts/regfile.mk
 -include scripts/count.mk
 -include formal/formal.mk
+-include scripts/eco_checks.mk
+-include eco/eco.mk
 
 # Early sign-off of each level: constraints and taps before routing
 # The tile is judged on its first placed DEF, the top on its synthesized
@@ -41,17 +43,20 @@ early-top: $(EARLY_TOP_INPUT) abstract-tile
 	signoff run signoff/mld_top.toml --early $(EARLY_TOP_INPUT)
 
 # Continuous integration: the README's test command
-# The two levels' function checks read only the RTL and the benches, so they
+# The two levels' function checks, and the changed top's design and bench,
+# read only the RTL and the benches, so they
 # run in the background, each with its own cores and folder, beside the
 # steps that build. scripts/ci.sh prints one closing count.
 .PHONY: ci test
 CI_SIGNOFF_OUT := $(BUILD)/signoff-ci
 CI_TOP_CORES ?= 7
 CI_TILE_CORES ?= 3
+CI_ECO_CORES ?= 4
 ci test:
 	bash scripts/ci.sh \
 	  "&signoff-function-top=signoff run signoff/mld_top.toml -j $(CI_TOP_CORES) --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF_OUT)/mld_top" \
 	  "&signoff-function-tile=signoff run signoff/mld_tile.toml -j $(CI_TILE_CORES) --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF_OUT)/mld_tile" \
+	  "&signoff-function-top-eco=$(MAKE) --no-print-directory eco-src && signoff run signoff/mld_top_eco.toml -j $(CI_ECO_CORES) --only lock,design,bench --out $(CI_SIGNOFF_OUT)/mld_top_eco" \
 	  "model=python3 -m pytest -q tests/test_model.py" \
 	  "flow-tile=$(MAKE) --no-print-directory ci-flow" \
 	  "equivalence-tile=$(MAKE) --no-print-directory equiv-tile-placed" \
@@ -75,7 +80,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_FLAGS := --release
 record: SIGNOFF_FLAGS := --record
 signoff record:
-	$(MAKE) --no-print-directory gds-tile abstract-tile gds-top abstract-top
+	$(MAKE) --no-print-directory gds-tile abstract-tile gds-top abstract-top gds-top-eco synth-top-eco
 	bash scripts/ci.sh \
 	  "feed-points=python3 scripts/feed_points.py $(BUILD)/flow/mld_top/final.def --check signoff/mld_top.toml" \
 	  "eco-test=$(MAKE) --no-print-directory eco-test-tile" \
@@ -84,6 +89,17 @@ signoff record:
 	  "signoff-tile=signoff run signoff/mld_tile.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mld_tile" \
 	  "regfile=$(MAKE) --no-print-directory regfile-report REGFILE_PARASITICS=$(SIGNOFF_OUT)/mld_tile/parasitics" \
 	  "signoff-top=signoff run signoff/mld_top.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mld_top" \
+	  "signoff-top-eco=signoff run signoff/mld_top_eco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mld_top_eco" \
+	  "spares=$(MAKE) --no-print-directory spare-report" \
+	  "spares-plant=$(MAKE) --no-print-directory spare-plant" \
+	  "eco-base-layers=$(MAKE) --no-print-directory eco-base-layers" \
+	  "eco-base-layers-plant=$(MAKE) --no-print-directory eco-base-layers-plant" \
+	  "eco-instances=$(MAKE) --no-print-directory eco-instances" \
+	  "eco-instances-plant=$(MAKE) --no-print-directory eco-instances-plant" \
+	  "eco-tile-views=$(MAKE) --no-print-directory eco-tile-views" \
+	  "eco-tile-views-plant=$(MAKE) --no-print-directory eco-tile-views-plant" \
+	  "equiv-top-eco=$(MAKE) --no-print-directory equiv-top-eco" \
+	  "equiv-top-eco-base=$(MAKE) --no-print-directory equiv-top-eco-base" \
 	  "ir-split=$(MAKE) --no-print-directory ir-split" \
 	  "cell-count=$(MAKE) --no-print-directory cell-count" \
 	  "floorplan-tile=$(MAKE) --no-print-directory check-floorplan-tile" \
@@ -94,8 +110,12 @@ signoff record:
 	  "xcheck-top=$(MAKE) --no-print-directory xcheck-top" \
 	  "mutant-proofs=$(MAKE) --no-print-directory mutant-proofs" \
 	  "scan-en-glitch=$(MAKE) --no-print-directory scan-en-glitch" \
-	  "flat-timing=$(MAKE) --no-print-directory flat-timing FLAT_TILE_SIGNOFF=$(SIGNOFF_OUT)/mld_tile" \
-	  "clock-report=$(MAKE) --no-print-directory clock-report"
+	  "flat-timing=$(MAKE) --no-print-directory flat-timing FLAT_TILE_SIGNOFF=$(SIGNOFF_OUT)/mld_tile $(ECO_FLAT)" \
+	  "clock-report=$(MAKE) --no-print-directory clock-report $(ECO_CLOCK)"
+
+# Flat timing and the clock report read the top with its change of function
+ECO_FLAT := FLAT_TOP_DIR=$(BUILD)/flow/mld_top_eco FLAT_EXTRA_SDC=eco/list_emptied.sdc
+ECO_CLOCK := CLOCK_TOP_DIR=$(BUILD)/flow/mld_top_eco
 
 # Each level's LEF, DEF and Liberty views against each other
 # The top's AHB-Lite HREADYOUT and HRESP are tied (OKAY, no wait states), and

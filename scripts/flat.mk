@@ -15,6 +15,8 @@ FLAT_TILE_PARASITICS ?= $(FLAT_TILE_SIGNOFF)/parasitics
 FLAT_TOP_DIR ?= $(BUILD)/flow/mld_top
 FLAT_TOP_NETLIST ?= $(FLAT_TOP_DIR)/final.v
 FLAT_TOP_SPEF ?= $(FLAT_TOP_DIR)/final.spef
+# constraints that the top's change of function adds, read after its SDC
+FLAT_EXTRA_SDC ?=
 FLAT_PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 FLAT_SRAM_LEFS := $(foreach macro,fakeram_256x64 fakeram_256x128 fakeram7_64x28,$(FLAT_PLATFORM_DIR)/lef/$(macro).lef)
 FLAT_MODES := func shift
@@ -84,7 +86,7 @@ flat-session-$(1)_$(2): flat-inputs
 	FLAT_CORNER=$(2) FLAT_MODE=$(1) FLAT_OUT=$(FLAT_OUT)/$(1)_$(2) PLATFORM_DIR=$(FLAT_PLATFORM_DIR) \
 	FLAT_TILE_NETLIST=$(FLAT_INPUTS)/mld_tile.v FLAT_TILE_SPEF=$(FLAT_INPUTS)/mld_tile_$(2).spef \
 	FLAT_TOP_NETLIST=$(FLAT_INPUTS)/mld_top.v FLAT_TOP_SPEF=$(FLAT_INPUTS)/mld_top.spef \
-	FLAT_SDC=constraints/mld_top_$(1).sdc FLAT_MAX_UNANNOTATED_PERCENT=$(FLAT_MAX_UNANNOTATED_PERCENT) \
+	FLAT_SDC=constraints/mld_top_$(1).sdc FLAT_EXTRA_SDC='$(FLAT_EXTRA_SDC)' FLAT_MAX_UNANNOTATED_PERCENT=$(FLAT_MAX_UNANNOTATED_PERCENT) \
 	taskset -c $(FLAT_CPUS_$(2)) $(STA) -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl \
 	  > $(FLAT_OUT)/$(1)_$(2)/sta.log 2>&1 \
 	  || { grep -E '^Error' $(FLAT_OUT)/$(1)_$(2)/sta.log | head -5; \

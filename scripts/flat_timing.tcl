@@ -117,6 +117,14 @@ if {$mode eq "shift"} {
 figure scan_en [expr {[info exists ::mld_layout_mode] ? "free" : "by_case_analysis"}]
 read_sdc $sdc
 
+# Constraints that a change of function adds on its own cells
+if {[info exists ::env(FLAT_EXTRA_SDC)]} {
+  foreach extra $::env(FLAT_EXTRA_SDC) {
+    read_sdc [need_file $extra]
+    figure extra_sdc $extra
+  }
+}
+
 # Free scan_en carries a delay on each clock, so its paths into the other
 # clock's flops are cut as the layout flow cuts them. Otherwise the hclk delay
 # fails hold at every clk flop's SE pin (-204 ps at SS), a path that shift
