@@ -216,15 +216,15 @@ $(TOP_OUT)/tile_views.sha256: $(TOP_OUT)/11_eco.odb $(addprefix $(TILE_OUT)/,$(T
 # Change of function in metal alone on the routed top (stage 12): the patch
 # in eco/ takes spare cells, and the changed nets are routed again
 ECO_OUT := $(FLOW_OUT)/mld_top_eco
-ECO_PATCH := eco/list_emptied.tcl
-ECO_SDC := eco/list_emptied.sdc
-SUM_layout_top_eco = flow/top/12_spare_eco.tcl $(SPARE_ECO_COMMON) $(ECO_COMMON) $(ECO_PATCH) $(ECO_SDC) \
+SPARE_PATCH := eco/list_emptied.tcl
+SPARE_PATCH_SDC := eco/list_emptied.sdc
+SUM_layout_top_eco = flow/top/12_spare_eco.tcl $(SPARE_ECO_COMMON) $(ECO_COMMON) $(SPARE_PATCH) $(SPARE_PATCH_SDC) \
   $(TOP_OUT)/final.odb $(TOP_SDC) $(TOP_DEPS) $(ESTIMATE_HOOK)
 $(BUILD)/sums/layout_top_eco.sum: $(TOP_OUT)/final.odb $(TOP_OUT)/tile_views.sha256
 
 $(ECO_OUT)/final.odb: export FLOW_BASE = $(abspath $(TOP_OUT))
-$(ECO_OUT)/final.odb: export FLOW_PATCH = $(abspath $(ECO_PATCH))
-$(ECO_OUT)/final.odb: export FLOW_ECO_SDC = $(abspath $(ECO_SDC))
+$(ECO_OUT)/final.odb: export FLOW_PATCH = $(abspath $(SPARE_PATCH))
+$(ECO_OUT)/final.odb: export FLOW_ECO_SDC = $(abspath $(SPARE_PATCH_SDC))
 $(ECO_OUT)/final.odb: $(BUILD)/sums/layout_top_eco.sum
 	$(call layout_stage,top,mld_top,$(TOP_NETLIST),$(TOP_SDC),12_spare_eco)
 	@test -s $@ || { echo "layout: the metal-only stage wrote no $@"; exit 1; }

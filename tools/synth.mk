@@ -98,3 +98,18 @@ equiv-tile: $(EQCHECK_TILE_NETLIST) $(EQCHECK_TILE_JOB) $(TILE_RTL)
 	echo "runtime_s $$(( $$(date +%s) - start ))"; \
 	grep -E 'Verdict' eqcheck.log; \
 	test $$status -eq 0 || { echo "equiv-tile: no proof (exit $$status), see $$work/eqcheck.log"; exit 1; }
+
+# The top with its change of function, synthesized from the patched copy of
+# the sources, as the netlist that the ECO's sign-off compares the routed
+# change with
+ECO_SYNTH_DESIGN := designs/mld_top_eco.json
+SUM_synth_top_eco = tools/synth.tcl $(ECO_SYNTH_DESIGN) constraints/mld_top_func.sdc eco/list_emptied.patch \
+  $(TOP_RTL) $(TILE_LIB)
+$(BUILD)/sums/synth_top_eco.sum: $(TILE_LIB)
+$(BUILD)/eco/synth/mld_top/synth.v: export SYNTH_DESIGN = $(ECO_SYNTH_DESIGN)
+$(BUILD)/eco/synth/mld_top/synth.v: $(BUILD)/sums/synth_top_eco.sum
+	@$(MAKE) --no-print-directory equiv-top-eco-src
+	$(call synthesize,mld_top,$(@D))
+
+.PHONY: synth-top-eco
+synth-top-eco: $(BUILD)/eco/synth/mld_top/synth.v

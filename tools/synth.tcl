@@ -55,16 +55,21 @@ set_design_rules -same_polarity
 # built flat, so that the crossing exceptions find the names that layout sees.
 if {$level eq "mld_tile"} { set_keep_hierarchy -all -across }
 
-# Sources, from the level's design file
-set design [read [set channel [open designs/$level.json]]]
+# Sources, from the level's design file, or from SYNTH_DESIGN's, such as the
+# top with its change of function
+set design_file designs/$level.json
+if {[info exists ::env(SYNTH_DESIGN)] && $::env(SYNTH_DESIGN) ne ""} {
+  set design_file $::env(SYNTH_DESIGN)
+}
+set design [read [set channel [open $design_file]]]
 close $channel
 if {![regexp {"files"\s*:\s*\[([^\]]*)\]} $design -> listed]} {
-  error "designs/$level.json: no file list"
+  error "$design_file: no file list"
 }
 set files [regexp -all -inline {[^\s",]+} $listed]
 if {$package ne ""} {
   set at [lsearch -exact $files rtl/mld_pkg.sv]
-  if {$at < 0} { error "designs/$level.json does not list rtl/mld_pkg.sv" }
+  if {$at < 0} { error "$design_file does not list rtl/mld_pkg.sv" }
   set files [lreplace $files $at $at $package]
 }
 if {$level eq "mld_top" && $tile_lib eq ""} {
