@@ -214,6 +214,74 @@ These were found after the RTL freeze, in the implementation and its records rat
        margin. The top's path SRAMs, with 50 ps of input hold, took about 320 delay cells on the write buffer's
        outputs.
      - minor
-     - Spare hold cells are removed at global route where the path still meets the margin without them, and
+     - Redundant hold cells are removed at global route where the path still meets the margin without them, and
        the path SRAMs are clocked one buffer ahead of their write buffer.
      - ``make cell-count``, and hold at FF in both levels' sign-off and flat timing.
+   * - I10
+     - Spare cells put in at the first placement stood as fixed obstacles through timing-driven placement and
+       moved the tile's registers. Its tree grew from 453 to 600 and 655 clock cells and its hold cells from
+       230 to 1,022, and its own cell area came out 37 um2 over the release's.
+     - minor
+     - Spares go into the free space of the placed level, just before the tree at the top and after it in
+       the tile, so that no register moves.
+     - ``make cell-count`` and the tile's sign-off: 453 clock cells and 230 hold cells, as in release 1.1.
+   * - I11
+     - The tile's 48 spare flops as sinks of its tree drew 0.25 mW at TT (16.80 mW) with 20 more clock
+       buffers. Joined after the tree to the leaf of their nearest ungated register, up to 32 um away, they gave
+       22 clock pins a slew of up to 66 ps against sign-off's 60 ps.
+     - minor
+     - The tile's spare flops have every input tied, clock included, and stay off the chains. A later change
+       that takes one joins its clock to the nearest leaf in metal. The top's spare flops stay on its tree.
+     - The tile's sign-off (clocks and power) and ``make spare-report``.
+   * - I12
+     - The spare groups of the top's east block fell inside the output unit's region, which the placer keeps
+       for its members, and three of them were pushed to one spot at the east end of the spine, leaving the
+       output block 48 um from a group.
+     - minor
+     - A group whose centre lies in a unit's region joins that region.
+     - ``make spare-report`` on the top: every cell within 33.6 um of a full group.
+   * - I13
+     - Groups were numbered in the order they were made, and the groups added for far logic came in a
+       different order once the top was laid out again. A patch cell named by number then stood in the
+       south-west corner, 600 um from its loads, with a slew of 1.3 ns.
+     - minor
+     - Groups are named by their grid square, and an added group by its square and a letter.
+     - The metal-only stage's extracted timing and its route checks.
+   * - I14
+     - The metal-only change of STATUS first joined the far ends of the AHB-Lite block with bare wires, and the
+       ``write_q`` output, the flag's output and the read term reached slews of 348 to 378 ps against 320 ps.
+     - minor
+     - Spare buffers in the groups along the spine act as repeaters on those nets.
+     - The metal-only stage's extracted timing, and the electrical check of the changed top's sign-off.
+   * - I15
+     - The change adds a crossing from ``clk`` to ``hclk`` on two spare flops, which the base constraints do
+       not name, so the timer would take it as a path between related clocks.
+     - minor
+     - The constraint of the new crossing stands beside the change, in the same form as the existing ones, and
+       the changed top's layout stage, sign-off and flat timing read it after the base SDC.
+     - The changed top's sign-off (crossings, constrained, exceptions) and flat timing.
+   * - I16
+     - STATUS.list_emptied as first asked for read path 0's metric, taking path 0 as the best of the list. The
+       paths leave in state order and are sorted only within a state: in the workload case about half the
+       vectors leave with path 0 empty while other paths survive, so the bit would have been set with no list
+       empty.
+     - serious
+     - ``mld_out`` tests both metrics of each beat and keeps whether the earlier beats were empty; the event is
+       the last beat of a vector whose beats were all empty.
+     - The model test of every path (``test_list_empty_needs_every_path``), the top bench's list_emptied
+       test and its workload, where the bit must stay 0, and the changed top's equivalence proof.
+   * - I17
+     - A top grid square with free room but almost no logic still got a spare group, far from every
+       register. Its flop, a sink of the tree, hung on a long leaf and had a clock slew of 68 ps against
+       60 ps.
+     - minor
+     - A square holds a group only if it also holds 20 cells of logic or more; logic left farther than the
+       reach gets an added group by it.
+     - The top's sign-off (clocks) and ``make spare-report`` (every logic cell within 40 um of a group).
+   * - I18
+     - The scan tracer took the tile's 48 spare flops, which are off every chain, as scan flops left out of
+       the chains and failed, and so did the scan-enable check that runs it.
+     - minor
+     - A flop off every chain passes only as an unused spare, with every input, clock included, driven by a
+       tie cell. A spare flop planted on ``clk`` fails the tracer.
+     - ``make scan-shift-tile`` and ``make scan-en-glitch``.

@@ -191,7 +191,96 @@ at least 4 ``hclk`` cycles long.
 
 At power-up both resets must be applied. R and z may already be offered while ``rst_n`` is low, and no vector
 leaves before a threshold set has crossed after ``hresetn`` ends. After a core reset both stream sources must
-restart from beat 0 of row 0 and vector 0.
+restart from beat 0 of row 0 and vector 0. From release 1.2, ``hresetn`` should end after the core reset has
+acted (the specification, section Empty lists), as it does when both resets are asserted together from
+power-up. Otherwise STATUS.list_emptied may come up set, and software must clear it once.
+
+Empty lists
+===========
+
+Release 1.2 adds one status bit and no port. STATUS.list_emptied (bit 1 at address 0x04) is set when a
+vector leaves with all of its paths empty, which means that the committed thresholds or margins are too tight
+for the channels at hand. The LLR generator still receives every beat of such a vector, each path with metric
+0xFFFF and all symbols 0, so the bit is for software, which does not see the output stream.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Action
+     - Result
+   * - read STATUS
+     - bit 1 is 1 if a list has emptied since the last clear or bus reset. The read changes nothing.
+   * - write 0x0000_0002 to STATUS (a word)
+     - clears bit 1. A list that empties at that moment sets it again, so no event falls between a read and
+       the clear that follows it.
+   * - write with bit 1 low, or a byte or halfword write
+     - no effect. Bit 0 (commit_pending) stays read-only.
+   * - core reset
+     - the bit keeps its value. Lists in flight at the reset are lost and may not be reported.
+   * - bus reset
+     - the bit clears, and lists that emptied just before or during the reset may set it again soon after.
+
+The bit follows the vector by some ``hclk`` cycles, within the bound that the specification gives. A driver
+that checks a newly committed set should therefore clear the bit only after STATUS.commit_pending has read 0
+and the 160-cycle rule of the interface description has passed, and read it again after some traffic. A
+write of the value just read (0x2 or 0x3) also clears the bit, since bit 0 ignores writes.
+
+The bit is added by a metal-only ECO on the routed base top of release 1.2, so the outline and the pins stay as
+they are. The flag that carries the event from ``clk`` to ``hclk`` rides on the existing handshake of the
+threshold crossing and adds no synchronizer.
+
+Spare cells
+===========
+
+Both levels carry spare cells for a later change in metal alone (the specification, section Spare cells).
+Every input of a spare is tied to its group's TIELO cell and every output is open, so a change disconnects
+the inputs it needs from the tie net and joins them, with the outputs, to the design's nets. A group is named
+after its square of the level's grid, column from the west and row from the south (``spare_c05r3``), and a
+cell after its group, kind and number (``spare_c05r3_nand20``). All spares are RVT. The flops are
+``SDFHx1``, which has only QN.
+
+The tile's 24 groups stand on a grid of 3 columns and 8 rows, one to each square, and each holds 2 flops,
+2 NAND2, 2 NOR2, one each of AOI21, AOI22, OAI21 and OAI22, 2 inverters (INVx2), a buffer (BUFx4f), an
+AO22 as a multiplexer, an XOR2, an XNOR2 and a TIEHI and a TIELO: 432 cells, 57.7 um2. None is used. The
+tile's spare flops are off its clock tree and its scan chains, with the clock pin tied low: a change that
+takes one joins its clock pin to the nearest leaf net of the tree in metal, and must accept an unbalanced
+leaf and an untested flop or splice it into a chain.
+
+The top's 25 groups each hold one flop on ``clk`` (sink of the tree and on a scan chain, just ahead of its
+nearest register), a NAND2, a NOR2, an AOI21, an OAI21, 2 inverters, a buffer, an AO22, an XOR2, an XNOR2
+and the two ties; the two groups by the AHB-Lite block and the crossing hold a second flop on ``clk`` and
+two on ``hclk``. 331 cells, 41.6 um2. The list_emptied change used 41 of them. The figures are those of
+``make spare-report`` on the base top, and the groups by region, with what that change left, are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 20 30
+
+   * - Region
+     - Groups
+     - Used by list_emptied
+     - Left (flops on ``clk``, ``hclk``; NAND2, NOR2, AOI21, OAI21, INV, BUF, AO22, XOR2, XNOR2)
+   * - West end: R and z buffers, dispatch
+     - c00r0, c00r0a, c00r1, c00r2, c00r3, c00r3a, c00r3b, c01r0, c01r1, c01r2, c01r3, c01r3a
+     - none
+     - 12, 0; 12, 12, 12, 12, 24, 12, 12, 12, 12
+   * - North row: spine, path memory and traceback
+     - c02r3, c03r3, c04r3a, c07r3, c07r3a, c08r3, c09r3, c10r3
+     - 14: address decode in c03r3 and c04r3a, the read path and repeaters
+     - 8, 0; 6, 6, 6, 6, 16, 3, 7, 8, 8
+   * - AHB-Lite registers and crossing
+     - c04r3, c05r3, c06r3
+     - 15: the crossing's two flags (c05r3) and the STATUS bit (c06r3)
+     - 3, 3; 2, 1, 2, 1, 3, 2, 1, 3, 3
+   * - East end: output
+     - c11r2, c11r3
+     - 12: the empty-list test and the event register
+     - 0, 0; 1, 0, 1, 1, 2, 2, 0, 1, 2
+
+The east end has no spare flop, NOR2 or AO22 left. A later change there takes them from c10r3, about 55 um
+west of the output register's group, or from the base of the next release. The ECO script
+``eco/list_emptied.tcl`` names every cell that it takes.
 
 Ports without timing
 ====================

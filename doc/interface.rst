@@ -331,8 +331,8 @@ table read 0 and ignore writes.
      - 0x4D4C_4404
    * - 0x04
      - STATUS
-     - RO
-     - [0] commit_pending, [31:1] 0
+     - RO, W1C
+     - [0] commit_pending (RO), [1] list_emptied (write 1 to clear, release 1.2), [31:2] 0
      - 0x0000_0000
    * - 0x08
      - COMMIT
@@ -355,6 +355,12 @@ the latest COMMIT is acknowledged by the core. Every vector whose z is accepted 
 after STATUS has been read with commit_pending 0 uses the latest committed set at all eight levels. Before
 that, each vector still uses one committed set at all eight levels, and the sets are used in commit order,
 though a set may be skipped.
+
+From release 1.2, list_emptied is set when a vector leaves with all M of its paths empty (metric 0xFFFF),
+some ``hclk`` cycles after the ``clk`` edge that launches that vector's first beat on ``out_*``. It stays set
+until a word write to STATUS with bit 1 high clears it. Writes with bit 1 low or of another size, and reads,
+leave it as it is. The latency bound and what each reset does to events in flight are given in the
+specification, section Empty lists.
 
 Reset behaviour
 ---------------
@@ -381,6 +387,9 @@ Reset behaviour
    * - AHB-Lite transfers
      - served as usual, registers keep their values
      - ignored, registers take their reset values
+   * - STATUS.list_emptied
+     - unchanged. Events not yet across are dropped.
+     - cleared. Events not yet across, and those during the reset, set it again after the reset.
    * - thresholds used by vectors
      - a committed set for every vector. The first vectors after the reset may still use the set of the
        transfer that was in flight when the reset began (started by the ``hclk`` side before the reset or in
@@ -397,7 +406,7 @@ sources must restart after a core reset. A source that does not restart misalign
 reset. Vectors in flight at the reset are lost, and a vector whose beats had begun stops.
 
 An address phase in the first ``hclk`` cycle after ``hresetn`` ends is served. A read there returns the reset
-values and a write takes effect. Masters issue no transfer while ``hresetn`` is low, and any that is presented
+values, except that STATUS.list_emptied may already be set again, and a write takes effect. Masters issue no transfer while ``hresetn`` is low, and any that is presented
 is ignored.
 
 Requests that meet
@@ -458,6 +467,15 @@ Requests that meet
    * - STATUS
      - a COMMIT at the same edge as an acknowledgement
      - commit_pending stays set, since that transfer's snapshot was taken before the COMMIT.
+   * - STATUS.list_emptied
+     - a clear (word write with bit 1 high) at the same ``hclk`` edge as a set by the crossing
+     - The set wins. The bit stays 1, and a read in the next transfer returns it.
+   * - STATUS.list_emptied
+     - a clear, then a read in the next transfer
+     - The read returns 0, unless a set came at the clear's edge or later.
+   * - STATUS.list_emptied
+     - a set, and a read whose data phase begins at the setting edge
+     - The read returns 1.
    * - Pending set of the core
      - an arrival at the edge of a dispatch that takes the mark
      - The order is free. Either way the vector uses one whole committed set.

@@ -477,11 +477,12 @@ The top
        the parent pointers of all M paths.
    * - ``mld_out``
      - Sends M/2 beats (two) with ``out_valid`` and ``out_tag``, without gaps inside a vector and without
-       backpressure.
+       backpressure. Flags a vector whose paths are all empty (release 1.2).
    * - ``mld_ahb_regs``
      - AHB-Lite slave on ``hclk``: ID, STATUS, COMMIT and the eight LEVEL registers, plus the committed set.
    * - ``mld_cfg_cdc``
-     - Carries the committed set to ``clk``, continuously (below).
+     - Carries the committed set to ``clk``, continuously (below), and from release 1.2 the list-empty
+       events back to ``hclk``.
 
 The SRAMs are single-port. Each unit arbitrates its reads against its writes, with the outcomes listed in the
 interface document. A read returns its data in the cycle after the access. Every SRAM, clock gate and
@@ -541,6 +542,89 @@ write (at a later ``hclk`` edge) is acknowledged. The sets are used in commit or
 when commits come faster than marks. Every vector whose z is accepted 160 or more ``clk`` cycles after
 STATUS.commit_pending was read as 0 uses the latest committed set. The 160 cycles cover the wait for a marked
 vector in flight to leave tile 7 (at most about 85 cycles) with margin.
+
+Empty lists
+~~~~~~~~~~~
+
+Release 1.2 adds STATUS.list_emptied, which tells software that a vector has left with no path at all, so
+that thresholds or margins that are too tight show up without a look at the output stream. The bit is added
+to the routed top by a metal-only ECO. The frozen RTL stays as it is, and the change is the patch
+``eco/list_emptied.patch``, which the build applies to a copy of the RTL and the top testbench.
+
+A vector's list is empty when all M of its paths leave with metric 0xFFFF. Path 0 alone does not show this,
+because the paths leave in state order and are sorted only within a state. In the worked example survivor 0
+of level 1 is empty while the other three survive, and in the workload case about half of the vectors leave
+with path 0 empty and none with an empty list. ``mld_out`` therefore tests both metrics of each beat as the
+beat reaches the head of its delay line, and keeps whether the vector's earlier beats were all empty. When
+the last beat is at the head and it and all earlier beats are empty, the event is registered at the ``clk``
+edge that launches the last beat on ``out_*``: the register stands at the east end, since the event crosses
+the die to the crossing. We call the ``clk`` edge that launches the vector's first beat the event's edge.
+Tile 7 sends the beats without a gap, so the crossing sees the event two ``clk`` edges after it.
+
+The event rides back on the threshold set's handshake. Between captures the ``clk`` side collects events in
+a pending flag. At each capture, at the edge at which the acknowledge toggles, it copies the pending flag, or
+an event at that very edge, into a snapshot flag and clears the pending flag. The ``hclk`` side ORs the
+snapshot flag into list_emptied at the edge at which the synchronized acknowledge starts the next transfer.
+The flag has then been stable since the acknowledge toggled, and it can change again only at the next
+capture, which comes after that transfer has started. No event is lost, and several events between two
+captures set the bit once.
+
+The bit stays set until software writes a word to STATUS with bit 1 high. A write with bit 1 low, a write
+that is not a word and a read change nothing, and commit_pending stays read-only. When a transfer sets the bit
+at the edge at which a clear takes effect, the set wins and the bit stays 1, so a clear never hides an event.
+
+The latency counts from the event's edge to the ``hclk`` edge that sets the bit, with each of the four
+synchronizer passes allowed to resolve one edge late:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Step
+     - At most
+   * - A transfer start to the capture that answers it (up to one ``clk`` period to the first edge, two
+       synchronizer stages with one late, the capture edge)
+     - 4 ``clk`` periods
+   * - A capture to the transfer start that takes its flag (the same on ``hclk``)
+     - 4 ``hclk`` periods
+   * - The event's edge to the edge at which the crossing sees it (the last beat, then the east register)
+     - 2 ``clk`` periods
+   * - That edge to the next capture, for an event one edge after a capture
+     - 4 ``hclk`` + 3 ``clk`` periods
+   * - The event's edge to the bit
+     - 8 ``hclk`` + 5 ``clk`` periods, 24.5 ns
+
+So the bit is set at most 24.5 ns, about ten ``hclk`` cycles, after the event's edge, and a read whose data
+phase begins at or after the setting edge returns 1. Without late resolutions the bound is 6 ``hclk`` +
+4 ``clk`` periods, 18.6 ns. The top testbench measured 9.1 to 18.3 ns over 52 isolated events on the changed RTL,
+from the first beat's edge (FIGURE list_emptied_latency_ns 18.284, sign-off's bench run of the changed top).
+
+The resets act on the two sides separately:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Reset
+     - Effect on list_emptied
+   * - ``rst_n`` alone
+     - The pending and snapshot flags clear and the bit keeps its value. Events not yet across are dropped.
+       An event less than 24.5 ns before E1, or during the reset, may be lost, and none from before the reset
+       sets the bit later than four ``hclk`` periods (10 ns) after E3, the last edge at which the crossing can
+       capture.
+   * - ``hresetn`` alone
+     - The bit clears at the first ``hclk`` edge at which ``hresetn`` is sampled low. The ``clk`` side keeps
+       collecting, and no transfer starts during the reset, so an event that has not reached the bit by that
+       edge sets it again after the reset. An event during the reset always does, and one less than 24.5 ns
+       before that edge may. Either sets the bit within 24.5 ns after the reset ends, possibly at the first
+       edge after it, so a read in the first cycle after a bus reset can return 1.
+   * - both
+     - The bit clears and nothing from before the core reset is carried once 10 ns have passed after its E3.
+       When the bus reset ends after that, the bit reads 0 from the first cycle after it.
+
+At power-up the ``clk`` side's flags hold no defined value until the core reset acts at E4. If ``hresetn``
+ends before that, the bit may come up set and software must clear it once. Both resets asserted from
+power-up for their minimum lengths end in the right order.
 
 
 Latency and rate
@@ -721,7 +805,9 @@ buses of the top.
 The only signals between ``clk`` and ``hclk`` are the crossing's request and acknowledge toggles, each into
 a two-flop synchronizer, and the snapshot bus. The snapshot bus gets a maximum delay of one ``clk`` period
 without clock latency and no hold check, because it is stable for at least two ``clk`` cycles before it is
-captured. ``rst_n`` is asynchronous and goes only to its synchronizer. Its path from the port gets a maximum
+captured. From release 1.2 the list-empty snapshot flag also crosses, into list_emptied on ``hclk``. It is
+stable for at least two ``hclk`` cycles before it is taken, so it needs the same kind of exception, a maximum
+delay of one ``clk`` period and no hold check. ``rst_n`` is asynchronous and goes only to its synchronizer. Its path from the port gets a maximum
 delay of one ``clk`` period and no hold check, since the synchronizer may take it at any time.
 
 Port budgets
@@ -909,6 +995,84 @@ Cells are LVT, and SLVT is used on critical paths only, at most 35% of the cells
 in a tile of 25,000).
 
 
+Spare cells
+===========
+
+Both levels carry spare cells, so that a later change of function can be made in metal alone once the base
+layers are frozen. A spare group is a small set of cells with every input tied to the group's low tie cell and
+every output open. The groups stand on a grid over each level's core, one in each grid square with room for
+cells and some logic, placed on free ground at the centre of the logic in that square. A group far from any
+logic would hang its flop on a long leaf of the clock tree (a first top had a clock slew of 68 ps at such a
+flop, against 60 ps). Where some logic still lies farther
+than a reach from every group (at the top, mostly port buffers along the north edge), a group is added at the
+free point nearest it. Groups are named after their grid square, column from the west and row from the south,
+so ``spare_c05r3`` is column 5, row 3, and an added group takes a letter after its square
+(``spare_c04r3a``). A cell is named after its group, its kind and a number (``spare_c05r3_nand20``).
+
+The cells are RVT, which leaks least of the three flavors; a spare rarely sits on a critical path, and when it
+does a routed change can still take a faster spare nearby. The flops are the levels' own scan flop,
+``SDFHx1``. The kit has no two-input multiplexer, so an ``AO22`` serves as one with the group's inverter on
+its select. ``AOI21`` and ``OAI21`` also serve as two-input NAND or NOR gates with one input tied, and
+``XOR2`` with one input tied high as an inverter.
+
+.. list-table:: Contents of one group
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Tile group
+     - Top group
+   * - flop (``dff``, top ``hdff`` on ``hclk``)
+     - SDFHx1
+     - 2
+     - 1, and 1 more on ``clk`` and 2 on ``hclk`` in the two groups by the AHB-Lite block
+   * - NAND2, NOR2
+     - NAND2x1, NOR2x1
+     - 2 each
+     - 1 each
+   * - AOI/OAI
+     - AOI21x1, OAI21x1 (tile also AOI22x1, OAI22x1)
+     - 1 each
+     - 1 each
+   * - inverter, buffer
+     - INVx2, BUFx4f
+     - 2, 1
+     - 2, 1
+   * - multiplexer
+     - AO22x1
+     - 1
+     - 1
+   * - XOR2, XNOR2
+     - XOR2x1, XNOR2x1
+     - 1 each
+     - 1 each
+   * - ties
+     - TIEHIx1, TIELOx1
+     - 1 each
+     - 1 each
+
+The tile has 24 groups on a grid of 3 columns and 8 rows, about 19 um by 20 um apart, and its groups are for
+later changes. The top's grid has 12 columns and 4 rows, of which the squares with a tenth or more of their
+area free for cells and 20 cells of logic or more hold a group: the R and z buffer block at the west end, the spine and the path memory row
+along the north, and the east block with traceback and output. The two groups nearest the centre of the
+AHB-Lite registers and the crossing hold the flops of both clocks. The reach is 20 um in the tile and 34 um at
+the top, below the targets of 25 um and 40 um, because the cells that later stages add move the farthest logic.
+
+The spare area is 1% to 2% of each level's cell area, and every placed cell of a level's own logic lies within
+25 um (tile) or 40 um (top) of a group that holds a flop, a NAND2 and an inverter, measured from the cell's
+centre to the group's centroid. ``make spare-report`` measures both.
+
+The top's spare flops are sinks of its clock trees and sit on its scan chains, each just ahead of its nearest
+register of the same clock, with that register's scan enable. A flop taken into use therefore needs only its
+D and QN connections in metal, and it stays testable. The top's spares go into the free space of the placed
+design just before its tree is built, so that the tree builder balances their flops with the others and no
+register moves. The tile's spare flops have every input tied, clock included, and stay off the chains. As
+sinks of the tile's tree they drew 0.25 mW at TT and the tree took 20 more buffers, against a tile budget of
+0.2 mW for all its spares, so the tile's spares go in after its tree, which then stays as it is without them. A
+later change in the tile that takes a spare flop joins its clock to the nearest leaf net of the tree in metal,
+and splices it into a chain if it must be tested.
+
+
 Special cases
 =============
 
@@ -925,7 +1089,8 @@ A level where nothing passes
 If no child of a level is below the threshold (a threshold of 0 always does this), every survivor of the
 level is empty and no margin is applied. Every later level then receives only empty parents and sends only
 empty survivors. The vector still leaves the top as two beats with its tag, each of its four paths being
-metric 0xFFFF with all symbols 0. All its path entries are 0.
+metric 0xFFFF with all symbols 0. All its path entries are 0. From release 1.2 such a vector also sets
+STATUS.list_emptied (see Empty lists).
 
 R[i][i] zero or negative
 ------------------------
@@ -1012,7 +1177,8 @@ z misaligned until the next core reset. The tag and slot count from 0 again.
 
 A core reset returns the crossing's acknowledge to 0 and captures nothing. The ``hclk`` side starts at most
 one more transfer (if its request was 0) and then waits with its request at 1 until the core answers. AHB-Lite
-transfers go on as usual meanwhile, but STATUS.commit_pending stays set if it was set. When the reset ends the
+transfers go on as usual meanwhile, but STATUS.commit_pending stays set if it was set, and so does
+STATUS.list_emptied (see Empty lists for the events that a core reset drops). When the reset ends the
 core waits eight cycles and then captures the waiting transfer, about ten ``clk`` cycles after the reset, and
 the handshake carries on. The dispatcher starts no vector before that arrival, so the first vector after a
 core reset is marked and uses a committed set, never a reset value, whatever happened on the bus before.
@@ -1036,8 +1202,8 @@ Bus reset
 ``hresetn`` is the AHB-Lite bus reset, deasserted on an ``hclk`` edge. It is used directly, through a buffer
 tree, as the synchronous reset of the ``hclk`` logic and is timed like the other AHB-Lite inputs (1.25 ns).
 It must be low for at least 4 ``hclk`` cycles. It resets the LEVEL registers and the committed set to
-0xFFFF_FFFF, clears STATUS.commit_pending and returns the request toggle to 0. The snapshot register keeps its
-value, and no transfer starts while the reset lasts.
+0xFFFF_FFFF, clears STATUS.commit_pending and STATUS.list_emptied and returns the request toggle to 0. The
+snapshot register keeps its value, and no transfer starts while the reset lasts.
 
 Returning the request to 0 can look like one more request to the core, which may then capture the unchanged
 snapshot once more. The core settles within a few ``clk`` cycles, and its last acknowledge has passed the ``hclk``
@@ -1046,7 +1212,7 @@ minimum therefore lets the first transfer after the reset start from a settled h
 have no reset and keep running through either reset.
 
 An address phase in the first ``hclk`` cycle after ``hresetn`` ends is served, and a read there returns the
-reset values. Transfers presented while ``hresetn`` is low are ignored, as the AHB-Lite protocol requires that
+reset values, except that STATUS.list_emptied may already be set again (see Empty lists). Transfers presented while ``hresetn`` is low are ignored, as the AHB-Lite protocol requires that
 masters issue none.
 
 A bus reset alone does not touch the core. Vectors keep flowing with the set the tiles hold. The first
