@@ -92,6 +92,20 @@ The test was seen to fail twice. With the period left as it is
 planted``. With the period 300 ps shorter, the stage itself fails after three
 rounds with 6,044 setup violations left, and leaves no database.
 
+Plant that follows the slack
+----------------------------
+
+The fixed cut of 19 ps planted no setup miss once the tile kept +21.4 ps of
+setup at SS by the flow's own timing, with its spares (release 1.2's base,
+``make record`` on a fresh clone of ``8987688``): ``eco-test: no
+setup_violations planted``. The period and the hold uncertainty now move by
+the routed tile's own worst slack of each side plus a planted miss of 5 ps
+(``ECO_PLANT_SETUP_MISS``) and 2 ps (``ECO_PLANT_HOLD_MISS``). On that tile
+the plant gave a period of 882.6 ps and 16.9 ps of hold uncertainty; the
+stage repaired 43 setup, 11 hold, 181 slew and 4 load violations in one round
+and the route checks passed. With ``ECO_PLANT_SETUP_MISS=-25`` (a period of
+912.6 ps) the test stops with ``eco-test: no setup_violations planted``.
+
 Top trial
 ---------
 
