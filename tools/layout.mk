@@ -148,14 +148,15 @@ gds-tile: $(TILE_OUT)/final.gds
 
 # ECO on planted violations
 # A copy of the routed tile gets an SDC with planted violations from
-# tests/eco/plant.tcl (the period 19 ps shorter, 8 ps more hold uncertainty, a
-# slew limit at 90% of the worst slew that repair may change, and load limits
-# at 90% of the loads of four outputs), and the ECO stage runs on it in a
+# tests/eco/plant.tcl (the period shorter by the worst setup slack and 5 ps,
+# the hold uncertainty larger by the worst hold slack and 2 ps, a slew limit
+# at 90% of the worst slew that repair may change, and load limits at 90% of
+# the loads of four outputs), and the ECO stage runs on it in a
 # scratch folder. The test passes when each planted kind was found and none is
 # left, and the route checks pass.
 ECO_TEST := $(BUILD)/eco-test/mld_tile
-ECO_PLANT_PERIOD_CUT ?= 19
-ECO_PLANT_HOLD_EXTRA ?= 8
+ECO_PLANT_SETUP_MISS ?= 5
+ECO_PLANT_HOLD_MISS ?= 2
 ECO_PLANT_SLEW_SHARE ?= 0.9
 ECO_PLANT_CAP_PINS ?= 4
 
@@ -164,7 +165,7 @@ $(ECO_TEST)/planted.sdc: $(TILE_OUT)/10_detailed_route.odb tests/eco/plant.tcl $
 	@cp $(TILE_OUT)/10_detailed_route.odb $(@D)/
 	@FLOW_ROOT=$(CURDIR)/flow FLOW_DESIGN=mld_tile FLOW_RESULTS=$(abspath $(@D)) FLOW_SDC=$(abspath $(TILE_SDC)) \
 	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_ESTIMATE_HOOK=$(ESTIMATE_HOOK) ECO_PLANT_SDC=$(abspath $@) \
-	ECO_PLANT_PERIOD_CUT=$(ECO_PLANT_PERIOD_CUT) ECO_PLANT_HOLD_EXTRA=$(ECO_PLANT_HOLD_EXTRA) \
+	ECO_PLANT_SETUP_MISS=$(ECO_PLANT_SETUP_MISS) ECO_PLANT_HOLD_MISS=$(ECO_PLANT_HOLD_MISS) \
 	ECO_PLANT_SLEW_SHARE=$(ECO_PLANT_SLEW_SHARE) ECO_PLANT_CAP_PINS=$(ECO_PLANT_CAP_PINS) \
 	$(LAYPNR) -exit tests/eco/plant.tcl > $(@D)/plant.log 2>&1 \
 	  || { grep -E '^(Error|\[ERROR)' $(@D)/plant.log | head -5; rm -f $@; echo "eco-test: planting failed, see $(@D)/plant.log"; exit 1; }
