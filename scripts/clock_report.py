@@ -135,7 +135,8 @@ def main():
             continue
         by_session[session] = groups
         lines.append(f"{level} at {corner.upper()} ({figures.get('unannotated_drivers', '?')} unannotated drivers, "
-                     f"none with a load)")
+                     f"none with a load; {figures.get('spare_flops_clock_tied', '?')} unused spare flops with the "
+                     f"clock pin tied, left out)")
         lines.append(f"  {'clock':6s} {'group':22s} {'count':>6s} {'min':>8s} {'mean':>8s} {'max':>8s} {'skew':>8s}")
         for clock in sorted(groups):
             found = groups[clock]

@@ -145,15 +145,43 @@ foreach clock [get_clocks *] {
   }
 }
 
-# Registers that no clock reaches are sinks without an arrival
+# Registers that no clock reaches are sinks without an arrival, unless they
+# are unused spares: a spare_* flop whose clock pin a tie cell drives, as the
+# tile's spare flops stand until a change takes one
+proc tied_spare {pin} {
+  set cell [get_cells -of_objects $pin]
+  if {![string match spare_* [get_full_name $cell]]} {
+    return 0
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    return 0
+  }
+  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $drivers] == 0} {
+    return 0
+  }
+  foreach driver $drivers {
+    if {![string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} {
+      return 0
+    }
+  }
+  return 1
+}
 set unclocked 0
+set tied_spares 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
   if {![dict exists $clocked [get_full_name $pin]] && ![dict exists $macro_names [get_full_name $pin]]} {
+    if {[tied_spare $pin]} {
+      incr tied_spares
+      continue
+    }
     puts $sinks "none,$register_group,[get_full_name $pin],none"
     incr unclocked
   }
 }
 figure registers_without_clock $unclocked
+figure spare_flops_clock_tied $tied_spares
 close $sinks
 
 figure complete 1
