@@ -52,6 +52,13 @@ Run                            Commit  Stage      WNS (ps)  TNS (ns)  Hold   Ove
 `release-1.1`_ tile, release   ec166fc sign-off   +23.4     0.00      +5.0   -        0     5,134.9  28,759
 `release-1.1`_ top, release    ec166fc sign-off   +61.3     0.00      +5.9   -        0     2,262.3  15,021
 `release-1.1`_ flat, release   ec166fc flat       +23.4     0.00      +6.1   -        -     -        -
+`spare-plan-first`_ tile       a5228f9 route      +17.6     0.00      +6.9   -        -     -        -
+`spare-plan-first`_ top        a5228f9 route      +81.4     0.00      +8.2   -        -     -        -
+`signoff-base-1.2`_ tile       8096a10 sign-off   +26.7     0.00      +6.2   -        0     5,192.5  29,191
+`signoff-base-1.2`_ top        8096a10 sign-off   +41.8     0.00      +6.0   -        0     2,246.8  14,514
+`signoff-base-1.2`_ top, ECO   8096a10 sign-off   +41.9     0.00      +5.6   -        0     2,246.8  14,514
+`eco-metal-first`_ top, ECO    8096a10 eco        +42.0     0.00      +9.1   -        0     -        -
+`eco-checks-planted`_ top      8096a10 checks     -         -         -      -        -     -        -
 ============================== ======= ========== ========= ========= ====== ======== ===== ======== ========
 
 .. _synth-first: synth-first.rst
@@ -75,3 +82,7 @@ Run                            Commit  Stage      WNS (ps)  TNS (ns)  Hold   Ove
 .. _hold-budget-first: hold-budget-first.rst
 .. _hold-cells-first: hold-cells-first.rst
 .. _release-1.1: release-1.1.rst
+.. _spare-plan-first: spare-plan-first.rst
+.. _signoff-base-1.2: signoff-base-1.2.rst
+.. _eco-metal-first: eco-metal-first.rst
+.. _eco-checks-planted: eco-checks-planted.rst
