@@ -131,20 +131,21 @@ how the chip's grid above the block is modelled. A coarser connection will drop 
      - 1.04% VDD, 0.91% VSS
      - ``make ir-split``
    * - Power on the sustained workload, TT
-     - 245.8 mW
+     - 245.6 mW
      - top sign-off run
    * - of which the eight tiles
      - 132.4 mW (16.55 mW each)
      - tile sign-off run
    * - of which the SRAMs
-     - 105.2 mW, an estimate
-     - Liberty's 74.9 mW and the specification's 30.3 mW
-   * - of which the top's own logic
-     - 8.3 mW
+     - 105.3 mW, an estimate
+     - Liberty's 75.0 mW and the specification's 30.3 mW
+   * - of which the top's own logic, spares included
+     - 8.0 mW
      - top sign-off run
 
-Every figure is from the release run, ``make signoff`` on a fresh clone of commit ``ec166fc`` (the run record
-"Release 1.1"). The allowance is 3% on each rail, 2% of it for the top and 1% for
+Every figure is from ``make record`` on a fresh clone of commit ``8096a10`` (the run record "Sign-off of
+the base with spares and of the changed top"), for the top with STATUS.list_emptied; the base top reads the
+same to 0.1 mW. The allowance is 3% on each rail, 2% of it for the top and 1% for
 the tile. The sign-off power analysis adds the specification's SRAM estimates to the kit's Liberty power of
 each SRAM, so the SRAM share, and the IR drop near the path SRAMs, are pessimistic.
 
