@@ -13,7 +13,13 @@ if {![info exists macro_liberty($corner)]} {
   }
 }
 read_views [list $corner]
-open_stage 11_eco
+# The routed top, or with FLOW_ABSTRACT_STAGE another stage's database in the
+# same folder, such as the top after its metal-only change (final)
+if {[info exists ::env(FLOW_ABSTRACT_STAGE)] && $::env(FLOW_ABSTRACT_STAGE) ne ""} {
+  open_stage $::env(FLOW_ABSTRACT_STAGE)
+} else {
+  open_stage 11_eco
+}
 
 # No driving cell, as for the tile's views, since a driver on a clock port is
 # counted into every arc of the model
