@@ -1,7 +1,7 @@
 # Layout (laypnr) from the netlists to routed databases and GDS, both levels' abstracts and pictures
 
 .PHONY: place-tile place-top route-tile route-top gds-tile gds-top abstract-tile abstract-top pictures check-floorplan-tile \
-  route-top-eco gds-top-eco \
+  route-top-eco gds-top-eco abstract-top-eco \
   check-floorplan-top ci-flow equiv-tile-placed eco-test-tile
 
 LAYPNR ?= laypnr
@@ -239,6 +239,24 @@ route-top-eco: $(ECO_OUT)/final.def
 $(eval $(call level_gds,$(ECO_OUT),mld_top,$(TILE_OUT)/mld_tile.lef $(SRAM_LEFS),$(TILE_OUT)/final.gds,fakeram.*))
 
 gds-top-eco: $(ECO_OUT)/final.gds
+
+# Abstracts of the changed top, the views that chip integration takes: the
+# top after stage 12, timed with its functional SDC and the change's own
+# constraint (made by eco/eco.mk), one corner per session
+ECO_TOP_SDC := $(BUILD)/eco/constraints/mld_top_func.sdc
+SUM_layout_top_eco_abstract = flow/top/abstract.tcl $(ECO_OUT)/final.odb $(ECO_TOP_SDC) $(TOP_DEPS) \
+  $(TILE_OUT)/mld_tile_tt.lib $(MODEL_HOOK)
+$(BUILD)/sums/layout_top_eco_abstract.sum: $(ECO_OUT)/final.odb $(ECO_TOP_SDC) $(TILE_OUT)/mld_tile_tt.lib
+
+$(ECO_OUT)/mld_top_%.lib: export FLOW_ABSTRACT_STAGE = final
+$(ECO_OUT)/mld_top_%.lib: $(BUILD)/sums/layout_top_eco_abstract.sum
+	$(call layout_stage,top,mld_top,$(TOP_NETLIST),$(ECO_TOP_SDC),abstract,$*)
+
+$(ECO_OUT)/mld_top.lef: $(ECO_OUT)/mld_top_ss.lib
+	@test -s $@ || { echo "layout: the ss abstract run of the changed top wrote no $@"; exit 1; }
+
+abstract-top-eco: $(ECO_OUT)/mld_top.lef $(ECO_OUT)/mld_top_ss.lib $(ECO_OUT)/mld_top_ff.lib \
+  $(ECO_OUT)/mld_top_tt.lib
 
 # Top abstract for chip integration from the routed top after its ECO: one
 # corner per session
