@@ -80,7 +80,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_FLAGS := --release
 record: SIGNOFF_FLAGS := --record
 signoff record:
-	$(MAKE) --no-print-directory gds-tile abstract-tile gds-top abstract-top gds-top-eco synth-top-eco
+	$(MAKE) --no-print-directory gds-tile abstract-tile gds-top abstract-top gds-top-eco abstract-top-eco synth-top-eco eco-sdc
 	bash scripts/ci.sh \
 	  "feed-points=python3 scripts/feed_points.py $(BUILD)/flow/mld_top/final.def --check signoff/mld_top.toml" \
 	  "eco-test=$(MAKE) --no-print-directory eco-test-tile" \
@@ -117,6 +117,10 @@ signoff record:
 ECO_FLAT := FLAT_TOP_DIR=$(BUILD)/flow/mld_top_eco FLAT_EXTRA_SDC=eco/list_emptied.sdc
 ECO_CLOCK := CLOCK_TOP_DIR=$(BUILD)/flow/mld_top_eco
 
+# The top that ships is the one with its change of function (stage 12), so
+# its views, their check, the hand-off SDCs and the model check read that
+VIEWS_TOP_DIR := $(BUILD)/flow/mld_top_eco
+
 # Each level's LEF, DEF and Liberty views against each other
 # The top's AHB-Lite HREADYOUT and HRESP are tied (OKAY, no wait states), and
 # HADDR[1:0] and HTRANS[0] are unread, so these ports have no timing arc.
@@ -127,8 +131,8 @@ check-views:
 	python3 scripts/check_views.py --cell mld_tile --lef $(BUILD)/flow/mld_tile/mld_tile.lef \
 	  --def $(BUILD)/flow/mld_tile/final.def $(foreach corner,ss tt ff,--lib $(corner)=$(BUILD)/flow/mld_tile/mld_tile_$(corner).lib) \
 	  --out $(BUILD)/views_check/mld_tile.txt
-	python3 scripts/check_views.py --cell mld_top --lef $(BUILD)/flow/mld_top/mld_top.lef \
-	  --def $(BUILD)/flow/mld_top/final.def $(foreach corner,ss tt ff,--lib $(corner)=$(BUILD)/flow/mld_top/mld_top_$(corner).lib) \
+	python3 scripts/check_views.py --cell mld_top --lef $(VIEWS_TOP_DIR)/mld_top.lef \
+	  --def $(VIEWS_TOP_DIR)/final.def $(foreach corner,ss tt ff,--lib $(corner)=$(VIEWS_TOP_DIR)/mld_top_$(corner).lib) \
 	  $(foreach port,$(TOP_NO_ARC),--no-arc '$(port)') --out $(BUILD)/views_check/mld_top.txt
 
 # IR drop of the two levels stacked, from the sign-off runs' tables
@@ -139,19 +143,20 @@ ir-split:
 
 # Hand-off views for chip integration
 # GDS, LEF, Liberty by corner, netlist, SPEF, and SDC by mode and corner of
-# each level, gathered from the routed databases into one folder.
+# each level, gathered from the routed databases into one folder: the tile,
+# and the top with its change of function.
 .PHONY: views
 VIEWS := $(BUILD)/views
 TILE_VIEWS := final.gds final.v final.spef mld_tile.lef mld_tile_ss.lib mld_tile_tt.lib mld_tile_ff.lib
 TOP_VIEWS := final.gds final.v final.spef mld_top.lef mld_top_ss.lib mld_top_tt.lib mld_top_ff.lib
 SDC_VIEWS = $(foreach mode,func shift,$(foreach corner,$(SDC_CORNERS),mld_$(1)_$(mode)_$(corner).sdc))
 views:
-	$(MAKE) --no-print-directory gds-tile abstract-tile gds-top abstract-top check-views
+	$(MAKE) --no-print-directory gds-tile abstract-tile gds-top abstract-top gds-top-eco abstract-top-eco eco-sdc check-views
 	$(MAKE) --no-print-directory handoff-sdc check-sdc
 	@rm -rf $(VIEWS)
 	@mkdir -p $(VIEWS)/mld_tile $(VIEWS)/mld_top
 	@for file in $(TILE_VIEWS); do cp $(BUILD)/flow/mld_tile/$$file $(VIEWS)/mld_tile/ || exit 1; done
-	@for file in $(TOP_VIEWS); do cp $(BUILD)/flow/mld_top/$$file $(VIEWS)/mld_top/ || exit 1; done
+	@for file in $(TOP_VIEWS); do cp $(VIEWS_TOP_DIR)/$$file $(VIEWS)/mld_top/ || exit 1; done
 	@for file in $(call SDC_VIEWS,tile); do cp $(SDC_OUT)/$$file $(VIEWS)/mld_tile/ || exit 1; done
 	@for file in $(call SDC_VIEWS,top); do cp $(SDC_OUT)/$$file $(VIEWS)/mld_top/ || exit 1; done
 	@cd $(VIEWS) && find . -type f ! -name MANIFEST.sha256 | sort | xargs sha256sum > MANIFEST.sha256

@@ -8,6 +8,12 @@ MODEL_OUT ?= $(BUILD)/model
 MODEL_FLOW_DIR ?= $(BUILD)/flow
 MODEL_PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 MODEL_LEVELS := tile top
+# Each level's routed folder and source constraints: the top is the one with
+# its change of function, whose SDCs carry the change's own constraint
+MODEL_DIR_tile ?= $(MODEL_FLOW_DIR)/mld_tile
+MODEL_DIR_top ?= $(MODEL_FLOW_DIR)/mld_top_eco
+MODEL_SOURCE_tile ?= constraints
+MODEL_SOURCE_top ?= $(BUILD)/eco/constraints
 MODEL_MODES ?= func shift
 MODEL_CORNERS ?= ss tt ff
 MODEL_THREADS ?= 4
@@ -39,19 +45,19 @@ MODEL_PHYSICAL_ONLY := ^ *(FILLER|FILLERxp5|TAPCELL)_ASAP7_75t_(R|L|SL) [^ ]+ \(
 model-inputs:
 	@rm -rf $(MODEL_INPUTS)
 	@mkdir -p $(MODEL_INPUTS)
-	@for file in $(foreach level,$(MODEL_LEVELS),$(MODEL_FLOW_DIR)/mld_$(level)/final.v \
-	  $(MODEL_FLOW_DIR)/mld_$(level)/final.spef $(foreach mode,$(MODEL_MODES),constraints/mld_$(level)_$(mode).sdc) \
-	  $(foreach corner,$(MODEL_CORNERS),$(MODEL_FLOW_DIR)/mld_$(level)/mld_$(level)_$(corner).lib)) \
+	@for file in $(foreach level,$(MODEL_LEVELS),$(MODEL_DIR_$(level))/final.v \
+	  $(MODEL_DIR_$(level))/final.spef $(foreach mode,$(MODEL_MODES),$(MODEL_SOURCE_$(level))/mld_$(level)_$(mode).sdc) \
+	  $(foreach corner,$(MODEL_CORNERS),$(MODEL_DIR_$(level))/mld_$(level)_$(corner).lib)) \
 	  $(foreach sram,$(MODEL_SRAMS),$(MODEL_PLATFORM_DIR)/lib/NLDM/$(sram).lib) /opt/signoff/sdc.tcl; do \
 	  test -s $$file || { echo "model: missing input $$file"; echo "MODEL COMPARE FAIL"; exit 1; }; \
 	done
-	$(foreach level,$(MODEL_LEVELS),grep -vE '$(MODEL_PHYSICAL_ONLY)' $(MODEL_FLOW_DIR)/mld_$(level)/final.v \
+	$(foreach level,$(MODEL_LEVELS),grep -vE '$(MODEL_PHYSICAL_ONLY)' $(MODEL_DIR_$(level))/final.v \
 	  > $(MODEL_INPUTS)/mld_$(level).v;)
-	$(foreach level,$(MODEL_LEVELS),cp $(MODEL_FLOW_DIR)/mld_$(level)/final.spef $(MODEL_INPUTS)/mld_$(level).spef;)
+	$(foreach level,$(MODEL_LEVELS),cp $(MODEL_DIR_$(level))/final.spef $(MODEL_INPUTS)/mld_$(level).spef;)
 	$(foreach level,$(MODEL_LEVELS),$(foreach mode,$(MODEL_MODES),grep -v set_driving_cell \
-	  constraints/mld_$(level)_$(mode).sdc > $(MODEL_INPUTS)/mld_$(level)_$(mode).sdc;))
+	  $(MODEL_SOURCE_$(level))/mld_$(level)_$(mode).sdc > $(MODEL_INPUTS)/mld_$(level)_$(mode).sdc;))
 	$(foreach level,$(MODEL_LEVELS),$(foreach corner,$(MODEL_CORNERS),\
-	  cp $(MODEL_FLOW_DIR)/mld_$(level)/mld_$(level)_$(corner).lib $(MODEL_INPUTS)/;))
+	  cp $(MODEL_DIR_$(level))/mld_$(level)_$(corner).lib $(MODEL_INPUTS)/;))
 	@cd $(MODEL_INPUTS) && md5sum *.v *.spef *.sdc *.lib > sums.txt
 
 # One level, both sessions of each mode and corner, one after the other

@@ -11,6 +11,12 @@ SDC_OUT ?= $(BUILD)/views_sdc
 SDC_FLOW_DIR ?= $(BUILD)/flow
 SDC_PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SDC_LEVELS := tile top
+# Each level's routed folder and source constraints: the top is the one with
+# its change of function, whose SDCs carry the change's own constraint
+SDC_DIR_tile ?= $(SDC_FLOW_DIR)/mld_tile
+SDC_DIR_top ?= $(SDC_FLOW_DIR)/mld_top_eco
+SDC_SOURCE_tile ?= constraints
+SDC_SOURCE_top ?= $(BUILD)/eco/constraints
 SDC_MODES := func shift
 SDC_CORNERS ?= ss tt ff
 SDC_CPUS ?= 12-14
@@ -25,8 +31,9 @@ SDC_FILES := $(foreach name,$(SDC_SESSIONS),$(SDC_OUT)/mld_$(name).sdc)
 SDC_CHECK_DIR ?= $(SDC_OUT)
 SDC_CHECK_OUT ?= $(SDC_CHECK_DIR)/check
 
-SDC_INPUTS := $(foreach level,$(SDC_LEVELS),$(SDC_FLOW_DIR)/mld_$(level)/final.v \
-  $(SDC_FLOW_DIR)/mld_$(level)/final.spef) $(SDC_FLOW_DIR)/mld_tile/mld_tile.lef \
+SDC_INPUTS := $(foreach level,$(SDC_LEVELS),$(SDC_DIR_$(level))/final.v \
+  $(SDC_DIR_$(level))/final.spef $(foreach mode,$(SDC_MODES),$(SDC_SOURCE_$(level))/mld_$(level)_$(mode).sdc)) \
+  $(SDC_FLOW_DIR)/mld_tile/mld_tile.lef \
   $(foreach corner,$(SDC_CORNERS),$(SDC_FLOW_DIR)/mld_tile/mld_tile_$(corner).lib)
 
 # The check session runs in a mount namespace of its own, where an empty
@@ -45,8 +52,8 @@ sdc-write-$(1)_$(2)_$(3):
 	@rm -rf $(SDC_WORK)/$(1)_$(2)_$(3)
 	@mkdir -p $(SDC_WORK)/$(1)_$(2)_$(3)
 	@SDC_SESSION=write SDC_LEVEL=$(1) SDC_MODE=$(2) SDC_CORNER=$(3) SDC_OUT=$(SDC_WORK)/$(1)_$(2)_$(3) \
-	  SDC_NETLIST=$(SDC_FLOW_DIR)/mld_$(1)/final.v SDC_SPEF=$(SDC_FLOW_DIR)/mld_$(1)/final.spef \
-	  SDC_FILE=constraints/mld_$(1)_$(2).sdc SDC_WRITE=$(SDC_OUT)/mld_$(1)_$(2)_$(3).sdc \
+	  SDC_NETLIST=$(SDC_DIR_$(1))/final.v SDC_SPEF=$(SDC_DIR_$(1))/final.spef \
+	  SDC_FILE=$(SDC_SOURCE_$(1))/mld_$(1)_$(2).sdc SDC_WRITE=$(SDC_OUT)/mld_$(1)_$(2)_$(3).sdc \
 	  SDC_TILE_DIR=$(SDC_FLOW_DIR)/mld_tile PLATFORM_DIR=$(SDC_PLATFORM_DIR) \
 	  taskset -c $(SDC_CPUS) $(SDC_OPENROAD) -no_splash -threads 1 -exit scripts/write_sdc.tcl \
 	    > $(SDC_WORK)/$(1)_$(2)_$(3)/session.log 2>&1 \
@@ -59,7 +66,7 @@ sdc-check-$(1)_$(2)_$(3):
 	@mkdir -p $(SDC_CHECK_OUT)/$(1)_$(2)_$(3)
 	@$(SDC_HIDE_SIGNOFF) \
 	  SDC_SESSION=check SDC_LEVEL=$(1) SDC_MODE=$(2) SDC_CORNER=$(3) SDC_OUT=$(SDC_CHECK_OUT)/$(1)_$(2)_$(3) \
-	  SDC_NETLIST=$(SDC_FLOW_DIR)/mld_$(1)/final.v SDC_SPEF=$(SDC_FLOW_DIR)/mld_$(1)/final.spef \
+	  SDC_NETLIST=$(SDC_DIR_$(1))/final.v SDC_SPEF=$(SDC_DIR_$(1))/final.spef \
 	  SDC_FILE=$(SDC_CHECK_DIR)/mld_$(1)_$(2)_$(3).sdc \
 	  SDC_TILE_DIR=$(SDC_FLOW_DIR)/mld_tile PLATFORM_DIR=$(SDC_PLATFORM_DIR) \
 	  taskset -c $(SDC_CPUS) $(SDC_OPENROAD) -no_splash -threads 1 -exit scripts/write_sdc.tcl \
