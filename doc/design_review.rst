@@ -285,3 +285,19 @@ These were found after the RTL freeze, in the implementation and its records rat
      - A flop off every chain passes only as an unused spare, with every input, clock included, driven by a
        tie cell. A spare flop planted on ``clk`` fails the tracer.
      - ``make scan-shift-tile`` and ``make scan-en-glitch``.
+   * - I19
+     - The tile's ECO test cut the period by a fixed 19 ps. With the spares the routed tile kept +21.4 ps of
+       setup by the flow's timing, so the cut planted no setup miss and the test failed as if the stage had
+       found nothing to repair.
+     - minor
+     - The plant moves the period and the hold uncertainty by the routed tile's own worst slack plus a miss
+       of 5 ps and 2 ps.
+     - ``make eco-test-tile`` (43 setup and 11 hold misses planted and repaired), and with a miss of -25 ps
+       the test fails: run record "First ECO stage after detailed route", section Plant that follows the
+       slack.
+   * - I20
+     - The clock report took the tile's unclocked spare flops as registers that no clock reaches and failed.
+     - minor
+     - A flop without a clock arrival passes only as an unused spare whose clock pin a tie cell drives; the
+       report counts them.
+     - ``make clock-report`` in the release run (48 spare flops left out of the tile's figures).

@@ -342,11 +342,14 @@ Known limits of the views
 Sign-off status
 ===============
 
-Release 1.1 is commit ``ec166fc``. Its ``make signoff`` on a fresh clone gave SIGNOFF PASS at both levels
-under the release bars, with nothing open, and every check of the project's own passed (run record
-"Release 1.1"). Setup slack is +23.4 ps (tile) and +61.3 ps (top) at SS, and hold slack +5.0 ps (tile) and
-+5.9 ps (top) at FF. The top was also timed flat, with the tiles' own netlists and parasitics, in both modes at
-SS and FF (functional setup +23.4 ps at SS and hold +6.1 ps at FF, shift setup +225.8 ps and every scan input
-timed). The tile's west, configuration and reset inputs assume that their data changes no earlier than 20 ps
+Release 1.2 is commit ``d1982d8``. Its ``make signoff`` on a fresh clone gave SIGNOFF PASS for the tile,
+the base top with spares and the top with STATUS.list_emptied under the release bars, with nothing open, and
+every check of the project's own passed (run record "Release 1.2"). The top that ships is the changed one
+(``build/flow/mld_top_eco``). Setup slack is +26.7 ps (tile) and +41.9 ps (changed top) at SS, and hold
+slack +6.2 ps (tile) and +5.6 ps (changed top) at FF. The changed top was also timed flat, with the tiles'
+own netlists and parasitics, in both modes at SS and FF (functional setup +26.7 ps at SS and hold +3.0 ps at
+FF). The tile's west, configuration and reset inputs assume that their data changes no earlier than 20 ps
 after the tile's mean clock arrival; the top meets that for every tile, and a chip that drives a tile
-directly must too. Release 1.0 is commit ``2aeab71``. What remains open is listed in the README.
+directly must too. Release 1.1 is commit ``ec166fc`` and release 1.0 commit ``2aeab71``. Release 1.2's run
+gathered the hand-off views of the base top; from commit ``21db69a`` ``make views`` gathers those of the
+changed top. What remains open is listed in the README.

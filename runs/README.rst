@@ -59,6 +59,10 @@ Run                            Commit  Stage      WNS (ps)  TNS (ns)  Hold   Ove
 `signoff-base-1.2`_ top, ECO   8096a10 sign-off   +41.9     0.00      +5.6   -        0     2,246.8  14,514
 `eco-metal-first`_ top, ECO    8096a10 eco        +42.0     0.00      +9.1   -        0     -        -
 `eco-checks-planted`_ top      8096a10 checks     -         -         -      -        -     -        -
+`release-1.2`_ tile, release   d1982d8 sign-off   +26.7     0.00      +6.2   -        0     5,192.5  29,191
+`release-1.2`_ top, release    d1982d8 sign-off   +41.8     0.00      +6.0   -        0     2,246.8  14,514
+`release-1.2`_ top, ECO        d1982d8 sign-off   +41.9     0.00      +5.6   -        0     2,246.8  14,514
+`release-1.2`_ flat, ECO       d1982d8 flat       +26.7     0.00      +3.0   -        -     -        -
 ============================== ======= ========== ========= ========= ====== ======== ===== ======== ========
 
 .. _synth-first: synth-first.rst
@@ -86,3 +90,4 @@ Run                            Commit  Stage      WNS (ps)  TNS (ns)  Hold   Ove
 .. _signoff-base-1.2: signoff-base-1.2.rst
 .. _eco-metal-first: eco-metal-first.rst
 .. _eco-checks-planted: eco-checks-planted.rst
+.. _release-1.2: release-1.2.rst
