@@ -302,8 +302,8 @@ top with STATUS.list_emptied. It ends with one line counting passed, failed
 and skipped steps. A clean clone of 8b88527, which holds the code of
 release 1.1, passed all 13 steps in 8 minutes 43 seconds on the otherwise
 idle machine (15 cores), against an aim of 20 minutes. A clean clone of
-8987688 passed all 14 steps in 20 minutes on 4 of the cores while a
-layout ran on the others.
+f039d6a, release 1.2's documents on 21db69a, passed all 14 steps in 9
+minutes 12 seconds on the otherwise idle machine.
 
 `make signoff` builds both levels to GDS, the top's metal-only change and
 its reference netlist, runs the full sign-off of the tile, of the base top
