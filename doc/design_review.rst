@@ -301,3 +301,25 @@ These were found after the RTL freeze, in the implementation and its records rat
      - A flop without a clock arrival passes only as an unused spare whose clock pin a tie cell drives; the
        report counts them.
      - ``make clock-report`` in the release run (48 spare flops left out of the tile's figures).
+   * - I21
+     - STATUS.list_emptied of release 1.2 took ``transfer_start && empty_snapshot_q`` straight from a ``clk``
+       flop that the core reset cleared. The reset could clear it at a ``clk`` edge just before the ``hclk``
+       edge at which a transfer start took it, so the bus flag could go metastable, and sign-off's crossing
+       check passed the path because it is constrained as the handshake's data path. Failing case: a core
+       reset in the cycles between a capture that carries an event and the transfer start that takes it.
+     - serious
+     - The event crosses as a toggle flag with no reset, which changes only at a capture. The ``hclk`` side
+       keeps a copy, taken at every transfer start, and reports a flag that differs from it, so a transfer
+       that a reset started without a capture reports nothing.
+     - The top bench's reset sweep, whose assertion that the flag holds still from the acknowledge toggle
+       until the edge that takes it fails on release 1.2's RTL and gates, and the equivalence proof of the
+       top that ships.
+   * - I22
+     - In release 1.2 the ``clk`` side's flags had no value until the core reset acted, so a bus reset that
+       ended first could let a transfer take a random flag and set the bit with no event.
+     - serious
+     - The first transfer after a bus reset only takes the copy of the event flag, and a copy-valid flag that
+       the bus reset clears keeps it from reporting. The core reset stops every capture from E3 on, inside
+       the bus reset's minimum length.
+     - The top bench's power-up test from each start value of the flags, with ``hresetn`` ending before,
+       with and after ``rst_n``, and the four-state reset check of the top that ships.

@@ -192,9 +192,10 @@ at least 4 ``hclk`` cycles long.
 
 At power-up both resets must be applied. R and z may already be offered while ``rst_n`` is low, and no vector
 leaves before a threshold set has crossed after ``hresetn`` ends. After a core reset both stream sources must
-restart from beat 0 of row 0 and vector 0. From release 1.2, ``hresetn`` should end after the core reset has
-acted (the specification, section Empty lists), as it does when both resets are asserted together from
-power-up. Otherwise STATUS.list_emptied may come up set, and software must clear it once.
+restart from beat 0 of row 0 and vector 0. The two resets may end in either order. From release 1.3,
+STATUS.list_emptied reads 0 after any order of resets until a real event sets it, so the request of release
+1.2 for ``hresetn`` to end after the core reset no longer stands. ``rst_n`` must be low from the first
+``clk`` edge at power-up, with both clocks running.
 
 Empty lists
 ===========
@@ -218,18 +219,26 @@ for the channels at hand. The LLR generator still receives every beat of such a 
    * - write with bit 1 low, or a byte or halfword write
      - no effect. Bit 0 (commit_pending) stays read-only.
    * - core reset
-     - the bit keeps its value. Lists in flight at the reset are lost and may not be reported.
+     - the bit keeps its value. Lists in flight at the reset are lost and may not be reported. A list whose
+       event the crossing had already captured is still reported.
    * - bus reset
-     - the bit clears, and lists that emptied just before or during the reset may set it again soon after.
+     - the bit clears and reads 0 in the first cycle after the reset. A list that emptied late in the reset,
+       and had not yet been captured, may set it again soon after. One captured before the reset ended is
+       dropped.
+   * - both resets, or power-up
+     - the bit reads 0 after the later reset ends, in either order and from any power-up state, until a list
+       empties after the core reset.
 
 The bit follows the vector by some ``hclk`` cycles, within the bound that the specification gives. A driver
 that checks a newly committed set should therefore clear the bit only after STATUS.commit_pending has read 0
 and the 160-cycle rule of the interface description has passed, and read it again after some traffic. A
 write of the value just read (0x2 or 0x3) also clears the bit, since bit 0 ignores writes.
 
-The bit is added by a metal-only ECO on the routed base top of release 1.2, so the outline and the pins stay as
-they are. The flag that carries the event from ``clk`` to ``hclk`` rides on the existing handshake of the
-threshold crossing and adds no synchronizer.
+The bit is added by a metal-only ECO on the routed base top of release 1.2, and made safe at every reset by a
+second metal-only ECO in release 1.3, so the outline and the pins stay as they are. The event crosses from
+``clk`` to ``hclk`` as a toggle flag on the existing handshake of the threshold crossing and adds no
+synchronizer. The flag has no reset and changes only at a capture, so neither reset can change it while the
+``hclk`` side takes it.
 
 Spare cells
 ===========

@@ -359,8 +359,9 @@ though a set may be skipped.
 From release 1.2, list_emptied is set when a vector leaves with all M of its paths empty (metric 0xFFFF),
 some ``hclk`` cycles after the ``clk`` edge that launches that vector's first beat on ``out_*``. It stays set
 until a word write to STATUS with bit 1 high clears it. Writes with bit 1 low or of another size, and reads,
-leave it as it is. The latency bound and what each reset does to events in flight are given in the
-specification, section Empty lists.
+leave it as it is. From release 1.3 it reads 0 after every reset, in either order and from any power-up
+state, until a real event sets it. The latency bound and what each reset does to events in flight are given
+in the specification, section Empty lists.
 
 Reset behaviour
 ---------------
@@ -388,8 +389,9 @@ Reset behaviour
      - served as usual, registers keep their values
      - ignored, registers take their reset values
    * - STATUS.list_emptied
-     - unchanged. Events not yet across are dropped.
-     - cleared. Events not yet across, and those during the reset, set it again after the reset.
+     - unchanged. Events that the crossing has captured still set it, and those not yet captured are dropped.
+     - cleared, and 0 in the first cycle after the reset. An event still waiting in the core at the end of
+       the reset sets it after the reset, and one captured before the end is dropped.
    * - thresholds used by vectors
      - a committed set for every vector. The first vectors after the reset may still use the set of the
        transfer that was in flight when the reset began (started by the ``hclk`` side before the reset or in
@@ -406,7 +408,7 @@ sources must restart after a core reset. A source that does not restart misalign
 reset. Vectors in flight at the reset are lost, and a vector whose beats had begun stops.
 
 An address phase in the first ``hclk`` cycle after ``hresetn`` ends is served. A read there returns the reset
-values, except that STATUS.list_emptied may already be set again, and a write takes effect. Masters issue no transfer while ``hresetn`` is low, and any that is presented
+values, STATUS.list_emptied included, and a write takes effect. Masters issue no transfer while ``hresetn`` is low, and any that is presented
 is ignored.
 
 Requests that meet
@@ -476,6 +478,12 @@ Requests that meet
    * - STATUS.list_emptied
      - a set, and a read whose data phase begins at the setting edge
      - The read returns 1.
+   * - STATUS.list_emptied
+     - a clear, or a set by the crossing, at the first ``hclk`` edge at which ``hresetn`` is sampled low
+     - The reset wins, and the bit is 0. No transfer sets it while the reset lasts.
+   * - STATUS.list_emptied
+     - an access in the first cycle after a reset ends (either reset, any order)
+     - A read returns 0 for bit 1, unless a core reset alone ended and the bit was already set.
    * - Pending set of the core
      - an arrival at the edge of a dispatch that takes the mark
      - The order is free. Either way the vector uses one whole committed set.

@@ -549,7 +549,9 @@ Empty lists
 Release 1.2 adds STATUS.list_emptied, which tells software that a vector has left with no path at all, so
 that thresholds or margins that are too tight show up without a look at the output stream. The bit is added
 to the routed top by a metal-only ECO. The frozen RTL stays as it is, and the change is the patch
-``eco/list_emptied.patch``, which the build applies to a copy of the RTL and the top testbench.
+``eco/list_emptied.patch``, which the build applies to a copy of the RTL and the top testbench. Release 1.3
+makes the bit safe at every reset with a second metal-only ECO on the release 1.2 top, whose patch
+``eco/list_emptied_reset.patch`` the build applies after the first.
 
 A vector's list is empty when all M of its paths leave with metric 0xFFFF. Path 0 alone does not show this,
 because the paths leave in state order and are sorted only within a state. In the worked example survivor 0
@@ -559,19 +561,79 @@ beat reaches the head of its delay line, and keeps whether the vector's earlier 
 the last beat is at the head and it and all earlier beats are empty, the event is registered at the ``clk``
 edge that launches the last beat on ``out_*``: the register stands at the east end, since the event crosses
 the die to the crossing. We call the ``clk`` edge that launches the vector's first beat the event's edge.
-Tile 7 sends the beats without a gap, so the crossing sees the event two ``clk`` edges after it.
+A vector leaves as M/2 beats (two at M = 4) without a gap, so the last beat and the event register are
+launched one edge after the event's edge, and the crossing sees the event two ``clk`` edges after it.
 
 The event rides back on the threshold set's handshake. Between captures the ``clk`` side collects events in
-a pending flag. At each capture, at the edge at which the acknowledge toggles, it copies the pending flag, or
-an event at that very edge, into a snapshot flag and clears the pending flag. The ``hclk`` side ORs the
-snapshot flag into list_emptied at the edge at which the synchronized acknowledge starts the next transfer.
-The flag has then been stable since the acknowledge toggled, and it can change again only at the next
-capture, which comes after that transfer has started. No event is lost, and several events between two
-captures set the bit once.
+a pending flag. At a capture that finds the pending flag set, or an event at that very edge, it toggles an
+event flag and clears the pending flag. The ``hclk`` side keeps a copy of the event flag, which it takes at
+every transfer start, and sets list_emptied at a transfer start whose event flag differs from the copy.
+Several events between two captures toggle the flag once and set the bit once.
+
+The event flag has no reset and changes only at a capture. We rely on one rule for the crossing: the
+``hclk`` side never takes a ``clk`` flop that a reset or power-up can change at the edge that takes it. Two
+``hclk`` flops take the event flag without a synchronizer, the copy and list_emptied, and both only at a
+transfer start. The event flag keeps to the rule for four reasons:
+
+* A capture follows the transfer start that it answers by at least two ``clk`` edges, and the next transfer
+  starts only after the acknowledge toggled by that capture has passed the synchronizer. So the flag is
+  stable from the acknowledge toggle until the edge that takes it.
+* A core reset leaves the flag alone. The last capture before the reset can come at E3 itself, and the
+  next no sooner than F3 + 7. The ``hclk`` side takes the flag within four ``hclk`` periods of an
+  acknowledge that the reset returned to 0 (see Core reset), so no capture falls near that take either.
+* A bus reset returns the request to 0, which the core may answer with one or two more captures. The bus
+  reset's minimum of four ``hclk`` cycles lets the last of them pass the synchronizer before the reset ends
+  (see Bus reset), so the first transfer after it takes a settled flag.
+* At power-up the flag holds an arbitrary value until E3, and holds it from then on, since no capture comes
+  between E3 and F3 + 7. E3 falls within the first four ``clk`` edges, well inside the bus reset's minimum
+  length, so the first transfer after the bus reset takes a flag that no longer moves.
+
+The first transfer start after a bus reset only takes the copy and reports nothing, since the copy's old value
+has no meaning then. Every later transfer start reports exactly the captures made since the last take. A
+transfer that a core reset started, by returning the acknowledge to 0, reports only a capture made at E3
+itself, so an event is never reported twice. Two captures with events never fall between two takes, since
+each capture answers one transfer. After a core reset the output is empty, and no vector can leave before F4,
+so the first capture after F3 + 7 carries no event that could cancel one captured at E3.
+
+The flops without a reset start as unknown in a four-state simulation and stay so, since a toggle of an
+unknown value is unknown. The testbenches therefore give the event flag and its copy a random value at time
+zero, as power-up does.
+The flops of the crossing and what each reset does to them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 32 32
+
+   * - Flop
+     - Clock
+     - ``rst_n``
+     - ``hresetn``
+   * - Pending flag
+     - ``clk``
+     - cleared from E3
+     - none
+   * - Event flag
+     - ``clk``
+     - none, and no capture toggles it after E3 until F3 + 7
+     - none
+   * - Copy of the event flag
+     - ``hclk``
+     - none
+     - none, and the first transfer after the reset takes it afresh
+   * - Copy valid
+     - ``hclk``
+     - none
+     - cleared, and set by the first transfer after the reset
+   * - STATUS.list_emptied
+     - ``hclk``
+     - none
+     - cleared at the first ``hclk`` edge at which ``hresetn`` is sampled low
 
 The bit stays set until software writes a word to STATUS with bit 1 high. A write with bit 1 low, a write
 that is not a word and a read change nothing, and commit_pending stays read-only. When a transfer sets the bit
-at the edge at which a clear takes effect, the set wins and the bit stays 1, so a clear never hides an event.
+at the edge at which a clear takes effect, the set wins and the bit stays 1. An event that sets the bit
+after software has read it but before the clear takes effect is cleared with it, so a driver that must see
+every event reads the bit again after the clear.
 
 The latency counts from the event's edge to the ``hclk`` edge that sets the bit, with each of the four
 synchronizer passes allowed to resolve one edge late:
@@ -599,7 +661,8 @@ phase begins at or after the setting edge returns 1. Without late resolutions th
 4 ``clk`` periods, 18.6 ns. The top testbench measured 9.1 to 18.3 ns over 52 isolated events on the changed RTL,
 from the first beat's edge (FIGURE list_emptied_latency_ns 18.284, sign-off's bench run of the changed top).
 
-The resets act on the two sides separately:
+Each reset, alone or with the other, acts as follows. An event counts from its edge, and the minimum lengths
+are those of Resets.
 
 .. list-table::
    :header-rows: 1
@@ -608,23 +671,30 @@ The resets act on the two sides separately:
    * - Reset
      - Effect on list_emptied
    * - ``rst_n`` alone
-     - The pending and snapshot flags clear and the bit keeps its value. Events not yet across are dropped.
-       An event less than 24.5 ns before E1, or during the reset, may be lost, and none from before the reset
-       sets the bit later than four ``hclk`` periods (10 ns) after E3, the last edge at which the crossing can
-       capture.
+     - The bit keeps its value. The pending flag clears at E3, so an event that no capture has taken by then
+       is dropped, which may happen to one whose edge is less than 4 ``hclk`` + 5 ``clk`` periods (14.5 ns)
+       before E3. An event that a capture has taken sets the bit, even when the reset returned the
+       acknowledge of that capture to 0 before the ``hclk`` side saw it. It does so within 24.5 ns of its
+       edge, or at the latest 8 ``clk`` + 4 ``hclk`` periods (17.3 ns) after F3. Put the other way round,
+       every event whose edge is 14.5 ns or more before E3 sets the bit.
    * - ``hresetn`` alone
-     - The bit clears at the first ``hclk`` edge at which ``hresetn`` is sampled low. The ``clk`` side keeps
-       collecting, and no transfer starts during the reset, so an event that has not reached the bit by that
-       edge sets it again after the reset. An event during the reset always does, and one less than 24.5 ns
-       before that edge may. Either sets the bit within 24.5 ns after the reset ends, possibly at the first
-       edge after it, so a read in the first cycle after a bus reset can return 1.
-   * - both
-     - The bit clears and nothing from before the core reset is carried once 10 ns have passed after its E3.
-       When the bus reset ends after that, the bit reads 0 from the first cycle after it.
+     - The bit clears at the first ``hclk`` edge at which ``hresetn`` is sampled low, and no transfer starts
+       during the reset. An event that a capture took before the reset but that no transfer had reported
+       yet, or that a capture took during the reset, is dropped. One still pending in the core when the
+       reset ends sets the bit within 24.5 ns after the end. A read in the first cycle after
+       the reset returns 0, and the bit stays 0 until such an event or a later one sets it.
+   * - both, in either order and with any overlap
+     - The bit clears with the bus reset and reads 0 from the first cycle after the later of the two ends,
+       until an event whose edge comes after the core reset's F4 sets it. Nothing from before the core reset
+       is carried, because the first transfer after the bus reset takes a flag that no capture since E3 has
+       changed.
+   * - power-up
+     - As both resets. The event flag and its copy start with any value, and the pending flag, the copy
+       valid flag and the bit with any value until their resets act. The bit reads 0 from the first cycle
+       after the later reset ends, until a real event.
 
-At power-up the ``clk`` side's flags hold no defined value until the core reset acts at E4. If ``hresetn``
-ends before that, the bit may come up set and software must clear it once. Both resets asserted from
-power-up for their minimum lengths end in the right order.
+At power-up ``rst_n`` must be low from the first ``clk`` edge, with both clocks running, and each reset must
+last at least its minimum length. The two may end in either order.
 
 
 Latency and rate
@@ -1212,7 +1282,7 @@ minimum therefore lets the first transfer after the reset start from a settled h
 have no reset and keep running through either reset.
 
 An address phase in the first ``hclk`` cycle after ``hresetn`` ends is served, and a read there returns the
-reset values, except that STATUS.list_emptied may already be set again (see Empty lists). Transfers presented while ``hresetn`` is low are ignored, as the AHB-Lite protocol requires that
+reset values, STATUS.list_emptied included (see Empty lists). Transfers presented while ``hresetn`` is low are ignored, as the AHB-Lite protocol requires that
 masters issue none.
 
 A bus reset alone does not touch the core. Vectors keep flowing with the set the tiles hold. The first

@@ -1,0 +1,397 @@
+=========================
+Butterfly-MLD releases
+=========================
+
+Each release is a commit that builds from its own checkout. Its record in runs/ is the ``make signoff`` run
+from a fresh clone of that commit that gave its figures.
+
+Release 1.3
+===========
+
+Release 1.3 makes STATUS.list_emptied safe at every reset by a second metal-only ECO on the release 1.2 top.
+
+.. list-table:: Release 1.2 against release 1.3
+   :header-rows: 1
+   :widths: 30 36 18 16
+
+   * - Figure
+     - Release 1.2
+     - Run (release 1.2)
+     - Release 1.3
+   * - ``clk`` flop taken on ``hclk`` that a reset or power-up can change at the edge that takes it
+     - one, the snapshot flag (``spare_c05r3_dff1``), which the core reset clears at any ``clk`` edge; no
+       check covers it
+     - runs/eco-metal-first.rst names the flop
+     - pending
+   * - STATUS bit 1 after any order of resets from a random start
+     - may come up set with no event if ``hresetn`` ends before the core reset acts (the integration notes
+       ask for the order of resets that avoids it)
+     - none, not checked
+     - pending
+   * - List-empty latency measured by the bench
+     - 18.284 ns (bound 24.5 ns)
+     - release-1.2, the changed top's bench
+     - pending
+   * - Instances added, removed, moved or resized against the base
+     - none
+     - release-1.2, ``make eco-instances``
+     - pending
+   * - Difference below M1 against the base
+     - none, on 13 layers below M1
+     - release-1.2, ``make eco-base-layers``
+     - pending
+   * - Layers changed against release 1.2
+     - not applicable (the reference)
+     - \-
+     - pending
+   * - Spare cells used
+     - 41, named in eco/list_emptied.tcl
+     - runs/eco-metal-first.rst (stage 12)
+     - pending
+   * - Top setup slack at SS
+     - +41.9 ps
+     - release-1.2
+     - pending
+   * - Hold at FF, both modes, top and flat
+     - +5.6 ps changed top, +3.0 ps flat
+     - release-1.2, sign-off and ``make flat-timing``
+     - pending
+   * - Top port-register skew on ``clk`` (sign-off's clocks check)
+     - 39.3 ps (at most 45.5 ps)
+     - release-1.2
+     - pending
+   * - Top power with tiles and SRAM estimates, TT
+     - 245.6 mW
+     - release-1.2
+     - pending
+   * - Tile (views against the base)
+     - every view equal (SHA-256)
+     - release-1.2, ``make eco-tile-views``
+     - pending
+
+Release 1.2
+===========
+
+Release 1.2 is commit ``d1982d8``, and its record is `runs/release-1.2.rst <../runs/release-1.2.rst>`_. Its base,
+the layout of both levels with spare cells, is built by that same commit (``make gds-top``), and comes out
+byte-equal (SHA-256) in the release run, the record run and the working build. On that base a scripted,
+metal-only ECO (``make gds-top-eco``) adds STATUS.list_emptied to the routed top. The figures were recorded by
+``make record`` on a fresh clone of ``8096a10`` (runs/signoff-base-1.2.rst) and committed as ``d1982d8``. One
+``make signoff`` from a fresh clone of the release commit, with an empty home folder, ran every step and
+passed. The tile, the base top and the changed top each give SIGNOFF PASS under the release bars and the
+judged record, and every check of the project's own passes, 30 steps in 114 minutes (runs/release-1.2.rst).
+Every figure in this section is from that run unless a row names another.
+
+What changed
+------------
+
+- Spare cells at both levels (the specification, section Spare cells). The tile has 24 groups of 18 cells,
+  off its tree and chains. The top has 25 groups of 13 (16 by the AHB-Lite block), whose flops are on its
+  trees and chains. ``make spare-report`` measures them (runs/spare-plan-first.rst).
+- STATUS bit 1, list_emptied, is set when a vector leaves with every path empty, cleared by writing 1, and
+  carried from ``clk`` to ``hclk`` on the threshold set's handshake (the specification, section Empty lists,
+  and the interface, STATUS). Path 0 alone does not show an empty list, since paths leave in state order
+  (review row I16).
+- The change is made on the routed base top by stage 12 on 41 spare cells, with 74 nets routed again and no
+  instance added, removed, moved or resized (runs/eco-metal-first.rst). ``make signoff`` proves it. The base
+  layers below M1 and the instances equal the base's, the changed netlist is proved equivalent to the
+  changed RTL while the base's is not, the tile's views equal those under the base (SHA-256), and the changed
+  top signs off. Each of these checks is seen to fail on its planted input (runs/eco-checks-planted.rst).
+
+The RTL in rtl/ and the benches in tb/ are the base's, release 1.1's frozen RTL, from which the base is
+built. The change is eco/list_emptied.patch (RTL and top bench), which ``make eco-src`` applies to a copy in
+build/eco/src/, and from which the changed top's reference netlist is synthesized (``make synth-top-eco``).
+Its gate-level form is eco/list_emptied.tcl, with the constraint of its crossing in eco/list_emptied.sdc. The
+changed top's sign-off configuration is signoff/mld_top_eco.toml.
+
+.. list-table:: Release 1.1 against release 1.2
+   :header-rows: 1
+   :widths: 24 16 26 16 18
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+     - Target
+     - Run
+   * - Spare cell area, tile and top
+     - none
+     - 57.7 um2 (1.11%) and 41.6 um2 (1.85%)
+     - 1% to 2%
+     - ``make spare-report``
+   * - Distance to the nearest spare group (flop, NAND2, inverter)
+     - none
+     - 15.5 um tile, 34.4 um top
+     - at most 25 um, 40 um
+     - ``make spare-report``
+   * - Tile cell area
+     - 5,134.9 um2
+     - 5,192.5 um2 (5,134.8 plus 57.7 of spares)
+     - at most 5,207.7 um2
+     - tile sign-off
+   * - Routed cells, one tile
+     - 28,759
+     - 29,191 (28,759 plus 432 spares)
+     - at most 29,932
+     - ``make cell-count``, ``make spare-report``
+   * - Hold-repair cells, tile and top
+     - 226 and 1,497
+     - 226 and 1,434
+     - at most 1,200 and 2,000
+     - ``make cell-count``
+   * - Tile power, workload at TT
+     - 16.55 mW
+     - 16.55 mW
+     - at most 16.75 mW
+     - tile sign-off
+   * - Top power with tiles and SRAM estimates, TT
+     - 245.8 mW
+     - 245.6 mW, base and changed top
+     - at most 248 mW
+     - top sign-offs
+   * - Setup slack at SS: tile, top, flat
+     - +23.4, +61.3, +23.4 ps
+     - +26.7, +41.8 (changed top +41.9), +26.7 ps
+     - at least +18.8, +11.7, +18.8 ps
+     - sign-off, ``make flat-timing``
+   * - Hold at FF, both modes: tile, top, flat
+     - met (+5.0, +5.9, +6.1 ps)
+     - met (+6.2, +6.0, changed top +5.6, flat +3.0 ps)
+     - met
+     - sign-off, ``make flat-timing``
+   * - Top port-register skew on ``clk``
+     - 36.6 ps
+     - 39.3 ps, base and changed top (register arrivals in ``make clock-report``)
+     - at most 45.5 ps
+     - top sign-offs, clocks check
+   * - Base-layer difference, changed top against its base
+     - none
+     - none, on 13 layers below M1
+     - none
+     - ``make eco-base-layers``
+   * - Instances added, removed, moved or resized by the ECO
+     - none
+     - none
+     - none
+     - ``make eco-instances``
+   * - Spare cells used by the ECO
+     - none
+     - 41, named in eco/list_emptied.tcl; what is left in each region is in the integration notes
+     - named
+     - stage 12
+
+The top's setup slack fell from +61.3 to +41.8 ps. Its worst path is no longer a tile output into the
+dispatcher but the R input ``r_data[94]`` into the write data of R SRAM 5, through four delay cells (one
+HB4xp67 takes 119 ps) that hold repair put there for the SRAM's 50 ps of hold. That path kept +168.6 ps of
+setup and +17.4 ps of hold at FF in release 1.1, and keeps +41.8 and +49.8 ps now, so hold repair padded it
+32 ps past its need. The top's tree was built again with the spare flops as sinks, and hold repair on the
+port paths into the R and z buffers chose other cells. The ``z_valid`` paths follow at +46.1 ps. The target
+of +11.7 ps holds with 30 ps in hand.
+
+Flat hold at FF fell from +6.1 to +3.0 ps, on the same kind of path: the input ``z_data[10]`` into the z
+SRAM, whose hold cells repair chose again. Each level alone keeps +5.6 ps or more. The port registers on
+``clk`` moved from 36.6 to 39.3 ps from their mean, because the spare flops joined the top's tree. The change
+itself connected no clock pin (its flops were already sinks), so the changed top reads the same 39.3 ps. The
+clock report gives the arrivals behind that figure (the top's registers spread over 82.7 ps at SS, its SRAMs
+over 41.6 ps) but does not single out port registers, so the figure is sign-off's clocks check.
+
+Targets and results
+-------------------
+
+"Base" is the top with spares, and "changed" the top with STATUS.list_emptied, which is the one that ships.
+A run named release-1.2 is runs/release-1.2.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 40 18
+
+   * - Target
+     - Specification
+     - Measured
+     - Run
+   * - Core clock at SS, 0.63 V, 100 C
+     - 909 ps, 27 ps uncertainty, 5% OCV
+     - setup +26.7 ps tile, +41.8 ps base top, +41.9 ps changed top (sign-off); +26.7 ps flat across both
+       levels with the changed top
+     - release-1.2
+   * - Hold at FF
+     - 8 ps uncertainty
+     - +6.2 ps tile, +6.0 ps base top, +5.6 ps changed top (sign-off); +3.0 ps flat
+     - release-1.2
+   * - Tile latency
+     - at most 17 cycles
+     - 10 cycles
+     - release-1.2, tile bench
+   * - z acceptance to first output beat
+     - at most 150 cycles
+     - 91 cycles
+     - release-1.2, top bench
+   * - Throughput
+     - 180 M vectors/s
+     - 366.7 M vectors/s (one vector every three cycles)
+     - release-1.2, top bench
+   * - Cells, eight tiles and the top
+     - about 208,000 at synthesis for M = 4: 25,000 a tile and 8,200 in the top (the plan's 214,000 was
+       sized at M = 8)
+     - 208,483 synthesized (8 x 25,028 + 8,259; changed top 8,275); 238,479 placed (8 x 28,168 + 13,135);
+       248,042 routed with clock trees, hold and port buffers and 3,787 spares (8 x 29,191 + 14,514)
+     - release-1.2; runs/synth-trial-top.rst for the planned size
+   * - Outline
+     - about 3.5:1, tiles in one row; goals at RTL freeze: tile at most 9,714 um2, top 128,110 um2
+     - tile 59.562 x 163.080 um (9,713.4 um2), top 669.222 x 191.430 um (128,109.2 um2, 3.50:1); sign-off's
+       goals check passes
+     - release-1.2
+   * - Tile utilization
+     - 52%
+     - 54.8% of the free rows after placement, before the spares; 1.11% more cell area with them
+     - release-1.2, floorplan check, ``make spare-report``
+   * - Channels between tiles
+     - at most 12 um
+     - 10.8 um
+     - runs/place-first.rst
+   * - SLVT share
+     - at most 35% of cells
+     - tile 9.4%, top 5.2% (placed); spares are RVT
+     - release-1.2, floorplan check
+   * - Register file region
+     - contiguous, at most 30% of the tile; read paths reported as their own group at both corners
+     - one band of 15.1% of the core; read paths (2,526 endpoints) setup +37.5 ps at SS, hold +10.1 ps at
+       FF, on sign-off's extraction
+     - release-1.2, ``make regfile-report``
+   * - Static IR drop
+     - 3% per rail: 1% tile, 2% top
+     - tile 0.30%; top 1.77% VDD, 1.52% VSS from feed points every 50 um; stacked at a tile 1.04% VDD,
+       0.91% VSS
+     - release-1.2, ``make ir-split``
+   * - Power, sustained workload at TT
+     - (none given)
+     - 245.6 mW: tiles 132.4 mW (16.55 mW each), SRAMs 105.3 mW with the specification's estimates added,
+       the top's own logic 8.0 mW
+     - release-1.2
+   * - Coverage
+     - 90% of lines and branches
+     - 100% at both levels and on the changed top
+     - release-1.2
+   * - Mutants caught
+     - 26 of 30, and 14 of 20 in control
+     - tile 29 of 30 and 20 of 20; top 29 of 30 and 19 of 20, base and changed; tile survivor 12 and top
+       survivor 108 proven to change no output
+     - release-1.2, runs/mutant-proofs-first.rst
+   * - Hand-off timing models
+     - (none given)
+     - every port within 1.3 ps of its routed level, both modes at SS, TT and FF, tile and base top
+     - release-1.2, ``make check-model``
+   * - Hand-off SDCs
+     - read without the sign-off installation
+     - 12 files, every port timed within 0.01 ps of the project's SDC
+     - release-1.2, ``make check-sdc``
+   * - Clock skew
+     - (none given)
+     - top ``clk`` registers and SRAMs 82.7 ps, tile flops 14.4 ps at SS; the tiles' own trees take 211 to
+       212 ps from their ``clk`` pin at SS in flat timing, and their mean register arrivals spread over
+       16.4 ps at SS and 26.0 ps at FF
+     - release-1.2, ``make clock-report``
+
+SRAM timing and power rest on the kit's typical-only views, so every figure that involves the SRAMs is an
+estimate.
+
+Release 1.1
+===========
+
+Release 1.1 is commit ``ec166fc``, and its record is `runs/release-1.1.rst <../runs/release-1.1.rst>`_. It
+takes back the area and power that hold repair and deep clock trees took in release 1.0, in the layout and
+the constraints alone. The RTL is still frozen at commit ``01beb5c``, and the testbench and its cases are the
+locked ones. One ``make signoff`` from a fresh clone of that commit, with an empty home folder, ran every step
+and passed. Both levels give SIGNOFF PASS under the release bars (nothing open), every figure lies within the
+record of runs/signoff.csv, and every check of the project's own passes (runs/release-1.1.rst). Every figure
+in this section is from that run unless a row names another.
+
+What changed
+------------
+
+- The scan chains take one clock gate's registers at a time, so a shift path stays on one branch of the
+  clock tree (runs/hold-cells-first.rst).
+- The tile's west, configuration and reset inputs have a hold budget of 20 ps, derived in the
+  specification's section on the hold budget of the tile inputs from the routed views
+  (runs/hold-budget-first.rst).
+- The tile's clock tree is planned, with SLVT buffers, ``clk`` near the middle of the north edge, and each
+  clock gate at the centre of its registers (runs/clock-tree-second.rst). The top's tree takes SLVT buffers
+  too, and its path SRAMs are clocked one buffer ahead of the registers that write them.
+- Hold cells that a later repair made redundant are removed at global route.
+- ``make cell-count`` counts the hold-repair cells, clock-tree cells and port buffers of both levels in
+  ``make signoff``, and ``make budget-plant`` shows flat timing failing on a tile with a budget kinder than
+  its drivers.
+
+.. list-table:: Release 1.0 against release 1.1
+   :header-rows: 1
+   :widths: 26 16 20 16 22
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+     - Target
+     - Run
+   * - Hold-repair cells, one tile
+     - 3,736
+     - 226
+     - at most 1,200
+     - ``make cell-count``
+   * - Hold-repair cells, top
+     - 3,321
+     - 1,497
+     - at most 2,000
+     - ``make cell-count``
+   * - Routed cells, one tile
+     - 32,382
+     - 28,759
+     - at most 29,500
+     - ``make cell-count``, tile sign-off
+   * - Tile cell area
+     - 5,415.1 um2
+     - 5,134.9 um2
+     - at most 5,150 um2
+     - tile sign-off
+   * - Tile power, workload at TT
+     - 17.31 mW
+     - 16.55 mW
+     - at most 16.6 mW
+     - tile sign-off
+   * - Top power with tiles and SRAM estimates, TT
+     - 251.2 mW
+     - 245.8 mW
+     - at most 246 mW
+     - top sign-off
+   * - Tile insertion from its ``clk`` pin, SS, flat
+     - about 302 ps
+     - 212 to 213 ps, every tile
+     - at most 230 ps
+     - ``make clock-report``
+   * - Setup slack at SS: tile, top, flat
+     - +18.8, +11.7, +18.8 ps
+     - +23.4, +61.3, +23.4 ps
+     - no worse
+     - sign-off, ``make flat-timing``
+   * - Hold slack at FF, both modes: tile, top, flat
+     - +6.0, +7.2, +6.3 ps
+     - +5.0, +5.9, +6.1 ps
+     - met
+     - sign-off, ``make flat-timing``
+   * - Tile flop skew at SS
+     - 17.6 ps
+     - 13.7 ps
+     - no worse
+     - ``make clock-report``
+
+The top's 1,497 hold cells are named by endpoint in runs/hold-cells-first.rst. 753 of them sit between the
+west ports and the R and z buffers, forced by the locked zero minimum on the top's own ports, and 477 on the
+R SRAMs' write data, whose 50 ps of hold cannot be taken from the tree because the same SRAMs also take
+``r_data`` straight from the port.
+
+A clean clone of ``8b88527``, which holds the code of release 1.1, passed all 13 steps of ``make ci`` in
+8 minutes 43 seconds on the otherwise idle machine (15 cores), against an aim of 20 minutes.
+
+Release 1.0
+===========
+
+Release 1.0 is commit ``2aeab71`` and builds from it. Its record is
+`runs/release-1.0.rst <../runs/release-1.0.rst>`_, and its figures stand in the release 1.0 column of the
+table under Release 1.1.
