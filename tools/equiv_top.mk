@@ -1,6 +1,6 @@
 # Equivalence (eqcheck) of the routed top, before and after its ECO
 
-.PHONY: equiv-top equiv-top-eco equiv-top-eco-base equiv-top-eco-src
+.PHONY: equiv-top equiv-top-eco equiv-top-eco-base equiv-top-eco-src equiv-top-eco2 equiv-top-eco2-prev
 
 # Routed top against an RTL folder
 # The tiles and SRAMs are boxes, compared at their pins. The target passes on
@@ -79,3 +79,21 @@ equiv-top-eco: equiv-top-eco-src
 equiv-top-eco-base: equiv-top-eco-src
 	@$(MAKE) --no-print-directory equiv-top EQCHECK_TOP_NETLIST=$(EQCHECK_TOP_BASE_NETLIST) \
 	  EQCHECK_TOP_RTL=$(EQCHECK_TOP_ECO_SRC)/rtl EQCHECK_TOP_EXPECT=difference EQCHECK_TOP_WORK=$(BUILD)/eqcheck/mld_top_eco_base
+
+# The top that ships against the RTL with both changes, and release 1.2's
+# top, which must differ from it at EQCHECK_TOP_PREV_DIFFERENCES alone
+EQCHECK_TOP_ECO2_SRC ?= $(BUILD)/eco2/src
+EQCHECK_TOP_ECO2_NETLIST ?= $(BUILD)/flow/mld_top_eco2/final.v
+EQCHECK_TOP_PREV_NETLIST ?= $(BUILD)/flow/mld_top_eco/final.v
+EQCHECK_TOP_PREV_DIFFERENCES ?= ahb_hrdata[1]
+
+equiv-top-eco2:
+	@$(MAKE) --no-print-directory eco2-src
+	@$(MAKE) --no-print-directory equiv-top EQCHECK_TOP_NETLIST=$(EQCHECK_TOP_ECO2_NETLIST) \
+	  EQCHECK_TOP_RTL=$(EQCHECK_TOP_ECO2_SRC)/rtl EQCHECK_TOP_EXPECT=proof EQCHECK_TOP_WORK=$(BUILD)/eqcheck/mld_top_eco2
+
+equiv-top-eco2-prev:
+	@$(MAKE) --no-print-directory eco2-src
+	@$(MAKE) --no-print-directory equiv-top EQCHECK_TOP_NETLIST=$(EQCHECK_TOP_PREV_NETLIST) \
+	  EQCHECK_TOP_RTL=$(EQCHECK_TOP_ECO2_SRC)/rtl EQCHECK_TOP_EXPECT=difference \
+	  EQCHECK_TOP_DIFFERENCES='$(EQCHECK_TOP_PREV_DIFFERENCES)' EQCHECK_TOP_WORK=$(BUILD)/eqcheck/mld_top_eco2_prev

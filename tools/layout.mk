@@ -1,7 +1,7 @@
 # Layout (laypnr) from the netlists to routed databases and GDS, both levels' abstracts and pictures
 
 .PHONY: place-tile place-top route-tile route-top gds-tile gds-top abstract-tile abstract-top pictures check-floorplan-tile \
-  route-top-eco gds-top-eco abstract-top-eco \
+  route-top-eco gds-top-eco abstract-top-eco route-top-eco2 gds-top-eco2 abstract-top-eco2 \
   check-floorplan-top ci-flow equiv-tile-placed eco-test-tile
 
 LAYPNR ?= laypnr
@@ -24,9 +24,10 @@ MODEL_HOOK := $(CURDIR)/tools/layout/model.tcl
 # The ECO's procedures count for the ECO stage alone, so that a change there
 # redoes no earlier stage
 ECO_COMMON := flow/common/eco.tcl
-# The metal-only change's procedures count for its own stage alone
+# The metal-only changes' procedures count for their own stages alone
 SPARE_ECO_COMMON := flow/common/spare_eco.tcl
-FLOW_COMMON := $(filter-out $(ECO_COMMON) $(SPARE_ECO_COMMON),$(sort $(wildcard flow/common/*.tcl)))
+SPARE_REWORK_COMMON := flow/common/spare_rework.tcl
+FLOW_COMMON := $(filter-out $(ECO_COMMON) $(SPARE_ECO_COMMON) $(SPARE_REWORK_COMMON),$(sort $(wildcard flow/common/*.tcl)))
 
 # Stage runs
 # LEVEL DESIGN NETLIST SDC STAGE [CORNER]
@@ -257,6 +258,52 @@ $(ECO_OUT)/mld_top.lef: $(ECO_OUT)/mld_top_ss.lib
 
 abstract-top-eco: $(ECO_OUT)/mld_top.lef $(ECO_OUT)/mld_top_ss.lib $(ECO_OUT)/mld_top_ff.lib \
   $(ECO_OUT)/mld_top_tt.lib
+
+# Second change in metal alone (stage 13), made on stage 12's database: its
+# patch reworks spare cells that the first change took or left, and the
+# changed nets are routed again. Its constraint replaces the first change's.
+ECO2_OUT := $(FLOW_OUT)/mld_top_eco2
+SPARE_PATCH2 := eco/list_emptied_reset.tcl
+SPARE_PATCH2_SDC := eco/list_emptied_reset.sdc
+SUM_layout_top_eco2 = flow/top/13_spare_eco2.tcl $(SPARE_REWORK_COMMON) $(SPARE_ECO_COMMON) $(ECO_COMMON) \
+  $(SPARE_PATCH2) $(SPARE_PATCH2_SDC) $(ECO_OUT)/final.odb $(TOP_SDC) $(TOP_DEPS) $(ESTIMATE_HOOK)
+$(BUILD)/sums/layout_top_eco2.sum: $(ECO_OUT)/final.odb $(TOP_OUT)/tile_views.sha256
+
+$(ECO2_OUT)/final.odb: export FLOW_BASE = $(abspath $(ECO_OUT))
+$(ECO2_OUT)/final.odb: export FLOW_PATCH = $(abspath $(SPARE_PATCH2))
+$(ECO2_OUT)/final.odb: export FLOW_ECO_SDC = $(abspath $(SPARE_PATCH2_SDC))
+$(ECO2_OUT)/final.odb: $(BUILD)/sums/layout_top_eco2.sum
+	$(call layout_stage,top,mld_top,$(TOP_NETLIST),$(TOP_SDC),13_spare_eco2)
+	@test -s $@ || { echo "layout: the second metal-only stage wrote no $@"; exit 1; }
+
+$(ECO2_OUT)/final.def $(ECO2_OUT)/final.v $(ECO2_OUT)/final.spef $(ECO2_OUT)/13_spare_eco2.odb: $(ECO2_OUT)/final.odb
+	@test -s $@ || { echo "layout: the second metal-only stage wrote no $@"; exit 1; }
+
+route-top-eco2: $(ECO2_OUT)/final.def
+	@cat $(ECO2_OUT)/reports/timing_summary.txt
+
+$(eval $(call level_gds,$(ECO2_OUT),mld_top,$(TILE_OUT)/mld_tile.lef $(SRAM_LEFS),$(TILE_OUT)/final.gds,fakeram.*))
+
+gds-top-eco2: $(ECO2_OUT)/final.gds
+
+# Abstracts of the top that ships, from stage 13's own database, timed with
+# the functional SDC and the second change's constraint (made by
+# eco/eco.mk), one corner per session
+ECO2_TOP_SDC := $(BUILD)/eco2/constraints/mld_top_func.sdc
+ECO2_ABSTRACT_STAGE := 13_spare_eco2
+SUM_layout_top_eco2_abstract = flow/top/abstract.tcl $(ECO2_OUT)/$(ECO2_ABSTRACT_STAGE).odb $(ECO2_TOP_SDC) $(TOP_DEPS) \
+  $(TILE_OUT)/mld_tile_tt.lib $(MODEL_HOOK)
+$(BUILD)/sums/layout_top_eco2_abstract.sum: $(ECO2_OUT)/$(ECO2_ABSTRACT_STAGE).odb $(ECO2_TOP_SDC) $(TILE_OUT)/mld_tile_tt.lib
+
+$(ECO2_OUT)/mld_top_%.lib: export FLOW_ABSTRACT_STAGE = $(ECO2_ABSTRACT_STAGE)
+$(ECO2_OUT)/mld_top_%.lib: $(BUILD)/sums/layout_top_eco2_abstract.sum
+	$(call layout_stage,top,mld_top,$(TOP_NETLIST),$(ECO2_TOP_SDC),abstract,$*)
+
+$(ECO2_OUT)/mld_top.lef: $(ECO2_OUT)/mld_top_ss.lib
+	@test -s $@ || { echo "layout: the ss abstract run of the top that ships wrote no $@"; exit 1; }
+
+abstract-top-eco2: $(ECO2_OUT)/mld_top.lef $(ECO2_OUT)/mld_top_ss.lib $(ECO2_OUT)/mld_top_ff.lib \
+  $(ECO2_OUT)/mld_top_tt.lib
 
 # Top abstract for chip integration from the routed top after its ECO: one
 # corner per session

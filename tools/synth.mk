@@ -113,3 +113,17 @@ $(BUILD)/eco/synth/mld_top/synth.v: $(BUILD)/sums/synth_top_eco.sum
 
 .PHONY: synth-top-eco
 synth-top-eco: $(BUILD)/eco/synth/mld_top/synth.v
+
+# The top that ships, synthesized from the copy with both changes, as the
+# netlist that its sign-off compares the routed top after stage 13 with
+ECO2_SYNTH_DESIGN := designs/mld_top_eco2.json
+SUM_synth_top_eco2 = tools/synth.tcl $(ECO2_SYNTH_DESIGN) constraints/mld_top_func.sdc $(ECO_PATCH) $(ECO2_PATCH) \
+  $(TOP_RTL) $(TILE_LIB)
+$(BUILD)/sums/synth_top_eco2.sum: $(TILE_LIB)
+$(BUILD)/eco2/synth/mld_top/synth.v: export SYNTH_DESIGN = $(ECO2_SYNTH_DESIGN)
+$(BUILD)/eco2/synth/mld_top/synth.v: $(BUILD)/sums/synth_top_eco2.sum
+	@$(MAKE) --no-print-directory eco2-src
+	$(call synthesize,mld_top,$(@D))
+
+.PHONY: synth-top-eco2
+synth-top-eco2: $(BUILD)/eco2/synth/mld_top/synth.v

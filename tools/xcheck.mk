@@ -1,6 +1,6 @@
 # Four-state start in poppy: control outputs known after reset, on the RTL and on the synthesized netlists
 
-.PHONY: xcheck-tile xcheck-top xcheck-tile-rtl xcheck-tile-netlist xcheck-top-rtl xcheck-top-netlist
+.PHONY: xcheck-tile xcheck-top xcheck-tile-rtl xcheck-tile-netlist xcheck-top-rtl xcheck-top-netlist xcheck-top-eco
 
 XCHECK := $(BUILD)/xcheck
 XCHECK_TIMEOUT := 900
@@ -19,7 +19,7 @@ xcheck-top: xcheck-top-rtl xcheck-top-netlist
 # The netlists are read, never rebuilt from here: a missing one fails.
 # NAME BENCH FILES
 define xcheck_run
-@for file in $(filter-out -v -nospecify,$(3)) $(2); do test -s $$file || { echo "xcheck: no $$file"; exit 1; }; done
+@for file in $(filter-out -v -nospecify +%,$(3)) $(2); do test -s $$file || { echo "xcheck: no $$file"; exit 1; }; done
 @mkdir -p $(XCHECK)
 @start=$$(date +%s.%N); status=0; \
 timeout $(XCHECK_TIMEOUT) poppy sim $(3) $(2) --top $(basename $(notdir $(2))) --threads 4 --seed 1 \
@@ -45,3 +45,34 @@ xcheck-top-rtl:
 xcheck-top-netlist: $(SCAN_SHIFT_FLAVORS)
 	$(call xcheck_run,top_netlist,tb/xcheck_top_tb.sv,-nospecify $(XCHECK_CELLS) $(addprefix -v ,$(XCHECK_MACROS)) \
 	  -v $(XCHECK_TILE_NETLIST) $(XCHECK_TOP_NETLIST))
+
+# The changed top's RTL and bench folder from its design description, or from XCHECK_ECO_RTL_DIR and
+# XCHECK_ECO_BENCH_DIR with the same file names.
+# The core reset lasts until STATUS has been read from the first cycle after the bus reset: each read must be
+# known with list_emptied 0, since the clk-side flags have no value yet.
+XCHECK_ECO_DESIGN ?= designs/mld_top_eco2.json
+XCHECK_ECO_RTL_DIR ?=
+XCHECK_ECO_BENCH_DIR ?= $(patsubst %/,%,$(dir $(firstword $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(XCHECK_ECO_DESIGN)))))
+XCHECK_ECO_NAME ?= top_eco_rtl
+XCHECK_ECO_RTL = $(if $(XCHECK_ECO_RTL_DIR),$(addprefix $(XCHECK_ECO_RTL_DIR)/,$(notdir $(call xcheck_files,$(XCHECK_ECO_DESIGN)))),$(call xcheck_files,$(XCHECK_ECO_DESIGN)))
+
+xcheck-top-eco:
+	@test -s $(XCHECK_ECO_DESIGN) || { echo "xcheck: no $(XCHECK_ECO_DESIGN)"; exit 1; }
+	$(call xcheck_run,$(XCHECK_ECO_NAME),$(XCHECK_ECO_BENCH_DIR)/xcheck_top_tb.sv,$(XCHECK_ECO_RTL) \
+	  $(addprefix -v ,$(wildcard tb/models/*.sv)) +status_in_core_reset)
+	@grep -q '^XCHECK PASS.*STATUS reads in core reset' $(XCHECK)/$(XCHECK_ECO_NAME).log \
+	  || { echo "xcheck: $(XCHECK_ECO_NAME) read no STATUS in core reset, so the bench lacks that check"; exit 1; }
+
+# The top that ships: its RTL from its design description, and its routed netlist with the tiles' synthesized
+# netlists, each with STATUS read while the core reset still lasts
+.PHONY: xcheck-top-eco2
+XCHECK_ECO2_NETLIST ?= $(BUILD)/flow/mld_top_eco2/final.v
+XCHECK_ECO2_BENCH := $(BUILD)/eco2/src/tb/xcheck_top_tb.sv
+
+xcheck-top-eco2: $(SCAN_SHIFT_FLAVORS)
+	@$(MAKE) --no-print-directory eco2-src
+	@$(MAKE) --no-print-directory xcheck-top-eco XCHECK_ECO_NAME=top_eco2_rtl
+	$(call xcheck_run,top_eco2_netlist,$(XCHECK_ECO2_BENCH),-nospecify $(XCHECK_CELLS) $(addprefix -v ,$(XCHECK_MACROS)) \
+	  -v $(XCHECK_TILE_NETLIST) $(XCHECK_ECO2_NETLIST) +status_in_core_reset)
+	@grep -q '^XCHECK PASS.*STATUS reads in core reset' $(XCHECK)/top_eco2_netlist.log \
+	  || { echo "xcheck: top_eco2_netlist read no STATUS in core reset, so the bench lacks that check"; exit 1; }
