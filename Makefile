@@ -43,7 +43,7 @@ early-top: $(EARLY_TOP_INPUT) abstract-tile
 	signoff run signoff/mld_top.toml --early $(EARLY_TOP_INPUT)
 
 # Continuous integration: the README's test command
-# The two levels' function checks, and the changed top's design and bench,
+# The two levels' function checks, and the shipped top's design and bench,
 # read only the RTL and the benches, so they
 # run in the background, each with its own cores and folder, beside the
 # steps that build. scripts/ci.sh prints one closing count.
@@ -56,7 +56,9 @@ ci test:
 	bash scripts/ci.sh \
 	  "&signoff-function-top=signoff run signoff/mld_top.toml -j $(CI_TOP_CORES) --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF_OUT)/mld_top" \
 	  "&signoff-function-tile=signoff run signoff/mld_tile.toml -j $(CI_TILE_CORES) --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF_OUT)/mld_tile" \
-	  "&signoff-function-top-eco=$(MAKE) --no-print-directory eco-src && signoff run signoff/mld_top_eco.toml -j $(CI_ECO_CORES) --only lock,design,bench --out $(CI_SIGNOFF_OUT)/mld_top_eco" \
+	  "&signoff-function-top-eco2=$(MAKE) --no-print-directory eco2-src && signoff run signoff/mld_top_eco2.toml -j $(CI_ECO_CORES) --only lock,design,bench --out $(CI_SIGNOFF_OUT)/mld_top_eco2" \
+	  "bench-top-eco2=$(MAKE) --no-print-directory bench-eco2" \
+	  "xcheck-top-eco2-rtl=$(MAKE) --no-print-directory eco2-src xcheck-top-eco" \
 	  "model=python3 -m pytest -q tests/test_model.py" \
 	  "flow-tile=$(MAKE) --no-print-directory ci-flow" \
 	  "equivalence-tile=$(MAKE) --no-print-directory equiv-tile-placed" \
@@ -71,6 +73,8 @@ ci test:
 
 # Sign-off of every level, from the sources to GDS
 # The tile runs first, since the top's levels check reads the tile's report.
+# The base top and release 1.2's top are built as the start of the top that
+# ships and judged by their own release; the top that ships is signed off.
 # A failing step does not stop the others; the target fails if any failed.
 # make signoff applies the release bars and judges the figures against
 # runs/signoff.csv. make record runs the same steps and writes this run's
@@ -80,7 +84,8 @@ SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_FLAGS := --release
 record: SIGNOFF_FLAGS := --record
 signoff record:
-	$(MAKE) --no-print-directory gds-tile abstract-tile gds-top abstract-top gds-top-eco abstract-top-eco synth-top-eco eco-sdc
+	$(MAKE) --no-print-directory gds-tile abstract-tile gds-top abstract-top gds-top-eco \
+	  gds-top-eco2 abstract-top-eco2 synth-top-eco2 eco2-sdc
 	bash scripts/ci.sh \
 	  "feed-points=python3 scripts/feed_points.py $(BUILD)/flow/mld_top/final.def --check signoff/mld_top.toml" \
 	  "eco-test=$(MAKE) --no-print-directory eco-test-tile" \
@@ -88,18 +93,13 @@ signoff record:
 	  "models=$(MAKE) --no-print-directory check-model" \
 	  "signoff-tile=signoff run signoff/mld_tile.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mld_tile" \
 	  "regfile=$(MAKE) --no-print-directory regfile-report REGFILE_PARASITICS=$(SIGNOFF_OUT)/mld_tile/parasitics" \
-	  "signoff-top=signoff run signoff/mld_top.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mld_top" \
-	  "signoff-top-eco=signoff run signoff/mld_top_eco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mld_top_eco" \
+	  "signoff-top-eco2=signoff run signoff/mld_top_eco2.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mld_top_eco2" \
 	  "spares=$(MAKE) --no-print-directory spare-report" \
 	  "spares-plant=$(MAKE) --no-print-directory spare-plant" \
-	  "eco-base-layers=$(MAKE) --no-print-directory eco-base-layers" \
-	  "eco-base-layers-plant=$(MAKE) --no-print-directory eco-base-layers-plant" \
-	  "eco-instances=$(MAKE) --no-print-directory eco-instances" \
-	  "eco-instances-plant=$(MAKE) --no-print-directory eco-instances-plant" \
-	  "eco-tile-views=$(MAKE) --no-print-directory eco-tile-views" \
-	  "eco-tile-views-plant=$(MAKE) --no-print-directory eco-tile-views-plant" \
-	  "equiv-top-eco=$(MAKE) --no-print-directory equiv-top-eco" \
-	  "equiv-top-eco-base=$(MAKE) --no-print-directory equiv-top-eco-base" \
+	  $(foreach check,$(ECO2_CHECKS),"$(check)=$(MAKE) --no-print-directory $(check)" \
+	  "$(check)-plant=$(MAKE) --no-print-directory $(check)-plant") \
+	  "equiv-top-eco2=$(MAKE) --no-print-directory equiv-top-eco2" \
+	  "equiv-top-eco2-prev=$(MAKE) --no-print-directory equiv-top-eco2-prev" \
 	  "ir-split=$(MAKE) --no-print-directory ir-split" \
 	  "cell-count=$(MAKE) --no-print-directory cell-count" \
 	  "floorplan-tile=$(MAKE) --no-print-directory check-floorplan-tile" \
@@ -108,18 +108,27 @@ signoff record:
 	  "scan-shift-top=$(MAKE) --no-print-directory scan-shift-top" \
 	  "xcheck-tile=$(MAKE) --no-print-directory xcheck-tile" \
 	  "xcheck-top=$(MAKE) --no-print-directory xcheck-top" \
+	  $(foreach step,$(ECO2_BENCH_STEPS),"$(step)=$(MAKE) --no-print-directory $(step)") \
 	  "mutant-proofs=$(MAKE) --no-print-directory mutant-proofs" \
 	  "scan-en-glitch=$(MAKE) --no-print-directory scan-en-glitch" \
-	  "flat-timing=$(MAKE) --no-print-directory flat-timing FLAT_TILE_SIGNOFF=$(SIGNOFF_OUT)/mld_tile $(ECO_FLAT)" \
-	  "clock-report=$(MAKE) --no-print-directory clock-report $(ECO_CLOCK)"
+	  "flat-timing=$(MAKE) --no-print-directory flat-timing FLAT_TILE_SIGNOFF=$(SIGNOFF_OUT)/mld_tile $(ECO2_FLAT)" \
+	  "clock-report=$(MAKE) --no-print-directory clock-report $(ECO2_CLOCK)"
 
-# Flat timing and the clock report read the top with its change of function
-ECO_FLAT := FLAT_TOP_DIR=$(BUILD)/flow/mld_top_eco FLAT_EXTRA_SDC=eco/list_emptied.sdc
-ECO_CLOCK := CLOCK_TOP_DIR=$(BUILD)/flow/mld_top_eco
+# Checks of the top that ships against its base, each with its planted fault
+ECO2_CHECKS := eco2-base-layers eco2-instances eco2-tile-views eco2-layers-changed eco2-sdc-check
 
-# The top that ships is the one with its change of function (stage 12), so
-# its views, their check, the hand-off SDCs and the model check read that
-VIEWS_TOP_DIR := $(BUILD)/flow/mld_top_eco
+# Bench runs of the top that ships: the four-state check after reset, the
+# probed reset runs on its RTL and its routed netlist, and the crossing's
+# assertion seen to fail on release 1.2's change
+ECO2_BENCH_STEPS := xcheck-top-eco2 bench-eco2 bench-gates-eco2 bench-assert-plant
+
+# Flat timing and the clock report read the top that ships with its constraint
+ECO2_FLAT := FLAT_TOP_DIR=$(BUILD)/flow/mld_top_eco2 FLAT_EXTRA_SDC=eco/list_emptied_reset.sdc
+ECO2_CLOCK := CLOCK_TOP_DIR=$(BUILD)/flow/mld_top_eco2
+
+# The top that ships is the one after the second change of function (stage
+# 13), so its views, their check, the hand-off SDCs and the model check read that
+VIEWS_TOP_DIR := $(BUILD)/flow/mld_top_eco2
 
 # Each level's LEF, DEF and Liberty views against each other
 # The top's AHB-Lite HREADYOUT and HRESP are tied (OKAY, no wait states), and
@@ -137,21 +146,22 @@ check-views:
 
 # IR drop of the two levels stacked, from the sign-off runs' tables
 .PHONY: ir-split
+IR_TOP_SIGNOFF ?= $(SIGNOFF_OUT)/mld_top_eco2
 ir-split:
-	python3 scripts/ir_split.py --tile $(SIGNOFF_OUT)/mld_tile/ir --top $(SIGNOFF_OUT)/mld_top/ir \
+	python3 scripts/ir_split.py --tile $(SIGNOFF_OUT)/mld_tile/ir --top $(IR_TOP_SIGNOFF)/ir \
 	  --out $(SIGNOFF_OUT)/ir_split.txt
 
 # Hand-off views for chip integration
 # GDS, LEF, Liberty by corner, netlist, SPEF, and SDC by mode and corner of
 # each level, gathered from the routed databases into one folder: the tile,
-# and the top with its change of function.
+# and the top that ships.
 .PHONY: views
 VIEWS := $(BUILD)/views
 TILE_VIEWS := final.gds final.v final.spef mld_tile.lef mld_tile_ss.lib mld_tile_tt.lib mld_tile_ff.lib
 TOP_VIEWS := final.gds final.v final.spef mld_top.lef mld_top_ss.lib mld_top_tt.lib mld_top_ff.lib
 SDC_VIEWS = $(foreach mode,func shift,$(foreach corner,$(SDC_CORNERS),mld_$(1)_$(mode)_$(corner).sdc))
 views:
-	$(MAKE) --no-print-directory gds-tile abstract-tile gds-top abstract-top gds-top-eco abstract-top-eco eco-sdc check-views
+	$(MAKE) --no-print-directory gds-tile abstract-tile gds-top-eco2 abstract-top-eco2 eco2-sdc check-views
 	$(MAKE) --no-print-directory handoff-sdc check-sdc
 	@rm -rf $(VIEWS)
 	@mkdir -p $(VIEWS)/mld_tile $(VIEWS)/mld_top

@@ -323,3 +323,52 @@ These were found after the RTL freeze, in the implementation and its records rat
        the bus reset's minimum length.
      - The top bench's power-up test from each start value of the flags, with ``hresetn`` ending before,
        with and after ``rst_n``, and the four-state reset check of the top that ships.
+   * - I23
+     - The review of the planned fix, from the requirements, the section Empty lists and the planned patch
+       alone, found that a bus reset of one or two ``hclk`` edges lets the first transfer after it take the
+       event flag while a capture answering the request's return to 0 still changes it, so the copy could
+       take a moving flag.
+     - minor
+     - None in the design: the specification already asks for a bus reset of at least four ``hclk`` cycles,
+       which lets the core's last capture pass the synchronizer first. The section now gives that reason
+       beside the others.
+     - The top bench's resets at their minimum length, with the flag assertion active.
+   * - I24
+     - The same review found that the event flag and its copy, which have no reset, stay unknown for ever in
+       a four-state simulation, so STATUS bit 1 reads X after the first transfer that compares them.
+     - minor
+     - The testbenches give both flops a random value at time zero, as power-up does, and the section says
+       so. The four-state reset check reads STATUS while ``rst_n`` is still low, where the copy-valid flag
+       masks them.
+     - The four-state runs of the top bench and the four-state reset check of the top that ships.
+   * - I25
+     - The same review found wording that claimed too much: captures do not stop at E3 but can still come at
+       E3 itself, a transfer that a core reset starts can report that capture, and a clear can hide an event
+       that sets the bit between software's read and the clear.
+     - minor
+     - The section says when captures stop, that every transfer reports exactly the captures since the last
+       take, and that a driver that must see every event reads the bit again after a clear.
+     - The top bench's core-reset sweep over every cycle of a transfer, with an event pending.
+   * - I26
+     - The same review asked whether two captures with events could fall between two takes and cancel as
+       toggles, for an event captured at E3 followed by one just after the core's wait.
+     - minor
+     - None in the design: every capture answers one transfer, and after a core reset no vector leaves
+       before F4 and the pipeline's latency, so the first capture after the wait carries no event. The
+       section states it.
+     - The top bench's core-reset sweep, where each pending event is seen exactly once.
+   * - I27
+     - The same review recounted the latency with four beats to a vector and found the bound 2 ns short.
+     - none
+     - A vector leaves as M/2 beats, two at M = 4, as the section now says next to the count, so the bound
+       of 8 ``hclk`` + 5 ``clk`` periods stands.
+     - The top bench's measured latency of every isolated event against the bound.
+   * - I28
+     - The fix drops an event whose edge comes just before or in the first nanoseconds of a bus reset,
+       which release 1.2 carried across it: the core captures it in answer to the request's return to 0,
+       and the first transfer after the reset only takes the copy. The bus reset sweep found it in 2 of 48
+       resets under release 1.2's rule.
+     - minor
+     - None in the design, since a bus reset clears the bit anyway. The section Empty lists allows the loss
+       for an event before H0 + 5 ns, and every later event in the reset still sets the bit.
+     - The top bench's bus reset sweep, whose model follows that rule.

@@ -184,6 +184,85 @@ def compare(args):
     return failed, empty, lines
 
 
+def changed_layers(args):
+    """Every layer of either GDS that differs, by its name in the map.
+
+    The two layouts are compared cell by cell, as their hierarchy stands: a
+    shape that only one holds counts on its own layer, and an instance that
+    only one holds counts on every layer that its cell draws.
+    """
+    try:
+        import klayout.db as db
+    except ImportError as error:
+        raise CheckError(f"no KLayout Python module: {error}") from None
+
+    entries = read_layer_map(args.layer_map)
+    layers, first_metal = base_layer_numbers(entries, args.layer_map)
+    base_numbers = {numbers for _, numbers, _ in layers}
+    names = {}
+    for (name, purpose), numbers in sorted(entries.items()):
+        names.setdefault(numbers, f"{name} {purpose}")
+
+    start = time.monotonic()
+    base_layout, base_cell = read_gds(db, args.base, args.cell)
+    eco_layout, eco_cell = read_gds(db, args.eco, args.cell)
+    if abs(base_layout.dbu - eco_layout.dbu) > 1e-12:
+        raise CheckError(f"database units differ: base {base_layout.dbu}, ECO {eco_layout.dbu} um")
+
+    shapes = {}
+    instances = {}
+    current = {}
+
+    def count(table, numbers):
+        table[numbers] = table.get(numbers, 0) + 1
+
+    def begin_layer(info, *_):
+        current["layer"] = (info.layer, info.datatype)
+
+    def shape_differs(*_):
+        count(shapes, current["layer"])
+
+    # Layers that the instance's cell draws, down its whole hierarchy
+    def instance_differs(layout, array):
+        cell = layout.cell(array.cell_index)
+        for index in layout.layer_indexes():
+            if not cell.bbox(index).empty():
+                info = layout.get_info(index)
+                count(instances, (info.layer, info.datatype))
+
+    diff = db.LayoutDiff()
+    diff.on_begin_layer = begin_layer
+    for kind in ("polygon", "box", "path", "edge", "edge_pair", "text"):
+        for side in ("a", "b"):
+            setattr(diff, f"on_{kind}_in_{side}_only", shape_differs)
+    diff.on_instance_in_a_only = lambda array, *_: instance_differs(base_layout, array)
+    diff.on_instance_in_b_only = lambda array, *_: instance_differs(eco_layout, array)
+    # The shape and instance events are given only in the verbose mode
+    diff.compare(base_cell, eco_cell, db.LayoutDiff.Verbose)
+
+    lines = [
+        f"base: {args.base} ({Path(args.base).stat().st_size / 1e6:.1f} MB, cell {base_cell.name})",
+        f"ECO:  {args.eco} ({Path(args.eco).stat().st_size / 1e6:.1f} MB, cell {eco_cell.name})",
+        f"layer map: {args.layer_map}, first routing metal {FIRST_METAL} at {first_metal[0]}/{first_metal[1]}",
+        "",
+        f"{'layer':<22}{'number':>8}{'shapes differing':>18}{'instances differing':>21}",
+    ]
+    changed = []
+    base_changed = []
+    for numbers in sorted(set(shapes) | set(instances)):
+        name = f"{names.get(numbers, 'unnamed')} {numbers[0]}/{numbers[1]}"
+        changed.append(name)
+        if numbers in base_numbers:
+            base_changed.append(name)
+        lines.append(f"{names.get(numbers, 'unnamed'):<22}{f'{numbers[0]}/{numbers[1]}':>8}"
+                     f"{shapes.get(numbers, 0):>18,}{instances.get(numbers, 0):>21,}")
+    lines += ["", f"compared in {time.monotonic() - start:.1f} s",
+              "changed layers: " + (", ".join(changed) if changed else "none")]
+    if base_changed:
+        lines.append(f"base layers changed, which a metal-only change never does: {', '.join(base_changed)}")
+    return bool(base_changed), lines
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--base", required=True, help="GDS of the base layout")
@@ -192,7 +271,20 @@ def main():
     parser.add_argument("--cell", help="cell to compare, if a GDS has more than one top cell")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--out", help="report file")
+    parser.add_argument("--all-layers", action="store_true",
+                        help="name every layer that differs; fail only where a base layer differs")
     args = parser.parse_args()
+
+    if args.all_layers:
+        try:
+            failed, lines = changed_layers(args)
+        except CheckError as error:
+            print(f"changed-layers: {error}", file=sys.stderr)
+            print("CHANGED LAYERS ERROR", file=sys.stderr)
+            return 2
+        lines.append("CHANGED LAYERS FAIL" if failed else "CHANGED LAYERS PASS")
+        write_report(args.out, lines)
+        return 1 if failed else 0
 
     try:
         failed, empty, lines = compare(args)
@@ -204,12 +296,16 @@ def main():
     if empty:
         lines.append(f"no shapes in the base on {', '.join(empty)}, so the layer map or the GDS is not the kit's")
     lines.append("BASE LAYERS ERROR" if empty else "BASE LAYERS FAIL" if failed else "BASE LAYERS PASS")
-    text = "\n".join(lines) + "\n"
-    if args.out:
-        Path(args.out).parent.mkdir(parents=True, exist_ok=True)
-        Path(args.out).write_text(text)
-    print(text, end="")
+    write_report(args.out, lines)
     return 2 if empty else 1 if failed else 0
+
+
+def write_report(path, lines):
+    text = "\n".join(lines) + "\n"
+    if path:
+        Path(path).parent.mkdir(parents=True, exist_ok=True)
+        Path(path).write_text(text)
+    print(text, end="")
 
 
 if __name__ == "__main__":

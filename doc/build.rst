@@ -1,0 +1,84 @@
+Build targets
+=============
+
+``make ci`` and ``make signoff`` run most of these as steps, and each can run alone. Every target reads and
+writes under ``build/``, and a stage is redone only when the content of its inputs changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Target
+     - Result
+   * - ``make synth-tile``, ``make synth-top``
+     - netlists in build/synth/
+   * - ``make synth-trial-m8``, ``make synth-top-trial-m8``
+     - the tile, or the top on a black-box tile, at a trial M (4, 8 or 12)
+   * - ``make place-tile``, ``make route-tile``, ``make gds-tile``, ``make abstract-tile``
+     - the tile's databases by stage, DEFs, GDS and views in build/flow/mld_tile/
+   * - ``make place-top``, ``make route-top``, ``make gds-top``, ``make abstract-top``
+     - the same for the top in build/flow/mld_top/
+   * - ``make eco-test-tile``
+     - violations planted in a copy of the routed tile, repaired by the ECO stage and routed clean
+   * - ``make views``
+     - hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode and corner) in build/views/ with a manifest, checked by ``make check-views`` and ``make check-sdc``
+   * - ``make handoff-sdc``, ``make check-sdc``
+     - each level's SDC by mode and corner, resolved on the routed level, and their check without the sign-off installation
+   * - ``make check-model``
+     - each level's Liberty model timed port by port against the routed level, both modes, SS, TT and FF
+   * - ``make regfile-report``
+     - the tile's register file read paths as their own group, setup and hold at SS, TT and FF
+   * - ``make scan-shift-tile``, ``make scan-shift-top``
+     - every scan chain traced and shifted in the simulator, with the ``scan_en`` hold check
+   * - ``make scan-en-glitch``
+     - the ``scan_en`` hold check seen to fail in the shift and top benches on a one-cycle pulse
+   * - ``make mutant-proofs``
+     - proofs on the mutated RTL that mutant survivors change no output
+   * - ``make xcheck-tile``, ``make xcheck-top``
+     - control outputs known after the minimum reset, from an all-X start
+   * - ``make sim-tile``, ``make sim-top``
+     - every bench run in the simulator and in Verilator
+   * - ``make equiv-tile``, ``make equiv-tile-placed``
+     - equivalence of the tile netlists with the RTL
+   * - ``make check-floorplan-tile``, ``make check-floorplan-top``
+     - the placed design against the floorplan and scan targets
+   * - ``make early-tile``, ``make early-top``
+     - sign-off's early checks
+   * - ``make flat-timing``
+     - the top timed flat with its tiles' routed netlists, both modes, SS and FF
+   * - ``make clock-report``
+     - clock insertion delay and skew by level and between tiles
+   * - ``make ir-split``
+     - the two levels' IR drops stacked, from their sign-off runs
+   * - ``make cell-count``
+     - hold-repair cells, clock-tree cells, port buffers and the ``scan_en`` tree of both routed levels, with their area, from the DEFs
+   * - ``make budget-plant``
+     - a tile laid out with a hold budget kinder than its drivers, linked into the routed top and timed flat at FF, where hold must fail
+   * - ``make eco-src``
+     - build/eco/src/: rtl/ and tb/ with eco/list_emptied.patch applied (the changed RTL and top bench)
+   * - ``make synth-top-eco``
+     - the changed top synthesized from build/eco/src/, the reference of its sign-off
+   * - ``make route-top-eco``, ``make gds-top-eco``
+     - stage 12: the change in metal on the routed base top, in build/flow/mld_top_eco/
+   * - ``make spare-report``, ``make spare-plant``
+     - each level's spare count, area and share, and the largest distance to a full group; and the same on a planted plan, where it must fail
+   * - ``make eco-base-layers``, ``make eco-instances``, ``make eco-tile-views``
+     - the changed top against its base: layers below M1, instances, and the tile's views; each with a ``-plant`` target that must fail
+   * - ``make equiv-top-eco``, ``make equiv-top-eco-base``
+     - the changed top proved against the changed RTL; the base top shown to differ from it at ``ahb_hrdata[1]``
+   * - ``make doc-pictures``
+     - the layout pictures in doc/images/
+   * - ``make eco2-src``
+     - build/eco2/src/: rtl/ and tb/ with eco/list_emptied.patch and then eco/list_emptied_reset.patch applied (the RTL and top bench of the top that ships)
+   * - ``make synth-top-eco2``
+     - the top that ships synthesized from build/eco2/src/, the reference of its sign-off
+   * - ``make route-top-eco2``, ``make gds-top-eco2``, ``make abstract-top-eco2``
+     - stage 13: the second change in metal on stage 12's top, in build/flow/mld_top_eco2/, with its LEF and Liberty at SS, TT and FF
+   * - ``make eco2-base-layers``, ``make eco2-instances``, ``make eco2-tile-views``
+     - the top that ships against the base top: layers below M1, instances, and the tile's views; each with a ``-plant`` target that must fail
+   * - ``make eco2-layers-changed``
+     - the GDS layers that differ between release 1.2's top and the top that ships, with a ``-plant`` target
+   * - ``make eco2-sdc-check``
+     - every cell that the crossing constraint of the top that ships names exists as a flop on its clock, with a ``-plant`` target
+   * - ``make equiv-top-eco2``, ``make equiv-top-eco2-prev``
+     - the top that ships proved against the RTL after both patches; release 1.2's top shown to differ from it at ``ahb_hrdata[1]``
