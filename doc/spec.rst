@@ -678,10 +678,11 @@ are those of Resets.
        edge, or at the latest 8 ``clk`` + 4 ``hclk`` periods (17.3 ns) after F3. Put the other way round,
        every event whose edge is 14.5 ns or more before E3 sets the bit.
    * - ``hresetn`` alone
-     - The bit clears at the first ``hclk`` edge at which ``hresetn`` is sampled low, and no transfer starts
-       during the reset. An event that a capture took before the reset but that no transfer had reported
-       yet, or that a capture took during the reset, is dropped. One still pending in the core when the
-       reset ends sets the bit within 24.5 ns after the end. A read in the first cycle after
+     - The bit clears at the first ``hclk`` edge at which ``hresetn`` is sampled low (H0), and no transfer
+       starts during the reset. The core answers the request's return to 0 with a capture or two within
+       about four ``clk`` cycles of H0, and the first transfer after the reset only takes the copy, so an
+       event whose edge comes before H0 + 5 ns may be dropped. Every later event in the reset is still
+       pending when it ends and sets the bit within 24.5 ns after the end. A read in the first cycle after
        the reset returns 0, and the bit stays 0 until such an event or a later one sets it.
    * - both, in either order and with any overlap
      - The bit clears with the bus reset and reads 0 from the first cycle after the later of the two ends,
@@ -694,7 +695,8 @@ are those of Resets.
        after the later reset ends, until a real event.
 
 At power-up ``rst_n`` must be low from the first ``clk`` edge, with both clocks running, and each reset must
-last at least its minimum length. The two may end in either order.
+last at least its minimum length. The two may end in either order. Scan shift leaves the flags with any
+value, so both resets must follow a scan test, as at power-up.
 
 
 Latency and rate
