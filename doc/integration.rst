@@ -260,8 +260,10 @@ leaf and an untested flop or splice it into a chain.
 The top's 25 groups each hold one flop on ``clk`` (sink of the tree and on a scan chain, just ahead of its
 nearest register), a NAND2, a NOR2, an AOI21, an OAI21, 2 inverters, a buffer, an AO22, an XOR2, an XNOR2
 and the two ties; the two groups by the AHB-Lite block and the crossing hold a second flop on ``clk`` and
-two on ``hclk``. 331 cells, 41.6 um2. The list_emptied change used 41 of them. The figures are those of
-``make spare-report`` on the base top, and the groups by region, with what that change left, are:
+two on ``hclk``. 331 cells, 41.6 um2. The list_emptied change of release 1.2 used 41 of them, and the
+change of release 1.3 that makes the bit safe at every reset took 8 more and gave new connections to 3 of
+the 41, so 49 are in use. The figures are those of ``make spare-report`` on the base top, and the groups by
+region, with what both changes left, are:
 
 .. list-table::
    :header-rows: 1
@@ -269,7 +271,7 @@ two on ``hclk``. 331 cells, 41.6 um2. The list_emptied change used 41 of them. T
 
    * - Region
      - Groups
-     - Used by list_emptied
+     - Used by list_emptied (1.2 and 1.3)
      - Left (flops on ``clk``, ``hclk``; NAND2, NOR2, AOI21, OAI21, INV, BUF, AO22, XOR2, XNOR2)
    * - West end: R and z buffers, dispatch
      - c00r0, c00r0a, c00r1, c00r2, c00r3, c00r3a, c00r3b, c01r0, c01r1, c01r2, c01r3, c01r3a
@@ -281,16 +283,18 @@ two on ``hclk``. 331 cells, 41.6 um2. The list_emptied change used 41 of them. T
      - 8, 0; 6, 6, 6, 6, 16, 3, 7, 8, 8
    * - AHB-Lite registers and crossing
      - c04r3, c05r3, c06r3
-     - 15: the crossing's two flags (c05r3) and the STATUS bit (c06r3)
-     - 3, 3; 2, 1, 2, 1, 3, 2, 1, 3, 3
+     - 23: the crossing's pending and event flags (c05r3), the STATUS bit (c06r3), and from 1.3 the event
+       flag's copy (c06r3) and copy-valid flag (c05r3) on ``hclk``, with 6 gates
+     - 3, 1; 1, 1, 2, 0, 2, 1, 1, 2, 2
    * - East end: output
      - c11r2, c11r3
      - 12: the empty-list test and the event register
      - 0, 0; 1, 0, 1, 1, 2, 2, 0, 1, 2
 
 The east end has no spare flop, NOR2 or AO22 left. A later change there takes them from c10r3, about 55 um
-west of the output register's group, or from the base of the next release. The ECO script
-``eco/list_emptied.tcl`` names every cell that it takes.
+west of the output register's group, or from the base of the next release. By the crossing only one
+``hclk`` flop and no OAI21 is left. The ECO scripts ``eco/list_emptied.tcl`` and
+``eco/list_emptied_reset.tcl`` name every cell that they take or rewire.
 
 Ports without timing
 ====================
