@@ -8,66 +8,81 @@ from a fresh clone of that commit that gave its figures.
 Release 1.3
 ===========
 
-Release 1.3 makes STATUS.list_emptied safe at every reset by a second metal-only ECO on the release 1.2 top.
+Release 1.3 is cut by its release run, which has not yet run. It makes
+STATUS.list_emptied safe at every reset by a second metal-only ECO on the routed top of release 1.2 (stage 13,
+``make gds-top-eco2``). The event now crosses as a toggle flag without reset, which changes only at a capture,
+and the ``hclk`` side keeps a copy of it and a copy-valid flag that the bus reset clears (the specification,
+section Empty lists). The RTL change is ``eco/list_emptied_reset.patch``, applied after release 1.2's patch,
+and its gate form ``eco/list_emptied_reset.tcl`` takes 8 more spare cells and rewires 3 of release 1.2's,
+with the constraint ``eco/list_emptied_reset.sdc`` (runs/eco2-metal-first.rst). The figures were recorded by
+``make record`` on a fresh clone of ``3c8658e`` (runs/signoff-1.3.rst).
+``make signoff`` now signs off the tile and the top that ships. The base top and release 1.2's top are built
+again as its start, byte-equal (SHA-256) to release 1.2's, and left to release 1.2's run.
 
 .. list-table:: Release 1.2 against release 1.3
    :header-rows: 1
-   :widths: 30 36 18 16
+   :widths: 26 26 24 24
 
    * - Figure
-     - Release 1.2
-     - Run (release 1.2)
-     - Release 1.3
+     - Release 1.2 (run release-1.2 unless named)
+     - Release 1.3 (run signoff-1.3 unless named)
+     - Check
    * - ``clk`` flop taken on ``hclk`` that a reset or power-up can change at the edge that takes it
-     - one, the snapshot flag (``spare_c05r3_dff1``), which the core reset clears at any ``clk`` edge; no
-       check covers it
-     - runs/eco-metal-first.rst names the flop
-     - pending
+     - one, the snapshot flag ``spare_c05r3_dff1``, which the core reset clears; the crossing assertion fails
+       on it 22 times in the RTL and 23 in the netlist (runs/assert-release-1.2.rst)
+     - none; 0 violations in 1,131 takes, 92 with a core reset between the acknowledge toggle and the take,
+       in the RTL and in the routed netlist
+     - ``make bench-eco2``, ``make bench-gates-eco2``, ``make bench-assert-plant``
    * - STATUS bit 1 after any order of resets from a random start
-     - may come up set with no event if ``hresetn`` ends before the core reset acts (the integration notes
-       ask for the order of resets that avoids it)
-     - none, not checked
-     - pending
-   * - List-empty latency measured by the bench
-     - 18.284 ns (bound 24.5 ns)
-     - release-1.2, the changed top's bench
-     - pending
+     - may read 1 with no event if ``hresetn`` ends before the core reset acts (8 of 16 power-up runs with a
+       late clock, runs/assert-release-1.2.rst)
+     - 0 until an event in all 40 power-up runs (every start value of the flags, three orders), the reset
+       access run and the four-state check in core reset
+     - ``make bench-eco2``, ``make bench-gates-eco2``, ``make xcheck-top-eco2``
+   * - List-empty latency measured by the bench (bound 24.5 ns)
+     - 9.1 to 18.3 ns over 52 events
+     - 9.1 to 18.3 ns over 52 events
+     - sign-off's bench, ``+test=list_emptied``
    * - Instances added, removed, moved or resized against the base
      - none
-     - release-1.2, ``make eco-instances``
-     - pending
+     - none, of 724,528 components
+     - ``make eco2-instances``
    * - Difference below M1 against the base
      - none, on 13 layers below M1
-     - release-1.2, ``make eco-base-layers``
-     - pending
+     - none, on the same 13 layers
+     - ``make eco2-base-layers``, sign-off's frozen table
    * - Layers changed against release 1.2
-     - not applicable (the reference)
-     - \-
-     - pending
+     - the reference
+     - M1 to M7 and V1 to V6; none below M1
+     - ``make eco2-layers-changed``
    * - Spare cells used
-     - 41, named in eco/list_emptied.tcl
-     - runs/eco-metal-first.rst (stage 12)
-     - pending
-   * - Top setup slack at SS
+     - 41 (runs/eco-metal-first.rst)
+     - 49: 8 taken and 3 of the 41 rewired, with what is left in each region in the integration notes
+     - stage 13's report
+   * - Top setup slack at SS (at least +11.7 ps)
      - +41.9 ps
-     - release-1.2
-     - pending
+     - +42.1 ps, the same path (``r_data[94]`` into R SRAM 5)
+     - sign-off
    * - Hold at FF, both modes, top and flat
-     - +5.6 ps changed top, +3.0 ps flat
-     - release-1.2, sign-off and ``make flat-timing``
-     - pending
-   * - Top port-register skew on ``clk`` (sign-off's clocks check)
-     - 39.3 ps (at most 45.5 ps)
-     - release-1.2
-     - pending
-   * - Top power with tiles and SRAM estimates, TT
+     - +5.6 ps top, +3.0 ps flat
+     - +5.6 ps top, +3.0 ps flat, with no new instance
+     - sign-off, ``make flat-timing``
+   * - Top port-register skew on ``clk`` (at most 45.5 ps)
+     - 39.3 ps
+     - 39.2 ps
+     - sign-off's clocks check
+   * - Top power with tiles and SRAM estimates, TT (at most 248 mW)
      - 245.6 mW
-     - release-1.2
-     - pending
-   * - Tile (views against the base)
-     - every view equal (SHA-256)
-     - release-1.2, ``make eco-tile-views``
-     - pending
+     - 245.6 mW (245.634 against 245.632)
+     - sign-off
+   * - Tile
+     - views equal to those under the base (SHA-256)
+     - unchanged, views equal to those under the base
+     - ``make eco2-tile-views``
+
+The top's setup, hold and power move by less than 0.3 ps and 0.01 mW on paths far from the change, for a
+cause that was not traced. The hand-off views, the model check and the
+SDC check take the top that ships inside the release run for the first time.
 
 Release 1.2
 ===========

@@ -63,6 +63,12 @@ Run                            Commit  Stage      WNS (ps)  TNS (ns)  Hold   Ove
 `release-1.2`_ top, release    d1982d8 sign-off   +41.8     0.00      +6.0   -        0     2,246.8  14,514
 `release-1.2`_ top, ECO        d1982d8 sign-off   +41.9     0.00      +5.6   -        0     2,246.8  14,514
 `release-1.2`_ flat, ECO       d1982d8 flat       +26.7     0.00      +3.0   -        -     -        -
+`eco2-metal-first`_ top        962e2a1 eco        +42.0     0.00      +9.1   -        0     -        -
+`assert-release-1.2`_ bench    3c8658e bench      -         -         -      -        -     -        -
+`signoff-1.3`_ tile, record    3c8658e sign-off   +26.7     0.00      +6.2   -        0     5,192.5  29,191
+`signoff-1.3`_ top, record     3c8658e sign-off   +42.1     0.00      +5.6   -        0     2,246.8  14,514
+`signoff-1.3`_ flat, record    3c8658e flat       +26.7     0.00      +3.0   -        -     -        -
+`eco2-checks-planted`_ top     3c8658e checks     -         -         -      -        -     -        -
 ============================== ======= ========== ========= ========= ====== ======== ===== ======== ========
 
 .. _synth-first: synth-first.rst
@@ -91,3 +97,7 @@ Run                            Commit  Stage      WNS (ps)  TNS (ns)  Hold   Ove
 .. _eco-metal-first: eco-metal-first.rst
 .. _eco-checks-planted: eco-checks-planted.rst
 .. _release-1.2: release-1.2.rst
+.. _eco2-metal-first: eco2-metal-first.rst
+.. _assert-release-1.2: assert-release-1.2.rst
+.. _signoff-1.3: signoff-1.3.rst
+.. _eco2-checks-planted: eco2-checks-planted.rst

@@ -44,3 +44,19 @@ mld_top_eco,setup_slack_ns,0.041891
 mld_top_eco,synth_cells,8275
 mld_top_eco,timed_endpoints,27640
 mld_top_eco,wire_length_um,333151
+mld_top_eco2,bench_latency_cycles,91
+mld_top_eco2,bench_list_emptied_latency_ns,18.284
+mld_top_eco2,bench_vectors_per_us,366.7
+mld_top_eco2,cell_area_um2,2246.82
+mld_top_eco2,core_area_um2,126255
+mld_top_eco2,die_area_um2,128109
+mld_top_eco2,excepted_endpoints,1044
+mld_top_eco2,exceptions,20
+mld_top_eco2,hold_slack_ns,0.005646
+mld_top_eco2,max_delays_ns,0.909
+mld_top_eco2,period_ns,0.909
+mld_top_eco2,power_mw,245.634
+mld_top_eco2,setup_slack_ns,0.042148
+mld_top_eco2,synth_cells,8297
+mld_top_eco2,timed_endpoints,27644
+mld_top_eco2,wire_length_um,333530
