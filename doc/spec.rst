@@ -658,8 +658,9 @@ synchronizer passes allowed to resolve one edge late:
 
 So the bit is set at most 24.5 ns, about ten ``hclk`` cycles, after the event's edge, and a read whose data
 phase begins at or after the setting edge returns 1. Without late resolutions the bound is 6 ``hclk`` +
-4 ``clk`` periods, 18.6 ns. The top testbench measured 9.1 to 18.3 ns over 52 isolated events on the changed RTL,
-from the first beat's edge (FIGURE list_emptied_latency_ns 18.284, sign-off's bench run of the changed top).
+4 ``clk`` periods, 18.6 ns. The top testbench measured 9.1 to 18.3 ns over 52 isolated events on the RTL of
+the top that ships, two-state, from the first beat's edge (FIGURE list_emptied_latency_ns 18.284, sign-off's
+bench run of ``mld_top_eco2`` in the record of release 1.3), the same as on release 1.2's.
 
 Each reset, alone or with the other, acts as follows. An event counts from its edge, and the minimum lengths
 are those of Resets.
