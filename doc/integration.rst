@@ -145,7 +145,8 @@ how the chip's grid above the block is modelled. A coarser connection will drop 
 
 Every figure is from ``make record`` on a fresh clone of commit ``8096a10`` (the run record "Sign-off of
 the base with spares and of the changed top"), for the top with STATUS.list_emptied; the base top reads the
-same to 0.1 mW. The allowance is 3% on each rail, 2% of it for the top and 1% for
+same to 0.1 mW, and the top that ships in release 1.3 gives 245.6 mW in its record (the run record "Record of
+release 1.3"). The allowance is 3% on each rail, 2% of it for the top and 1% for
 the tile. The sign-off power analysis adds the specification's SRAM estimates to the kit's Liberty power of
 each SRAM, so the SRAM share, and the IR drop near the path SRAMs, are pessimistic.
 
@@ -355,14 +356,13 @@ Known limits of the views
 Sign-off status
 ===============
 
-Release 1.2 is commit ``d1982d8``. Its ``make signoff`` on a fresh clone gave SIGNOFF PASS for the tile,
-the base top with spares and the top with STATUS.list_emptied under the release bars, with nothing open, and
-every check of the project's own passed (run record "Release 1.2"). The top that ships is the changed one
-(``build/flow/mld_top_eco``). Setup slack is +26.7 ps (tile) and +41.9 ps (changed top) at SS, and hold
-slack +6.2 ps (tile) and +5.6 ps (changed top) at FF. The changed top was also timed flat, with the tiles'
-own netlists and parasitics, in both modes at SS and FF (functional setup +26.7 ps at SS and hold +3.0 ps at
-FF). The tile's west, configuration and reset inputs assume that their data changes no earlier than 20 ps
-after the tile's mean clock arrival; the top meets that for every tile, and a chip that drives a tile
-directly must too. Release 1.1 is commit ``ec166fc`` and release 1.0 commit ``2aeab71``. Release 1.2's run
-gathered the hand-off views of the base top; from commit ``21db69a`` ``make views`` gathers those of the
-changed top. What remains open is listed in the README.
+Release 1.3 is commit ``fb19518``. Its ``make signoff`` on a fresh clone gave SIGNOFF PASS for the tile and
+the top that ships under the release bars, with nothing open, and every check of the project's own passed
+(run record "Release 1.3"). The top that ships is ``build/flow/mld_top_eco2``, the base top with both
+metal-only changes, and its views, model check and hand-off SDCs are those of the release run. Setup slack
+is +26.7 ps (tile) and +42.1 ps (top) at SS, and hold slack +6.2 ps (tile) and +5.6 ps (top) at FF. The top
+was also timed flat, with the tiles' own netlists and parasitics, in both modes at SS and FF (functional
+setup +26.7 ps at SS and hold +3.0 ps at FF). The tile's west, configuration and reset inputs assume that
+their data changes no earlier than 20 ps after the tile's mean clock arrival; the top meets that for every
+tile, and a chip that drives a tile directly must too. The base top and release 1.2's top are signed off by
+release 1.2 (commit ``d1982d8``), release 1.1 is commit ``ec166fc`` and release 1.0 commit ``2aeab71``. What remains open is listed in the README.

@@ -8,14 +8,15 @@ from a fresh clone of that commit that gave its figures.
 Release 1.3
 ===========
 
-Release 1.3 is cut by its release run, which has not yet run. It makes
+Release 1.3 is commit ``fb19518``, and its record is `runs/release-1.3.rst <../runs/release-1.3.rst>`_. It makes
 STATUS.list_emptied safe at every reset by a second metal-only ECO on the routed top of release 1.2 (stage 13,
 ``make gds-top-eco2``). The event now crosses as a toggle flag without reset, which changes only at a capture,
 and the ``hclk`` side keeps a copy of it and a copy-valid flag that the bus reset clears (the specification,
 section Empty lists). The RTL change is ``eco/list_emptied_reset.patch``, applied after release 1.2's patch,
 and its gate form ``eco/list_emptied_reset.tcl`` takes 8 more spare cells and rewires 3 of release 1.2's,
 with the constraint ``eco/list_emptied_reset.sdc`` (runs/eco2-metal-first.rst). The figures were recorded by
-``make record`` on a fresh clone of ``3c8658e`` (runs/signoff-1.3.rst).
+``make record`` on a fresh clone of ``3c8658e`` (runs/signoff-1.3.rst), and the release run of ``fb19518``
+repeated every one.
 ``make signoff`` now signs off the tile and the top that ships. The base top and release 1.2's top are built
 again as its start, byte-equal (SHA-256) to release 1.2's, and left to release 1.2's run.
 

@@ -69,6 +69,9 @@ Run                            Commit  Stage      WNS (ps)  TNS (ns)  Hold   Ove
 `signoff-1.3`_ top, record     3c8658e sign-off   +42.1     0.00      +5.6   -        0     2,246.8  14,514
 `signoff-1.3`_ flat, record    3c8658e flat       +26.7     0.00      +3.0   -        -     -        -
 `eco2-checks-planted`_ top     3c8658e checks     -         -         -      -        -     -        -
+`release-1.3`_ tile, release   fb19518 sign-off   +26.7     0.00      +6.2   -        0     5,192.5  29,191
+`release-1.3`_ top, release    fb19518 sign-off   +42.1     0.00      +5.6   -        0     2,246.8  14,514
+`release-1.3`_ flat, release   fb19518 flat       +26.7     0.00      +3.0   -        -     -        -
 ============================== ======= ========== ========= ========= ====== ======== ===== ======== ========
 
 .. _synth-first: synth-first.rst
@@ -101,3 +104,4 @@ Run                            Commit  Stage      WNS (ps)  TNS (ns)  Hold   Ove
 .. _assert-release-1.2: assert-release-1.2.rst
 .. _signoff-1.3: signoff-1.3.rst
 .. _eco2-checks-planted: eco2-checks-planted.rst
+.. _release-1.3: release-1.3.rst

@@ -26,13 +26,13 @@ against the one before, is in [doc/releases.rst](doc/releases.rst).
 | 1.1 | ec166fc | [release-1.1](runs/release-1.1.rst) |
 | Base of 1.2 and 1.3, both levels with spares | d1982d8 | [signoff-base-1.2](runs/signoff-base-1.2.rst) |
 | 1.2, STATUS.list_emptied in metal on the base top | d1982d8 | [release-1.2](runs/release-1.2.rst) |
-| 1.3, the bit safe at every reset, a second change in metal | this commit, release run pending | record [signoff-1.3](runs/signoff-1.3.rst) |
+| 1.3, the bit safe at every reset, a second change in metal | fb19518 | [release-1.3](runs/release-1.3.rst), record [signoff-1.3](runs/signoff-1.3.rst) |
 
 Every release builds from its own commit. The figures below are release
-1.3's, from `make record` on a fresh clone of 3c8658e (signoff-1.3), in which
-the tile and the top that ships gave SIGNOFF PASS and all 37 steps passed.
-The release run, `make signoff` under the release bars and the record of
-[runs/signoff.csv](runs/signoff.csv), has not run yet on this commit. The base
+1.3's, from `make record` on a fresh clone of 3c8658e (signoff-1.3). The
+release run of fb19518, `make signoff` under the release bars and the record
+of [runs/signoff.csv](runs/signoff.csv), gave SIGNOFF PASS for the tile and
+the top that ships and passed all 37 steps (release-1.3). The base
 top and release 1.2's top are built again as the start of the top that ships,
 byte-equal to release 1.2's, and left signed off by release 1.2's run.
 
@@ -147,8 +147,8 @@ It runs sign-off's function checks of both levels and of the top that
 ships, its probed bench and four-state reset check, the model's tests, the
 tile's flow through placement, the scan shift, reset and `scan_en` checks and
 the mutant proofs, and ends with a count of passed, failed and skipped steps.
-A clean clone of 9cafa76 passed all 16 steps in 10 minutes 35 seconds, beside
-a record run.
+A clean clone of fb19518 passed all 16 steps in 9 minutes 18 seconds, beside
+the release run.
 
 `make signoff` builds both levels to GDS and the top's two metal-only
 changes, signs off the tile and the top that ships with the release bars,
