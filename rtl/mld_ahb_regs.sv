@@ -18,6 +18,7 @@ module mld_ahb_regs
   output logic [31:0]     ahb_hrdata,
   output logic            ahb_hresp,
   input  logic            transfer_start,
+  input  logic            list_empty_seen,
   output logic [8*32-1:0] committed_set
 );
 
@@ -36,6 +37,8 @@ module mld_ahb_regs
   logic            commit_pending_q;
   logic            fresh_q;
   logic            commit_clk;
+  logic            status_clear;
+  logic            list_emptied_q;
   logic [31:0]     level_q [8];
   logic [8*32-1:0] committed_q;
   logic [31:0]     read_value;
@@ -120,6 +123,18 @@ module mld_ahb_regs
     end
   end
 
+  // List-empty flag, set by the crossing and cleared by writing 1 to its
+  // STATUS bit. A set in the cycle of a clear wins, so no event is lost.
+  assign status_clear = write_q && address_q == ADDR_STATUS && ahb_hwdata[1];
+
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      list_emptied_q <= 1'b0;
+    end else begin
+      list_emptied_q <= list_empty_seen || (list_emptied_q && !status_clear);
+    end
+  end
+
   // Read data
   always_comb begin
     read_value = '0;
@@ -127,7 +142,7 @@ module mld_ahb_regs
       read_value = ID_VALUE;
     end
     if (address_q == ADDR_STATUS) begin
-      read_value = {31'd0, commit_pending_q};
+      read_value = {30'd0, list_emptied_q, commit_pending_q};
     end
     if (address_q[5:3] == ADDR_LEVEL[5:3]) begin
       read_value = level_q[address_q[2:0]];

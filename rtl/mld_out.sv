@@ -22,7 +22,10 @@ module mld_out
   // East stream
   output logic                  out_valid,
   output logic [TAG_W-1:0]      out_tag,
-  output logic [95:0]           out_data
+  output logic [95:0]           out_data,
+
+  // Status
+  output logic                  list_empty
 );
 
   // Last path beat, path memory read, row capture, two traceback stages
@@ -38,6 +41,9 @@ module mld_out
   logic [BEAT_W-1:0]            beat_q;
   logic [BEAT_W-1:0]            beat;
   logic [1:0][47:0]             beat_paths;
+  logic                         beat_empty;
+  logic                         earlier_empty_q;
+  logic                         list_empty_q;
   logic                         out_clk;
   logic                         out_valid_q;
   logic [TAG_W-1:0]             out_tag_q;
@@ -95,6 +101,26 @@ module mld_out
     assign symbols = path_symbols[2*beat + i];
     assign beat_paths[i] = {metric, metric == METRIC_EMPTY ? 32'd0 : symbols};
   end
+
+  // Empty list
+  // Paths leave in state order, so path 0 is only the best of state 0 and
+  // every path of the vector is tested, a beat at a time as the beats leave
+  // the delay line. The flag holds whether the earlier beats were all empty.
+  assign beat_empty = last_metrics == {2{METRIC_EMPTY}};
+
+  always_ff @(posedge clk) begin
+    if (last_valid) begin
+      earlier_empty_q <= beat_empty && (last_first || earlier_empty_q);
+    end
+  end
+
+  // The event is registered here, at the east end, because it crosses the die
+  // to the threshold set crossing
+  always_ff @(posedge clk) begin
+    list_empty_q <= last_valid && beat == BEAT_W'(BEATS - 1) && beat_empty && (last_first || earlier_empty_q);
+  end
+
+  assign list_empty = list_empty_q;
 
   // Output registers
   // out_valid takes the next reset state, so it drops in the first cycle of a

@@ -54,6 +54,8 @@ module mld_top
   logic [ROW_W-1:0]                    read_row;
   logic [8*32-1:0]                     committed_set;
   logic                                transfer_start;
+  logic                                list_empty;
+  logic                                list_empty_seen;
   logic                                set_arrived;
   logic [8*32-1:0]                     set_data;
   logic [8*32-1:0]                     cfg_set;
@@ -431,10 +433,11 @@ module mld_top
     .path_valid  (path_symbols_valid),
     .out_valid   (out_valid),
     .out_tag     (out_tag),
-    .out_data    (out_data)
+    .out_data    (out_data),
+    .list_empty  (list_empty)
   );
 
-  // AHB-Lite registers and the crossing of the threshold set
+  // AHB-Lite registers and the crossing of the threshold set and the list-empty flag
   mld_ahb_regs u_ahb_regs (
     .hclk          (hclk),
     .hresetn       (hresetn),
@@ -450,6 +453,7 @@ module mld_top
     .ahb_hrdata    (ahb_hrdata),
     .ahb_hresp     (ahb_hresp),
     .transfer_start(transfer_start),
+    .list_empty_seen(list_empty_seen),
     .committed_set (committed_set)
   );
 
@@ -463,7 +467,9 @@ module mld_top
     .rst_n         (core_rst_n_q),
     .scan_en       (scan_en),
     .set_arrived   (set_arrived),
-    .set_data      (set_data)
+    .set_data      (set_data),
+    .list_empty    (list_empty),
+    .list_empty_seen(list_empty_seen)
   );
 
 endmodule

@@ -26,11 +26,23 @@ module mld_top_tb;
   localparam int SWEEP_BUS_CYCLES = 8;
   localparam int SCAN_EN_HOLD = 2;
   localparam int SCAN_EN_GLITCH_CYCLE = 100;
+  localparam real HCLK_PERIOD_NS = 2.5;
+  localparam real NEVER_NS = 1.0e12;
+  localparam real BUS_DROP_NS = 5.0;
+  localparam int ISOLATED_EVENTS = 50;
+  localparam int ISOLATED_MEASURED = 40;
+  localparam int CLEAR_PAIRS = 60;
+  localparam int QUIET_READS = 40;
+  localparam int START_STATES = 24;
+  localparam int RESET_SWEEP_CYCLES = 32;
+  localparam int RESET_SWEEP_PASSES = 3;
+  localparam int POWERUP_EVENTS = 8;
   localparam logic [31:0] ID_VALUE = 32'h4D4C_4400 + M;
   localparam logic [7:0] ADDR_ID = 8'h00;
   localparam logic [7:0] ADDR_STATUS = 8'h04;
   localparam logic [7:0] ADDR_COMMIT = 8'h08;
   localparam logic [7:0] ADDR_LEVEL = 8'h20;
+  localparam logic [31:0] LIST_EMPTIED = 32'h2;
   localparam logic [2:0] SIZE_WORD = 3'b010;
   localparam logic [511:0] MARKER = {16{32'hDEAD_BEEF}};
 
@@ -99,8 +111,10 @@ module mld_top_tb;
   string case_root;
   string case_name;
   int seed;
+  int start_state;
   real period_ns;
   real clk_high_ns;
+  real clk_start_ns;
   real hclk_phase_ns;
 
   // Case data: element 0 of each memory holds the record count
@@ -208,6 +222,37 @@ module mld_top_tb;
   logic [2:0] xfer_size [$];
   logic [31:0] read_results [$];
 
+  // STATUS.list_emptied model
+  // Each list-empty event keeps the time of the clk edge that launched its first beat, the latest time at which
+  // the crossing may still set the bit from it, and the time by which it must have (0 once it need not).
+  real empty_at [$];
+  real empty_latest [$];
+  real empty_due [$];
+  bit empty_dropped [$];
+  bit empty_in_bus_reset [$];
+  bit empty_open;
+  real empty_bound_ns;
+  real empty_reach_ns;
+  real list_clear_ns;
+  real write_clear_ns;
+  real bus_reset_ns;
+  real bus_release_ns;
+  real core_fall_ns;
+  bit list_known;
+  bit bus_low_edge;
+  bit core_low_edge;
+  real first_beat_ns;
+  real status_last_ns;
+  bit status_last_zero;
+  int list_reads;
+  int list_ones;
+  int latency_count;
+  real latency_max_ns;
+  real latency_min_ns;
+  bit watch_status;
+  bit watch_clear;
+  bit watch_clear_due;
+
   // Failure reporting
 
   function automatic void fail(string message);
@@ -222,6 +267,15 @@ module mld_top_tb;
     if (checked == 0) begin
       fail("no output vector was checked");
     end
+    if (latency_count > 0) begin
+      $display("list-empty latency: %0d events measured, %0.3f to %0.3f ns (%0.1f to %0.1f hclk cycles), bound %0.3f ns",
+               latency_count, latency_min_ns, latency_max_ns, latency_min_ns / HCLK_PERIOD_NS,
+               latency_max_ns / HCLK_PERIOD_NS, empty_bound_ns);
+      $display("FIGURE list_emptied_latency_ns %0.3f", latency_max_ns);
+    end
+`ifdef MLD_TOP_PROBES
+    probe_report();
+`endif
     $display("SUMMARY test=%s case=%s vectors_checked=%0d commits=%0d core_resets=%0d latency_free=%0d (%0d vectors) latency_any=%0d errors=%0d",
              test, case_name, checked, commit_set.size(), epoch - 1, free_latency_max, free_count, latency_max, errors);
     if (errors == 0) begin
@@ -516,6 +570,7 @@ module mld_top_tb;
       out_beat = 0;
       out_index = 0;
       hold_armed = 0;
+      empty_open = 0;
       return;
     end
     if (!reset_acted) return;
@@ -528,10 +583,22 @@ module mld_top_tb;
       if (out_beat == 0) begin
         out_vector_tag = out_tag;
         out_first = cycle;
+        first_beat_ns = $realtime - period_ns;
       end else if (out_tag !== out_vector_tag) begin
         fail($sformatf("out_tag changed from %02h to %02h inside a vector", out_vector_tag, out_tag));
       end
       out_record[96*out_beat +: 96] = out_data;
+
+      // A list-empty event stands from the first beat until a later beat of the vector carries a path
+      if (out_data[95:80] === 16'hFFFF && out_data[47:32] === 16'hFFFF) begin
+        if (out_beat == 0) begin
+          empty_event(first_beat_ns, bus_low_edge, core_low_edge);
+          empty_open = 1;
+        end
+      end else if (empty_open) begin
+        empty_withdraw();
+      end
+      if (out_beat == BEATS - 1) empty_open = 0;
       out_beat++;
       if (out_beat == BEATS) begin
         check_vector();
@@ -626,7 +693,162 @@ module mld_top_tb;
     track_reset();
     monitor_edge();
     stream_edge();
+    bus_low_edge = hresetn !== 1'b1;
+    core_low_edge = rst_n !== 1'b1;
   end
+
+  // STATUS.list_emptied model
+
+  function automatic void empty_event(real at, bit bus_low, bit core_low);
+    real latest;
+    real due;
+    latest = at + empty_bound_ns;
+    due = latest;
+
+    // Held through a bus reset, then carried once it ends; one in the reset's
+    // first BUS_DROP_NS may have been captured and is then dropped
+    if (bus_low || bus_reset_ns > at) begin
+      latest = bus_in_reset ? NEVER_NS : bus_release_ns + empty_bound_ns;
+      due = bus_low && bus_in_reset && at > bus_reset_ns + BUS_DROP_NS ? latest : 0.0;
+    end
+    if (write_clear_ns > at) due = 0.0;
+
+    // Dropped by a core reset, unless already across
+    if (core_low || core_fall_ns > at) begin
+      due = 0.0;
+      if (core_fall_ns + empty_reach_ns < latest) latest = core_fall_ns + empty_reach_ns;
+    end
+
+    empty_at.push_back(at);
+    empty_latest.push_back(latest);
+    empty_due.push_back(due);
+    empty_dropped.push_back(core_low || core_fall_ns > at);
+    empty_in_bus_reset.push_back(bus_low);
+  endfunction
+
+  function automatic void empty_withdraw();
+    void'(empty_at.pop_back());
+    void'(empty_latest.pop_back());
+    void'(empty_due.pop_back());
+    void'(empty_dropped.pop_back());
+    void'(empty_in_bus_reset.pop_back());
+    empty_open = 0;
+  endfunction
+
+  function automatic void empty_prune(real at);
+    for (int i = empty_at.size() - 1; i >= 0; i--) begin
+      if (empty_latest[i] < at && !(empty_open && i == empty_at.size() - 1)) begin
+        empty_at.delete(i);
+        empty_latest.delete(i);
+        empty_due.delete(i);
+        empty_dropped.delete(i);
+        empty_in_bus_reset.delete(i);
+      end
+    end
+  endfunction
+
+  // Write of 1 to the bit, at the edge that ends the data phase
+  function automatic void list_clear(real at);
+    list_known = 0;
+    list_clear_ns = at;
+    write_clear_ns = at;
+    foreach (empty_at[i]) begin
+      if (empty_at[i] < at) empty_due[i] = 0.0;
+    end
+    empty_prune(at);
+  endfunction
+
+  // First hclk edge of a bus reset
+  function automatic void list_bus_reset(real at);
+    list_known = 0;
+    list_clear_ns = at;
+    bus_reset_ns = at;
+    empty_prune(at);
+    foreach (empty_at[i]) begin
+      empty_due[i] = 0.0;
+      if (!empty_dropped[i]) empty_latest[i] = NEVER_NS;
+    end
+  endfunction
+
+  // First hclk edge after a bus reset
+  function automatic void list_bus_release(real at);
+    bus_release_ns = at;
+    foreach (empty_at[i]) begin
+      if (empty_latest[i] == NEVER_NS) empty_latest[i] = at + empty_bound_ns;
+      if (empty_due[i] == NEVER_NS) empty_due[i] = at + empty_bound_ns;
+    end
+  endfunction
+
+  // rst_n driven low
+  function automatic void list_core_reset(real at);
+    core_fall_ns = at;
+    foreach (empty_at[i]) begin
+      empty_due[i] = 0.0;
+      empty_dropped[i] = 1;
+      if (empty_latest[i] > at + empty_reach_ns) empty_latest[i] = at + empty_reach_ns;
+    end
+  endfunction
+
+  // A STATUS read returns the bit as it stood after the edge that began its data phase
+  function automatic void check_list_emptied(logic value);
+    real data_start;
+    real late_at;
+    real late_due;
+    real first;
+    bit must;
+    bit may;
+    bit clean;
+    data_start = $realtime - HCLK_PERIOD_NS;
+    must = list_known;
+    may = list_known;
+    late_at = 0.0;
+    late_due = 0.0;
+    first = NEVER_NS;
+    clean = 1;
+    foreach (empty_at[i]) begin
+      if (empty_due[i] != 0.0 && empty_due[i] <= data_start && !must) begin
+        must = 1;
+        late_at = empty_at[i];
+        late_due = empty_due[i];
+      end
+      if (empty_at[i] < data_start && empty_latest[i] >= list_clear_ns) begin
+        may = 1;
+      end
+
+      // Events that can set the bit at this very edge
+      if (empty_at[i] < data_start && empty_latest[i] >= data_start) begin
+        if (empty_dropped[i] || empty_in_bus_reset[i] || empty_at[i] < list_clear_ns) begin
+          clean = 0;
+        end else if (empty_at[i] < first) begin
+          first = empty_at[i];
+        end
+      end
+    end
+
+    list_reads++;
+    if (value === 1'b1) list_ones++;
+    if (value === 1'b1 && !may) begin
+      fail($sformatf("STATUS.list_emptied reads 1 with no list-empty event since %0.3f ns that can reach it",
+                     list_clear_ns));
+    end
+    if (value === 1'b0 && must) begin
+      fail($sformatf("STATUS.list_emptied reads 0 at %0.3f ns, though the list-empty event at %0.3f ns is due by %0.3f ns",
+                     data_start, late_at, late_due));
+    end
+
+    // Latency, where the previous read was in the cycle before and only one kind of event can explain the change
+    if (value === 1'b1 && !list_known && status_last_zero && clean && first < NEVER_NS &&
+        data_start - status_last_ns < HCLK_PERIOD_NS + 0.01) begin
+      if (latency_count == 0 || data_start - first > latency_max_ns) latency_max_ns = data_start - first;
+      if (latency_count == 0 || data_start - first < latency_min_ns) latency_min_ns = data_start - first;
+      latency_count++;
+    end
+
+    if (value === 1'b1) list_known = 1;
+    status_last_ns = data_start;
+    status_last_zero = value === 1'b0;
+    if (watch_clear && value === 1'b1) watch_clear_due = 1;
+  endfunction
 
   // hclk domain: register model, read checks and bus port checks
 
@@ -658,6 +880,7 @@ module mld_top_tb;
     if (phase_write) begin
       if (phase_size != SIZE_WORD) return;
       if (phase_addr == ADDR_COMMIT && ahb_hwdata[0]) commit_now();
+      if (phase_addr == ADDR_STATUS && ahb_hwdata[1]) list_clear($realtime);
       if (is_level(phase_addr)) begin
         shadow_level[(phase_addr - ADDR_LEVEL) / 4] = ahb_hwdata;
       end
@@ -665,10 +888,13 @@ module mld_top_tb;
     end
     read_results.push_back(ahb_hrdata);
     if (phase_addr == ADDR_STATUS) begin
-      if (ahb_hrdata[31:1] !== '0 || $isunknown(ahb_hrdata[0])) begin
+      if (ahb_hrdata[31:2] !== '0 || $isunknown(ahb_hrdata[1:0])) begin
         fail($sformatf("STATUS read %08h", ahb_hrdata));
-      end else if (!bus_committed && ahb_hrdata[0]) begin
-        fail("STATUS.commit_pending reads 1 with no COMMIT since the bus reset");
+      end else begin
+        if (!bus_committed && ahb_hrdata[0]) begin
+          fail("STATUS.commit_pending reads 1 with no COMMIT since the bus reset");
+        end
+        check_list_emptied(ahb_hrdata[1]);
       end
       if (ahb_hrdata[0] === 1'b0) begin
         zero_cycle.push_back(cycle);
@@ -698,6 +924,7 @@ module mld_top_tb;
     // Slave model for the cycle that this edge ends
     if (hresetn !== 1'b1) begin
       if (!bus_in_reset) begin
+        list_bus_reset($realtime);
         for (int l = 0; l < DIMS; l++) shadow_level[l] = '1;
         commit_set.push_back(default_set);
         commit_cycle.push_back(cycle);
@@ -708,6 +935,7 @@ module mld_top_tb;
       bus_completed = bus_driven;
     end else begin
       if (bus_in_reset) begin
+        list_bus_release($realtime);
         zero_cycle.push_back(cycle);
         zero_commit.push_back(commit_set.size() - 1);
         zero_guard.push_back(SET_SETTLE);
@@ -747,6 +975,10 @@ module mld_top_tb;
       if (hresetn !== 1'b1 || ahb_hreadyout === 1'b1) begin
         ahb_hwdata <= (phase_valid && phase_write) ? phase_data : draw();
         driven_select = 0;
+        if (watch_status && xfer_write.size() == 0) begin
+          bus_queue(watch_clear_due, ADDR_STATUS, LIST_EMPTIED);
+          watch_clear_due = 0;
+        end
         if (xfer_write.size() > 0) begin
           ahb_hsel <= 1'b1;
           ahb_htrans <= 2'b10;
@@ -844,6 +1076,19 @@ module mld_top_tb;
     fatal("STATUS.commit_pending did not clear within 400 reads");
   endtask
 
+  // STATUS read in every hclk cycle, with a clear after each read of list_emptied as 1 if asked
+  task automatic watch(bit clear);
+    watch_clear = clear;
+    watch_status = 1;
+  endtask
+
+  task automatic unwatch();
+    watch_status = 0;
+    watch_clear = 0;
+    bus_run();
+    watch_clear_due = 0;
+  endtask
+
   task automatic read_all_registers();
     bus_queue(0, ADDR_ID, '0);
     bus_queue(0, ADDR_STATUS, '0);
@@ -884,6 +1129,7 @@ module mld_top_tb;
   task automatic core_reset_begin();
     rst_n = 1'b0;
     core_reset_at = $realtime;
+    list_core_reset($realtime);
     src_abort = 1;
     do @(negedge clk); while (low_run < 3);
     restart_sources();
@@ -1354,6 +1600,476 @@ module mld_top_tb;
     drain();
   endtask
 
+  // STATUS.list_emptied
+
+  // Every vector offered so far out, and then long enough for its event to cross
+  task automatic wait_list_quiet();
+    wait_z(z_limit);
+    wait_outputs(z_done);
+    wait_clk(int'(empty_bound_ns / period_ns) + 4);
+  endtask
+
+  task automatic queue_status_reads(int count);
+    read_results.delete();
+    repeat (count) bus_queue(0, ADDR_STATUS, '0);
+  endtask
+
+  function automatic int count_ones();
+    int ones;
+    ones = 0;
+    foreach (read_results[i]) ones += int'(read_results[i][1]);
+    return ones;
+  endfunction
+
+  function automatic int first_one();
+    foreach (read_results[i]) if (read_results[i][1]) return i;
+    return -1;
+  endfunction
+
+  // Lists that keep a path, isolated and continuous events, the clear and a set at its edge, then each reset
+  // alone and both together, with a read in the first hclk cycle after each
+  task automatic test_list_emptied();
+    int reads;
+    int ones;
+    int after_clear [$];
+    load_case("thresholds");
+    if (set_count != 5) fatal($sformatf("the thresholds case has %0d sets, the test uses 5", set_count));
+    for (int n = 0; n < vector_count; n++) begin
+      int kept;
+      kept = 0;
+      for (int p = 0; p < M; p++) kept += int'(expected_record(1, n)[PATH_W*p + 32 +: 16] != 16'hFFFF);
+      if (kept == 0) fatal($sformatf("set 1 of the thresholds case empties the list of vector %0d", n));
+    end
+    start_up();
+
+    // Set 1 prunes paths but never a whole list
+    configure(1);
+    gaps(0, 1, 0, 1);
+    reads = list_reads;
+    ones = list_ones;
+    watch(0);
+    traffic(80);
+    drain();
+    unwatch();
+    if (list_ones != ones || list_reads - reads < 80) begin
+      fail($sformatf("STATUS.list_emptied read 1 %0d times in %0d reads while no list emptied", list_ones - ones,
+                     list_reads - reads));
+    end
+
+    // Set 4 empties every list: one vector at a time, each event cleared once it shows
+    configure(4);
+    r_limit = vector_count;
+    watch(1);
+    for (int n = 0; n < ISOLATED_EVENTS; n++) begin
+      z_limit = z_done + 1;
+      wait_z(z_limit);
+      wait_clk(28 + draw() % 12);
+    end
+    wait_list_quiet();
+    unwatch();
+    if (latency_count < ISOLATED_MEASURED) begin
+      fail($sformatf("only %0d of %0d isolated list-empty events gave a latency", latency_count, ISOLATED_EVENTS));
+    end
+
+    // Held while nothing runs: reads, and writes that do not clear it, leave it set
+    watch(0);
+    z_limit = z_done + 1;
+    wait_list_quiet();
+    unwatch();
+    read_results.delete();
+    bus_queue(1, ADDR_STATUS, 32'h0000_0001);
+    bus_queue(0, ADDR_STATUS, '0);
+    bus_queue(1, ADDR_STATUS, ~LIST_EMPTIED);
+    bus_queue(0, ADDR_STATUS, '0);
+    bus_queue(1, ADDR_STATUS, LIST_EMPTIED, 3'b000);
+    bus_queue(1, ADDR_STATUS, LIST_EMPTIED, 3'b001);
+    bus_queue(0, ADDR_STATUS, '0, 3'b000);
+    for (int address = 0; address < 256; address += 4) begin
+      if (8'(address) != ADDR_STATUS) bus_queue(1, 8'(address), LIST_EMPTIED);
+    end
+    bus_queue(0, ADDR_STATUS, '0);
+    bus_run();
+    foreach (read_results[i]) begin
+      if (read_results[i] !== LIST_EMPTIED) begin
+        fail($sformatf("STATUS read %08h after a write that does not clear list_emptied, expected %08h",
+                       read_results[i], LIST_EMPTIED));
+      end
+    end
+
+    // Cleared by a word write of 1, as the next transfer sees
+    read_results.delete();
+    bus_queue(1, ADDR_STATUS, LIST_EMPTIED);
+    repeat (QUIET_READS) bus_queue(0, ADDR_STATUS, '0);
+    bus_run();
+    if (read_results[0] !== 32'h0) begin
+      fail($sformatf("STATUS read %08h right after the clear, expected 00000000", read_results[0]));
+    end
+    if (count_ones() != 0) fail("STATUS.list_emptied came back with no list emptied");
+
+    // A set at the edge of a clear wins: every list empties, and each clear is read back in the next transfer.
+    // One to three reads follow each clear, so that the clears fall at every phase of the crossing's round trip.
+    z_limit = z_done + 150;
+    wait_outputs(out_index + 8);
+    read_results.delete();
+    after_clear.delete();
+    reads = 0;
+    repeat (CLEAR_PAIRS) begin
+      int extra;
+      bus_queue(1, ADDR_STATUS, LIST_EMPTIED);
+      after_clear.push_back(reads);
+      extra = 1 + draw() % 3;
+      repeat (extra) bus_queue(0, ADDR_STATUS, '0);
+      reads += extra;
+    end
+    bus_run();
+    ones = 0;
+    foreach (after_clear[i]) ones += int'(read_results[after_clear[i]][1]);
+    $display("list_emptied read 1 right after %0d of %0d clears while every list emptied", ones, CLEAR_PAIRS);
+    if (ones == 0) fail("no clear met a set at its edge, or the clear won");
+    if (ones == CLEAR_PAIRS) fail("no clear took effect while lists emptied");
+
+    // Nothing left once the lists stop emptying
+    z_limit = z_done;
+    wait_list_quiet();
+    bus_write(ADDR_STATUS, LIST_EMPTIED);
+    ones = list_ones;
+    watch(0);
+    wait_clk(120);
+    unwatch();
+    if (list_ones != ones) fail("STATUS.list_emptied was set again after the lists stopped emptying");
+
+    // Core reset alone with the bit set: it stays, through the first hclk cycle after the reset and on
+    z_limit = z_done + 1;
+    wait_list_quiet();
+    r_limit = 0;
+    z_limit = 0;
+    watch(0);
+    core_reset_pulse();
+    wait_clk(40);
+    unwatch();
+    if (!list_known) fail("STATUS.list_emptied was lost in a core reset");
+
+    // Core reset alone in mid-traffic: events not yet across are dropped
+    bus_write(ADDR_STATUS, LIST_EMPTIED);
+    traffic(40);
+    wait_outputs(20);
+    watch(1);
+    wait_outputs(24);
+    r_limit = 0;
+    z_limit = 0;
+    core_reset_begin();
+    while ($realtime < core_fall_ns + empty_reach_ns) @(negedge clk);
+    unwatch();
+    bus_write(ADDR_STATUS, LIST_EMPTIED);
+    ones = list_ones;
+    watch(0);
+    core_reset_end();
+    wait_clk(120);
+    unwatch();
+    if (list_ones != ones) fail("a list-empty event from before a core reset set STATUS.list_emptied after it");
+
+    // The crossing carries events again after the core reset
+    traffic(12);
+    watch(0);
+    drain();
+    wait_clk(30);
+    unwatch();
+    if (!list_known) fail("lists that emptied after a core reset did not set STATUS.list_emptied");
+
+    // Bus reset alone with the bit set and no event near: 0 from the first cycle after
+    wait_list_quiet();
+    queue_status_reads(QUIET_READS);
+    bus_reset_pulse();
+    if (count_ones() != 0) fail("STATUS.list_emptied read 1 after a bus reset with no list-empty event near it");
+
+    // Bus reset alone in mid-traffic: events during it set the bit again after it
+    configure(4);
+    traffic(z_done + 60);
+    wait_outputs(out_index + 8);
+    queue_status_reads(QUIET_READS);
+    bus_reset_pulse();
+    $display("after a bus reset in mid-traffic, list_emptied first read 1 in read %0d after it", first_one());
+    if (count_ones() == 0) fail("lists that emptied during a bus reset did not set STATUS.list_emptied after it");
+    z_limit = z_done;
+    wait_list_quiet();
+    bus_write(ADDR_STATUS, LIST_EMPTIED);
+
+    // Both resets together in mid-traffic: cleared, and nothing carried
+    configure(4);
+    traffic(z_done + 60);
+    wait_outputs(out_index + 8);
+    r_limit = 0;
+    z_limit = 0;
+    queue_status_reads(QUIET_READS);
+    bus_reset_left = BUS_RESET_CYCLES;
+    @(negedge hresetn);
+    fork
+      core_reset_pulse();
+      bus_run();
+    join
+    ones = list_ones;
+    watch(0);
+    wait_clk(120);
+    unwatch();
+    if (list_ones != ones) fail("STATUS.list_emptied was set after both resets");
+
+    // Both resets, the bus reset inside a core reset: 0 from the first cycle after each
+    configure(4);
+    traffic(40);
+    wait_outputs(20);
+    r_limit = 0;
+    z_limit = 0;
+    core_reset_begin();
+    while ($realtime < core_fall_ns + empty_reach_ns) @(negedge clk);
+    queue_status_reads(QUIET_READS);
+    bus_reset_pulse();
+    if (count_ones() != 0) fail("STATUS.list_emptied read 1 after a bus reset inside a core reset");
+    ones = list_ones;
+    watch(0);
+    core_reset_end();
+    wait_clk(120);
+    unwatch();
+    if (list_ones != ones) fail("STATUS.list_emptied was set after both resets");
+    traffic(8);
+    drain();
+  endtask
+
+  // Waits for the first beat of the next vector out
+  task automatic wait_first_beat();
+    int first;
+    int idle;
+    first = out_index;
+    idle = 0;
+    while (out_beat == 0 && out_index == first) begin
+      @(negedge clk);
+      idle++;
+      if (idle > STALL_WAIT) fatal($sformatf("no output vector for %0d cycles", STALL_WAIT));
+    end
+  endtask
+
+  // A core reset at its minimum length in each clk cycle after the first beat of a vector whose list empties.
+  // The event reaches the crossing a few cycles after that beat and the next capture takes it, so over the
+  // offsets and passes the reset falls in every cycle from that capture to the transfer start that reads it.
+  task automatic test_reset_sweep();
+    int ones;
+    load_case("thresholds");
+    start_up();
+    configure(4);
+    gaps(0, 1, 0, 1);
+    traffic(0);
+    r_limit = vector_count;
+    watch(1);
+    for (int pass = 0; pass < RESET_SWEEP_PASSES; pass++) begin
+      for (int offset = 0; offset < RESET_SWEEP_CYCLES; offset++) begin
+        z_limit = z_done + 1;
+        wait_first_beat();
+        wait_clk(offset);
+        core_reset_pulse();
+        wait_clk(1 + pass);
+      end
+    end
+    unwatch();
+
+    // The crossing carries events after the sweep
+    z_limit = 0;
+    wait_list_quiet();
+    bus_write(ADDR_STATUS, LIST_EMPTIED);
+    ones = list_ones;
+    watch(0);
+    wait_clk(60);
+    unwatch();
+    if (list_ones != ones) fail("STATUS.list_emptied was set after the reset sweep with no list emptied");
+    z_limit = z_done + 1;
+    watch(0);
+    wait_list_quiet();
+    unwatch();
+    if (!list_known) fail("a list that emptied after the reset sweep did not set STATUS.list_emptied");
+  endtask
+
+  // A bus reset at its minimum length starting in each clk cycle around an empty list's first beat. The
+  // pipeline's latency from z to the first beat is measured on the first vector, which ends no reset.
+  task automatic test_bus_reset_sweep();
+    int latency;
+    load_case("thresholds");
+    start_up();
+    gaps(0, 1, 0, 1);
+    configure(4);
+    traffic(0);
+    r_limit = vector_count;
+    z_limit = z_done + 1;
+    wait_list_quiet();
+    latency = vector_first[z_done - 1] - z_cycle[z_done - 1];
+    for (int pass = 0; pass < RESET_SWEEP_PASSES; pass++) begin
+      for (int offset = -8; offset < 8; offset++) begin
+        configure(4);
+        bus_write(ADDR_STATUS, LIST_EMPTIED);
+        z_limit = z_done + 1;
+        wait_z(z_limit);
+        wait_clk(latency + offset + pass);
+        queue_status_reads(QUIET_READS);
+        bus_reset_pulse();
+        $display("bus reset sweep: offset %0d, bus reset from %0.3f to %0.3f ns, list_emptied first read 1 in read %0d after it",
+                 offset + pass, bus_reset_ns, bus_release_ns, first_one());
+        wait_list_quiet();
+      end
+    end
+  endtask
+
+  // Power-up from the start state that +start gives (0 to 23): bits 0 to 2 are the crossing's flags, which the
+  // probes set at time zero, and start / 8 says whether hresetn ends before, with or after rst_n. STATUS is read
+  // in every hclk cycle from the first after hresetn ends, and list_emptied must read 0 until a list empties.
+  task automatic test_powerup_flags();
+    int order;
+    order = start_state / 8;
+    $display("power-up: start state %0d, hresetn ends %s rst_n", start_state,
+             order == 0 ? "before" : order == 1 ? "with" : "after");
+    load_case("thresholds");
+    gaps(0, 1, 0, 1);
+    bus_reset_left = order == 2 ? 3 * BUS_RESET_CYCLES : BUS_RESET_CYCLES;
+    watch(0);
+
+    // Both resets from time zero, each at least its minimum length
+    case (order)
+      0: begin
+        while (hresetn !== 1'b1) @(negedge clk);
+        wait_clk(10);
+      end
+      1: @(posedge hresetn);
+      default: ;
+    endcase
+    while (low_run < CORE_RESET_CYCLES || $realtime < CORE_RESET_CYCLES * period_ns) @(negedge clk);
+    if (order == 1 && hresetn !== 1'b1) fatal("hresetn did not end with rst_n");
+    rst_n = 1'b1;
+    epoch_release = cycle;
+    if (order == 2 && hresetn !== 1'b0) fatal("hresetn ended before rst_n");
+    while (hresetn !== 1'b1) @(negedge clk);
+    wait_clk(80);
+    unwatch();
+    if (list_reads < 20) fail($sformatf("only %0d STATUS reads after power-up", list_reads));
+    if (list_ones != 0) fail($sformatf("STATUS.list_emptied read 1 %0d times after power-up with no list emptied", list_ones));
+
+    // Events after power-up, each seen within the bound
+    configure(4);
+    traffic(0);
+    r_limit = vector_count;
+    watch(1);
+    for (int n = 0; n < POWERUP_EVENTS; n++) begin
+      z_limit = z_done + 1;
+      wait_z(z_limit);
+      wait_clk(28 + draw() % 12);
+    end
+    wait_list_quiet();
+    unwatch();
+    if (latency_count < POWERUP_EVENTS / 2) begin
+      fail($sformatf("only %0d of %0d list-empty events after power-up gave a latency", latency_count, POWERUP_EVENTS));
+    end
+  endtask
+
+  // Each reset at its minimum length, alone and both together, idle and with list-empty events pending, with a
+  // STATUS read in every hclk cycle from the first after the reset ends
+  task automatic test_reset_access();
+    int ones;
+    load_case("thresholds");
+    start_up();
+    configure(4);
+    gaps(0, 1, 0, 1);
+    r_limit = 0;
+    z_limit = 0;
+
+    // Core reset alone, idle, with the bit clear and then set
+    ones = list_ones;
+    watch(0);
+    core_reset_pulse();
+    wait_clk(60);
+    unwatch();
+    if (list_ones != ones) fail("STATUS.list_emptied read 1 after an idle core reset with no list emptied");
+    traffic(1);
+    watch(0);
+    wait_list_quiet();
+    r_limit = 0;
+    z_limit = 0;
+    core_reset_pulse();
+    wait_clk(60);
+    unwatch();
+    if (!list_known) fail("STATUS.list_emptied was lost in a core reset");
+
+    // Core reset alone with events pending
+    bus_write(ADDR_STATUS, LIST_EMPTIED);
+    traffic(40);
+    wait_outputs(12);
+    watch(0);
+    core_reset_pulse();
+    wait_clk(60);
+    z_limit = z_done;
+    wait_list_quiet();
+    unwatch();
+
+    // Bus reset alone, idle, with the bit set
+    queue_status_reads(QUIET_READS);
+    bus_reset_pulse();
+    if (count_ones() != 0) fail("STATUS.list_emptied read 1 after an idle bus reset");
+
+    // Bus reset alone with events pending
+    configure(4);
+    traffic(z_done + 40);
+    wait_outputs(out_index + 12);
+    queue_status_reads(QUIET_READS);
+    bus_reset_pulse();
+    $display("bus reset in mid-traffic: list_emptied first read 1 in read %0d after it", first_one());
+    z_limit = z_done;
+    wait_list_quiet();
+    bus_write(ADDR_STATUS, LIST_EMPTIED);
+
+    // Both resets together, idle, with the bit set
+    configure(4);
+    traffic(z_done + 1);
+    watch(0);
+    wait_list_quiet();
+    unwatch();
+    r_limit = 0;
+    z_limit = 0;
+    if (!list_known) fail("a list that emptied did not set STATUS.list_emptied");
+    queue_status_reads(QUIET_READS);
+    bus_reset_left = BUS_RESET_CYCLES;
+    @(negedge hresetn);
+    fork
+      core_reset_pulse();
+      bus_run();
+    join
+    if (count_ones() != 0) fail("STATUS.list_emptied read 1 after both resets, idle");
+    ones = list_ones;
+    watch(0);
+    wait_clk(60);
+    unwatch();
+    if (list_ones != ones) fail("STATUS.list_emptied was set after both resets, idle");
+
+    // Both resets together with events pending
+    configure(4);
+    traffic(z_done + 40);
+    wait_outputs(out_index + 12);
+    r_limit = 0;
+    z_limit = 0;
+    queue_status_reads(QUIET_READS);
+    bus_reset_left = BUS_RESET_CYCLES;
+    @(negedge hresetn);
+    fork
+      core_reset_pulse();
+      bus_run();
+    join
+    $display("both resets in mid-traffic: list_emptied first read 1 in read %0d after them", first_one());
+    ones = list_ones;
+    watch(0);
+    wait_clk(60);
+    unwatch();
+    if (list_ones != ones) fail("STATUS.list_emptied was set again well after both resets");
+    traffic(8);
+    drain();
+  endtask
+
+`ifdef MLD_TOP_PROBES
+`include "mld_top_probes.svh"
+`endif
+
   // Run
 
   initial begin
@@ -1416,6 +2132,26 @@ module mld_top_tb;
     bus_driven = 0;
     bus_completed = 0;
     bus_reset_left = 6;
+    empty_open = 0;
+    list_clear_ns = 0.0;
+    write_clear_ns = -1.0;
+    bus_reset_ns = -1.0;
+    bus_release_ns = -1.0;
+    core_fall_ns = -1.0;
+    list_known = 0;
+    bus_low_edge = 1;
+    core_low_edge = 1;
+    first_beat_ns = 0.0;
+    status_last_ns = -1.0;
+    status_last_zero = 0;
+    list_reads = 0;
+    list_ones = 0;
+    latency_count = 0;
+    latency_max_ns = 0.0;
+    latency_min_ns = 0.0;
+    watch_status = 0;
+    watch_clear = 0;
+    watch_clear_due = 0;
     default_set = -1;
     vector_count = 0;
     set_count = 0;
@@ -1425,7 +2161,18 @@ module mld_top_tb;
     if (!$value$plusargs("test=%s", test)) test = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.909;
+    // clk may start late at power-up (a clock source that is not yet running)
+    if (!$value$plusargs("clk_start_ns=%f", clk_start_ns)) clk_start_ns = 0.0;
     if (!$value$plusargs("cases=%s", case_root)) case_root = "tests/cases/top";
+    if (!$value$plusargs("start=%d", start_state)) begin
+      start_state = seed;
+      for (int i = 0; i < test.len(); i++) start_state += int'(test[i]);
+    end
+    start_state = start_state % START_STATES;
+    // The specification's bound from a list-empty event (its first beat's edge) to STATUS, and the latest that an
+    // event from before a core reset can still arrive after rst_n falls (five clk edges to the last capture, 4 hclk)
+    empty_bound_ns = 8.0 * HCLK_PERIOD_NS + 5.0 * period_ns;
+    empty_reach_ns = 4.0 * HCLK_PERIOD_NS + 5.0 * period_ns;
     scan_en_glitch = $test$plusargs("scan_en_glitch");
 
     // Seeds and the hclk phase follow the run's name
@@ -1438,13 +2185,17 @@ module mld_top_tb;
     clk_high_ns = $floor(period_ns * 500.0) / 1000.0;
     $display("test %s seed %0d: clk %0.3f ns, hclk 2.500 ns with its first edge at %0.3f ns", test, seed, period_ns,
              hclk_phase_ns);
+    if (clk_start_ns > 0.0) $display("clk starts at %0.3f ns", clk_start_ns);
 
     fork
-      forever begin
-        #(period_ns - clk_high_ns);
-        clk = 1'b1;
-        #(clk_high_ns);
-        clk = 1'b0;
+      begin
+        #(clk_start_ns);
+        forever begin
+          #(period_ns - clk_high_ns);
+          clk = 1'b1;
+          #(clk_high_ns);
+          clk = 1'b0;
+        end
       end
       begin
         #(hclk_phase_ns);
@@ -1480,6 +2231,11 @@ module mld_top_tb;
       "both_resets": test_both_resets();
       "single": test_single();
       "powerup": test_powerup();
+      "list_emptied": test_list_emptied();
+      "reset_sweep": test_reset_sweep();
+      "powerup_flags": test_powerup_flags();
+      "reset_access": test_reset_access();
+      "bus_reset_sweep": test_bus_reset_sweep();
       default: fatal($sformatf("unknown test %s", test));
     endcase
     finish_run();

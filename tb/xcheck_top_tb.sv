@@ -9,6 +9,7 @@ module xcheck_top_tb;
   localparam int HRESET_CYCLES = 4;
   localparam int IDLE_CYCLES = 300;
   localparam int TRAFFIC_CYCLES = 400;
+  localparam int STATUS_READS = 8;
 
   logic clk = 1'b0;
   logic hclk = 1'b0;
@@ -29,6 +30,7 @@ module xcheck_top_tb;
   wire out_valid;
   wire ahb_hreadyout;
   wire ahb_hresp;
+  wire [31:0] ahb_hrdata;
 
   initial $timeformat(-9, 3, " ns", 0);
 
@@ -41,7 +43,7 @@ module xcheck_top_tb;
     .clk(clk), .rst_n(rst_n), .hclk(hclk), .hresetn(hresetn),
     .ahb_hsel(ahb_hsel), .ahb_haddr(ahb_haddr), .ahb_htrans(ahb_htrans), .ahb_hwrite(ahb_hwrite),
     .ahb_hsize(ahb_hsize), .ahb_hwdata(ahb_hwdata), .ahb_hready(ahb_hreadyout), .ahb_hreadyout(ahb_hreadyout),
-    .ahb_hrdata(), .ahb_hresp(ahb_hresp),
+    .ahb_hrdata(ahb_hrdata), .ahb_hresp(ahb_hresp),
     .scan_en(1'b0), .scan_in('0), .scan_out()
   );
 
@@ -82,9 +84,16 @@ module xcheck_top_tb;
     end
   end
 
-  // Resets from time zero, each for its minimum length
+  // Resets from time zero, each for its minimum length. With +status_in_core_reset the core reset lasts until
+  // STATUS has been read from the first hclk cycle after the bus reset.
+  bit status_in_core_reset = 1'b0;
+  bit status_done = 1'b0;
+  int status_bad = 0;
+
   initial begin
+    status_in_core_reset = $test$plusargs("status_in_core_reset");
     repeat (RESET_CYCLES) @(posedge clk);
+    if (status_in_core_reset) wait (status_done);
     @(negedge clk);
     rst_n = 1'b1;
     checking = 1'b1;
@@ -112,6 +121,31 @@ module xcheck_top_tb;
     ahb_hwdata = data;
     do @(posedge hclk); while (ahb_hreadyout !== 1'b1);
   endtask
+
+  // STATUS reads back to back from the first hclk cycle after the bus reset, each sampled in its data phase
+  initial begin
+    wait (status_in_core_reset);
+    @(posedge hresetn);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b0;
+    ahb_haddr = 8'h04;
+    for (int read = 0; read < STATUS_READS; read++) begin
+      @(posedge hclk);
+      #(0.1);
+      if (read == STATUS_READS - 1) begin
+        ahb_hsel = 1'b0;
+        ahb_htrans = 2'b00;
+      end
+      @(negedge hclk);
+      if (rst_n !== 1'b0 || ahb_hreadyout !== 1'b1 || $isunknown(ahb_hrdata) || ahb_hrdata[1] !== 1'b0) begin
+        $display("xcheck: %t: STATUS read %0d in core reset returned %h (rst_n %b, ahb_hreadyout %b)", $realtime, read,
+                 ahb_hrdata, rst_n, ahb_hreadyout);
+        status_bad++;
+      end
+    end
+    status_done = 1'b1;
+  end
 
   // Random R rows and received vectors, each held until taken
   always @(posedge clk) begin
@@ -141,12 +175,16 @@ module xcheck_top_tb;
     z_valid = 1'b0;
     repeat (200) @(negedge clk);
 
-    if (unknown != 0 || checked < IDLE_CYCLES + TRAFFIC_CYCLES) begin
+    if (status_bad != 0 || (status_in_core_reset && !status_done)) begin
+      $error("XCHECK FAIL: %0d of %0d STATUS reads in core reset after the bus reset were unknown or had list_emptied set",
+             status_bad, STATUS_READS);
+    end else if (unknown != 0 || checked < IDLE_CYCLES + TRAFFIC_CYCLES) begin
       $error("XCHECK FAIL: %0d samples with an unknown control output in %0d clk and %0d hclk cycles",
              unknown, checked, bus_checked);
     end else begin
-      $display("XCHECK PASS: %0d clk and %0d hclk cycles, control outputs known in each (%0d rows and %0d vectors taken, %0d output beats)",
-               checked, bus_checked, r_taken, z_taken, out_beats);
+      $display("XCHECK PASS: %0d clk and %0d hclk cycles, control outputs known in each (%0d rows and %0d vectors taken, %0d output beats)%s",
+               checked, bus_checked, r_taken, z_taken, out_beats,
+               status_in_core_reset ? $sformatf(", %0d STATUS reads in core reset known with list_emptied 0", STATUS_READS) : "");
     end
     $finish;
   end
