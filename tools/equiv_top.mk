@@ -1,6 +1,6 @@
-# Equivalence (eqcheck) of the routed top, before and after its ECO
+# Equivalence (eqcheck) of the routed top, and of the top after a metal-only change
 
-.PHONY: equiv-top equiv-top-eco equiv-top-eco-base equiv-top-eco-src equiv-top-eco2 equiv-top-eco2-prev
+.PHONY: equiv-top equiv-top-eco equiv-top-plant
 
 # Routed top against an RTL folder
 # The tiles and SRAMs are boxes, compared at their pins. The target passes on
@@ -50,50 +50,15 @@ equiv-top: $(EQCHECK_TOP_NETLIST) $(EQCHECK_TOP_JOB) $(top_rtl_files)
 	    || { echo "equiv-top: no decided difference at $(EQCHECK_TOP_DIFFERENCES) alone, see $$work/eqcheck.log"; exit 1; }; \
 	fi
 
-# Patched RTL
-# eco/eco.mk makes this copy once it is included. Until then it is made
-# here, again whenever the patch or the sources change in content.
-EQCHECK_TOP_ECO_SRC ?= $(BUILD)/eco/src
-EQCHECK_TOP_ECO_PATCH ?= eco/list_emptied.patch
-SUM_equiv_top_eco_src = $(EQCHECK_TOP_ECO_PATCH) $(shell find rtl tb -type f)
-
-$(BUILD)/eqcheck/eco_src.done: $(BUILD)/sums/equiv_top_eco_src.sum
-	@rm -rf $(EQCHECK_TOP_ECO_SRC) $@
-	@mkdir -p $(EQCHECK_TOP_ECO_SRC) $(@D)
-	@cp -r rtl tb $(EQCHECK_TOP_ECO_SRC)/
-	@patch -d $(EQCHECK_TOP_ECO_SRC) -p1 --batch --fuzz=0 --no-backup-if-mismatch --quiet < $(EQCHECK_TOP_ECO_PATCH) \
-	  || { echo "equiv-top: $(EQCHECK_TOP_ECO_PATCH) does not apply to rtl/ and tb/"; exit 1; }
-	@touch $@
-
-equiv-top-eco-src:
-	@$(MAKE) --no-print-directory $(if $(filter %eco/eco.mk,$(MAKEFILE_LIST)),eco-src,$(BUILD)/eqcheck/eco_src.done)
-
-# ECO'd top against the patched RTL, and the base top, which must differ
+# The top after the metal-only stage, and the routed top against release
+# 1.2's crossing (tests/plant/plant.mk), which must differ at STATUS bit 1
 EQCHECK_TOP_ECO_NETLIST ?= $(BUILD)/flow/mld_top_eco/final.v
-EQCHECK_TOP_BASE_NETLIST ?= $(BUILD)/flow/mld_top/final.v
 
-equiv-top-eco: equiv-top-eco-src
+equiv-top-eco:
 	@$(MAKE) --no-print-directory equiv-top EQCHECK_TOP_NETLIST=$(EQCHECK_TOP_ECO_NETLIST) \
-	  EQCHECK_TOP_RTL=$(EQCHECK_TOP_ECO_SRC)/rtl EQCHECK_TOP_EXPECT=proof EQCHECK_TOP_WORK=$(BUILD)/eqcheck/mld_top_eco
+	  EQCHECK_TOP_EXPECT=proof EQCHECK_TOP_WORK=$(BUILD)/eqcheck/mld_top_eco
 
-equiv-top-eco-base: equiv-top-eco-src
-	@$(MAKE) --no-print-directory equiv-top EQCHECK_TOP_NETLIST=$(EQCHECK_TOP_BASE_NETLIST) \
-	  EQCHECK_TOP_RTL=$(EQCHECK_TOP_ECO_SRC)/rtl EQCHECK_TOP_EXPECT=difference EQCHECK_TOP_WORK=$(BUILD)/eqcheck/mld_top_eco_base
-
-# The top that ships against the RTL with both changes, and release 1.2's
-# top, which must differ from it at EQCHECK_TOP_PREV_DIFFERENCES alone
-EQCHECK_TOP_ECO2_SRC ?= $(BUILD)/eco2/src
-EQCHECK_TOP_ECO2_NETLIST ?= $(BUILD)/flow/mld_top_eco2/final.v
-EQCHECK_TOP_PREV_NETLIST ?= $(BUILD)/flow/mld_top_eco/final.v
-EQCHECK_TOP_PREV_DIFFERENCES ?= ahb_hrdata[1]
-
-equiv-top-eco2:
-	@$(MAKE) --no-print-directory eco2-src
-	@$(MAKE) --no-print-directory equiv-top EQCHECK_TOP_NETLIST=$(EQCHECK_TOP_ECO2_NETLIST) \
-	  EQCHECK_TOP_RTL=$(EQCHECK_TOP_ECO2_SRC)/rtl EQCHECK_TOP_EXPECT=proof EQCHECK_TOP_WORK=$(BUILD)/eqcheck/mld_top_eco2
-
-equiv-top-eco2-prev:
-	@$(MAKE) --no-print-directory eco2-src
-	@$(MAKE) --no-print-directory equiv-top EQCHECK_TOP_NETLIST=$(EQCHECK_TOP_PREV_NETLIST) \
-	  EQCHECK_TOP_RTL=$(EQCHECK_TOP_ECO2_SRC)/rtl EQCHECK_TOP_EXPECT=difference \
-	  EQCHECK_TOP_DIFFERENCES='$(EQCHECK_TOP_PREV_DIFFERENCES)' EQCHECK_TOP_WORK=$(BUILD)/eqcheck/mld_top_eco2_prev
+equiv-top-plant:
+	@$(MAKE) --no-print-directory plant-rtl
+	@$(MAKE) --no-print-directory equiv-top EQCHECK_TOP_RTL=$(PLANT_RTL_DIR) EQCHECK_TOP_EXPECT=difference \
+	  EQCHECK_TOP_WORK=$(BUILD)/eqcheck/mld_top_plant

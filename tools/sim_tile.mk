@@ -4,9 +4,9 @@
 
 SIM_TILE := $(BUILD)/sim_tile
 SIM_TILE_DESIGN := designs/mld_tile.json
-SIM_TILE_PERIOD_NS := 0.909
 SIM_TILE_SEED ?= 1
 sim_tile_field = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join($(1)))' $(SIM_TILE_DESIGN))
+SIM_TILE_PERIOD_NS := $(call sim_tile_field,[str(c["period_ns"]) for c in d["clocks"] if c["port"] == "clk"])
 SIM_TILE_RTL := $(call sim_tile_field,d["files"])
 SIM_TILE_BENCH := $(call sim_tile_field,d["bench"]["files"])
 SIM_TILE_TOP := $(call sim_tile_field,[d["bench"]["top"]])

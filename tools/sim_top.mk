@@ -8,7 +8,7 @@
 SIM_TOP_NAME ?= sim_top
 SIM_TOP := $(BUILD)/$(SIM_TOP_NAME)
 SIM_TOP_DESIGN ?= designs/mld_top.json
-SIM_TOP_PERIOD_NS := 0.909
+SIM_TOP_PERIOD_NS := $(shell python3 -c 'import json, sys; print([c for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "clk"][0]["period_ns"])' $(SIM_TOP_DESIGN))
 SIM_TOP_SEED ?= 1
 SIM_TOP_RTL_DIR ?=
 SIM_TOP_BENCH_DIR ?= $(patsubst %/,%,$(dir $(firstword $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(SIM_TOP_DESIGN)))))
@@ -94,9 +94,8 @@ sim-top-verilator: $(SIM_TOP)/verilator/mld_top_tb
 
 # Gate level: the top's netlist in poppy, with the kit's cell models and the tiles as RTL or as their netlist.
 # The cell models come from tools/scan_shift.mk, which is read after this file.
-# The probes take the netlist's names. In the netlist of the second list_emptied change the hclk-side copy is
-# a spare flop whose instance SIM_TOP_GATE_DEFINES names (+define+MLD_TOP_COPY_CELL=dut.NAME).
-SIM_TOP_NETLIST ?= $(BUILD)/flow/mld_top_eco/final.v
+# The probes take the netlist's register names, which synthesis keeps.
+SIM_TOP_NETLIST ?= $(BUILD)/flow/mld_top/final.v
 SIM_TOP_TILE_NETLIST ?=
 SIM_TOP_GATE_DEFINES ?=
 SIM_TOP_GATE_RUNS ?= +test=reset_sweep
@@ -116,26 +115,22 @@ sim-top-gates:
 	  +define+MLD_TOP_PROBES +define+MLD_TOP_NETLIST $(SIM_TOP_GATE_DEFINES) +incdir+$(SIM_TOP_BENCH_DIR) \
 	  --top mld_top_tb --threads 4 --seed $(SIM_TOP_SEED),SIM_TOP_GATE_RUNS)
 
-# The top that ships: every bench run of its design in poppy with the probes, the new reset runs beside them,
-# and its routed netlist with the reset runs. The tiles run as RTL, whose netlists are proved equal.
-.PHONY: bench-eco2 bench-gates-eco2 bench-assert-plant
-ECO2_BENCH_DIR := $(BUILD)/eco2/src/tb
-ECO2_GATE_RUNS := +test=reset_sweep +test=list_emptied +test=reset_access \
+# Every bench run of the top in poppy with the probes and the reset runs beside them, and its routed netlist
+# with the reset runs. The tiles run as RTL, whose netlists are proved equal.
+.PHONY: bench-top-resets bench-gates-resets bench-assert-plant
+GATE_RESET_RUNS := +test=reset_sweep +test=list_emptied +test=reset_access \
   $(foreach state,$(shell seq 0 23),+test=powerup_flags,+start=$(state))
 
-bench-eco2:
-	@$(MAKE) --no-print-directory eco2-src
-	@$(MAKE) --no-print-directory sim-top-poppy SIM_TOP_DESIGN=designs/mld_top_eco2.json SIM_TOP_NAME=sim_top_eco2 \
+bench-top-resets:
+	@$(MAKE) --no-print-directory sim-top-poppy SIM_TOP_NAME=sim_top_resets \
 	  SIM_TOP_PROBED=1 'SIM_TOP_MORE_RUNS=$$(SIM_TOP_NEW_RUNS)'
 
-bench-gates-eco2:
-	@$(MAKE) --no-print-directory eco2-src
-	@$(MAKE) --no-print-directory sim-top-gates SIM_TOP_NAME=sim_top_gates_eco2 SIM_TOP_DESIGN=designs/mld_top_eco2.json \
-	  SIM_TOP_BENCH_DIR=$(ECO2_BENCH_DIR) SIM_TOP_NETLIST=$(BUILD)/flow/mld_top_eco2/final.v \
-	  SIM_TOP_GATE_DEFINES=+define+MLD_TOP_COPY_CELL=dut.spare_c06r3_hdff1 'SIM_TOP_GATE_RUNS=$(ECO2_GATE_RUNS)'
+bench-gates-resets:
+	@$(MAKE) --no-print-directory sim-top-gates SIM_TOP_NAME=sim_top_gates_resets \
+	  SIM_TOP_NETLIST=$(BUILD)/flow/mld_top/final.v 'SIM_TOP_GATE_RUNS=$(GATE_RESET_RUNS)'
 
-# The crossing's assertion must fail on release 1.2's change, in its RTL and in its routed netlist, under the
-# reset sweep of the bench that ships. A run that cannot start leaves no assertion line and fails here.
+# The crossing's assertion must fail on release 1.2's crossing (tests/plant/plant.mk) under the reset sweep
+# of the present bench. A run that cannot start leaves no assertion line and fails here.
 ASSERT_PLANT := $(BUILD)/bench_assert_plant
 ASSERT_LINE := ASSERTION list-empty flag changed
 
@@ -149,11 +144,8 @@ echo "bench-assert-plant: $(1) fails as it must: $$line"
 endef
 
 bench-assert-plant:
-	@$(MAKE) --no-print-directory eco-src eco2-src
-	@rm -rf $(ASSERT_PLANT) $(BUILD)/sim_top_assert_rtl $(BUILD)/sim_top_assert_gates && mkdir -p $(ASSERT_PLANT)
+	@$(MAKE) --no-print-directory plant-rtl
+	@rm -rf $(ASSERT_PLANT) $(BUILD)/sim_top_assert_rtl && mkdir -p $(ASSERT_PLANT)
 	@$(call assert_plant_run,release_1.2_rtl,$(BUILD)/sim_top_assert_rtl/poppy,sim-top-poppy \
-	  SIM_TOP_NAME=sim_top_assert_rtl SIM_TOP_DESIGN=designs/mld_top_eco.json SIM_TOP_BENCH_DIR=$(ECO2_BENCH_DIR) \
+	  SIM_TOP_NAME=sim_top_assert_rtl SIM_TOP_RTL_DIR=$(PLANT_RTL_DIR) \
 	  SIM_TOP_PROBED=1 SIM_TOP_PROBE_DEFINES=+define+MLD_TOP_SNAPSHOT_FLAG SIM_TOP_DESIGN_RUNS=0 SIM_TOP_MORE_RUNS=+test=reset_sweep)
-	@$(call assert_plant_run,release_1.2_gates,$(BUILD)/sim_top_assert_gates/gates,sim-top-gates \
-	  SIM_TOP_NAME=sim_top_assert_gates SIM_TOP_DESIGN=designs/mld_top_eco.json SIM_TOP_BENCH_DIR=$(ECO2_BENCH_DIR) \
-	  SIM_TOP_NETLIST=$(BUILD)/flow/mld_top_eco/final.v SIM_TOP_GATE_RUNS=+test=reset_sweep)

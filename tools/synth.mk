@@ -21,8 +21,8 @@ SYNTH := $(BUILD)/synth
 # The top is built against the placed tile's slow view, which layout makes
 # first; TILE_LIB= on the command line gives a black box instead.
 TILE_LIB ?= $(BUILD)/flow/mld_tile/mld_tile_ss.lib
-SUM_synth_tile = tools/synth.tcl designs/mld_tile.json constraints/mld_tile_func.sdc $(TILE_RTL)
-SUM_synth_top = tools/synth.tcl designs/mld_top.json constraints/mld_top_func.sdc $(TOP_RTL) $(TILE_LIB)
+SUM_synth_tile = tools/synth.tcl designs/mld_tile.json constraints/mld_tile_func.sdc $(SDC_SOURCED) $(TILE_RTL)
+SUM_synth_top = tools/synth.tcl designs/mld_top.json constraints/mld_top_func.sdc $(SDC_SOURCED) $(TOP_RTL) $(TILE_LIB)
 
 synth-tile: $(SYNTH)/mld_tile/synth.v
 synth-top: $(SYNTH)/mld_top/synth.v
@@ -62,7 +62,7 @@ synth-trial-m%: $(SYNTH)/trial-m%/mld_pkg.sv $(BUILD)/sums/synth_tile.sum
 
 # The top at a trial M sees the tile as a black box, because a tile view
 # exists only for the M that was laid out. Its count is then the top's own.
-SUM_synth_top_trial = tools/synth.tcl designs/mld_top.json constraints/mld_top_func.sdc $(TOP_RTL)
+SUM_synth_top_trial = tools/synth.tcl designs/mld_top.json constraints/mld_top_func.sdc $(SDC_SOURCED) $(TOP_RTL)
 synth-top-trial-m%: TILE_LIB =
 synth-top-trial-m%: $(SYNTH)/trial-m%/mld_pkg.sv $(BUILD)/sums/synth_top_trial.sum
 	@case $* in 4|8|12) ;; *) echo "synth: M = $* is not one of 4, 8 and 12"; exit 1;; esac
@@ -98,32 +98,3 @@ equiv-tile: $(EQCHECK_TILE_NETLIST) $(EQCHECK_TILE_JOB) $(TILE_RTL)
 	echo "runtime_s $$(( $$(date +%s) - start ))"; \
 	grep -E 'Verdict' eqcheck.log; \
 	test $$status -eq 0 || { echo "equiv-tile: no proof (exit $$status), see $$work/eqcheck.log"; exit 1; }
-
-# The top with its change of function, synthesized from the patched copy of
-# the sources, as the netlist that the ECO's sign-off compares the routed
-# change with
-ECO_SYNTH_DESIGN := designs/mld_top_eco.json
-SUM_synth_top_eco = tools/synth.tcl $(ECO_SYNTH_DESIGN) constraints/mld_top_func.sdc eco/list_emptied.patch \
-  $(TOP_RTL) $(TILE_LIB)
-$(BUILD)/sums/synth_top_eco.sum: $(TILE_LIB)
-$(BUILD)/eco/synth/mld_top/synth.v: export SYNTH_DESIGN = $(ECO_SYNTH_DESIGN)
-$(BUILD)/eco/synth/mld_top/synth.v: $(BUILD)/sums/synth_top_eco.sum
-	@$(MAKE) --no-print-directory equiv-top-eco-src
-	$(call synthesize,mld_top,$(@D))
-
-.PHONY: synth-top-eco
-synth-top-eco: $(BUILD)/eco/synth/mld_top/synth.v
-
-# The top that ships, synthesized from the copy with both changes, as the
-# netlist that its sign-off compares the routed top after stage 13 with
-ECO2_SYNTH_DESIGN := designs/mld_top_eco2.json
-SUM_synth_top_eco2 = tools/synth.tcl $(ECO2_SYNTH_DESIGN) constraints/mld_top_func.sdc $(ECO_PATCH) $(ECO2_PATCH) \
-  $(TOP_RTL) $(TILE_LIB)
-$(BUILD)/sums/synth_top_eco2.sum: $(TILE_LIB)
-$(BUILD)/eco2/synth/mld_top/synth.v: export SYNTH_DESIGN = $(ECO2_SYNTH_DESIGN)
-$(BUILD)/eco2/synth/mld_top/synth.v: $(BUILD)/sums/synth_top_eco2.sum
-	@$(MAKE) --no-print-directory eco2-src
-	$(call synthesize,mld_top,$(@D))
-
-.PHONY: synth-top-eco2
-synth-top-eco2: $(BUILD)/eco2/synth/mld_top/synth.v

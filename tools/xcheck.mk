@@ -1,6 +1,6 @@
 # Four-state start in poppy: control outputs known after reset, on the RTL and on the synthesized netlists
 
-.PHONY: xcheck-tile xcheck-top xcheck-tile-rtl xcheck-tile-netlist xcheck-top-rtl xcheck-top-netlist xcheck-top-eco
+.PHONY: xcheck-tile xcheck-top xcheck-tile-rtl xcheck-tile-netlist xcheck-top-rtl xcheck-top-netlist
 
 XCHECK := $(BUILD)/xcheck
 XCHECK_TIMEOUT := 900
@@ -38,41 +38,29 @@ xcheck-tile-rtl:
 xcheck-tile-netlist: $(SCAN_SHIFT_FLAVORS)
 	$(call xcheck_run,tile_netlist,tb/xcheck_tile_tb.sv,-nospecify $(XCHECK_CELLS) $(XCHECK_TILE_NETLIST))
 
+# The core reset lasts until STATUS has been read from the first cycle after the bus reset: each read must be
+# known with list_emptied 0, since the clk-side flags have no value yet.
+# NAME
+define xcheck_status_read
+@grep -q '^XCHECK PASS.*STATUS reads in core reset' $(XCHECK)/$(1).log \
+  || { echo "xcheck: $(1) read no STATUS in core reset, so the bench lacks that check"; exit 1; }
+endef
+
 xcheck-top-rtl:
-	$(call xcheck_run,top_rtl,tb/xcheck_top_tb.sv,$(XCHECK_TOP_RTL) $(addprefix -v ,$(wildcard tb/models/*.sv)))
+	$(call xcheck_run,top_rtl,tb/xcheck_top_tb.sv,$(XCHECK_TOP_RTL) $(addprefix -v ,$(wildcard tb/models/*.sv)) +status_in_core_reset)
+	$(call xcheck_status_read,top_rtl)
 
 # The tiles run as their synthesized netlist inside the top's
 xcheck-top-netlist: $(SCAN_SHIFT_FLAVORS)
 	$(call xcheck_run,top_netlist,tb/xcheck_top_tb.sv,-nospecify $(XCHECK_CELLS) $(addprefix -v ,$(XCHECK_MACROS)) \
-	  -v $(XCHECK_TILE_NETLIST) $(XCHECK_TOP_NETLIST))
+	  -v $(XCHECK_TILE_NETLIST) $(XCHECK_TOP_NETLIST) +status_in_core_reset)
+	$(call xcheck_status_read,top_netlist)
 
-# The changed top's RTL and bench folder from its design description, or from XCHECK_ECO_RTL_DIR and
-# XCHECK_ECO_BENCH_DIR with the same file names.
-# The core reset lasts until STATUS has been read from the first cycle after the bus reset: each read must be
-# known with list_emptied 0, since the clk-side flags have no value yet.
-XCHECK_ECO_DESIGN ?= designs/mld_top_eco2.json
-XCHECK_ECO_RTL_DIR ?=
-XCHECK_ECO_BENCH_DIR ?= $(patsubst %/,%,$(dir $(firstword $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(XCHECK_ECO_DESIGN)))))
-XCHECK_ECO_NAME ?= top_eco_rtl
-XCHECK_ECO_RTL = $(if $(XCHECK_ECO_RTL_DIR),$(addprefix $(XCHECK_ECO_RTL_DIR)/,$(notdir $(call xcheck_files,$(XCHECK_ECO_DESIGN)))),$(call xcheck_files,$(XCHECK_ECO_DESIGN)))
+# The routed top, with the tiles as their synthesized netlist
+.PHONY: xcheck-top-routed
+XCHECK_ROUTED_NETLIST ?= $(BUILD)/flow/mld_top/final.v
 
-xcheck-top-eco:
-	@test -s $(XCHECK_ECO_DESIGN) || { echo "xcheck: no $(XCHECK_ECO_DESIGN)"; exit 1; }
-	$(call xcheck_run,$(XCHECK_ECO_NAME),$(XCHECK_ECO_BENCH_DIR)/xcheck_top_tb.sv,$(XCHECK_ECO_RTL) \
-	  $(addprefix -v ,$(wildcard tb/models/*.sv)) +status_in_core_reset)
-	@grep -q '^XCHECK PASS.*STATUS reads in core reset' $(XCHECK)/$(XCHECK_ECO_NAME).log \
-	  || { echo "xcheck: $(XCHECK_ECO_NAME) read no STATUS in core reset, so the bench lacks that check"; exit 1; }
-
-# The top that ships: its RTL from its design description, and its routed netlist with the tiles' synthesized
-# netlists, each with STATUS read while the core reset still lasts
-.PHONY: xcheck-top-eco2
-XCHECK_ECO2_NETLIST ?= $(BUILD)/flow/mld_top_eco2/final.v
-XCHECK_ECO2_BENCH := $(BUILD)/eco2/src/tb/xcheck_top_tb.sv
-
-xcheck-top-eco2: $(SCAN_SHIFT_FLAVORS)
-	@$(MAKE) --no-print-directory eco2-src
-	@$(MAKE) --no-print-directory xcheck-top-eco XCHECK_ECO_NAME=top_eco2_rtl
-	$(call xcheck_run,top_eco2_netlist,$(XCHECK_ECO2_BENCH),-nospecify $(XCHECK_CELLS) $(addprefix -v ,$(XCHECK_MACROS)) \
-	  -v $(XCHECK_TILE_NETLIST) $(XCHECK_ECO2_NETLIST) +status_in_core_reset)
-	@grep -q '^XCHECK PASS.*STATUS reads in core reset' $(XCHECK)/top_eco2_netlist.log \
-	  || { echo "xcheck: top_eco2_netlist read no STATUS in core reset, so the bench lacks that check"; exit 1; }
+xcheck-top-routed: $(SCAN_SHIFT_FLAVORS)
+	$(call xcheck_run,top_routed,tb/xcheck_top_tb.sv,-nospecify $(XCHECK_CELLS) $(addprefix -v ,$(XCHECK_MACROS)) \
+	  -v $(XCHECK_TILE_NETLIST) $(XCHECK_ROUTED_NETLIST) +status_in_core_reset)
+	$(call xcheck_status_read,top_routed)
