@@ -16,6 +16,9 @@ $(BUILD)/sums/%.sum: FORCE
 	@cat $(sort $(SUM_$*)) /dev/null | sha256sum > $@.new
 	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
 
+# Files that the constraints source: the speed grade's period and the top's crossings
+SDC_SOURCED := constraints/grade.sdc constraints/mld_top_crossings.sdc
+
 -include tools/tools.mk
 -include flow/flow.mk
 -include scripts/flat.mk
@@ -26,7 +29,8 @@ $(BUILD)/sums/%.sum: FORCE
 -include scripts/count.mk
 -include formal/formal.mk
 -include scripts/eco_checks.mk
--include eco/eco.mk
+-include tests/plant/plant.mk
+-include scripts/pins.mk
 
 # Early sign-off of each level: constraints and taps before routing
 # The tile is judged on its first placed DEF, the top on its synthesized
@@ -36,29 +40,26 @@ EARLY_TILE_INPUT ?= $(BUILD)/flow/mld_tile/4_place_scan.def
 EARLY_TOP_INPUT ?= $(BUILD)/synth/mld_top/synth.v
 
 early-tile: $(EARLY_TILE_INPUT)
-	signoff run signoff/mld_tile.toml --early $(EARLY_TILE_INPUT)
+	signoff run signoff/mld_tile_1200.toml --early $(EARLY_TILE_INPUT)
 
 # The top's corners read the tile's view of each corner
 early-top: $(EARLY_TOP_INPUT) abstract-tile
-	signoff run signoff/mld_top.toml --early $(EARLY_TOP_INPUT)
+	signoff run signoff/mld_top_1200.toml --early $(EARLY_TOP_INPUT)
 
 # Continuous integration: the README's test command
-# The two levels' function checks, and the shipped top's design and bench,
-# read only the RTL and the benches, so they
-# run in the background, each with its own cores and folder, beside the
-# steps that build. scripts/ci.sh prints one closing count.
+# The two levels' function checks and the probed reset runs read only the RTL
+# and the benches, so they run in the background, each with its own cores and
+# folder, beside the steps that build. scripts/ci.sh prints one closing count.
 .PHONY: ci test
 CI_SIGNOFF_OUT := $(BUILD)/signoff-ci
 CI_TOP_CORES ?= 7
 CI_TILE_CORES ?= 3
-CI_ECO_CORES ?= 4
 ci test:
 	bash scripts/ci.sh \
-	  "&signoff-function-top=signoff run signoff/mld_top.toml -j $(CI_TOP_CORES) --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF_OUT)/mld_top" \
-	  "&signoff-function-tile=signoff run signoff/mld_tile.toml -j $(CI_TILE_CORES) --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF_OUT)/mld_tile" \
-	  "&signoff-function-top-eco2=$(MAKE) --no-print-directory eco2-src && signoff run signoff/mld_top_eco2.toml -j $(CI_ECO_CORES) --only lock,design,bench --out $(CI_SIGNOFF_OUT)/mld_top_eco2" \
-	  "bench-top-eco2=$(MAKE) --no-print-directory bench-eco2" \
-	  "xcheck-top-eco2-rtl=$(MAKE) --no-print-directory eco2-src xcheck-top-eco" \
+	  "&signoff-function-top=signoff run signoff/mld_top_1200.toml -j $(CI_TOP_CORES) --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF_OUT)/mld_top_1200" \
+	  "&signoff-function-tile=signoff run signoff/mld_tile_1200.toml -j $(CI_TILE_CORES) --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF_OUT)/mld_tile_1200" \
+	  "bench-top-resets=$(MAKE) --no-print-directory bench-top-resets" \
+	  "bench-assert-plant=$(MAKE) --no-print-directory bench-assert-plant" \
 	  "model=python3 -m pytest -q tests/test_model.py" \
 	  "flow-tile=$(MAKE) --no-print-directory ci-flow" \
 	  "equivalence-tile=$(MAKE) --no-print-directory equiv-tile-placed" \
@@ -71,10 +72,8 @@ ci test:
 	  "mutant-proofs=$(MAKE) --no-print-directory mutant-proofs" \
 	  "scan-en-glitch=$(MAKE) --no-print-directory scan-en-glitch"
 
-# Sign-off of every level, from the sources to GDS
+# Sign-off of both levels, from the sources to GDS
 # The tile runs first, since the top's levels check reads the tile's report.
-# The base top and release 1.2's top are built as the start of the top that
-# ships and judged by their own release; the top that ships is signed off.
 # A failing step does not stop the others; the target fails if any failed.
 # make signoff applies the release bars and judges the figures against
 # runs/signoff.csv. make record runs the same steps and writes this run's
@@ -84,22 +83,24 @@ SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_FLAGS := --release
 record: SIGNOFF_FLAGS := --record
 signoff record:
-	$(MAKE) --no-print-directory gds-tile abstract-tile gds-top abstract-top gds-top-eco \
-	  gds-top-eco2 abstract-top-eco2 synth-top-eco2 eco2-sdc
+	$(MAKE) --no-print-directory gds-tile abstract-tile gds-top abstract-top gds-top-eco
 	bash scripts/ci.sh \
-	  "feed-points=python3 scripts/feed_points.py $(BUILD)/flow/mld_top/final.def --check signoff/mld_top.toml" \
+	  "feed-points=python3 scripts/feed_points.py $(BUILD)/flow/mld_top/final.def --check signoff/mld_top_1200.toml" \
 	  "eco-test=$(MAKE) --no-print-directory eco-test-tile" \
 	  "views=$(MAKE) --no-print-directory views" \
 	  "models=$(MAKE) --no-print-directory check-model" \
-	  "signoff-tile=signoff run signoff/mld_tile.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mld_tile" \
-	  "regfile=$(MAKE) --no-print-directory regfile-report REGFILE_PARASITICS=$(SIGNOFF_OUT)/mld_tile/parasitics" \
-	  "signoff-top-eco2=signoff run signoff/mld_top_eco2.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mld_top_eco2" \
+	  "signoff-tile=signoff run signoff/mld_tile_1200.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mld_tile_1200" \
+	  "regfile=$(MAKE) --no-print-directory regfile-report REGFILE_PARASITICS=$(SIGNOFF_OUT)/mld_tile_1200/parasitics" \
+	  "signoff-top=signoff run signoff/mld_top_1200.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mld_top_1200" \
+	  "pins=$(MAKE) --no-print-directory check-pins" \
+	  "pins-plant=$(MAKE) --no-print-directory check-pins-plant" \
 	  "spares=$(MAKE) --no-print-directory spare-report" \
 	  "spares-plant=$(MAKE) --no-print-directory spare-plant" \
-	  $(foreach check,$(ECO2_CHECKS),"$(check)=$(MAKE) --no-print-directory $(check)" \
+	  $(foreach check,$(ECO_CHECKS),"$(check)=$(MAKE) --no-print-directory $(check)" \
 	  "$(check)-plant=$(MAKE) --no-print-directory $(check)-plant") \
-	  "equiv-top-eco2=$(MAKE) --no-print-directory equiv-top-eco2" \
-	  "equiv-top-eco2-prev=$(MAKE) --no-print-directory equiv-top-eco2-prev" \
+	  "equiv-top=$(MAKE) --no-print-directory equiv-top" \
+	  "equiv-top-eco=$(MAKE) --no-print-directory equiv-top-eco" \
+	  "equiv-top-plant=$(MAKE) --no-print-directory equiv-top-plant" \
 	  "ir-split=$(MAKE) --no-print-directory ir-split" \
 	  "cell-count=$(MAKE) --no-print-directory cell-count" \
 	  "floorplan-tile=$(MAKE) --no-print-directory check-floorplan-tile" \
@@ -107,28 +108,21 @@ signoff record:
 	  "scan-shift-tile=$(MAKE) --no-print-directory scan-shift-tile NETLIST=$(BUILD)/flow/mld_tile/final.v" \
 	  "scan-shift-top=$(MAKE) --no-print-directory scan-shift-top" \
 	  "xcheck-tile=$(MAKE) --no-print-directory xcheck-tile" \
-	  "xcheck-top=$(MAKE) --no-print-directory xcheck-top" \
-	  $(foreach step,$(ECO2_BENCH_STEPS),"$(step)=$(MAKE) --no-print-directory $(step)") \
+	  "xcheck-top=$(MAKE) --no-print-directory xcheck-top xcheck-top-routed" \
+	  $(foreach step,$(BENCH_STEPS),"$(step)=$(MAKE) --no-print-directory $(step)") \
 	  "mutant-proofs=$(MAKE) --no-print-directory mutant-proofs" \
 	  "scan-en-glitch=$(MAKE) --no-print-directory scan-en-glitch" \
-	  "flat-timing=$(MAKE) --no-print-directory flat-timing FLAT_TILE_SIGNOFF=$(SIGNOFF_OUT)/mld_tile $(ECO2_FLAT)" \
-	  "clock-report=$(MAKE) --no-print-directory clock-report $(ECO2_CLOCK)"
+	  "flat-timing=$(MAKE) --no-print-directory flat-timing FLAT_TILE_SIGNOFF=$(SIGNOFF_OUT)/mld_tile_1200" \
+	  "clock-report=$(MAKE) --no-print-directory clock-report"
 
-# Checks of the top that ships against its base, each with its planted fault
-ECO2_CHECKS := eco2-base-layers eco2-instances eco2-tile-views eco2-layers-changed eco2-sdc-check
+# Checks of the metal-only stage against the base top, each with its planted fault
+ECO_CHECKS := eco-base-layers eco-instances eco-tile-views eco-layers-changed eco-sdc-check
 
-# Bench runs of the top that ships: the four-state check after reset, the
-# probed reset runs on its RTL and its routed netlist, and the crossing's
-# assertion seen to fail on release 1.2's change
-ECO2_BENCH_STEPS := xcheck-top-eco2 bench-eco2 bench-gates-eco2 bench-assert-plant
+# Bench runs beside sign-off's: the probed reset runs on the RTL and the routed
+# netlist, and the crossing's assertion seen to fail on release 1.2's crossing
+BENCH_STEPS := bench-top-resets bench-gates-resets bench-assert-plant
 
-# Flat timing and the clock report read the top that ships with its constraint
-ECO2_FLAT := FLAT_TOP_DIR=$(BUILD)/flow/mld_top_eco2 FLAT_EXTRA_SDC=eco/list_emptied_reset.sdc
-ECO2_CLOCK := CLOCK_TOP_DIR=$(BUILD)/flow/mld_top_eco2
-
-# The top that ships is the one after the second change of function (stage
-# 13), so its views, their check, the hand-off SDCs and the model check read that
-VIEWS_TOP_DIR := $(BUILD)/flow/mld_top_eco2
+VIEWS_TOP_DIR := $(BUILD)/flow/mld_top
 
 # Each level's LEF, DEF and Liberty views against each other
 # The top's AHB-Lite HREADYOUT and HRESP are tied (OKAY, no wait states), and
@@ -146,22 +140,21 @@ check-views:
 
 # IR drop of the two levels stacked, from the sign-off runs' tables
 .PHONY: ir-split
-IR_TOP_SIGNOFF ?= $(SIGNOFF_OUT)/mld_top_eco2
+IR_TOP_SIGNOFF ?= $(SIGNOFF_OUT)/mld_top_1200
 ir-split:
-	python3 scripts/ir_split.py --tile $(SIGNOFF_OUT)/mld_tile/ir --top $(IR_TOP_SIGNOFF)/ir \
+	python3 scripts/ir_split.py --tile $(SIGNOFF_OUT)/mld_tile_1200/ir --top $(IR_TOP_SIGNOFF)/ir \
 	  --out $(SIGNOFF_OUT)/ir_split.txt
 
 # Hand-off views for chip integration
 # GDS, LEF, Liberty by corner, netlist, SPEF, and SDC by mode and corner of
-# each level, gathered from the routed databases into one folder: the tile,
-# and the top that ships.
+# each level, gathered from the routed databases into one folder.
 .PHONY: views
 VIEWS := $(BUILD)/views
 TILE_VIEWS := final.gds final.v final.spef mld_tile.lef mld_tile_ss.lib mld_tile_tt.lib mld_tile_ff.lib
 TOP_VIEWS := final.gds final.v final.spef mld_top.lef mld_top_ss.lib mld_top_tt.lib mld_top_ff.lib
 SDC_VIEWS = $(foreach mode,func shift,$(foreach corner,$(SDC_CORNERS),mld_$(1)_$(mode)_$(corner).sdc))
 views:
-	$(MAKE) --no-print-directory gds-tile abstract-tile gds-top-eco2 abstract-top-eco2 eco2-sdc check-views
+	$(MAKE) --no-print-directory gds-tile abstract-tile gds-top abstract-top check-views
 	$(MAKE) --no-print-directory handoff-sdc check-sdc
 	@rm -rf $(VIEWS)
 	@mkdir -p $(VIEWS)/mld_tile $(VIEWS)/mld_top

@@ -1,7 +1,8 @@
 # mld_tile, functional mode (ps, fF)
 
-# Core clock
-set period 909
+# Core clock, at the speed grade's period
+source constraints/grade.sdc
+set period $::clk_period
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]

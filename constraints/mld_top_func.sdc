@@ -1,7 +1,8 @@
 # mld_top, functional mode (ps, fF)
 
-# Core clock
-set period 909
+# Core clock, at the speed grade's period
+source constraints/grade.sdc
+set period $::clk_period
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
@@ -102,37 +103,4 @@ set_output_delay {*}$bus -max [expr {$bus_period / 4.0}] [get_ports {scan_out[35
 set_output_delay {*}$bus -min 0 [get_ports {scan_out[35]}]
 
 # Crossings
-# Each crossing is bounded to one core period from the launching register,
-# whatever the clock latencies. None has a hold check, because the receiving
-# side samples it through a synchronizer, or only once a synchronized toggle
-# shows that it is stable.
-
-# rst_n is asynchronous and enters mld_reset_sync only
-set_max_delay $period -ignore_clock_latency -from [get_ports rst_n]
-# no hold check on rst_n, because its synchronizer takes it at any time
-set_false_path -hold -from [get_ports rst_n]
-
-# Threshold set crossing
-set request [get_cells u_cfg_cdc.req_q*]
-set request_sync [get_cells u_cfg_cdc.u_sync_req.sync_stage1_q*]
-set acknowledge [get_cells u_cfg_cdc.ack_q*]
-set acknowledge_sync [get_cells u_cfg_cdc.u_sync_ack.sync_stage1_q*]
-set snapshot [get_cells u_cfg_cdc.snapshot_q*]
-set core_copy [get_cells u_cfg_cdc.set_q*]
-
-# request toggle from hclk into its synchronizer on clk
-set_max_delay $period -ignore_clock_latency -from $request -to $request_sync
-# no hold check on the request, because its synchronizer takes it at any time
-set_false_path -hold -from $request -to $request_sync
-
-# acknowledge toggle from clk into its synchronizer on hclk
-set_max_delay $period -ignore_clock_latency -from $acknowledge -to $acknowledge_sync
-# no hold check on the acknowledge, because its synchronizer takes it at any time
-set_false_path -hold -from $acknowledge -to $acknowledge_sync
-
-# snapshot words into the core copy, which hold still from the request toggle
-# until the acknowledge returns, and the copy is clocked two or more core
-# cycles after the toggle, so one core period bounds their skew to it
-set_max_delay $period -ignore_clock_latency -from $snapshot -to $core_copy
-# no hold check on the snapshot, because the copy takes it cycles after it settled
-set_false_path -hold -from $snapshot -to $core_copy
+source constraints/mld_top_crossings.sdc

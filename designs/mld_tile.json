@@ -17,8 +17,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.909,
-      "target_ns": 0.909
+      "period_ns": 0.833,
+      "target_ns": 0.833
     }
   ],
   "reset": {
@@ -37,11 +37,11 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=random +seed=1",
-      "+test=special",
-      "+test=marks",
-      "+test=reset"
+      "+test=workload +period_ns=0.833",
+      "+test=random +seed=1 +period_ns=0.833",
+      "+test=special +period_ns=0.833",
+      "+test=marks +period_ns=0.833",
+      "+test=reset +period_ns=0.833"
     ]
   },
   "spec": "doc/spec.rst",

@@ -31,8 +31,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.909,
-      "target_ns": 0.909
+      "period_ns": 0.833,
+      "target_ns": 0.833
     },
     {
       "port": "hclk",
@@ -63,17 +63,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=random +seed=1",
-      "+test=special",
-      "+test=chunks",
-      "+test=thresholds",
-      "+test=idle_config",
-      "+test=core_reset",
-      "+test=bus_reset",
-      "+test=both_resets",
-      "+test=single",
-      "+test=powerup"
+      "+test=workload +period_ns=0.833",
+      "+test=random +seed=1 +period_ns=0.833",
+      "+test=special +period_ns=0.833",
+      "+test=chunks +period_ns=0.833",
+      "+test=thresholds +period_ns=0.833",
+      "+test=idle_config +period_ns=0.833",
+      "+test=core_reset +period_ns=0.833",
+      "+test=bus_reset +period_ns=0.833",
+      "+test=both_resets +period_ns=0.833",
+      "+test=single +period_ns=0.833",
+      "+test=powerup +period_ns=0.833",
+      "+test=list_emptied +period_ns=0.833"
     ]
   },
   "spec": "doc/spec.rst",

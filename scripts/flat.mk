@@ -9,7 +9,7 @@
 STA ?= sta
 OPENROAD ?= openroad
 FLAT_OUT ?= $(BUILD)/flat
-FLAT_TILE_SIGNOFF ?= $(BUILD)/signoff/mld_tile-full
+FLAT_TILE_SIGNOFF ?= $(BUILD)/signoff/mld_tile_1200
 FLAT_TILE_NETLIST ?= $(FLAT_TILE_SIGNOFF)/layout/final.v
 FLAT_TILE_PARASITICS ?= $(FLAT_TILE_SIGNOFF)/parasitics
 FLAT_TOP_DIR ?= $(BUILD)/flow/mld_top

@@ -8,12 +8,11 @@ MODEL_OUT ?= $(BUILD)/model
 MODEL_FLOW_DIR ?= $(BUILD)/flow
 MODEL_PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 MODEL_LEVELS := tile top
-# Each level's routed folder and source constraints: the top is the one that
-# ships, whose SDCs carry the second change's constraint
+# Each level's routed folder and source constraints
 MODEL_DIR_tile ?= $(MODEL_FLOW_DIR)/mld_tile
-MODEL_DIR_top ?= $(MODEL_FLOW_DIR)/mld_top_eco2
+MODEL_DIR_top ?= $(MODEL_FLOW_DIR)/mld_top
 MODEL_SOURCE_tile ?= constraints
-MODEL_SOURCE_top ?= $(BUILD)/eco2/constraints
+MODEL_SOURCE_top ?= constraints
 MODEL_MODES ?= func shift
 MODEL_CORNERS ?= ss tt ff
 MODEL_THREADS ?= 4

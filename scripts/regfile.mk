@@ -6,7 +6,7 @@
 
 STA ?= sta
 REGFILE_OUT ?= $(BUILD)/regfile
-REGFILE_PARASITICS ?= $(BUILD)/signoff/mld_tile/parasitics
+REGFILE_PARASITICS ?= $(BUILD)/signoff/mld_tile_1200/parasitics
 REGFILE_NETLIST ?= $(abspath $(REGFILE_PARASITICS)/../layout/final.v)
 REGFILE_SDC ?= constraints/mld_tile_func.sdc
 REGFILE_PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7

@@ -11,12 +11,11 @@ SDC_OUT ?= $(BUILD)/views_sdc
 SDC_FLOW_DIR ?= $(BUILD)/flow
 SDC_PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SDC_LEVELS := tile top
-# Each level's routed folder and source constraints: the top is the one that
-# ships, whose SDCs carry the second change's constraint
+# Each level's routed folder and source constraints
 SDC_DIR_tile ?= $(SDC_FLOW_DIR)/mld_tile
-SDC_DIR_top ?= $(SDC_FLOW_DIR)/mld_top_eco2
+SDC_DIR_top ?= $(SDC_FLOW_DIR)/mld_top
 SDC_SOURCE_tile ?= constraints
-SDC_SOURCE_top ?= $(BUILD)/eco2/constraints
+SDC_SOURCE_top ?= constraints
 SDC_MODES := func shift
 SDC_CORNERS ?= ss tt ff
 SDC_CPUS ?= 12-14

@@ -1,5 +1,5 @@
-# Butterfly-MLD tile: implementation settings for sign-off
-include = "signoff/mld_tile.limits.toml"
+# Butterfly-MLD tile, 1.2 GHz grade: implementation settings for sign-off
+include = "signoff/mld_tile_1200.limits.toml"
 design = "designs/mld_tile.json"
 
 [files]

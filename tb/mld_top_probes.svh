@@ -4,12 +4,15 @@
 // The netlist names are those of the routed top. Its flops have only QN, so the probes invert it.
 `ifdef MLD_TOP_NETLIST
   `ifndef MLD_TOP_FLAG_CELL
-    `define MLD_TOP_FLAG_CELL dut.spare_c05r3_dff1
+    `define MLD_TOP_FLAG_CELL dut.\u_cfg_cdc.empty_toggle_q$_DFFE_PP_
   `endif
   `ifndef MLD_TOP_PENDING_CELL
-    `define MLD_TOP_PENDING_CELL dut.spare_c05r3_dff0
+    `define MLD_TOP_PENDING_CELL dut.\u_cfg_cdc.empty_pending_q$_DFF_P_
   `endif
-  `define MLD_TOP_FLAG (!`MLD_TOP_FLAG_CELL.QN)
+  `ifndef MLD_TOP_COPY_CELL
+    `define MLD_TOP_COPY_CELL dut.\u_cfg_cdc.empty_seen_q$_DFFE_PP_
+  `endif
+  `define MLD_TOP_FLAG (!`MLD_TOP_FLAG_CELL .QN)
   `define MLD_TOP_ACK (!dut.\u_cfg_cdc.ack_q$_DFF_P_ .QN)
   `define MLD_TOP_REQ (!dut.\u_cfg_cdc.req_q$_SDFFE_PP0P_ .QN)
   `define MLD_TOP_START dut.\u_cfg_cdc.u_gate_snapshot.u_icg .ENA
@@ -46,26 +49,26 @@
 `ifdef MLD_TOP_NETLIST
     fork
       begin
-        force `MLD_TOP_PENDING_CELL.QN = !probe_start[0];
-        do @(negedge `MLD_TOP_PENDING_CELL.CLK); while ($isunknown(`MLD_TOP_PENDING_CELL.D));
-        @(posedge `MLD_TOP_PENDING_CELL.CLK);
-        @(negedge `MLD_TOP_PENDING_CELL.CLK);
-        release `MLD_TOP_PENDING_CELL.QN;
+        force `MLD_TOP_PENDING_CELL .QN = !probe_start[0];
+        do @(negedge `MLD_TOP_PENDING_CELL .CLK); while ($isunknown(`MLD_TOP_PENDING_CELL .D));
+        @(posedge `MLD_TOP_PENDING_CELL .CLK);
+        @(negedge `MLD_TOP_PENDING_CELL .CLK);
+        release `MLD_TOP_PENDING_CELL .QN;
       end
       begin
-        force `MLD_TOP_FLAG_CELL.QN = !probe_start[1];
-        do @(negedge `MLD_TOP_FLAG_CELL.CLK); while ($isunknown(`MLD_TOP_FLAG_CELL.D));
-        @(posedge `MLD_TOP_FLAG_CELL.CLK);
-        @(negedge `MLD_TOP_FLAG_CELL.CLK);
-        release `MLD_TOP_FLAG_CELL.QN;
+        force `MLD_TOP_FLAG_CELL .QN = !probe_start[1];
+        do @(negedge `MLD_TOP_FLAG_CELL .CLK); while ($isunknown(`MLD_TOP_FLAG_CELL .D));
+        @(posedge `MLD_TOP_FLAG_CELL .CLK);
+        @(negedge `MLD_TOP_FLAG_CELL .CLK);
+        release `MLD_TOP_FLAG_CELL .QN;
       end
   `ifdef MLD_TOP_COPY_CELL
       begin
-        force `MLD_TOP_COPY_CELL.QN = !probe_start[2];
-        do @(negedge `MLD_TOP_COPY_CELL.CLK); while ($isunknown(`MLD_TOP_COPY_CELL.D));
-        @(posedge `MLD_TOP_COPY_CELL.CLK);
-        @(negedge `MLD_TOP_COPY_CELL.CLK);
-        release `MLD_TOP_COPY_CELL.QN;
+        force `MLD_TOP_COPY_CELL .QN = !probe_start[2];
+        do @(negedge `MLD_TOP_COPY_CELL .CLK); while ($isunknown(`MLD_TOP_COPY_CELL .D));
+        @(posedge `MLD_TOP_COPY_CELL .CLK);
+        @(negedge `MLD_TOP_COPY_CELL .CLK);
+        release `MLD_TOP_COPY_CELL .QN;
       end
   `endif
     join_none

@@ -39,9 +39,10 @@ proc place_gates_at_sinks {} {
 # A macro's clock pin is moved from its leaf net to the input net of the
 # buffer that drives it, once for each level, so that the macro sees the edge
 # that much earlier than the registers that launch its inputs.
-proc advance_macro_clocks {pattern levels} {
+proc advance_macro_clocks {pattern levels largest_buffer} {
   set block [ord::get_db_block]
   set moved 0
+  set advanced_nets [dict create]
   foreach inst [$block getInsts] {
     if {![string match $pattern [$inst getName]]} {
       continue
@@ -62,12 +63,28 @@ proc advance_macro_clocks {pattern levels} {
         error "clock: [$inst getName] has no clock buffer $level levels up"
       }
       $pin disconnect
-      $pin connect [[$driver findITerm A] getNet]
+      set net [[$driver findITerm A] getNet]
+      $pin connect $net
     }
+    dict set advanced_nets [$net getName] $net
     incr moved
   }
   if {$moved == 0} {
     error "clock: no macro matches $pattern"
   }
   puts "clock: $moved macros clocked $levels tree levels ahead of their registers"
+
+  # The buffer that now drives the macros was sized for its own subtree only,
+  # and its wire may reach several macros apart, so it takes the largest size.
+  foreach {name net} $advanced_nets {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        if {[[$driver getMaster] getName] ne $largest_buffer} {
+          puts "clock: [$driver getName] driving $name from [[$driver getMaster] getName] to $largest_buffer"
+          replace_cell [$driver getName] $largest_buffer
+        }
+      }
+    }
+  }
 }

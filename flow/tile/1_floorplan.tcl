@@ -40,12 +40,18 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: %.1f um2 of cells with %d flops as scan flops" $cell_area $flop_count]
 
-# Core sized at the planned utilization and aspect, snapped to sites and rows
+# Core sized at the planned utilization and aspect, snapped to sites and
+# rows, unless the settings fix its size
 set site_width 0.054
 set row_height 0.270
-set core_area [expr {$cell_area / $core_utilization}]
-set core_width [expr {ceil(sqrt($core_area / $core_aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width * $core_aspect / $row_height) * $row_height}]
+if {[llength $core_size] == 2} {
+  lassign $core_size core_width core_height
+} else {
+  set core_area [expr {$cell_area / $core_utilization}]
+  set core_width [expr {ceil(sqrt($core_area / $core_aspect) / $site_width) * $site_width}]
+  set core_height [expr {ceil($core_width * $core_aspect / $row_height) * $row_height}]
+}
+puts [format "floorplan: cells fill %.1f%% of the core" [expr {100.0 * $cell_area / ($core_width * $core_height)}]]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um" \

@@ -11,6 +11,9 @@ set macro_liberty(tt) {}
 # Floorplan
 set core_utilization 0.52
 set core_aspect 2.8
+# The 1.2 GHz grade keeps release 1.3's outline, which the utilization above
+# gave at 909 ps, so the core is fixed at that size (um)
+set core_size {57.402 160.920}
 set core_margin 1.08
 set min_routing_layer M2
 set max_routing_layer M6

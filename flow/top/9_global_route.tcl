@@ -17,6 +17,11 @@ global_route -congestion_report_file $reports_dir/congestion.rpt -verbose
 
 # Repair on the global routes
 estimate_parasitics -global_routing
+# The port budgets are read again now that the wires have values. Read on the
+# bare database, their reference register sat 6 ps early at FF on these
+# estimates, and hold repair padded the west inputs by that much.
+load_constraints_after_tree $::env(FLOW_SDC)
+estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 global_route -start_incremental

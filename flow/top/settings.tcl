@@ -166,7 +166,7 @@ set clock_routing_layers M6-M7
 # SLVT buffers, as in the tiles, for a shorter tree with less on-chip variation
 set clock_buffers {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
-set clock_max_skew 30
+set clock_max_skew 20
 set clock_leaf_fanout 24
 set path_sram_clock_advance 1
 
