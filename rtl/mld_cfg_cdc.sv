@@ -34,7 +34,7 @@ module mld_cfg_cdc (
   logic [8*32-1:0] snapshot_q;
   logic            req_synced;
   logic            ack_q;
-  logic [2:0]      settle_q;
+  logic [3:0]      settle_q;
   logic            capture;
   logic            arrived_q;
   logic            capture_clk;
@@ -80,18 +80,20 @@ module mld_cfg_cdc (
     .sync_out(req_synced)
   );
 
-  // After a core reset the capture waits eight cycles. A transfer that the
+  // After a core reset the capture waits eleven cycles. A transfer that the
   // hclk side started on an ack toggled just before the reset then shows in
-  // req_synced first, so a snapshot is never copied while it changes.
+  // req_synced first, so a snapshot is never copied while it changes. The
+  // wait covers four hclk and three clk periods and both crossing paths at
+  // their bound, which eight cycles no longer did at 833 ps.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       settle_q <= '0;
-    end else if (settle_q != 3'd7) begin
-      settle_q <= settle_q + 3'd1;
+    end else if (settle_q != 4'd10) begin
+      settle_q <= settle_q + 4'd1;
     end
   end
 
-  assign capture = settle_q == 3'd7 && req_synced != ack_q;
+  assign capture = settle_q == 4'd10 && req_synced != ack_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -125,7 +127,7 @@ module mld_cfg_cdc (
 
   // The event flag has no reset: it toggles at a capture that carries an
   // event and holds otherwise. Captures stop during a core reset and its
-  // eight-cycle wait, so neither reset nor power-up can change it at an hclk
+  // eleven-cycle wait, so neither reset nor power-up can change it at an hclk
   // edge that takes it, and it holds still from the ack toggle until the
   // capture that answers the next transfer.
   always_ff @(posedge clk) begin
