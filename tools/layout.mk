@@ -1,8 +1,7 @@
 # Layout (laypnr) from the netlists to routed databases and GDS, both levels' abstracts and pictures
 
 .PHONY: place-tile place-top route-tile route-top gds-tile gds-top abstract-tile abstract-top pictures check-floorplan-tile \
-  route-top-eco gds-top-eco abstract-top-eco route-top-eco2 gds-top-eco2 abstract-top-eco2 \
-  check-floorplan-top ci-flow equiv-tile-placed eco-test-tile
+  route-top-eco gds-top-eco check-floorplan-top ci-flow equiv-tile-placed eco-test-tile
 
 LAYPNR ?= laypnr
 OPENROAD ?= openroad
@@ -24,10 +23,9 @@ MODEL_HOOK := $(CURDIR)/tools/layout/model.tcl
 # The ECO's procedures count for the ECO stage alone, so that a change there
 # redoes no earlier stage
 ECO_COMMON := flow/common/eco.tcl
-# The metal-only changes' procedures count for their own stages alone
+# The metal-only change's procedures count for its own stage alone
 SPARE_ECO_COMMON := flow/common/spare_eco.tcl
-SPARE_REWORK_COMMON := flow/common/spare_rework.tcl
-FLOW_COMMON := $(filter-out $(ECO_COMMON) $(SPARE_ECO_COMMON) $(SPARE_REWORK_COMMON),$(sort $(wildcard flow/common/*.tcl)))
+FLOW_COMMON := $(filter-out $(ECO_COMMON) $(SPARE_ECO_COMMON),$(sort $(wildcard flow/common/*.tcl)))
 
 # Stage runs
 # LEVEL DESIGN NETLIST SDC STAGE [CORNER]
@@ -97,7 +95,7 @@ $(1)/final.gds: $(1)/final.def $(1)/klayout.lyt $(4) scripts/gds_without_dates.p
 endef
 
 # Tile
-TILE_DEPS := flow/tile/settings.tcl $(FLOW_COMMON)
+TILE_DEPS := flow/tile/settings.tcl $(FLOW_COMMON) $(SDC_SOURCED)
 $(eval $(call level_stages,tile,$(TILE_OUT),$(TILE_NETLIST),$(TILE_SDC),$(TILE_DEPS)))
 
 place-tile: $(TILE_OUT)/7_repair_timing.odb
@@ -189,7 +187,7 @@ eco-test-tile: $(TILE_OUT)/10_detailed_route.odb
 	@echo "eco-test: pass, every planted violation repaired and the route checks pass"
 
 # Top, with the tile's abstract as its eight macros
-TOP_DEPS := flow/top/settings.tcl $(FLOW_COMMON) $(TILE_OUT)/mld_tile.lef \
+TOP_DEPS := flow/top/settings.tcl $(FLOW_COMMON) $(SDC_SOURCED) $(TILE_OUT)/mld_tile.lef \
   $(TILE_OUT)/mld_tile_ss.lib $(TILE_OUT)/mld_tile_ff.lib
 $(eval $(call level_stages,top,$(TOP_OUT),$(TOP_NETLIST),$(TOP_SDC),$(TOP_DEPS)))
 
@@ -209,17 +207,19 @@ $(eval $(call level_gds,$(TOP_OUT),mld_top,$(TILE_OUT)/mld_tile.lef $(SRAM_LEFS)
 
 gds-top: $(TOP_OUT)/final.gds
 
-# Tile views under the base top, for the check that the top's change of
-# function leaves the tile as it was
+# Tile views under the base top, for the check that a metal-only change of
+# the top leaves the tile as it was
 TILE_VIEW_FILES := final.gds mld_tile.lef mld_tile_ss.lib mld_tile_tt.lib mld_tile_ff.lib final.v final.def
 $(TOP_OUT)/tile_views.sha256: $(TOP_OUT)/11_eco.odb $(addprefix $(TILE_OUT)/,$(TILE_VIEW_FILES))
 	cd $(TILE_OUT) && sha256sum $(TILE_VIEW_FILES) > $(abspath $@)
 
-# Change of function in metal alone on the routed top (stage 12): the patch
-# in eco/ takes spare cells, and the changed nets are routed again
+# Metal-only change on the routed top (stage 12)
+# The patch takes spare cells and the changed nets are routed again. Its
+# default only observes functional nets, so that the stage and its checks
+# run on every base; a real change names its own patch and constraints.
 ECO_OUT := $(FLOW_OUT)/mld_top_eco
-SPARE_PATCH := eco/list_emptied.tcl
-SPARE_PATCH_SDC := eco/list_emptied.sdc
+SPARE_PATCH ?= tests/eco/rehearsal.tcl
+SPARE_PATCH_SDC ?=
 SUM_layout_top_eco = flow/top/12_spare_eco.tcl $(SPARE_ECO_COMMON) $(ECO_COMMON) $(SPARE_PATCH) $(SPARE_PATCH_SDC) \
   $(TOP_OUT)/final.odb $(TOP_SDC) $(TOP_DEPS) $(ESTIMATE_HOOK)
 $(BUILD)/sums/layout_top_eco.sum: $(TOP_OUT)/final.odb $(TOP_OUT)/tile_views.sha256
@@ -241,70 +241,6 @@ $(eval $(call level_gds,$(ECO_OUT),mld_top,$(TILE_OUT)/mld_tile.lef $(SRAM_LEFS)
 
 gds-top-eco: $(ECO_OUT)/final.gds
 
-# Abstracts of the changed top, the views that chip integration takes: the
-# top after stage 12, timed with its functional SDC and the change's own
-# constraint (made by eco/eco.mk), one corner per session
-ECO_TOP_SDC := $(BUILD)/eco/constraints/mld_top_func.sdc
-SUM_layout_top_eco_abstract = flow/top/abstract.tcl $(ECO_OUT)/final.odb $(ECO_TOP_SDC) $(TOP_DEPS) \
-  $(TILE_OUT)/mld_tile_tt.lib $(MODEL_HOOK)
-$(BUILD)/sums/layout_top_eco_abstract.sum: $(ECO_OUT)/final.odb $(ECO_TOP_SDC) $(TILE_OUT)/mld_tile_tt.lib
-
-$(ECO_OUT)/mld_top_%.lib: export FLOW_ABSTRACT_STAGE = final
-$(ECO_OUT)/mld_top_%.lib: $(BUILD)/sums/layout_top_eco_abstract.sum
-	$(call layout_stage,top,mld_top,$(TOP_NETLIST),$(ECO_TOP_SDC),abstract,$*)
-
-$(ECO_OUT)/mld_top.lef: $(ECO_OUT)/mld_top_ss.lib
-	@test -s $@ || { echo "layout: the ss abstract run of the changed top wrote no $@"; exit 1; }
-
-abstract-top-eco: $(ECO_OUT)/mld_top.lef $(ECO_OUT)/mld_top_ss.lib $(ECO_OUT)/mld_top_ff.lib \
-  $(ECO_OUT)/mld_top_tt.lib
-
-# Second change in metal alone (stage 13), made on stage 12's database: its
-# patch reworks spare cells that the first change took or left, and the
-# changed nets are routed again. Its constraint replaces the first change's.
-ECO2_OUT := $(FLOW_OUT)/mld_top_eco2
-SPARE_PATCH2 := eco/list_emptied_reset.tcl
-SPARE_PATCH2_SDC := eco/list_emptied_reset.sdc
-SUM_layout_top_eco2 = flow/top/13_spare_eco2.tcl $(SPARE_REWORK_COMMON) $(SPARE_ECO_COMMON) $(ECO_COMMON) \
-  $(SPARE_PATCH2) $(SPARE_PATCH2_SDC) $(ECO_OUT)/final.odb $(TOP_SDC) $(TOP_DEPS) $(ESTIMATE_HOOK)
-$(BUILD)/sums/layout_top_eco2.sum: $(ECO_OUT)/final.odb $(TOP_OUT)/tile_views.sha256
-
-$(ECO2_OUT)/final.odb: export FLOW_BASE = $(abspath $(ECO_OUT))
-$(ECO2_OUT)/final.odb: export FLOW_PATCH = $(abspath $(SPARE_PATCH2))
-$(ECO2_OUT)/final.odb: export FLOW_ECO_SDC = $(abspath $(SPARE_PATCH2_SDC))
-$(ECO2_OUT)/final.odb: $(BUILD)/sums/layout_top_eco2.sum
-	$(call layout_stage,top,mld_top,$(TOP_NETLIST),$(TOP_SDC),13_spare_eco2)
-	@test -s $@ || { echo "layout: the second metal-only stage wrote no $@"; exit 1; }
-
-$(ECO2_OUT)/final.def $(ECO2_OUT)/final.v $(ECO2_OUT)/final.spef $(ECO2_OUT)/13_spare_eco2.odb: $(ECO2_OUT)/final.odb
-	@test -s $@ || { echo "layout: the second metal-only stage wrote no $@"; exit 1; }
-
-route-top-eco2: $(ECO2_OUT)/final.def
-	@cat $(ECO2_OUT)/reports/timing_summary.txt
-
-$(eval $(call level_gds,$(ECO2_OUT),mld_top,$(TILE_OUT)/mld_tile.lef $(SRAM_LEFS),$(TILE_OUT)/final.gds,fakeram.*))
-
-gds-top-eco2: $(ECO2_OUT)/final.gds
-
-# Abstracts of the top that ships, from stage 13's own database, timed with
-# the functional SDC and the second change's constraint (made by
-# eco/eco.mk), one corner per session
-ECO2_TOP_SDC := $(BUILD)/eco2/constraints/mld_top_func.sdc
-ECO2_ABSTRACT_STAGE := 13_spare_eco2
-SUM_layout_top_eco2_abstract = flow/top/abstract.tcl $(ECO2_OUT)/$(ECO2_ABSTRACT_STAGE).odb $(ECO2_TOP_SDC) $(TOP_DEPS) \
-  $(TILE_OUT)/mld_tile_tt.lib $(MODEL_HOOK)
-$(BUILD)/sums/layout_top_eco2_abstract.sum: $(ECO2_OUT)/$(ECO2_ABSTRACT_STAGE).odb $(ECO2_TOP_SDC) $(TILE_OUT)/mld_tile_tt.lib
-
-$(ECO2_OUT)/mld_top_%.lib: export FLOW_ABSTRACT_STAGE = $(ECO2_ABSTRACT_STAGE)
-$(ECO2_OUT)/mld_top_%.lib: $(BUILD)/sums/layout_top_eco2_abstract.sum
-	$(call layout_stage,top,mld_top,$(TOP_NETLIST),$(ECO2_TOP_SDC),abstract,$*)
-
-$(ECO2_OUT)/mld_top.lef: $(ECO2_OUT)/mld_top_ss.lib
-	@test -s $@ || { echo "layout: the ss abstract run of the top that ships wrote no $@"; exit 1; }
-
-abstract-top-eco2: $(ECO2_OUT)/mld_top.lef $(ECO2_OUT)/mld_top_ss.lib $(ECO2_OUT)/mld_top_ff.lib \
-  $(ECO2_OUT)/mld_top_tt.lib
-
 # Top abstract for chip integration from the routed top after its ECO: one
 # corner per session
 SUM_layout_top_abstract = flow/top/abstract.tcl $(TOP_OUT)/11_eco.odb $(TOP_SDC) $(TOP_DEPS) \
@@ -323,11 +259,11 @@ abstract-top: $(TOP_OUT)/mld_top.lef $(TOP_OUT)/mld_top_ss.lib $(TOP_OUT)/mld_to
 # Placed design against the floorplan and scan targets
 check-floorplan-tile: $(TILE_OUT)/7_repair_timing.odb
 	python3 scripts/check_floorplan.py --def $(TILE_OUT)/placed.def --settings flow/tile/settings.tcl \
-	  --limits signoff/mld_tile.limits.toml --platform $(PLATFORM_DIR)
+	  --limits signoff/mld_tile_1200.limits.toml --platform $(PLATFORM_DIR)
 
 check-floorplan-top: $(TOP_OUT)/7_repair_timing.odb
 	python3 scripts/check_floorplan.py --def $(TOP_OUT)/placed.def --settings flow/top/settings.tcl \
-	  --limits signoff/mld_top.limits.toml --platform $(PLATFORM_DIR) --lef $(TILE_OUT)/mld_tile.lef
+	  --limits signoff/mld_top_1200.limits.toml --platform $(PLATFORM_DIR) --lef $(TILE_OUT)/mld_tile.lef
 
 # Pictures of the placed designs, drawn by OpenROAD from the DEF
 PICTURES := $(FLOW_OUT)/pictures
