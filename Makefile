@@ -115,9 +115,6 @@ signoff record:
 	  "flat-timing=$(MAKE) --no-print-directory flat-timing FLAT_TILE_SIGNOFF=$(SIGNOFF_OUT)/mld_tile_1200" \
 	  "clock-report=$(MAKE) --no-print-directory clock-report"
 
-# Checks of the metal-only stage against the base top, each with its planted fault
-ECO_CHECKS := eco-base-layers eco-instances eco-tile-views eco-layers-changed eco-sdc-check
-
 # Bench runs beside sign-off's: the probed reset runs on the RTL and the routed
 # netlist, and the crossing's assertion seen to fail on release 1.2's crossing
 BENCH_STEPS := bench-top-resets bench-gates-resets bench-assert-plant

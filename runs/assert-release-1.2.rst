@@ -7,7 +7,7 @@ an ``hclk`` edge with ``transfer_start`` high, and it answers the latest change 
 value that the request has at that edge. The run ``+test=reset_sweep`` applies 96 core resets of the
 minimum length, 8 ``clk`` cycles, each one ``clk`` cycle later in the transfer than the one before, with a
 list-empty event pending, so that the reset's first edge falls in every cycle from the capture to the take
-and a few around it. The figures are those of the working build of commit ``3c8658e`` (poppy, four-state,
+and a few around it. The figures are those of the working build of commit ``3c8658e`` (the simulator, four-state,
 seed 1), and ``make bench-assert-plant`` repeats the two failing runs as a step of ``make signoff``.
 
 Release 1.2's change fails, as it must:

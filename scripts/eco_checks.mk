@@ -1,14 +1,12 @@
-# Spare cells and the metal-only ECO of the top, against their base
+# Spare cells and the top's metal-only change, against the base top
 # The routed databases are inputs here and never rebuilt: each target reads
 # what the layout last wrote, or the files named on the command line. Every
 # planted target builds its bad input in ECO_CHECK_PLANT and passes only when
 # its check fails there with exit 1 and names the planted fault.
 
-.PHONY: spare-report eco-base-layers eco-instances eco-tile-views eco-checks \
-  spare-plant eco-base-layers-plant eco-instances-plant eco-tile-views-plant eco-checks-plant \
-  eco2-base-layers eco2-instances eco2-tile-views eco2-layers-changed eco2-sdc-check eco2-checks \
-  eco2-base-layers-plant eco2-instances-plant eco2-tile-views-plant eco2-layers-changed-plant \
-  eco2-sdc-check-plant eco2-checks-plant
+ECO_CHECKS := eco-base-layers eco-instances eco-tile-views eco-layers-changed eco-sdc-check
+
+.PHONY: spare-report spare-plant eco-checks eco-checks-plant $(ECO_CHECKS) $(addsuffix -plant,$(ECO_CHECKS))
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 ECO_CHECK_OUT ?= $(BUILD)/eco
@@ -41,9 +39,10 @@ spare-report:
 	  --out $(ECO_CHECK_OUT)/spares_mld_top.txt || status=1; \
 	exit $$status
 
-# The ECO against its base
+# The changed top against the base top
 ECO_BASE_DEF ?= $(BUILD)/flow/mld_top/final.def
 ECO_BASE_GDS ?= $(BUILD)/flow/mld_top/final.gds
+ECO_BASE_NETLIST ?= $(BUILD)/flow/mld_top/final.v
 ECO_DEF ?= $(BUILD)/flow/mld_top_eco/final.def
 ECO_GDS ?= $(BUILD)/flow/mld_top_eco/final.gds
 ECO_LAYER_MAP ?= $(PLATFORM_DIR)/KLayout/asap7.lyp
@@ -80,7 +79,46 @@ endef
 eco-tile-views:
 	@$(call tile_views_check,$(ECO_TILE_VIEWS_DIR),$(ECO_TILE_VIEWS_MANIFEST),$(ECO_CHECK_OUT)/tile_views.txt)
 
-eco-checks: spare-report eco-base-layers eco-instances eco-tile-views
+# Every layer that differs between the base and the changed top
+# It fails only where a layer below M1 differs, or where a file cannot be read.
+eco-layers-changed:
+	$(KLAYOUT_PYTHON) scripts/base_layers.py --all-layers --base $(ECO_BASE_GDS) --eco $(ECO_GDS) \
+	  --layer-map $(ECO_LAYER_MAP) --threads $(ECO_CHECK_THREADS) --out $(ECO_CHECK_OUT)/layers_changed.txt
+
+# The top's crossing constraints against the routed base top
+# Each object that the file names must be a register of the clock given
+# here, each query must match, and each exception must cover a path. The
+# mode file sources the checked file as well, so the check reads it twice.
+STA ?= sta
+ECO_SDC_CHECKED ?= constraints/mld_top_crossings.sdc
+ECO_SDC_MODES ?= func shift
+ECO_SDC_CLOCKS ?= u_cfg_cdc.req_q*=hclk u_cfg_cdc.u_sync_req.sync_stage1_q*=clk u_cfg_cdc.ack_q*=clk \
+  u_cfg_cdc.u_sync_ack.sync_stage1_q*=hclk u_cfg_cdc.snapshot_q*=hclk u_cfg_cdc.set_q*=clk \
+  u_cfg_cdc.empty_toggle_q*=clk u_cfg_cdc.empty_seen_q*=hclk u_ahb_regs.list_emptied_q*=hclk
+ECO_SDC_TILE_LIBERTY ?= $(BUILD)/flow/mld_tile/mld_tile_ss.lib
+
+# NETLIST SDC CLOCKS MODE REPORT
+define sdc_objects_check
+mkdir -p $(dir $(5)); \
+PLATFORM_DIR=$(PLATFORM_DIR) CHECK_NETLIST=$(1) CHECK_SDC=$(2) CHECK_CLOCKS='$(3)' \
+CHECK_MODE_SDC=constraints/mld_top_$(4).sdc CHECK_TILE_LIBERTY=$(ECO_SDC_TILE_LIBERTY) CHECK_REPORT=$(5) \
+$(STA) -no_splash -threads 1 -exit scripts/eco_sdc_check.tcl > $(5).log 2>&1
+endef
+
+eco-sdc-check:
+	@status=0; \
+	for mode in $(ECO_SDC_MODES); do \
+	  echo "eco-sdc-check: $(ECO_SDC_CHECKED) in the $$mode mode"; \
+	  run=0; $(call sdc_objects_check,$(ECO_BASE_NETLIST),$(ECO_SDC_CHECKED),$(ECO_SDC_CLOCKS),$$mode,$(ECO_CHECK_OUT)/sdc_$$mode.txt) \
+	    || run=$$?; \
+	  if [ -s $(ECO_CHECK_OUT)/sdc_$$mode.txt ]; then grep -E '^(ok|FAIL|note|sdc-check:|SDC)' $(ECO_CHECK_OUT)/sdc_$$mode.txt; \
+	  else tail -5 $(ECO_CHECK_OUT)/sdc_$$mode.txt.log; fi; \
+	  if [ $$run -gt $$status ]; then status=$$run; fi; \
+	  if [ $$run -eq 0 ] && ! tail -1 $(ECO_CHECK_OUT)/sdc_$$mode.txt | grep -qx 'SDC OBJECTS PASS'; then status=2; fi; \
+	done; \
+	exit $$status
+
+eco-checks: spare-report $(ECO_CHECKS)
 
 # Planted faults
 # NAME STATUS REPORT TEXT: pass only on exit 1 with TEXT in the report
@@ -111,7 +149,7 @@ spare-plant:
 	@$(call spare_plant,mld_tile,$(SPARE_TILE_DEF),$(SPARE_TILE_ARGS))
 	@$(call spare_plant,mld_top,$(SPARE_TOP_DEF),$(SPARE_TOP_ARGS))
 
-# The ECO's GDS with one standard cell moved by a site, against the ECO's GDS
+# The changed top with one standard cell moved by a site, against itself
 eco-base-layers-plant:
 	@rm -rf $(ECO_CHECK_PLANT)/base_layers && mkdir -p $(ECO_CHECK_PLANT)/base_layers
 	$(KLAYOUT_PYTHON) tests/eco/move_instance.py $(ECO_GDS) $(ECO_CHECK_PLANT)/base_layers/moved.gds
@@ -120,7 +158,7 @@ eco-base-layers-plant:
 	  > /dev/null || status=$$?; \
 	$(call expect_failure,eco-base-layers-plant,$$status,$(ECO_CHECK_PLANT)/base_layers/report.txt,BASE LAYERS FAIL)
 
-# The ECO's DEF with one buffer added, against the base
+# The changed top with one buffer added, against the base
 eco-instances-plant:
 	@rm -rf $(ECO_CHECK_PLANT)/instances && mkdir -p $(ECO_CHECK_PLANT)/instances
 	@python3 tests/eco/plant_def.py add-buffer $(ECO_DEF) $(ECO_CHECK_PLANT)/instances/added.def \
@@ -139,136 +177,61 @@ eco-tile-views-plant:
 	  > /dev/null || status=$$?; \
 	$(call expect_failure,eco-tile-views-plant,$$status,$(ECO_CHECK_PLANT)/tile_views/report.txt,mld_tile.lef: FAILED)
 
-eco-checks-plant: spare-plant eco-base-layers-plant eco-instances-plant eco-tile-views-plant
+# The changed top with one standard cell moved by a site, against the base,
+# and a copy cut short, which the report must refuse to read
+eco-layers-changed-plant:
+	@rm -rf $(ECO_CHECK_PLANT)/layers_changed && mkdir -p $(ECO_CHECK_PLANT)/layers_changed
+	$(KLAYOUT_PYTHON) tests/eco/move_instance.py $(ECO_GDS) $(ECO_CHECK_PLANT)/layers_changed/moved.gds
+	@status=0; $(KLAYOUT_PYTHON) scripts/base_layers.py --all-layers --base $(ECO_BASE_GDS) \
+	  --eco $(ECO_CHECK_PLANT)/layers_changed/moved.gds --layer-map $(ECO_LAYER_MAP) --threads $(ECO_CHECK_THREADS) \
+	  --out $(ECO_CHECK_PLANT)/layers_changed/report.txt > /dev/null || status=$$?; \
+	$(call expect_failure,eco-layers-changed-plant,$$status,$(ECO_CHECK_PLANT)/layers_changed/report.txt,CHANGED LAYERS FAIL)
+	@head -c $$(( $$(stat -c %s $(ECO_GDS)) / 2 )) $(ECO_GDS) > $(ECO_CHECK_PLANT)/layers_changed/cut.gds
+	@status=0; $(KLAYOUT_PYTHON) scripts/base_layers.py --all-layers --base $(ECO_BASE_GDS) \
+	  --eco $(ECO_CHECK_PLANT)/layers_changed/cut.gds --layer-map $(ECO_LAYER_MAP) --threads $(ECO_CHECK_THREADS) \
+	  > $(ECO_CHECK_PLANT)/layers_changed/cut.txt 2>&1 || status=$$?; \
+	test $$status -eq 2 && grep -qx 'CHANGED LAYERS ERROR' $(ECO_CHECK_PLANT)/layers_changed/cut.txt \
+	  || { echo "eco-layers-changed-plant: a GDS cut short gave exit $$status, not an error"; exit 1; }; \
+	echo "eco-layers-changed-plant: pass, a GDS cut short stops the report (exit 2)"
 
-# The top that ships against the base, as for the first change
-# Stage 13 is made on stage 12's database, so every check is against the
-# base top itself, and release 1.2's top is compared with it for a report of
-# the layers that the second change touched.
-ECO2_CHECK_OUT ?= $(BUILD)/eco2
-ECO2_CHECK_PLANT ?= $(BUILD)/eco2-plant
-ECO2_DEF ?= $(BUILD)/flow/mld_top_eco2/final.def
-ECO2_GDS ?= $(BUILD)/flow/mld_top_eco2/final.gds
-ECO2_NETLIST ?= $(BUILD)/flow/mld_top_eco2/final.v
-ECO2_PREV_GDS ?= $(ECO_GDS)
+# Three faults in the crossing constraints
+# A misspelled register: a copy of the file in which ECO_SDC_PLANT_REGISTER
+# gets a prefix. A register on the other clock: the file as it is, with the
+# first expected clock swapped. An exception with no path: a copy in which
+# the ends of the first exception between ECO_SDC_PLANT_FROM and
+# ECO_SDC_PLANT_TO are swapped, which leads from the bus side back to a
+# register of the core that nothing on the bus side reaches. The first two
+# run in the functional mode; the third runs in every mode, because shift
+# retries a blocked exception with scan_en at 0.
+ECO_SDC_PLANT_REGISTER := u_cfg_cdc.snapshot_q
+ECO_SDC_PLANT_FROM := $$empty_event
+ECO_SDC_PLANT_TO := $$empty_takers
+ECO_SDC_PLANT_ENTRY := $(firstword $(ECO_SDC_CLOCKS))
+ECO_SDC_PLANT_NAME := $(firstword $(subst =, ,$(ECO_SDC_PLANT_ENTRY)))
+ECO_SDC_PLANT_CLOCK := $(if $(filter %=clk,$(ECO_SDC_PLANT_ENTRY)),hclk,clk)
+ECO_SDC_PLANT_CLOCKS := $(ECO_SDC_PLANT_NAME)=$(ECO_SDC_PLANT_CLOCK) $(wordlist 2,$(words $(ECO_SDC_CLOCKS)),$(ECO_SDC_CLOCKS))
+ECO_SDC_PLANT_SPELLING := $(subst .,.planted_,$(ECO_SDC_PLANT_REGISTER))
 
-eco2-base-layers:
-	$(KLAYOUT_PYTHON) scripts/base_layers.py --base $(ECO_BASE_GDS) --eco $(ECO2_GDS) --layer-map $(ECO_LAYER_MAP) \
-	  --threads $(ECO_CHECK_THREADS) --out $(ECO2_CHECK_OUT)/base_layers.txt
-
-eco2-instances:
-	python3 scripts/eco_instances.py --base $(ECO_BASE_DEF) --eco $(ECO2_DEF) --out $(ECO2_CHECK_OUT)/instances.txt
-
-eco2-tile-views:
-	@$(call tile_views_check,$(ECO_TILE_VIEWS_DIR),$(ECO_TILE_VIEWS_MANIFEST),$(ECO2_CHECK_OUT)/tile_views.txt)
-
-# Every layer that differs between release 1.2's top and the top that ships
-# It fails only where a layer below M1 differs, or where a file cannot be read.
-eco2-layers-changed:
-	$(KLAYOUT_PYTHON) scripts/base_layers.py --all-layers --base $(ECO2_PREV_GDS) --eco $(ECO2_GDS) \
-	  --layer-map $(ECO_LAYER_MAP) --threads $(ECO_CHECK_THREADS) --out $(ECO2_CHECK_OUT)/layers_changed.txt
-
-# Crossing constraint of the top that ships against its routed netlist
-# Each object that the constraint names must be a register of the clock
-# given here, each query must match, and each exception must cover a path.
-STA ?= sta
-ECO2_SDC ?= eco/list_emptied_reset.sdc
-ECO2_SDC_MODES ?= func shift
-ECO2_SDC_CLOCKS ?= spare_c05r3_dff1=clk spare_c06r3_hdff0=hclk spare_c06r3_hdff1=hclk
-ECO2_SDC_TILE_LIBERTY ?= $(BUILD)/flow/mld_tile/mld_tile_ss.lib
-
-# NETLIST SDC CLOCKS MODE REPORT
-define sdc_objects_check
-mkdir -p $(dir $(5)); \
-PLATFORM_DIR=$(PLATFORM_DIR) CHECK_NETLIST=$(1) CHECK_SDC=$(2) CHECK_CLOCKS='$(3)' \
-CHECK_MODE_SDC=constraints/mld_top_$(4).sdc CHECK_TILE_LIBERTY=$(ECO2_SDC_TILE_LIBERTY) CHECK_REPORT=$(5) \
-$(STA) -no_splash -threads 1 -exit scripts/eco_sdc_check.tcl > $(5).log 2>&1
-endef
-
-eco2-sdc-check:
-	@status=0; \
-	for mode in $(ECO2_SDC_MODES); do \
-	  echo "eco2-sdc-check: $(ECO2_SDC) in the $$mode mode"; \
-	  run=0; $(call sdc_objects_check,$(ECO2_NETLIST),$(ECO2_SDC),$(ECO2_SDC_CLOCKS),$$mode,$(ECO2_CHECK_OUT)/sdc_$$mode.txt) \
-	    || run=$$?; \
-	  if [ -s $(ECO2_CHECK_OUT)/sdc_$$mode.txt ]; then grep -E '^(ok|FAIL|note|sdc-check:|SDC)' $(ECO2_CHECK_OUT)/sdc_$$mode.txt; \
-	  else tail -5 $(ECO2_CHECK_OUT)/sdc_$$mode.txt.log; fi; \
-	  if [ $$run -gt $$status ]; then status=$$run; fi; \
-	  if [ $$run -eq 0 ] && ! tail -1 $(ECO2_CHECK_OUT)/sdc_$$mode.txt | grep -qx 'SDC OBJECTS PASS'; then status=2; fi; \
-	done; \
-	exit $$status
-
-eco2-checks: eco2-base-layers eco2-instances eco2-tile-views eco2-layers-changed eco2-sdc-check
-
-# Planted faults of the top that ships
-# The top that ships with one standard cell moved by a site, against itself
-eco2-base-layers-plant:
-	@rm -rf $(ECO2_CHECK_PLANT)/base_layers && mkdir -p $(ECO2_CHECK_PLANT)/base_layers
-	$(KLAYOUT_PYTHON) tests/eco/move_instance.py $(ECO2_GDS) $(ECO2_CHECK_PLANT)/base_layers/moved.gds
-	@status=0; $(KLAYOUT_PYTHON) scripts/base_layers.py --base $(ECO2_GDS) --eco $(ECO2_CHECK_PLANT)/base_layers/moved.gds \
-	  --layer-map $(ECO_LAYER_MAP) --threads $(ECO_CHECK_THREADS) --out $(ECO2_CHECK_PLANT)/base_layers/report.txt \
-	  > /dev/null || status=$$?; \
-	$(call expect_failure,eco2-base-layers-plant,$$status,$(ECO2_CHECK_PLANT)/base_layers/report.txt,BASE LAYERS FAIL)
-
-# The top that ships with one buffer added, against the base
-eco2-instances-plant:
-	@rm -rf $(ECO2_CHECK_PLANT)/instances && mkdir -p $(ECO2_CHECK_PLANT)/instances
-	@python3 tests/eco/plant_def.py add-buffer $(ECO2_DEF) $(ECO2_CHECK_PLANT)/instances/added.def \
-	  --note $(ECO2_CHECK_PLANT)/instances/added.cell
-	@status=0; python3 scripts/eco_instances.py --base $(ECO_BASE_DEF) --eco $(ECO2_CHECK_PLANT)/instances/added.def \
-	  --out $(ECO2_CHECK_PLANT)/instances/report.txt > /dev/null || status=$$?; \
-	cell=$$(cat $(ECO2_CHECK_PLANT)/instances/added.cell); \
-	$(call expect_failure,eco2-instances-plant,$$status,$(ECO2_CHECK_PLANT)/instances/report.txt,$$cell: )
-
-# A copy of the tile views with one byte added to the LEF
-eco2-tile-views-plant:
-	@rm -rf $(ECO2_CHECK_PLANT)/tile_views && mkdir -p $(ECO2_CHECK_PLANT)/tile_views/views
-	@for view in $(ECO_TILE_VIEW_FILES); do cp $(ECO_TILE_VIEWS_DIR)/$$view $(ECO2_CHECK_PLANT)/tile_views/views/ || exit 2; done
-	@echo >> $(ECO2_CHECK_PLANT)/tile_views/views/mld_tile.lef
-	@status=0; ( $(call tile_views_check,$(ECO2_CHECK_PLANT)/tile_views/views,$(ECO_TILE_VIEWS_MANIFEST),$(ECO2_CHECK_PLANT)/tile_views/report.txt) ) \
-	  > /dev/null || status=$$?; \
-	$(call expect_failure,eco2-tile-views-plant,$$status,$(ECO2_CHECK_PLANT)/tile_views/report.txt,mld_tile.lef: FAILED)
-
-# The top that ships with one standard cell moved by a site, against release
-# 1.2's top, and a copy cut short, which the report must refuse to read
-eco2-layers-changed-plant:
-	@rm -rf $(ECO2_CHECK_PLANT)/layers_changed && mkdir -p $(ECO2_CHECK_PLANT)/layers_changed
-	$(KLAYOUT_PYTHON) tests/eco/move_instance.py $(ECO2_GDS) $(ECO2_CHECK_PLANT)/layers_changed/moved.gds
-	@status=0; $(KLAYOUT_PYTHON) scripts/base_layers.py --all-layers --base $(ECO2_PREV_GDS) \
-	  --eco $(ECO2_CHECK_PLANT)/layers_changed/moved.gds --layer-map $(ECO_LAYER_MAP) --threads $(ECO_CHECK_THREADS) \
-	  --out $(ECO2_CHECK_PLANT)/layers_changed/report.txt > /dev/null || status=$$?; \
-	$(call expect_failure,eco2-layers-changed-plant,$$status,$(ECO2_CHECK_PLANT)/layers_changed/report.txt,CHANGED LAYERS FAIL)
-	@head -c $$(( $$(stat -c %s $(ECO2_GDS)) / 2 )) $(ECO2_GDS) > $(ECO2_CHECK_PLANT)/layers_changed/cut.gds
-	@status=0; $(KLAYOUT_PYTHON) scripts/base_layers.py --all-layers --base $(ECO2_PREV_GDS) \
-	  --eco $(ECO2_CHECK_PLANT)/layers_changed/cut.gds --layer-map $(ECO_LAYER_MAP) --threads $(ECO_CHECK_THREADS) \
-	  > $(ECO2_CHECK_PLANT)/layers_changed/cut.txt 2>&1 || status=$$?; \
-	test $$status -eq 2 && grep -qx 'CHANGED LAYERS ERROR' $(ECO2_CHECK_PLANT)/layers_changed/cut.txt \
-	  || { echo "eco2-layers-changed-plant: a GDS cut short gave exit $$status, not an error"; exit 1; }; \
-	echo "eco2-layers-changed-plant: pass, a GDS cut short stops the report (exit 2)"
-
-# The constraint with the first register that it names misspelled, the
-# constraint as it is with that register expected on the other clock, and
-# the constraint on release 1.2's top, whose copy of the flag has no path
-ECO2_PREV_NETLIST ?= $(BUILD)/flow/mld_top_eco/final.v
-ECO2_SDC_PLANT_ENTRY := $(firstword $(ECO2_SDC_CLOCKS))
-ECO2_SDC_PLANT_NAME := $(firstword $(subst =, ,$(ECO2_SDC_PLANT_ENTRY)))
-ECO2_SDC_PLANT_CLOCK := $(if $(filter %=clk,$(ECO2_SDC_PLANT_ENTRY)),hclk,clk)
-ECO2_SDC_PLANT_CLOCKS := $(ECO2_SDC_PLANT_NAME)=$(ECO2_SDC_PLANT_CLOCK) $(wordlist 2,$(words $(ECO2_SDC_CLOCKS)),$(ECO2_SDC_CLOCKS))
-
-eco2-sdc-check-plant:
-	@rm -rf $(ECO2_CHECK_PLANT)/sdc && mkdir -p $(ECO2_CHECK_PLANT)/sdc
-	@sed 's/\b$(ECO2_SDC_PLANT_NAME)\b/planted_$(ECO2_SDC_PLANT_NAME)/g' $(ECO2_SDC) > $(ECO2_CHECK_PLANT)/sdc/misspelled.sdc
-	@grep -q 'planted_$(ECO2_SDC_PLANT_NAME)' $(ECO2_CHECK_PLANT)/sdc/misspelled.sdc \
-	  || { echo "eco2-sdc-check-plant: $(ECO2_SDC) does not name $(ECO2_SDC_PLANT_NAME)"; exit 1; }
-	@status=0; $(call sdc_objects_check,$(ECO2_NETLIST),$(ECO2_CHECK_PLANT)/sdc/misspelled.sdc,$(ECO2_SDC_CLOCKS),func,$(ECO2_CHECK_PLANT)/sdc/misspelled.txt) \
+eco-sdc-check-plant:
+	@rm -rf $(ECO_CHECK_PLANT)/sdc && mkdir -p $(ECO_CHECK_PLANT)/sdc
+	@sed 's/\b$(subst .,\.,$(ECO_SDC_PLANT_REGISTER))\b/$(ECO_SDC_PLANT_SPELLING)/g' $(ECO_SDC_CHECKED) \
+	  > $(ECO_CHECK_PLANT)/sdc/misspelled.sdc
+	@grep -qF '$(ECO_SDC_PLANT_SPELLING)' $(ECO_CHECK_PLANT)/sdc/misspelled.sdc \
+	  || { echo "eco-sdc-check-plant: $(ECO_SDC_CHECKED) does not name $(ECO_SDC_PLANT_REGISTER)"; exit 1; }
+	@status=0; $(call sdc_objects_check,$(ECO_BASE_NETLIST),$(ECO_CHECK_PLANT)/sdc/misspelled.sdc,$(ECO_SDC_CLOCKS),func,$(ECO_CHECK_PLANT)/sdc/misspelled.txt) \
 	  || status=$$?; \
-	$(call expect_failure,eco2-sdc-check-plant,$$status,$(ECO2_CHECK_PLANT)/sdc/misspelled.txt,planted_$(ECO2_SDC_PLANT_NAME) matches nothing)
-	@status=0; $(call sdc_objects_check,$(ECO2_NETLIST),$(ECO2_SDC),$(ECO2_SDC_PLANT_CLOCKS),func,$(ECO2_CHECK_PLANT)/sdc/clock.txt) \
+	$(call expect_failure,eco-sdc-check-plant,$$status,$(ECO_CHECK_PLANT)/sdc/misspelled.txt,$(ECO_SDC_PLANT_SPELLING)* matches nothing)
+	@status=0; $(call sdc_objects_check,$(ECO_BASE_NETLIST),$(ECO_SDC_CHECKED),$(ECO_SDC_PLANT_CLOCKS),func,$(ECO_CHECK_PLANT)/sdc/clock.txt) \
 	  || status=$$?; \
-	$(call expect_failure,eco2-sdc-check-plant,$$status,$(ECO2_CHECK_PLANT)/sdc/clock.txt,expected $(ECO2_SDC_PLANT_CLOCK))
-	@status=0; $(call sdc_objects_check,$(ECO2_PREV_NETLIST),$(ECO2_SDC),$(ECO2_SDC_CLOCKS),func,$(ECO2_CHECK_PLANT)/sdc/previous.txt) \
-	  || status=$$?; \
-	$(call expect_failure,eco2-sdc-check-plant,$$status,$(ECO2_CHECK_PLANT)/sdc/previous.txt,: no path)
+	$(call expect_failure,eco-sdc-check-plant,$$status,$(ECO_CHECK_PLANT)/sdc/clock.txt,expected $(ECO_SDC_PLANT_CLOCK))
+	@sed '0,/-from \$(ECO_SDC_PLANT_FROM) -to \$(ECO_SDC_PLANT_TO)\b/s//-from \$(ECO_SDC_PLANT_TO) -to \$(ECO_SDC_PLANT_FROM)/' \
+	  $(ECO_SDC_CHECKED) > $(ECO_CHECK_PLANT)/sdc/swapped.sdc
+	@! cmp -s $(ECO_SDC_CHECKED) $(ECO_CHECK_PLANT)/sdc/swapped.sdc \
+	  || { echo 'eco-sdc-check-plant: $(ECO_SDC_CHECKED) has no exception from $(ECO_SDC_PLANT_FROM) to $(ECO_SDC_PLANT_TO)'; exit 1; }
+	@for mode in $(ECO_SDC_MODES); do \
+	  status=0; $(call sdc_objects_check,$(ECO_BASE_NETLIST),$(ECO_CHECK_PLANT)/sdc/swapped.sdc,$(ECO_SDC_CLOCKS),$$mode,$(ECO_CHECK_PLANT)/sdc/swapped_$$mode.txt) \
+	    || status=$$?; \
+	  ( $(call expect_failure,eco-sdc-check-plant $$mode,$$status,$(ECO_CHECK_PLANT)/sdc/swapped_$$mode.txt,: no path) ) || exit 1; \
+	done
 
-eco2-checks-plant: eco2-base-layers-plant eco2-instances-plant eco2-tile-views-plant eco2-layers-changed-plant \
-  eco2-sdc-check-plant
+eco-checks-plant: spare-plant $(addsuffix -plant,$(ECO_CHECKS))

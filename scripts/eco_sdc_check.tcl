@@ -1,4 +1,4 @@
-# Objects of an ECO's crossing constraint against the routed top that it constrains
+# Objects of the top's crossing constraints against a routed top
 
 set platform_dir $::env(PLATFORM_DIR)
 source [file dirname [info script]]/../flow/common/platform.tcl
@@ -71,9 +71,19 @@ proc run_check {} {
   read_verilog $netlist
   link_design mld_top
 
-  # The mode's clocks, as sign-off reads them
+  # The mode's clocks, as sign-off reads them. The mode file sources the
+  # checked file too, before any query is recorded, and its constants are
+  # kept for an exception that they block.
   unset -nocomplain ::mld_layout_mode
+  set ::constants {}
+  rename set_case_analysis checked_set_case_analysis
+  proc set_case_analysis {args} {
+    lappend ::constants [lindex $args end-1] [lindex $args end]
+    uplevel 1 [linsert $args 0 checked_set_case_analysis]
+  }
   read_sdc $mode_sdc
+  rename set_case_analysis {}
+  rename checked_set_case_analysis set_case_analysis
   set registers {}
   foreach clock [all_clocks] {
     foreach cell [all_registers -clock $clock -cells -edge_triggered] {
@@ -152,7 +162,11 @@ proc run_check {} {
     }
   }
 
-  # Each exception between registers must cover a path
+  # Each exception between registers must cover a path. One that covers a
+  # path only with the mode's constants at 0, as in the functional mode, is a
+  # note, because both modes read the same crossings file and scan_en at 1
+  # blocks the D pins in shift. Constants at 0 would open no scan path.
+  set blocked {}
   foreach exception $::exceptions {
     lassign $exception command arguments
     set ends {}
@@ -171,25 +185,65 @@ proc run_check {} {
     if {[llength $from] == 0 || [llength $to] == 0} {
       continue
     }
-    set before $::faults
-    foreach object $from {
-      if {![has_path [list $object] $to]} {
-        fault "$command: no path from [get_full_name $object] to [object_names $to]"
-      }
+    set missing [missing_ends $from $to]
+    if {$missing eq {}} {
+      line "ok   $command from [object_names $from] to [object_names $to] covers a path at every end"
+    } else {
+      lappend blocked [list $command $from $to $missing]
     }
-    foreach object $to {
-      if {![has_path $from [list $object]]} {
+  }
+  if {$blocked eq {}} {
+    return
+  }
+
+  set functional 1
+  foreach {value objects} $::constants {
+    if {$value ne "0"} {
+      set functional 0
+      unset_case_analysis $objects
+      set_case_analysis 0 $objects
+    }
+  }
+  foreach entry $blocked {
+    lassign $entry command from to missing
+    if {!$functional && [missing_ends $from $to] eq {}} {
+      line "note $command from [object_names $from] to [object_names $to] covers a path only in the functional mode"
+      continue
+    }
+    foreach end $missing {
+      lassign $end side object
+      if {$side eq "from"} {
+        fault "$command: no path from [get_full_name $object] to [object_names $to]"
+      } else {
         fault "$command: no path to [get_full_name $object] from [object_names $from]"
       }
-    }
-    if {$::faults == $before} {
-      line "ok   $command from [object_names $from] to [object_names $to] covers a path at every end"
     }
   }
 }
 
+# Ends of an exception that no path reaches, as side and object pairs
+proc missing_ends {from to} {
+  set missing {}
+  foreach object $from {
+    if {![has_path [list $object] $to]} {
+      lappend missing [list from $object]
+    }
+  }
+  foreach object $to {
+    if {![has_path $from [list $object]]} {
+      lappend missing [list to $object]
+    }
+  }
+  return $missing
+}
+
+# Long lists are cut after three names
 proc object_names {objects} {
-  join [lmap object $objects { get_full_name $object }] " "
+  set names [lmap object [lrange $objects 0 2] { get_full_name $object }]
+  if {[llength $objects] > 3} {
+    lappend names "and [expr {[llength $objects] - 3}] more"
+  }
+  join $names " "
 }
 
 # A timing path of either kind, constrained or not

@@ -1,6 +1,5 @@
-# Top change of function in metal alone: the patch takes spare cells of the
-# routed top, the changed nets are routed again, and timing must close as it
-# stands
+# Top metal-only change: the patch takes spare cells of the routed top, the
+# changed nets are routed again, and timing must close as it stands
 
 set level top
 source $::env(FLOW_ROOT)/common/open.tcl
@@ -12,7 +11,10 @@ source $flow_root/common/spare_eco.tcl
 read_views $corners
 read_db $::env(FLOW_BASE)/final.odb
 load_constraints_after_tree $::env(FLOW_SDC)
-foreach sdc $::env(FLOW_ECO_SDC) {
+
+# The patch's own constraints, none for a patch that only observes
+set patch_sdc [expr {[info exists ::env(FLOW_ECO_SDC)] ? $::env(FLOW_ECO_SDC) : {}}]
+foreach sdc $patch_sdc {
   read_sdc $sdc
 }
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
@@ -43,7 +45,7 @@ eco_detailed_route $reports_dir/eco_$route_drc_report 3
 
 # Extracted timing, which must meet every limit without a new cell
 eco_extract $results_dir/12_spare_eco.spef
-foreach sdc $::env(FLOW_ECO_SDC) {
+foreach sdc $patch_sdc {
   read_sdc $sdc
 }
 set violations [eco_violations]
