@@ -335,25 +335,25 @@ proc clock_spare_flops {clocks} {
   }
 }
 
-# All groups of the level. The groups nearest the cells that extra_pattern
-# matches also take extra_cells.
+# All groups of the level. Each entry of spare_extras names cells by
+# pattern, a number of groups and extra cells: the groups nearest the centre
+# of the named cells take the extra cells.
 proc insert_spares {} {
-  global spare_grid spare_min_free spare_min_logic spare_reach spare_cells spare_clocks spare_extra_pattern spare_extra_groups \
-    spare_extra_cells
+  global spare_grid spare_min_free spare_min_logic spare_reach spare_cells spare_clocks spare_extras
   set block [ord::get_db_block]
   set centres [spare_group_centres {*}$spare_grid $spare_min_free $spare_min_logic]
   if {$centres eq {}} {
     error "spares: no grid square is free for cells"
   }
 
-  # The extra cells go to the groups nearest the matching logic's centre
-  set extra {}
-  if {$spare_extra_pattern ne {}} {
-    set dbu [$block getDbUnitsPerMicron]
+  set extra [dict create]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach entry $spare_extras {
+    lassign $entry patterns group_count extra_cells
     set xs {}
     set ys {}
     foreach inst [$block getInsts] {
-      foreach pattern $spare_extra_pattern {
+      foreach pattern $patterns {
         if {[string match $pattern [$inst getName]]} {
           set box [$inst getBBox]
           lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
@@ -363,7 +363,7 @@ proc insert_spares {} {
       }
     }
     if {$xs eq {}} {
-      error "spares: no cell matches $spare_extra_pattern"
+      error "spares: no cell matches $patterns"
     }
     set mean_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
     set mean_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
@@ -374,8 +374,8 @@ proc insert_spares {} {
       lappend ranked [list [expr {hypot($x - $mean_x, $y - $mean_y)}] $index]
       incr index
     }
-    foreach entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$spare_extra_groups - 1}]] {
-      lappend extra [lindex $entry 1]
+    foreach nearest [lrange [lsort -real -index 0 $ranked] 0 [expr {$group_count - 1}]] {
+      dict lappend extra [lindex $nearest 1] {*}$extra_cells
     }
   }
 
@@ -432,11 +432,13 @@ proc insert_spares {} {
     lassign $centre x y
     set group [lindex $names $index]
     set cells $spare_cells
-    if {$index in $extra} {
-      lappend cells {*}$spare_extra_cells
+    set extra_cells {}
+    if {[dict exists $extra $index]} {
+      set extra_cells [dict get $extra $index]
+      lappend cells {*}$extra_cells
     }
     add_spare_group $group $x $y $cells
-    puts [format "spares: %s at (%.1f, %.1f) um%s" $group $x $y [expr {$index in $extra ? ", with the extra cells" : ""}]]
+    puts [format "spares: %s at (%.1f, %.1f) um%s" $group $x $y [expr {$extra_cells ne {} ? ", with extra $extra_cells" : ""}]]
     incr index
   }
   detailed_placement

@@ -95,9 +95,7 @@ set spare_cells {
   xor2 XOR2x1_ASAP7_75t_R 1
   xnor2 XNOR2x1_ASAP7_75t_R 1
 }
-set spare_extra_pattern {}
-set spare_extra_groups 0
-set spare_extra_cells {}
+set spare_extras {}
 
 # Placement
 set place_density 0.62

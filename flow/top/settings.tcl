@@ -109,13 +109,11 @@ set scan_tree_cell BUFx12f_ASAP7_75t_L
 # A grid of 12 columns and 4 rows over the core keeps each square of which a
 # tenth is free for cells and that holds 20 cells of logic or more: the R and z buffer block at the west end, the
 # spine and path memory row along the north, and the east block with the
-# output. The two groups nearest the AHB-Lite registers and the crossing also
-# hold two flops on hclk and a second flop on clk. Logic left more than
-# spare_reach from every group, such as the port buffers along the north
-# edge, gets a group of its own; the reach leaves room for the cells that
-# later stages add. RVT for low leakage; the
-# flops are the top's own scan flop. The kit has no two-input multiplexer, so
-# an AO22 with the group's inverter serves as one.
+# output. Logic left more than spare_reach from every group, such as the port
+# buffers along the north edge, gets a group of its own; the reach leaves room
+# for the cells that later stages add. RVT for low leakage; the flops are the
+# top's own scan flop. The kit has no two-input multiplexer, so an AO22 with
+# the group's inverter serves as one.
 set spare_grid {12 4}
 set spare_min_free 0.1
 set spare_min_logic 20
@@ -136,11 +134,15 @@ set spare_cells {
   xor2 XOR2x1_ASAP7_75t_R 1
   xnor2 XNOR2x1_ASAP7_75t_R 1
 }
-set spare_extra_pattern {u_ahb_regs.* u_cfg_cdc.*}
-set spare_extra_groups 2
-set spare_extra_cells {
-  dff SDFHx1_ASAP7_75t_R 1
-  hdff SDFHx1_ASAP7_75t_R 2
+# Extra cells where the two metal-only changes of the 1.1 GHz grade ran
+# short. By the AHB-Lite registers and the crossing they left one hclk flop
+# and no OAI21, so the two groups there take three hclk flops, a second clk
+# flop and a second OAI21 and NOR2 each. The east end had no flop, NOR2 or
+# AO22 left, so the two groups by the output take two more flops, a NOR2 and
+# an AO22 each.
+set spare_extras {
+  {{u_ahb_regs.* u_cfg_cdc.*} 2 {dff SDFHx1_ASAP7_75t_R 1 hdff SDFHx1_ASAP7_75t_R 3 oai OAI21x1_ASAP7_75t_R 1 nor2 NOR2x1_ASAP7_75t_R 1}}
+  {{u_out.*} 2 {dff SDFHx1_ASAP7_75t_R 2 nor2 NOR2x1_ASAP7_75t_R 1 mux2 AO22x1_ASAP7_75t_R 1}}
 }
 
 # Placement
