@@ -372,3 +372,126 @@ These were found after the RTL freeze, in the implementation and its records rat
      - None in the design, since a bus reset clears the bit anyway. The section Empty lists allows the loss
        for an event before H0 + 5 ns, and every later event in the reset still sets the bit.
      - The top bench's bus reset sweep, whose model follows that rule.
+
+1.2 GHz grade
+=============
+
+Before any RTL change for the 1.2 GHz grade, a fresh review took only the requirements, the plan's section
+on the grade and the specification's section 1.2 GHz grade, and worked through the budgets across the tile
+boundary and the corners, the west inputs into the R SRAMs, the crossings at 833 ps, and power and drop at
+the higher rate. G1 to G14 are its findings, with the fix taken and what covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The section argued that the tile budgets hold because 350 + 500 ps claim more than the 806 ps stage,
+       and Port budgets that they claim less than 882 ps. The right test is that each outside budget covers
+       the other end's inside share plus channel and clock spread x: 500 >= 456 + x and 350 >= 306 + x,
+       so x <= 44 ps. At 909 ps this gave x <= -32 ps, so there only the flat run showed the joined paths.
+     - minor
+     - The section states the test, with x split into clock spread, channel and the variation on the two
+       tiles' own trees, and Port budgets says that the 1.1 GHz budgets rested on flat timing.
+     - Flat timing of the top (``make flat-timing``), whose tile-to-tile group gives the joined paths'
+       slack at SS and FF.
+   * - G2
+     - The hold budget was measured again for tile-to-tile inputs only. The top's own registers drive
+       ``cfg_*``, ``rst_n`` and tile 0's ``west_*``, and at 909 ps ``west_r`` reached tile 0 only 3.2 ps
+       after the 20 ps minimum. A faster top with a tighter tree could arrive earlier.
+     - minor
+     - None in the budget. The top's sign-off times these inputs through the tile models and pads where a
+       driver comes earlier than the model needs, and flat timing checks both sides.
+     - The top's sign-off (slack at FF) and the flat run's top-to-tile hold group.
+   * - G3
+     - "446 ps inside" on the west inputs overstated their room while the R SRAMs are clocked about 60 ps
+       before the mean arrival that the input budget counts from. The padding rule was cited to a section
+       that does not state it, and the SRAM's 50 ps setup and hold come from an abstract view.
+     - minor
+     - The section states the rule: hold repair reads the port budgets only once wires have values, so
+       padding is sized against the mean arrival that sign-off uses, and the SRAM figures are marked as
+       estimates of the kit's views.
+     - The top's sign-off slack at SS and FF, and the run record of the hold reference of the west inputs.
+   * - G4
+     - The plan gives the west inputs 473 ps in place of 549, the period less the budget. The section gives
+       446 and 522, which also take off the uncertainty.
+     - none
+     - The section gives both forms.
+     - None needed.
+   * - G5
+     - The list-empty bound of 8 ``hclk`` + 5 ``clk`` periods counts from edges at the synchronizer inputs.
+       The request and acknowledge paths may take up to one core period each under their bound, which adds
+       up to 1.67 ns. The same holds for the reset figures and for the 1.1 GHz grade.
+     - minor
+     - The section gives the bound as 24.2 ns plus the two paths' delays, each within 833 ps and measured in
+       the routed top, and the same for the reset figures.
+     - The top bench's list-empty latency on the RTL (edges at the synchronizers) and the measured crossing
+       delays of the top's sign-off.
+   * - G6
+     - After a core reset the capture waited eight cycles, so that a transfer started on an acknowledge
+       toggled just before the reset shows in the synchronized request first. That request arrives at most
+       4 ``hclk`` + 3 ``clk`` periods after the toggle, 12.50 ns at 833 ps, plus the two crossing paths.
+       Seven cycles of reset at the crossing and the wait gave 15 x 0.833 = 12.50 ns, so a snapshot that is
+       changing could be copied. At 909 ps it was 13.6 against 12.7 ns.
+     - serious
+     - The capture waits eleven cycles after a core reset, 18 x 0.833 = 15.0 ns against 12.5 ns and both
+       paths at their 833 ps bound (14.2 ns). No port changes its cycle behaviour: the first set after a
+       reset arrives three cycles later, in a case that Latency and rate already counts as contention.
+     - The top bench's core-reset runs and the reset sweeps. No bench case was seen to fail on the eight-cycle
+       wait, since the locked bench's resets do not meet the last picoseconds of this race.
+   * - G7
+     - The synchronizers' resolution time drops by 76 ps at SS. With a time constant near 20 ps the mean
+       time between failures falls about 45 times, and the section stated no figure.
+     - minor
+     - The section states the change. The kit gives no metastability data, so no absolute figure is given.
+     - Not covered by a run, listed as open.
+   * - G8
+     - 2,500 ps is 3.0012 core periods, so the ``hclk`` edge moves only 1 ps against ``clk`` in each ``hclk``
+       cycle, and one reset sweep sees one phase.
+     - minor
+     - The project's reset runs repeat the core and bus reset sweeps from four more seeds, each with its own
+       ``hclk`` phase.
+     - ``make bench-top-resets`` in ``make signoff`` and CI.
+   * - G9
+     - Half of 833 ps is 416.5 ps. A bench that rounds each phase to 1 ps would run at 834 ps, 399.7 M
+       vectors a second, below the 400 M target.
+     - none
+     - None needed: the bench splits the period into 416 and 417 ps, and its measured rate is 400.2 M.
+     - Sign-off's bench run on the workload (FIGURE vectors_per_us).
+   * - G10
+     - Static drop scales with the current: 1.77% of release 1.3 at 276 mW becomes 1.99% against the top's
+       2% limit, with no room for hot spots.
+     - minor
+     - The top's grid stays as release 1.3's, since its pins are what the chip sees. Power is spent only
+       where timing needs it, and the drop is judged by sign-off at the grade's workload power.
+     - The top's sign-off (ir) and ``make ir-split``.
+   * - G11
+     - The 8 mW left between 268 mW of scaled dynamic power and the 276 mW bound must also pay for the faster
+       cells, the tighter clock tree and the hold cells, and the leakage at TT was not measured.
+     - minor
+     - None in the design. The power is measured on the workload.
+     - The top's sign-off (power).
+   * - G12
+     - Sizing, Vt swaps, hold cells and a tighter tree all go into an outline fixed at release 1.3's size,
+       and the section gave neither the utilization nor the SLVT share that they leave.
+     - minor
+     - The section gives both, from the grade's layout.
+     - ``make check-floorplan-tile`` and ``make cell-count``.
+   * - G13
+     - If the tile's views already carried the 5% derate, the top's derate on the tile arcs would count it
+       twice, about 12 ps at SS on the clock-to-output of ``east_surv``.
+     - minor
+     - None: the views are written without the derate, and the top applies it once. The flat run times the
+       tiles' own netlists and is the final word.
+     - Flat timing of the top.
+   * - G14
+     - Wording: the room at 909 ps was 0.4 ps, not 20.4 ps, and "401.2 ps needed" is a time, not an arrival.
+       The scan ports' quarter-period budget in ``func`` was missing from the table.
+     - none
+     - Corrected in the section.
+     - None needed.

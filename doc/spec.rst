@@ -528,7 +528,7 @@ snapshot and toggles the acknowledge, which passes a two-flop synchronizer back.
 acknowledge equals the request, the ``hclk`` side starts the next transfer. The snapshot therefore changes
 only while no capture can be pending, and it has been stable for at least two ``clk`` cycles whenever it is
 captured. A transfer takes a few ``hclk`` cycles, and AHB writes never wait for it. After a core reset the
-``clk`` side holds off its first capture for eight cycles (see Core reset).
+``clk`` side holds off its first capture for eleven cycles (see Core reset).
 
 Every capture is an arrival. The core holds the newest arrival in a pending register, a newer one replacing
 it. The first vector dispatched while a set is pending and no marked vector is in flight carries the mark. At
@@ -676,7 +676,7 @@ are those of Resets.
        is dropped, which may happen to one whose edge is less than 4 ``hclk`` + 5 ``clk`` periods (14.5 ns)
        before E3. An event that a capture has taken sets the bit, even when the reset returned the
        acknowledge of that capture to 0 before the ``hclk`` side saw it. It does so within 24.5 ns of its
-       edge, or at the latest 8 ``clk`` + 4 ``hclk`` periods (17.3 ns) after F3. Put the other way round,
+       edge, or at the latest 11 ``clk`` + 4 ``hclk`` periods (20.0 ns at 909 ps) after F3. Put the other way round,
        every event whose edge is 14.5 ns or more before E3 sets the bit.
    * - ``hresetn`` alone
      - The bit clears at the first ``hclk`` edge at which ``hresetn`` is sampled low (H0), and no transfer
@@ -1098,15 +1098,16 @@ its select. ``AOI21`` and ``OAI21`` also serve as two-input NAND or NOR gates wi
    * - flop (``dff``, top ``hdff`` on ``hclk``)
      - SDFHx1
      - 2
-     - 1, and 1 more on ``clk`` and 2 on ``hclk`` in the two groups by the AHB-Lite block
+     - 1, and 1 more on ``clk`` and 3 on ``hclk`` in the two groups by the AHB-Lite block, 2 more in the
+       two groups by the output
    * - NAND2, NOR2
      - NAND2x1, NOR2x1
      - 2 each
-     - 1 each
+     - 1 each, and 1 more NOR2 in the four groups by the AHB-Lite block and the output
    * - AOI/OAI
      - AOI21x1, OAI21x1 (tile also AOI22x1, OAI22x1)
      - 1 each
-     - 1 each
+     - 1 each, and 1 more OAI21 in the two groups by the AHB-Lite block
    * - inverter, buffer
      - INVx2, BUFx4f
      - 2, 1
@@ -1114,7 +1115,7 @@ its select. ``AOI21`` and ``OAI21`` also serve as two-input NAND or NOR gates wi
    * - multiplexer
      - AO22x1
      - 1
-     - 1
+     - 1, and 1 more in the two groups by the output
    * - XOR2, XNOR2
      - XOR2x1, XNOR2x1
      - 1 each
@@ -1128,7 +1129,15 @@ The tile has 24 groups on a grid of 3 columns and 8 rows, about 19 um by 20 um a
 later changes. The top's grid has 12 columns and 4 rows, of which the squares with a tenth or more of their
 area free for cells and 20 cells of logic or more hold a group: the R and z buffer block at the west end, the spine and the path memory row
 along the north, and the east block with traceback and output. The two groups nearest the centre of the
-AHB-Lite registers and the crossing hold the flops of both clocks. The reach is 20 um in the tile and 34 um at
+AHB-Lite registers and the crossing hold the flops of both clocks, and the two nearest the output hold more
+flops.
+
+The extra cells follow what the two metal-only changes of releases 1.2 and 1.3 used. They took 49 of the
+top's spares, most of them in the groups by the crossing and at the east end. By the crossing they left one
+``hclk`` flop and no OAI21, and at the east end no flop, NOR2 or AO22. A change of the same size would then
+have had to reach a group 55 um away. So the crossing's two groups now hold three ``hclk`` flops, a second
+``clk`` flop, a second OAI21 and a second NOR2 each, and the two groups by the output two more flops, a
+second NOR2 and a second AO22 each. The reach is 20 um in the tile and 34 um at
 the top, below the targets of 25 um and 40 um, because the cells that later stages add move the farthest logic.
 
 The spare area is 1% to 2% of each level's cell area, and every placed cell of a level's own logic lies within
@@ -1144,6 +1153,13 @@ sinks of the tile's tree they drew 0.25 mW at TT and the tree took 20 more buffe
 0.2 mW for all its spares, so the tile's spares go in after its tree, which then stays as it is without them. A
 later change in the tile that takes a spare flop joins its clock to the nearest leaf net of the tree in metal,
 and splices it into a chain if it must be tested.
+
+For the 1.2 GHz grade the tile's spare flops stay off its tree. Joined to it, the 48 flops of each tile would
+cost about 0.27 mW at 1.2 GHz (the 0.25 mW measured at 1.1 GHz, scaled with the clock), 2.2 mW for the
+eight tiles, for cells that neither change of the 1.1 GHz grade needed. Left off, a flop that a change takes
+adds one pin to a leaf net, and the ECO stage times the changed tile again with that load, so the leaf's
+extra skew is judged where it arises. Hold on the tile's own paths does not depend on the period, so the grade gives no
+new reason to have them balanced in advance.
 
 
 Special cases
@@ -1252,7 +1268,7 @@ A core reset returns the crossing's acknowledge to 0 and captures nothing. The `
 one more transfer (if its request was 0) and then waits with its request at 1 until the core answers. AHB-Lite
 transfers go on as usual meanwhile, but STATUS.commit_pending stays set if it was set, and so does
 STATUS.list_emptied (see Empty lists for the events that a core reset drops). When the reset ends the
-core waits eight cycles and then captures the waiting transfer, about ten ``clk`` cycles after the reset, and
+core waits eleven cycles and then captures the waiting transfer, about thirteen ``clk`` cycles after the reset, and
 the handshake carries on. The dispatcher starts no vector before that arrival, so the first vector after a
 core reset is marked and uses a committed set, never a reset value, whatever happened on the bus before.
 
@@ -1262,12 +1278,14 @@ from before a COMMIT written while the core was held in reset. The set of that C
 transfer and is used from that arrival on, within the 160-cycle rule of Thresholds and their crossing, and
 the sets keep their commit order. STATUS.commit_pending shows when it has arrived.
 
-The eight-cycle wait covers an acknowledge toggled just before the reset. The ``hclk`` side may still see
+The eleven-cycle wait covers an acknowledge toggled just before the reset. The ``hclk`` side may still see
 that toggle, after the core's acknowledge has already returned to 0, and start a transfer that changes the
 snapshot. Its request reaches the core's synchronizer at most four ``hclk`` and three ``clk`` cycles after the
-toggle, about 12.7 ns. The reset lasts at least 7 cycles at the crossing and the wait 8 more, 13.6 ns in all,
-so the core sees that request, finds it equal to its acknowledge and captures nothing until the next transfer,
-whose snapshot is stable.
+toggle, 12.5 ns at 833 ps, and the two crossing paths add up to one core period each under their bound. The
+reset lasts at least 7 cycles at the crossing and the wait 11 more, 15.0 ns in all at 833 ps, so the core sees
+that request, finds it equal to its acknowledge and captures nothing until the next transfer, whose snapshot
+is stable. Releases 1.0 to 1.3 waited eight cycles, 13.6 ns at 909 ps against 12.7 ns, which no longer holds
+at 833 ps (review row G6).
 
 Bus reset
 ---------
@@ -1308,6 +1326,215 @@ even when ``hresetn`` ends long after ``rst_n``, so no vector runs with the powe
 registers.
 
 
+1.2 GHz grade
+=============
+
+The 1.2 GHz grade is the same detector for the same modem strip, closed at an 833 ps core clock at SS
+(0.63 V, 100 C). It drops in where the 1.1 GHz grade sits: the ports, pin positions, outline (tile 59.562 by
+163.080 um, top 669.222 by 191.430 um) and the cycle behaviour at every port are those of release 1.3, so the
+tile latency stays at 10 cycles and z acceptance to the first output beat at 91 cycles. Both changes of
+function that releases 1.2 and 1.3 made in metal are part of the RTL, and synthesis builds them. Every rule
+of this document holds in the grade. Its figures are those of this section wherever the two differ, and
+everything that is not listed here stays as it is.
+
+The period is one setting (``constraints/grade.sdc``), which both levels' constraints and the layout read.
+The testbenches take the same period from the design descriptions (``+period_ns=0.833``).
+
+Figures of the grade
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 20 20 16
+
+   * - Figure
+     - 1.1 GHz
+     - 1.2 GHz
+     - Follows from
+   * - ``clk`` period, and the longest bound on a crossing
+     - 909 ps
+     - 833 ps
+     - the grade
+   * - A ``clk`` stage, the period less 27 ps of uncertainty
+     - 882 ps
+     - 806 ps
+     -
+   * - Sustained rate, one vector every three cycles
+     - 366.7 M/s
+     - 400.2 M/s
+     - 1 / (3 x 0.833 ns)
+   * - z acceptance to the first output beat
+     - 91 cycles, 82.7 ns
+     - 91 cycles, 75.8 ns
+     - Latency and rate
+   * - List-empty latency, at most 8 ``hclk`` + 5 ``clk`` periods
+     - 24.5 ns
+     - 24.2 ns
+     - 20 + 4.165 ns
+   * - The same without late synchronizer resolutions, 6 ``hclk`` + 4 ``clk``
+     - 18.6 ns
+     - 18.3 ns
+     - 15 + 3.332 ns
+   * - A core reset drops an event up to 4 ``hclk`` + 5 ``clk`` before E3
+     - 14.5 ns
+     - 14.2 ns
+     - Empty lists
+   * - The capture's wait after a core reset
+     - 8 cycles
+     - 11 cycles
+     - Core reset
+   * - A taken event sets the bit at the latest W ``clk`` + 4 ``hclk`` after F3, W the wait
+     - 17.3 ns (W = 8)
+     - 19.2 ns (W = 11)
+     - Empty lists
+   * - Power on the workload at TT, SRAMs as estimates
+     - 245.6 mW
+     - at most 276 mW
+     - energy per vector plus 3%
+
+Every time in this table counts edges at the synchronizer inputs. The request and acknowledge paths add
+their own delays, each within its bound of one core period, and in the grade's routed top they are far
+shorter (see Crossings, R SRAM inputs, power and drop).
+
+The rate is that of the R stream, one row of three beats per vector, so it scales with the clock. At
+400.2 M vectors a second each vector may take the 0.670 nJ of release 1.3 (245.6 mW at 366.7 M/s) and 3%
+more, 276 mW. The dynamic power alone grows with the clock to 268 mW, which leaves about 8 mW for the faster
+cells that the grade needs. Leakage is small at TT.
+
+With the same ports and the same cycles, every interface figure of the Butterfly-MLD interface document holds
+in cycles. Times that count ``clk`` periods shrink by 833/909, and ``hclk`` times stay.
+
+Where the 76 ps come from
+-------------------------
+
+A stage has 806 ps. With 5% OCV on the data path and on the unshared clock path, a scan flip-flop's clock to
+output (about 90 ps at SS) and its setup (about 30 ps), about 650 ps remain for logic, against 720 ps in the 1.1 GHz grade. The
+first look at release 1.3 timed at 833 ps with its own parasitics (run record "A first look at 833 ps on
+release 1.3") missed by 49.3 ps in the tile and 35.7 ps at the top. The tile missed on the arithmetic into
+the residual and metric arrays, with 17 to 22 levels of logic, less than 5% of the delay in wires and about
+three quarters of the cells on the worst paths RVT or LVT. The top missed on the west inputs into the R
+SRAMs, where four hold cells took 206 of the path's 361 ps and the SRAM clock arrives about 60 ps ahead of
+the mean arrival that the input budget counts from.
+
+So the grade first takes the gain from cells: synthesis at 833 ps with every Vt, within the SLVT share of
+35%, and layout's sizing. Logic is moved between stages only where a path report shows that cells cannot
+close it, and only where every port keeps its cycle behaviour (The tile, Latency and rate). At the top, the
+hold padding of the west inputs is sized against the right reference (Clocks, timing and test), and the tree
+is built with a tighter skew bound.
+
+Port budgets at 833 ps
+----------------------
+
+The top's budgets are the specification's, in absolute time, so the paths inside get less. The table takes
+the uncertainty off as Port budgets does. Without it the west inputs have 473 ps in place of 549 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 20 21 21
+
+   * - Ports
+     - Budget outside
+     - Left inside, 1.1 GHz
+     - Left inside, 1.2 GHz
+   * - ``r_*``, ``z_*`` inputs and ``r_ready``, ``z_ready``
+     - 360 ps
+     - 522 ps
+     - 446 ps
+   * - ``out_*``
+     - 410 ps
+     - 472 ps
+     - 396 ps
+   * - ``ahb_*`` and ``hresetn``, each way
+     - 1.25 ns
+     - 1.223 ns
+     - 1.223 ns
+   * - tile ``west_*``, ``cfg_*``, ``rst_n``
+     - 350 ps
+     - 532 ps
+     - 456 ps
+   * - tile ``east_*``, ``path_*``
+     - 500 ps
+     - 382 ps
+     - 306 ps
+   * - scan ports in ``func``
+     - a quarter of their clock's period
+     - 227 ps (``clk``)
+     - 208 ps (``clk``)
+
+The tile's budgets describe one path across a channel from its two ends (Port budgets). The delays outside a
+tile do not scale with the period: the driving port register's clock to output, its buffer, up to 12 um of
+channel and the difference in clock arrival between two tiles are the same at 833 ps. So the input budget
+keeps its 350 ps. The output budget must still cover the channel and the receiving tile's input side, and
+the input side must fit in what the input budget leaves inside. Both were measured on the grade's routed
+tile at SS, counted from the tile's mean clock arrival as the budgets are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 32
+
+   * - Term
+     - Value
+     - Budget that must cover it
+   * - Latest output change, clock to ``east_surv`` with its buffer
+     - 232.5 ps
+     - inside the output side, 306 ps
+   * - Time the input side needs, ``west_level`` into the R context
+     - 401.2 ps
+     - inside the input side, 456 ps
+   * - Channel, 12 um on M4, and the spread of the tiles' clock pins
+     - under 15 ps
+     - both budgets outside
+   * - The joined path, output side + channel + input side
+     - about 650 ps
+     - the stage, 806 ps
+
+The two budgets hold at once when each outside budget covers the other end's inside share and x, the
+channel with the spread of the tiles' clock pins and the variation on their own trees: 500 >= 456 + x and
+350 >= 306 + x, so x may take up to 44 ps. At 833 ps the spread of the tiles' ``clk`` pins is 10.2 ps at FF,
+12 um of channel adds a few ps, and 10% of the unshared part of two tiles' trees adds about as much again,
+so x stays near 25 ps and the budgets stay at 350 and 500 ps. At 909 ps the same test gave x <= -32 ps, so
+there the budgets rested on the flat timing run, which checks the joined paths in both grades.
+
+The input hold budget of 20 ps (Hold budget of the tile inputs) does not depend on the period. Its terms
+were measured again on the grade's views at FF: the earliest change at a tile output is 58.3 ps after the
+driving tile's mean clock arrival, with the top's early derate, and the eight tiles' ``clk`` pins spread over
+10.2 ps in the routed top. The earliest change at a receiving tile's input then comes at least 47 ps after its
+own mean, so the 20 ps budget holds with 27 ps of room, against 0.4 ps in the 1.1 GHz grade. The top's own
+registers drive ``cfg_*``, ``rst_n`` and tile 0's ``west_*``. The top's sign-off times these through the tile
+models and pads where a driver of its own is earlier than the model needs, and flat timing checks both sides.
+
+Crossings, R SRAM inputs, power and drop
+-----------------------------------------
+
+Every crossing between ``clk`` and ``hclk`` is bounded to one core period, now 833 ps, from its launching
+register without clock latency. The bound only limits the skew of a word or flag against the toggle that
+qualifies it, and the receiving side takes them two or more cycles later (Thresholds and their crossing), so
+a shorter bound changes nothing in the protocol. The first look found the crossing paths at least 397 ps
+inside the 833 ps bound.
+
+Two figures that count ``clk`` cycles against ``hclk`` time had to change. After a core reset the capture
+waits until a transfer that the ``hclk`` side started on an acknowledge toggled just before the reset shows
+in the synchronized request (Core reset). That takes at most 4 ``hclk`` + 3 ``clk`` periods and both crossing
+paths, 12.5 ns and up to 1.67 ns more at their bound. Seven cycles of reset at the crossing and the wait of
+eight gave 12.5 ns at 833 ps, so the wait is now eleven cycles, 15.0 ns. The synchronizers also resolve in
+76 ps less time at SS, which lowers their mean time between failures by a factor of about 45 for a time
+constant near 20 ps. The kit gives no metastability data, so no absolute figure is claimed.
+
+The west inputs into the R SRAMs have 446 ps inside, less the time by which the SRAMs' clock comes before
+the mean arrival that the budget counts from (about 60 ps in release 1.3). The SRAM's view asks for 50 ps of
+setup and 50 ps of hold at its pins, estimates of the kit's abstract, and the input's minimum delay is zero,
+so some padding stays on these paths. Hold repair must size it against the same mean arrival that sign-off
+uses, so the layout reads the port budgets again once the wires have values and before it repairs hold on
+the global routes (the run record of the hold reference of the west inputs shows the 6 ps that the bare
+database got wrong, and the padding it cost).
+
+Static IR drop scales with the current. At 276 mW the top's 1.77% of release 1.3 would become about 1.99%,
+at the 2% limit, and the tile's 0.30% about 0.33% against 1%. The top's grid is kept as release 1.3's and its
+drop is checked by sign-off at the grade's workload power. A higher drop there is met by spending less power
+(fewer SLVT cells off the critical paths), not by a new grid, because the grid and pins are part of what the
+chip sees.
+
+
 RTL freeze
 ==========
 
@@ -1316,6 +1543,12 @@ layout and sign-off on it called for no RTL change: both levels route with no ro
 and hold at SS and FF, and their remaining items were settled in the layout, the testbenches and the
 constraints. After freeze, an RTL change needs a reason from a report, a review finding or a failing test,
 and that reason is written in its commit message.
+
+The 1.2 GHz grade's RTL is frozen at commit ``cead9c7``. It holds two changes from release 1.3's sources:
+both metal-only changes of function folded in (``a7349f2``), and the capture's wait of eleven cycles after a
+core reset, for review row G6 (``cead9c7``). No logic moved between stages, because synthesis and layout at
+833 ps closed the tile's arithmetic and the top's west inputs with faster cells (run record "First layout of
+both levels at 833 ps").
 
 Other values of M
 =================
