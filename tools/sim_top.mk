@@ -32,9 +32,10 @@ SIM_TOP_MORE_RUNS ?=
 SIM_TOP_POWERUP_RUNS := $(foreach state,$(shell seq 0 23),+test=powerup_flags,+start=$(state)) \
   $(foreach state,$(shell seq 0 15),+test=powerup_flags,+start=$(state),+clk_start_ns=30)
 # At 833 ps the hclk edge moves only 1 ps against clk in each hclk cycle, so the reset sweeps run again from
-# four more seeds, each with its own hclk phase.
-SIM_TOP_PHASE_RUNS := $(foreach seed,2 3 4 5,+test=reset_sweep,+seed=$(seed) +test=bus_reset_sweep,+seed=$(seed))
-SIM_TOP_NEW_RUNS := +test=reset_sweep +test=reset_access +test=bus_reset_sweep $(SIM_TOP_PHASE_RUNS) $(SIM_TOP_POWERUP_RUNS)
+# four more seeds, each with its own hclk phase. The bus reset sweeps run as a step of their own.
+SIM_TOP_PHASE_RUNS := $(foreach seed,2 3 4 5,+test=reset_sweep,+seed=$(seed))
+SIM_TOP_NEW_RUNS := +test=reset_sweep +test=reset_access $(SIM_TOP_PHASE_RUNS) $(SIM_TOP_POWERUP_RUNS)
+SIM_TOP_BUS_SWEEP_RUNS := +test=bus_reset_sweep $(foreach seed,2 3 4 5,+test=bus_reset_sweep,+seed=$(seed))
 SUM_$(SIM_TOP_NAME) = $(SIM_TOP_DESIGN) $(SIM_TOP_RTL) $(SIM_TOP_MODELS) $(SIM_TOP_BENCH) $(wildcard $(SIM_TOP_PROBES))
 
 # C++ of the top splits into small files, or its one root file takes about 20 minutes to compile
@@ -120,13 +121,17 @@ sim-top-gates:
 
 # Every bench run of the top in poppy with the probes and the reset runs beside them, and its routed netlist
 # with the reset runs. The tiles run as RTL, whose netlists are proved equal.
-.PHONY: bench-top-resets bench-gates-resets bench-assert-plant
+.PHONY: bench-top-resets bench-top-bus-sweeps bench-gates-resets bench-assert-plant
 GATE_RESET_RUNS := +test=reset_sweep +test=list_emptied +test=reset_access \
   $(foreach state,$(shell seq 0 23),+test=powerup_flags,+start=$(state))
 
 bench-top-resets:
 	@$(MAKE) --no-print-directory sim-top-poppy SIM_TOP_NAME=sim_top_resets \
 	  SIM_TOP_PROBED=1 'SIM_TOP_MORE_RUNS=$$(SIM_TOP_NEW_RUNS)'
+
+bench-top-bus-sweeps:
+	@$(MAKE) --no-print-directory sim-top-poppy SIM_TOP_NAME=sim_top_bus_sweeps \
+	  SIM_TOP_PROBED=1 SIM_TOP_DESIGN_RUNS=0 'SIM_TOP_MORE_RUNS=$$(SIM_TOP_BUS_SWEEP_RUNS)'
 
 bench-gates-resets:
 	@$(MAKE) --no-print-directory sim-top-gates SIM_TOP_NAME=sim_top_gates_resets \
