@@ -59,6 +59,7 @@ ci test:
 	  "&signoff-function-top=signoff run signoff/mld_top_1200.toml -j $(CI_TOP_CORES) --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF_OUT)/mld_top_1200" \
 	  "&signoff-function-tile=signoff run signoff/mld_tile_1200.toml -j $(CI_TILE_CORES) --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF_OUT)/mld_tile_1200" \
 	  "bench-top-resets=$(MAKE) --no-print-directory bench-top-resets" \
+	  "bench-top-bus-sweeps=$(MAKE) --no-print-directory bench-top-bus-sweeps" \
 	  "bench-assert-plant=$(MAKE) --no-print-directory bench-assert-plant" \
 	  "model=python3 -m pytest -q tests/test_model.py" \
 	  "flow-tile=$(MAKE) --no-print-directory ci-flow" \
@@ -116,8 +117,9 @@ signoff record:
 	  "clock-report=$(MAKE) --no-print-directory clock-report"
 
 # Bench runs beside sign-off's: the probed reset runs on the RTL and the routed
-# netlist, and the crossing's assertion seen to fail on release 1.2's crossing
-BENCH_STEPS := bench-top-resets bench-gates-resets bench-assert-plant
+# netlist, the bus reset sweeps (a listed miss, signoff/pending), and the
+# crossing's assertion seen to fail on release 1.2's crossing
+BENCH_STEPS := bench-top-resets bench-top-bus-sweeps bench-gates-resets bench-assert-plant
 
 VIEWS_TOP_DIR := $(BUILD)/flow/mld_top
 

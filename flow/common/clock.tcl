@@ -39,7 +39,7 @@ proc place_gates_at_sinks {} {
 # A macro's clock pin is moved from its leaf net to the input net of the
 # buffer that drives it, once for each level, so that the macro sees the edge
 # that much earlier than the registers that launch its inputs.
-proc advance_macro_clocks {pattern levels largest_buffer} {
+proc advance_macro_clocks {pattern levels largest_buffer macro_clearance} {
   set block [ord::get_db_block]
   set moved 0
   set advanced_nets [dict create]
@@ -76,15 +76,37 @@ proc advance_macro_clocks {pattern levels largest_buffer} {
 
   # The buffer that now drives the macros was sized for its own subtree only,
   # and its wire may reach several macros apart, so it takes the largest size.
+  # Its net switches the macros' clock pins, and a buffer left in a gap of the
+  # macro row sits on rails that reach the grid only past the macros: one
+  # such buffer in the top's first 833 ps run dropped 2.2% of VDD against 2%.
+  # So a driver inside the row moves just below it, and the next legalization
+  # places it there.
+  set dbu [$block getDbUnitsPerMicron]
+  set clearance [expr {round($macro_clearance * $dbu)}]
   foreach {name net} $advanced_nets {
+    set driver ""
+    set row_bottom ""
     foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
       if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-        if {[[$driver getMaster] getName] ne $largest_buffer} {
-          puts "clock: [$driver getName] driving $name from [[$driver getMaster] getName] to $largest_buffer"
-          replace_cell [$driver getName] $largest_buffer
+        set driver $inst
+      } elseif {[string match $pattern [$inst getName]]} {
+        set bottom [[$inst getBBox] yMin]
+        if {$row_bottom eq "" || $bottom < $row_bottom} {
+          set row_bottom $bottom
         }
       }
+    }
+    if {[[$driver getMaster] getName] ne $largest_buffer} {
+      puts "clock: [$driver getName] driving $name from [[$driver getMaster] getName] to $largest_buffer"
+      replace_cell [$driver getName] $largest_buffer
+    }
+    lassign [$driver getLocation] x y
+    set height [[$driver getMaster] getHeight]
+    if {$row_bottom ne "" && $y + $height > $row_bottom - $clearance} {
+      set y [expr {$row_bottom - $clearance - $height}]
+      $driver setLocation $x $y
+      puts [format "clock: %s moved below the macro row to y %.2f um" [$driver getName] [expr {double($y) / $dbu}]]
     }
   }
 }

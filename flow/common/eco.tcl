@@ -5,11 +5,17 @@
 # The constraints are read again once the parasitics are in, so that the port
 # budgets count from the mean arrival on the extracted tree.
 proc eco_extract {spef} {
-  global rcx_rules
+  global rcx_rules eco_max_transition
   extract_parasitics -ext_model_file $rcx_rules
   write_spef $spef
   read_spef $spef
   load_constraints_after_tree $::env(FLOW_SDC)
+  # This extraction reads slews a few percent kinder than sign-off's, which
+  # found 326 ps against 320 ps on a net that passed here, so the stage may
+  # hold data slews to a tighter limit of its own
+  if {$eco_max_transition ne ""} {
+    set_max_transition $eco_max_transition [current_design]
+  }
 }
 
 # Slacks in ps by corner and the count of each kind of violation

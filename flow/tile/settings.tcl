@@ -14,6 +14,10 @@ set core_aspect 2.8
 # The 1.2 GHz grade keeps release 1.3's outline, which the utilization above
 # gave at 909 ps, so the core is fixed at that size (um)
 set core_size {57.402 160.920}
+# So the utilization follows the cells, and the floorplan check allows 4
+# points around the 52% plan in place of 3: 55.0% at 833 ps against 54.8% at
+# 909 ps, from the 0.9% larger synthesized area
+set core_utilization_tolerance 0.04
 set core_margin 1.08
 set min_routing_layer M2
 set max_routing_layer M6
@@ -130,6 +134,9 @@ set hold_max_buffer_percent 60
 # A redundant hold cell is removed only where the path keeps this much, because
 # the global route estimates read up to 3 ps kinder than extraction
 set hold_recover_margin 8
+
+# The ECO stage keeps the cells' own slew limit
+set eco_max_transition {}
 
 # Fill
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -30,7 +30,7 @@ report_clock_skew > $reports_dir/cts_skew.rpt
 # The path SRAMs need 50 ps of hold on their inputs, which come straight from
 # the write buffer's registers. Clocked ahead of those registers, they take
 # that hold from the tree instead of from delay cells.
-advance_macro_clocks $path_sram_pattern $path_sram_clock_advance [lindex $clock_buffers end]
+advance_macro_clocks $path_sram_pattern $path_sram_clock_advance [lindex $clock_buffers end] $path_sram_clock_clearance
 
 # Port budgets follow the tree from here on, so the constraints are read again
 load_constraints_after_tree $::env(FLOW_SDC)

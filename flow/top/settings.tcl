@@ -171,6 +171,11 @@ set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_max_skew 20
 set clock_leaf_fanout 24
 set path_sram_clock_advance 1
+# The buffer that then drives the path SRAMs' clocks stands at least this far
+# below their row (um). In a gap of the row, and in the first row under the
+# halo, its own current dropped VDD or VSS by 2.2% at sign-off; here the worst
+# drop is at the SRAMs, 1.89%.
+set path_sram_clock_clearance 4.0
 
 # Repair after the tree
 set post_cts_setup_margin 5
@@ -180,6 +185,9 @@ set hold_max_buffer_percent 60
 # A redundant hold cell is removed only where the path keeps this much, because
 # the spine and SRAM nets read up to 10 ps kinder at global route than extracted
 set hold_recover_margin 15
+
+# The ECO stage holds data slews to 95% of the cells' 320 ps limit
+set eco_max_transition 304
 
 # Fill
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
