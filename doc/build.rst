@@ -54,31 +54,23 @@ writes under ``build/``, and a stage is redone only when the content of its inpu
      - hold-repair cells, clock-tree cells, port buffers and the ``scan_en`` tree of both routed levels, with their area, from the DEFs
    * - ``make budget-plant``
      - a tile laid out with a hold budget kinder than its drivers, linked into the routed top and timed flat at FF, where hold must fail
-   * - ``make eco-src``
-     - build/eco/src/: rtl/ and tb/ with eco/list_emptied.patch applied (the changed RTL and top bench)
-   * - ``make synth-top-eco``
-     - the changed top synthesized from build/eco/src/, the reference of its sign-off
+   * - ``make check-pins``, ``make check-pins-plant``
+     - both routed DEFs against the pin lists written from release 1.3's DEFs (flow/pins/, by scripts/pin_list.py); the plant moves and renames a pin and must fail
    * - ``make route-top-eco``, ``make gds-top-eco``
-     - stage 12: the change in metal on the routed base top, in build/flow/mld_top_eco/
+     - stage 12: a metal-only change (``SPARE_PATCH``, by default the rehearsal tests/eco/rehearsal.tcl) on the routed base top, in build/flow/mld_top_eco/
    * - ``make spare-report``, ``make spare-plant``
      - each level's spare count, area and share, and the largest distance to a full group; and the same on a planted plan, where it must fail
-   * - ``make eco-base-layers``, ``make eco-instances``, ``make eco-tile-views``
-     - the changed top against its base: layers below M1, instances, and the tile's views; each with a ``-plant`` target that must fail
-   * - ``make equiv-top-eco``, ``make equiv-top-eco-base``
-     - the changed top proved against the changed RTL; the base top shown to differ from it at ``ahb_hrdata[1]``
+   * - ``make eco-base-layers``, ``make eco-instances``, ``make eco-tile-views``, ``make eco-layers-changed``
+     - the changed top against its base: layers below M1, instances, the tile's views, and the layers that differ; each with a ``-plant`` target that must fail
+   * - ``make eco-sdc-check``
+     - every register that the top's crossing constraints name is a flop on its clock, and every exception covers a path, in both modes, with a ``-plant`` target
+   * - ``make equiv-top``, ``make equiv-top-eco``, ``make equiv-top-plant``
+     - the routed top and the changed top proved against the RTL; the routed top shown to differ at ``ahb_hrdata[1]`` from release 1.2's crossing
+   * - ``make plant-rtl``
+     - build/plant_rtl/: rtl/ and tb/ with release 1.3's change of the crossing taken back out, for the checks that must fail on it
+   * - ``make bench-top-resets``, ``make bench-gates-resets``, ``make bench-assert-plant``
+     - the top bench with probes: every run, the reset sweeps from five seeds, power-up and access runs on the RTL; the reset runs on the routed netlist; and the crossing's assertion seen to fail on release 1.2's crossing
+   * - ``make xcheck-top-routed``
+     - the four-state reset check on the routed top's netlist
    * - ``make doc-pictures``
      - the layout pictures in doc/images/
-   * - ``make eco2-src``
-     - build/eco2/src/: rtl/ and tb/ with eco/list_emptied.patch and then eco/list_emptied_reset.patch applied (the RTL and top bench of the top that ships)
-   * - ``make synth-top-eco2``
-     - the top that ships synthesized from build/eco2/src/, the reference of its sign-off
-   * - ``make route-top-eco2``, ``make gds-top-eco2``, ``make abstract-top-eco2``
-     - stage 13: the second change in metal on stage 12's top, in build/flow/mld_top_eco2/, with its LEF and Liberty at SS, TT and FF
-   * - ``make eco2-base-layers``, ``make eco2-instances``, ``make eco2-tile-views``
-     - the top that ships against the base top: layers below M1, instances, and the tile's views; each with a ``-plant`` target that must fail
-   * - ``make eco2-layers-changed``
-     - the GDS layers that differ between release 1.2's top and the top that ships, with a ``-plant`` target
-   * - ``make eco2-sdc-check``
-     - every cell that the crossing constraint of the top that ships names exists as a flop on its clock, with a ``-plant`` target
-   * - ``make equiv-top-eco2``, ``make equiv-top-eco2-prev``
-     - the top that ships proved against the RTL after both patches; release 1.2's top shown to differ from it at ``ahb_hrdata[1]``

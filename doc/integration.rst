@@ -235,8 +235,9 @@ that checks a newly committed set should therefore clear the bit only after STAT
 and the 160-cycle rule of the interface description has passed, and read it again after some traffic. A
 write of the value just read (0x2 or 0x3) also clears the bit, since bit 0 ignores writes.
 
-The bit is added by a metal-only ECO on the routed base top of release 1.2, and made safe at every reset by a
-second metal-only ECO in release 1.3, so the outline and the pins stay as they are. The event crosses from
+Releases 1.2 and 1.3 added the bit and made it safe at every reset by two metal-only changes on the routed
+top. From release 2.0 both are part of the RTL and built by synthesis, with the same outline and pins. The
+event crosses from
 ``clk`` to ``hclk`` as a toggle flag on the existing handshake of the threshold crossing and adds no
 synchronizer. The flag has no reset and changes only at a capture, so neither reset can change it while the
 ``hclk`` side takes it.

@@ -113,7 +113,7 @@ Clocks and resets, north edge:
      - in
      - 1
      -
-     - Core clock, 909 ps.
+     - Core clock, 833 ps in the 1.2 GHz grade (909 ps in the 1.1 GHz grade, releases 1.0 to 1.3).
    * - ``rst_n``
      - in
      - 1

@@ -1466,7 +1466,8 @@ tile do not scale with the period: the driving port register's clock to output, 
 channel and the difference in clock arrival between two tiles are the same at 833 ps. So the input budget
 keeps its 350 ps. The output budget must still cover the channel and the receiving tile's input side, and
 the input side must fit in what the input budget leaves inside. Both were measured on the grade's routed
-tile at SS, counted from the tile's mean clock arrival as the budgets are:
+tile at SS (the sign-off extraction of the grade's tile), counted from the tile's mean clock arrival as the
+budgets are:
 
 .. list-table::
    :header-rows: 1
@@ -1476,30 +1477,31 @@ tile at SS, counted from the tile's mean clock arrival as the budgets are:
      - Value
      - Budget that must cover it
    * - Latest output change, clock to ``east_surv`` with its buffer
-     - 232.5 ps
+     - 239.0 ps
      - inside the output side, 306 ps
    * - Time the input side needs, ``west_level`` into the R context
-     - 401.2 ps
+     - 411.2 ps
      - inside the input side, 456 ps
-   * - Channel, 12 um on M4, and the spread of the tiles' clock pins
-     - under 15 ps
+   * - Channel, 12 um on M4, the spread of the tiles' clock pins and their trees' variation
+     - about 20 ps
      - both budgets outside
    * - The joined path, output side + channel + input side
-     - about 650 ps
+     - about 670 ps
      - the stage, 806 ps
 
 The two budgets hold at once when each outside budget covers the other end's inside share and x, the
 channel with the spread of the tiles' clock pins and the variation on their own trees: 500 >= 456 + x and
-350 >= 306 + x, so x may take up to 44 ps. At 833 ps the spread of the tiles' ``clk`` pins is 10.2 ps at FF,
-12 um of channel adds a few ps, and 10% of the unshared part of two tiles' trees adds about as much again,
-so x stays near 25 ps and the budgets stay at 350 and 500 ps. At 909 ps the same test gave x <= -32 ps, so
+350 >= 306 + x, so x may take up to 44 ps. At 833 ps the spread of the tiles' ``clk`` pins is 5.6 ps at SS and
+3.8 ps at FF, 12 um of channel adds a few ps, and 10% of the unshared part of two tiles' trees adds about 10
+ps, so x stays near 20 ps. The output side has 67 ps to spare and the input side 45 ps, and the budgets stay
+at 350 and 500 ps. At 909 ps the same test gave x <= -32 ps, so
 there the budgets rested on the flat timing run, which checks the joined paths in both grades.
 
 The input hold budget of 20 ps (Hold budget of the tile inputs) does not depend on the period. Its terms
-were measured again on the grade's views at FF: the earliest change at a tile output is 58.3 ps after the
-driving tile's mean clock arrival, with the top's early derate, and the eight tiles' ``clk`` pins spread over
-10.2 ps in the routed top. The earliest change at a receiving tile's input then comes at least 47 ps after its
-own mean, so the 20 ps budget holds with 27 ps of room, against 0.4 ps in the 1.1 GHz grade. The top's own
+were measured again on the grade's routed tile and top at FF: the earliest change at a tile output is
+56.6 ps after the driving tile's mean clock arrival, with the early derate, and the eight tiles' ``clk`` pins
+spread over 3.8 ps in the routed top. The earliest change at a receiving tile's input then comes at least
+51 ps after its own mean, so the 20 ps budget holds with 31 ps of room, against 0.4 ps in the 1.1 GHz grade. The top's own
 registers drive ``cfg_*``, ``rst_n`` and tile 0's ``west_*``. The top's sign-off times these through the tile
 models and pads where a driver of its own is earlier than the model needs, and flat timing checks both sides.
 
