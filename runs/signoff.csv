@@ -13,6 +13,20 @@ mld_tile,setup_slack_ns,0.026654
 mld_tile,synth_cells,25028
 mld_tile,timed_endpoints,32410
 mld_tile,wire_length_um,222551
+mld_tile_1200,bench_cycles,609
+mld_tile_1200,bench_latency_cycles,10
+mld_tile_1200,cell_area_um2,5232.11
+mld_tile_1200,core_area_um2,9237.13
+mld_tile_1200,die_area_um2,9713.37
+mld_tile_1200,excepted_endpoints,0
+mld_tile_1200,exceptions,2
+mld_tile_1200,hold_slack_ns,0.001381
+mld_tile_1200,period_ns,0.833
+mld_tile_1200,power_mw,18.3803
+mld_tile_1200,setup_slack_ns,0.02955
+mld_tile_1200,synth_cells,25764
+mld_tile_1200,timed_endpoints,32410
+mld_tile_1200,wire_length_um,225765
 mld_top,bench_latency_cycles,91
 mld_top,bench_vectors_per_us,366.7
 mld_top,cell_area_um2,2246.82
@@ -28,6 +42,22 @@ mld_top,setup_slack_ns,0.041815
 mld_top,synth_cells,8259
 mld_top,timed_endpoints,27630
 mld_top,wire_length_um,330846
+mld_top_1200,bench_latency_cycles,91
+mld_top_1200,bench_list_emptied_latency_ns,14.123
+mld_top_1200,bench_vectors_per_us,400.2
+mld_top_1200,cell_area_um2,2324.45
+mld_top_1200,core_area_um2,126255
+mld_top_1200,die_area_um2,128109
+mld_top_1200,excepted_endpoints,1044
+mld_top_1200,exceptions,12
+mld_top_1200,hold_slack_ns,0.003485
+mld_top_1200,max_delays_ns,0.833
+mld_top_1200,period_ns,0.833
+mld_top_1200,power_mw,267.882
+mld_top_1200,setup_slack_ns,0.015807
+mld_top_1200,synth_cells,8276
+mld_top_1200,timed_endpoints,27674
+mld_top_1200,wire_length_um,335089
 mld_top_eco,bench_latency_cycles,91
 mld_top_eco,bench_list_emptied_latency_ns,18.284
 mld_top_eco,bench_vectors_per_us,366.7
