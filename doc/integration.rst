@@ -73,8 +73,9 @@ project's constraints, not in these files.
 
 OpenSTA passes no rising clock edge through the kit's clock gate cells while SE is held at 1. In the shift
 mode it therefore leaves the gated registers unclocked, and the shift files take their reference register among
-the ungated ones. That register's clock arrives up to 7.1 ps from the functional file's reference at the same
-corner (top, ``hclk``, SS), which is small against shift budgets of a quarter of the 10 ns shift period.
+the ungated ones. In release 2.0 that is the functional file's reference register at every corner of both
+levels (the model check of the record run). In release 1.3 the two stood up to 7.1 ps apart (top, ``hclk``,
+SS), which is small against shift budgets of a quarter of the 10 ns shift period.
 
 Placement and pins
 ==================
@@ -125,28 +126,27 @@ how the chip's grid above the block is modelled. A coarser connection will drop 
      - Value
      - Source
    * - Static IR drop, worst, top from its feed points
-     - 1.77% VDD, 1.52% VSS
+     - 1.89% VDD (at path SRAM 6), 1.63% VSS
      - top sign-off run
    * - Stacked at a tile, top to the tile pins plus the tile's own
-     - 1.04% VDD, 0.91% VSS
+     - 1.18% VDD, 1.05% VSS
      - ``make ir-split``
-   * - Power on the sustained workload, TT
-     - 245.6 mW
+   * - Power on the sustained workload, TT, 833 ps
+     - 267.9 mW
      - top sign-off run
    * - of which the eight tiles
-     - 132.4 mW (16.55 mW each)
+     - 147.0 mW (18.38 mW each)
      - tile sign-off run
    * - of which the SRAMs
-     - 105.3 mW, an estimate
-     - Liberty's 75.0 mW and the specification's 30.3 mW
+     - 111.7 mW, an estimate
+     - Liberty's 81.4 mW and the specification's 30.3 mW
    * - of which the top's own logic, spares included
-     - 8.0 mW
+     - 9.1 mW
      - top sign-off run
 
-Every figure is from ``make record`` on a fresh clone of commit ``8096a10`` (the run record "Sign-off of
-the base with spares and of the changed top"), for the top with STATUS.list_emptied; the base top reads the
-same to 0.1 mW, and the top that ships in release 1.3 gives 245.6 mW in its record (the run record "Record of
-release 1.3"). The allowance is 3% on each rail, 2% of it for the top and 1% for
+Every figure is from ``make record`` on a fresh clone of commit ``d0f1616`` (the run record "Record of
+release 2.0"), for the 1.2 GHz grade on the sustained workload at 833 ps. Release 1.3 gave 245.6 mW at
+909 ps, and the energy per vector is the same within 0.1%. The allowance is 3% on each rail, 2% of it for the top and 1% for
 the tile. The sign-off power analysis adds the specification's SRAM estimates to the kit's Liberty power of
 each SRAM, so the SRAM share, and the IR drop near the path SRAMs, are pessimistic.
 
@@ -162,19 +162,20 @@ Clocks
      - Insertion, pin to the top's registers (mean at SS / TT / FF)
      - Note
    * - ``clk``
-     - 909 ps
-     - 399 / 314 / 268 ps
-     - skew 116.4 ps at SS over the top's registers and SRAMs, since the path SRAMs are clocked one buffer
-       ahead on purpose; the tiles' own trees add 206 / 158 / 132 ps behind their ``clk`` pins, with 16.3 ps
-       of skew
+     - 833 ps
+     - 422 / 333 / 286 ps
+     - skew 19.6 ps at SS over the top's registers; with the SRAMs, whose clocks the path SRAMs take up to
+       one buffer early on purpose, the top's clock pins spread over 69.3 ps; the tiles' own trees add
+       225 / 171 / 142 ps behind their ``clk`` pins, with 17.7 ps of skew
    * - ``hclk``
      - 2.5 ns
-     - 187 / 149 / 128 ps
+     - 226 / 175 / 147 ps
      - asynchronous to ``clk``
 
-The insertions are sign-off's mean clock arrivals in the release run. ``make clock-report`` measures the same
-trees flat: the tiles' mean register arrivals spread over 19.8 ps at SS and 21.4 ps at FF, and the tiles' clk
-pins over 18.4 ps at SS.
+The insertions and skews are sign-off's mean clock arrivals in the record run of release 2.0, and the 69.3 ps
+is ``make clock-report``'s, with the derates. That report measures the same trees flat: the tiles' mean register
+arrivals spread over 8.6 ps at SS and 4.2 ps at FF, and the tiles' clk pins over 6.0 ps at SS. Release 1.3,
+at 909 ps, had 399 / 314 / 268 ps and a skew of 116.4 ps over the top's registers and SRAMs.
 
 The chip's clock tree should treat each clock pin as a sink with the insertion delay in the table, so that the
 block's registers are clocked with the chip's. The port budgets in the interface description count from that
@@ -186,9 +187,9 @@ Resets
 
 ``rst_n`` is asynchronous, active low, and must be low for at least 8 ``clk`` cycles. It enters a synchronizer
 only, so it needs no hold relation to ``clk``, but it must reach the synchronizer within one ``clk`` period of
-the port. The chip's share is the interface description's input delay of a quarter period (227 ps), with
-which the routed top has +242.4 ps of slack on that path at SS (the model comparison's routed session in the release
-run). ``hresetn`` is the AHB-Lite bus reset, synchronous to ``hclk`` and timed like the other bus inputs,
+the port. The chip's share is the interface description's input delay of a quarter period (208 ps at 833 ps), with
+which the routed top has +164.4 ps of slack on that path at SS (the model comparison's routed session in the record
+run of release 2.0). ``hresetn`` is the AHB-Lite bus reset, synchronous to ``hclk`` and timed like the other bus inputs,
 at least 4 ``hclk`` cycles long.
 
 At power-up both resets must be applied. R and z may already be offered while ``rst_n`` is low, and no vector
@@ -259,44 +260,42 @@ tile's spare flops are off its clock tree and its scan chains, with the clock pi
 takes one joins its clock pin to the nearest leaf net of the tree in metal, and must accept an unbalanced
 leaf and an untested flop or splice it into a chain.
 
+The tile's spare flops stay off its tree in release 2.0 too; the specification's section Spare cells gives
+the reason.
+
 The top's 25 groups each hold one flop on ``clk`` (sink of the tree and on a scan chain, just ahead of its
 nearest register), a NAND2, a NOR2, an AOI21, an OAI21, 2 inverters, a buffer, an AO22, an XOR2, an XNOR2
-and the two ties; the two groups by the AHB-Lite block and the crossing hold a second flop on ``clk`` and
-two on ``hclk``. 331 cells, 41.6 um2. The list_emptied change of release 1.2 used 41 of them, and the
-change of release 1.3 that makes the bit safe at every reset took 8 more and gave new connections to 3 of
-the 41, so 49 are in use. The figures are those of ``make spare-report`` on the base top, and the groups by
-region, with what both changes left, are:
+and the two ties. From release 2.0 the spares are planned from what the metal-only changes of releases 1.2
+and 1.3 used and lacked: the two groups by the crossing (c05r3, c06r3) hold a second flop on ``clk``, three
+on ``hclk``, a second NOR2 and a second OAI21, and the two at the east end (c11r2, c11r3) three flops on
+``clk``, a second NOR2 and a second AO22. That makes 345 cells, 44.6 um2, 1.92% of the top's cell area, and
+no logic cell lies more than 34.8 um from a full group. Both changes of function are built from the RTL in
+release 2.0, so every spare is free. The figures are those of ``make spare-report`` in the record run of
+release 2.0, and the groups by region are:
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 28 20 30
+   :widths: 24 36 40
 
    * - Region
      - Groups
-     - Used by list_emptied (1.2 and 1.3)
-     - Left (flops on ``clk``, ``hclk``; NAND2, NOR2, AOI21, OAI21, INV, BUF, AO22, XOR2, XNOR2)
+     - Free (flops on ``clk``, ``hclk``; NAND2, NOR2, AOI21, OAI21, INV, BUF, AO22, XOR2, XNOR2)
    * - West end: R and z buffers, dispatch
      - c00r0, c00r0a, c00r1, c00r2, c00r3, c00r3a, c00r3b, c01r0, c01r1, c01r2, c01r3, c01r3a
-     - none
      - 12, 0; 12, 12, 12, 12, 24, 12, 12, 12, 12
    * - North row: spine, path memory and traceback
      - c02r3, c03r3, c04r3a, c07r3, c07r3a, c08r3, c09r3, c10r3
-     - 14: address decode in c03r3 and c04r3a, the read path and repeaters
-     - 8, 0; 6, 6, 6, 6, 16, 3, 7, 8, 8
+     - 8, 0; 8, 8, 8, 8, 16, 8, 8, 8, 8
    * - AHB-Lite registers and crossing
      - c04r3, c05r3, c06r3
-     - 23: the crossing's pending and event flags (c05r3), the STATUS bit (c06r3), and from 1.3 the event
-       flag's copy (c06r3) and copy-valid flag (c05r3) on ``hclk``, with 6 gates
-     - 3, 1; 1, 1, 2, 0, 2, 1, 1, 2, 2
+     - 5, 6; 3, 5, 3, 5, 6, 3, 3, 3, 3
    * - East end: output
      - c11r2, c11r3
-     - 12: the empty-list test and the event register
-     - 0, 0; 1, 0, 1, 1, 2, 2, 0, 1, 2
+     - 6, 0; 2, 4, 2, 2, 4, 2, 4, 2, 2
 
-The east end has no spare flop, NOR2 or AO22 left. A later change there takes them from c10r3, about 55 um
-west of the output register's group, or from the base of the next release. By the crossing only one
-``hclk`` flop and no OAI21 is left. The ECO scripts ``eco/list_emptied.tcl`` and
-``eco/list_emptied_reset.tcl`` name every cell that they take or rewire.
+The metal-only stage (``make route-top-eco``) runs a rehearsal patch that takes four spares of c10r3 and
+c11r3 to observe two output registers. Its top is for the stage's checks only; the top that ships is the
+base.
 
 Ports without timing
 ====================
@@ -328,16 +327,16 @@ again, and change only while both clocks run at the shift rate, because the top'
      - tile k on chains 4k to 4k+3
    * - 32 to 34
      - ``clk``
-     - 870 or 871
+     - 872 or 873
      - the top's ``clk`` flops
    * - 35
      - ``hclk``
-     - 780
+     - 783
      - the top's ``hclk`` flops
 
 The scan flip-flops have only an inverted output, so a chain's output may be the complement of what was
 shifted in. ``make scan-shift-tile`` and ``make scan-shift-top`` shift a pattern through every chain of each
-level's netlist and print each chain's length and whether it inverts (chains 33 and 34 do, 32 and 35 do not).
+level's netlist and print each chain's length and whether it inverts (in release 2.0 chains 34 and 35 do, 32 and 33 do not).
 A load takes 1,934 shift cycles, about 19.3 us at 100 MHz. The SRAMs are on no chain, and the block has no
 memory built-in self-test.
 
@@ -346,24 +345,29 @@ Known limits of the views
 
 - The SRAMs' views are typical-only. Every timing and power figure that involves an SRAM is an estimate, the
   models carry 10% derates for them, and the GDS holds them as empty cells that the chip's merge must fill.
-- The top's model cannot hold the maximum delay of ``rst_n`` (about 340 ps optimistic at SS). Constrain the
+- The top's model cannot hold the maximum delay of ``rst_n`` (364 ps optimistic at SS in release 2.0). Constrain the
   port as the resets above say.
 - The top's model checks ``scan_en`` against both clocks, since it drops the exceptions that use
   ``-through``. That is tighter than the block.
-- The shift-mode SDCs take their reference register among the ungated registers, up to 7.1 ps from the
-  functional file's at the same corner.
+- The shift-mode SDCs take their reference register among the ungated registers; in release 2.0 it is the
+  functional file's at every corner.
 - The views are for M = 4 only.
 
 Sign-off status
 ===============
 
-Release 1.3 is commit ``fb19518``. Its ``make signoff`` on a fresh clone gave SIGNOFF PASS for the tile and
-the top that ships under the release bars, with nothing open, and every check of the project's own passed
-(run record "Release 1.3"). The top that ships is ``build/flow/mld_top_eco2``, the base top with both
-metal-only changes, and its views, model check and hand-off SDCs are those of the release run. Setup slack
-is +26.7 ps (tile) and +42.1 ps (top) at SS, and hold slack +6.2 ps (tile) and +5.6 ps (top) at FF. The top
-was also timed flat, with the tiles' own netlists and parasitics, in both modes at SS and FF (functional
-setup +26.7 ps at SS and hold +3.0 ps at FF). The tile's west, configuration and reset inputs assume that
-their data changes no earlier than 20 ps after the tile's mean clock arrival; the top meets that for every
-tile, and a chip that drives a tile directly must too. The base top and release 1.2's top are signed off by
-release 1.2 (commit ``d1982d8``), release 1.1 is commit ``ec166fc`` and release 1.0 commit ``2aeab71``. What remains open is listed in the README.
+Release 2.0 is the 1.2 GHz grade, at the commit that the README names. ``make record`` on a fresh clone of
+``d0f1616``, with an empty home folder, gave SIGNOFF PASS for the tile and the top (run record "Record of
+release 2.0"), and the release run of ``make signoff`` under the release bars and the judged record is
+recorded in "Release 2.0". Every check of the project's own passed except the bus reset sweeps, a listed miss of the
+locked bench's model that the README explains. The top that ships is ``build/flow/mld_top``, and its views, model
+check and hand-off SDCs are those of that run. At 833 ps setup slack is +29.6 ps (tile) and +15.8 ps
+(top) at SS, and hold slack +6.5 ps (tile) and +3.5 ps (top) at FF; the tile's worst hold is +1.4 ps at SS,
+on an input. The top was also timed flat, with the tiles' own netlists and parasitics, in both modes at SS
+and FF (functional setup +21.3 ps at SS and hold +7.9 ps at FF). The tile's west, configuration and reset
+inputs assume that their data changes no earlier than 20 ps after the tile's mean clock arrival; the top
+meets that for every tile, and a chip that drives a tile directly must too.
+
+The 1.1 GHz grade is release 1.3, commit ``fb19518``, whose top that ships is the base top with both metal-only
+changes (run record "Release 1.3"); release 1.2 is commit ``d1982d8``, release 1.1 commit ``ec166fc`` and
+release 1.0 commit ``2aeab71``. Each builds from its own commit. What remains open is listed in the README.

@@ -5,6 +5,118 @@ Butterfly-MLD releases
 Each release is a commit that builds from its own checkout. Its record in runs/ is the ``make signoff`` run
 from a fresh clone of that commit that gave its figures.
 
+Release 2.0
+===========
+
+Release 2.0 is the 1.2 GHz grade, at the commit that the README names, and its record is `runs/release-2.0.rst
+<../runs/release-2.0.rst>`_. It is a new base of both levels, closed at an 833 ps core clock at SS, in release
+1.3's outline and pins and with the same cycle behaviour at every port (the specification, section 1.2 GHz
+grade). Both changes of function that releases 1.2 and 1.3 made in metal are built from the RTL, and the
+capture waits eleven cycles after a core reset (review row G6). The grade's RTL is frozen at ``cf3b783``. The
+figures were recorded by ``make record`` on a fresh clone of ``d0f1616`` (runs/signoff-2.0.rst, committed as
+``6e81055``). The 1.1 GHz grade stays buildable from release 1.3's commit.
+
+What changed
+------------
+
+- One setting of the grade, ``constraints/grade.sdc``, gives the core period to every SDC, and the crossing
+  bounds stand in one file that both modes read. The sign-off configurations ``mld_tile_1200`` and
+  ``mld_top_1200`` judge the grade's locked limits.
+- Synthesis at 833 ps maps the tile's arithmetic for delay; no logic moved between stages (run record "First
+  layout of both levels at 833 ps").
+- The tile's core is fixed at release 1.3's size, so that the outline and every pin stay; a check against pin
+  lists written from release 1.3's DEF holds them.
+- Hold repair at the top reads the port budgets once wires have values, which ends the over-padding of
+  ``r_data[94]`` into R SRAM 5 (run record "Hold reference of the west inputs").
+- The top's tree is built to a 20 ps skew bound, which brings its port registers within 8 ps; the clock
+  buffer of the early path SRAMs takes the largest buffer and stands below the SRAM row, which took the top's
+  static drop from 2.20% to 1.89% (run record "First full sign-off at 833 ps").
+- Spares planned again from what releases 1.2 and 1.3 used and lacked (integration notes, Spare cells).
+- The metal-only stage runs a rehearsal patch on the routed base top, with every check and its plant, ready
+  for the grade's own changes (run record "Rehearsal of the metal-only stage on the 1.2 GHz top").
+
+.. list-table:: Release 1.3 against release 2.0
+   :header-rows: 1
+   :widths: 26 24 28 22
+
+   * - Figure
+     - Release 1.3, 909 ps (run signoff-1.3 unless named)
+     - Release 2.0, 833 ps (run signoff-2.0)
+     - Check
+   * - Setup at SS, both modes: tile, top
+     - +26.7, +42.1 ps
+     - +29.6, +15.8 ps
+     - sign-off
+   * - Setup flat, functional at SS; shift
+     - +26.7 ps
+     - +21.3 ps; +121.0 ps
+     - ``make flat-timing``
+   * - Hold at FF: tile, top, flat
+     - +6.2, +5.6, +3.0 ps
+     - +6.5, +3.5, +7.9 ps; the tile's worst corner is SS at +1.4 ps
+     - sign-off, ``make flat-timing``
+   * - Port registers on ``clk``
+     - 39.2 ps (bound 45.5)
+     - tile 11.2 ps, top 8.0 ps (bound 41.65)
+     - sign-off's clocks check
+   * - Tile latency; z acceptance to first beat
+     - 10; 91 cycles
+     - 10; 91 cycles
+     - sign-off's bench
+   * - Throughput on the workload
+     - 366.7 M vectors/s
+     - 400.2 M vectors/s
+     - sign-off's bench
+   * - List-empty latency
+     - 9.1 to 18.3 ns (bound 24.5 ns)
+     - 14.1 ns in sign-off's bench, 11.0 to 14.2 ns over the reset runs (bound 24.2 ns)
+     - sign-off's bench, ``make bench-top-resets``
+   * - Power on the workload at TT
+     - 245.6 mW
+     - 267.9 mW (at most 276 mW), 0.669 nJ a vector against 0.670
+     - sign-off
+   * - Outline and pins
+     - 59.562 x 163.080 um, 669.222 x 191.430 um
+     - the same; 1,483 and 526 pins equal to release 1.3's
+     - ``make check-pins``
+   * - Tile utilization
+     - 54.8% before the spares (run release-1.2)
+     - 55.0% before the spares: the outline is fixed while synthesis at 833 ps gave 0.9% more area
+     - ``make check-floorplan-tile``
+   * - SLVT share, placed: tile, top
+     - 9.4%, 5.2% (run release-1.2)
+     - 9.3%, 7.0% (10.0% and 8.4% of the routed cells)
+     - floorplan checks, ``make cell-count``
+   * - Static IR drop: tile, top
+     - 0.30%, 1.77%
+     - 0.37%, 1.89%
+     - sign-off, ``make ir-split``
+   * - Spares: share, farthest cell
+     - 1.11% and 1.85%, 15.5 and 34.4 um
+     - 1.10% and 1.92%, 15.4 and 34.8 um
+     - ``make spare-report``
+   * - Register file region; its read paths
+     - 15.1%; +37.5 ps SS, +10.1 ps FF
+     - 15.1%; +36.7 ps SS, +11.5 ps FF
+     - ``make regfile-report``
+   * - Channels between tiles
+     - 10.8 um
+     - 10.8 um
+     - ``make check-floorplan-top``
+   * - Coverage; mutants caught
+     - 100%; tile 29 of 30, top 29 of 30
+     - 100%; tile 29 of 30, top 28 of 30 (bars 85% and 70%)
+     - sign-off
+   * - Top clock skew over its registers
+     - 116.4 ps with the SRAMs
+     - 19.6 ps, 69.3 ps with the SRAMs
+     - sign-off, ``make clock-report``
+
+The top's setup falls by 26 ps, a third of the 76 ps taken from the period, and its worst path moved from
+the R SRAM inputs to the z SRAM input. Its new mutant survivor 8, a constant bit in the empty parent words
+that tile 0 receives, is listed in the README without proof. The bus reset sweeps fail on the locked bench's
+model in all five runs (signoff/pending), as the record explains.
+
 Release 1.3
 ===========
 

@@ -1546,9 +1546,9 @@ and hold at SS and FF, and their remaining items were settled in the layout, the
 constraints. After freeze, an RTL change needs a reason from a report, a review finding or a failing test,
 and that reason is written in its commit message.
 
-The 1.2 GHz grade's RTL is frozen at commit ``cead9c7``. It holds two changes from release 1.3's sources:
+The 1.2 GHz grade's RTL is frozen at commit ``cf3b783``. It holds two changes from release 1.3's sources:
 both metal-only changes of function folded in (``a7349f2``), and the capture's wait of eleven cycles after a
-core reset, for review row G6 (``cead9c7``). No logic moved between stages, because synthesis and layout at
+core reset, for review row G6 (``cf3b783``). No logic moved between stages, because synthesis and layout at
 833 ps closed the tile's arithmetic and the top's west inputs with faster cells (run record "First layout of
 both levels at 833 ps").
 

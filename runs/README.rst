@@ -10,7 +10,9 @@ repair, and route rows time extracted wires. Overflow counts the global
 router's tracks over its adjusted capacity, and DRC the detailed router's
 violations. Areas are cell areas in um2, and a top's area and cells leave out its
 SRAMs and tiles. The flat row times the top with its tiles' own netlists in the
-functional mode, setup at SS and hold at FF.
+functional mode, setup at SS and hold at FF. From the first look at 833 ps on, rows are of the 1.2 GHz
+grade: the hold column of a sign-off row is the worst corner (SS for the tile, whose FF figure is +6.5), and
+a row numbered after a level is that attempt of its record. The first full sign-off's slacks were not kept.
 
 ============================== ======= ========== ========= ========= ====== ======== ===== ======== ========
 Run                            Commit  Stage      WNS (ps)  TNS (ns)  Hold   Overflow DRC   Area     Cells
@@ -72,6 +74,18 @@ Run                            Commit  Stage      WNS (ps)  TNS (ns)  Hold   Ove
 `release-1.3`_ tile, release   fb19518 sign-off   +26.7     0.00      +6.2   -        0     5,192.5  29,191
 `release-1.3`_ top, release    fb19518 sign-off   +42.1     0.00      +5.6   -        0     2,246.8  14,514
 `release-1.3`_ flat, release   fb19518 flat       +26.7     0.00      +3.0   -        -     -        -
+`first-look-833`_ tile         fb19518 look       -49.3     -16.49    +6.2   -        -     5,192.5  29,191
+`first-look-833`_ top          fb19518 look       -35.7     -0.16     +5.6   -        -     2,246.8  14,514
+`first-look-833`_ flat         fb19518 look       -49.3     -131.92   +3.0   -        -     -        -
+`hold-reference-first`_ top    2d89f23 route      +55.2     0.00      +4.0   -        0     -        -
+`eco-rehearsal-first`_ top     a7349f2 eco        +8.7      0.00      +7.1   -        0     -        -
+`place-833-first`_ tile, 5     2d89f23 sign-off   +29.6     0.00      +1.4   -        -     -        -
+`place-833-first`_ top, 5      2d89f23 route      +9.2      0.00      +6.4   -        0     -        -
+`place-833-first`_ top, 6      5b4b379 route      +30.1     0.00      +4.6   -        0     -        -
+`signoff-833-first`_ top       9519f4b sign-off   -         -         -      -        -     -        -
+`signoff-2.0`_ tile, record    d0f1616 sign-off   +29.6     0.00      +1.4   -        0     5,232.1  29,723
+`signoff-2.0`_ top, record     d0f1616 sign-off   +15.8     0.00      +3.5   -        0     2,324.4  16,030
+`signoff-2.0`_ flat, record    d0f1616 flat       +21.3     0.00      +7.9   -        -     -        -
 ============================== ======= ========== ========= ========= ====== ======== ===== ======== ========
 
 .. _synth-first: synth-first.rst
@@ -105,3 +119,9 @@ Run                            Commit  Stage      WNS (ps)  TNS (ns)  Hold   Ove
 .. _signoff-1.3: signoff-1.3.rst
 .. _eco2-checks-planted: eco2-checks-planted.rst
 .. _release-1.3: release-1.3.rst
+.. _first-look-833: first-look-833.rst
+.. _hold-reference-first: hold-reference-first.rst
+.. _eco-rehearsal-first: eco-rehearsal-first.rst
+.. _place-833-first: place-833-first.rst
+.. _signoff-833-first: signoff-833-first.rst
+.. _signoff-2.0: signoff-2.0.rst

@@ -41,7 +41,7 @@ Fix
 ---
 
 In ``flow/top/9_global_route.tcl``, read the constraints again after the first ``estimate_parasitics
--global_routing`` and estimate again (commit 467438b). Stage 11's ``eco_extract`` already does this on extracted wires.
+-global_routing`` and estimate again (commit 2d89f23). Stage 11's ``eco_extract`` already does this on extracted wires.
 Stage 8 reads them after the tree, whose wires already have values there, and it was not changed.
 
 Test
