@@ -356,10 +356,10 @@ Known limits of the views
 Sign-off status
 ===============
 
-Release 2.0 is the 1.2 GHz grade, at the commit that the README names. ``make record`` on a fresh clone of
+Release 2.0 is the 1.2 GHz grade, commit ``a142102``. ``make record`` on a fresh clone of
 ``d0f1616``, with an empty home folder, gave SIGNOFF PASS for the tile and the top (run record "Record of
-release 2.0"), and the release run of ``make signoff`` under the release bars and the judged record is
-recorded in "Release 2.0". Every check of the project's own passed except the bus reset sweeps, a listed miss of the
+release 2.0"), and the release run of ``make signoff`` on a fresh clone of ``a142102`` under the release
+bars and the judged record repeated it, byte-equal (run record "Release 2.0"). Every check of the project's own passed except the bus reset sweeps, a listed miss of the
 locked bench's model that the README explains. The top that ships is ``build/flow/mld_top``, and its views, model
 check and hand-off SDCs are those of that run. At 833 ps setup slack is +29.6 ps (tile) and +15.8 ps
 (top) at SS, and hold slack +6.5 ps (tile) and +3.5 ps (top) at FF; the tile's worst hold is +1.4 ps at SS,

@@ -8,13 +8,15 @@ from a fresh clone of that commit that gave its figures.
 Release 2.0
 ===========
 
-Release 2.0 is the 1.2 GHz grade, at the commit that the README names, and its record is `runs/release-2.0.rst
+Release 2.0 is commit ``a142102``, the 1.2 GHz grade, and its record is `runs/release-2.0.rst
 <../runs/release-2.0.rst>`_. It is a new base of both levels, closed at an 833 ps core clock at SS, in release
 1.3's outline and pins and with the same cycle behaviour at every port (the specification, section 1.2 GHz
 grade). Both changes of function that releases 1.2 and 1.3 made in metal are built from the RTL, and the
 capture waits eleven cycles after a core reset (review row G6). The grade's RTL is frozen at ``cf3b783``. The
 figures were recorded by ``make record`` on a fresh clone of ``d0f1616`` (runs/signoff-2.0.rst, committed as
-``6e81055``). The 1.1 GHz grade stays buildable from release 1.3's commit.
+``6e81055``), and the release run of ``a142102`` repeated every one: ``make signoff`` on a fresh clone
+with an empty home folder, SIGNOFF PASS at both levels under the release bars and the judged record, 39 of
+40 steps passed and the listed miss failed as expected, byte-equal to the record run. The 1.1 GHz grade stays buildable from release 1.3's commit.
 
 What changed
 ------------

@@ -31,13 +31,13 @@ says.
 | 1.1 | 1.1 GHz | ec166fc | [release-1.1](runs/release-1.1.rst) |
 | 1.2, STATUS.list_emptied in metal | 1.1 GHz | d1982d8 | [release-1.2](runs/release-1.2.rst) |
 | 1.3, the bit safe at every reset, in metal | 1.1 GHz | fb19518 | [release-1.3](runs/release-1.3.rst) |
-| 2.0, a new base of both levels at 833 ps | 1.2 GHz | this commit, release run pending | [release-2.0](runs/release-2.0.rst), record [signoff-2.0](runs/signoff-2.0.rst) |
+| 2.0, a new base of both levels at 833 ps | 1.2 GHz | a142102 | [release-2.0](runs/release-2.0.rst), record [signoff-2.0](runs/signoff-2.0.rst) |
 
 The grade's RTL is frozen at cf3b783: both metal-only changes of releases
 1.2 and 1.3 built from the RTL, and the capture's wait of eleven cycles after
 a core reset (review row G6). The figures below are from `make record` on a
-fresh clone of d0f1616 (signoff-2.0); the release run is
-pending.
+fresh clone of d0f1616 (signoff-2.0); the release run of
+a142102 repeated every one (release-2.0).
 
 ## Targets of the 1.2 GHz grade
 
