@@ -107,7 +107,7 @@ Open, and known weaknesses:
   checks are rehearsed on an observing patch (runs/eco-rehearsal-first.rst).
 - STATUS.list_emptied drops an event whose edge comes before 5 ns into a bus
   reset (review row I28), and one captured at E3 whose acknowledge a core
-  reset cuts short can set the bit up to 17.3 ns after F3, which no sweep hit.
+  reset cuts short can set the bit up to 19.2 ns after F3 (11-cycle wait), which no sweep hit.
 - The equivalence tool reports only the first difference of a planted input.
 - The top's mutant survivors 6 and 8 have no proof: 6 (tile 0's slicer
   count) is unreachable by reasoning, its proof undecided
