@@ -71,7 +71,12 @@ receives as parents 1 to 3. Release 1.3's draw set mutant 8 aside by the checker
 RTL, every reader of an empty parent's residuals is gated by its occupancy (the slicer's ``occupied``, the
 metric unit's ``child_occupied``, the sorter's ``pass``), the tile's output buffer writes ``EMPTY_WORD`` for
 every survivor it does not keep, and the output clears the symbols of an empty path, so no port can see the
-bit. That is reasoning only: no proof or test covers survivor 8, and it is listed in the README.
+bit. That is reasoning only. The miter of the dispatcher and tile 0 with and without the mutant (``make
+mutant-miter-top-8``, run record "First proofs of the mutant survivors") ran again on this RTL in the record
+run's folder, at depth 8 on four cores: the base case passed and the induction step failed after 10 minutes
+on a state that the miter does not exclude (the two copies' held list metrics differ,
+``formal/front_miter.sv`` line 251), so sby ended UNKNOWN. No proof or test covers survivor 8, and it is
+listed in the README.
 
 The project's own checks
 ------------------------

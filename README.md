@@ -112,8 +112,8 @@ Open, and known weaknesses:
 - The top's mutant survivors 6 and 8 have no proof: 6 (tile 0's slicer
   count) is unreachable by reasoning, its proof undecided
   (runs/mutant-proofs-first.rst); 8, a constant bit in the empty parent words
-  that tile 0 receives, is unobservable by reading the RTL
-  (runs/signoff-2.0.rst). Survivor 109 (release 1.3's 108) is proved.
+  that tile 0 receives, is unobservable by reading the RTL, and its miter
+  ends undecided (runs/signoff-2.0.rst). Survivor 109 (release 1.3's 108) is proved.
 - The locked limits' `cells` setting is a ceiling against a runaway
   synthesis, not the planned count.
 
