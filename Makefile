@@ -61,6 +61,7 @@ ci test:
 	  "bench-top-resets=$(MAKE) --no-print-directory bench-top-resets" \
 	  "bench-top-bus-sweeps=$(MAKE) --no-print-directory bench-top-bus-sweeps" \
 	  "bench-assert-plant=$(MAKE) --no-print-directory bench-assert-plant" \
+	  "bench-window-plant=$(MAKE) --no-print-directory bench-window-plant" \
 	  "model=python3 -m pytest -q tests/test_model.py" \
 	  "flow-tile=$(MAKE) --no-print-directory ci-flow" \
 	  "equivalence-tile=$(MAKE) --no-print-directory equiv-tile-placed" \
@@ -117,9 +118,10 @@ signoff record:
 	  "clock-report=$(MAKE) --no-print-directory clock-report"
 
 # Bench runs beside sign-off's: the probed reset runs on the RTL and the routed
-# netlist, the bus reset sweeps (a listed miss, signoff/pending), and the
-# crossing's assertion seen to fail on release 1.2's crossing
-BENCH_STEPS := bench-top-resets bench-top-bus-sweeps bench-gates-resets bench-assert-plant
+# netlist, the bus reset sweeps, the crossing's assertion seen to fail on
+# release 1.2's crossing, and the list-empty model's bound for an event held
+# from before H0 seen to fail on a late crossing
+BENCH_STEPS := bench-top-resets bench-top-bus-sweeps bench-gates-resets bench-assert-plant bench-window-plant
 
 VIEWS_TOP_DIR := $(BUILD)/flow/mld_top
 

@@ -33,6 +33,7 @@ module mld_top_tb;
   localparam int ISOLATED_MEASURED = 40;
   localparam int CLEAR_PAIRS = 60;
   localparam int QUIET_READS = 40;
+  localparam int WINDOW_READS = 12;
   localparam int START_STATES = 24;
   localparam int RESET_SWEEP_CYCLES = 32;
   localparam int RESET_SWEEP_PASSES = 3;
@@ -231,6 +232,7 @@ module mld_top_tb;
   bit empty_dropped [$];
   bit empty_in_bus_reset [$];
   bit empty_open;
+  int window_events;
   real empty_bound_ns;
   real empty_reach_ns;
   real list_clear_ns;
@@ -710,6 +712,16 @@ module mld_top_tb;
     if (bus_low || bus_reset_ns > at) begin
       latest = bus_in_reset ? NEVER_NS : bus_release_ns + empty_bound_ns;
       due = bus_low && bus_in_reset && at > bus_reset_ns + BUS_DROP_NS ? latest : 0.0;
+    end
+
+    // An edge after hresetn falls but before H0 is held as one in the reset,
+    // and may be dropped with the reset's first captures
+    if (bus_low && !bus_in_reset && bus_release_ns < at) begin
+      latest = NEVER_NS;
+      due = 0.0;
+      window_events++;
+      $display("[%0.3f ns] list-empty event at %0.3f ns: hresetn low, before the bus reset's first edge, held through it",
+               $realtime, at);
     end
     if (write_clear_ns > at) due = 0.0;
 
@@ -1915,6 +1927,39 @@ module mld_top_tb;
     end
   endtask
 
+  // The bus reset sweep again, with a clear WINDOW_READS hclk cycles after each reset ends. By then the bound
+  // from the release has passed for every event held through the reset, so no read after the clear may return 1.
+  task automatic test_bus_reset_window();
+    int latency;
+    load_case("thresholds");
+    start_up();
+    gaps(0, 1, 0, 1);
+    configure(4);
+    traffic(0);
+    r_limit = vector_count;
+    z_limit = z_done + 1;
+    wait_list_quiet();
+    latency = vector_first[z_done - 1] - z_cycle[z_done - 1];
+    for (int pass = 0; pass < RESET_SWEEP_PASSES; pass++) begin
+      for (int offset = -8; offset < 8; offset++) begin
+        configure(4);
+        bus_write(ADDR_STATUS, LIST_EMPTIED);
+        z_limit = z_done + 1;
+        wait_z(z_limit);
+        wait_clk(latency + offset + pass);
+        queue_status_reads(WINDOW_READS);
+        bus_reset_pulse();
+        bus_write(ADDR_STATUS, LIST_EMPTIED);
+        $display("bus reset window: offset %0d, bus reset from %0.3f to %0.3f ns, list_emptied first read 1 in read %0d after it, clear at %0.3f ns",
+                 offset + pass, bus_reset_ns, bus_release_ns, first_one(), write_clear_ns);
+        queue_status_reads(QUIET_READS);
+        bus_run();
+        wait_list_quiet();
+      end
+    end
+    if (window_events == 0) fail("no list-empty event fell between hresetn going low and the bus reset's first edge");
+  endtask
+
   // Power-up from the start state that +start gives (0 to 23): bits 0 to 2 are the crossing's flags, which the
   // probes set at time zero, and start / 8 says whether hresetn ends before, with or after rst_n. STATUS is read
   // in every hclk cycle from the first after hresetn ends, and list_emptied must read 0 until a list empties.
@@ -2133,6 +2178,7 @@ module mld_top_tb;
     bus_completed = 0;
     bus_reset_left = 6;
     empty_open = 0;
+    window_events = 0;
     list_clear_ns = 0.0;
     write_clear_ns = -1.0;
     bus_reset_ns = -1.0;
@@ -2236,6 +2282,7 @@ module mld_top_tb;
       "powerup_flags": test_powerup_flags();
       "reset_access": test_reset_access();
       "bus_reset_sweep": test_bus_reset_sweep();
+      "bus_reset_window": test_bus_reset_window();
       default: fatal($sformatf("unknown test %s", test));
     endcase
     finish_run();
