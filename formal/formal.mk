@@ -3,7 +3,7 @@
 .PHONY: mutant-proofs mutant-miter-top-6 mutant-miter-top-8
 
 FORMAL := $(BUILD)/formal
-FORMAL_PROOFS := tile_12 top_108
+FORMAL_PROOFS := tile_12 top_108 top_6 top_8
 FORMAL_CELL := tb/models/ICGx1_ASAP7_75t_R.sv
 FORMAL_TIMEOUT := 900
 
@@ -31,8 +31,9 @@ mutant-proofs:
 	exit $$failed
 
 # Equivalence of the dispatcher and tile 0 with and without survivor 6 or 8,
-# by induction over both copies. Neither is decided yet (see the run record), so
-# they are kept apart from mutant-proofs.
+# by induction over both copies. Neither is decided (see the run records), and
+# both survivors are proved instead by top_6 and top_8 above, so these stay
+# apart from mutant-proofs.
 FORMAL_MITER_RTL := mld_clock_gate mld_regfile mld_slicer mld_metric mld_residual mld_sorter \
   mld_rctx mld_outbuf mld_tile_ctrl mld_tile mld_dispatch
 FORMAL_MITER_NAMES := $(shell echo $(FORMAL_MITER_RTL) | tr " " "|")

@@ -118,4 +118,227 @@ module front_unit
   end
 `endif
 
+  // Pair pointers of tile 0, for the proofs of survivors 6 and 8
+  // The write, head and tail pointers walk the same ring, and stay as far
+  // apart as the beats in flight between their stages. Without this the
+  // induction may start from a write pointer of zeros, which no run reaches
+  // and which lasts until the next reset.
+`ifdef CHECK_TOP_6
+`define CHECK_POINTERS
+`endif
+`ifdef CHECK_TOP_8
+`define CHECK_POINTERS
+`endif
+
+`ifdef CHECK_POINTERS
+  function automatic logic one_hot(logic [PAIRS-1:0] pair);
+    return pair != '0 && (pair & (pair - 1'b1)) == '0;
+  endfunction
+
+  function automatic logic [PAIRS-1:0] rotate(logic [PAIRS-1:0] pair, int steps);
+    for (int n = 0; n < steps; n++) begin
+      pair = {pair[PAIRS-2:0], pair[PAIRS-1]};
+    end
+    return pair;
+  endfunction
+
+  logic [6:0] stage_valid;
+  logic [5:0][PAIRS-1:0] stage_pair;
+
+  assign stage_valid = u_tile0.u_ctrl.stage_valid[6:0];
+
+  // Pair of the beat in each stage, from the tail pointer back
+  always_comb begin
+    stage_pair[5] = u_tile0.u_ctrl.tail_pair;
+    for (int k = 4; k >= 0; k--) begin
+      stage_pair[k] = rotate(stage_pair[k + 1], int'(stage_valid[k + 1]));
+    end
+  end
+
+  always_comb begin
+    if (u_tile0.u_ctrl.reset_hold) begin
+      assert (one_hot(u_tile0.u_ctrl.write_pair));
+      assert (one_hot(u_tile0.u_ctrl.tail_pair));
+    end
+    assert (u_tile0.u_ctrl.head_pair == stage_pair[1]);
+    assert (u_tile0.u_ctrl.write_pair == rotate(stage_pair[0], int'(stage_valid[0])));
+  end
+`endif
+
+  // Survivor 6: boundary T[10] left out of parent 1's count in state 0
+  // We count again as the design does, and show that the mutant's count
+  // differs only for parent 1 and only while it is empty. Parent 1 of tile 0
+  // is empty on every beat, so in every sorter its child is unoccupied in the
+  // order stage, fails the pass whatever its metric, and never takes the place
+  // of the held entry. Its symbol and slots, which the count changes, are then
+  // never copied into a list.
+`ifdef CHECK_TOP_6
+  logic [1:0][HEAD_W-1:0] head;
+  logic [1:0][STATES-1:0][1:0] design_count;
+
+  assign head[0] = u_tile0.read_a;
+  assign head[1] = u_tile0.read_b;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      for (int s = 0; s < STATES; s++) begin
+        design_count[p][s] = '0;
+        for (int m = 0; m < 3; m++) begin
+          if (signed'(T_W'(signed'(head[p][METRIC_W +: SLOT_W]))) > signed'(u_tile0.symbol_table[s + 4 * m + 2])) begin
+            design_count[p][s] = design_count[p][s] + 2'd1;
+          end
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    if (u_tile0.slice_enable) begin
+      for (int p = 0; p < 2; p++) begin
+        for (int s = 0; s < STATES; s++) begin
+          if (u_tile0.u_slicer.count[p][s] != design_count[p][s]) begin
+            assert (p == 1 && head[p][METRIC_W-1:0] == METRIC_EMPTY);
+          end
+        end
+      end
+    end
+    if (u_tile0.order_enable) begin
+      assert (!u_tile0.child_occupied[1]);
+    end
+    if (u_tile0.merge_enable) begin
+      assert (u_tile0.g_state[0].u_sorter.candidate_position[1] != '0);
+      assert (u_tile0.g_state[1].u_sorter.candidate_position[1] != '0);
+      assert (u_tile0.g_state[2].u_sorter.candidate_position[1] != '0);
+      assert (u_tile0.g_state[3].u_sorter.candidate_position[1] != '0);
+    end
+  end
+
+  // Parent 1 empty in every stage up to the merge
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      for (int q = 0; q < PAIRS; q++) begin
+        if (stage_valid[k] && stage_pair[k][q]) begin
+          assert (u_tile0.u_regfile.entry[2 * q + 1][METRIC_W-1:0] == METRIC_EMPTY);
+        end
+      end
+    end
+    if (stage_valid[2]) begin
+      assert (!u_tile0.u_slicer.occupied[1]);
+    end
+    if (stage_valid[3]) begin
+      assert (!u_tile0.u_metric.error_occupied[1]);
+    end
+    if (stage_valid[4]) begin
+      assert (!u_tile0.u_metric.square_occupied[1]);
+    end
+    if (stage_valid[6]) begin
+      assert (u_tile0.g_state[0].u_sorter.candidate_metric[1] == METRIC_EMPTY);
+      assert (u_tile0.g_state[1].u_sorter.candidate_metric[1] == METRIC_EMPTY);
+      assert (u_tile0.g_state[2].u_sorter.candidate_metric[1] == METRIC_EMPTY);
+      assert (u_tile0.g_state[3].u_sorter.candidate_metric[1] == METRIC_EMPTY);
+      assert (!u_tile0.g_state[0].u_sorter.candidate_swap);
+      assert (!u_tile0.g_state[1].u_sorter.candidate_swap);
+      assert (!u_tile0.g_state[2].u_sorter.candidate_swap);
+      assert (!u_tile0.g_state[3].u_sorter.candidate_swap);
+    end
+  end
+
+  // A changed count followed to the merge
+  logic [6:2] changed_stage;
+
+  always_ff @(posedge clk) begin
+    changed_stage <= {changed_stage[5:2], u_tile0.slice_enable && u_tile0.u_slicer.count[1][0] != design_count[1][0]};
+  end
+
+  always_comb begin
+    cover (u_tile0.merge_enable && changed_stage[6]);
+  end
+`endif
+
+  // Survivor 8: slot 6 bit 2 set in the empty parent 0 of later beats
+  // We mark each even entry that holds a word other than the design's, and
+  // show that such a word is empty and differs only in slots 1 to 7, which
+  // the residual array alone reads, on port C. A child built from a marked
+  // entry is unoccupied in the order stage and never placed in a held list.
+`ifdef CHECK_TOP_8
+  logic [WORD_W-1:0] design_word;
+  logic word_changed;
+  logic [PAIRS-1:0] changed_word;
+  logic changed_tail;
+  logic candidate_changed;
+  logic candidate_reached;
+
+`ifdef BAD_PROPERTY
+  // Root words marked too, as if the change were in the root
+  assign design_word = EMPTY_WORD;
+`else
+  assign design_word = chain_first[0] ? u_dispatch.root : EMPTY_WORD;
+`endif
+
+  assign word_changed = chain_surv[0][WORD_W-1:0] != design_word;
+
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < PAIRS; q++) begin
+      if (u_tile0.write_enable[q]) begin
+        changed_word[q] <= word_changed;
+      end
+    end
+  end
+
+  assign changed_tail = |(u_tile0.select_tail & changed_word);
+
+  always_ff @(posedge clk) begin
+    if (u_tile0.order_enable) begin
+      candidate_changed <= changed_tail;
+      candidate_reached <= changed_tail & u_tile0.column_mask[5];
+    end
+  end
+
+  always_comb begin
+    assert (chain_surv[0][2*WORD_W-1:WORD_W] == EMPTY_WORD);
+    if (chain_valid[0] && word_changed) begin
+      assert (chain_surv[0][HEAD_W-1:0] == design_word[HEAD_W-1:0]);
+      assert (design_word[METRIC_W-1:0] == METRIC_EMPTY);
+    end
+    if (u_tile0.order_enable && changed_tail) begin
+      assert (!u_tile0.child_occupied[0]);
+    end
+    if (u_tile0.merge_enable && candidate_changed) begin
+      assert (u_tile0.g_state[0].u_sorter.candidate_position[0] != '0);
+      assert (u_tile0.g_state[1].u_sorter.candidate_position[0] != '0);
+      assert (u_tile0.g_state[2].u_sorter.candidate_position[0] != '0);
+      assert (u_tile0.g_state[3].u_sorter.candidate_position[0] != '0);
+    end
+  end
+
+  // A marked parent 0 empty in every stage up to the merge
+  always_comb begin
+    for (int q = 0; q < PAIRS; q++) begin
+      if (changed_word[q]) begin
+        assert (u_tile0.u_regfile.entry[2 * q][METRIC_W-1:0] == METRIC_EMPTY);
+      end
+    end
+    if (stage_valid[2] && |(stage_pair[2] & changed_word)) begin
+      assert (!u_tile0.u_slicer.occupied[0]);
+    end
+    if (stage_valid[3] && |(stage_pair[3] & changed_word)) begin
+      assert (!u_tile0.u_metric.error_occupied[0]);
+    end
+    if (stage_valid[4] && |(stage_pair[4] & changed_word)) begin
+      assert (!u_tile0.u_metric.square_occupied[0]);
+    end
+    if (stage_valid[6] && candidate_changed) begin
+      assert (u_tile0.g_state[0].u_sorter.candidate_metric[0] == METRIC_EMPTY);
+      assert (u_tile0.g_state[1].u_sorter.candidate_metric[0] == METRIC_EMPTY);
+      assert (u_tile0.g_state[2].u_sorter.candidate_metric[0] == METRIC_EMPTY);
+      assert (u_tile0.g_state[3].u_sorter.candidate_metric[0] == METRIC_EMPTY);
+    end
+  end
+
+  // The changed bit reaches a merge through an unmasked slot
+  always_comb begin
+    cover (u_tile0.merge_enable && candidate_reached);
+  end
+`endif
+
 endmodule

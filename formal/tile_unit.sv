@@ -102,4 +102,14 @@ module tile_unit
   end
 `endif
 
+  // Survivor 6 without the dispatcher, which fails: a free west_ port can
+  // send an occupied parent 1
+`ifdef CHECK_TOP_6
+  always_comb begin
+    if (u_tile.order_enable) begin
+      assert (!u_tile.child_occupied[1]);
+    end
+  end
+`endif
+
 endmodule
