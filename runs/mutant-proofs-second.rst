@@ -121,7 +121,7 @@ have passed. The kept forms compare with the design's count and word, and
 fail on such variants. In the first form the bad task of survivor 8, root
 words marked, came back UNKNOWN at depth 16, since the root's child needs
 about 20 steps to reach the order stage; with the stage invariants it fails
-at the root's write.
+once a root word is in its entry.
 
 Results
 -------
