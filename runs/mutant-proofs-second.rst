@@ -62,10 +62,10 @@ ahead of the tail as the stages between them hold beats. With the pair of
 each stage so named, we assert the empty parent stage by stage: for survivor
 6 the odd entry in stages 0 and 1, for survivor 8 every marked entry, then
 the slicer's ``occupied``, ``error_occupied`` and ``square_occupied`` in
-stages 2 to 4, and the order registers in stage 6. Each assertion then follows from the previous stage in
-one cycle. The kept forms close at depths 2, 4, 8, 12 and 16 alike, so too
-small a depth gives no UNKNOWN here, and the bad inputs below are observable
-variants instead.
+stages 2 to 4, and the order registers in stage 6. Each assertion then
+follows from the previous stage in one cycle. The kept forms close at depths
+2, 4, 8, 12 and 16 alike, so too small a depth gives no UNKNOWN here, and the
+bad inputs below are observable variants instead.
 
 Reach and bad checks
 --------------------
