@@ -33,7 +33,8 @@ module mld_top_tb;
   localparam int ISOLATED_MEASURED = 40;
   localparam int CLEAR_PAIRS = 60;
   localparam int QUIET_READS = 40;
-  localparam int WINDOW_READS = 12;
+  localparam int WINDOW_READS = 7;
+  localparam int WINDOW_OFFSET = -22;
   localparam int START_STATES = 24;
   localparam int RESET_SWEEP_CYCLES = 32;
   localparam int RESET_SWEEP_PASSES = 3;
@@ -232,6 +233,8 @@ module mld_top_tb;
   bit empty_dropped [$];
   bit empty_in_bus_reset [$];
   bit empty_open;
+  bit window_open;
+  real window_at;
   int window_events;
   real empty_bound_ns;
   real empty_reach_ns;
@@ -572,6 +575,7 @@ module mld_top_tb;
       out_beat = 0;
       out_index = 0;
       hold_armed = 0;
+      window_kept();
       empty_open = 0;
       return;
     end
@@ -600,7 +604,10 @@ module mld_top_tb;
       end else if (empty_open) begin
         empty_withdraw();
       end
-      if (out_beat == BEATS - 1) empty_open = 0;
+      if (out_beat == BEATS - 1) begin
+        window_kept();
+        empty_open = 0;
+      end
       out_beat++;
       if (out_beat == BEATS) begin
         check_vector();
@@ -719,9 +726,8 @@ module mld_top_tb;
     if (bus_low && !bus_in_reset && bus_release_ns < at) begin
       latest = NEVER_NS;
       due = 0.0;
-      window_events++;
-      $display("[%0.3f ns] list-empty event at %0.3f ns: hresetn low, before the bus reset's first edge, held through it",
-               $realtime, at);
+      window_open = 1;
+      window_at = at;
     end
     if (write_clear_ns > at) due = 0.0;
 
@@ -745,6 +751,17 @@ module mld_top_tb;
     void'(empty_dropped.pop_back());
     void'(empty_in_bus_reset.pop_back());
     empty_open = 0;
+    window_open = 0;
+  endfunction
+
+  // An event of the window before H0 that its vector kept, for the logs of the bus reset runs
+  function automatic void window_kept();
+    if (window_open) begin
+      window_events++;
+      $display("[%0.3f ns] list-empty event at %0.3f ns: hresetn low, before the bus reset's first edge, held through it",
+               $realtime, window_at);
+    end
+    window_open = 0;
   endfunction
 
   function automatic void empty_prune(real at);
@@ -1927,9 +1944,11 @@ module mld_top_tb;
     end
   endtask
 
-  // The bus reset sweep again, with a clear WINDOW_READS hclk cycles after each reset ends. By then the bound
-  // from the release has passed for every event held through the reset, so no read after the clear may return 1.
-  task automatic test_bus_reset_window();
+  // Bus resets placed from well inside to just after each list-empty event, so that events fall before
+  // hresetn goes low, between then and H0, and after H0 + 5 ns. With a clear, it takes effect at the first hclk
+  // edge after the bound from the release, and every read after it must return 0. Without one, STATUS is read
+  // QUIET_READS times from the release.
+  task automatic test_bus_reset_held(bit clear);
     int latency;
     load_case("thresholds");
     start_up();
@@ -1941,23 +1960,30 @@ module mld_top_tb;
     wait_list_quiet();
     latency = vector_first[z_done - 1] - z_cycle[z_done - 1];
     for (int pass = 0; pass < RESET_SWEEP_PASSES; pass++) begin
-      for (int offset = -8; offset < 8; offset++) begin
+      for (int offset = WINDOW_OFFSET; offset < 8; offset++) begin
         configure(4);
         bus_write(ADDR_STATUS, LIST_EMPTIED);
         z_limit = z_done + 1;
         wait_z(z_limit);
         wait_clk(latency + offset + pass);
-        queue_status_reads(WINDOW_READS);
+        queue_status_reads(clear ? WINDOW_READS : QUIET_READS);
         bus_reset_pulse();
-        bus_write(ADDR_STATUS, LIST_EMPTIED);
-        $display("bus reset window: offset %0d, bus reset from %0.3f to %0.3f ns, list_emptied first read 1 in read %0d after it, clear at %0.3f ns",
-                 offset + pass, bus_reset_ns, bus_release_ns, first_one(), write_clear_ns);
-        queue_status_reads(QUIET_READS);
-        bus_run();
+        if (clear) begin
+          bus_write(ADDR_STATUS, LIST_EMPTIED);
+          if (write_clear_ns < bus_release_ns + empty_bound_ns) fail("the clear took effect within the bound");
+        end
+        $display("bus reset %s: offset %0d, bus reset from %0.3f to %0.3f ns, list_emptied first read 1 in read %0d after it, clear at %0.3f ns",
+                 clear ? "window" : "carry", offset + pass, bus_reset_ns, bus_release_ns, first_one(),
+                 clear ? write_clear_ns : -1.0);
+        if (clear) begin
+          queue_status_reads(QUIET_READS);
+          bus_run();
+        end
         wait_list_quiet();
       end
     end
-    if (window_events == 0) fail("no list-empty event fell between hresetn going low and the bus reset's first edge");
+    $display("bus reset %s: %0d list-empty events held from between hresetn going low and H0", clear ? "window" : "carry",
+             window_events);
   endtask
 
   // Power-up from the start state that +start gives (0 to 23): bits 0 to 2 are the crossing's flags, which the
@@ -2178,6 +2204,8 @@ module mld_top_tb;
     bus_completed = 0;
     bus_reset_left = 6;
     empty_open = 0;
+    window_open = 0;
+    window_at = 0.0;
     window_events = 0;
     list_clear_ns = 0.0;
     write_clear_ns = -1.0;
@@ -2282,7 +2310,8 @@ module mld_top_tb;
       "powerup_flags": test_powerup_flags();
       "reset_access": test_reset_access();
       "bus_reset_sweep": test_bus_reset_sweep();
-      "bus_reset_window": test_bus_reset_window();
+      "bus_reset_window": test_bus_reset_held(1);
+      "bus_reset_carry": test_bus_reset_held(0);
       default: fatal($sformatf("unknown test %s", test));
     endcase
     finish_run();

@@ -22,16 +22,21 @@ $(PLANT_SRC)/applied: $(BUILD)/sums/plant_rtl.sum
 
 plant-rtl: $(PLANT_SRC)/applied
 
-# The list-empty model's bound for an event whose edge falls after hresetn is driven low and before H0. It must
-# fail on a crossing whose first report after a bus reset comes 16 hclk cycles late, well past that bound, and
-# tests/plant/window_check.py finds the held event that set the bit too late.
+# The list-empty model's window before H0: an event whose edge falls after hresetn is driven low and before H0 is
+# held through the reset. The window runs must pass on the RTL with such an event carried to the bit before the
+# clear, and the first must fail on a crossing whose first report after a bus reset comes 8 hclk cycles late,
+# past the bound, with a held event that set the bit after the clear (tests/plant/window_check.py).
 .PHONY: bench-window-plant
 WINDOW_PATCH := tests/plant/list_emptied_late.patch
 WINDOW_SRC := $(BUILD)/plant_window
+WINDOW_RUNS := +test=bus_reset_window $(foreach seed,2 3 4 5,+test=bus_reset_window,+seed=$(seed))
 WINDOW_LOG := $(BUILD)/sim_top_window_plant/poppy/test=bus_reset_window.log
 
 bench-window-plant:
-	@rm -rf $(WINDOW_SRC) && mkdir -p $(WINDOW_SRC)
+	@rm -rf $(WINDOW_SRC) $(BUILD)/sim_top_window_rtl/poppy && mkdir -p $(WINDOW_SRC)
+	@$(MAKE) --no-print-directory sim-top-poppy SIM_TOP_NAME=sim_top_window_rtl SIM_TOP_PROBED=1 SIM_TOP_DESIGN_RUNS=0 \
+	  'SIM_TOP_MORE_RUNS=$(WINDOW_RUNS)' > $(WINDOW_SRC)/rtl.log 2>&1 || { cat $(WINDOW_SRC)/rtl.log; echo "bench-window-plant: the window runs failed on the RTL"; exit 1; }
+	@python3 tests/plant/window_check.py --carried $(BUILD)/sim_top_window_rtl/poppy/test=bus_reset_window*.log
 	@cp -r rtl $(WINDOW_SRC)/
 	@(cd $(WINDOW_SRC) && patch -p1 --batch --fuzz=0 --no-backup-if-mismatch -i $(abspath $(WINDOW_PATCH))) \
 	  > $(WINDOW_SRC)/patch.log 2>&1 || { cat $(WINDOW_SRC)/patch.log; echo "bench-window-plant: $(WINDOW_PATCH) does not apply"; exit 1; }
@@ -41,6 +46,6 @@ bench-window-plant:
 	@status=0; $(MAKE) --no-print-directory sim-top-poppy SIM_TOP_NAME=sim_top_window_plant \
 	  SIM_TOP_RTL_DIR=$(WINDOW_SRC)/rtl SIM_TOP_PROBED=1 SIM_TOP_DESIGN_RUNS=0 SIM_TOP_MORE_RUNS=+test=bus_reset_window \
 	  > $(WINDOW_SRC)/run.log 2>&1 || status=$$?; \
-	if [ $$status -eq 0 ]; then echo "bench-window-plant: the bus reset window run passed on the late crossing"; exit 1; fi; \
+	if [ $$status -eq 0 ]; then echo "bench-window-plant: the window run passed on the late crossing"; exit 1; fi; \
 	test -s $(WINDOW_LOG) || { cat $(WINDOW_SRC)/run.log; echo "bench-window-plant: no bench log"; exit 1; }; \
-	python3 tests/plant/window_check.py $(WINDOW_LOG)
+	python3 tests/plant/window_check.py --late $(WINDOW_LOG)
