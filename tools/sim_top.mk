@@ -36,7 +36,7 @@ SIM_TOP_POWERUP_RUNS := $(foreach state,$(shell seq 0 23),+test=powerup_flags,+s
 # reset, run as a step of their own.
 SIM_TOP_PHASE_RUNS := $(foreach seed,2 3 4 5,+test=reset_sweep,+seed=$(seed))
 SIM_TOP_NEW_RUNS := +test=reset_sweep +test=reset_access $(SIM_TOP_PHASE_RUNS) $(SIM_TOP_POWERUP_RUNS)
-SIM_TOP_BUS_SWEEP_RUNS := $(foreach test,bus_reset_sweep bus_reset_window,+test=$(test) $(foreach seed,2 3 4 5,+test=$(test),+seed=$(seed)))
+SIM_TOP_BUS_SWEEP_RUNS := $(foreach test,bus_reset_sweep bus_reset_window bus_reset_carry,+test=$(test) $(foreach seed,2 3 4 5,+test=$(test),+seed=$(seed)))
 SUM_$(SIM_TOP_NAME) = $(SIM_TOP_DESIGN) $(SIM_TOP_RTL) $(SIM_TOP_MODELS) $(SIM_TOP_BENCH) $(wildcard $(SIM_TOP_PROBES))
 
 # C++ of the top splits into small files, or its one root file takes about 20 minutes to compile
