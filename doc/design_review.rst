@@ -495,3 +495,78 @@ the higher rate. G1 to G14 are its findings, with the fix taken and what covers 
      - none
      - Corrected in the section.
      - None needed.
+
+Top bench of release 2.1
+========================
+
+Release 2.1 mends the top bench's list-empty model for an event whose edge falls after ``hresetn`` is
+driven low and before H0, and adds directed reset runs. A fresh review, apart from the change, read the
+bench's diff against release 2.0 and the new runs, tried bad copies of the RTL and the bench against them,
+and looked for any check that became weaker. B1 to B7 are its findings on the model's mend.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - The first window run cleared the bit 37.5 ns after the release. The model lets a read of 1 stand at
+       any time after an event's latest until a clear or a bus reset, so a held event that set the bit up
+       to 13 ns past its 24.2 ns bound passed, and a crossing whose first report after a bus reset came
+       0.8 ns past the bound passed every run.
+     - serious
+     - The window run reads 7 times from the release and then clears, so the clear takes effect at the
+       first ``hclk`` edge past the bound (25.0 ns), and the run fails if the clear comes earlier. The
+       model's allowance itself stands, since tightening it moves the checks of every existing run.
+     - The window runs of the bus reset step. A crossing 7 or 10 ``hclk`` cycles late fails all five
+       (run record "The list-empty model's window before H0").
+   * - B2
+     - The bus reset sweeps place every event between about 13 ns before H0 and just after it, so the rule
+       that an event after H0 + 5 ns must set the bit within the bound after the release never applied.
+       It stood so at release 2.0.
+     - serious
+     - The window and carry runs place the bus reset from 22 ``clk`` cycles before each event's vector to 7
+       after, which puts events up to 7.9 ns past H0 + 5 ns. The carry run reads STATUS 40 times from the
+       release with no clear.
+     - The carry runs. A crossing 6 ``hclk`` cycles late fails all five, on an event just after the
+       release.
+   * - B3
+     - The model does not check that the first read after a bus reset returns 0 while events are held, and
+       the mend holds window events too. A crossing whose copy-valid flag survives a bus reset passes the
+       sweeps and the new runs. It stood so at release 2.0.
+     - minor
+     - None in this release, since the check would move existing runs. The README lists it.
+     - Only the ``list_emptied`` and ``reset_access`` runs fail on that crossing.
+   * - B4
+     - The first plant target did not depend on the mend: its failing line came from the clear check, which
+       the old model raises as well.
+     - minor
+     - ``make bench-window-plant`` first requires, in the window runs on the RTL, a held event carried to
+       the bit before the clear, which the old model fails, and then the planted run's late set after a
+       clear past the bound.
+     - ``make bench-window-plant``, and its checker seen to fail on four bad logs.
+   * - B5
+     - Window events were counted and printed at the first beat, before a later beat of the vector could
+       withdraw them, so the plant's checker could take a withdrawn event as held.
+     - minor
+     - The branch counts and prints an event once its vector has kept it.
+     - The window runs. No event was withdrawn in them.
+   * - B6
+     - Wording: the window run's comment gave the clear 12 cycles after the reset where it came 15, and the
+       plant's checker did not compute the bound it reported.
+     - none
+     - The run checks the clear's time itself, and the checker compares it with the release plus
+       8 ``hclk`` + 5 ``clk`` periods.
+     - ``make bench-window-plant``.
+   * - B7
+     - After a core reset the model caps an event's latest at the fall of ``rst_n`` plus 4 ``hclk`` +
+       5 ``clk`` periods, earlier than Empty lists allows for an event captured at E3 (F3 plus 11 ``clk`` +
+       4 ``hclk``). The model is stricter than the specification there, so it could fail a correct design
+       but not pass a faulty one. It stood so at release 2.0. Read, not run.
+     - minor
+     - None in this release. The README lists it.
+     - None.
