@@ -44,6 +44,10 @@ SIM_TOP_VERILATOR_FLAGS ?= --output-split 4000 --output-split-cfuncs 500 -MAKEFL
 
 sim-top: sim-top-poppy sim-top-verilator
 
+# The four-state run and the folder of its logs under a run set's name, for checks kept outside tools/
+SIM_TOP_FOUR_STATE := sim-top-poppy
+sim_top_four_state_logs = $(BUILD)/$(1)/poppy
+
 # Runs every plusargs entry of the design description with the clk period added last. A run passes only
 # when it exits 0, prints no failure and its last line is BENCH PASS. Verilator's closing report lines
 # (starting "- ") are left out of that.
