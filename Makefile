@@ -30,6 +30,7 @@ SDC_SOURCED := constraints/grade.sdc constraints/mld_top_crossings.sdc
 -include formal/formal.mk
 -include scripts/eco_checks.mk
 -include tests/plant/plant.mk
+-include tests/plant/reset_race.mk
 -include scripts/pins.mk
 
 # Early sign-off of each level: constraints and taps before routing
@@ -62,6 +63,8 @@ ci test:
 	  "bench-top-bus-sweeps=$(MAKE) --no-print-directory bench-top-bus-sweeps" \
 	  "bench-assert-plant=$(MAKE) --no-print-directory bench-assert-plant" \
 	  "bench-window-plant=$(MAKE) --no-print-directory bench-window-plant" \
+	  "bench-g6-plant=$(MAKE) --no-print-directory bench-g6-plant" \
+	  "bench-cut-short-plant=$(MAKE) --no-print-directory bench-cut-short-plant" \
 	  "model=python3 -m pytest -q tests/test_model.py" \
 	  "flow-tile=$(MAKE) --no-print-directory ci-flow" \
 	  "equivalence-tile=$(MAKE) --no-print-directory equiv-tile-placed" \
@@ -119,9 +122,11 @@ signoff record:
 
 # Bench runs beside sign-off's: the probed reset runs on the RTL and the routed
 # netlist, the bus reset sweeps, the crossing's assertion seen to fail on
-# release 1.2's crossing, and the list-empty model's bound for an event held
-# from before H0 seen to fail on a late crossing
-BENCH_STEPS := bench-top-resets bench-top-bus-sweeps bench-gates-resets bench-assert-plant bench-window-plant
+# release 1.2's crossing, the list-empty model's bound for an event held
+# from before H0 seen to fail on a late crossing, and the checks of the two
+# core reset race cases seen to fail on planted crossings
+BENCH_STEPS := bench-top-resets bench-top-bus-sweeps bench-gates-resets bench-assert-plant bench-window-plant \
+  bench-g6-plant bench-cut-short-plant
 
 VIEWS_TOP_DIR := $(BUILD)/flow/mld_top
 

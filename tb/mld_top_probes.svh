@@ -178,4 +178,204 @@
              probe_start, probe_takes, probe_swept, probe_violations);
     if (probe_takes == 0) fail("the list-empty flag probe saw no transfer start");
     if (test == "reset_sweep" && probe_swept == 0) fail("no core reset fell between an ack toggle and its take");
+`ifndef MLD_TOP_NETLIST
+    probe_snapshot_report();
+`endif
   endfunction
+
+`ifndef MLD_TOP_NETLIST
+  // Snapshot hold at every capture
+  // The crossing's constraints bound the path from the snapshot words to the core's copy to one core period from
+  // the hclk edge that loads them, and give it no hold check. A capture less than one core period after a load may
+  // therefore copy a word that is still changing. A load is known half an hclk period ahead, from transfer_start
+  // at the falling edge, so that a capture at the very edge of a load is counted against it.
+  real snapshot_load_ns;
+  real snapshot_next_load_ns;
+  real snapshot_closest_ns;
+  int snapshot_captures;
+  int snapshot_violations;
+  logic capture_before;
+
+  initial begin
+    snapshot_load_ns = -NEVER_NS;
+    snapshot_next_load_ns = NEVER_NS;
+    snapshot_closest_ns = NEVER_NS;
+    snapshot_captures = 0;
+    snapshot_violations = 0;
+  end
+
+  always @(negedge hclk) begin
+    if (`MLD_TOP_START === 1'b1) snapshot_next_load_ns = $realtime + HCLK_PERIOD_NS / 2.0;
+  end
+
+  always @(posedge hclk) begin
+    if (snapshot_next_load_ns <= $realtime + 0.0005) begin
+      snapshot_load_ns = snapshot_next_load_ns;
+      snapshot_next_load_ns = NEVER_NS;
+    end
+  end
+
+  always @(negedge clk) capture_before = dut.u_cfg_cdc.capture;
+
+  always @(posedge clk) begin
+    if (capture_before === 1'b1) begin
+      real load;
+      load = snapshot_next_load_ns <= $realtime + 0.0005 ? snapshot_next_load_ns : snapshot_load_ns;
+      snapshot_captures++;
+      if ($realtime - load < snapshot_closest_ns) snapshot_closest_ns = $realtime - load;
+      if ($realtime - load + 0.0005 < period_ns) begin
+        snapshot_violations++;
+        $display("[%0.3f ns] ASSERTION snapshot loaded at %0.3f ns was copied by the capture at %0.3f ns, %0.3f ns later, less than one core period",
+                 $realtime, load, $realtime, $realtime - load);
+        fail("the core copied the threshold snapshot less than one core period after the hclk side loaded it");
+      end
+    end
+  end
+
+  // Crossing paths
+  // A case may delay the request and the acknowledge into the far side's synchronizer, each by up to the one core
+  // period that the crossing's constraints allow, to meet the edges that zero-delay RTL never gives. Nothing is
+  // forced until a case asks for it.
+  real ack_path_ns;
+  real request_path_ns;
+  logic ack_at_sync;
+  logic request_at_sync;
+  bit paths_forced;
+
+  initial begin
+    ack_path_ns = 0.0;
+    request_path_ns = 0.0;
+    paths_forced = 0;
+  end
+
+  always @(dut.u_cfg_cdc.ack_q) if (paths_forced) ack_at_sync <= #(ack_path_ns) dut.u_cfg_cdc.ack_q;
+  always @(dut.u_cfg_cdc.req_q) if (paths_forced) request_at_sync <= #(request_path_ns) dut.u_cfg_cdc.req_q;
+
+  task automatic probe_crossing_paths(real ack_ns, real request_ns);
+    if (ack_ns < 0.0 || ack_ns > period_ns || request_ns < 0.0 || request_ns > period_ns) begin
+      fatal($sformatf("crossing path delays %0.3f and %0.3f ns, the bound is %0.3f ns", ack_ns, request_ns, period_ns));
+    end
+    ack_path_ns = ack_ns;
+    request_path_ns = request_ns;
+    if (!paths_forced) begin
+      ack_at_sync = dut.u_cfg_cdc.ack_q;
+      request_at_sync = dut.u_cfg_cdc.req_q;
+      force dut.u_cfg_cdc.u_sync_ack.async_in = ack_at_sync;
+      force dut.u_cfg_cdc.u_sync_req.async_in = request_at_sync;
+      paths_forced = 1;
+    end
+    $display("[%0.3f ns] crossing paths: acknowledge %0.3f ns, request %0.3f ns into their synchronizers", $realtime,
+             ack_ns, request_ns);
+  endtask
+
+  // Core reset against a capture
+  // The capture that answers a request toggled at an hclk edge comes two clk edges after the edge at which the
+  // request reaches the core's first synchronizer flop. The task waits for a toggle to 1, whose capture sets the
+  // acknowledge to 1 for the reset to return it to 0, with the next clk edge delta after it, within the window given, and returns half a clk period before E1, so that the capture falls the given
+  // number of edges before E3. With an event asked for, the list-empty pending flag must be set at the toggle, so
+  // that this capture carries it, and the task gives up at a toggle that finds the flag set and does not fit.
+  localparam int PROBE_TOGGLES = 1200;
+  real clk_edge_ns;
+  real core_fall_edge_ns;
+  real core_rise_edge_ns;
+  real capture_ns [$];
+  real start_ns [$];
+  real request_synced_ns [$];
+
+  initial begin
+    clk_edge_ns = -NEVER_NS;
+    core_fall_edge_ns = -NEVER_NS;
+    core_rise_edge_ns = -NEVER_NS;
+  end
+
+  always @(posedge clk) begin
+    clk_edge_ns = $realtime;
+    if (capture_before === 1'b1) begin
+      capture_ns.push_back($realtime);
+      if (capture_ns.size() > PROBE_HISTORY) void'(capture_ns.pop_front());
+    end
+  end
+
+  always @(posedge hclk) begin
+    if (start_before === 1'b1) begin
+      start_ns.push_back($realtime);
+      if (start_ns.size() > PROBE_HISTORY) void'(start_ns.pop_front());
+    end
+  end
+
+  always @(dut.u_cfg_cdc.req_synced) begin
+    request_synced_ns.push_back($realtime);
+    if (request_synced_ns.size() > PROBE_HISTORY) void'(request_synced_ns.pop_front());
+  end
+
+  always @(negedge `MLD_TOP_CORE_RESET_N) core_fall_edge_ns = $realtime;
+  always @(posedge `MLD_TOP_CORE_RESET_N) core_rise_edge_ns = $realtime;
+
+  task automatic probe_reset_against_capture(int edges_before_e3, real delta_low_ns, real delta_high_ns,
+                                              bit with_event, output bit found, output real delta);
+    real toggle_ns;
+    real reach_ns;
+    real fire_ns;
+    bit fits;
+    found = 0;
+    delta = 0.0;
+    for (int toggles = 0; toggles < PROBE_TOGGLES; toggles++) begin
+      @(`MLD_TOP_REQ);
+      toggle_ns = $realtime;
+      delta = clk_edge_ns + period_ns - toggle_ns;
+      fits = `MLD_TOP_REQ === 1'b1 && delta >= delta_low_ns && delta <= delta_high_ns;
+      if (with_event && `MLD_TOP_PENDING !== 1'b1) continue;
+      if (!fits) begin
+        if (with_event) return;
+        continue;
+      end
+
+      reach_ns = toggle_ns + delta;
+      while (reach_ns <= toggle_ns + request_path_ns + 0.0005) reach_ns += period_ns;
+      fire_ns = reach_ns + edges_before_e3 * period_ns - period_ns / 2.0;
+      if (fire_ns > $realtime) #(fire_ns - $realtime);
+      found = 1;
+      return;
+    end
+  endtask
+
+  // What the crossing did around the last core reset: E3 and F3, whether a capture fell the given number of edges
+  // before E3, whether the list-empty flag changed at E3, the first capture after F3, the transfer starts between E3 and it, and the first change of
+  // the synchronized request after E3
+  task automatic probe_race_result(int edges_before_e3, output real e3, output real f3, output bit capture_found,
+                                   output bit event_at_e3, output real first_capture, output int starts,
+                                   output real request_seen);
+    real capture_at;
+    e3 = core_fall_edge_ns;
+    f3 = core_rise_edge_ns;
+    capture_at = e3 - edges_before_e3 * period_ns;
+    capture_found = 0;
+    event_at_e3 = 0;
+    first_capture = NEVER_NS;
+    starts = 0;
+    request_seen = NEVER_NS;
+    foreach (capture_ns[i]) begin
+      if (capture_ns[i] > capture_at - 0.0005 && capture_ns[i] < capture_at + 0.0005) capture_found = 1;
+      if (capture_ns[i] > f3 && capture_ns[i] < first_capture) first_capture = capture_ns[i];
+    end
+    foreach (flag_change_ns[i]) begin
+      if (flag_change_ns[i] > e3 - 0.0005 && flag_change_ns[i] < e3 + 0.0005) event_at_e3 = 1;
+    end
+    foreach (start_ns[i]) begin
+      if (start_ns[i] > e3 && start_ns[i] <= first_capture) starts++;
+    end
+    foreach (request_synced_ns[i]) begin
+      if (request_synced_ns[i] > e3 && request_synced_ns[i] < request_seen) request_seen = request_synced_ns[i];
+    end
+  endtask
+
+  function automatic bit probe_captured_since(real at);
+    foreach (capture_ns[i]) if (capture_ns[i] > at) return 1;
+    return 0;
+  endfunction
+
+  function automatic void probe_snapshot_report();
+    $display("snapshot probe: %0d captures checked, the closest %0.3f ns after a load, bound %0.3f ns, %0d violations",
+             snapshot_captures, snapshot_closest_ns, period_ns, snapshot_violations);
+  endfunction
+`endif

@@ -39,6 +39,14 @@ module mld_top_tb;
   localparam int RESET_SWEEP_CYCLES = 32;
   localparam int RESET_SWEEP_PASSES = 3;
   localparam int POWERUP_EVENTS = 8;
+  localparam int CAPTURE_WAIT = 11;
+  localparam int RACE_RESETS = 2;
+  localparam real RACE_DELTA_LOW_NS = 0.0025;
+  localparam real RACE_DELTA_HIGH_NS = 0.0085;
+  localparam int CUT_SHORT_CASES = 4;
+  localparam int CUT_SHORT_ATTEMPTS = 32;
+  localparam real CUT_SHORT_DELTA_LOW_NS = 0.05;
+  localparam real CUT_SHORT_DELTA_HIGH_NS = 0.78;
   localparam logic [31:0] ID_VALUE = 32'h4D4C_4400 + M;
   localparam logic [7:0] ADDR_ID = 8'h00;
   localparam logic [7:0] ADDR_STATUS = 8'h04;
@@ -2137,6 +2145,170 @@ module mld_top_tb;
     drain();
   endtask
 
+  // Core reset against a capture
+  // Both cases place the reset with the probes of the RTL's crossing, so they stop at once without them.
+`ifdef MLD_TOP_PROBES
+`ifndef MLD_TOP_NETLIST
+`define MLD_TOP_RACE_PROBES
+`endif
+`endif
+
+  // Review row G6. The core reset falls against a capture whose acknowledge the hclk side sees at its last chance,
+  // as the reset returns it to 0, so that the hclk side starts two transfers and loads the snapshot twice while
+  // the core is in reset. The first of their requests must show in the core's synchronized request before the
+  // capture's wait ends. The first reset has no delay on the crossing paths and the capture at E3, and the hclk
+  // edge that sees the toggle comes 2 to 7 ps before E4. The second has both paths at their bound of one core
+  // period and the capture one edge before E3, and that edge comes 1 to 6 ps before the delayed acknowledge falls
+  // again, one period after E4.
+  task automatic test_reset_race();
+`ifdef MLD_TOP_RACE_PROBES
+    real delta;
+    real e3;
+    real f3;
+    real first_capture;
+    real request_seen;
+    bit capture_found;
+    bit event_at_e3;
+    int starts;
+    bit found;
+    real margin_min;
+    load_case("thresholds");
+    start_up();
+    configure(pick(0));
+    gaps(0, 1, 0, 1);
+    margin_min = NEVER_NS;
+    for (int trial = 0; trial < RACE_RESETS; trial++) begin
+      int edges_before;
+      edges_before = trial;
+      if (trial == 0) probe_crossing_paths(0.0, 0.0);
+      else probe_crossing_paths(period_ns, period_ns);
+      probe_reset_against_capture(edges_before, RACE_DELTA_LOW_NS, RACE_DELTA_HIGH_NS, 0, found, delta);
+      if (!found) fatal($sformatf("reset race %0d: no request toggle came %0.4f to %0.4f ns before a clk edge", trial,
+                                  RACE_DELTA_LOW_NS, RACE_DELTA_HIGH_NS));
+      core_reset_pulse();
+      wait_clk(CAPTURE_WAIT + 24);
+      probe_race_result(edges_before, e3, f3, capture_found, event_at_e3, first_capture, starts, request_seen);
+      $display("reset race %0d: request toggle %0.3f ns before a clk edge, capture %0d edges before E3 at %0.3f ns, F3 at %0.3f ns, %0d transfer starts after E3, request seen at %0.3f ns, first capture after the wait at %0.3f ns (F3 + %0d)",
+               trial, delta, edges_before, e3, f3, starts, request_seen, first_capture,
+               $rtoi((first_capture - f3) / period_ns + 0.5));
+      if (!capture_found) fail($sformatf("reset race %0d: no capture fell %0d edges before E3", trial, edges_before));
+      if (starts == 0) fail($sformatf("reset race %0d: the hclk side started no transfer on the acknowledge that the reset cut short", trial));
+      if (first_capture == NEVER_NS) fail($sformatf("reset race %0d: no capture after the wait", trial));
+      if (request_seen >= first_capture) begin
+        fail($sformatf("reset race %0d: the request started on the cut-short acknowledge reached the synchronized request at %0.3f ns, not before the first capture at %0.3f ns",
+                       trial, request_seen, first_capture));
+      end else begin
+        $display("reset race %0d: the request showed %0.3f ns (%0d clk periods) before the wait ended", trial,
+                 first_capture - request_seen, $rtoi((first_capture - request_seen) / period_ns + 0.5));
+        if (first_capture - request_seen < margin_min) margin_min = first_capture - request_seen;
+      end
+    end
+    if (margin_min < NEVER_NS) $display("FIGURE reset_race_margin_ns %0.3f", margin_min);
+
+    // Vectors after the resets use the programmed set
+    probe_crossing_paths(0.0, 0.0);
+    traffic(8);
+    drain();
+`else
+    fatal("the reset race case needs the probes of the RTL's crossing (MLD_TOP_PROBES)");
+`endif
+  endtask
+
+  // The E3 cut-short case of Empty lists. A list-empty event is pending when the hclk side toggles the request,
+  // and the core reset falls so that the capture that answers it, and takes the event, comes at E3. The
+  // acknowledge path is at its bound of one core period, so the hclk edge after the capture comes before the
+  // toggle reaches the synchronizer, and the reset has returned the acknowledge to 0 by the edge after that. In
+  // zero-delay RTL at 833 ps the hclk side sees every such toggle, so the delay is needed to meet the case. The
+  // event then waits in the flag until the first capture after the reset's wait lets the hclk side take it. STATUS
+  // is read in every hclk cycle, and the bit must be set no later than the wait and four hclk periods after F3.
+  task automatic test_cut_short();
+`ifdef MLD_TOP_RACE_PROBES
+    real delta;
+    real e3;
+    real f3;
+    real first_capture;
+    real request_seen;
+    bit capture_found;
+    bit event_at_e3;
+    int starts;
+    bit found;
+    real bound;
+    real set_ns;
+    real latency;
+    real latency_worst;
+    real previous_ns;
+    bit previous_zero;
+    int cases;
+    load_case("thresholds");
+    start_up();
+    configure(4);
+    gaps(0, 1, 0, 1);
+    traffic(0);
+    r_limit = vector_count;
+    probe_crossing_paths(period_ns, 0.0);
+    bound = CAPTURE_WAIT * period_ns + 4.0 * HCLK_PERIOD_NS;
+    latency_worst = 0.0;
+    cases = 0;
+    for (int attempt = 0; attempt < CUT_SHORT_ATTEMPTS && cases < CUT_SHORT_CASES; attempt++) begin
+      // The vector's start moves against the handshake, which repeats every two transfers
+      bus_write(ADDR_STATUS, LIST_EMPTIED);
+      watch(0);
+      wait_clk(draw() % 24);
+      z_limit = z_done + 1;
+      probe_reset_against_capture(0, CUT_SHORT_DELTA_LOW_NS, CUT_SHORT_DELTA_HIGH_NS, 1, found, delta);
+      if (!found) begin
+        $display("cut short: the event left on a capture outside the window, attempt %0d", attempt);
+        wait_list_quiet();
+        unwatch();
+        continue;
+      end
+      core_reset_pulse();
+
+      // First read of the bit as 1, with the read before it in the previous hclk cycle
+      previous_ns = status_last_ns;
+      previous_zero = status_last_zero;
+      for (int edges = 0; edges < 40 && !list_known; edges++) begin
+        previous_ns = status_last_ns;
+        previous_zero = status_last_zero;
+        @(negedge hclk);
+      end
+      set_ns = status_last_ns;
+      wait_clk(4);
+      probe_race_result(0, e3, f3, capture_found, event_at_e3, first_capture, starts, request_seen);
+      if (!capture_found || !event_at_e3 || starts != 0) begin
+        $display("cut short: attempt %0d did not meet the case (capture at E3 %0d, event at E3 %0d, %0d transfer starts before the first capture after the wait)",
+                 attempt, capture_found, event_at_e3, starts);
+        wait_list_quiet();
+        unwatch();
+        continue;
+      end
+      cases++;
+      if (!list_known) begin
+        fail($sformatf("STATUS.list_emptied was not set within 40 hclk cycles of the E3 cut-short case at %0.3f ns", e3));
+      end else begin
+        latency = set_ns - f3;
+        if (latency > latency_worst) latency_worst = latency;
+        $display("cut short %0d: toggle %0.3f ns before a clk edge, capture and event at E3 %0.3f ns, F3 at %0.3f ns, first capture after the wait at F3 + %0d, list_emptied set at %0.3f ns, %0.3f ns after F3, bound %0.3f ns",
+                 cases, delta, e3, f3, $rtoi((first_capture - f3) / period_ns + 0.5), set_ns, latency, bound);
+        if (!previous_zero || set_ns - previous_ns > HCLK_PERIOD_NS + 0.0005) begin
+          fail($sformatf("the STATUS read before the first 1 at %0.3f ns was not a 0 one hclk cycle earlier", set_ns));
+        end
+        if (latency > bound + 0.0005) begin
+          fail($sformatf("STATUS.list_emptied was set %0.3f ns after F3 in the E3 cut-short case, the bound is %0.3f ns",
+                         latency, bound));
+        end
+      end
+      wait_list_quiet();
+      unwatch();
+    end
+    if (cases < CUT_SHORT_CASES) fail($sformatf("the E3 cut-short case was met %0d times in %0d attempts, %0d needed", cases,
+                                                CUT_SHORT_ATTEMPTS, CUT_SHORT_CASES));
+    $display("FIGURE cut_short_latency_ns %0.3f", latency_worst);
+`else
+    fatal("the cut-short case needs the probes of the RTL's crossing (MLD_TOP_PROBES)");
+`endif
+  endtask
+
 `ifdef MLD_TOP_PROBES
 `include "mld_top_probes.svh"
 `endif
@@ -2256,6 +2428,12 @@ module mld_top_tb;
     r_random = next_random(main_random ^ 32'h5151);
     z_random = next_random(main_random ^ 32'h7A7A);
     hclk_phase_ns = 0.1 + real'(main_random % 2300) / 1000.0;
+    // A directed case may pin the hclk phase, which otherwise follows the run's name
+    if ($value$plusargs("hclk_phase_ns=%f", hclk_phase_ns)) begin
+      if (hclk_phase_ns <= 0.0 || hclk_phase_ns > HCLK_PERIOD_NS) begin
+        fatal($sformatf("+hclk_phase_ns=%0.3f is outside (0, %0.3f]", hclk_phase_ns, HCLK_PERIOD_NS));
+      end
+    end
     clk_high_ns = $floor(period_ns * 500.0) / 1000.0;
     $display("test %s seed %0d: clk %0.3f ns, hclk 2.500 ns with its first edge at %0.3f ns", test, seed, period_ns,
              hclk_phase_ns);
@@ -2312,6 +2490,8 @@ module mld_top_tb;
       "bus_reset_sweep": test_bus_reset_sweep();
       "bus_reset_window": test_bus_reset_held(1);
       "bus_reset_carry": test_bus_reset_held(0);
+      "reset_race": test_reset_race();
+      "cut_short": test_cut_short();
       default: fatal($sformatf("unknown test %s", test));
     endcase
     finish_run();
