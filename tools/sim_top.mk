@@ -35,7 +35,11 @@ SIM_TOP_POWERUP_RUNS := $(foreach state,$(shell seq 0 23),+test=powerup_flags,+s
 # four more seeds, each with its own hclk phase. The bus reset sweeps, and the same sweeps with a clear after each
 # reset, run as a step of their own.
 SIM_TOP_PHASE_RUNS := $(foreach seed,2 3 4 5,+test=reset_sweep,+seed=$(seed))
-SIM_TOP_NEW_RUNS := +test=reset_sweep +test=reset_access $(SIM_TOP_PHASE_RUNS) $(SIM_TOP_POWERUP_RUNS)
+# The core reset race cases wait for the clocks' drift to bring the edges they need, and run at two pinned hclk
+# phases each, so that their runs do not depend on the test's name.
+SIM_TOP_RACE_RUNS := $(foreach phase,0.5 2.0,+test=reset_race,+hclk_phase_ns=$(phase)) \
+  $(foreach phase,1.25 0.3,+test=cut_short,+hclk_phase_ns=$(phase))
+SIM_TOP_NEW_RUNS := +test=reset_sweep +test=reset_access $(SIM_TOP_PHASE_RUNS) $(SIM_TOP_POWERUP_RUNS) $(SIM_TOP_RACE_RUNS)
 SIM_TOP_BUS_SWEEP_RUNS := $(foreach test,bus_reset_sweep bus_reset_window bus_reset_carry,+test=$(test) $(foreach seed,2 3 4 5,+test=$(test),+seed=$(seed)))
 SUM_$(SIM_TOP_NAME) = $(SIM_TOP_DESIGN) $(SIM_TOP_RTL) $(SIM_TOP_MODELS) $(SIM_TOP_BENCH) $(wildcard $(SIM_TOP_PROBES))
 
