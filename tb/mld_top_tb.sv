@@ -2153,6 +2153,16 @@ module mld_top_tb;
 `endif
 `endif
 
+  // rst_n low for exactly the minimum length from wherever in the cycle it falls, so that the synchronizer
+  // samples it low at eight edges. core_reset_pulse holds it until a falling clk edge, one edge longer unless it
+  // fell at one.
+  task automatic core_reset_minimum();
+    core_reset_begin();
+    #(core_reset_at + CORE_RESET_CYCLES * period_ns - $realtime);
+    rst_n = 1'b1;
+    epoch_release = cycle;
+  endtask
+
   // Review row G6. The core reset falls against a capture whose acknowledge the hclk side sees at its last chance,
   // as the reset returns it to 0, so that the hclk side starts two transfers and loads the snapshot twice while
   // the core is in reset. The first of their requests must show in the core's synchronized request before the
@@ -2185,7 +2195,7 @@ module mld_top_tb;
       probe_reset_against_capture(edges_before, RACE_DELTA_LOW_NS, RACE_DELTA_HIGH_NS, 0, found, delta);
       if (!found) fatal($sformatf("reset race %0d: no request toggle came %0.4f to %0.4f ns before a clk edge", trial,
                                   RACE_DELTA_LOW_NS, RACE_DELTA_HIGH_NS));
-      core_reset_pulse();
+      core_reset_minimum();
       wait_clk(CAPTURE_WAIT + 24);
       probe_race_result(edges_before, e3, f3, capture_found, event_at_e3, first_capture, starts, request_seen);
       $display("reset race %0d: request toggle %0.3f ns before a clk edge, capture %0d edges before E3 at %0.3f ns, F3 at %0.3f ns, %0d transfer starts after E3, request seen at %0.3f ns, first capture after the wait at %0.3f ns (F3 + %0d)",
@@ -2262,7 +2272,7 @@ module mld_top_tb;
         unwatch();
         continue;
       end
-      core_reset_pulse();
+      core_reset_minimum();
 
       // First read of the bit as 1, with the read before it in the previous hclk cycle
       previous_ns = status_last_ns;
