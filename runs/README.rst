@@ -89,6 +89,7 @@ Run                            Commit  Stage      WNS (ps)  TNS (ns)  Hold   Ove
 `release-2.0`_ tile, release   a142102 sign-off   +29.6     0.00      +1.4   -        0     5,232.1  29,723
 `release-2.0`_ top, release    a142102 sign-off   +15.8     0.00      +3.5   -        0     2,324.4  16,030
 `release-2.0`_ flat, release   a142102 flat       +21.3     0.00      +7.9   -        -     -        -
+`reset-race-cases-first`_ top  218da76 bench      -         -         -      -        -     -        -
 ============================== ======= ========== ========= ========= ====== ======== ===== ======== ========
 
 .. _synth-first: synth-first.rst
@@ -129,3 +130,4 @@ Run                            Commit  Stage      WNS (ps)  TNS (ns)  Hold   Ove
 .. _signoff-833-first: signoff-833-first.rst
 .. _signoff-2.0: signoff-2.0.rst
 .. _release-2.0: release-2.0.rst
+.. _reset-race-cases-first: reset-race-cases-first.rst
