@@ -30,20 +30,20 @@ plant-rtl: $(PLANT_SRC)/applied
 WINDOW_PATCH := tests/plant/list_emptied_late.patch
 WINDOW_SRC := $(BUILD)/plant_window
 WINDOW_RUNS := +test=bus_reset_window $(foreach seed,2 3 4 5,+test=bus_reset_window,+seed=$(seed))
-WINDOW_LOG := $(BUILD)/sim_top_window_plant/poppy/test=bus_reset_window.log
+WINDOW_LOG = $(call sim_top_four_state_logs,sim_top_window_plant)/test=bus_reset_window.log
 
 bench-window-plant:
-	@rm -rf $(WINDOW_SRC) $(BUILD)/sim_top_window_rtl/poppy && mkdir -p $(WINDOW_SRC)
-	@$(MAKE) --no-print-directory sim-top-poppy SIM_TOP_NAME=sim_top_window_rtl SIM_TOP_PROBED=1 SIM_TOP_DESIGN_RUNS=0 \
+	@rm -rf $(WINDOW_SRC) $(call sim_top_four_state_logs,sim_top_window_rtl) && mkdir -p $(WINDOW_SRC)
+	@$(MAKE) --no-print-directory $(SIM_TOP_FOUR_STATE) SIM_TOP_NAME=sim_top_window_rtl SIM_TOP_PROBED=1 SIM_TOP_DESIGN_RUNS=0 \
 	  'SIM_TOP_MORE_RUNS=$(WINDOW_RUNS)' > $(WINDOW_SRC)/rtl.log 2>&1 || { cat $(WINDOW_SRC)/rtl.log; echo "bench-window-plant: the window runs failed on the RTL"; exit 1; }
-	@python3 tests/plant/window_check.py --carried $(BUILD)/sim_top_window_rtl/poppy/test=bus_reset_window*.log
+	@python3 tests/plant/window_check.py --carried $(call sim_top_four_state_logs,sim_top_window_rtl)/test=bus_reset_window*.log
 	@cp -r rtl $(WINDOW_SRC)/
 	@(cd $(WINDOW_SRC) && patch -p1 --batch --fuzz=0 --no-backup-if-mismatch -i $(abspath $(WINDOW_PATCH))) \
 	  > $(WINDOW_SRC)/patch.log 2>&1 || { cat $(WINDOW_SRC)/patch.log; echo "bench-window-plant: $(WINDOW_PATCH) does not apply"; exit 1; }
 	@if grep -E 'offset|fuzz|FAILED|reversed|malformed|Only garbage' $(WINDOW_SRC)/patch.log; then \
 	  echo "bench-window-plant: $(WINDOW_PATCH) does not apply cleanly"; exit 1; fi
 	@rm -f $(WINDOW_LOG)
-	@status=0; $(MAKE) --no-print-directory sim-top-poppy SIM_TOP_NAME=sim_top_window_plant \
+	@status=0; $(MAKE) --no-print-directory $(SIM_TOP_FOUR_STATE) SIM_TOP_NAME=sim_top_window_plant \
 	  SIM_TOP_RTL_DIR=$(WINDOW_SRC)/rtl SIM_TOP_PROBED=1 SIM_TOP_DESIGN_RUNS=0 SIM_TOP_MORE_RUNS=+test=bus_reset_window \
 	  > $(WINDOW_SRC)/run.log 2>&1 || status=$$?; \
 	if [ $$status -eq 0 ]; then echo "bench-window-plant: the window run passed on the late crossing"; exit 1; fi; \
