@@ -6,3 +6,4 @@
 -include tools/scan_shift.mk
 -include tools/xcheck.mk
 -include tools/equiv_top.mk
+-include tools/sim_crossing.mk
