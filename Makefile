@@ -65,6 +65,7 @@ ci test:
 	  "bench-window-plant=$(MAKE) --no-print-directory bench-window-plant" \
 	  "bench-g6-plant=$(MAKE) --no-print-directory bench-g6-plant" \
 	  "bench-cut-short-plant=$(MAKE) --no-print-directory bench-cut-short-plant" \
+	  "crossing-reset-sweep=$(MAKE) --no-print-directory crossing-reset-sweep" \
 	  "model=python3 -m pytest -q tests/test_model.py" \
 	  "flow-tile=$(MAKE) --no-print-directory ci-flow" \
 	  "equivalence-tile=$(MAKE) --no-print-directory equiv-tile-placed" \
@@ -123,10 +124,11 @@ signoff record:
 # Bench runs beside sign-off's: the probed reset runs on the RTL and the routed
 # netlist, the bus reset sweeps, the crossing's assertion seen to fail on
 # release 1.2's crossing, the list-empty model's bound for an event held
-# from before H0 seen to fail on a late crossing, and the checks of the two
-# core reset race cases seen to fail on planted crossings
+# from before H0 seen to fail on a late crossing, the checks of the two
+# core reset race cases seen to fail on planted crossings, and the crossing
+# alone under core resets, where the eight-cycle wait must fail
 BENCH_STEPS := bench-top-resets bench-top-bus-sweeps bench-gates-resets bench-assert-plant bench-window-plant \
-  bench-g6-plant bench-cut-short-plant
+  bench-g6-plant bench-cut-short-plant crossing-reset-sweep
 
 VIEWS_TOP_DIR := $(BUILD)/flow/mld_top
 
