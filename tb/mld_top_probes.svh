@@ -185,16 +185,22 @@
 
 `ifndef MLD_TOP_NETLIST
   // Snapshot hold at every capture
-  // The crossing's constraints bound the path from the snapshot words to the core's copy to one core period from
-  // the hclk edge that loads them, and give it no hold check. A capture less than one core period after a load may
-  // therefore copy a word that is still changing. A load is known half an hclk period ahead, from transfer_start
-  // at the falling edge, so that a capture at the very edge of a load is counted against it.
+  // The specification promises that the snapshot has stood for at least two clk cycles whenever the core copies
+  // it (Thresholds and their crossing). The crossing's constraints bound the path from the snapshot words to the
+  // core's copy to one core period and give it no hold check, so a capture nearer to a load may copy a word that
+  // is still changing. A load is known half an hclk period ahead, from transfer_start at the falling edge, so
+  // that a capture at the very edge of a load is counted against it. The bound is 0.5 ps short of two periods,
+  // since the clocks' edges fall on whole picoseconds.
   real snapshot_load_ns;
   real snapshot_next_load_ns;
   real snapshot_closest_ns;
   int snapshot_captures;
   int snapshot_violations;
+  int snapshot_changes;
   logic capture_before;
+  logic snapshot_enable_before;
+  logic snapshot_enable_at_edge;
+  real snapshot_edge_ns;
 
   initial begin
     snapshot_load_ns = -NEVER_NS;
@@ -202,16 +208,37 @@
     snapshot_closest_ns = NEVER_NS;
     snapshot_captures = 0;
     snapshot_violations = 0;
+    snapshot_changes = 0;
+    snapshot_edge_ns = -NEVER_NS;
   end
 
   always @(negedge hclk) begin
     if (`MLD_TOP_START === 1'b1) snapshot_next_load_ns = $realtime + HCLK_PERIOD_NS / 2.0;
+    snapshot_enable_before = `MLD_TOP_START !== 1'b0 || dut.u_cfg_cdc.hclk_scan_en !== 1'b0;
   end
 
   always @(posedge hclk) begin
     if (snapshot_next_load_ns <= $realtime + 0.0005) begin
       snapshot_load_ns = snapshot_next_load_ns;
       snapshot_next_load_ns = NEVER_NS;
+    end
+    snapshot_edge_ns = $realtime;
+    snapshot_enable_at_edge = snapshot_enable_before;
+  end
+
+  // The snapshot holds between loads
+  // Its gate opens only at an hclk edge with transfer_start high, or with the gate's test enable high in scan.
+  // Before clk runs at power-up transfer_start is unknown, and the four-state gate may open, so an unknown
+  // enable counts as open. The register updates after the probe's own process at that edge has run.
+  always @(dut.u_cfg_cdc.snapshot_q) begin
+    if ($realtime > 0) begin
+      snapshot_changes++;
+      if ($realtime - snapshot_edge_ns > 0.0005 || snapshot_enable_at_edge !== 1'b1) begin
+        snapshot_violations++;
+        $display("[%0.3f ns] ASSERTION snapshot changed at %0.3f ns, not at an hclk edge that started a transfer",
+                 $realtime, $realtime);
+        fail("the threshold snapshot changed at an hclk edge that started no transfer");
+      end
     end
   end
 
@@ -223,11 +250,11 @@
       load = snapshot_next_load_ns <= $realtime + 0.0005 ? snapshot_next_load_ns : snapshot_load_ns;
       snapshot_captures++;
       if ($realtime - load < snapshot_closest_ns) snapshot_closest_ns = $realtime - load;
-      if ($realtime - load + 0.0005 < period_ns) begin
+      if ($realtime - load + 0.0005 < 2.0 * period_ns) begin
         snapshot_violations++;
-        $display("[%0.3f ns] ASSERTION snapshot loaded at %0.3f ns was copied by the capture at %0.3f ns, %0.3f ns later, less than one core period",
+        $display("[%0.3f ns] ASSERTION snapshot loaded at %0.3f ns was copied by the capture at %0.3f ns, %0.3f ns later, less than two core periods",
                  $realtime, load, $realtime, $realtime - load);
-        fail("the core copied the threshold snapshot less than one core period after the hclk side loaded it");
+        fail("the core copied the threshold snapshot less than two core periods after the hclk side loaded it");
       end
     end
   end
@@ -251,6 +278,38 @@
   always @(dut.u_cfg_cdc.ack_q) if (paths_forced) ack_at_sync <= #(ack_path_ns) dut.u_cfg_cdc.ack_q;
   always @(dut.u_cfg_cdc.req_q) if (paths_forced) request_at_sync <= #(request_path_ns) dut.u_cfg_cdc.req_q;
 
+  // Late synchronizer edges
+  // Each synchronizer may resolve a change one edge of its own clock late (Core reset). A late acknowledge or
+  // request synchronizer is one more flop on its own clock ahead of the first stage, so that it takes every
+  // toggle one edge later than the path alone gives. A late reset synchronizer holds its first stage high at E1,
+  // the first edge that samples rst_n low, so that the top's reset starts one edge later and ends as before, and
+  // the crossing sees seven cycles of reset while rst_n keeps its minimum of eight. The bench's own reset tracking
+  // then skips the first low sample, so that it expects quiet ports from the later E3.
+  bit ack_late_edge;
+  bit request_late_edge;
+  bit reset_late_edge;
+  logic ack_late_q;
+  logic request_late_q;
+
+  initial begin
+    ack_late_edge = 0;
+    request_late_edge = 0;
+    reset_late_edge = 0;
+  end
+
+  always @(posedge hclk) ack_late_q <= ack_at_sync;
+  always @(posedge clk) request_late_q <= request_at_sync;
+
+  always @(negedge rst_n) begin
+    if (reset_late_edge && $realtime > 0) begin
+      rst_n_fall_late = 1;
+      force dut.u_reset_sync.sync_stage1_q = 1'b1;
+      @(posedge clk);
+      @(negedge clk);
+      release dut.u_reset_sync.sync_stage1_q;
+    end
+  end
+
   task automatic probe_crossing_paths(real ack_ns, real request_ns);
     if (ack_ns < 0.0 || ack_ns > period_ns || request_ns < 0.0 || request_ns > period_ns) begin
       fatal($sformatf("crossing path delays %0.3f and %0.3f ns, the bound is %0.3f ns", ack_ns, request_ns, period_ns));
@@ -260,20 +319,33 @@
     if (!paths_forced) begin
       ack_at_sync = dut.u_cfg_cdc.ack_q;
       request_at_sync = dut.u_cfg_cdc.req_q;
-      force dut.u_cfg_cdc.u_sync_ack.async_in = ack_at_sync;
-      force dut.u_cfg_cdc.u_sync_req.async_in = request_at_sync;
+      force dut.u_cfg_cdc.u_sync_ack.async_in = ack_late_edge ? ack_late_q : ack_at_sync;
+      force dut.u_cfg_cdc.u_sync_req.async_in = request_late_edge ? request_late_q : request_at_sync;
       paths_forced = 1;
     end
     $display("[%0.3f ns] crossing paths: acknowledge %0.3f ns, request %0.3f ns into their synchronizers", $realtime,
              ack_ns, request_ns);
   endtask
 
+  // Late edges on the crossing act through the forced paths. Turned on between two edges, a late edge delays only
+  // a toggle that its synchronizer has not yet taken.
+  task automatic probe_late_edges(bit ack, bit request, bit reset_fall);
+    if (!paths_forced && (ack || request)) fatal("late synchronizer edges need the crossing paths forced first");
+    ack_late_edge = ack;
+    request_late_edge = request;
+    reset_late_edge = reset_fall;
+    $display("[%0.3f ns] late synchronizer edges: acknowledge %0d, request %0d, reset at its fall %0d", $realtime, ack,
+             request, reset_fall);
+  endtask
+
   // Core reset against a capture
   // The capture that answers a request toggled at an hclk edge comes two clk edges after the edge at which the
   // request reaches the core's first synchronizer flop. The task waits for a toggle to 1, whose capture sets the
-  // acknowledge to 1 for the reset to return it to 0, with the next clk edge delta after it, within the window given, and returns half a clk period before E1, so that the capture falls the given
-  // number of edges before E3. With an event asked for, the list-empty pending flag must be set at the toggle, so
-  // that this capture carries it, and the task gives up at a toggle that finds the flag set and does not fit.
+  // acknowledge to 1 for the reset to return it to 0, with the next clk edge delta after it, within the window given,
+  // and returns half a clk period before E1, or a whole period earlier with a late reset synchronizer, so that the
+  // capture falls the given number of edges before E3. With an event asked for, the list-empty pending flag must be
+  // set at the toggle, so that this capture carries it, and the task gives up at a toggle that finds the flag set and
+  // does not fit.
   localparam int PROBE_TOGGLES = 1200;
   real clk_edge_ns;
   real core_fall_edge_ns;
@@ -332,7 +404,9 @@
 
       reach_ns = toggle_ns + delta;
       while (reach_ns <= toggle_ns + request_path_ns + 0.0005) reach_ns += period_ns;
+      if (request_late_edge) reach_ns += period_ns;
       fire_ns = reach_ns + edges_before_e3 * period_ns - period_ns / 2.0;
+      if (reset_late_edge) fire_ns -= period_ns;
       if (fire_ns > $realtime) #(fire_ns - $realtime);
       found = 1;
       return;
@@ -375,7 +449,7 @@
   endfunction
 
   function automatic void probe_snapshot_report();
-    $display("snapshot probe: %0d captures checked, the closest %0.3f ns after a load, bound %0.3f ns, %0d violations",
-             snapshot_captures, snapshot_closest_ns, period_ns, snapshot_violations);
+    $display("snapshot probe: %0d captures checked, the closest %0.3f ns after a load, bound %0.3f ns, %0d snapshot changes, %0d violations",
+             snapshot_captures, snapshot_closest_ns, 2.0 * period_ns, snapshot_changes, snapshot_violations);
   endfunction
 `endif

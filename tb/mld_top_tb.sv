@@ -40,9 +40,10 @@ module mld_top_tb;
   localparam int RESET_SWEEP_PASSES = 3;
   localparam int POWERUP_EVENTS = 8;
   localparam int CAPTURE_WAIT = 11;
-  localparam int RACE_RESETS = 2;
+  localparam int RACE_RESETS = 3;
   localparam real RACE_DELTA_LOW_NS = 0.0025;
   localparam real RACE_DELTA_HIGH_NS = 0.0085;
+  localparam real RACE_LATE_DELTA_HIGH_NS = 0.0045;
   localparam int CUT_SHORT_CASES = 4;
   localparam int CUT_SHORT_ATTEMPTS = 32;
   localparam real CUT_SHORT_DELTA_LOW_NS = 0.05;
@@ -151,6 +152,8 @@ module mld_top_tb;
   int low_run;
   int high_run;
   int last_low_run;
+  // set while a late reset synchronizer will not take the next low sample of rst_n
+  bit rst_n_fall_late;
   bit quiet_now;
   bit quiet_prev;
   bit reset_acted;
@@ -553,7 +556,9 @@ module mld_top_tb;
 
   function automatic void track_reset();
     quiet_prev = quiet_now;
-    if (rst_n !== 1'b1) begin
+    if (rst_n !== 1'b1 && rst_n_fall_late) begin
+      rst_n_fall_late = 0;
+    end else if (rst_n !== 1'b1) begin
       low_run++;
       high_run = 0;
     end else begin
@@ -2166,10 +2171,16 @@ module mld_top_tb;
   // Review row G6. The core reset falls against a capture whose acknowledge the hclk side sees at its last chance,
   // as the reset returns it to 0, so that the hclk side starts two transfers and loads the snapshot twice while
   // the core is in reset. The first of their requests must show in the core's synchronized request before the
-  // capture's wait ends. The first reset has no delay on the crossing paths and the capture at E3, and the hclk
-  // edge that sees the toggle comes 2 to 7 ps before E4. The second has both paths at their bound of one core
-  // period and the capture one edge before E3, and that edge comes 1 to 6 ps before the delayed acknowledge falls
-  // again, one period after E4.
+  // capture's wait ends at F3 + 11. The first reset has no delay on the crossing paths and the capture at E3, and
+  // the hclk edge that sees the toggle comes 2 to 7 ps before E4. The second has both paths at their bound of one
+  // core period and the capture one edge before E3, and that edge comes 1 to 6 ps before the delayed acknowledge
+  // falls again, one period after E4. The third adds the three late resolutions that the specification allows:
+  // the acknowledge synchronizer one hclk edge late, the request synchronizer one clk edge late and the reset
+  // synchronizer one edge late at the fall, so that the crossing sees seven cycles of reset. The capture is at E3,
+  // the hclk edge that sees the acknowledge comes 1 or 2 ps before its delayed fall, and the first request reaches
+  // the synchronized request three edges before the wait ends. With a delta of 6 ps it comes one edge sooner, and
+  // the eight-cycle wait of releases 1.0 to 1.3 passes; at 5 ps its delayed toggle meets a clk edge exactly, so
+  // the window stops at 4 ps.
   task automatic test_reset_race();
 `ifdef MLD_TOP_RACE_PROBES
     real delta;
@@ -2189,15 +2200,20 @@ module mld_top_tb;
     margin_min = NEVER_NS;
     for (int trial = 0; trial < RACE_RESETS; trial++) begin
       int edges_before;
-      edges_before = trial;
+      real delta_high;
+      real wait_end;
+      edges_before = trial == 1 ? 1 : 0;
+      delta_high = trial == 2 ? RACE_LATE_DELTA_HIGH_NS : RACE_DELTA_HIGH_NS;
       if (trial == 0) probe_crossing_paths(0.0, 0.0);
       else probe_crossing_paths(period_ns, period_ns);
-      probe_reset_against_capture(edges_before, RACE_DELTA_LOW_NS, RACE_DELTA_HIGH_NS, 0, found, delta);
+      if (trial == 2) probe_late_edges(1, 1, 1);
+      probe_reset_against_capture(edges_before, RACE_DELTA_LOW_NS, delta_high, 0, found, delta);
       if (!found) fatal($sformatf("reset race %0d: no request toggle came %0.4f to %0.4f ns before a clk edge", trial,
-                                  RACE_DELTA_LOW_NS, RACE_DELTA_HIGH_NS));
+                                  RACE_DELTA_LOW_NS, delta_high));
       core_reset_minimum();
       wait_clk(CAPTURE_WAIT + 24);
       probe_race_result(edges_before, e3, f3, capture_found, event_at_e3, first_capture, starts, request_seen);
+      wait_end = f3 + CAPTURE_WAIT * period_ns;
       $display("reset race %0d: request toggle %0.3f ns before a clk edge, capture %0d edges before E3 at %0.3f ns, F3 at %0.3f ns, %0d transfer starts after E3, request seen at %0.3f ns, first capture after the wait at %0.3f ns (F3 + %0d)",
                trial, delta, edges_before, e3, f3, starts, request_seen, first_capture,
                $rtoi((first_capture - f3) / period_ns + 0.5));
@@ -2207,15 +2223,19 @@ module mld_top_tb;
       if (request_seen >= first_capture) begin
         fail($sformatf("reset race %0d: the request started on the cut-short acknowledge reached the synchronized request at %0.3f ns, not before the first capture at %0.3f ns",
                        trial, request_seen, first_capture));
+      end else if (request_seen > wait_end - period_ns / 2.0) begin
+        fail($sformatf("reset race %0d: the request started on the cut-short acknowledge reached the synchronized request at %0.3f ns, not before the wait ended at %0.3f ns (F3 + %0d)",
+                       trial, request_seen, wait_end, CAPTURE_WAIT));
       end else begin
-        $display("reset race %0d: the request showed %0.3f ns (%0d clk periods) before the wait ended", trial,
-                 first_capture - request_seen, $rtoi((first_capture - request_seen) / period_ns + 0.5));
-        if (first_capture - request_seen < margin_min) margin_min = first_capture - request_seen;
+        $display("reset race %0d: the request showed %0.3f ns (%0d clk periods) before the wait ended at F3 + %0d", trial,
+                 wait_end - request_seen, $rtoi((wait_end - request_seen) / period_ns + 0.5), CAPTURE_WAIT);
+        if (wait_end - request_seen < margin_min) margin_min = wait_end - request_seen;
       end
     end
     if (margin_min < NEVER_NS) $display("FIGURE reset_race_margin_ns %0.3f", margin_min);
 
     // Vectors after the resets use the programmed set
+    probe_late_edges(0, 0, 0);
     probe_crossing_paths(0.0, 0.0);
     traffic(8);
     drain();
@@ -2243,6 +2263,8 @@ module mld_top_tb;
     int starts;
     bit found;
     real bound;
+    real deadline;
+    bit set_seen;
     real set_ns;
     real latency;
     real latency_worst;
@@ -2274,15 +2296,19 @@ module mld_top_tb;
       end
       core_reset_minimum();
 
-      // First read of the bit as 1, with the read before it in the previous hclk cycle
+      // First read of the bit as 1, with the read before it in the previous hclk cycle, up to the read whose data
+      // phase starts one hclk period past the bound. A later read of 1 would come from a later event.
+      @(posedge dut.core_rst_n_q);
+      deadline = $realtime + bound + HCLK_PERIOD_NS;
       previous_ns = status_last_ns;
       previous_zero = status_last_zero;
-      for (int edges = 0; edges < 40 && !list_known; edges++) begin
+      while (!list_known && status_last_ns < deadline - 0.0005 && $realtime < deadline + 2.0 * HCLK_PERIOD_NS) begin
         previous_ns = status_last_ns;
         previous_zero = status_last_zero;
         @(negedge hclk);
       end
       set_ns = status_last_ns;
+      set_seen = list_known && set_ns < deadline + 0.0005;
       wait_clk(4);
       probe_race_result(0, e3, f3, capture_found, event_at_e3, first_capture, starts, request_seen);
       if (!capture_found || !event_at_e3 || starts != 0) begin
@@ -2293,8 +2319,13 @@ module mld_top_tb;
         continue;
       end
       cases++;
-      if (!list_known) begin
-        fail($sformatf("STATUS.list_emptied was not set within 40 hclk cycles of the E3 cut-short case at %0.3f ns", e3));
+      if (first_capture > f3 + CAPTURE_WAIT * period_ns + 0.0005 || first_capture < f3 + CAPTURE_WAIT * period_ns - 0.0005) begin
+        fail($sformatf("cut short: the first capture after the reset came at %0.3f ns, F3 + %0.1f, not at the end of the wait at F3 + %0d",
+                       first_capture, (first_capture - f3) / period_ns, CAPTURE_WAIT));
+      end
+      if (!set_seen) begin
+        fail($sformatf("STATUS.list_emptied was not set by the bound in the E3 cut-short case, no read of 1 within %0.3f ns of F3 at %0.3f ns, the bound and one hclk period",
+                       deadline - f3, f3));
       end else begin
         latency = set_ns - f3;
         if (latency > latency_worst) latency_worst = latency;
@@ -2354,6 +2385,7 @@ module mld_top_tb;
     low_run = 0;
     high_run = 0;
     last_low_run = 0;
+    rst_n_fall_late = 0;
     quiet_now = 0;
     quiet_prev = 0;
     reset_acted = 0;
