@@ -4,12 +4,12 @@
 
 .PHONY: bench-g6-plant bench-cut-short-plant
 
-# Review row G6: a capture that is not held off during a core reset copies the snapshot as the hclk side loads it.
-# The eight-cycle wait of releases 1.0 to 1.3 (tests/plant/capture_wait_eight.patch) passes the same case, since the
-# request it waits for shows several cycles before that wait ends.
-G6_PLANT_PATCH ?= tests/plant/capture_no_hold.patch
+# Review row G6: the eight-cycle wait of releases 1.0 to 1.3 ends as the first request after the cut-short
+# acknowledge reaches the core, once the three synchronizers resolve late, and the capture copies the snapshot
+# 0.83 ns after the hclk side loaded it.
+G6_PLANT_PATCH ?= tests/plant/capture_wait_eight.patch
 G6_PLANT_RUN := +test=reset_race,+hclk_phase_ns=0.5
-G6_PLANT_LINE := ASSERTION snapshot
+G6_PLANT_LINE := ERROR reset race 2: the request started on the cut-short acknowledge
 
 # The E3 cut-short case: a wait of sixteen cycles sets STATUS.list_emptied later than 11 clk and 4 hclk periods
 # after F3.
