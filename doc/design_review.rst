@@ -443,10 +443,12 @@ the higher rate. G1 to G14 are its findings, with the fix taken and what covers 
        paths at their 833 ps bound (14.2 ns). No port changes its cycle behaviour: the first set after a
        reset arrives three cycles later, in a case that Latency and rate already counts as contention.
      - The top bench's core-reset runs, the reset sweeps and the reset race case, which meets the race at the
-       last ``hclk`` edge that sees the toggle, with and without both paths at their bound. The case passes
-       on the eight-cycle wait too, with the request 7 and 5 cycles early, since a toggle at E3 ends at E4
-       and the first of the two requests is the one that must arrive (run record "Core reset race cases,
-       first runs"). So no bench case fails on the eight-cycle wait.
+       last ``hclk`` edge that sees the toggle, with and without both paths at their bound, and once more
+       with the acknowledge, request and reset synchronizers each resolving one edge late, so that the
+       crossing sees seven cycles of reset. That last reset fails on the eight-cycle wait at both pinned
+       phases, where the first capture after the wait copies a snapshot loaded 0.83 ns before, and the RTL
+       passes it with the request three cycles before the wait ends (run record "Core reset race cases,
+       first runs", section Late synchronizer edges), and ``bench-g6-plant`` checks that it does.
    * - G7
      - The synchronizers' resolution time drops by 76 ps at SS. With a time constant near 20 ps the mean
        time between failures falls about 45 times, and the section stated no figure.

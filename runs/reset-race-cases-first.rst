@@ -7,7 +7,9 @@ of the threshold crossing. ``reset_race`` covers review row G6, and
 run in ``make bench-top-resets`` at two pinned ``hclk`` phases each, and two
 plant targets show that their checks fail on a bad crossing. These runs were
 made on ``218da76`` in the four-state simulator with the probes, on cores 11
-to 14.
+to 14. The last section, Late synchronizer edges, tells what changed once these
+runs were looked at again, and which of the statements before it no longer
+hold.
 
 The cases
 ---------
@@ -152,3 +154,131 @@ edge after the delayed acknowledge, which was 1.0 to 1.6 ns here and is at
 most one ``hclk`` period. So without a late synchronizer the RTL cannot come
 nearer than 1.7 ns to the 19.163 ns bound, and only the plant shows the check
 at work.
+
+Late synchronizer edges
+-----------------------
+
+Looked at again, the cases had six weaknesses. Two were serious. ``reset_race``
+could not fail the eight-cycle wait, because the bench modelled none of the
+late resolutions that the specification allows (Core reset) and that make row
+G6 a fault. And the snapshot probe followed ``transfer_start``, not the
+snapshot register, so a snapshot clocked at every ``hclk`` edge passed every
+run. The others: the probe asserted one core period where the specification
+promises two ``clk`` cycles; nothing pinned the capture's wait at eleven
+cycles, and waits of 9, 10, 13, 14 and 15 passed; the margin of ``reset_race``
+was measured to the first capture, not to the end of the wait; and
+``cut_short`` timed a later event against the bound when the E3 event was
+lost.
+
+What changed:
+
+* Each synchronizer may now resolve one edge late, when a case asks for it. A
+  late acknowledge or request synchronizer is one more flop on its own clock
+  in front of its first stage, behind the path delay, whose own check stays at
+  one core period. A late reset synchronizer has its first stage forced high
+  for E1 inside the top, so that the top's reset starts one edge later and
+  ends as before: ``rst_n`` stays low for its 8 cycles and the crossing sees
+  7. The bench's own reset tracking skips the one low sample that the late
+  stage did not take, so that it expects quiet ports from the later E3.
+  ``reset_race`` makes a third reset with all three late, the capture at E3
+  and delta 3 or 4 ps. The ``hclk`` edge that sees the acknowledge then comes
+  1 or 2 ps before its delayed fall, the ``hclk`` side loads the snapshot
+  twice during the reset, and the first request reaches the synchronized
+  request at F3 + 8. With a delta of 6 ps it arrives one edge sooner and the
+  eight-cycle wait passes; at 5 ps the delayed toggle meets a ``clk`` edge
+  exactly. So the window stops at 4 ps, and both pinned phases meet it within
+  6.5 us.
+* The snapshot probe asserts that the snapshot changes only at an ``hclk``
+  edge whose ``transfer_start`` was high, or unknown before ``clk`` runs at
+  power-up, or with the gate's test enable high.
+* The probe's bound is two core periods less 0.5 ps, 1.666 ns.
+* In ``cut_short``, where a request is already waiting, the first capture
+  after the reset must come at exactly F3 + 11.
+* ``reset_race`` measures its margin to F3 + 11, and a first request that
+  shows only after that fails too.
+* ``cut_short`` reads STATUS up to the read whose data phase starts one
+  ``hclk`` period past the bound, 21.663 ns after F3, and fails as not set by
+  the bound if no read of 1 came by then.
+* ``bench-g6-plant`` now runs on the eight-cycle wait and expects the case's
+  own line. The plant with no hold-off at all is dropped, since it failed the
+  same snapshot assertion and showed nothing more.
+
+On the RTL both cases pass at both phases. The new lines of ``reset_race``,
+at 0.5 and 2.0 ns, and of the probe:
+
+.. code-block:: text
+
+   reset race 2: request toggle 0.004 ns before a clk edge, capture 0 edges before E3 at 6033.836 ns, F3 at 6039.667 ns, 2 transfer starts after E3, request seen at 6046.331 ns, first capture after the wait at 6049.663 ns (F3 + 12)
+   reset race 2: the request showed 2.499 ns (3 clk periods) before the wait ended at F3 + 11
+   snapshot probe: 636 captures checked, the closest 1.674 ns after a load, bound 1.666 ns, 2 snapshot changes, 0 violations
+   reset race 2: request toggle 0.003 ns before a clk edge, capture 0 edges before E3 at 6452.835 ns, F3 at 6458.666 ns, 2 transfer starts after E3, request seen at 6465.330 ns, first capture after the wait at 6468.662 ns (F3 + 12)
+   reset race 2: the request showed 2.499 ns (3 clk periods) before the wait ended at F3 + 11
+
+The first two resets give the lines of the first runs, with the margins now
+counted to F3 + 11 (11 and 9 ``clk`` periods at 0.5 ns, 11 and 8 at 2.0 ns),
+and ``cut_short`` gives the same four cases at each phase as before, each at
+F3 + 11. The first capture of the third reset comes at F3 + 12, since the
+first request leaves nothing to capture and the second must arrive first.
+``FIGURE reset_race_margin_ns`` is 2.499 at both phases. In every run of
+``make bench-top-resets`` and ``make bench-top-bus-sweeps`` the closest
+capture is 1.667 ns or more after a load.
+
+We ran the cases on copies of the crossing's RTL kept outside the
+repository, each with one change, and the plants through their targets:
+
+.. code-block:: text
+
+   eight-cycle wait, reset_race at 0.5 ns:
+   [8131.330 ns] ASSERTION snapshot loaded at 8130.500 ns was copied by the capture at 8131.330 ns, 0.830 ns later, less than two core periods
+   [8150.905 ns, clk cycle 9785] ERROR reset race 2: the request started on the cut-short acknowledge reached the synchronized request at 8131.330 ns, not before the first capture at 8131.330 ns
+   eight-cycle wait, reset_race at 2.0 ns:
+   [12710.331 ns] ASSERTION snapshot loaded at 12709.500 ns was copied by the capture at 12710.331 ns, 0.831 ns later, less than two core periods
+   [12730.739 ns, clk cycle 15283] ERROR reset race 2: the request started on the cut-short acknowledge reached the synchronized request at 12710.331 ns, not before the first capture at 12710.331 ns
+   snapshot clocked at every hclk edge, reset_race at 0.5 ns:
+   [3.000 ns] ASSERTION snapshot changed at 3.000 ns, not at an hclk edge that started a transfer
+   one request synchronizer flop, thresholds:
+   [35.403 ns] ASSERTION snapshot loaded at 34.507 ns was copied by the capture at 35.403 ns, 0.896 ns later, less than two core periods
+   ten-cycle wait, cut_short at 1.25 ns:
+   [458.150 ns, clk cycle 550] ERROR cut short: the first capture after the reset came at 443.573 ns, F3 + 10.0, not at the end of the wait at F3 + 11
+   thirteen-cycle wait, cut_short at 1.25 ns:
+   [12865.685 ns, clk cycle 15445] ERROR cut short: the first capture after the reset came at 12851.108 ns, F3 + 13.0, not at the end of the wait at F3 + 11
+   E3 event undone by the reset, cut_short at 1.25 ns:
+   [460.649 ns, clk cycle 553] ERROR STATUS.list_emptied was not set by the bound in the E3 cut-short case, no read of 1 within 21.663 ns of F3 at 435.243 ns, the bound and one hclk period
+   bench-g6-plant: fails as it must on tests/plant/capture_wait_eight.patch: [8150.905 ns, clk cycle 9785] ERROR reset race 2: the request started on the cut-short acknowledge reached the synchronized request at 8131.330 ns, not before the first capture at 8131.330 ns
+   bench-cut-short-plant: fails as it must on tests/plant/capture_wait_sixteen.patch: [12370.050 ns, clk cycle 14850] ERROR STATUS.list_emptied was set 21.605 ns after F3 in the E3 cut-short case, the bound is 19.163 ns
+
+Each copy failed in every run that we made on it, the race copies at both
+phases and the one with a single request flop in ``thresholds`` and
+``workload``, and the eight-cycle wait also fails ``cut_short`` at F3 + 8. The snapshot clocked at every edge
+passed every run before. The crossing with one request synchronizer flop
+passed the probe of the first runs, whose closest captures were 0.836 and
+0.834 ns after a load in ``thresholds`` and ``workload``. The waits of 10 and
+13 cycles pass ``reset_race``, which leaves the wait's length to
+``cut_short``. Where the E3 event is undone, ``cut_short`` used to report a
+bit set 93.5 ns after F3 by a later event. On the sixteen-cycle plant
+``cut_short`` now also fails on the wait itself at F3 + 16, and its latency
+line is the same as before.
+
+The 58 earlier runs of ``make bench-top-resets`` and the 15 of ``make
+bench-top-bus-sweeps`` give the same logs as before, but for the probe's
+summary line and the bench's line numbers, and ``bench-assert-plant`` and
+``bench-window-plant`` pass as before. The 62 runs of ``make
+bench-top-resets`` took 16.6 s, and 21 s with the build, and each plant
+target about 5 s. The design's twelve runs build and pass in Verilator, which
+runs neither the cases nor the probes.
+
+So the table of the first runs no longer holds for the eight-cycle wait, which
+now fails ``reset_race`` at both phases, nor for the sixteen-cycle wait, which
+fails on the wait too. Neither does the statement under Review row G6 that no
+run made the eight-cycle wait fail, nor the first item under What was not
+checked.
+
+Still not checked: the late edges are used only in the third reset of
+``reset_race``. ``cut_short`` runs without them, though its bound allows a
+late acknowledge synchronizer, which could add an ``hclk`` period and bring
+the worst case seen here, 16.579 ns, to within about 0.1 ns of the bound. A reset synchronizer that resolves late at the rise only
+lengthens the reset and is not modelled. The snapshot probe sees few changes
+of the snapshot, two in most runs, since the committed set changes only at a
+COMMIT or a bus reset, so a load at a wrong edge shows only where the set
+changed just before it. And the routed netlist's runs still carry neither the
+probes nor the cases.
