@@ -33,7 +33,7 @@ writes under ``build/``, and a stage is redone only when the content of its inpu
    * - ``make scan-en-glitch``
      - the ``scan_en`` hold check seen to fail in the shift and top benches on a one-cycle pulse
    * - ``make mutant-proofs``
-     - proofs on the mutated RTL that mutant survivors change no output
+     - proofs on the mutated RTL that the mutant survivors (tile 12, top 6, 8 and 108) change no output, each with a reach trace and a check that must fail
    * - ``make xcheck-tile``, ``make xcheck-top``
      - control outputs known after the minimum reset, from an all-X start
    * - ``make sim-tile``, ``make sim-top``
@@ -69,7 +69,11 @@ writes under ``build/``, and a stage is redone only when the content of its inpu
    * - ``make plant-rtl``
      - build/plant_rtl/: rtl/ and tb/ with release 1.3's change of the crossing taken back out, for the checks that must fail on it
    * - ``make bench-top-resets``, ``make bench-gates-resets``, ``make bench-assert-plant``
-     - the top bench with probes: every run, the reset sweeps from five seeds, power-up and access runs on the RTL; the reset runs on the routed netlist; and the crossing's assertion seen to fail on release 1.2's crossing
+     - the top bench with probes: every run, the reset sweeps from five seeds, power-up, access and core reset race runs on the RTL; the reset runs on the routed netlist; and the crossing's assertion seen to fail on release 1.2's crossing
+   * - ``make bench-top-bus-sweeps``
+     - the bus reset sweeps, window runs and carry runs from five seeds each
+   * - ``make bench-window-plant``, ``make bench-g6-plant``, ``make bench-cut-short-plant``
+     - the window runs on the RTL with a held event carried, then the list-empty bound seen to fail on a late crossing; the snapshot probe seen to fail on a capture with no hold-off; the E3 cut-short bound seen to fail on a sixteen-cycle wait
    * - ``make xcheck-top-routed``
      - the four-state reset check on the routed top's netlist
    * - ``make doc-pictures``

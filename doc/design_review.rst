@@ -448,7 +448,9 @@ the higher rate. G1 to G14 are its findings, with the fix taken and what covers 
        crossing sees seven cycles of reset. That last reset fails on the eight-cycle wait at both pinned
        phases, where the first capture after the wait copies a snapshot loaded 0.83 ns before, and the RTL
        passes it with the request three cycles before the wait ends (run record "Core reset race cases,
-       first runs", section Late synchronizer edges), and ``bench-g6-plant`` checks that it does.
+       first runs", section Late synchronizer edges), and ``bench-g6-plant`` checks that it does. The
+       crossing alone, over 40,000 reset placements at every allowance, fails on the eight-cycle wait only
+       with all of them at once, and the RTL keeps 3.3 ns there (``make crossing-reset-sweep``).
    * - G7
      - The synchronizers' resolution time drops by 76 ps at SS. With a time constant near 20 ps the mean
        time between failures falls about 45 times, and the section stated no figure.
@@ -507,7 +509,8 @@ Top bench of release 2.1
 Release 2.1 mends the top bench's list-empty model for an event whose edge falls after ``hresetn`` is
 driven low and before H0, and adds directed reset runs. A fresh review, apart from the change, read the
 bench's diff against release 2.0 and the new runs, tried bad copies of the RTL and the bench against them,
-and looked for any check that became weaker. B1 to B7 are its findings on the model's mend.
+and looked for any check that became weaker. B1 to B7 are its findings on the model's mend, and B8 to B14
+those on the core reset race cases.
 
 .. list-table::
    :header-rows: 1
@@ -575,3 +578,52 @@ and looked for any check that became weaker. B1 to B7 are its findings on the mo
      - minor
      - None in this release. The README lists it.
      - None.
+   * - B8
+     - ``reset_race`` modelled none of the late resolutions that Core reset allows and that make row G6 a
+       fault, so it passed on the eight-cycle wait: the request showed 7 and 5 cycles early. With the reset
+       synchronizer one edge late at the fall (7 cycles at the crossing), the acknowledge synchronizer one
+       ``hclk`` edge late and the request synchronizer one ``clk`` edge late, the eight-cycle wait copies a
+       snapshot 0.83 ns after its load.
+     - serious
+     - The probes can add one late edge to each synchronizer, inside the top, so that ``rst_n`` still meets
+       its minimum. ``reset_race`` makes a third reset with all three, and ``bench-g6-plant`` runs it on the
+       eight-cycle wait.
+     - ``reset_race`` at both phases, ``make bench-g6-plant`` and ``make crossing-reset-sweep``.
+   * - B9
+     - The snapshot probe followed ``transfer_start``, not the snapshot register, so a snapshot clocked at
+       every ``hclk`` edge passed every run.
+     - serious
+     - The probe asserts that the snapshot changes only at an ``hclk`` edge that started a transfer.
+     - Every probed run. The snapshot clocked at every edge fails all four race runs at 3.0 ns.
+   * - B10
+     - The probe's bound was one core period, where the specification promises two ``clk`` cycles between
+       the load and the capture. A crossing with one request synchronizer flop passed it (0.834 ns).
+     - minor
+     - The bound is two core periods less 0.5 ps. The closest capture in every run is 1.667 ns.
+     - Every probed run. The one-flop crossing fails ``thresholds`` and ``workload``.
+   * - B11
+     - Nothing pinned the capture's wait at eleven cycles: waits of 4, 9, 10, 13, 14 and 15 cycles passed
+       the race runs, the last within 0.15 ns of the cut-short bound.
+     - minor
+     - ``cut_short``, where a request is already waiting, requires the first capture after the reset at
+       exactly F3 + 11.
+     - ``cut_short``. The ten- and thirteen-cycle waits fail it.
+   * - B12
+     - Wording: the margin of ``reset_race`` was measured to the first capture, not to the end of the wait,
+       so waits of 9 and 10 cycles reported the same margin.
+     - minor
+     - The margin is measured to F3 + 11, and a request after that fails.
+     - ``reset_race`` (``FIGURE reset_race_margin_ns``).
+   * - B13
+     - When the E3 event was lost, ``cut_short`` timed a later vector's event against the bound (93.5 ns
+       after F3). It still failed, so nothing passed that should not.
+     - minor
+     - ``cut_short`` fails as not set by the bound once the read one ``hclk`` period past it returns 0.
+     - ``cut_short``. A crossing that undoes the E3 event fails it at 21.663 ns.
+   * - B14
+     - Checked and found sound: the path forces act only on the synchronizer inputs and only in a case that
+       asks for them; each case fails when it cannot place its meeting; the new plusarg's default keeps every
+       existing run's phase; and the 58 earlier reset runs give the same logs but for the probe's summary.
+     - none
+     - None needed.
+     - ``make bench-top-resets``.

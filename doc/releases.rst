@@ -5,6 +5,70 @@ Butterfly-MLD releases
 Each release is a commit that builds from its own checkout. Its record in runs/ is the ``make signoff`` run
 from a fresh clone of that commit that gave its figures.
 
+Release 2.1
+===========
+
+Release 2.1 is release 2.0's design with the top bench's list-empty model mended and the verification items
+that release 2.0 left open closed in benches and proofs. The RTL, constraints, flow, floorplan and limits are
+release 2.0's, so every layout, netlist, GDS and hand-off view that ``make signoff`` builds is byte-equal to
+release 2.0's record run, and so are the figures of the judged record. Its record is runs/release-2.1.rst.
+
+What changed
+------------
+
+- The list-empty model holds an event whose edge falls after ``hresetn`` goes low and before H0 as one
+  inside the bus reset: it may be dropped, and if carried it must set the bit within the bound after the
+  release. The five bus reset sweeps, release 2.0's listed miss, pass (run record "The list-empty model's
+  window before H0").
+- The bus reset step runs two new runs from five seeds. The window run clears the bit at the first edge
+  past the bound after each release, and the carry run places events after H0 + 5 ns that must be carried.
+  ``make bench-window-plant`` sees the bound fail on a crossing whose first report after a bus reset is late.
+- The top's mutant survivors 6 and 8 are proved by ``make mutant-proofs``, beside tile survivor 12 and top
+  survivor 108 (run record "Second proofs of the mutant survivors").
+- Two directed core reset cases: ``reset_race`` meets review row G6's race at two pinned ``hclk`` phases,
+  once with every synchronizer resolving one edge late, with a probe that the snapshot changes only at a
+  load and that every capture comes at least two core periods after it, and ``cut_short`` checks the E3
+  cut-short event's bound after F3 and the capture's wait. ``make bench-g6-plant`` sees ``reset_race`` fail
+  on the eight-cycle wait of releases 1.0 to 1.3, and ``make bench-cut-short-plant`` sees ``cut_short`` fail
+  on a sixteen-cycle wait (run record "Core reset race cases, first runs").
+- ``make crossing-reset-sweep`` runs the crossing alone over 40,000 core reset placements for each
+  combination of allowances. The RTL has no violation, and the eight-cycle wait fails with all of them at
+  once (run record "The threshold crossing under core resets").
+- A fresh review of the bench's change gave rows B1 to B14 of the design review, with the fixes taken.
+
+.. list-table:: Release 2.0 against release 2.1
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Check
+     - Release 2.0
+     - Release 2.1
+   * - Layouts, netlists, GDS, views; figures of the judged record
+     - record of ``d0f1616``
+     - byte-equal to release 2.0's record; the same figures
+   * - Bus reset step (``make bench-top-bus-sweeps``)
+     - 5 sweeps, each failed (1, 4, 2, 2 and 7 reads of 1), a listed miss
+     - 15 runs passed: 5 sweeps, 5 window runs, 5 carry runs
+   * - Probed reset runs (``make bench-top-resets``)
+     - 58 passed
+     - 62 passed, with the two race cases at two phases each and the snapshot probe in every run
+   * - Plants that the bench's checks must fail on
+     - release 1.2's crossing
+     - that one, the late crossing after a bus reset, the eight-cycle wait, a sixteen-cycle wait
+   * - Top mutant survivors 6 and 8
+     - open, the miters undecided
+     - proved, each with a reach trace and a check that fails
+   * - E3 cut-short event, bit after F3 (bound 19.2 ns)
+     - no case
+     - 16.0 to 16.6 ns over eight meetings
+   * - Review row G6
+     - found by reasoning, no case
+     - ``reset_race`` and the crossing sweep fail on the eight-cycle wait with every late resolution, and
+       pass on the RTL with 3 cycles to spare
+   * - signoff/pending
+     - the bus reset sweeps
+     - empty
+
 Release 2.0
 ===========
 

@@ -89,7 +89,10 @@ Run                            Commit  Stage      WNS (ps)  TNS (ns)  Hold   Ove
 `release-2.0`_ tile, release   a142102 sign-off   +29.6     0.00      +1.4   -        0     5,232.1  29,723
 `release-2.0`_ top, release    a142102 sign-off   +15.8     0.00      +3.5   -        0     2,324.4  16,030
 `release-2.0`_ flat, release   a142102 flat       +21.3     0.00      +7.9   -        -     -        -
-`reset-race-cases-first`_ top  218da76 bench      -         -         -      -        -     -        -
+`list-model-window-first`_ top e2989fe bench      -         -         -      -        -     -        -
+`mutant-proofs-second`_ top    c1f96bf proofs     -         -         -      -        -     -        -
+`reset-race-cases-first`_ top  c03ebab bench      -         -         -      -        -     -        -
+`crossing-reset-sweep-first`_  dda68d7 bench      -         -         -      -        -     -        -
 ============================== ======= ========== ========= ========= ====== ======== ===== ======== ========
 
 .. _synth-first: synth-first.rst
@@ -130,4 +133,7 @@ Run                            Commit  Stage      WNS (ps)  TNS (ns)  Hold   Ove
 .. _signoff-833-first: signoff-833-first.rst
 .. _signoff-2.0: signoff-2.0.rst
 .. _release-2.0: release-2.0.rst
+.. _list-model-window-first: list-model-window-first.rst
+.. _mutant-proofs-second: mutant-proofs-second.rst
 .. _reset-race-cases-first: reset-race-cases-first.rst
+.. _crossing-reset-sweep-first: crossing-reset-sweep-first.rst

@@ -43,6 +43,12 @@ past H0 + 5 ns (9 of 32 in-reset events of seed 1):
 - ``bus_reset_carry`` reads STATUS 40 times from the release, with no clear, so every event after
   H0 + 5 ns must set the bit within the bound.
 
+The first form of the window run, at ``e684335``, kept the sweep's offsets and cleared after 12 reads, 37.5 ns
+after the release. Its plant came 16 ``hclk`` cycles late. The review of the change found that a held event
+set up to 13 ns past its bound passed it, that its plant's failing line came from the clear check that the old
+model raises too, and that events were counted before their vector could withdraw them (review rows B1, B2,
+B4 and B5). The runs above replace it.
+
 The branch counts an event once its vector has kept it (a later beat with a path withdraws it), and prints a
 line for it. Each run prints how many it held (0 to 6 a run).
 

@@ -5,11 +5,12 @@ Two directed cases of the top testbench place a core reset against a capture
 of the threshold crossing. ``reset_race`` covers review row G6, and
 ``cut_short`` the E3 case of the specification's section Empty lists. Both
 run in ``make bench-top-resets`` at two pinned ``hclk`` phases each, and two
-plant targets show that their checks fail on a bad crossing. These runs were
-made on ``218da76`` in the four-state simulator with the probes, on cores 11
-to 14. The last section, Late synchronizer edges, tells what changed once these
-runs were looked at again, and which of the statements before it no longer
-hold.
+plant targets show that their checks fail on a bad crossing. The runs were
+made in the four-state simulator with the probes, and ``make ci`` on a fresh
+clone of ``d607f03``, which holds them with the window and carry runs,
+repeated the pass lines and both plants' failure lines of the first runs. The
+last section, Late synchronizer edges, tells what changed once these runs
+were looked at again, and which of the statements before it no longer hold.
 
 The cases
 ---------
@@ -108,7 +109,7 @@ cut_short, 0.3 ns    15.992 to 16.579  not run           not run      not run
 
 Each new run takes 0.25 to 0.55 s, and each plant target about 4 s. The 62
 runs of ``make bench-top-resets`` took 15.4 s, and 19 s with the build. The 58
-runs that were there before give the same logs as the bench of ``e684335``,
+runs that were there before gave the same logs as the bench of ``e684335``,
 but for the probe's new summary line, and ``make bench-top-bus-sweeps``,
 ``bench-assert-plant`` and ``bench-window-plant`` pass as before. The design's
 twelve runs build and pass in Verilator, which does not run the new cases.
@@ -128,15 +129,16 @@ cycles by then, as in any transfer. The first request showed at F3 with no
 path delay and at F3 + 2 or F3 + 3 with both paths at their bound, well before
 the eight-cycle wait ends at F3 + 8.
 
-We also ran the crossing alone in a short bench kept outside the repository,
-with the same clocks and the same one-period rule, the ``hclk`` phase in 50 ps
-steps and the reset's fall every 10 ps over 8 ns after a request toggle
-(40,000 resets a setting). With no path delay, a
-capture copied the snapshot less than a period after a load only when the
-reset at the crossing and the wait came to eight cycles or fewer (six and two,
-five and three, four and four). With seven cycles of reset no wait of two
-cycles or more failed, with or without 833 ps on both paths. The eight-cycle
-wait gives fifteen cycles and the eleven-cycle wait eighteen.
+We also ran the crossing alone in a short bench, with the same clocks and the
+same one-period rule, the ``hclk`` phase in 50 ps steps and the reset's fall
+every 10 ps over 8 ns after a request toggle (40,000 resets a setting). That
+first bench was not committed. With no path delay, a capture copied the
+snapshot less than a period after a load only when the reset at the crossing
+and the wait came to eight cycles or fewer (six and two, five and three, four
+and four). With seven cycles of reset no wait of two cycles or more failed,
+with or without 833 ps on both paths. It left out the late synchronizer
+edges, and ``make crossing-reset-sweep`` now repeats the sweep with them from
+committed files (run record "The threshold crossing under core resets").
 
 What was not checked
 --------------------

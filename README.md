@@ -6,8 +6,8 @@ tile. Eight identical hardened tiles stand in one row inside a top that buffers
 R and z in SRAMs at the west end, keeps the survivor paths in SRAMs along the
 north side and traces the paths back at the east end. It is built on ASAP7 with
 M = 4 (four survivors a level), in two speed grades at the slow corner: 1.1 GHz
-(909 ps, releases 1.0 to 1.3) and 1.2 GHz (833 ps, release 2.0, the head),
-with the same outline, pins and cycle behaviour.
+(909 ps, releases 1.0 to 1.3) and 1.2 GHz (833 ps, releases 2.0 and 2.1, the
+head), with the same outline, pins and cycle behaviour.
 
 ![Routed top level: R and z SRAMs at the west end, path SRAM pairs above the eight tiles, traceback and output at the east end](doc/images/mld_top_routed.png)
 
@@ -32,12 +32,14 @@ says.
 | 1.2, STATUS.list_emptied in metal | 1.1 GHz | d1982d8 | [release-1.2](runs/release-1.2.rst) |
 | 1.3, the bit safe at every reset, in metal | 1.1 GHz | fb19518 | [release-1.3](runs/release-1.3.rst) |
 | 2.0, a new base of both levels at 833 ps | 1.2 GHz | a142102 | [release-2.0](runs/release-2.0.rst), record [signoff-2.0](runs/signoff-2.0.rst) |
+| 2.1, release 2.0's design with the top bench mended and new proofs and cases | 1.2 GHz | this commit, release run pending | release-2.1 |
 
 The grade's RTL is frozen at cf3b783: both metal-only changes of releases
 1.2 and 1.3 built from the RTL, and the capture's wait of eleven cycles after
-a core reset (review row G6). The figures below are from `make record` on a
-fresh clone of d0f1616 (signoff-2.0); the release run of
-a142102 repeated every one (release-2.0).
+a core reset (review row G6). Release 2.1 changes only benches, proofs and
+records, so its layouts and views are release 2.0's, byte for byte. The
+figures below are from `make record` on a fresh clone of d0f1616
+(signoff-2.0); the release run of a142102 repeated every one (release-2.0).
 
 ## Targets of the 1.2 GHz grade
 
@@ -63,57 +65,60 @@ Slacks are in ps, setup at SS and hold at FF unless named.
 
 ## What is closed and what is open
 
-Closed: the 1.2 GHz grade, release 2.0. Both levels give SIGNOFF PASS at
-833 ps under the release bars and the judged record, every target of the
-table is met, and every own check passes but the listed miss below. The
-first look, the layout attempts, the first full sign-off that missed (drop
-and one slew) and the hold reference of `r_data[94]` are in runs/.
+Closed: the 1.2 GHz grade. Both levels give SIGNOFF PASS at 833 ps under
+the release bars and the judged record, every target of the table is met,
+and every own check passes. Release 2.1 closes in the benches and proofs
+what release 2.0 left open:
+
+- The top bench's list-empty model holds an event whose edge falls between
+  `hresetn` going low and H0 as one inside the bus reset, so the bus reset
+  sweeps pass. New window and carry runs bound such events and require every
+  event after H0 + 5 ns to be carried, and `make bench-window-plant` sees the
+  bound fail on a late crossing (runs/list-model-window-first.rst).
+- The top's mutant survivors 6 and 8 are proved unobservable, each with a
+  reach trace and a check that must fail (runs/mutant-proofs-second.rst).
+- Review row G6 has its failing case: with every synchronizer one edge late,
+  the race case and the crossing alone fail on the eight-cycle wait and pass
+  on the RTL with 3 cycles to spare (runs/reset-race-cases-first.rst,
+  runs/crossing-reset-sweep-first.rst). The E3 cut-short case sets the bit
+  at most 16.6 ns after F3 against 19.2 ns, and fails on a longer wait.
+- A fresh review of the bench's change is in rows B1 to B14 of the review.
 
 Open, and known weaknesses:
 
-- Listed miss: the five bus reset sweeps (`make bench-top-bus-sweeps`) each
-  fail once. The locked bench's list-empty model takes an event whose edge
-  falls between `hresetn` going low and the bus reset's first edge as due by
-  the previous release, and drops it there; at 833 ps one event lands 0.45 ns
-  before that edge, and the design reports it 20 ns later, within the bound
-  and as Empty lists allows. The row is in [signoff/pending](signoff/pending),
-  and every other reset run passes.
+- Row G7: the synchronizers' mean time between failures falls about 45
+  times at 833 ps, and the kit gives no data for a figure.
+- The list-empty model accepts a 1 long after every event's latest until a
+  clear (only the window and carry runs bound it), does not check the first
+  read after a bus reset while events are held, and caps an event after a
+  core reset earlier than Empty lists allows (rows B1, B3, B7). Late
+  synchronizer edges are modelled in one race reset only; with one, the
+  cut-short case could come within 0.1 ns of its bound. The routed
+  netlist's runs carry neither the snapshot probe nor the new cases.
+- The survivor proofs show where the changed bits stop; that no output reads
+  them beyond is read from the RTL, and they hold at M = 4 from a start of
+  zeros.
 - Hold margins are thin: the tile's worst is +1.4 ps at SS on the input
-  `west_r[328]` (its 20 ps input budget does not scale with the period, and
-  the tile is denser in a fixed outline), and the top's +3.5 ps at FF on
-  `r_data[114]`. Flat timing, the final word, gives +7.9 ps.
+  `west_r[328]` (its 20 ps input budget does not scale with the period), and
+  the top's +3.5 ps at FF on `r_data[114]`. Flat timing gives +7.9 ps.
 - The top's setup follows where the tree builder puts the west end's clock:
-  small changes moved it from +8.7 to +30.1 ps in the flow
-  (runs/place-833-first.rst). No setting controls that directly.
-- The top's static drop of 1.89% leaves little room under 2% (review row
-  G10); the SRAM share of power is an estimate.
-- Review row G6 (the capture's wait) was found by reasoning; no bench case
-  fails on the eight-cycle wait, so the fix is covered by the reset runs
-  passing, not by a failing test. Row G7: the synchronizers' mean time between
-  failures falls about 45 times at 833 ps, and the kit gives no data for a
-  figure.
+  small changes moved it from +8.7 to +30.1 ps (runs/place-833-first.rst).
+- The top's static drop of 1.89% leaves little room under 2% (row G10); the
+  SRAM share of power is an estimate.
 - The tile's spare flops stay off its tree and chains (the specification,
-  section Spare cells gives the reason); a change that takes one joins its
-  clock in metal, unbalanced and untested unless spliced into a chain.
-- The tile's 20 ps input hold budget is conservative; `make budget-plant` is
-  not a step of `make signoff`. `make clock-report` does not single out port
-  registers; sign-off's clocks check does.
-- Through its model the top's `rst_n` reads about 364 ps better than
-  routed at SS; the chip constrains it apart (integration notes).
-- The SRAM views are typical-only, so SRAM timing and power are estimates,
-  and the top's GDS holds the SRAMs as empty cells. M = 8 and 12 have been
-  synthesized only.
-- The ECO stage's retry on a pin without access points has never run. Its
-  checks are rehearsed on an observing patch (runs/eco-rehearsal-first.rst).
+  section Spare cells); a change that takes one joins its clock in metal.
+- `make budget-plant` is not a step of `make signoff`, and `make
+  clock-report` does not single out port registers; sign-off's clocks check
+  does.
+- Through its model the top's `rst_n` reads about 364 ps better than routed
+  at SS; the chip constrains it apart (integration notes).
+- The SRAM views are typical-only, and the top's GDS holds the SRAMs as empty
+  cells. M = 8 and 12 have been synthesized only.
+- The ECO stage's retry on a pin without access points has never run
+  (runs/eco-rehearsal-first.rst).
 - STATUS.list_emptied drops an event whose edge comes before 5 ns into a bus
-  reset (review row I28), and one captured at E3 whose acknowledge a core
-  reset cuts short can set the bit up to 19.2 ns after F3 (11-cycle wait), which no sweep hit.
+  reset (row I28), as Empty lists allows.
 - The equivalence tool reports only the first difference of a planted input.
-- The top's mutant survivors 6 and 8 have no proof: 6 (tile 0's slicer
-  count) is unreachable by reasoning, its proof undecided
-  (runs/mutant-proofs-first.rst); 8, a constant bit in the empty parent words
-  that tile 0 receives, is unobservable by reading the RTL, and its miter
-  ends undecided (runs/signoff-2.0.rst). Survivor 109 (release 1.3's 108) is proved.
 - The locked limits' `cells` setting is a ceiling against a runaway
   synthesis, not the planned count.
 
@@ -125,16 +130,25 @@ simulation and equivalence tools, with their versions and the step each runs,
 are listed in [tools/README.rst](tools/README.rst). Python 3 with pytest,
 Verilator, OpenROAD, KLayout, sby with Yices and ImageMagick are needed too.
 
+The top testbench (tb/mld_top_tb.sv) checks every output vector against the
+reference model, models the registers and STATUS.list_emptied by the rules of
+the specification's section Empty lists, and with probes inside the top
+checks the crossing's flags and snapshot at every take and capture. Its
+directed runs place core and bus resets against the crossing's edges, and
+each check they add is seen to fail on a planted copy of the RTL.
+
 The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs sign-off's function checks of both levels, the top's probed bench,
-bus reset sweeps (a listed miss) and four-state checks, the model's tests,
+It runs sign-off's function checks of both levels, the top's probed bench
+with its reset, race and bus reset runs and the plants that their checks
+must fail on, the four-state checks, the model's tests,
 the tile's flow through placement, the scan shift, reset and `scan_en` checks
 and the mutant proofs, and ends with a count of passed, failed and skipped
-steps. `.ci/run` on a clean clone of 6e81055 with an empty home folder passed
-15 steps and skipped the listed miss, in 9 minutes 30 seconds.
+steps. `.ci/run` on a clean clone of d607f03 with an empty home folder passed
+all 19 steps in 17 minutes, beside other runs; the crossing sweep has joined
+since.
 
 `make signoff` builds both levels to GDS and the metal-only stage's
 rehearsal, signs off the tile and the top with the release bars, judges the
