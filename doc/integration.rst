@@ -356,12 +356,13 @@ Known limits of the views
 Sign-off status
 ===============
 
-Release 2.0 is the 1.2 GHz grade, commit ``a142102``. ``make record`` on a fresh clone of
-``d0f1616``, with an empty home folder, gave SIGNOFF PASS for the tile and the top (run record "Record of
-release 2.0"), and the release run of ``make signoff`` on a fresh clone of ``a142102`` under the release
-bars and the judged record repeated it, byte-equal (run record "Release 2.0"). Every check of the project's own passed except the bus reset sweeps, a listed miss of the
-locked bench's model that the README explains. The top that ships is ``build/flow/mld_top``, and its views, model
-check and hand-off SDCs are those of that run. At 833 ps setup slack is +29.6 ps (tile) and +15.8 ps
+Release 2.1 is the 1.2 GHz grade, commit ``253b772``. Its design, layouts and hand-off views are those of
+release 2.0 (commit ``a142102``), byte for byte, and it adds only benches, proofs and records. ``make
+record`` on a fresh clone of ``d0f1616``, with an empty home folder, gave SIGNOFF PASS for the tile and the
+top (run record "Record of release 2.0"), and the release runs of ``make signoff`` on fresh clones of
+``a142102`` and ``253b772`` under the release bars and the judged record repeated it, byte-equal (run
+records "Release 2.0" and "Release 2.1"). In release 2.1 every check of the project's own passed. The top
+that ships is ``build/flow/mld_top``, and its views, model check and hand-off SDCs are those of that run. At 833 ps setup slack is +29.6 ps (tile) and +15.8 ps
 (top) at SS, and hold slack +6.5 ps (tile) and +3.5 ps (top) at FF; the tile's worst hold is +1.4 ps at SS,
 on an input. The top was also timed flat, with the tiles' own netlists and parasitics, in both modes at SS
 and FF (functional setup +21.3 ps at SS and hold +7.9 ps at FF). The tile's west, configuration and reset

@@ -11,7 +11,10 @@ Release 2.1
 Release 2.1 is release 2.0's design with the top bench's list-empty model mended and the verification items
 that release 2.0 left open closed in benches and proofs. The RTL, constraints, flow, floorplan and limits are
 release 2.0's, so every layout, netlist, GDS and hand-off view that ``make signoff`` builds is byte-equal to
-release 2.0's record run, and so are the figures of the judged record. Its record is runs/release-2.1.rst.
+release 2.0's record run, and so are the figures of the judged record. Release 2.1 is commit ``253b772``, and
+its record is `runs/release-2.1.rst <../runs/release-2.1.rst>`_: ``make signoff`` on a fresh clone with an
+empty home folder gave SIGNOFF PASS at both levels under the release bars and the judged record, and all 44
+steps passed.
 
 What changed
 ------------

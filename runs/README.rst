@@ -93,6 +93,9 @@ Run                            Commit  Stage      WNS (ps)  TNS (ns)  Hold   Ove
 `mutant-proofs-second`_ top    c1f96bf proofs     -         -         -      -        -     -        -
 `reset-race-cases-first`_ top  c03ebab bench      -         -         -      -        -     -        -
 `crossing-reset-sweep-first`_  dda68d7 bench      -         -         -      -        -     -        -
+`release-2.1`_ tile, release   253b772 sign-off   +29.6     0.00      +1.4   -        0     5,232.1  29,723
+`release-2.1`_ top, release    253b772 sign-off   +15.8     0.00      +3.5   -        0     2,324.4  16,030
+`release-2.1`_ flat, release   253b772 flat       +21.3     0.00      +7.9   -        -     -        -
 ============================== ======= ========== ========= ========= ====== ======== ===== ======== ========
 
 .. _synth-first: synth-first.rst
@@ -137,3 +140,4 @@ Run                            Commit  Stage      WNS (ps)  TNS (ns)  Hold   Ove
 .. _mutant-proofs-second: mutant-proofs-second.rst
 .. _reset-race-cases-first: reset-race-cases-first.rst
 .. _crossing-reset-sweep-first: crossing-reset-sweep-first.rst
+.. _release-2.1: release-2.1.rst

@@ -32,14 +32,15 @@ says.
 | 1.2, STATUS.list_emptied in metal | 1.1 GHz | d1982d8 | [release-1.2](runs/release-1.2.rst) |
 | 1.3, the bit safe at every reset, in metal | 1.1 GHz | fb19518 | [release-1.3](runs/release-1.3.rst) |
 | 2.0, a new base of both levels at 833 ps | 1.2 GHz | a142102 | [release-2.0](runs/release-2.0.rst), record [signoff-2.0](runs/signoff-2.0.rst) |
-| 2.1, release 2.0's design with the top bench mended and new proofs and cases | 1.2 GHz | this commit, release run pending | release-2.1 |
+| 2.1, release 2.0's design with the top bench mended and new proofs and cases | 1.2 GHz | 253b772 | [release-2.1](runs/release-2.1.rst) |
 
 The grade's RTL is frozen at cf3b783: both metal-only changes of releases
 1.2 and 1.3 built from the RTL, and the capture's wait of eleven cycles after
 a core reset (review row G6). Release 2.1 changes only benches, proofs and
 records, so its layouts and views are release 2.0's, byte for byte. The
 figures below are from `make record` on a fresh clone of d0f1616
-(signoff-2.0); the release run of a142102 repeated every one (release-2.0).
+(signoff-2.0); the release runs of a142102 and 253b772 repeated every one
+(release-2.0, release-2.1).
 
 ## Targets of the 1.2 GHz grade
 
@@ -146,9 +147,8 @@ with its reset, race and bus reset runs and the plants that their checks
 must fail on, the four-state checks, the model's tests,
 the tile's flow through placement, the scan shift, reset and `scan_en` checks
 and the mutant proofs, and ends with a count of passed, failed and skipped
-steps. `.ci/run` on a clean clone of d607f03 with an empty home folder passed
-all 19 steps in 17 minutes, beside other runs; the crossing sweep has joined
-since.
+steps. `.ci/run` on a clean clone of 253b772 with an empty home folder passed
+all 20 steps in 13 minutes, beside other runs.
 
 `make signoff` builds both levels to GDS and the metal-only stage's
 rehearsal, signs off the tile and the top with the release bars, judges the
