@@ -31,7 +31,9 @@ SDC_SOURCED := constraints/grade.sdc constraints/mld_top_crossings.sdc
 -include scripts/eco_checks.mk
 -include tests/plant/plant.mk
 -include tests/plant/reset_race.mk
+-include tests/plant/off_chain.mk
 -include scripts/pins.mk
+-include scripts/periods.mk
 
 # Early sign-off of each level: constraints and taps before routing
 # The tile is judged on its first placed DEF, the top on its synthesized

@@ -59,9 +59,10 @@ set_output_delay {*}$bus -max [expr {$bus_period / 4.0}] $bus_outputs
 set_output_delay {*}$bus -min 0 $bus_outputs
 
 # Core reset
-# rst_n keeps its functional delay, because its bound below counts from that
-# delay and is the same in every mode.
-set_input_delay {*}$core -max 227.25 [get_ports rst_n]
+# rst_n keeps its functional delay, a quarter of the speed grade's period,
+# because its bound below counts from that delay and is the same in every mode.
+source constraints/grade.sdc
+set_input_delay {*}$core -max [expr {$::clk_period / 4.0}] [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
 
 # Scan ports, a quarter of the period of their chain's clock
