@@ -75,6 +75,11 @@ ci test:
 	  "early-tile=$(MAKE) --no-print-directory early-tile" \
 	  "early-top=$(MAKE) --no-print-directory synth-top early-top" \
 	  "scan-shift-tile=$(MAKE) --no-print-directory scan-shift-tile" \
+	  "floorplan-top=$(MAKE) --no-print-directory check-floorplan-top" \
+	  "scan-shift-top=$(MAKE) --no-print-directory scan-shift-top" \
+	  "scan-chains-plant=$(MAKE) --no-print-directory scan-chains-plant" \
+	  "periods=$(MAKE) --no-print-directory check-periods" \
+	  "periods-plant=$(MAKE) --no-print-directory check-periods-plant" \
 	  "xcheck-tile=$(MAKE) --no-print-directory xcheck-tile" \
 	  "xcheck-top=$(MAKE) --no-print-directory xcheck-top" \
 	  "mutant-proofs=$(MAKE) --no-print-directory mutant-proofs" \
@@ -115,6 +120,9 @@ signoff record:
 	  "floorplan-top=$(MAKE) --no-print-directory check-floorplan-top" \
 	  "scan-shift-tile=$(MAKE) --no-print-directory scan-shift-tile NETLIST=$(BUILD)/flow/mld_tile/final.v" \
 	  "scan-shift-top=$(MAKE) --no-print-directory scan-shift-top" \
+	  "scan-chains-plant=$(MAKE) --no-print-directory scan-chains-plant" \
+	  "periods=$(MAKE) --no-print-directory check-periods" \
+	  "periods-plant=$(MAKE) --no-print-directory check-periods-plant" \
 	  "xcheck-tile=$(MAKE) --no-print-directory xcheck-tile" \
 	  "xcheck-top=$(MAKE) --no-print-directory xcheck-top xcheck-top-routed" \
 	  $(foreach step,$(BENCH_STEPS),"$(step)=$(MAKE) --no-print-directory $(step)") \
@@ -172,5 +180,6 @@ views:
 	@for file in $(TOP_VIEWS); do cp $(VIEWS_TOP_DIR)/$$file $(VIEWS)/mld_top/ || exit 1; done
 	@for file in $(call SDC_VIEWS,tile); do cp $(SDC_OUT)/$$file $(VIEWS)/mld_tile/ || exit 1; done
 	@for file in $(call SDC_VIEWS,top); do cp $(SDC_OUT)/$$file $(VIEWS)/mld_top/ || exit 1; done
+	python3 scripts/check_periods.py --handoff $(VIEWS)/mld_top
 	@cd $(VIEWS) && find . -type f ! -name MANIFEST.sha256 | sort | xargs sha256sum > MANIFEST.sha256
 	@echo "views: $$(find $(VIEWS) -type f | wc -l) files in $(VIEWS)"

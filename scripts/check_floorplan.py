@@ -478,6 +478,9 @@ def main():
                      f"({len(broken)} not, {count} {east} pins)")
 
     # Scan chains, traced through buffers and inverters from scan_in to scan_out
+    def is_flop(master):
+        return re.match(r"(DFF|SDF|DHL|DLL|ASYNC_DFF)", master) is not None
+
     def is_scan(master):
         return "SI" in masters[master]["pins"] and "SE" in masters[master]["pins"]
 
@@ -514,9 +517,9 @@ def main():
 
     chains = tcl_list(setting(settings, "scan_chains"))
     scan_in = setting(settings, "scan_in_port")
-    excluded = tcl_list(settings.get("scan_exclude", ""))
     balance = float(setting(settings, "scan_balance"))
     chained = set()
+    chain_ends = {}
     for i in range(0, len(chains), 2):
         clock, indices = chains[i], [int(v) for v in tcl_list(chains[i + 1])]
         lengths = []
@@ -535,10 +538,8 @@ def main():
                 if inst in chained:
                     problem = f"{inst} twice"
                     break
-                if any(fnmatch.fnmatchcase(inst, p) for p in excluded):
-                    problem = f"{inst} is a synchronizer's first stage"
-                    break
                 chained.add(inst)
+                chain_ends[index] = inst
                 length += 1
                 qn = "QN" if "QN" in masters[components[inst]["master"]]["pins"] else "Q"
                 current = net_of.get((inst, qn))
@@ -552,9 +553,18 @@ def main():
             spread = max(abs(n - mean) for n in lengths) / mean if mean else 1.0
             report.check(spread <= balance, f"chains on {clock} within {100 * balance:.0f}% of their mean "
                                             f"{mean:.0f} (worst {100 * spread:.1f}%)")
-    scan_flops = {n for n, c in components.items() if is_scan(c["master"])}
-    report.check(scan_flops and scan_flops == chained,
-                 f"{len(scan_flops)} scan flops, every one in a chain ({len(scan_flops - chained)} not)")
+    # Every flop and latch, scan flop or not, is on a chain; clock gates are no flops
+    flops = {n for n, c in components.items() if is_flop(c["master"])}
+    off = sorted(flops - chained)
+    report.check(flops and not off,
+                 f"{len(flops)} flops, every one in a chain ({len(off)} not"
+                 + (": " + " ".join(f"{n} ({components[n]['master']})" for n in off[:3]) if off else "") + ")")
+    # A synchronizer's first stage drives its second stage's path only, so no
+    # chain may end on one
+    first_stages = tcl_list(settings.get("scan_sync_first", "{}"))
+    for index, last in chain_ends.items():
+        report.check(not any(fnmatch.fnmatchcase(last, p) for p in first_stages),
+                     f"chain {index} ends on {last}, not a synchronizer's first stage")
 
     # Routing layers
     top_layer = limits["routing"]["top_layer"]

@@ -2,6 +2,7 @@
 """Trace the scan chains of a flat netlist and write their lengths and inversions for the shift testbench."""
 
 import argparse
+import fnmatch
 import glob
 import json
 import pathlib
@@ -53,6 +54,7 @@ def tcl_list(text):
 # Pin directions of the kit's cells, from its behavioural models
 def cell_pins(kit):
     pins = {}
+    storage_cells.clear()
     files = glob.glob(f"{kit}/asap7sc7p5t_*.v")
     if not files:
         raise TraceError(f"no cell models in {kit}")
@@ -64,7 +66,16 @@ def cell_pins(kit):
                 for name in names.split(","):
                     directions[name.strip()] = kind
             pins[match.group(1)] = directions
+            # flops and latches: the kit's sequential models, clock gates aside
+            if "_SEQ_" in pathlib.Path(path).name and not match.group(1).startswith("ICG"):
+                storage_cells.add(match.group(1))
+    if not storage_cells:
+        raise TraceError(f"no sequential cell models in {kit}")
     return pins
+
+
+# Cells that hold state and so belong on a chain, filled by cell_pins
+storage_cells = set()
 
 
 def net_name(text):
@@ -158,6 +169,7 @@ def trace(netlist, module, settings, kit):
         for inst, pin in members:
             outputs_of[(inst, pin)] = net
     chains, problems, chained = [], [], set()
+    positions = {}
 
     # Successors of a net: scan inputs and scan_out bits, through buffers and inverters
     def successors(net):
@@ -227,11 +239,14 @@ def trace(netlist, module, settings, kit):
                 problems.append(f"chain {index} on {clock}: {problem}")
             chains.append({"index": index, "clock": clock, "length": length, "inverts": inverted,
                            "end": end, "problem": problem, "first": members[:1], "last": members[-1:]})
+            for position, name in enumerate(members):
+                positions[name] = (index, position, members[position + 1] if position + 1 < len(members) else end)
 
-    # A flop off every chain is allowed only as an unused spare: each of its
-    # inputs, clock included, is driven by a tie cell and nothing else, so it
-    # holds no state that a scan test would have to reach.
-    scan_flops = {name for name, base in cells.items() if "SI" in pins.get(base, {})}
+    # Every flop and latch is on a chain, scan flop or not. One off every chain
+    # is allowed only as an unused spare: each of its inputs, clock included,
+    # is driven by a tie cell and nothing else, so it holds no state that a
+    # scan test would have to reach.
+    scan_flops = {name for name, base in cells.items() if base in storage_cells}
     inputs_of = {}
     for net, members in loads.items():
         for inst, pin in members:
@@ -247,9 +262,26 @@ def trace(netlist, module, settings, kit):
             tied.append(name)
         else:
             left_out.append(name)
+    # Synchronizer first stages, each just ahead of its second stage
+    first_stages = []
+    for pattern in tcl_list(settings.get("scan_sync_first", "{}")):
+        matched = sorted(name for name in cells if fnmatch.fnmatchcase(name, pattern) and base_is_storage(cells[name]))
+        if not matched:
+            problems.append(f"no flop matches the synchronizer first stage pattern {pattern}")
+        for name in matched:
+            if name not in positions:
+                first_stages.append(f"{name} in no chain")
+                continue
+            index, position, following = positions[name]
+            first_stages.append(f"{name} on chain {index} at {position + 1}, ahead of {following}")
     if left_out:
-        problems.append(f"{len(left_out)} scan flops in no chain, such as {' '.join(left_out[:3])}")
-    return chains, problems, len(scan_flops), len(tied)
+        problems.append(f"{len(left_out)} flops in no chain, such as "
+                        + " ".join(f"{name} ({cells[name]})" for name in left_out[:3]))
+    return chains, problems, len(scan_flops), len(tied), first_stages
+
+
+def base_is_storage(base):
+    return base in storage_cells
 
 
 def write_include(chains, path, netlist):
@@ -277,7 +309,8 @@ def main():
     args = parser.parse_args()
 
     try:
-        chains, problems, flops, tied = trace(args.netlist, args.module, read_settings(args.settings), args.kit)
+        chains, problems, flops, tied, first_stages = trace(args.netlist, args.module, read_settings(args.settings),
+                                                           args.kit)
     except (TraceError, KeyError, OSError) as error:
         print(f"scan_chains: cannot trace: {error}")
         return 2
@@ -285,8 +318,10 @@ def main():
         print(f"scan_chains: chain {chain['index']} on {chain['clock']}: {chain['length']} flops, "
               f"{'inverting' if chain['inverts'] else 'not inverting'}, to {chain['end']}"
               + (f" ({chain['problem']})" if chain["problem"] else ""))
-    print(f"scan_chains: {flops} scan flops, {sum(c['length'] for c in chains)} in the traced chains, "
+    print(f"scan_chains: {flops} flops, {sum(c['length'] for c in chains)} in the traced chains, "
           f"{tied} unused spares off the chains with every input tied")
+    for line in first_stages:
+        print(f"scan_chains: synchronizer first stage {line}")
     if args.json:
         pathlib.Path(args.json).write_text(json.dumps({"netlist": args.netlist, "chains": chains,
                                                        "problems": problems}, indent=1))

@@ -1,15 +1,5 @@
 # Scan insertion by odb: flop swap after the floorplan, stitching by location after a first placement
 
-proc scan_excluded {name} {
-  global scan_exclude
-  foreach pattern $scan_exclude {
-    if {[string match $pattern $name]} {
-      return 1
-    }
-  }
-  return 0
-}
-
 proc port_net {port} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port]
@@ -35,7 +25,6 @@ proc scan_swap_flops {} {
   }
   set enable [port_net $scan_enable_port]
   set swapped 0
-  set kept 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![regexp {^(.+)_(ASAP7_75t_[A-Z]+)$} [$master getName] -> function suffix]
@@ -43,10 +32,6 @@ proc scan_swap_flops {} {
       continue
     }
     set name [$inst getName]
-    if {[scan_excluded $name]} {
-      incr kept
-      continue
-    }
     set nets {}
     foreach pin {D CLK QN} {
       lappend nets $pin [[$inst findITerm $pin] getNet]
@@ -69,14 +54,14 @@ proc scan_swap_flops {} {
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set flop [expr {[$master findMTerm QN] ne "NULL" || [$master findMTerm Q] ne "NULL"}]
-    if {[$master isSequential] && $flop && [$master findMTerm SI] eq "NULL" && ![scan_excluded [$inst getName]]} {
+    if {[$master isSequential] && $flop && [$master findMTerm SI] eq "NULL"} {
       lappend left [$inst getName]
     }
   }
   if {$left ne {}} {
     error "scan: [llength $left] flops have no scan replacement, such as [lrange $left 0 4] ([[[$block findInst [lindex $left 0]] getMaster] getName])"
   }
-  puts "scan: $swapped flops swapped to scan flops, $kept left out by name"
+  puts "scan: $swapped flops swapped to scan flops, none left out"
 }
 
 # Remove cells that drive nothing any more, such as the tie and buffer on a scan output
@@ -152,15 +137,82 @@ proc order_band {flops row_pitch} {
   return $ordered
 }
 
+# Synchronizer first stages (scan_sync_first, name patterns) stand in their
+# chain just ahead of their second stage, and the second stage's scan input
+# joins the net of its own data input. The first stage's output then drives
+# only the path to its second stage, in shift as in function, and no chain
+# ends on a first stage.
+
+# The scan flop whose data input a flop's output reaches, directly or through
+# one inverter or buffer
+proc sync_second_stage {inst} {
+  set found {}
+  set net [[$inst findITerm QN] getNet]
+  if {$net eq "NULL"} {
+    error "scan: the synchronizer stage [$inst getName] drives nothing"
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    set master [$load getMaster]
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "D" && [$master findMTerm SI] ne "NULL"} {
+      lappend found $load
+    } elseif {[regexp {^(INV|BUF)} [$master getName]]} {
+      foreach output [$load getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          foreach next [[$output getNet] getITerms] {
+            set flop [$next getInst]
+            if {[$next isInputSignal] && [[$next getMTerm] getName] eq "D"
+                && [[$flop getMaster] findMTerm SI] ne "NULL"} {
+              lappend found $flop
+            }
+          }
+        }
+      }
+    }
+  }
+  if {[llength $found] != 1} {
+    error "scan: the synchronizer stage [$inst getName] reaches [llength $found] flops, not one second stage"
+  }
+  return [lindex $found 0]
+}
+
+proc sync_first_stage {name} {
+  global scan_sync_first
+  foreach pattern $scan_sync_first {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc scan_stitch {} {
   global scan_chains scan_in_port scan_out_port
   set block [ord::get_db_block]
   set row_pitch [expr {2 * [$block getDbUnitsPerMicron]}]
+  set pairs 0
+  set paired 0
   foreach {clock chains} $scan_chains {
     set flops {}
+    # second stage's name -> its first stage
+    set first_of [dict create]
     foreach cell [all_registers -clock $clock -cells] {
       set inst [sta::sta_to_db_inst $cell]
-      if {[[$inst getMaster] findMTerm SI] ne "NULL"} {
+      if {[[$inst getMaster] findMTerm SI] eq "NULL"} {
+        continue
+      }
+      if {[sync_first_stage [$inst getName]]} {
+        set second [sync_second_stage $inst]
+        if {[sync_first_stage [$second getName]]} {
+          error "scan: the synchronizer stage [$inst getName] feeds another first stage"
+        }
+        dict set first_of [$second getName] $inst
+        incr pairs
+      } else {
         lappend flops $inst
       }
     }
@@ -186,10 +238,27 @@ proc scan_stitch {} {
         lappend members [lindex $entry 1]
       }
       set start $end
-      set ordered [order_band $members $row_pitch]
+      set ordered {}
+      foreach inst [order_band $members $row_pitch] {
+        if {[dict exists $first_of [$inst getName]]} {
+          lappend ordered [dict get $first_of [$inst getName]]
+        }
+        lappend ordered $inst
+      }
 
       set previous [port_net "$scan_in_port\[$chain\]"]
       foreach inst $ordered {
+        if {[dict exists $first_of [$inst getName]]} {
+          # a second stage shifts from its first stage through its own data path
+          [$inst findITerm SI] connect [[$inst findITerm D] getNet]
+          set previous [[$inst findITerm QN] getNet]
+          if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block "scan_[$inst getName]"]
+            [$inst findITerm QN] connect $previous
+          }
+          incr paired
+          continue
+        }
         [$inst findITerm SI] connect $previous
         set previous [[$inst findITerm QN] getNet]
         if {$previous eq "NULL"} {
@@ -207,6 +276,10 @@ proc scan_stitch {} {
       puts "scan: chain $chain on $clock has [llength $ordered] flops"
     }
   }
+  if {$paired != $pairs} {
+    error "scan: [expr {$pairs - $paired}] of $pairs synchronizer first stages found no second stage in a chain"
+  }
+  puts "scan: $pairs synchronizer first stages each ahead of its second stage"
 }
 
 # Enable tree

@@ -56,7 +56,8 @@ set power_pin_layer M6
 
 # Scan
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
-set scan_exclude {}
+# Synchronizer first stages: the tile has none
+set scan_sync_first {}
 set scan_enable_port scan_en
 set scan_chains {clk {0 1 2 3}}
 set scan_in_port scan_in

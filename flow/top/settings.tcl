@@ -94,7 +94,9 @@ set power_pin_layer M9
 
 # Scan
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
-set scan_exclude {*sync_stage1_q*}
+# Synchronizer first stages: each stands in its chain just ahead of its second
+# stage, so that it drives only its synchronizer's path and ends no chain
+set scan_sync_first {*sync_stage1_q*}
 set scan_enable_port scan_en
 set scan_chains {clk {32 33 34} hclk {35}}
 set scan_in_port scan_in
