@@ -74,39 +74,66 @@ proc advance_macro_clocks {pattern levels largest_buffer macro_clearance} {
   }
   puts "clock: $moved macros clocked $levels tree levels ahead of their registers"
 
-  # The buffer that now drives the macros was sized for its own subtree only,
-  # and its wire may reach several macros apart, so it takes the largest size.
-  # Its net switches the macros' clock pins, and a buffer left in a gap of the
-  # macro row sits on rails that reach the grid only past the macros: one
-  # such buffer in the top's first 833 ps run dropped 2.2% of VDD against 2%.
-  # So a driver inside the row moves just below it, and the next legalization
-  # places it there.
+  # The macros then take a driver of their own: a copy of the largest clock
+  # buffer on the input of the net's driver, at the middle of their clock
+  # pins. Their wire and pins on the net itself slowed its other sinks: where
+  # the tree had put clock gates there, their registers came 50 ps behind the
+  # others. A driver left in a gap of the macro row sits on rails that reach the
+  # grid only past the macros: one such buffer in the top's first 833 ps run
+  # dropped 2.2% of VDD against 2%. So the new driver stands just below the
+  # row, and the next legalization places it there.
   set dbu [$block getDbUnitsPerMicron]
   set clearance [expr {round($macro_clearance * $dbu)}]
+  set master [[ord::get_db] findMaster $largest_buffer]
+  if {$master eq "NULL"} {
+    error "clock: no cell $largest_buffer"
+  }
+  set index 0
   foreach {name net} $advanced_nets {
     set driver ""
     set row_bottom ""
+    set pins {}
+    set xs {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[$iterm isOutputSignal]} {
         set driver $inst
       } elseif {[string match $pattern [$inst getName]]} {
+        lappend pins $iterm
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+          set box [$inst getBBox]
+          set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+        lappend xs $x
         set bottom [[$inst getBBox] yMin]
         if {$row_bottom eq "" || $bottom < $row_bottom} {
           set row_bottom $bottom
         }
       }
     }
-    if {[[$driver getMaster] getName] ne $largest_buffer} {
-      puts "clock: [$driver getName] driving $name from [[$driver getMaster] getName] to $largest_buffer"
-      replace_cell [$driver getName] $largest_buffer
+    if {$driver eq "" || [$driver findITerm A] eq "NULL" || [[$driver findITerm A] getNet] eq "NULL"} {
+      error "clock: the advanced net $name has no buffer driving it"
     }
-    lassign [$driver getLocation] x y
-    set height [[$driver getMaster] getHeight]
-    if {$row_bottom ne "" && $y + $height > $row_bottom - $clearance} {
-      set y [expr {$row_bottom - $clearance - $height}]
-      $driver setLocation $x $y
-      puts [format "clock: %s moved below the macro row to y %.2f um" [$driver getName] [expr {double($y) / $dbu}]]
+    set buffer [odb::dbInst_create $block $master clkbuf_macro_$index]
+    set macro_net [odb::dbNet_create $block clknet_macro_$index]
+    $macro_net setSigType CLOCK
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isOutputSignal]} {
+        $iterm connect $macro_net
+      }
     }
+    foreach iterm $pins {
+      $iterm disconnect
+      $iterm connect $macro_net
+    }
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs])) - [$master getWidth] / 2}]
+    set y [expr {$row_bottom - $clearance - [$master getHeight]}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "clock: %s drives %d macros from the input of %s, at x %.2f y %.2f um" [$buffer getName] \
+      [llength $pins] [$driver getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    incr index
   }
 }
