@@ -21,7 +21,7 @@ writes under ``build/``, and a stage is redone only when the content of its inpu
    * - ``make eco-test-tile``
      - violations planted in a copy of the routed tile, repaired by the ECO stage and routed clean
    * - ``make views``
-     - hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode and corner) in build/views/ with a manifest, checked by ``make check-views`` and ``make check-sdc``
+     - hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode and corner) in build/views/ with a manifest, checked by ``make check-views``, ``make check-sdc`` and the period check of the top's SDCs
    * - ``make handoff-sdc``, ``make check-sdc``
      - each level's SDC by mode and corner, resolved on the routed level, and their check without the sign-off installation
    * - ``make check-model``
@@ -41,7 +41,11 @@ writes under ``build/``, and a stage is redone only when the content of its inpu
    * - ``make equiv-tile``, ``make equiv-tile-placed``
      - equivalence of the tile netlists with the RTL
    * - ``make check-floorplan-tile``, ``make check-floorplan-top``
-     - the placed design against the floorplan and scan targets
+     - the placed design against the floorplan and scan targets, every flop on a chain
+   * - ``make scan-chains-plant``
+     - each synchronizer first stage of the placed top turned back into a plain flop off the chains, which the chain trace must fail
+   * - ``make check-periods``, ``make check-periods-plant``
+     - both modes' constraints read at the grade's period and at a probe period (``rst_n`` a quarter of the period in both), and a search for values derived from a period by hand; the plant plants two such values and must fail
    * - ``make early-tile``, ``make early-top``
      - sign-off's early checks
    * - ``make flat-timing``

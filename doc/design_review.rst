@@ -372,6 +372,45 @@ These were found after the RTL freeze, in the implementation and its records rat
      - None in the design, since a bus reset clears the bit anyway. The section Empty lists allows the loss
        for an event before H0 + 5 ns, and every later event in the reset still sets the bit.
      - The top bench's bus reset sweep, whose model follows that rule.
+   * - I29
+     - The top's shift-mode constraints gave ``rst_n`` a maximum input delay of 227.25 ps, a quarter of the
+       1.1 GHz grade's period written by hand, where the functional file reads the period setting (208.25 ps
+       at 833 ps). The hand-off shift SDCs of releases 2.0 and 2.1 carry the old value.
+     - minor
+     - The shift file reads the setting. A search of the constraints, flow, scripts, tool files and
+       sign-off settings found no other value derived from a period by hand.
+     - ``make check-periods`` (both modes at the grade's and at a probe period, and the search), which
+       fails on release 2.1's file and on the grade's quarter written by hand, and the same check of the
+       top's hand-off SDCs in ``make views``.
+   * - I30
+     - The top's flow kept the first stages of its three synchronizers off the scan chains by name, so the
+       top was not full scan, and both the swap's check and the chain checks skipped them. No document
+       listed them.
+     - serious
+     - Every flop is swapped. A first stage stands just ahead of its second stage, whose scan input joins
+       its own data input's net. The chain checks count every flop and latch, and fail on any off the
+       chains but the tile's tied spares, or on a chain that ends on a first stage.
+     - The top's floorplan and chain check and its scan shift in CI, and ``make scan-chains-plant``, where
+       each first stage turned back into release 2.1's plain flop must fail the trace.
+   * - I31
+     - In the layout with the synchronizers on the chains, the advance of the path SRAMs' clock joined four
+       SRAM clock pins to a tree net that also clocked three write buffer gates. Its far sinks came 55 to
+       75 ps after its driver, and SRAM 8's write buffer registers 49.9 ps after the mean of the port
+       registers, over the bound of 41.65 ps.
+     - serious
+     - The advanced SRAMs hang on a buffer of their own on the input of that net's driver, below the macro
+       row (Clock trees).
+     - Sign-off's clocks check of the routed top.
+   * - I32
+     - The documents said that STATUS.commit_pending stays set through a core reset and that list_emptied
+       reads 0 after every reset, kept figures of the eight-cycle wait (F3 + 7, 20.0 ns), and left the
+       integrator to guess several cycle counts. A core reset can clear commit_pending: the acknowledge
+       that it returns to 0 ends the transfer that carries the latest COMMIT's set.
+     - minor
+     - None in the design: the next transfer carries the same set, and no vector starts after the reset
+       before the core captures it, so the 160-cycle rule holds. The specification, the interface and the
+       integration notes state the behaviour and the figures once.
+     - The top bench's core reset runs, which check every vector against the sets that it may use.
 
 1.2 GHz grade
 =============

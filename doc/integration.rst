@@ -194,9 +194,9 @@ at least 4 ``hclk`` cycles long.
 
 At power-up both resets must be applied. R and z may already be offered while ``rst_n`` is low, and no vector
 leaves before a threshold set has crossed after ``hresetn`` ends. After a core reset both stream sources must
-restart from beat 0 of row 0 and vector 0. The two resets may end in either order. From release 1.3,
-STATUS.list_emptied reads 0 after any order of resets until a real event sets it, so the request of release
-1.2 for ``hresetn`` to end after the core reset no longer stands. ``rst_n`` must be low from the first
+restart from beat 0 of row 0 and vector 0. The two resets may end in either order. STATUS.list_emptied reads 0
+after both resets in either order until a real event sets it, so the request of release 1.2 for ``hresetn`` to
+end after the core reset no longer stands. ``rst_n`` must be low from the first
 ``clk`` edge at power-up, with both clocks running.
 
 Empty lists
@@ -216,13 +216,13 @@ for the channels at hand. The LLR generator still receives every beat of such a 
    * - read STATUS
      - bit 1 is 1 if a list has emptied since the last clear or bus reset. The read changes nothing.
    * - write 0x0000_0002 to STATUS (a word)
-     - clears bit 1. A list that empties at that moment sets it again, so no event falls between a read and
-       the clear that follows it.
+     - clears bit 1. A set at the clear's own edge wins. An event after the read and before the clear is
+       cleared with it, so a driver that must see every event reads the bit again after the clear.
    * - write with bit 1 low, or a byte or halfword write
      - no effect. Bit 0 (commit_pending) stays read-only.
    * - core reset
-     - the bit keeps its value. Lists in flight at the reset are lost and may not be reported. A list whose
-       event the crossing had already captured is still reported.
+     - the bit keeps its value. Lists in flight at the reset are lost. A list cut short by a core reset may
+       or may not set the bit. A list whose event the crossing had already captured is still reported.
    * - bus reset
      - the bit clears and reads 0 in the first cycle after the reset. A list that emptied late in the reset,
        and had not yet been captured, may set it again soon after. One captured before the reset ended is
@@ -327,18 +327,23 @@ again, and change only while both clocks run at the shift rate, because the top'
      - tile k on chains 4k to 4k+3
    * - 32 to 34
      - ``clk``
-     - 872 or 873
+     - 873
      - the top's ``clk`` flops
    * - 35
      - ``hclk``
-     - 783
+     - 784
      - the top's ``hclk`` flops
 
 The scan flip-flops have only an inverted output, so a chain's output may be the complement of what was
 shifted in. ``make scan-shift-tile`` and ``make scan-shift-top`` shift a pattern through every chain of each
-level's netlist and print each chain's length and whether it inverts (in release 2.0 chains 34 and 35 do, 32 and 33 do not).
-A load takes 1,934 shift cycles, about 19.3 us at 100 MHz. The SRAMs are on no chain, and the block has no
-memory built-in self-test.
+level's netlist and print each chain's length and whether it inverts (in the release build chains 34 and 35
+do, 32 and 33 do not). A load takes 1,934 shift cycles, about 19.3 us at 100 MHz.
+
+Every flip-flop is on a chain, the first stages of the top's three synchronizers included:
+``u_reset_sync.sync_stage1_q`` on chain 32, ``u_cfg_cdc.u_sync_req.sync_stage1_q`` on chain 33 and
+``u_cfg_cdc.u_sync_ack.sync_stage1_q`` on chain 35, each just ahead of its second stage. Off the chains are
+only the SRAMs and the tile's unused spare flops, whose inputs are all tied. The block has no memory
+built-in self-test.
 
 Known limits of the views
 =========================

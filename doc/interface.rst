@@ -252,13 +252,13 @@ and hold uncertainty 8 ps on both clocks.
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - ``func``
      - a quarter of the period of the chain's clock each way, ``scan_en`` held at 0
-   * - every port
+   * - every port but ``rst_n``
      - ``shift``
      - 2.5 ns each way (a quarter of the 10 ns period)
    * - ``rst_n``
      - both
-     - asynchronous, input delay a quarter of the ``clk`` period and at most one period to its synchronizer,
-       no hold check
+     - asynchronous, input delay a quarter of the grade's ``clk`` period (208 ps at 833 ps) and at most one
+       period to its synchronizer, in both modes, no hold check
 
 Streams
 -------
@@ -304,6 +304,8 @@ Without contention, the first beat of vector N leaves a fixed number of cycles a
 figure and its parts are given in the specification, section Latency and rate. A vector is in contention when
 its R row is not complete as its z is accepted, an earlier vector still waits for dispatch, the previous
 dispatch was less than M/2 cycles (two at M = 4) before, or no threshold set has arrived since a core reset.
+A row whose third beat is accepted at the same edge as its z is complete. Without other contention, a vector
+whose row completes later leaves its first beat 91 cycles after the row's third beat.
 At M = 4 the sustained rate is one vector every three cycles, set by the three R beats of a row.
 
 Registers
@@ -351,7 +353,11 @@ The committed set is not readable. It resets to 0xFFFF_FFFF in every level and i
 the core.
 
 commit_pending is cleared when a transfer of the crossing whose snapshot was taken at an ``hclk`` edge after
-the latest COMMIT is acknowledged by the core. Every vector whose z is accepted 160 or more ``clk`` cycles
+the latest COMMIT is acknowledged by the core. A core reset can also clear it, when the acknowledge that the
+reset returns to 0 ends such a transfer. The transfer that starts then carries the same set, and no vector
+starts after the reset before the core has captured it, so the 160-cycle rule still holds. commit_pending
+clears at most 8 ``clk`` + 8 ``hclk`` periods (26.7 ns) after the edge at which COMMIT takes effect, counted
+from F3 + 7 (see Reset behaviour) when a core reset ends later. Every vector whose z is accepted 160 or more ``clk`` cycles
 after STATUS has been read with commit_pending 0 uses the latest committed set at all eight levels. Before
 that, each vector still uses one committed set at all eight levels, and the sets are used in commit order,
 though a set may be skipped.
@@ -359,8 +365,8 @@ though a set may be skipped.
 From release 1.2, list_emptied is set when a vector leaves with all M of its paths empty (metric 0xFFFF),
 some ``hclk`` cycles after the ``clk`` edge that launches that vector's first beat on ``out_*``. It stays set
 until a word write to STATUS with bit 1 high clears it. Writes with bit 1 low or of another size, and reads,
-leave it as it is. From release 1.3 it reads 0 after every reset, in either order and from any power-up
-state, until a real event sets it. The latency bound and what each reset does to events in flight are given
+leave it as it is. It reads 0 after a bus reset, after both resets in either order, and after power-up,
+until a real event sets it. A core reset alone leaves it as it is. The latency bound and what each reset does to events in flight are given
 in the specification, section Empty lists.
 
 Reset behaviour
@@ -386,7 +392,7 @@ Reset behaviour
      - 1 and 0, unaffected
      - 1 and 0
    * - AHB-Lite transfers
-     - served as usual, registers keep their values
+     - served as usual, registers keep their values, though STATUS.commit_pending may clear (see Registers)
      - ignored, registers take their reset values
    * - STATUS.list_emptied
      - unchanged. Events that the crossing has captured still set it, and those not yet captured are dropped.
@@ -402,13 +408,14 @@ Reset behaviour
 
 Let E1 be the first ``clk`` edge at which ``rst_n`` is sampled low and F1 the first at which it is sampled
 high again. ``r_ready``, ``z_ready`` and ``out_valid`` are low in every cycle from E3 on (before E3 they may
-still be high). No R or z beat is accepted before F4, and a beat offered from the cycle after F3 on is taken
-as soon as ready rises. The first R beat taken is beat 0 of row 0 and the first z is vector 0, so both
-sources must restart after a core reset. A source that does not restart misaligns R and z until the next core
-reset. Vectors in flight at the reset are lost, and a vector whose beats had begun stops.
+still be high). No R or z beat is accepted from E4 until F4. ``r_ready`` and ``z_ready`` are high in the cycle
+before F4, unless a buffer rule holds them low, so a beat offered then is taken at F4. The first R beat taken
+is beat 0 of row 0 and the first z is vector 0, so both sources must restart after a core reset. A source that
+does not restart misaligns R and z until the next core reset. Vectors in flight at the reset are lost, and a
+vector whose beats had begun stops.
 
-An address phase in the first ``hclk`` cycle after ``hresetn`` ends is served. A read there returns the reset
-values, STATUS.list_emptied included, and a write takes effect. Masters issue no transfer while ``hresetn`` is low, and any that is presented
+An address phase sampled at the first ``hclk`` edge at which ``hresetn`` is sampled high is served. A read
+there returns the reset values, STATUS.list_emptied included, and a write takes effect. Masters issue no transfer while ``hresetn`` is low, and any that is presented
 is ignored.
 
 Requests that meet
@@ -439,7 +446,9 @@ Requests that meet
      - A row is read only after its third beat has been written.
    * - R buffer bank
      - a row for a bank that still holds an undispatched chunk
-     - ``r_ready`` stays low until the chunk's last vector has been dispatched.
+     - ``r_ready`` stays low until the chunk's last vector has been dispatched. It may be high for the next
+       chunk's first row from the edge at which the chunk's last row is read, 89 cycles before that vector's
+       first output beat without contention (128 at M = 12).
    * - z buffer
      - a z write and a read in one cycle
      - The read wins and ``z_ready`` is low in that cycle.

@@ -538,7 +538,7 @@ tile 7. Because each tile loads the set when the marked vector reaches it, every
 eight levels: the set carried by the latest marked vector dispatched at or before it.
 
 STATUS.commit_pending is set by a COMMIT write and cleared when a transfer whose snapshot was taken after that
-write (at a later ``hclk`` edge) is acknowledged. The sets are used in commit order, though one may be skipped
+write (at a later ``hclk`` edge) is acknowledged, or, after a core reset, ended (see Core reset). The sets are used in commit order, though one may be skipped
 when commits come faster than marks. Every vector whose z is accepted 160 or more ``clk`` cycles after
 STATUS.commit_pending was read as 0 uses the latest committed set. The 160 cycles cover the wait for a marked
 vector in flight to leave tile 7 (at most about 85 cycles) with margin.
@@ -579,13 +579,13 @@ transfer start. The event flag keeps to the rule for four reasons:
   starts only after the acknowledge toggled by that capture has passed the synchronizer. So the flag is
   stable from the acknowledge toggle until the edge that takes it.
 * A core reset leaves the flag alone. The last capture before the reset can come at E3 itself, and the
-  next no sooner than F3 + 7. The ``hclk`` side takes the flag within four ``hclk`` periods of an
+  next no sooner than F3 + 11. The ``hclk`` side takes the flag within four ``hclk`` periods of an
   acknowledge that the reset returned to 0 (see Core reset), so no capture falls near that take either.
 * A bus reset returns the request to 0, which the core may answer with one or two more captures. The bus
   reset's minimum of four ``hclk`` cycles lets the last of them pass the synchronizer before the reset ends
   (see Bus reset), so the first transfer after it takes a settled flag.
 * At power-up the flag holds an arbitrary value until E3, and holds it from then on, since no capture comes
-  between E3 and F3 + 7. E3 falls within the first four ``clk`` edges, well inside the bus reset's minimum
+  between E3 and F3 + 11. E3 falls within the first four ``clk`` edges, well inside the bus reset's minimum
   length, so the first transfer after the bus reset takes a flag that no longer moves.
 
 The first transfer start after a bus reset only takes the copy and reports nothing, since the copy's old value
@@ -593,7 +593,7 @@ has no meaning then. Every later transfer start reports exactly the captures mad
 transfer that a core reset started, by returning the acknowledge to 0, reports only a capture made at E3
 itself, so an event is never reported twice. Two captures with events never fall between two takes, since
 each capture answers one transfer. After a core reset the output is empty, and no vector can leave before F4,
-so the first capture after F3 + 7 carries no event that could cancel one captured at E3.
+so the first capture after F3 + 11 carries no event that could cancel one captured at E3.
 
 The flops without a reset start as unknown in a four-state simulation and stay so, since a toggle of an
 unknown value is unknown. The testbenches therefore give the event flag and its copy a random value at time
@@ -614,7 +614,7 @@ The flops of the crossing and what each reset does to them:
      - none
    * - Event flag
      - ``clk``
-     - none, and no capture toggles it after E3 until F3 + 7
+     - none, and no capture toggles it after E3 until F3 + 11
      - none
    * - Copy of the event flag
      - ``hclk``
@@ -676,8 +676,9 @@ are those of Resets.
        is dropped, which may happen to one whose edge is less than 4 ``hclk`` + 5 ``clk`` periods (14.5 ns)
        before E3. An event that a capture has taken sets the bit, even when the reset returned the
        acknowledge of that capture to 0 before the ``hclk`` side saw it. It does so within 24.5 ns of its
-       edge, or at the latest 11 ``clk`` + 4 ``hclk`` periods (20.0 ns at 909 ps) after F3. Put the other way round,
-       every event whose edge is 14.5 ns or more before E3 sets the bit.
+       edge, or at the latest 11 ``clk`` + 4 ``hclk`` periods (19.2 ns at 833 ps) after F3. Put the other way round,
+       every event whose edge is 14.5 ns or more before E3 sets the bit. A list cut short by a core reset may
+       or may not set the bit.
    * - ``hresetn`` alone
      - The bit clears at the first ``hclk`` edge at which ``hresetn`` is sampled low (H0), and no transfer
        starts during the reset. The core answers the request's return to 0 with a capture or two within
@@ -703,7 +704,9 @@ value, so both resets must follow a scan test, as at power-up.
 Latency and rate
 ----------------
 
-Latencies count ``clk`` cycles between the edges at which the two events happen, with no contention. A vector
+Latencies count ``clk`` cycles between the edges at which the two events happen, with no contention. An
+output beat happens at the edge at which ``out_valid`` is sampled high. So, without contention, z accepted at
+edge t gives ``out_valid`` first sampled high at edge t + 91. A vector
 meets contention when its R row is not complete as its z is accepted, an earlier vector still waits for
 dispatch, the previous dispatch was less than M/2 cycles (two) before, or no set has arrived since a core
 reset.
@@ -1007,18 +1010,29 @@ or three buffer levels behind their gate, and the trunk above reaches every gate
 at SS.
 
 The top's tree runs along the spine as before. The tiles are sinks with the insertion of their timing views,
-so the tiles' registers land near the top's own. The path SRAMs are clocked from the net one buffer above
-their leaf, so they see the edge about one buffer delay before the registers of the path memory's write
-buffer that drive their inputs. That covers most of the SRAMs' 50 ps input hold, which would otherwise take a
-delay cell on each input.
+so the tiles' registers land near the top's own. The path SRAMs are clocked one buffer level above their
+leaf, so they see the edge about one buffer delay before the registers of the path memory's write buffer
+that drive their inputs. That covers most of the SRAMs' 50 ps input hold, which would otherwise take a
+delay cell on each input. The SRAMs that share a leaf's input net hang on a buffer of their own, the largest
+clock buffer, driven from the input of that net's driver and placed at the middle of their clock pins just
+below the macro row. Their wire and pins then stay off the tree's own nets, whose other sinks the tree
+builder balanced without them: joined to such a net, four SRAM clock pins once made the clock gates beside
+them 50 ps late.
 
 Scan
 ----
 
-Scan is full. Mux-D flip-flops are swapped in after the floorplan, and the chains are stitched after a first
-placement. A chain takes the registers of one clock gate, by location, before it moves to the next gate. A
-shift path then stays on one branch of the clock tree, where the common clock path removes the on-chip
-variation, and only about a hundred shift paths in a tile cross between branches. In the RTL ``scan_in`` is not read and ``scan_out`` is 0.
+Scan is full. Mux-D flip-flops are swapped in for every flip-flop after the floorplan, and the chains are
+stitched after a first placement. A chain takes the registers of one clock gate, by location, before it
+moves to the next gate. A shift path then stays on one branch of the clock tree, where the common clock path
+removes the on-chip variation, and only about a hundred shift paths in a tile cross between branches. In the
+RTL ``scan_in`` is not read and ``scan_out`` is 0.
+
+The first stages of the top's three synchronizers (the core reset's and the threshold crossing's request and
+acknowledge) are on the chains like every other flop. Each stands just ahead of its second stage, whose
+scan input joins the net of its own data input, so a first stage drives only its synchronizer's path, in
+shift as in function, and no chain ends on one. The only flip-flops off the chains are the tile's unused
+spare flops, whose inputs are all tied (Spare cells). Clock gates take ``scan_en`` as their test enable.
 
 .. list-table::
    :header-rows: 1
@@ -1031,19 +1045,20 @@ variation, and only about a hundred shift paths in a tile cross between branches
    * - four in each tile
      - tile k on [4k+3 : 4k]
      - ``clk``
-     - about 2,000 each
+     - 1,933 or 1,934 each
    * - three in the top
      - [34:32]
      - ``clk``
-     - about 600 each
+     - 873 each
    * - one in the top
      - [35]
      - ``hclk``
-     - about 300
+     - 784
 
 That makes 36 chains. No chain mixes clocks, and the chains of one clock at one level are within 10% of their
 mean length. The ``hclk`` chain is alone in its group, and being shorter costs nothing, since the shift time
-follows the longest chain (about 2,000 cycles of 10 ns). ``scan_en`` gets its own buffer tree.
+follows the longest chain (1,934 cycles of 10 ns). The lengths are those of the placed netlists of the
+release build. ``scan_en`` gets its own buffer tree.
 
 ``scan_en`` must hold each value for at least two rising edges of ``clk`` and of ``hclk`` before it changes
 again, and it changes only while both clocks run at the shift rate. The tester or the chip's test controller
@@ -1249,7 +1264,7 @@ the logic, since no ASAP7 scan flip-flop has an asynchronous reset.
 Let E1 be the first ``clk`` edge at which ``rst_n`` is sampled low, and F1 the first at which it is sampled high
 again. The top's logic is in reset from E3 until F3 and the tiles' logic from E4 until F4. ``r_ready``,
 ``z_ready`` and ``out_valid`` are low in every cycle from E3 on (before E3 they may still be high), and
-neither stream accepts a beat before edge F4.
+neither stream accepts a beat from E4 until edge F4.
 
 ``rst_n`` must be low for at least 8 ``clk`` cycles. The synchronizer may resolve a change one edge late,
 and 8 cycles still give every register, including those behind a clock gate, several edges in reset after
@@ -1266,10 +1281,14 @@ z misaligned until the next core reset. The tag and slot count from 0 again.
 
 A core reset returns the crossing's acknowledge to 0 and captures nothing. The ``hclk`` side starts at most
 one more transfer (if its request was 0) and then waits with its request at 1 until the core answers. AHB-Lite
-transfers go on as usual meanwhile, but STATUS.commit_pending stays set if it was set, and so does
-STATUS.list_emptied (see Empty lists for the events that a core reset drops). When the reset ends the
-core waits eleven cycles and then captures the waiting transfer, about thirteen ``clk`` cycles after the reset, and
-the handshake carries on. The dispatcher starts no vector before that arrival, so the first vector after a
+transfers go on as usual meanwhile. STATUS.list_emptied keeps its value (see Empty lists for the events that
+a core reset drops), and STATUS.commit_pending may clear: when the acknowledge that the reset returns to 0
+ends a transfer whose snapshot was taken after the latest COMMIT, the ``hclk`` side takes it as acknowledged.
+The transfer that starts then carries the same set, and no vector starts after the reset before the core has
+captured it, so the 160-cycle rule of Thresholds and their crossing still holds. When the reset ends the
+core waits eleven cycles and then captures the waiting transfer, and the handshake carries on. With
+``hresetn`` high, the core captures at F3 + 11. A first vector whose z and row are in by F3 + 12 leaves its
+first beat at F3 + 103, as if its z had been accepted at F3 + 12 (F3 + 142 at M = 12). The dispatcher starts no vector before that arrival, so the first vector after a
 core reset is marked and uses a committed set, never a reset value, whatever happened on the bus before.
 
 That first set is the snapshot of the waiting transfer, which the ``hclk`` side started before the reset or
@@ -1302,9 +1321,9 @@ synchronizer by the fourth ``hclk`` edge of the reset, even when the synchronize
 minimum therefore lets the first transfer after the reset start from a settled handshake. The synchronizers
 have no reset and keep running through either reset.
 
-An address phase in the first ``hclk`` cycle after ``hresetn`` ends is served, and a read there returns the
-reset values, STATUS.list_emptied included (see Empty lists). Transfers presented while ``hresetn`` is low are ignored, as the AHB-Lite protocol requires that
-masters issue none.
+An address phase sampled at the first ``hclk`` edge at which ``hresetn`` is sampled high is served, and a read
+there returns the reset values, STATUS.list_emptied included (see Empty lists). Transfers presented while
+``hresetn`` is low are ignored, as the AHB-Lite protocol requires that masters issue none.
 
 A bus reset alone does not touch the core. Vectors keep flowing with the set the tiles hold. The first
 transfer after the reset carries the default set, which becomes an arrival and is marked like any other, so
@@ -1314,8 +1333,9 @@ margin 0xFFFF.
 Both resets
 -----------
 
-With both resets, each at least its minimum length, in either order and with any overlap, the block ends in
-the same state as after power-up. The first transfer that the core captures after both have ended carries the
+The resets count as both when their low periods overlap. A bus reset that begins after ``rst_n`` has risen
+acts as a bus reset alone, even during the core's eleven-cycle wait. With both resets, each at least its
+minimum length, in either order and with any overlap, the block ends in the same state as after power-up. The first transfer that the core captures after both have ended carries the
 set committed when that transfer started (the default set, unless COMMIT was written after the bus reset), and
 the dispatcher waits for it. A core
 reset alone leaves every register on the bus as it was, and a bus reset alone never interrupts the streams.
@@ -1614,8 +1634,13 @@ rules of this document hold for each legal value. The figures that change are th
      - 8,218
      - 13,000
      - 20,108
+   * - List-empty bounds of Empty lists
+     - as given there
+     - 2 ``clk`` periods longer
+     - 4 ``clk`` periods longer
 
 Counted from the RTL in the same way as at M = 4 (4 cycles to tile 0, 8 (M/2 + 8) in the tiles and M/2 + 5
 from tile 7's first beat to the first ``out`` beat, with 3 more at M = 12, where each path SRAM is read at two
-addresses), a vector takes 109 cycles from z to its first ``out`` beat at M = 8 and 130 at M = 12. Only M = 4
-is built and run. Every other format and the register map stay as they are.
+addresses), a vector takes 109 cycles from z to its first ``out`` beat at M = 8 and 130 at M = 12. The
+list-empty bounds each grow by M/2 - 2 ``clk`` periods, since the last beat leaves M/2 - 1 edges after the
+event's edge. Only M = 4 is built and run. Every other format and the register map stay as they are.
