@@ -119,7 +119,7 @@ signoff record:
 	  "floorplan-tile=$(MAKE) --no-print-directory check-floorplan-tile" \
 	  "floorplan-top=$(MAKE) --no-print-directory check-floorplan-top" \
 	  "scan-shift-tile=$(MAKE) --no-print-directory scan-shift-tile NETLIST=$(BUILD)/flow/mld_tile/final.v" \
-	  "scan-shift-top=$(MAKE) --no-print-directory scan-shift-top" \
+	  "scan-shift-top=$(MAKE) --no-print-directory scan-shift-top NETLIST=$(BUILD)/flow/mld_top/final.v" \
 	  "scan-chains-plant=$(MAKE) --no-print-directory scan-chains-plant" \
 	  "periods=$(MAKE) --no-print-directory check-periods" \
 	  "periods-plant=$(MAKE) --no-print-directory check-periods-plant" \

@@ -262,7 +262,24 @@ def trace(netlist, module, settings, kit):
             tied.append(name)
         else:
             left_out.append(name)
-    # Synchronizer first stages, each just ahead of its second stage
+    # Synchronizer first stages, each just ahead of its second stage: the flop
+    # whose data input the first stage drives, through buffers and inverters
+    def second_stages(name):
+        found, todo, seen = [], [outputs_of.get((name, "QN")) or outputs_of.get((name, "Q"))], set()
+        while todo:
+            net = todo.pop()
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            for inst, pin in loads.get(net, []):
+                base = cells[inst]
+                stage = single_stage(base, pins.get(base, {}))
+                if base_is_storage(base) and pin == "D":
+                    found.append(inst)
+                elif stage and pin == stage[0]:
+                    todo.append(outputs_of.get((inst, stage[1])))
+        return sorted(found)
+
     first_stages = []
     for pattern in tcl_list(settings.get("scan_sync_first", "{}")):
         matched = sorted(name for name in cells if fnmatch.fnmatchcase(name, pattern) and base_is_storage(cells[name]))
@@ -274,6 +291,10 @@ def trace(netlist, module, settings, kit):
                 continue
             index, position, following = positions[name]
             first_stages.append(f"{name} on chain {index} at {position + 1}, ahead of {following}")
+            second = second_stages(name)
+            if [following] != second:
+                problems.append(f"synchronizer first stage {name} stands ahead of {following}, not of its "
+                                f"second stage {' '.join(second) or '(none found)'}")
     if left_out:
         problems.append(f"{len(left_out)} flops in no chain, such as "
                         + " ".join(f"{name} ({cells[name]})" for name in left_out[:3]))

@@ -256,6 +256,8 @@ proc add_spare_group {group x y cells} {
 }
 
 # Scan flops of a clock, as {x y instance}
+# A synchronizer's second stage shifts through its own data input from the
+# first stage just ahead of it, so no spare may stand between the two.
 proc clock_registers {clock} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -263,6 +265,9 @@ proc clock_registers {clock} {
   foreach cell [all_registers -clock $clock -cells] {
     set inst [sta::sta_to_db_inst $cell]
     if {[string match spare_* [$inst getName]] || [$inst findITerm SI] eq "NULL"} {
+      continue
+    }
+    if {[[$inst findITerm SI] getNet] eq [[$inst findITerm D] getNet]} {
       continue
     }
     set box [$inst getBBox]
