@@ -113,13 +113,14 @@ set scan_tree_cell BUFx12f_ASAP7_75t_L
 # spine and path memory row along the north, and the east block with the
 # output. Logic left more than spare_reach from every group, such as the port
 # buffers along the north edge, gets a group of its own; the reach leaves room
-# for the cells that later stages add. RVT for low leakage; the flops are the
+# for the cells that later stages add (up to 4 um more). At 34 um two more
+# groups took the share to 2.03%. RVT for low leakage; the flops are the
 # top's own scan flop. The kit has no two-input multiplexer, so an AO22 with
 # the group's inverter serves as one.
 set spare_grid {12 4}
 set spare_min_free 0.1
 set spare_min_logic 20
-set spare_reach 34
+set spare_reach 35
 set spare_row_cells 6
 set spare_tie_low TIELOx1_ASAP7_75t_R
 set spare_tie_high TIEHIx1_ASAP7_75t_R
@@ -195,8 +196,10 @@ set eco_max_transition 304
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # Global route
+# Repair after global route keeps 10 ps of setup, as in the tile: sign-off
+# read a west input into the z SRAM 6.7 ps worse than the routed flow did.
 set global_route_adjustment 0.25
-set route_setup_margin 0
+set route_setup_margin 10
 set route_start_wns_ps -20
 
 # Detailed route
