@@ -46,14 +46,14 @@ The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C). Setu
 at FF, with extracted parasitics and 5% OCV. The models were written with that OCV on. Their setup and hold
 checks then hold the variation of the clock insertion and the paths inside, while their delay arcs are
 underated, so the chip derates the model's cell as it derates its own cells (5%, early and late). Timed that
-way, every port of both models comes within 1.1 ps of the routed level, in the functional and the shift mode at
+way, every port of both models comes within 1.3 ps of the routed level, in the functional and the shift mode at
 SS, TT and FF (``make check-model``). The SRAMs' views are typical-only, so they carry 10% derates of their own
 inside the model, and every figure that involves an SRAM is an estimate.
 
 The model leaves out the top SDC's exceptions that use ``-through`` (the ``scan_en`` paths between the two
 clocks), so it checks ``scan_en`` against both clocks, which is tighter than the block itself. It cannot hold
-the maximum delay of ``rst_n`` either, which counts without clock latency, and reads that port about 530 ps
-better than it is at SS. The chip must therefore constrain ``rst_n`` as the resets below say, and not take
+the maximum delay of ``rst_n`` either, which counts without clock latency, and reads that port 418 ps better
+than it is at SS. The chip must therefore constrain ``rst_n`` as the resets below say, and not take
 its timing from the model.
 
 Constraints
@@ -73,7 +73,7 @@ project's constraints, not in these files.
 
 OpenSTA passes no rising clock edge through the kit's clock gate cells while SE is held at 1. In the shift
 mode it therefore leaves the gated registers unclocked, and the shift files take their reference register among
-the ungated ones. In release 2.0 that is the functional file's reference register at every corner of both
+the ungated ones. In release 2.2 that is the functional file's reference register at every corner of both
 levels (the model check of the record run). In release 1.3 the two stood up to 7.1 ps apart (top, ``hclk``,
 SS), which is small against shift budgets of a quarter of the 10 ns shift period.
 
@@ -132,21 +132,21 @@ how the chip's grid above the block is modelled. A coarser connection will drop 
      - 1.18% VDD, 1.05% VSS
      - ``make ir-split``
    * - Power on the sustained workload, TT, 833 ps
-     - 267.9 mW
+     - 267.6 mW
      - top sign-off run
    * - of which the eight tiles
      - 147.0 mW (18.38 mW each)
      - tile sign-off run
    * - of which the SRAMs
-     - 111.7 mW, an estimate
+     - 111.8 mW, an estimate
      - Liberty's 81.4 mW and the specification's 30.3 mW
    * - of which the top's own logic, spares included
-     - 9.1 mW
+     - 8.8 mW
      - top sign-off run
 
-Every figure is from ``make record`` on a fresh clone of commit ``d0f1616`` (the run record "Record of
-release 2.0"), for the 1.2 GHz grade on the sustained workload at 833 ps. Release 1.3 gave 245.6 mW at
-909 ps, and the energy per vector is the same within 0.1%. The allowance is 3% on each rail, 2% of it for the top and 1% for
+Every figure is from ``make record`` on a fresh clone of commit ``cc5920d`` (the run record "Release
+2.2"), for the 1.2 GHz grade on the sustained workload at 833 ps. Release 1.3 gave 245.6 mW at 909 ps, and
+the energy per vector is the same within 0.2%. The allowance is 3% on each rail, 2% of it for the top and 1% for
 the tile. The sign-off power analysis adds the specification's SRAM estimates to the kit's Liberty power of
 each SRAM, so the SRAM share, and the IR drop near the path SRAMs, are pessimistic.
 
@@ -163,18 +163,20 @@ Clocks
      - Note
    * - ``clk``
      - 833 ps
-     - 422 / 333 / 286 ps
-     - skew 19.6 ps at SS over the top's registers; with the SRAMs, whose clocks the path SRAMs take up to
-       one buffer early on purpose, the top's clock pins spread over 69.3 ps; the tiles' own trees add
+     - 493 / 396 / 345 ps
+     - skew 24.8 ps at SS over the top's registers; with the SRAMs, whose clocks the path SRAMs take up to
+       one buffer early on purpose, the top's clock pins spread over 42.6 ps; the tiles' own trees add
        225 / 171 / 142 ps behind their ``clk`` pins, with 17.7 ps of skew
    * - ``hclk``
      - 2.5 ns
-     - 226 / 175 / 147 ps
+     - 224 / 178 / 153 ps
      - asynchronous to ``clk``
 
-The insertions and skews are sign-off's mean clock arrivals in the record run of release 2.0, and the 69.3 ps
+The insertions and skews are sign-off's mean clock arrivals in the record run of release 2.2, and the 42.6 ps
 is ``make clock-report``'s, with the derates. That report measures the same trees flat: the tiles' mean register
-arrivals spread over 8.6 ps at SS and 4.2 ps at FF, and the tiles' clk pins over 6.0 ps at SS. Release 1.3,
+arrivals spread over 18.1 ps at SS and 16.5 ps at FF, 0.9 to 19.0 ps before the top's registers at SS and 11.0
+to 27.5 ps at FF, and the tiles' clk pins over 18.1 ps at SS. Release 2.0 had 422 / 333 / 286 ps, with the
+tiles within 8.6 ps of each other and 8.9 ps after the top at FF. Release 1.3,
 at 909 ps, had 399 / 314 / 268 ps and a skew of 116.4 ps over the top's registers and SRAMs.
 
 The chip's clock tree should treat each clock pin as a sink with the insertion delay in the table, so that the
@@ -188,8 +190,8 @@ Resets
 ``rst_n`` is asynchronous, active low, and must be low for at least 8 ``clk`` cycles. It enters a synchronizer
 only, so it needs no hold relation to ``clk``, but it must reach the synchronizer within one ``clk`` period of
 the port. The chip's share is the interface description's input delay of a quarter period (208 ps at 833 ps), with
-which the routed top has +164.4 ps of slack on that path at SS (the model comparison's routed session in the record
-run of release 2.0). ``hresetn`` is the AHB-Lite bus reset, synchronous to ``hclk`` and timed like the other bus inputs,
+which the routed top has +46.7 ps of slack on that path at SS in sign-off (the record run of release 2.2). The
+reset synchronizer's first stage is a scan flop, whose multiplexer lengthens that path. ``hresetn`` is the AHB-Lite bus reset, synchronous to ``hclk`` and timed like the other bus inputs,
 at least 4 ``hclk`` cycles long.
 
 At power-up both resets must be applied. R and z may already be offered while ``rst_n`` is low, and no vector
@@ -268,10 +270,10 @@ nearest register), a NAND2, a NOR2, an AOI21, an OAI21, 2 inverters, a buffer, a
 and the two ties. From release 2.0 the spares are planned from what the metal-only changes of releases 1.2
 and 1.3 used and lacked: the two groups by the crossing (c05r3, c06r3) hold a second flop on ``clk``, three
 on ``hclk``, a second NOR2 and a second OAI21, and the two at the east end (c11r2, c11r3) three flops on
-``clk``, a second NOR2 and a second AO22. That makes 345 cells, 44.6 um2, 1.92% of the top's cell area, and
+``clk``, a second NOR2 and a second AO22. That makes 345 cells, 44.6 um2, 1.91% of the top's cell area, and
 no logic cell lies more than 34.8 um from a full group. Both changes of function are built from the RTL in
 release 2.0, so every spare is free. The figures are those of ``make spare-report`` in the record run of
-release 2.0, and the groups by region are:
+release 2.2, and the groups by region are:
 
 .. list-table::
    :header-rows: 1
@@ -284,7 +286,7 @@ release 2.0, and the groups by region are:
      - c00r0, c00r0a, c00r1, c00r2, c00r3, c00r3a, c00r3b, c01r0, c01r1, c01r2, c01r3, c01r3a
      - 12, 0; 12, 12, 12, 12, 24, 12, 12, 12, 12
    * - North row: spine, path memory and traceback
-     - c02r3, c03r3, c04r3a, c07r3, c07r3a, c08r3, c09r3, c10r3
+     - c02r3, c02r3a, c03r3, c04r3a, c07r3, c08r3, c09r3, c10r3
      - 8, 0; 8, 8, 8, 8, 16, 8, 8, 8, 8
    * - AHB-Lite registers and crossing
      - c04r3, c05r3, c06r3
@@ -327,17 +329,19 @@ again, and change only while both clocks run at the shift rate, because the top'
      - tile k on chains 4k to 4k+3
    * - 32 to 34
      - ``clk``
-     - 873
+     - 883 or 884
      - the top's ``clk`` flops
    * - 35
      - ``hclk``
-     - 784
+     - 790
      - the top's ``hclk`` flops
 
 The scan flip-flops have only an inverted output, so a chain's output may be the complement of what was
 shifted in. ``make scan-shift-tile`` and ``make scan-shift-top`` shift a pattern through every chain of each
-level's netlist and print each chain's length and whether it inverts (in the release build chains 34 and 35
-do, 32 and 33 do not). A load takes 1,934 shift cycles, about 19.3 us at 100 MHz.
+level's netlist (the routed ones in ``make signoff``) and print each chain's length and whether it inverts.
+In the release build the top's chains 32, 34 and 35 invert and 33 does not. The lengths count the top's
+spare flops, each of which stands on the chain of its clock. A load takes 1,934 shift cycles, about 19.3 us
+at 100 MHz.
 
 Every flip-flop is on a chain, the first stages of the top's three synchronizers included:
 ``u_reset_sync.sync_stage1_q`` on chain 32, ``u_cfg_cdc.u_sync_req.sync_stage1_q`` on chain 33 and
@@ -350,28 +354,31 @@ Known limits of the views
 
 - The SRAMs' views are typical-only. Every timing and power figure that involves an SRAM is an estimate, the
   models carry 10% derates for them, and the GDS holds them as empty cells that the chip's merge must fill.
-- The top's model cannot hold the maximum delay of ``rst_n`` (364 ps optimistic at SS in release 2.0). Constrain the
-  port as the resets above say.
+- The top's model cannot hold the maximum delay of ``rst_n`` (418 ps optimistic at SS in release 2.2). Constrain
+  the port as the resets above say.
 - The top's model checks ``scan_en`` against both clocks, since it drops the exceptions that use
   ``-through``. That is tighter than the block.
-- The shift-mode SDCs take their reference register among the ungated registers; in release 2.0 it is the
+- The shift-mode SDCs take their reference register among the ungated registers; in release 2.2 it is the
   functional file's at every corner.
 - The views are for M = 4 only.
 
 Sign-off status
 ===============
 
-Release 2.1 is the 1.2 GHz grade, commit ``253b772``. Its design, layouts and hand-off views are those of
-release 2.0 (commit ``a142102``), byte for byte, and it adds only benches, proofs and records. ``make
-record`` on a fresh clone of ``d0f1616``, with an empty home folder, gave SIGNOFF PASS for the tile and the
-top (run record "Record of release 2.0"), and the release runs of ``make signoff`` on fresh clones of
-``a142102`` and ``253b772`` under the release bars and the judged record repeated it, byte-equal (run
-records "Release 2.0" and "Release 2.1"). In release 2.1 every check of the project's own passed. The top
-that ships is ``build/flow/mld_top``, and its views, model check and hand-off SDCs are those of that run. At 833 ps setup slack is +29.6 ps (tile) and +15.8 ps
-(top) at SS, and hold slack +6.5 ps (tile) and +3.5 ps (top) at FF; the tile's worst hold is +1.4 ps at SS,
-on an input. The top was also timed flat, with the tiles' own netlists and parasitics, in both modes at SS
-and FF (functional setup +21.3 ps at SS and hold +7.9 ps at FF). The tile's west, configuration and reset
-inputs assume that their data changes no earlier than 20 ps after the tile's mean clock arrival; the top
+Release 2.2 is the 1.2 GHz grade, commit ``e054ebf``. It keeps the RTL and the tile of releases 2.0 and 2.1
+(the tile's layout and views byte for byte) and lays the top out again, full scan and with the shift-mode
+constraints reading the period setting. ``make record`` on a fresh clone of ``cc5920d`` and the release run
+of ``make signoff`` on a fresh clone of ``e054ebf``, each with an empty home folder, gave SIGNOFF PASS for
+the tile and the top under the judged record and the release bars (run record "Release 2.2"). Every check of
+the project's own passed but flat timing, which signoff/pending lists. The top that ships is
+``build/flow/mld_top``, and its views, model check and hand-off SDCs are those of that run. At 833 ps setup
+slack is +29.6 ps (tile) and +6.3 ps (top) at SS, and hold slack +6.5 ps (tile) and +5.4 ps (top) at FF; the
+tile's worst hold is +1.4 ps at SS, on an input. The top was also timed flat, with the tiles' own netlists
+and parasitics, in both modes at SS and FF: setup +17.7 ps at SS, and hold -9.8 ps at FF on west inputs into
+the z SRAM. Flat timing counts the port budgets from the mean arrival over the tiles' registers as well,
+which stand 11.0 to 27.5 ps before the top's own at FF, while the hand-off SDCs count from the top's
+registers, where the same path has +7.6 ps. A chip that times the west inputs against the tiles' registers
+should leave those paths 10 ps of hold of its own. The tile's west, configuration and reset inputs assume that their data changes no earlier than 20 ps after the tile's mean clock arrival; the top
 meets that for every tile, and a chip that drives a tile directly must too.
 
 The 1.1 GHz grade is release 1.3, commit ``fb19518``, whose top that ships is the base top with both metal-only

@@ -5,6 +5,65 @@ Butterfly-MLD releases
 Each release is a commit that builds from its own checkout. Its record in runs/ is the ``make signoff`` run
 from a fresh clone of that commit that gave its figures.
 
+Release 2.2
+===========
+
+Release 2.2 mends two faults of release 2.1's constraints and flow in one new layout of the top, and corrects
+the documents. The RTL and the tile are those of releases 2.0 and 2.1, the tile's layout and views byte for
+byte. Release 2.2 is commit ``e054ebf``, and its record is `runs/release-2.2.rst <../runs/release-2.2.rst>`_:
+``make record`` on a fresh clone of ``cc5920d`` wrote the top's new figures, and ``make signoff`` on a fresh
+clone of ``e054ebf``, each with an empty home folder, gave SIGNOFF PASS at both levels under the release bars
+and the judged record. Flat timing's hold at FF is a listed miss.
+
+What changed
+------------
+
+- The top is full scan: the first stages of its three synchronizers, kept off the chains by name since the
+  top's first flow, are on them, each just ahead of its second stage (review row I30). The chain checks
+  count every flop and latch, and ``make scan-chains-plant`` sees them fail on release 2.1's plain first
+  stages.
+- The top's shift-mode ``rst_n`` delay reads the period setting, 208.25 ps in place of the 1.1 GHz grade's
+  227.25 ps written by hand (row I29). ``make check-periods`` and its plant hold both modes to the setting
+  and search for other hand-derived values, and ``make views`` checks the hand-off SDCs.
+- The new placement needed four more changes to close: the advanced path SRAMs hang on a clock buffer of
+  their own (row I31), no spare flop stands between a synchronizer's stages, the spare reach is 35 um, and
+  the top keeps 10 ps of setup after global route (run record "Full scan at the top and rst_n's shift-mode
+  delay").
+- The documents state what a core reset does to commit_pending and list_emptied, and the cycle figures that
+  a reader had to guess (row I32).
+
+.. list-table:: Release 2.1 against release 2.2
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Check
+     - Release 2.1
+     - Release 2.2
+   * - Flops off the scan chains
+     - three at the top, unlisted
+     - none but the tile's tied spares
+   * - ``rst_n`` in the top's shift SDCs
+     - 227.25 ps
+     - 208.25 ps, from the period setting
+   * - Top setup and hold (sign-off)
+     - +15.8 ps at SS, +3.5 ps at FF
+     - +6.3 ps at SS, +5.4 ps at FF
+   * - Flat timing, functional mode
+     - setup +21.3 ps, hold +7.9 ps
+     - setup +17.7 ps, hold -9.8 ps (listed miss)
+   * - Port registers on ``clk``, top at SS
+     - 8.0 ps
+     - 6.5 ps
+   * - Power on the workload at TT
+     - 267.9 mW
+     - 267.6 mW
+   * - Top's routed chains
+     - 872, 872, 873, 783 (placed)
+     - 884, 883, 883, 790 (routed, spare flops included)
+   * - CI steps
+     - 20
+     - 25, with the top's first placement, chain check and scan shift
+
 Release 2.1
 ===========
 

@@ -1049,16 +1049,16 @@ spare flops, whose inputs are all tied (Spare cells). Clock gates take ``scan_en
    * - three in the top
      - [34:32]
      - ``clk``
-     - 873 each
+     - 883 or 884
    * - one in the top
      - [35]
      - ``hclk``
-     - 784
+     - 790
 
 That makes 36 chains. No chain mixes clocks, and the chains of one clock at one level are within 10% of their
 mean length. The ``hclk`` chain is alone in its group, and being shorter costs nothing, since the shift time
-follows the longest chain (1,934 cycles of 10 ns). The lengths are those of the placed netlists of the
-release build. ``scan_en`` gets its own buffer tree.
+follows the longest chain (1,934 cycles of 10 ns). The lengths are those of the routed netlists of the
+release build, the top's spare flops included. ``scan_en`` gets its own buffer tree.
 
 ``scan_en`` must hold each value for at least two rising edges of ``clk`` and of ``hclk`` before it changes
 again, and it changes only while both clocks run at the shift rate. The tester or the chip's test controller

@@ -96,6 +96,14 @@ Run                            Commit  Stage      WNS (ps)  TNS (ns)  Hold   Ove
 `release-2.1`_ tile, release   253b772 sign-off   +29.6     0.00      +1.4   -        0     5,232.1  29,723
 `release-2.1`_ top, release    253b772 sign-off   +15.8     0.00      +3.5   -        0     2,324.4  16,030
 `release-2.1`_ flat, release   253b772 flat       +21.3     0.00      +7.9   -        -     -        -
+`full-scan-first`_ top 1       df52391 sign-off   +8.5      0.00      +4.2   -        -     -        -
+`full-scan-first`_ top 2       88b86a5 sign-off   +6.0      0.00      +3.7   -        -     -        -
+`full-scan-first`_ top 3       94ed6d9 sign-off   +5.3      0.00      +8.2   -        -     -        -
+`full-scan-first`_ top 4       -       sign-off   -1.4      0.00      +6.7   -        -     -        -
+`full-scan-first`_ top 5       cc5920d sign-off   +6.3      0.00      +5.4   -        -     -        -
+`release-2.2`_ tile, release   e054ebf sign-off   +29.6     0.00      +1.4   -        0     5,232.1  29,723
+`release-2.2`_ top, release    e054ebf sign-off   +6.3      0.00      +5.4   -        0     2,329.3  16,334
+`release-2.2`_ flat, release   e054ebf flat       +17.7     0.00      -9.8   -        -     -        -
 ============================== ======= ========== ========= ========= ====== ======== ===== ======== ========
 
 .. _synth-first: synth-first.rst
@@ -141,3 +149,5 @@ Run                            Commit  Stage      WNS (ps)  TNS (ns)  Hold   Ove
 .. _reset-race-cases-first: reset-race-cases-first.rst
 .. _crossing-reset-sweep-first: crossing-reset-sweep-first.rst
 .. _release-2.1: release-2.1.rst
+.. _full-scan-first: full-scan-first.rst
+.. _release-2.2: release-2.2.rst
