@@ -52,3 +52,45 @@ proc remove_redundant_hold_cells {margin} {
   }
   puts "hold: $removed of [llength $candidates] hold cells removed, each path still meets $margin ps without it"
 }
+
+# Hold cells one size down where their path keeps the margin. Each delay cell
+# adds about twice its fast-corner delay at the slow corner, so a path padded
+# past its hold margin by a whole cell gives that much setup away: the west
+# inputs into the SRAMs kept 30 to 40 ps of hold at FF with no setup left at SS.
+# Each hold cell, the loosest first, takes the next smaller delay cell of its
+# own threshold flavor, as long as its path still meets the margin; timing is
+# brought up to date after every change, and a change that misses is undone.
+proc downsize_hold_cells {margin} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match hold* $name] && [regexp {^HB([2-4])xp67_ASAP7_75t_} [[$inst getMaster] getName]]} {
+      set slack [hold_cell_slack $name]
+      if {$slack ne "" && $slack > $margin} {
+        lappend candidates [list $slack $name]
+      }
+    }
+  }
+  set changed 0
+  foreach entry [lsort -real -decreasing -index 0 $candidates] {
+    set name [lindex $entry 1]
+    set inst [$block findInst $name]
+    while {[regexp {^HB([2-4])(xp67_ASAP7_75t_.*)$} [[$inst getMaster] getName] -> size rest]} {
+      set from [$inst getMaster]
+      set to [$db findMaster HB[expr {$size - 1}]$rest]
+      if {$to eq "NULL"} {
+        break
+      }
+      $inst swapMaster $to
+      set slack [hold_cell_slack $name]
+      if {$slack eq "" || $slack < $margin} {
+        $inst swapMaster $from
+        break
+      }
+      incr changed
+    }
+  }
+  puts "hold: $changed hold cells taken one size down, each path still meets $margin ps"
+}

@@ -35,6 +35,13 @@ advance_macro_clocks $path_sram_pattern $path_sram_clock_advance [lindex $clock_
 # Port budgets follow the tree from here on, so the constraints are read again
 load_constraints_after_tree $::env(FLOW_SDC)
 
+# Each tile's registers against the top's registers (settings)
+balance_tile_clocks $tile_pattern $tile_clock_balance_corner \
+  [dict get $tile_register_clock_latency $tile_clock_balance_corner] $tile_clock_balance_target \
+  $tile_clock_balance_tolerance $tile_clock_delay_chains \
+  $tile_clock_balance_passes
+report_tile_clock_balance $tile_pattern $tile_register_clock_latency
+
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $post_cts_setup_margin -max_utilization $repair_max_utilization
 

@@ -179,6 +179,35 @@ set path_sram_clock_advance 1
 # halo, its own current dropped VDD or VSS by 2.2% at sign-off; here the worst
 # drop is at the SRAMs, 1.89%.
 set path_sram_clock_clearance 4.0
+# Tiles against the top's registers. Flat timing counts the port budgets from
+# the mean clock arrival over every register, the tiles' included, and the
+# tree builder balances a tile by its view's latest register, which left the
+# tiles 1 to 19 ps before the top's registers at SS and 11 to 28 ps at FF.
+# After the tree, each tile whose registers come more than the tolerance
+# before the target at SS gets the chain of SLVT buffers, fed from its own tree
+# net or the net above, that brings them nearest to it. A tile's registers see
+# the clock this long after its clk pin, on average and midway between early
+# and late (ps, from flat timing of the tile's routed netlist in the top). The
+# target stands after the top's registers' mean because the routed top, timed
+# by sign-off's timer, reads the top's registers later than the tree stage's
+# estimate does. The tiles' own trees are a larger share of gate delay than the
+# top's, so they come earlier at FF than at SS; the west inputs' constraints
+# in layout give them the hold for it.
+set tile_register_clock_latency {ss 215.2 ff 138.2}
+set tile_clock_balance_corner ss
+set tile_clock_balance_target 8
+set tile_clock_balance_tolerance 3
+set tile_clock_balance_passes 2
+set tile_clock_delay_chains {
+  {}
+  {BUFx2_ASAP7_75t_SL}
+  {BUFx3_ASAP7_75t_SL}
+  {BUFx4f_ASAP7_75t_SL}
+  {BUFx6f_ASAP7_75t_SL}
+  {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
+  {BUFx2_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+  {BUFx4f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+}
 
 # Repair after the tree
 set post_cts_setup_margin 5
