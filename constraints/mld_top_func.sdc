@@ -60,14 +60,12 @@ set bus [at_mean_arrival hclk]
 set west_inputs [get_ports {r_valid r_data* z_valid z_data*}]
 set_input_delay {*}$core -max 360 $west_inputs
 set_input_delay {*}$core -min 0 $west_inputs
-# In layout these inputs keep 9 ps more setup and 4 ps more hold than their
-# budgets ask. Flat timing counts the budgets from the mean over every
-# register, the tiles' included, and the tiles, balanced against the top's
-# registers at SS, come 3 to 15 ps before them at FF, because a larger share of
-# the tiles' clock latency is gate delay. The layout's timer also reads the
-# budgets' reference register 6 to 9 ps earlier at SS than sign-off's timer.
+# In layout these inputs keep 4 ps more hold than their budgets ask. Flat
+# timing counts the budgets from the mean over every register, the tiles'
+# included, and the tiles, balanced against the top's registers at SS, come up
+# to 16 ps before them at FF, because a larger share of the tiles' clock
+# latency is gate delay.
 if {[info exists ::mld_layout_mode]} {
-  set_input_delay {*}$core -max 369 $west_inputs
   set_input_delay {*}$core -min -4 $west_inputs
 }
 set west_outputs [get_ports {r_ready z_ready}]

@@ -30,7 +30,7 @@ unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
 set_dont_use $dont_use_cells
 remove_redundant_hold_cells $hold_recover_margin
-downsize_hold_cells $hold_recover_margin
+downsize_hold_cells $hold_downsize_margin
 detailed_placement
 check_placement
 global_route -end_incremental

@@ -217,6 +217,10 @@ set hold_max_buffer_percent 60
 # A redundant hold cell is removed only where the path keeps this much, because
 # the spine and SRAM nets read up to 10 ps kinder at global route than extracted
 set hold_recover_margin 15
+# A hold cell goes one size down where its path keeps this much: the west
+# inputs into the SRAMs, padded by whole delay cells, otherwise kept 30 to 40
+# ps of hold at FF and no setup at SS.
+set hold_downsize_margin 10
 
 # The ECO stage holds data slews to 95% of the cells' 320 ps limit
 set eco_max_transition 304
