@@ -32,7 +32,10 @@ def main():
     scan_in = re.search(r"\.SI\(([^()]*)\)", statement)
     if not drive or not scan_in or ".SE(" not in statement:
         raise SystemExit(f"off_chain: {args.first} is no scan flop with a scan input and enable")
-    plain = re.sub(r"SDFHx(\d)_", r"DFFHQNx\1_", statement, count=1)
+    # The kit's plain flops with QN come in sizes 1 to 3: a larger scan flop
+    # becomes the largest of them
+    size = min(int(drive.group(1)), 3)
+    plain = re.sub(r"SDFHx(\d)_", f"DFFHQNx{size}_", statement, count=1)
     plain = re.sub(r",?\s*\.(SE|SI)\([^()]*\)", "", plain)
     plain = plain.replace("(.CLK", "(.CLK", 1)
     if plain.count("(") != plain.count(")"):
@@ -47,7 +50,7 @@ def main():
     text = text[:second.start()] + moved + text[second.end():]
 
     pathlib.Path(args.out).write_text(text)
-    print(f"off_chain: {args.first} is a plain DFFHQNx{drive.group(1)} off the chains, and {args.second} "
+    print(f"off_chain: {args.first} is a plain DFFHQNx{size} off the chains, and {args.second} "
           f"shifts from {scan_in.group(1)}")
     return 0
 
