@@ -45,19 +45,19 @@ mld_top,wire_length_um,330846
 mld_top_1200,bench_latency_cycles,91
 mld_top_1200,bench_list_emptied_latency_ns,14.123
 mld_top_1200,bench_vectors_per_us,400.2
-mld_top_1200,cell_area_um2,2329.3
+mld_top_1200,cell_area_um2,2300.37
 mld_top_1200,core_area_um2,126255
 mld_top_1200,die_area_um2,128109
 mld_top_1200,excepted_endpoints,1044
 mld_top_1200,exceptions,12
-mld_top_1200,hold_slack_ns,0.005414
+mld_top_1200,hold_slack_ns,0.005587
 mld_top_1200,max_delays_ns,0.833
 mld_top_1200,period_ns,0.833
-mld_top_1200,power_mw,267.554
-mld_top_1200,setup_slack_ns,0.006324
+mld_top_1200,power_mw,267.7
+mld_top_1200,setup_slack_ns,0.002749
 mld_top_1200,synth_cells,8276
 mld_top_1200,timed_endpoints,27680
-mld_top_1200,wire_length_um,338565
+mld_top_1200,wire_length_um,337548
 mld_top_eco,bench_latency_cycles,91
 mld_top_eco,bench_list_emptied_latency_ns,18.284
 mld_top_eco,bench_vectors_per_us,366.7
