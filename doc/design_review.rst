@@ -411,6 +411,20 @@ These were found after the RTL freeze, in the implementation and its records rat
        before the core captures it, so the 160-cycle rule holds. The specification, the interface and the
        integration notes state the behaviour and the figures once.
      - The top bench's core reset runs, which check every vector against the sets that it may use.
+   * - I33
+     - The tree builder balances a tile by the latest register of its timing view. Release 2.2's tree put
+       the tiles' mean register arrivals 0.9 to 19.0 ps before the top's registers at SS and 11.0 to 27.5 ps
+       at FF. Flat timing counts the port budgets from the mean over every register, the tiles' included,
+       and missed hold at FF by 9.8 ps on west inputs into the z SRAM, which the top's own sign-off, counting
+       from the top's registers, passed.
+     - serious
+     - After the tree, the layout gives each tile that comes early the chain of SLVT buffers that brings
+       its registers nearest to a target after the top's registers' mean at SS. The tiles' own trees stay
+       relatively faster at FF, so the west inputs keep 4 ps more hold than their budgets in layout,
+       and hold cells go one size down where their path keeps 10 ps (run record "The tiles
+       against the top's registers").
+     - Flat timing in both modes at SS and FF, a step of ``make signoff``, and ``make clock-report``'s
+       table of the tiles' means against the top's registers.
 
 1.2 GHz grade
 =============

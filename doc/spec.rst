@@ -1010,7 +1010,14 @@ or three buffer levels behind their gate, and the trunk above reaches every gate
 at SS.
 
 The top's tree runs along the spine as before. The tiles are sinks with the insertion of their timing views,
-so the tiles' registers land near the top's own. The path SRAMs are clocked one buffer level above their
+which the tree builder takes from a tile's latest register, and that left the tiles' registers up to 19 ps
+before the top's own at SS. Once the tree stands, each tile whose registers' mean (its ``clk`` pin plus the
+tile's own mean latency after the pin, from flat timing) comes early at SS takes a chain of one or two SLVT
+buffers between its ``clk`` pin and the tree, chosen by trial, so that the mean lands 8 ps after the mean of the
+top's registers as the tree stage estimates it; the routed top, timed by sign-off's timer, reads the top's
+registers later than that estimate. More of a tile's own latency is gate delay than of the top's branches, so
+the tiles come earlier at FF than at SS. The west inputs keep 4 ps more hold than their budgets in layout for
+that, since flat timing counts their budgets from the mean over every register, the tiles' included. The path SRAMs are clocked one buffer level above their
 leaf, so they see the edge about one buffer delay before the registers of the path memory's write buffer
 that drive their inputs. That covers most of the SRAMs' 50 ps input hold, which would otherwise take a
 delay cell on each input. The SRAMs that share a leaf's input net hang on a buffer of their own, the largest
@@ -1548,7 +1555,10 @@ setup and 50 ps of hold at its pins, estimates of the kit's abstract, and the in
 so some padding stays on these paths. Hold repair must size it against the same mean arrival that sign-off
 uses, so the layout reads the port budgets again once the wires have values and before it repairs hold on
 the global routes (the run record of the hold reference of the west inputs shows the 6 ps that the bare
-database got wrong, and the padding it cost).
+database got wrong, and the padding it cost). Each delay cell there adds about twice its FF delay at SS, and
+repair pads in whole cells, so after global route's hold repair each hold cell whose path keeps 10 ps takes
+the next smaller delay cell; a path padded by one cell too many otherwise gives 30 to
+60 ps of setup away.
 
 Static IR drop scales with the current. At 276 mW the top's 1.77% of release 1.3 would become about 1.99%,
 at the 2% limit, and the tile's 0.30% about 0.33% against 1%. The top's grid is kept as release 1.3's and its
