@@ -52,7 +52,7 @@ inside the model, and every figure that involves an SRAM is an estimate.
 
 The model leaves out the top SDC's exceptions that use ``-through`` (the ``scan_en`` paths between the two
 clocks), so it checks ``scan_en`` against both clocks, which is tighter than the block itself. It cannot hold
-the maximum delay of ``rst_n`` either, which counts without clock latency, and reads that port 418 ps better
+the maximum delay of ``rst_n`` either, which counts without clock latency, and reads that port 403 ps better
 than it is at SS. The chip must therefore constrain ``rst_n`` as the resets below say, and not take
 its timing from the model.
 
@@ -73,8 +73,8 @@ project's constraints, not in these files.
 
 OpenSTA passes no rising clock edge through the kit's clock gate cells while SE is held at 1. In the shift
 mode it therefore leaves the gated registers unclocked, and the shift files take their reference register among
-the ungated ones. In release 2.2 that is the functional file's reference register at every corner of both
-levels (the model check of the record run). In release 1.3 the two stood up to 7.1 ps apart (top, ``hclk``,
+the ungated ones. In release 2.3 that is the functional file's reference register at every corner of both
+levels (the model check of the release run). In release 1.3 the two stood up to 7.1 ps apart (top, ``hclk``,
 SS), which is small against shift budgets of a quarter of the 10 ns shift period.
 
 Placement and pins
@@ -163,21 +163,24 @@ Clocks
      - Note
    * - ``clk``
      - 833 ps
-     - 493 / 396 / 345 ps
-     - skew 24.8 ps at SS over the top's registers; with the SRAMs, whose clocks the path SRAMs take up to
-       one buffer early on purpose, the top's clock pins spread over 42.6 ps; the tiles' own trees add
-       225 / 171 / 142 ps behind their ``clk`` pins, with 17.7 ps of skew
+     - 470 / 380 / 332 ps
+     - skew 34.2 ps at SS over the top's registers; with the SRAMs, whose clocks the path SRAMs take up to
+       one buffer early on purpose, the top's clock pins spread over 57.2 ps; the tiles' own trees add
+       225 / 171 / 142 ps behind their ``clk`` pins, with 17.7 ps of skew, and the tiles' ``clk`` pins are
+       reached 259 to 267 ps after the block's at SS, some of them through one or two buffers that balance
+       their registers against the top's
    * - ``hclk``
      - 2.5 ns
-     - 224 / 178 / 153 ps
+     - 195 / 155 / 134 ps
      - asynchronous to ``clk``
 
-The insertions and skews are sign-off's mean clock arrivals in the record run of release 2.2, and the 42.6 ps
-is ``make clock-report``'s, with the derates. That report measures the same trees flat: the tiles' mean register
-arrivals spread over 18.1 ps at SS and 16.5 ps at FF, 0.9 to 19.0 ps before the top's registers at SS and 11.0
-to 27.5 ps at FF, and the tiles' clk pins over 18.1 ps at SS. Release 2.0 had 422 / 333 / 286 ps, with the
-tiles within 8.6 ps of each other and 8.9 ps after the top at FF. Release 1.3,
-at 909 ps, had 399 / 314 / 268 ps and a skew of 116.4 ps over the top's registers and SRAMs.
+The insertions and skews are sign-off's mean clock arrivals in the top's sign-off of release 2.3's layout,
+and the 57.2 ps is ``make clock-report``'s, with the derates. That report measures the same trees flat: the
+tiles' mean register arrivals spread over 12.7 ps at SS and 7.5 ps at FF, from 3.3 ps before to 9.4 ps after
+the top's registers at SS and 8.8 to 1.3 ps before them at FF, and the tiles' clk pins over 8.1 ps at SS.
+Release 2.2 had 493 / 396 / 345 ps, with the tiles 0.9 to 19.0 ps before the top's registers at SS and 11.0
+to 27.5 ps at FF. Release 1.3, at 909 ps, had 399 / 314 / 268 ps and a skew of 116.4 ps over the top's
+registers and SRAMs.
 
 The chip's clock tree should treat each clock pin as a sink with the insertion delay in the table, so that the
 block's registers are clocked with the chip's. The port budgets in the interface description count from that
@@ -190,7 +193,7 @@ Resets
 ``rst_n`` is asynchronous, active low, and must be low for at least 8 ``clk`` cycles. It enters a synchronizer
 only, so it needs no hold relation to ``clk``, but it must reach the synchronizer within one ``clk`` period of
 the port. The chip's share is the interface description's input delay of a quarter period (208 ps at 833 ps), with
-which the routed top has +46.7 ps of slack on that path at SS in sign-off (the record run of release 2.2). The
+which the routed top has +67.7 ps of slack on that path at SS in sign-off (release 2.3's layout). The
 reset synchronizer's first stage is a scan flop, whose multiplexer lengthens that path. ``hresetn`` is the AHB-Lite bus reset, synchronous to ``hclk`` and timed like the other bus inputs,
 at least 4 ``hclk`` cycles long.
 
@@ -270,10 +273,10 @@ nearest register), a NAND2, a NOR2, an AOI21, an OAI21, 2 inverters, a buffer, a
 and the two ties. From release 2.0 the spares are planned from what the metal-only changes of releases 1.2
 and 1.3 used and lacked: the two groups by the crossing (c05r3, c06r3) hold a second flop on ``clk``, three
 on ``hclk``, a second NOR2 and a second OAI21, and the two at the east end (c11r2, c11r3) three flops on
-``clk``, a second NOR2 and a second AO22. That makes 345 cells, 44.6 um2, 1.91% of the top's cell area, and
-no logic cell lies more than 34.8 um from a full group. Both changes of function are built from the RTL in
-release 2.0, so every spare is free. The figures are those of ``make spare-report`` in the record run of
-release 2.2, and the groups by region are:
+``clk``, a second NOR2 and a second AO22. That makes 345 cells, 44.6 um2, 1.94% of the top's cell area, and
+no logic cell lies more than 35.0 um from a full group. Both changes of function are built from the RTL in
+release 2.0, so every spare is free. The figures are those of ``make spare-report`` on release 2.3's layout,
+and the groups by region are:
 
 .. list-table::
    :header-rows: 1
@@ -286,7 +289,7 @@ release 2.2, and the groups by region are:
      - c00r0, c00r0a, c00r1, c00r2, c00r3, c00r3a, c00r3b, c01r0, c01r1, c01r2, c01r3, c01r3a
      - 12, 0; 12, 12, 12, 12, 24, 12, 12, 12, 12
    * - North row: spine, path memory and traceback
-     - c02r3, c02r3a, c03r3, c04r3a, c07r3, c08r3, c09r3, c10r3
+     - c02r3, c03r3, c04r3a, c07r3, c07r3a, c08r3, c09r3, c10r3
      - 8, 0; 8, 8, 8, 8, 16, 8, 8, 8, 8
    * - AHB-Lite registers and crossing
      - c04r3, c05r3, c06r3
@@ -354,32 +357,34 @@ Known limits of the views
 
 - The SRAMs' views are typical-only. Every timing and power figure that involves an SRAM is an estimate, the
   models carry 10% derates for them, and the GDS holds them as empty cells that the chip's merge must fill.
-- The top's model cannot hold the maximum delay of ``rst_n`` (418 ps optimistic at SS in release 2.2). Constrain
+- The top's model cannot hold the maximum delay of ``rst_n`` (403 ps optimistic at SS in release 2.3). Constrain
   the port as the resets above say.
 - The top's model checks ``scan_en`` against both clocks, since it drops the exceptions that use
   ``-through``. That is tighter than the block.
-- The shift-mode SDCs take their reference register among the ungated registers; in release 2.2 it is the
+- The shift-mode SDCs take their reference register among the ungated registers; in release 2.3 it is the
   functional file's at every corner.
 - The views are for M = 4 only.
 
 Sign-off status
 ===============
 
-Release 2.2 is the 1.2 GHz grade, commit ``e054ebf``. It keeps the RTL and the tile of releases 2.0 and 2.1
-(the tile's layout and views byte for byte) and lays the top out again, full scan and with the shift-mode
-constraints reading the period setting. ``make record`` on a fresh clone of ``cc5920d`` and the release run
-of ``make signoff`` on a fresh clone of ``e054ebf``, each with an empty home folder, gave SIGNOFF PASS for
-the tile and the top under the judged record and the release bars (run record "Release 2.2"). Every check of
-the project's own passed but flat timing, which signoff/pending lists. The top that ships is
+Release 2.3 is the 1.2 GHz grade, commit ``f4942b4``. It keeps the RTL, the synthesized top and the tile of
+releases 2.0 to 2.2 (the tile's layout and views byte for byte) and lays the top out again with its tiles
+balanced against its registers, full scan and with the shift-mode constraints reading the period setting as
+in release 2.2. The release run of ``make signoff`` on a fresh clone of ``f4942b4`` with an empty home folder
+gave SIGNOFF PASS for the tile and the top under the judged record and the release bars, and every check of
+the project's own passed, flat timing included, but the equivalence check's plant, which ended undecided on
+the planted RTL (run record "Release 2.3"; signoff/pending). The equivalence check proves the routed and
+metal-only tops equal to the RTL. The top that ships is
 ``build/flow/mld_top``, and its views, model check and hand-off SDCs are those of that run. At 833 ps setup
-slack is +29.6 ps (tile) and +6.3 ps (top) at SS, and hold slack +6.5 ps (tile) and +5.4 ps (top) at FF; the
-tile's worst hold is +1.4 ps at SS, on an input. The top was also timed flat, with the tiles' own netlists
-and parasitics, in both modes at SS and FF: setup +17.7 ps at SS, and hold -9.8 ps at FF on west inputs into
-the z SRAM. Flat timing counts the port budgets from the mean arrival over the tiles' registers as well,
-which stand 11.0 to 27.5 ps before the top's own at FF, while the hand-off SDCs count from the top's
-registers, where the same path has +7.6 ps. A chip that times the west inputs against the tiles' registers
-should leave those paths 10 ps of hold of its own. The tile's west, configuration and reset inputs assume that their data changes no earlier than 20 ps after the tile's mean clock arrival; the top
-meets that for every tile, and a chip that drives a tile directly must too.
+slack is +29.6 ps (tile) and +2.7 ps (top) at SS, and hold slack +6.5 ps (tile) and +5.6 ps (top) at FF; the
+tile's worst hold is +1.4 ps at SS, on an input. The top was also timed flat, with the tiles' own netlists and
+parasitics, in both modes at SS and FF: setup +5.2 ps at SS and hold +1.4 ps at FF, both on west inputs.
+Flat timing counts the port budgets from the mean clock arrival over the tiles' registers as well, which
+stand 8.8 to 1.3 ps before the top's own at FF and within 9.4 ps of them at SS, while the hand-off SDCs count
+from the top's registers; the block meets its budgets counted either way. The tile's west, configuration and
+reset inputs assume that their data changes no earlier than 20 ps after the tile's mean clock arrival; the
+top meets that for every tile, and a chip that drives a tile directly must too.
 
 The 1.1 GHz grade is release 1.3, commit ``fb19518``, whose top that ships is the base top with both metal-only
 changes (run record "Release 1.3"); release 1.2 is commit ``d1982d8``, release 1.1 commit ``ec166fc`` and

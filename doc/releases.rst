@@ -5,6 +5,65 @@ Butterfly-MLD releases
 Each release is a commit that builds from its own checkout. Its record in runs/ is the ``make signoff`` run
 from a fresh clone of that commit that gave its figures.
 
+Release 2.3
+===========
+
+Release 2.3 mends release 2.2's one listed miss, flat timing's hold at FF on the west inputs, in a new layout
+of the top. The RTL, the synthesized top and the tile are those of release 2.2, the tile's layout and views
+byte for byte. Release 2.3 is commit ``f4942b4``, and its record is `runs/release-2.3.rst
+<../runs/release-2.3.rst>`_: the top's sign-off with ``--record`` on the layout of ``993ab57`` wrote its new
+figures, and ``make signoff`` on a fresh clone of ``f4942b4`` with an empty home folder gave SIGNOFF PASS at
+both levels under the release bars and the judged record, and flat timing passed. One step of the project's
+own failed: the equivalence check's plant ended undecided where it must decide a difference. It is listed in
+signoff/pending, so release 2.3 is not signed off in full.
+
+What changed
+------------
+
+- After the tree, each tile whose registers come early against the top's registers at SS takes a chain of
+  one or two SLVT buffers between its ``clk`` pin and the tree, so that their mean lands 8 ps after the top's
+  registers' mean as the tree stage estimates it (review row I33).
+- The west inputs keep 4 ps more hold than their budgets in layout, since the tiles still come earlier at FF,
+  and after global route's hold repair a hold cell goes one size down where its path keeps 10 ps.
+- The scan-chain plant builds the kit's largest plain flop with QN (x3) from a larger scan flop.
+- Run record "The tiles against the top's registers" gives the eleven layouts tried, among them two whose
+  routed netlists the equivalence check could not decide.
+
+.. list-table:: Release 2.2 against release 2.3
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Check
+     - Release 2.2
+     - Release 2.3
+   * - Flat timing, functional mode
+     - setup +17.7 ps, hold -9.8 ps (listed miss)
+     - setup +5.2 ps, hold +1.4 ps
+   * - Flat timing, shift mode
+     - setup +77.1 ps, hold -9.8 ps
+     - setup +82.6 ps, hold +1.4 ps
+   * - Tiles' mean register arrival against the top's registers
+     - -19.0 to -0.9 ps at SS, -27.5 to -11.0 ps at FF
+     - -3.3 to +9.4 ps at SS, -8.8 to -1.3 ps at FF
+   * - Top setup and hold (sign-off)
+     - +6.3 ps at SS, +5.4 ps at FF
+     - +2.7 ps at SS, +5.6 ps at FF
+   * - Top's hold cells; SLVT share routed
+     - 2,291; 8.9%
+     - 2,105; 10.7%
+   * - Port registers on ``clk``, top at SS
+     - 6.5 ps
+     - 12.2 ps
+   * - Power on the workload at TT
+     - 267.6 mW
+     - 267.7 mW
+   * - Spares at the top
+     - 1.91%, farthest logic 34.8 um
+     - 1.94%, farthest logic 35.0 um
+   * - signoff/pending
+     - flat timing
+     - the equivalence check's plant
+
 Release 2.2
 ===========
 

@@ -104,6 +104,13 @@ Run                            Commit  Stage      WNS (ps)  TNS (ns)  Hold   Ove
 `release-2.2`_ tile, release   e054ebf sign-off   +29.6     0.00      +1.4   -        0     5,232.1  29,723
 `release-2.2`_ top, release    e054ebf sign-off   +6.3      0.00      +5.4   -        0     2,329.3  16,334
 `release-2.2`_ flat, release   e054ebf flat       +17.7     0.00      -9.8   -        -     -        -
+`tile-balance-first`_ top 6    9db51f1 sign-off   +23.7     0.00      +6.5   -        -     -        -
+`tile-balance-first`_ flat 6   9db51f1 flat       +16.5     0.00      +2.8   -        -     -        -
+`tile-balance-first`_ top 10   993ab57 sign-off   +2.7      0.00      +5.6   -        0     2,300.4  16,159
+`tile-balance-first`_ flat 10  993ab57 flat       +5.2      0.00      +1.4   -        -     -        -
+`release-2.3`_ tile, release   f4942b4 sign-off   +29.6     0.00      +1.4   -        0     5,232.1  29,723
+`release-2.3`_ top, release    f4942b4 sign-off   +2.7      0.00      +5.6   -        0     2,300.4  16,159
+`release-2.3`_ flat, release   f4942b4 flat       +5.2      0.00      +1.4   -        -     -        -
 ============================== ======= ========== ========= ========= ====== ======== ===== ======== ========
 
 .. _synth-first: synth-first.rst
@@ -151,3 +158,5 @@ Run                            Commit  Stage      WNS (ps)  TNS (ns)  Hold   Ove
 .. _release-2.1: release-2.1.rst
 .. _full-scan-first: full-scan-first.rst
 .. _release-2.2: release-2.2.rst
+.. _tile-balance-first: tile-balance-first.rst
+.. _release-2.3: release-2.3.rst

@@ -36,11 +36,11 @@ Attempts
 No. Change                                                Sign-off     Flat         Tiles at SS, Result
                                                           setup, hold  setup, hold  at FF
 === ===================================================== ============ ============ ============ =================
--   release 2.2                                           +6.3, +5.4   +17.7, -9.8  -19.0..-0.9, flat hold fails
+0   release 2.2                                           +6.3, +5.4   +17.7, -9.8  -19.0..-0.9, flat hold fails
                                                                                     -27.5..-11.0
-1   each tile balanced to the top's mean at SS, one pass  -            +6.1, -7.0   -5.9..+6.4,  flat hold fails
+1   each tile balanced to the top's mean at SS, one pass  not run      +6.1, -7.0   -5.9..+6.4,  flat hold fails
                                                                                     -16.7..-10.8
-2   two passes, and 15 ps more hold on the west inputs    -            -            -            the ECO stage
+2   two passes, and 15 ps more hold on the west inputs    not run      not run      not run      the ECO stage
     in layout                                                                                    fails
 3   as 2, with only the SLVT delay cells for hold         -4.0, +8.2   +11.1, +3.5  -16.1..-6.4, setup fails
                                                                                     -19.2..-9.1
@@ -50,15 +50,15 @@ No. Change                                                Sign-off     Flat     
     15 ps                                                                           -7.5..+2.7
 6   as 5, with 9 ps more setup and 4 ps more hold on the  +23.7, +6.5  +16.5, +2.8  +0.1..+7.0,  equivalence
     west inputs in layout                                                           -14.6..-3.3  undecided
-7   as 6, with 7 ps more hold                             -            -            -            the ECO stage
-                                                                                    fails
+7   as 6, with 7 ps more hold                             not run      not run      not run      the ECO stage
+                                                                                                 fails
 8   as 6, the tiles aimed 12 ps after                     +26.0, +7.4  +20.7, +3.4  +3.7..+13.8, equivalence
                                                                                     -13.6..-3.0  undecided
 9   as 6 without the extra setup and hold                 +3.3, +0.8   +6.9, -4.9   -0.3..+7.3,  flat hold fails
                                                                                     -16.0..-6.7
 10  as 6 without the extra setup, hold cells one size     +2.7, +5.6   +5.2, +1.4   -3.3..+9.4,  pass, kept
     down where the path keeps 10 ps                                                 -8.8..-1.3
-11  as 10, at 7 ps                                        +3.8, +4.2   +4.6, +0.3   -            pass, not kept
+11  as 10, at 7 ps                                        +3.8, +4.2   +4.6, +0.3   not run      pass, not kept
 === ===================================================== ============ ============ ============ =================
 
 Attempt 1 adds the balance step after the tree: a tile whose registers (its ``clk`` pin plus the tile's mean
@@ -127,4 +127,7 @@ The attempts were not signed off in full, and flat timing ran the functional mod
 release runs below run every step. The balance counts a tile's latency after its pin as one figure from
 flat timing of release 2.2's tile: a new tile layout needs that figure measured again. The margins of the
 kept layout are small: the top's setup +2.7 ps and flat hold +1.4 ps, with the tiles up to 8.8 ps before
-the top's registers at FF. Why the equivalence check could not decide attempts 6 and 8 is not known.
+the top's registers at FF. Why the equivalence check could not decide attempts 6 and 8 is not known. On attempt 10, which it proves,
+the release run's plant (release 1.2's crossing planted into the RTL) ended undecided too, where on release
+2.2's top the check decided the difference; that step is listed in signoff/pending.
+

@@ -6,7 +6,7 @@ tile. Eight identical hardened tiles stand in one row inside a top that buffers
 R and z in SRAMs at the west end, keeps the survivor paths in SRAMs along the
 north side and traces the paths back at the east end. It is built on ASAP7 with
 M = 4 (four survivors a level), in two speed grades at the slow corner: 1.1 GHz
-(909 ps, releases 1.0 to 1.3) and 1.2 GHz (833 ps, releases 2.0 to 2.2, the
+(909 ps, releases 1.0 to 1.3) and 1.2 GHz (833 ps, releases 2.0 to 2.3, the
 head), with the same outline, pins and cycle behaviour.
 
 ![Routed top level: R and z SRAMs at the west end, path SRAM pairs above the eight tiles, traceback and output at the east end](doc/images/mld_top_routed.png)
@@ -34,69 +34,96 @@ says.
 | 2.0, a new base of both levels at 833 ps | 1.2 GHz | a142102 | [release-2.0](runs/release-2.0.rst), record [signoff-2.0](runs/signoff-2.0.rst) |
 | 2.1, release 2.0's design with the top bench mended and new proofs and cases | 1.2 GHz | 253b772 | [release-2.1](runs/release-2.1.rst) |
 | 2.2, full scan at the top and `rst_n`'s shift delay from the period setting | 1.2 GHz | e054ebf | [release-2.2](runs/release-2.2.rst) |
+| 2.3, the tiles balanced against the top's registers; flat timing passes | 1.2 GHz | f4942b4 | [release-2.3](runs/release-2.3.rst) |
 
 The grade's RTL is frozen at cf3b783: both metal-only changes of releases
 1.2 and 1.3 built from the RTL, and the capture's wait of eleven cycles after
-a core reset (review row G6). Release 2.2 keeps the RTL and the tile, whose
-layout and views are release 2.1's byte for byte, and lays the top out again
-with every flop on the scan chains and with the top's shift-mode constraints
-reading the period setting. Its figures are from `make record` on a fresh
-clone of cc5920d, and the release run of e054ebf repeated every one
-(release-2.2). Later commits change only documents and records.
+a core reset (review row G6). Release 2.3 keeps the RTL, the synthesized top
+and the tile, whose layout and views are release 2.1's byte for byte, and
+lays the top out again so that the tiles' registers are balanced against the
+top's own (run record "The tiles against the top's registers"). Its top's
+figures are from its sign-off with `--record` in the working build of
+993ab57, and the release run of f4942b4 on a fresh clone repeated every one
+(release-2.3). Later commits change only documents and records. No script
+or patch of an ECO or metal-only change of an earlier layout is left unused:
+the metal-only stage's rehearsal patch runs on the new base in
+`make signoff`.
 
 ## Targets of the 1.2 GHz grade
 
 Slacks are in ps, setup at SS and hold at FF unless named.
 
-| Figure | Target at 833 ps | Release 2.1 | Release 2.2 |
+| Figure | Target at 833 ps | Release 2.2 | Release 2.3 |
 |---|---|---|---|
-| Setup, both modes: tile, top, flat | met everywhere | +29.6, +15.8, +21.3 | +29.6, +6.3, +17.7 |
-| Hold at FF: tile, top, flat | met everywhere | +6.5, +3.5, +7.9; tile +1.4 at SS | +6.5, +5.4; flat -9.8, a listed miss; tile +1.4 at SS |
-| Port registers on `clk` at SS | within 41.65 | tile 11.2, top 8.0 | tile 11.2, top 6.5 |
-| Scan: flops on the chains | all but the tile's tied spares | all but the top's 3 synchronizer first stages | all; top 3,440 on chains 32 to 35 |
-| `rst_n` input delay, shift mode | a quarter of the period, 208.25 | 227.25 | 208.25, from the period setting |
+| Setup, both modes: tile, top, flat | met everywhere | +29.6, +6.3, +17.7 | +29.6, +2.7, +5.2 |
+| Hold at FF: tile, top, flat | met everywhere | +6.5, +5.4; flat -9.8, a listed miss; tile +1.4 at SS | +6.5, +5.6, +1.4; tile +1.4 at SS |
+| Tiles' mean register arrival against the top's registers | none set | -19.0 to -0.9 ps at SS, -27.5 to -11.0 at FF | -3.3 to +9.4 ps at SS, -8.8 to -1.3 at FF |
+| Port registers on `clk` at SS | within 41.65 | tile 11.2, top 6.5 | tile 11.2, top 12.2 |
+| Scan: flops on the chains | all but the tile's tied spares | all; top 3,440 on chains 32 to 35 | all; top 3,440 on chains 32 to 35 |
+| `rst_n` input delay, shift mode | a quarter of the period, 208.25 | 208.25, from the period setting | 208.25; +67.7 ps of slack |
 | Tile latency; z to first beat | 10; 91 | 10; 91 cycles | 10; 91 cycles |
 | Throughput | at least 400 | 400.2 M vectors/s | 400.2 M vectors/s |
 | List-empty latency | within 24.2 ns | 14.1 ns | 14.1 ns |
-| Power, workload at TT | at most 276 mW | 267.9 mW | 267.6 mW, 0.669 nJ a vector |
+| Power, workload at TT | at most 276 mW | 267.6 mW | 267.7 mW, 0.669 nJ a vector |
 | Outline and pins | release 1.3's | the same; 1,483 and 526 pins | the same |
-| SLVT share: tile, top | at most 35% | 10.0%, 8.4% routed | 10.0%, 8.9% routed |
+| SLVT share: tile, top | at most 35% | 10.0%, 8.9% routed | 10.0%, 10.7% routed |
 | Static IR drop: tile, top | 1%, 2% | 0.37%, 1.89% | 0.37%, 1.89% |
-| Spares: share; farthest logic | 1-2%; 25, 40 um | 1.10%, 1.92%; 15.4, 34.8 um | 1.10%, 1.91%; 15.4, 34.8 um |
-| Register file region; reads | at most 30% | 15.1%; +36.7, +11.5 | the same (tile unchanged) |
+| Spares: share; farthest logic | 1-2%; 25, 40 um | 1.10%, 1.91%; 15.4, 34.8 um | 1.10%, 1.94%; 15.4, 35.0 um |
+| Register file region; reads | at most 30% | the same (tile unchanged) | the same (tile unchanged) |
 | Channels between tiles | at most 12 um | 10.8 um | 10.8 um |
 | Coverage; mutants | 90%; the bars | 100%; tile 29/30, top 28/30 | 100%; tile 29/30, top 28/30 |
 
 ## What is closed and what is open
 
-Closed: the 1.2 GHz grade. Both levels give SIGNOFF PASS at 833 ps under
-the release bars and the judged record, and every own check passes but flat
-timing's hold, listed in signoff/pending. Release 2.2 closes two faults of
-release 2.1's constraints and flow in one new layout of the top
-(runs/full-scan-first.rst):
+Not signed off in full. Both levels give SIGNOFF PASS at 833 ps under the
+release bars and the judged record, and flat timing across the hierarchy now
+passes, but one step of `make signoff` failed in the release run: the
+equivalence check's plant (`make equiv-top-plant`), which must see the check
+decide that release 1.2's crossing differs from the routed top, ended
+undecided. It is listed in signoff/pending. The equivalence check itself
+proves the routed and metal-only tops equal to the RTL. Release 2.3 mends
+release 2.2's miss in a new layout of the top
+(runs/tile-balance-first.rst):
 
-- The top is full scan. Its three synchronizer first stages, kept off the
-  chains by name until now, are on them, each just ahead of its second stage.
-  The chain checks count every flop and fail on release 2.1's plain first
-  stages (`make scan-chains-plant`); CI traces and shifts the placed top.
-- The top's shift-mode `rst_n` delay reads the period setting (208.25 ps, not
-  the 1.1 GHz grade's 227.25 ps). `make check-periods` compares both modes
-  and searches for hand-derived values; it fails on release 2.1's file.
-- On the way, the advanced path SRAMs took a clock buffer of their own, no
-  spare stands between a synchronizer's stages, the spare reach is 35 um, and
-  the top keeps 10 ps of setup after global route.
-- The documents state commit_pending's behaviour at a core reset,
-  list_emptied after each reset, and the cycle figures that were left open.
+- Flat timing counts the port budgets from the mean clock arrival over every
+  register, the tiles' included. The tree builder balanced each tile by its
+  view's latest register, and release 2.2's tree left the tiles up to
+  27.5 ps before the top's registers at FF, so flat hold failed by 9.8 ps on
+  the west inputs into the z SRAM. After the tree the layout now gives each
+  tile that comes early a chain of one or two SLVT buffers that brings its
+  registers' mean to a target after the top's at SS.
+- The tiles' own trees are more gate delay than the top's branches, so they
+  still come up to 8.8 ps before the top's registers at FF: the west inputs
+  keep 4 ps more hold than their budgets in layout, and a hold cell goes one
+  size down where its path keeps 10 ps, which gives the z SRAM's inputs back
+  the setup that whole delay cells took.
+- On the way, the scan-chain plant learned that the kit's largest plain flop
+  with QN is x3: on a top whose repair had upsized a first stage, it had
+  built a cell that does not exist and passed.
 
 Open, and known weaknesses:
 
-- Flat timing of the top with its tiles' netlists misses hold at FF by
-  9.8 ps on west inputs into the z SRAM. It counts the port budgets from the
-  mean over the tiles' registers too, which the new tree put up to 27.5 ps
-  before the top's own; the top's sign-off and hand-off SDCs count from the
-  top's registers (+7.6 ps there). Padding those inputs in layout took the R
-  SRAM inputs' setup to +0.4 ps; the fix is the tree's balance of tiles
-  against the top (release 2.0: tiles 8.9 ps later).
+- The equivalence plant: on release 2.3's routed top the equivalence tool
+  ends undecided on the planted RTL (no relation between the registers
+  found), where on release 2.2's it decided the difference at
+  `ahb_hrdata[1]`. Synthesis hints and two other search modes did not
+  decide it. Until it does, the check is not seen to fail on a bad input for
+  this netlist; an undecided run fails `equiv-top`, so a real difference
+  could not pass.
+
+- Margins are thin: the top's setup is +2.7 ps at SS on `z_data[69]` into
+  the z SRAM and flat hold +1.4 ps at FF on the west inputs; the tile's hold
+  is +1.4 ps at SS on the input `west_r[328]` (its 20 ps input budget does
+  not scale with the period). The west inputs into the SRAMs have no more
+  room between the SRAMs' 50 ps of setup and hold, the clock variation on
+  both sides and the whole delay cells of their hold padding.
+- The balance counts each tile's mean latency after its pin as one figure
+  measured by flat timing of this tile: a new tile layout needs it measured
+  again. It aims at the tree stage's estimate, which reads the top's
+  registers earlier than sign-off does.
+- A layout-only maximum delay of 369 ps on the west inputs gave routed tops
+  that the equivalence check could not decide (four of four, while sign-off
+  proved them equal to the synthesized netlist); the cause was not found.
 - Row G7: the synchronizers' mean time between failures falls about 45
   times at 833 ps, and the kit gives no data for a figure.
 - The list-empty model is loose in places (review rows B1, B3, B7). Late
@@ -105,11 +132,6 @@ Open, and known weaknesses:
 - The survivor proofs show where the changed bits stop; that no output reads
   them beyond is read from the RTL, and they hold at M = 4 from a start of
   zeros.
-- Margins are thin: the tile's hold is +1.4 ps at SS on the input
-  `west_r[328]` (its 20 ps input budget does not scale with the period), the
-  top's hold +5.4 ps at FF into path SRAM 10, and the top's setup +6.3 ps on
-  `z_data[64]` into the z SRAM. The top's setup follows where the tree
-  builder puts the west end's clock (+5.3 to +30.1 ps over small changes).
 - No test patterns or fault simulation have been run; the three first stages
   are mux-D flops, whose mux sits in the crossing's path.
 - The top's static drop of 1.89% leaves little room under 2% (row G10); the
@@ -117,8 +139,8 @@ Open, and known weaknesses:
 - The tile's spare flops stay off its tree and chains (the specification,
   section Spare cells); a change that takes one joins its clock in metal.
 - `make budget-plant` is not a step of `make signoff`.
-- Through its model the top's `rst_n` reads 418 ps better than routed at SS
-  (+99.8 ps routed); the chip constrains it apart (integration notes).
+- Through its model the top's `rst_n` reads 403 ps better than routed at SS
+  (+116.2 ps routed); the chip constrains it apart (integration notes).
 - The SRAM views are typical-only, and the top's GDS holds the SRAMs as empty
   cells. M = 8 and 12 have been synthesized only.
 - The ECO stage's retry on a pin without access points has never run
@@ -154,8 +176,8 @@ must fail on, the four-state checks, the model's tests,
 the tile's flow through placement, the top's through its first placement
 with its chain and floorplan check, the scan shift, reset, `scan_en` and
 period checks and the mutant proofs, and ends with a count of passed, failed
-and skipped steps. `.ci/run` on a clean clone of ba217a8 with an empty home
-folder passed all 25 steps in 13 minutes, beside other runs.
+and skipped steps. `.ci/run` on a clean clone of f4942b4 with an empty home
+folder passed all 25 steps in 20 minutes, beside the release run.
 
 `make signoff` builds both levels to GDS and the metal-only stage's
 rehearsal, signs off the tile and the top with the release bars, judges the
