@@ -97,9 +97,9 @@ release 2.2's miss in a new layout of the top
   keep 4 ps more hold than their budgets in layout, and a hold cell goes one
   size down where its path keeps 10 ps, which gives the z SRAM's inputs back
   the setup that whole delay cells took.
-- On the way, the scan-chain plant learned that the kit's largest plain flop
-  with QN is x3: on a top whose repair had upsized a first stage, it had
-  built a cell that does not exist and passed.
+- The scan-chain plant now builds the kit's largest plain flop with QN (x3)
+  from a larger scan flop: on a top whose repair had upsized a first stage,
+  it had built a cell that the kit lacks, and passed.
 
 Open, and known weaknesses:
 
@@ -110,7 +110,6 @@ Open, and known weaknesses:
   decide it. Until it does, the check is not seen to fail on a bad input for
   this netlist; an undecided run fails `equiv-top`, so a real difference
   could not pass.
-
 - Margins are thin: the top's setup is +2.7 ps at SS on `z_data[69]` into
   the z SRAM and flat hold +1.4 ps at FF on the west inputs; the tile's hold
   is +1.4 ps at SS on the input `west_r[328]` (its 20 ps input budget does
