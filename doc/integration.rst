@@ -132,7 +132,7 @@ how the chip's grid above the block is modelled. A coarser connection will drop 
      - 1.18% VDD, 1.05% VSS
      - ``make ir-split``
    * - Power on the sustained workload, TT, 833 ps
-     - 267.6 mW
+     - 267.7 mW
      - top sign-off run
    * - of which the eight tiles
      - 147.0 mW (18.38 mW each)
@@ -141,11 +141,13 @@ how the chip's grid above the block is modelled. A coarser connection will drop 
      - 111.8 mW, an estimate
      - Liberty's 81.4 mW and the specification's 30.3 mW
    * - of which the top's own logic, spares included
-     - 8.8 mW
+     - 8.9 mW
      - top sign-off run
 
-Every figure is from ``make record`` on a fresh clone of commit ``cc5920d`` (the run record "Release
-2.2"), for the 1.2 GHz grade on the sustained workload at 833 ps. Release 1.3 gave 245.6 mW at 909 ps, and
+The top's figures are from its sign-off with ``--record`` on the layout of ``993ab57`` and the tile's from
+``make record`` on a fresh clone of ``cc5920d`` (run records "Release 2.3" and "Release 2.2"), for the 1.2 GHz
+grade on the sustained workload at 833 ps; the release run on a fresh clone of ``a89ad18`` gave each of them
+again. Release 1.3 gave 245.6 mW at 909 ps, and
 the energy per vector is the same within 0.2%. The allowance is 3% on each rail, 2% of it for the top and 1% for
 the tile. The sign-off power analysis adds the specification's SRAM estimates to the kit's Liberty power of
 each SRAM, so the SRAM share, and the IR drop near the path SRAMs, are pessimistic.
@@ -371,11 +373,14 @@ Sign-off status
 Release 2.3 is the 1.2 GHz grade, commit ``f4942b4``. It keeps the RTL, the synthesized top and the tile of
 releases 2.0 to 2.2 (the tile's layout and views byte for byte) and lays the top out again with its tiles
 balanced against its registers, full scan and with the shift-mode constraints reading the period setting as
-in release 2.2. The release run of ``make signoff`` on a fresh clone of ``f4942b4`` with an empty home folder
-gave SIGNOFF PASS for the tile and the top under the judged record and the release bars, and every check of
-the project's own passed, flat timing included, but the equivalence check's plant, which ended undecided on
-the planted RTL (run record "Release 2.3"; signoff/pending). The equivalence check proves the routed and
-metal-only tops equal to the RTL. The top that ships is
+in release 2.2. ``make signoff`` on a fresh clone of ``a89ad18``, whose design files are those of
+``f4942b4``, with an empty home folder, passed all 47 steps: SIGNOFF PASS for the tile and the top under the
+judged record and the release bars, and every check of the project's own, flat timing and the equivalence
+check's plant included; signoff/pending is empty (run record "Release 2.3"). The equivalence check proves the
+routed and metal-only tops equal to the RTL. Its tool's answer on the same inputs is not repeatable and is
+more often undecided on a busy machine (run record "The equivalence plant on the same inputs"): an undecided
+step fails, so no difference can pass, but it says nothing of the design until it is run again on an idle
+machine. The top that ships is
 ``build/flow/mld_top``, and its views, model check and hand-off SDCs are those of that run. At 833 ps setup
 slack is +29.6 ps (tile) and +2.7 ps (top) at SS, and hold slack +6.5 ps (tile) and +5.6 ps (top) at FF; the
 tile's worst hold is +1.4 ps at SS, on an input. The top was also timed flat, with the tiles' own netlists and

@@ -111,6 +111,10 @@ Run                            Commit  Stage      WNS (ps)  TNS (ns)  Hold   Ove
 `release-2.3`_ tile, release   f4942b4 sign-off   +29.6     0.00      +1.4   -        0     5,232.1  29,723
 `release-2.3`_ top, release    f4942b4 sign-off   +2.7      0.00      +5.6   -        0     2,300.4  16,159
 `release-2.3`_ flat, release   f4942b4 flat       +5.2      0.00      +1.4   -        -     -        -
+`release-2.3`_ tile, second    a89ad18 sign-off   +29.6     0.00      +1.4   -        0     5,232.1  29,723
+`release-2.3`_ top, second     a89ad18 sign-off   +2.7      0.00      +5.6   -        0     2,300.4  16,159
+`release-2.3`_ flat, second    a89ad18 flat       +5.2      0.00      +1.4   -        -     -        -
+`equiv-repeat-first`_ plant    a89ad18 proof      -         -         -      -        -     -        -
 ============================== ======= ========== ========= ========= ====== ======== ===== ======== ========
 
 .. _synth-first: synth-first.rst
@@ -160,3 +164,4 @@ Run                            Commit  Stage      WNS (ps)  TNS (ns)  Hold   Ove
 .. _release-2.2: release-2.2.rst
 .. _tile-balance-first: tile-balance-first.rst
 .. _release-2.3: release-2.3.rst
+.. _equiv-repeat-first: equiv-repeat-first.rst

@@ -4,7 +4,10 @@ Release 2.3
 Release 2.3 lays the top out again with its tiles balanced against its registers, so that flat timing,
 release 2.2's listed miss, passes (run record "The tiles against the top's registers"). The RTL, the
 synthesized top and the tile are release 2.2's; the tile's DEF, netlist, GDS, LEF and Liberty views are
-byte-equal to release 2.2's. All runs were on eight threads with an empty home folder.
+byte-equal to release 2.2's. All runs were on eight threads with an empty home folder. The first release run
+failed one step, the equivalence check's plant, which ended undecided; the second, on the same design files,
+passed every step, and release 2.3 is signed off on it (run record "The equivalence plant on the same
+inputs" finds why the two differ).
 
 Record
 ------
@@ -69,3 +72,27 @@ outside the locked list).
 
 ``.ci/run`` on a clean clone of ``f4942b4`` with an empty home folder passed all 25 steps in 20 minutes,
 beside this run.
+
+
+Second release run
+------------------
+
+``make signoff`` on a fresh clone of ``a89ad18``, whose design files are those of ``f4942b4`` (the commits
+between change only documents and records), with an empty home folder and eight threads pinned to CPUs 0 to
+7, under the release bars and the record of ``runs/signoff.csv``, ran the 47 steps in 94 minutes and passed
+every one (``ci: 47 passed, 0 failed, 0 skipped``)::
+
+   SIGNOFF PASS mld_tile_1200: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mld_top_1200: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Every figure of the judged record was equal to the first release run's: top setup +2.7 ps, hold +5.6 ps,
+267.7 mW (8.9 mW of it the top's own logic), wire length 337,548 um; flat timing func setup +5.2 ps at SS
+and hold +1.4 ps at FF, shift setup +82.6 ps and hold +1.4 ps. ``equiv-top`` and ``equiv-top-eco`` proved
+the routed and metal-only tops equal to the RTL, and ``equiv-top-plant`` decided the difference at
+``ahb_hrdata[1]`` after 32 frames in 21 s. Both levels' DEFs, the top's netlist and GDS, and the tool's
+inputs of the plant are byte-equal to the first release run's (run record "The equivalence plant on the same
+inputs"). During its first 50 minutes, repeats of the plant's job of the first release run ran beside it on
+CPUs 8 to 14; from then on, the equivalence steps included, nothing else of ours ran on the machine.
+
+After it, signoff/pending was emptied, so release 2.3 is signed off. ``signoff lock`` in the working tree
+then passed (95 locked files, no pending row).

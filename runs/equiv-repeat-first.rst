@@ -1,0 +1,96 @@
+The equivalence plant on the same inputs
+========================================
+
+Release 2.3's first release run (``make signoff`` on a fresh clone of ``f4942b4``) failed one step,
+``equiv-top-plant``: the equivalence tool ended undecided (exit 2, after 51 s) on release 1.2's crossing
+planted into the RTL against the routed top, where the step needs a decided difference at
+``ahb_hrdata[1]``. The second release run, on a fresh clone of ``a89ad18`` (run record "Release 2.3"),
+decided it in 21 s. This record finds what made the two answers.
+
+The inputs were the same
+------------------------
+
+Both release runs built the same layouts byte for byte (SHA-256):
+
+============================== ==================================================================
+File                           SHA-256
+============================== ==================================================================
+top netlist, ``final.v``       ``a154b0e3c2b3ab3412198f1af32940a13a8d2969bf851641c18762e7d85a6fee``
+top DEF, ``final.def``         ``57d3cc976b237551fb3e01b400abb52d670fa9eae7df6e80f6275c2bf877c7df``
+top GDS, ``final.gds``         ``ff66ef1f55b4df11fa10c87e9e4b7eea22637f886c03dd4a96da26f3c4e097b5``
+tile DEF, ``final.def``        ``98d4f58e1a855027348480291d984cae0463de6a874610e0a51cd082c57ec21d``
+============================== ==================================================================
+
+The tool's inputs in the two work folders (``build/eqcheck/mld_top_plant``) were equal too: the
+reference written from the planted RTL (``26618867…``), the netlist copy without ``scan_out``
+(``d90ec69d…``), the box list, the reference's findings and the job file (``1eff77fe…``: eight threads, a
+wall budget of 1,800 s). Both runs used the same version of the tool, eight threads and an empty home folder,
+on this machine. The answer therefore came from the run, not from its inputs.
+
+Runs
+----
+
+Each series below ran one work folder's job again, one run after another, on copies of its inputs, with
+``tools/eqcheck/repeat.sh`` (see tools/README.rst), pinned to the CPUs named. The machine has 15 CPUs and
+47 GB; "idle" means that nothing else of ours ran on it, and "busy loops" are processes that only spin, pinned
+to the same CPUs as the tool. Times are the tool's own; every run's row is in
+``tools/eqcheck/repeat-runs.tsv``. A short or long run is told by its CPU time (below). S1 to S5 ran before
+the script took its step-log option, which is all that was added since.
+
+=== ======================================== ==================== ==== ================================ =========
+No. Job                                      CPUs, beside         Runs Result                           Wall (s)
+=== ======================================== ==================== ==== ================================ =========
+S1  plant, release 2.3's top                 0-7, idle            20   20 decided (19 short, 1 long)    17 to 49
+S6  as S1, with the tool's step log          0-7, idle            4    3 decided (short); 1 undecided   18 to 46
+S2  plant, release 2.3's top                 0-7, 8 busy loops    10   9 decided (2 short, 7 long);     36 to 104
+                                                                       1 undecided
+S7  as S2, with the tool's step log          0-7, 8 busy loops    4    4 decided (long)                 103 to 112
+S8  plant, release 2.3's top                 0-2, 3 busy loops    6    6 undecided (long)               103 to 114
+S5  proof, release 2.3's top against the RTL 0-7, 8 busy loops    5    5 proved                         21 to 22
+S3  proof, attempt 6's top                   0-7, idle            5    5 undecided                      43 to 44
+S4  proof, attempt 8's top                   0-7, idle            5    5 undecided                      44 to 46
+=== ======================================== ==================== ==== ================================ =========
+
+Attempts 6 and 8 are the layouts with 9 ps more setup on the west inputs of run record "The tiles against
+the top's registers", whose proofs had ended undecided: S3 repeats the work folder of attempt 6's record run,
+and S4 the inputs of attempt 8's proof under the release job file (eight threads, where that proof ran on
+four).
+
+Every decided plant run found the difference at ``ahb_hrdata[1]`` alone. The runs are of two kinds. A short
+run takes 17 to 36 s and about 30 s of CPU and finds the difference after 32 frames. A long run takes 46 to
+114 s and 100 to 250 s of CPU, and either finds the difference after 512 or 1,024 frames or ends undecided.
+Every undecided run was a long one, and the first release run's undecided plant took 51 s, a long run's
+time.
+
+The cause
+---------
+
+The tool's search is not repeatable on the same inputs, and a long run, which can end undecided, comes
+seldom on an idle machine (2 of 24 runs in S1 and S6) and mostly when its CPUs are shared (18 of 20 in S2,
+S7 and S8). On three shared CPUs every run was long and undecided. The step logs of S6 and S7 (excerpts in
+``tools/eqcheck/repeat-excerpts.txt``) show where runs part. Every run does the same first stages with the same counts (the same 1,624 simulation
+runs, and 3,448 register pairs). At the start of the targeted search, however, the allowance of work that
+the tool has left already differs from run to run, by up to 13% over these eight runs on identical inputs,
+and the same first search of 20 frames leaves different remainders. The search's next choice follows the
+remainder: in a short run it goes to a deep search that finds the difference at frame 32 within about a
+second; in a long one it settles and searches other frame counts first (6, 71 and 70 frames), and then either finds
+the difference later or ends in a last search that shows no differing port, with no answer. The job sets
+only the wall budget and the threads, so the allowance is measured while the tool runs, and it moves with
+the machine's load; the tool's documentation gives no setting that fixes it.
+
+What was not recorded: what ran beside the first release run's plant step. That run was made beside CI and
+other runs of ours, which were not logged by the minute. The second release run's equivalence steps ran with
+nothing else of ours on the machine.
+
+Attempts 6 and 8 are a different case: their proofs stay undecided on an idle machine (S3, S4), so their
+cause is not the load, and it is still not known.
+
+What follows
+------------
+
+- An undecided run fails its step in ``make signoff``: the proof steps pass only on exit 0, and the plant
+  only on a decided difference at ``ahb_hrdata[1]``. No difference can pass by this behaviour.
+- A ``make signoff`` on a busy machine can fail an equivalence step that passes on an idle one. Such a
+  failure says nothing of the design until the step is run again on an idle machine, so release runs are
+  best made on a machine that runs nothing else.
+- The plant's bar is kept, and signoff/pending is empty after the second release run.

@@ -43,8 +43,10 @@ and the tile, whose layout and views are release 2.1's byte for byte, and
 lays the top out again so that the tiles' registers are balanced against the
 top's own (run record "The tiles against the top's registers"). Its top's
 figures are from its sign-off with `--record` in the working build of
-993ab57, and the release run of f4942b4 on a fresh clone repeated every one
-(release-2.3). Later commits change only documents and records. No script
+993ab57, and the release runs on fresh clones of f4942b4 and a89ad18
+repeated every one (release-2.3). Later commits change only documents,
+records, signoff/pending, and a script in tools/ with its run tables that
+`make signoff` does not run. No script
 or patch of an ECO or metal-only change of an earlier layout is left unused:
 the metal-only stage's rehearsal patch runs on the new base in
 `make signoff`.
@@ -75,13 +77,12 @@ Slacks are in ps, setup at SS and hold at FF unless named.
 
 ## What is closed and what is open
 
-Not signed off in full. Both levels give SIGNOFF PASS at 833 ps under the
-release bars and the judged record, and flat timing across the hierarchy now
-passes, but one step of `make signoff` failed in the release run: the
-equivalence check's plant (`make equiv-top-plant`), which must see the check
-decide that release 1.2's crossing differs from the routed top, ended
-undecided. It is listed in signoff/pending. The equivalence check itself
-proves the routed and metal-only tops equal to the RTL. Release 2.3 mends
+Signed off. `make signoff` on a fresh clone of a89ad18, whose design files
+are release 2.3's, with an empty home folder, passed all 47 steps: SIGNOFF
+PASS for both levels at 833 ps under the release bars and the judged record,
+flat timing across the hierarchy in both modes, and every check of the
+project's own, the equivalence check's plant included (run record
+release-2.3). signoff/pending is empty. Release 2.3 mends
 release 2.2's miss in a new layout of the top
 (runs/tile-balance-first.rst):
 
@@ -103,13 +104,14 @@ release 2.2's miss in a new layout of the top
 
 Open, and known weaknesses:
 
-- The equivalence plant: on release 2.3's routed top the equivalence tool
-  ends undecided on the planted RTL (no relation between the registers
-  found), where on release 2.2's it decided the difference at
-  `ahb_hrdata[1]`. Synthesis hints and two other search modes did not
-  decide it. Until it does, the check is not seen to fail on a bad input for
-  this netlist; an undecided run fails `equiv-top`, so a real difference
-  could not pass.
+- The equivalence tool's answer on the same inputs is not repeatable
+  (runs/equiv-repeat-first.rst): on an idle machine the plant decided the
+  difference at `ahb_hrdata[1]` in 23 runs of 24, beside busy loops on its
+  eight CPUs in 13 of 14, and on three shared CPUs in none of 6. An
+  undecided run fails its step, so no difference can pass, but `make
+  signoff` on a busy machine can fail an equivalence step that passes on an
+  idle one; such a step says nothing of the design until it is run again on
+  an idle machine.
 - Margins are thin: the top's setup is +2.7 ps at SS on `z_data[69]` into
   the z SRAM and flat hold +1.4 ps at FF on the west inputs; the tile's hold
   is +1.4 ps at SS on the input `west_r[328]` (its 20 ps input budget does
@@ -122,7 +124,9 @@ Open, and known weaknesses:
   registers earlier than sign-off does.
 - A layout-only maximum delay of 369 ps on the west inputs gave routed tops
   that the equivalence check could not decide (four of four, while sign-off
-  proved them equal to the synthesized netlist); the cause was not found.
+  proved them equal to the synthesized netlist); two of them stayed
+  undecided in five runs each on an idle machine, so the cause is not the
+  machine's load, and it was not found.
 - Row G7: the synchronizers' mean time between failures falls about 45
   times at 833 ps, and the kit gives no data for a figure.
 - The list-empty model is loose in places (review rows B1, B3, B7). Late
@@ -181,6 +185,8 @@ folder passed all 25 steps in 20 minutes, beside the release run.
 `make signoff` builds both levels to GDS and the metal-only stage's
 rehearsal, signs off the tile and the top with the release bars, judges the
 figures against runs/signoff.csv, and runs every own check. `make record`
-writes the figures instead. Neither runs in CI.
+writes the figures instead. Neither runs in CI. Run them on a machine that
+runs nothing else: the equivalence tool's answer moves with the machine's
+load, and an undecided step fails (runs/equiv-repeat-first.rst).
 [doc/build.rst](doc/build.rst) lists the targets. Keep build/ as a link to a
 folder outside the work tree, so that a fresh clone starts empty.
