@@ -21,7 +21,7 @@ top GDS, ``final.gds``         ``ff66ef1f55b4df11fa10c87e9e4b7eea22637f886c03dd4
 tile DEF, ``final.def``        ``98d4f58e1a855027348480291d984cae0463de6a874610e0a51cd082c57ec21d``
 ============================== ==================================================================
 
-The tool's inputs in the two work folders (``build/eqcheck/mld_top_plant``) were equal too: the
+The tool's inputs in the two work folders of the plant step were equal too: the
 reference written from the planted RTL (``26618867…``), the netlist copy without ``scan_out``
 (``d90ec69d…``), the box list, the reference's findings and the job file (``1eff77fe…``: eight threads, a
 wall budget of 1,800 s). Both runs used the same version of the tool, eight threads and an empty home folder,
@@ -31,10 +31,10 @@ Runs
 ----
 
 Each series below ran one work folder's job again, one run after another, on copies of its inputs, with
-``tools/eqcheck/repeat.sh`` (see tools/README.rst), pinned to the CPUs named. The machine has 15 CPUs and
+the repeat script in tools/ (tools/README.rst, section Equivalence), pinned to the CPUs named. The machine has 15 CPUs and
 47 GB; "idle" means that nothing else of ours ran on it, and "busy loops" are processes that only spin, pinned
-to the same CPUs as the tool. Times are the tool's own; every run's row is in
-``tools/eqcheck/repeat-runs.tsv``. A short or long run is told by its CPU time (below). S1 to S5 ran before
+to the same CPUs as the tool. Times are the tool's own; every run's row is in the script's joined run table
+beside it. A short or long run is told by its CPU time (below). S1 to S5 ran before
 the script took its step-log option, which is all that was added since.
 
 === ======================================== ==================== ==== ================================ =========
@@ -65,18 +65,19 @@ time.
 The cause
 ---------
 
-The tool's search is not repeatable on the same inputs, and a long run, which can end undecided, comes
-seldom on an idle machine (2 of 24 runs in S1 and S6) and mostly when its CPUs are shared (18 of 20 in S2,
-S7 and S8). On three shared CPUs every run was long and undecided. The step logs of S6 and S7 (excerpts in
-``tools/eqcheck/repeat-excerpts.txt``) show where runs part. Every run does the same first stages with the same counts (the same 1,624 simulation
-runs, and 3,448 register pairs). At the start of the targeted search, however, the allowance of work that
-the tool has left already differs from run to run, by up to 13% over these eight runs on identical inputs,
-and the same first search of 20 frames leaves different remainders. The search's next choice follows the
-remainder: in a short run it goes to a deep search that finds the difference at frame 32 within about a
-second; in a long one it settles and searches other frame counts first (6, 71 and 70 frames), and then either finds
-the difference later or ends in a last search that shows no differing port, with no answer. The job sets
-only the wall budget and the threads, so the allowance is measured while the tool runs, and it moves with
-the machine's load; the tool's documentation gives no setting that fixes it.
+The tool's search is not repeatable on the same inputs, and a long run, which can end undecided, comes seldom
+on an idle machine (2 of 24 runs in S1 and S6) and mostly when its CPUs are shared (18 of 20 in S2, S7 and
+S8). On three shared CPUs every run was long and undecided. The step logs of S6 and S7 (excerpts beside the
+script) show where runs part. Every run does the same first stages with the same counts (the same 1,624
+simulation runs, and 3,448 register pairs). At the start of the targeted search, however, the allowance of
+work that the tool has left already differs from run to run, by up to 13% over these eight runs on identical
+inputs, and the first search (of 20 frames in seven of the eight) leaves different remainders. After it the
+runs part: a short run goes to a deep search that finds the difference at frame 32 within about a second; a
+long one first settles and searches other frame counts (6, 71 and 70 frames), and then either finds the
+difference later or ends in a last search that shows no differing port, with no answer. Which way a run goes
+is not set by its inputs or its job, which fixes only the wall budget and the threads: the allowance is
+measured while the tool runs, and the series show the way moving with the machine's load. What in the tool
+makes the choice was not found, and its documentation gives no setting that fixes it.
 
 What was not recorded: what ran beside the first release run's plant step. That run was made beside CI and
 other runs of ours, which were not logged by the minute. The second release run's equivalence steps ran with
