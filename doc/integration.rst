@@ -373,14 +373,14 @@ Sign-off status
 Release 2.3 is the 1.2 GHz grade, commit ``f4942b4``. It keeps the RTL, the synthesized top and the tile of
 releases 2.0 to 2.2 (the tile's layout and views byte for byte) and lays the top out again with its tiles
 balanced against its registers, full scan and with the shift-mode constraints reading the period setting as
-in release 2.2. ``make signoff`` on a fresh clone of ``a89ad18``, whose design files are those of
-``f4942b4``, with an empty home folder, passed all 47 steps: SIGNOFF PASS for the tile and the top under the
-judged record and the release bars, and every check of the project's own, flat timing and the equivalence
-check's plant included; signoff/pending is empty (run record "Release 2.3"). The equivalence check proves the
-routed and metal-only tops equal to the RTL. Its tool's answer on the same inputs is not repeatable and is
-more often undecided on a busy machine (run record "The equivalence plant on the same inputs"): an undecided
-step fails, so no difference can pass, but it says nothing of the design until it is run again on an idle
-machine. The top that ships is
+in release 2.2. Three runs of ``make signoff`` on fresh clones with these design files (``f4942b4``,
+``a89ad18`` and ``339b668``), each with an empty home folder, gave SIGNOFF PASS for the tile and the top
+under the judged record and the release bars, and flat timing and the equivalence proofs of the routed and
+metal-only tops passed in each. The run on ``a89ad18`` passed all 47 steps. The other two failed one step
+alone, the equivalence check's plant, which ended undecided where it must decide a difference; the
+equivalence tool's answer on the same inputs is not repeatable (run records "Release 2.3" and "The
+equivalence plant on the same inputs"). The step is listed in signoff/pending with that cause, so release
+2.3 is not signed off in full. The top that ships is
 ``build/flow/mld_top``, and its views, model check and hand-off SDCs are those of that run. At 833 ps setup
 slack is +29.6 ps (tile) and +2.7 ps (top) at SS, and hold slack +6.5 ps (tile) and +5.6 ps (top) at FF; the
 tile's worst hold is +1.4 ps at SS, on an input. The top was also timed flat, with the tiles' own netlists and

@@ -12,11 +12,12 @@ Release 2.3 mends release 2.2's one listed miss, flat timing's hold at FF on the
 of the top. The RTL, the synthesized top and the tile are those of release 2.2, the tile's layout and views
 byte for byte. Release 2.3 is commit ``f4942b4``, and its record is `runs/release-2.3.rst
 <../runs/release-2.3.rst>`_: the top's sign-off with ``--record`` on the layout of ``993ab57`` wrote its new
-figures, and ``make signoff`` on a fresh clone of ``a89ad18``, whose design files are those of ``f4942b4``,
-with an empty home folder, passed all 47 steps: SIGNOFF PASS at both levels under the release bars and the
-judged record, flat timing, and every check of the project's own. signoff/pending is empty, and release 2.3
-is signed off. The equivalence tool's answer on the same inputs is not repeatable, and on a busy machine it
-is more often undecided (run record "The equivalence plant on the same inputs").
+figures. Three runs of ``make signoff`` on fresh clones with its design files (``f4942b4``, ``a89ad18`` and
+``339b668``), with an empty home folder, gave SIGNOFF PASS at both levels under the release bars and the
+judged record, and flat timing passed in each. The run on ``a89ad18`` passed all 47 steps; the other two
+failed only the equivalence check's plant, which ended undecided, since the equivalence tool's answer on the
+same inputs is not repeatable (run record "The equivalence plant on the same inputs"). The plant is listed
+in signoff/pending with that cause, so release 2.3 is not signed off in full.
 
 What changed
 ------------
@@ -63,7 +64,7 @@ What changed
      - 1.94%, farthest logic 35.0 um
    * - signoff/pending
      - flat timing
-     - empty
+     - the equivalence check's plant, not repeatable
 
 Release 2.2
 ===========

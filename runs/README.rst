@@ -114,6 +114,9 @@ Run                            Commit  Stage      WNS (ps)  TNS (ns)  Hold   Ove
 `release-2.3`_ tile, second    a89ad18 sign-off   +29.6     0.00      +1.4   -        0     5,232.1  29,723
 `release-2.3`_ top, second     a89ad18 sign-off   +2.7      0.00      +5.6   -        0     2,300.4  16,159
 `release-2.3`_ flat, second    a89ad18 flat       +5.2      0.00      +1.4   -        -     -        -
+`release-2.3`_ tile, third     339b668 sign-off   +29.6     0.00      +1.4   -        0     5,232.1  29,723
+`release-2.3`_ top, third      339b668 sign-off   +2.7      0.00      +5.6   -        0     2,300.4  16,159
+`release-2.3`_ flat, third     339b668 flat       +5.2      0.00      +1.4   -        -     -        -
 `equiv-repeat-first`_ plant    a89ad18 proof      -         -         -      -        -     -        -
 ============================== ======= ========== ========= ========= ====== ======== ===== ======== ========
 

@@ -5,12 +5,14 @@ Release 2.3's first release run (``make signoff`` on a fresh clone of ``f4942b4`
 ``equiv-top-plant``: the equivalence tool ended undecided (exit 2, after 51 s) on release 1.2's crossing
 planted into the RTL against the routed top, where the step needs a decided difference at
 ``ahb_hrdata[1]``. The second release run, on a fresh clone of ``a89ad18`` (run record "Release 2.3"),
-decided it in 21 s. This record finds what made the two answers.
+decided it in 21 s. This record finds what made the two answers. A third release run, made after it on
+``339b668`` with nothing else of ours on the machine, ended undecided again (48 s, 241 s of CPU) on the same
+inputs.
 
 The inputs were the same
 ------------------------
 
-Both release runs built the same layouts byte for byte (SHA-256):
+All three release runs built the same layouts byte for byte (SHA-256):
 
 ============================== ==================================================================
 File                           SHA-256
@@ -21,10 +23,10 @@ top GDS, ``final.gds``         ``ff66ef1f55b4df11fa10c87e9e4b7eea22637f886c03dd4
 tile DEF, ``final.def``        ``98d4f58e1a855027348480291d984cae0463de6a874610e0a51cd082c57ec21d``
 ============================== ==================================================================
 
-The tool's inputs in the two work folders of the plant step were equal too: the
+The tool's inputs in the work folders of the plant step were equal too: the
 reference written from the planted RTL (``26618867…``), the netlist copy without ``scan_out``
 (``d90ec69d…``), the box list, the reference's findings and the job file (``1eff77fe…``: eight threads, a
-wall budget of 1,800 s). Both runs used the same version of the tool, eight threads and an empty home folder,
+wall budget of 1,800 s). The runs used the same version of the tool, eight threads and an empty home folder,
 on this machine. The answer therefore came from the run, not from its inputs.
 
 Runs
@@ -59,8 +61,8 @@ four).
 Every decided plant run found the difference at ``ahb_hrdata[1]`` alone. The runs are of two kinds. A short
 run takes 17 to 36 s and about 30 s of CPU and finds the difference after 32 frames. A long run takes 46 to
 114 s and 100 to 250 s of CPU, and either finds the difference after 512 or 1,024 frames or ends undecided.
-Every undecided run was a long one, and the first release run's undecided plant took 51 s, a long run's
-time.
+Every undecided run was a long one, and the undecided plants of the first and third release runs took 51 s
+and 48 s, a long run's time (the third, 241 s of CPU).
 
 The cause
 ---------
@@ -80,8 +82,8 @@ measured while the tool runs, and the series show the way moving with the machin
 makes the choice was not found, and its documentation gives no setting that fixes it.
 
 What was not recorded: what ran beside the first release run's plant step. That run was made beside CI and
-other runs of ours, which were not logged by the minute. The second release run's equivalence steps ran with
-nothing else of ours on the machine.
+other runs of ours, which were not logged by the minute. The second and third release runs' equivalence steps
+ran with nothing else of ours on the machine, and the third still took the long path.
 
 Attempts 6 and 8 are a different case: their proofs stay undecided on an idle machine (S3, S4), so their
 cause is not the load, and it is still not known.
@@ -91,7 +93,8 @@ What follows
 
 - An undecided run fails its step in ``make signoff``: the proof steps pass only on exit 0, and the plant
   only on a decided difference at ``ahb_hrdata[1]``. No difference can pass by this behaviour.
-- A ``make signoff`` on a busy machine can fail an equivalence step that passes on an idle one. Such a
-  failure says nothing of the design until the step is run again on an idle machine, so release runs are
-  best made on a machine that runs nothing else.
-- The plant's bar is kept, and signoff/pending is empty after the second release run.
+- A ``make signoff`` run can fail an equivalence step on files that another run passes, seldom on an idle
+  machine and more often on a busy one. Such a failure says nothing of the design until the step decides in
+  a run of its own, and release runs are best made on a machine that runs nothing else.
+- The plant's bar is kept. Since ``make signoff`` on the same files passes in some runs and fails in
+  others, the plant stays listed in signoff/pending with this cause.

@@ -4,10 +4,10 @@ Release 2.3
 Release 2.3 lays the top out again with its tiles balanced against its registers, so that flat timing,
 release 2.2's listed miss, passes (run record "The tiles against the top's registers"). The RTL, the
 synthesized top and the tile are release 2.2's; the tile's DEF, netlist, GDS, LEF and Liberty views are
-byte-equal to release 2.2's. All runs were on eight threads with an empty home folder. The first release run
-failed one step, the equivalence check's plant, which ended undecided; the second, on the same design files,
-passed every step, and release 2.3 is signed off on it (run record "The equivalence plant on the same
-inputs" finds why the two differ).
+byte-equal to release 2.2's. All runs were on eight threads with an empty home folder. Three release runs
+were made on the same design files. The first and the third failed one step, the equivalence check's plant,
+which ended undecided; the second passed every step. Run record "The equivalence plant on the same inputs"
+finds why they differ, and the plant stays listed in signoff/pending with that cause.
 
 Record
 ------
@@ -94,5 +94,21 @@ inputs of the plant are byte-equal to the first release run's (run record "The e
 inputs"). During its first 50 minutes, repeats of the plant's job of the first release run ran beside it on
 CPUs 8 to 14; from then on, the equivalence steps included, nothing else of ours ran on the machine.
 
-After it, signoff/pending was emptied, so release 2.3 is signed off. ``signoff lock`` in the working tree
-then passed (95 locked files, no pending row).
+After it, signoff/pending was emptied (``339b668``), and the third release run was made on that commit.
+
+Third release run
+-----------------
+
+``make signoff`` on a fresh clone of ``339b668`` (the same design files; signoff/pending empty), with an
+empty home folder and eight threads pinned to CPUs 0 to 7, under the release bars and the record of
+``runs/signoff.csv``, ran the 47 steps in 108 minutes with nothing else of ours on the machine after
+its first 30 minutes (CI on a clean clone of ``304e193`` ran beside it on CPUs 8 to 14 until then):
+``ci: 46 passed, 1 failed, 0 skipped``. Both levels gave SIGNOFF PASS, with the same lines and every recorded figure equal, and
+flat timing gave the same figures. ``equiv-top`` and ``equiv-top-eco`` proved, and ``equiv-top-plant``
+failed: the tool ended undecided after 48 s and 241 s of CPU, a long run of the record "The equivalence
+plant on the same inputs", on inputs byte-equal to those of the second run, whose netlist, DEFs and GDS
+this run built again byte for byte.
+
+The row ``equiv-top-plant`` went back into signoff/pending with the cause that the record found, so release
+2.3 is not signed off in full. ``signoff lock`` in the working tree then passed (95 locked files, no pending
+row outside the locked list).

@@ -43,8 +43,8 @@ and the tile, whose layout and views are release 2.1's byte for byte, and
 lays the top out again so that the tiles' registers are balanced against the
 top's own (run record "The tiles against the top's registers"). Its top's
 figures are from its sign-off with `--record` in the working build of
-993ab57, and the release runs on fresh clones of f4942b4 and a89ad18
-repeated every one (release-2.3). Later commits change only documents,
+993ab57, and the release runs on fresh clones of f4942b4, a89ad18 and
+339b668 repeated every one (release-2.3). Later commits change only documents,
 records, signoff/pending, and a script in tools/ with its run tables that
 `make signoff` does not run. No script
 or patch of an ECO or metal-only change of an earlier layout is left unused:
@@ -77,12 +77,19 @@ Slacks are in ps, setup at SS and hold at FF unless named.
 
 ## What is closed and what is open
 
-Signed off. `make signoff` on a fresh clone of a89ad18, whose design files
-are release 2.3's, with an empty home folder, passed all 47 steps: SIGNOFF
-PASS for both levels at 833 ps under the release bars and the judged record,
-flat timing across the hierarchy in both modes, and every check of the
-project's own, the equivalence check's plant included (run record
-release-2.3). signoff/pending is empty. Release 2.3 mends
+Not signed off in full. Both levels give SIGNOFF PASS at 833 ps under the
+release bars and the judged record, flat timing across the hierarchy passes
+in both modes, and the equivalence check proves the routed and metal-only
+tops equal to the RTL, in each of three `make signoff` runs on fresh clones
+with release 2.3's design files. One step is not repeatable: the equivalence
+check's plant (`make equiv-top-plant`), which must see the check decide that
+release 1.2's crossing differs from the routed top. The run on a89ad18
+passed all 47 steps; the runs on f4942b4 and on 339b668, whose layouts and
+the tool's inputs are byte-equal to it, failed that step alone, undecided
+(run record release-2.3). The cause is the equivalence tool: on the same
+inputs its search takes a short path that decides or a long one that may
+not (runs/equiv-repeat-first.rst). The step stays in `make signoff` with its
+bar, and it is listed in signoff/pending with that cause. Release 2.3 mends
 release 2.2's miss in a new layout of the top
 (runs/tile-balance-first.rst):
 
@@ -105,13 +112,13 @@ release 2.2's miss in a new layout of the top
 Open, and known weaknesses:
 
 - The equivalence tool's answer on the same inputs is not repeatable
-  (runs/equiv-repeat-first.rst): on an idle machine the plant decided the
-  difference at `ahb_hrdata[1]` in 23 runs of 24, beside busy loops on its
-  eight CPUs in 13 of 14, and on three shared CPUs in none of 6. An
-  undecided run fails its step, so no difference can pass, but `make
-  signoff` on a busy machine can fail an equivalence step that passes on an
-  idle one; such a step says nothing of the design until it is run again on
-  an idle machine.
+  (runs/equiv-repeat-first.rst): the plant decided the difference at
+  `ahb_hrdata[1]` in 23 runs of 24 on an idle machine, beside busy loops on
+  its eight CPUs in 13 of 14, and on three shared CPUs in none of 6, and in
+  one of three release runs. An undecided run fails its step, so no
+  difference can pass, but any equivalence step of `make signoff` or CI can
+  fail on a design that another run passes; such a failure says nothing of
+  the design until the step decides in a run of its own.
 - Margins are thin: the top's setup is +2.7 ps at SS on `z_data[69]` into
   the z SRAM and flat hold +1.4 ps at FF on the west inputs; the tile's hold
   is +1.4 ps at SS on the input `west_r[328]` (its 20 ps input budget does
@@ -179,14 +186,15 @@ must fail on, the four-state checks, the model's tests,
 the tile's flow through placement, the top's through its first placement
 with its chain and floorplan check, the scan shift, reset, `scan_en` and
 period checks and the mutant proofs, and ends with a count of passed, failed
-and skipped steps. `.ci/run` on a clean clone of f4942b4 with an empty home
-folder passed all 25 steps in 20 minutes, beside the release run.
+and skipped steps. `.ci/run` on a clean clone of 304e193 with an empty home
+folder passed all 25 steps in 19 minutes, beside the third release run.
 
 `make signoff` builds both levels to GDS and the metal-only stage's
 rehearsal, signs off the tile and the top with the release bars, judges the
 figures against runs/signoff.csv, and runs every own check. `make record`
 writes the figures instead. Neither runs in CI. Run them on a machine that
-runs nothing else: the equivalence tool's answer moves with the machine's
-load, and an undecided step fails (runs/equiv-repeat-first.rst).
+runs nothing else: the equivalence tool's answer is not repeatable, is
+undecided more often on a busy machine, and an undecided step fails
+(runs/equiv-repeat-first.rst).
 [doc/build.rst](doc/build.rst) lists the targets. Keep build/ as a link to a
 folder outside the work tree, so that a fresh clone starts empty.
