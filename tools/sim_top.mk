@@ -51,6 +51,13 @@ sim-top: sim-top-poppy sim-top-verilator
 # The four-state run and the folder of its logs under a run set's name, for checks kept outside tools/
 SIM_TOP_FOUR_STATE := sim-top-poppy
 sim_top_four_state_logs = $(BUILD)/$(1)/poppy
+# The lines that poppy adds to a log after the bench's closing $error, as an extended regular expression, for
+# checks kept outside tools/ that read a failed run's log
+SIM_TOP_FOUR_STATE_TRAILER := ^ERROR: [^ ]+: mld_top_tb: [0-9]+ errors$$|^ +Time: [0-9]+ +Scope: mld_top_tb[.]finish_run$$
+
+# Plusargs that every run of a set takes after its own and that its name leaves out, such as +cases= for the
+# case files of another M
+SIM_TOP_PLUSARGS ?=
 
 # Runs every plusargs entry of the design description with the clk period added last. A run passes only
 # when it exits 0, prints no failure and its last line is BENCH PASS. Verilator's closing report lines
@@ -68,7 +75,7 @@ printf '%-24s %8s  %s\n' run seconds result > $(2)/summary.txt; \
 while read -r plusargs; do \
   name=$$(echo "$$plusargs" | sed 's/+//g; s/ /,/g'); \
   start=$$(date +%s.%N); \
-  status=0; $(3) $$plusargs +period_ns=$(SIM_TOP_PERIOD_NS) > $(2)/$$name.log 2>&1 < /dev/null || status=$$?; \
+  status=0; $(3) $$plusargs $(SIM_TOP_PLUSARGS) +period_ns=$(SIM_TOP_PERIOD_NS) > $(2)/$$name.log 2>&1 < /dev/null || status=$$?; \
   seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
   if [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $(2)/$$name.log | tail -n 1)" = "BENCH PASS" ] \
      && ! grep -qE 'BENCH FAIL|%Error|error:|Assertion failed' $(2)/$$name.log; then \
