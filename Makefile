@@ -32,6 +32,7 @@ SDC_SOURCED := constraints/grade.sdc constraints/mld_top_crossings.sdc
 -include tests/plant/plant.mk
 -include tests/plant/reset_race.mk
 -include tests/plant/off_chain.mk
+-include tests/m12/m12.mk
 -include scripts/pins.mk
 -include scripts/periods.mk
 
@@ -68,6 +69,8 @@ ci test:
 	  "bench-g6-plant=$(MAKE) --no-print-directory bench-g6-plant" \
 	  "bench-cut-short-plant=$(MAKE) --no-print-directory bench-cut-short-plant" \
 	  "crossing-reset-sweep=$(MAKE) --no-print-directory crossing-reset-sweep" \
+	  "bench-top-m12=$(MAKE) --no-print-directory bench-top-m12" \
+	  "bench-top-m12-plant=$(MAKE) --no-print-directory bench-top-m12-plant" \
 	  "model=python3 -m pytest -q tests/test_model.py" \
 	  "flow-tile=$(MAKE) --no-print-directory ci-flow" \
 	  "equivalence-tile=$(MAKE) --no-print-directory equiv-tile-placed" \
@@ -136,9 +139,11 @@ signoff record:
 # release 1.2's crossing, the list-empty model's bound for an event held
 # from before H0 seen to fail on a late crossing, the checks of the two
 # core reset race cases seen to fail on planted crossings, and the crossing
-# alone under core resets, where the eight-cycle wait must fail
+# alone under core resets, where the eight-cycle wait must fail; and the
+# top's RTL at M = 12, with two faults of its path memory that those runs
+# must fail on
 BENCH_STEPS := bench-top-resets bench-top-bus-sweeps bench-gates-resets bench-assert-plant bench-window-plant \
-  bench-g6-plant bench-cut-short-plant crossing-reset-sweep
+  bench-g6-plant bench-cut-short-plant crossing-reset-sweep bench-top-m12 bench-top-m12-plant
 
 VIEWS_TOP_DIR := $(BUILD)/flow/mld_top
 

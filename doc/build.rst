@@ -74,6 +74,8 @@ writes under ``build/``, and a stage is redone only when the content of its inpu
      - build/plant_rtl/: rtl/ and tb/ with release 1.3's change of the crossing taken back out, for the checks that must fail on it
    * - ``make bench-top-resets``, ``make bench-gates-resets``, ``make bench-assert-plant``
      - the top bench with probes: every run, the reset sweeps from five seeds, power-up, access and core reset race runs on the RTL; the reset runs on the routed netlist; and the crossing's assertion seen to fail on release 1.2's crossing
+   * - ``make bench-top-m12``, ``make bench-top-m12-plant``
+     - the design's top bench runs on a copy of the RTL with M = 12 and the model's M = 12 cases, their latency judged against the specification's 130 cycles (tests/m12/judge.py); and the same runs on two faults of the path memory's M = 12 write address and staging, where output vectors must be wrong
    * - ``make bench-top-bus-sweeps``
      - the bus reset sweeps, window runs and carry runs from five seeds each
    * - ``make bench-window-plant``, ``make bench-g6-plant``, ``make bench-cut-short-plant``

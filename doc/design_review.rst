@@ -90,8 +90,11 @@ so the rows that quote beat numbers describe the M = 8 case.
        mod 32. The M = 4 rate is stated as one vector every three cycles (366.7 M vectors/s).
      - M = 4 is now the setting that is built and run. The model and the testbenches take M from the package,
        and the top testbench's sustained workload (``+test=workload``) measures the rate, 366.7 vectors a
-       microsecond. At M = 8 and 12 both levels have only been synthesized (run record "Trial sizes of M at
-       the tile and the top"); no simulation covers them.
+       microsecond. At M = 12 the top's RTL runs the top testbench's twelve design runs on the model's M = 12
+       cases (``make bench-top-m12``), which check every output vector and so the two addresses of each path
+       SRAM and the three-entry words; ``make bench-top-m12-plant`` sees them fail on a write address that
+       drops the slot's low bit and on staging that leaves entries unclocked. At M = 8 both levels have only
+       been synthesized (run record "Trial sizes of M at the tile and the top"), and no simulation covers it.
    * - R8
      - The top's ``hclk`` chain (about 300 flip-flops) cannot come within 10% of a mean that includes the top's
        ``clk`` chains (about 600 each), and no chain may mix clocks.

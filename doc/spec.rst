@@ -1585,7 +1585,8 @@ both levels at 833 ps").
 Other values of M
 =================
 
-M is set once, in ``mld_pkg``, and the tile, the top, the model and the testbenches take it from there. The
+M is set once, in ``mld_pkg``, and the tile, the top, the model and the testbenches take it from there, except
+the top testbench's limit on the latency without contention, which holds the M = 4 figure of 91 cycles. The
 rules of this document hold for each legal value. The figures that change are these:
 
 .. list-table::
@@ -1653,4 +1654,7 @@ Counted from the RTL in the same way as at M = 4 (4 cycles to tile 0, 8 (M/2 + 8
 from tile 7's first beat to the first ``out`` beat, with 3 more at M = 12, where each path SRAM is read at two
 addresses), a vector takes 109 cycles from z to its first ``out`` beat at M = 8 and 130 at M = 12. The
 list-empty bounds each grow by M/2 - 2 ``clk`` periods, since the last beat leaves M/2 - 1 edges after the
-event's edge. Only M = 4 is built and run. Every other format and the register map stay as they are.
+event's edge. Only M = 4 is built. At M = 12 the top's RTL runs the top testbench's twelve design runs on cases
+that the model writes for M = 12 (``make bench-top-m12``), and their latency without contention is judged
+against 130 cycles; M = 8, and the tile's own testbench at M = 12, are not run. Every other format and the
+register map stay as they are.

@@ -45,8 +45,10 @@ top's own (run record "The tiles against the top's registers"). Its top's
 figures are from its sign-off with `--record` in the working build of
 993ab57, and the release runs on fresh clones of f4942b4, a89ad18 and
 339b668 repeated every one (release-2.3). Later commits change only documents,
-records, signoff/pending, and a script in tools/ with its run tables that
-`make signoff` does not run. No script
+records, signoff/pending, a script in tools/ with its run tables that
+`make signoff` does not run, and the steps that run the top's RTL at M = 12
+(`make bench-top-m12` and its plant), which `make ci` and `make signoff` now
+run and which read no layout. No script
 or patch of an ECO or metal-only change of an earlier layout is left unused:
 the metal-only stage's rehearsal patch runs on the new base in
 `make signoff`.
@@ -152,7 +154,14 @@ Open, and known weaknesses:
 - Through its model the top's `rst_n` reads 403 ps better than routed at SS
   (+116.2 ps routed); the chip constrains it apart (integration notes).
 - The SRAM views are typical-only, and the top's GDS holds the SRAMs as empty
-  cells. M = 8 and 12 have been synthesized only.
+  cells. M = 8 has been synthesized only. At M = 12 only the top bench's
+  twelve design runs are simulated, four-state, on the RTL
+  (`make bench-top-m12`); the tile's own bench, the two-state runs, the reset
+  sweeps and netlists are not run at M = 12. The top bench holds two M = 4
+  figures: its latency limit (91 cycles), so five of the twelve runs fail it
+  at 130 cycles and the step reads those errors against the specification's
+  130 for M = 12 (tests/m12/judge.py); and its list-empty bound, which is
+  4 `clk` periods tighter than the specification's at M = 12.
 - The ECO stage's retry on a pin without access points has never run
   (runs/eco-rehearsal-first.rst).
 - STATUS.list_emptied drops an event whose edge comes before 5 ns into a bus
@@ -174,7 +183,13 @@ reference model, models the registers and STATUS.list_emptied by the rules of
 the specification's section Empty lists, and with probes inside the top
 checks the crossing's flags and snapshot at every take and capture. Its
 directed runs place core and bus resets against the crossing's edges, and
-each check they add is seen to fail on a planted copy of the RTL.
+each check they add is seen to fail on a planted copy of the RTL. The path
+memory's M = 12 addressing (two addresses per SRAM, three entries a word)
+exists only in an RTL built at M = 12, so the design's runs of the bench also
+run on a copy of the RTL with M = 12 and on the model's cases for M = 12, and
+are seen to fail on a write address that drops the slot's low bit and on
+staging clock gates that skip the beats of staged entries
+(`make bench-top-m12`, `make bench-top-m12-plant`).
 
 The test command, which CI runs through `.ci/run`, is:
 
@@ -182,7 +197,8 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs sign-off's function checks of both levels, the top's probed bench
 with its reset, race and bus reset runs and the plants that their checks
-must fail on, the four-state checks, the model's tests,
+must fail on, its design runs at M = 12 and their plants, the four-state
+checks, the model's tests,
 the tile's flow through placement, the top's through its first placement
 with its chain and floorplan check, the scan shift, reset, `scan_en` and
 period checks and the mutant proofs, and ends with a count of passed, failed
