@@ -161,7 +161,9 @@ Open, and known weaknesses:
   figures: its latency limit (91 cycles), so five of the twelve runs fail it
   at 130 cycles and the step reads those errors against the specification's
   130 for M = 12 (tests/m12/judge.py); and its list-empty bound, which is
-  4 `clk` periods tighter than the specification's at M = 12.
+  4 `clk` periods tighter than the specification's at M = 12. In CI on 0e2e8e6
+  seven runs passed and five failed only that limit, at 130 cycles; each of
+  the two planted faults of the path memory failed all twelve runs.
 - The ECO stage's retry on a pin without access points has never run
   (runs/eco-rehearsal-first.rst).
 - STATUS.list_emptied drops an event whose edge comes before 5 ns into a bus
@@ -202,8 +204,8 @@ checks, the model's tests,
 the tile's flow through placement, the top's through its first placement
 with its chain and floorplan check, the scan shift, reset, `scan_en` and
 period checks and the mutant proofs, and ends with a count of passed, failed
-and skipped steps. `.ci/run` on a clean clone of 304e193 with an empty home
-folder passed all 25 steps in 19 minutes, beside the third release run.
+and skipped steps. `.ci/run` on a clean clone of 0e2e8e6 with an empty home
+folder passed all 27 steps in 18 minutes on an otherwise idle machine.
 
 `make signoff` builds both levels to GDS and the metal-only stage's
 rehearsal, signs off the tile and the top with the release bars, judges the
