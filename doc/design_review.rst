@@ -89,7 +89,8 @@ so the rows that quote beat numbers describe the M = 8 case.
      - At M = 12 each level takes two addresses in each of its SRAMs and the slot is the sequence number
        mod 32. The M = 4 rate is stated as one vector every three cycles (366.7 M vectors/s).
      - M = 4 is now the setting that is built and run. The model and the testbenches take M from the package,
-       and the top testbench's sustained workload (``+test=workload``) measures the rate, 366.7 vectors a
+       but the top testbench keeps M = 4's latency limit and list-empty bound (specification, section Other
+       values of M), and the top testbench's sustained workload (``+test=workload``) measures the rate, 366.7 vectors a
        microsecond. At M = 12 the top's RTL runs the top testbench's twelve design runs on the model's M = 12
        cases (``make bench-top-m12``), which check every output vector and so the two addresses of each path
        SRAM and the three-entry words; ``make bench-top-m12-plant`` sees them fail on a write address that

@@ -1585,9 +1585,9 @@ both levels at 833 ps").
 Other values of M
 =================
 
-M is set once, in ``mld_pkg``, and the tile, the top, the model and the testbenches take it from there, except
-the top testbench's limit on the latency without contention, which holds the M = 4 figure of 91 cycles. The
-rules of this document hold for each legal value. The figures that change are these:
+M is set once, in ``mld_pkg``, and the tile, the top and the model take it from there; the top testbench keeps
+M = 4's latency limit (91 cycles) and list-empty bound (8 ``hclk`` + 5 ``clk`` periods). The rules of this
+document hold for each legal value. The figures that change are these:
 
 .. list-table::
    :header-rows: 1

@@ -118,6 +118,7 @@ Run                            Commit  Stage      WNS (ps)  TNS (ns)  Hold   Ove
 `release-2.3`_ top, third      339b668 sign-off   +2.7      0.00      +5.6   -        0     2,300.4  16,159
 `release-2.3`_ flat, third     339b668 flat       +5.2      0.00      +1.4   -        -     -        -
 `equiv-repeat-first`_ plant    a89ad18 proof      -         -         -      -        -     -        -
+`equiv-repeat-first`_ proofs   47d68f7 proof      -         -         -      -        -     -        -
 ============================== ======= ========== ========= ========= ====== ======== ===== ======== ========
 
 .. _synth-first: synth-first.rst

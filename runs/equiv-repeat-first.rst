@@ -49,9 +49,18 @@ S2  plant, release 2.3's top                 0-7, 8 busy loops    10   9 decided
 S7  as S2, with the tool's step log          0-7, 8 busy loops    4    4 decided (long)                 103 to 112
 S8  plant, release 2.3's top                 0-2, 3 busy loops    6    6 undecided (long)               103 to 114
 S5  proof, release 2.3's top against the RTL 0-7, 8 busy loops    5    5 proved                         21 to 22
+S9  proof, release 2.3's top against the RTL 0-2, 3 busy loops    6    5 proved (short); 1 undecided    23 to 116
+                                                                       (long)
+S10 proof, release 2.3's metal-only top      0-2, 3 busy loops    6    4 proved (short); 2 undecided    26 to 128
+    against the RTL                                                    (long)
 S3  proof, attempt 6's top                   0-7, idle            5    5 undecided                      43 to 44
 S4  proof, attempt 8's top                   0-7, idle            5    5 undecided                      44 to 46
 === ======================================== ==================== ==== ================================ =========
+
+S9 and S10 ran on the layout built again from ``47d68f7`` in the working build, whose top netlist and DEF and
+tile DEF have the SHA-256 above. Their work folders are those of one run each of ``make equiv-top`` and
+``make equiv-top-eco`` on an idle machine, which proved in 15 s and 14 s, and nothing else of ours ran on the
+machine during the two series.
 
 Attempts 6 and 8 are the layouts with 9 ps more setup on the west inputs of run record "The tiles against
 the top's registers", whose proofs had ended undecided: S3 repeats the work folder of attempt 6's record run,
@@ -64,13 +73,21 @@ run takes 17 to 36 s and about 30 s of CPU and finds the difference after 32 fra
 Every undecided run was a long one, and the undecided plants of the first and third release runs took 51 s
 and 48 s, a long run's time (the third, 241 s of CPU).
 
+The proofs of the routed and metal-only tops against the RTL have the same two kinds. A short run proves in
+23 to 30 s with 18 to 22 s of CPU on three shared CPUs (in S5, on eight CPUs beside eight busy loops, in 21
+to 22 s with 16 s of CPU). A long one took 114 to 128 s with 116 to 121 s of CPU, and each of the three ended
+undecided, with no relation found between the registers. S9 and S10 ran without the tool's step log, so where
+the proofs' runs part was not looked at.
+
 The cause
 ---------
 
 The tool's search is not repeatable on the same inputs, and a long run, which can end undecided, comes seldom
 on an idle machine (2 of 24 runs in S1 and S6) and mostly when its CPUs are shared (18 of 20 in S2, S7 and
-S8). On three shared CPUs every run was long and undecided. The step logs of S6 and S7 (excerpts beside the
-script) show where runs part. Every run does the same first stages with the same counts (the same 1,624
+S8). On three shared CPUs every run of the plant was long and undecided, and the proofs of both tops took
+the long path and ended undecided in 3 of 12 runs (S9, S10), so each of the three equivalence steps of the
+top can end undecided on byte-equal inputs. The step logs of the plant's runs in S6 and S7 (excerpts beside
+the script) show where runs part. Every run does the same first stages with the same counts (the same 1,624
 simulation runs, and 3,448 register pairs). At the start of the targeted search, however, the allowance of
 work that the tool has left already differs from run to run, by up to 13% over these eight runs on identical
 inputs, and the first search (of 20 frames in seven of the eight) leaves different remainders. After it the
@@ -93,8 +110,11 @@ What follows
 
 - An undecided run fails its step in ``make signoff``: the proof steps pass only on exit 0, and the plant
   only on a decided difference at ``ahb_hrdata[1]``. No difference can pass by this behaviour.
-- A ``make signoff`` run can fail an equivalence step on files that another run passes, seldom on an idle
-  machine and more often on a busy one. Such a failure says nothing of the design until the step decides in
-  a run of its own, and release runs are best made on a machine that runs nothing else.
+- A ``make signoff`` run can fail any of the three equivalence steps on files that another run passes,
+  seldom on an idle machine and more often on a busy one. Such a failure says nothing of the design until
+  the step decides in a run of its own, and release runs are best made on a machine that runs nothing else.
 - The plant's bar is kept. Since ``make signoff`` on the same files passes in some runs and fails in
   others, the plant stays listed in signoff/pending with this cause.
+- The two proofs, ``equiv-top`` and ``equiv-top-eco``, are not listed there. A listed step's failure counts
+  as a known miss, and it would count a decided difference as one too; an undecided proof goes on failing
+  ``make signoff``.

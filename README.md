@@ -83,17 +83,20 @@ Not signed off in full. Both levels give SIGNOFF PASS at 833 ps under the
 release bars and the judged record, flat timing across the hierarchy passes
 in both modes, and the equivalence check proves the routed and metal-only
 tops equal to the RTL, in each of three `make signoff` runs on fresh clones
-with release 2.3's design files. One step is not repeatable: the equivalence
-check's plant (`make equiv-top-plant`), which must see the check decide that
-release 1.2's crossing differs from the routed top. The run on a89ad18
-passed all 47 steps; the runs on f4942b4 and on 339b668, whose layouts and
-the tool's inputs are byte-equal to it, failed that step alone, undecided
-(run record release-2.3). The cause is the equivalence tool: on the same
-inputs its search takes a short path that decides or a long one that may
-not (runs/equiv-repeat-first.rst). The step stays in `make signoff` with its
-bar, and it is listed in signoff/pending with that cause. Release 2.3 mends
-release 2.2's miss in a new layout of the top
-(runs/tile-balance-first.rst):
+with release 2.3's design files. None of the top's three equivalence steps
+is repeatable: on byte-equal inputs the equivalence tool's search takes a
+short path that decides or a long one that may end undecided, which fails
+the step (runs/equiv-repeat-first.rst). The run on a89ad18 passed all 47
+steps; the runs on f4942b4 and on 339b668, whose layouts and the tool's
+inputs are byte-equal to it, failed one step alone, undecided: the plant
+(`make equiv-top-plant`), which must see the check decide that release 1.2's
+crossing differs from the routed top (run record release-2.3). The plant
+stays in `make signoff` with its bar and is listed in signoff/pending with
+that cause. The proofs of the routed and metal-only tops (`make equiv-top`,
+`make equiv-top-eco`) are not listed, since a listed step's failure counts
+as a known miss, a decided difference too: an undecided proof fails
+`make signoff`. Release 2.3 mends release 2.2's miss in a new layout of the
+top (runs/tile-balance-first.rst):
 
 - Flat timing counts the port budgets from the mean clock arrival over every
   register, the tiles' included. The tree builder balanced each tile by its
@@ -117,7 +120,8 @@ Open, and known weaknesses:
   (runs/equiv-repeat-first.rst): the plant decided the difference at
   `ahb_hrdata[1]` in 23 runs of 24 on an idle machine, beside busy loops on
   its eight CPUs in 13 of 14, and on three shared CPUs in none of 6, and in
-  one of three release runs. An undecided run fails its step, so no
+  one of three release runs; on three CPUs shared with busy loops the proofs
+  of the routed and metal-only tops proved in 5 and 4 runs of 6. No
   difference can pass, but any equivalence step of `make signoff` or CI can
   fail on a design that another run passes; such a failure says nothing of
   the design until the step decides in a run of its own.
