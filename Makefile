@@ -33,6 +33,7 @@ SDC_SOURCED := constraints/grade.sdc constraints/mld_top_crossings.sdc
 -include tests/plant/reset_race.mk
 -include tests/plant/off_chain.mk
 -include tests/m12/m12.mk
+-include tests/fresh/fresh.mk
 -include scripts/pins.mk
 -include scripts/periods.mk
 
@@ -71,6 +72,8 @@ ci test:
 	  "crossing-reset-sweep=$(MAKE) --no-print-directory crossing-reset-sweep" \
 	  "bench-top-m12=$(MAKE) --no-print-directory bench-top-m12" \
 	  "bench-top-m12-plant=$(MAKE) --no-print-directory bench-top-m12-plant" \
+	  "fresh-tree=$(MAKE) --no-print-directory fresh-tree" \
+	  "fresh-tree-plant=$(MAKE) --no-print-directory fresh-tree-plant" \
 	  "model=python3 -m pytest -q tests/test_model.py" \
 	  "flow-tile=$(MAKE) --no-print-directory ci-flow" \
 	  "equivalence-tile=$(MAKE) --no-print-directory equiv-tile-placed" \

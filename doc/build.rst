@@ -2,7 +2,13 @@ Build targets
 =============
 
 ``make ci`` and ``make signoff`` run most of these as steps, and each can run alone. Every target reads and
-writes under ``build/``, and a stage is redone only when the content of its inputs changes.
+writes under ``build/``, makes each folder there before it writes into it, and a stage is redone only when the
+content of its inputs changes. The targets that check the results of synthesis, layout or sign-off read what
+those last wrote and never rebuild it, so in a clean checkout, before those have run, they fail and name the
+missing input: the scan shift, scan-chain and ``scan_en`` checks, ``check-model``, ``regfile-report``,
+``handoff-sdc``, ``check-sdc``, ``check-views``, ``flat-timing``, ``clock-report``, ``ir-split``,
+``cell-count``, the pin, spare and ECO checks with their plants, the four-state checks, ``budget-plant`` and
+``bench-gates-resets``.
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +43,7 @@ writes under ``build/``, and a stage is redone only when the content of its inpu
    * - ``make xcheck-tile``, ``make xcheck-top``
      - control outputs known after the minimum reset, from an all-X start
    * - ``make sim-tile``, ``make sim-top``
-     - every bench run in the simulator and in Verilator
+     - every bench run in the simulator and in Verilator; the top's four-state runs pass only with ``SIM_TOP_PROBED=1``, since without the probes the crossing's flags, which have no reset, read as X in STATUS
    * - ``make equiv-tile``, ``make equiv-tile-placed``
      - equivalence of the tile netlists with the RTL
    * - ``make check-floorplan-tile``, ``make check-floorplan-top``
@@ -76,6 +82,8 @@ writes under ``build/``, and a stage is redone only when the content of its inpu
      - the top bench with probes: every run, the reset sweeps from five seeds, power-up, access and core reset race runs on the RTL; the reset runs on the routed netlist; and the crossing's assertion seen to fail on release 1.2's crossing
    * - ``make bench-top-m12``, ``make bench-top-m12-plant``
      - the design's top bench runs on a copy of the RTL with M = 12 and the model's M = 12 cases, their latency judged against the specification's 130 cycles (tests/m12/judge.py); and the same runs on two faults of the path memory's M = 12 write address and staging, where output vectors must be wrong
+   * - ``make fresh-tree``, ``make fresh-tree-plant``
+     - ``make bench-top-m12-plant`` run in a copy of the project's files without a build folder (scripts/fresh_tree.sh), as in a clean checkout; and the same with that target's first recipe line as it stood before the target made its folder (tests/fresh/m12_plant_log_folder.patch), where it must fail on its write into the build folder
    * - ``make bench-top-bus-sweeps``
      - the bus reset sweeps, window runs and carry runs from five seeds each
    * - ``make bench-window-plant``, ``make bench-g6-plant``, ``make bench-cut-short-plant``

@@ -66,6 +66,7 @@ echo "bench-top-m12-plant: $(1) fails as it must, wrong output vectors in $$runs
 endef
 
 bench-top-m12-plant:
+	@mkdir -p $(BUILD)
 	@$(MAKE) --no-print-directory bench-top-m12 > $(BUILD)/bench-top-m12-plant.log 2>&1 \
 	  || { tail -20 $(BUILD)/bench-top-m12-plant.log; echo "bench-top-m12-plant: the runs failed on the RTL"; exit 1; }
 	$(call m12_plant,write_address_slot)
