@@ -119,6 +119,7 @@ Run                            Commit  Stage      WNS (ps)  TNS (ns)  Hold   Ove
 `release-2.3`_ flat, third     339b668 flat       +5.2      0.00      +1.4   -        -     -        -
 `equiv-repeat-first`_ plant    a89ad18 proof      -         -         -      -        -     -        -
 `equiv-repeat-first`_ proofs   47d68f7 proof      -         -         -      -        -     -        -
+`fresh-tree-first`_ targets    8072757 build      -         -         -      -        -     -        -
 ============================== ======= ========== ========= ========= ====== ======== ===== ======== ========
 
 .. _synth-first: synth-first.rst
@@ -169,3 +170,4 @@ Run                            Commit  Stage      WNS (ps)  TNS (ns)  Hold   Ove
 .. _tile-balance-first: tile-balance-first.rst
 .. _release-2.3: release-2.3.rst
 .. _equiv-repeat-first: equiv-repeat-first.rst
+.. _fresh-tree-first: fresh-tree-first.rst

@@ -59,8 +59,9 @@ S4  proof, attempt 8's top                   0-7, idle            5    5 undecid
 
 S9 and S10 ran on the layout built again from ``47d68f7`` in the working build, whose top netlist and DEF and
 tile DEF have the SHA-256 above. Their work folders are those of one run each of ``make equiv-top`` and
-``make equiv-top-eco`` on an idle machine, which proved in 15 s and 14 s, and nothing else of ours ran on the
-machine during the two series.
+``make equiv-top-eco`` on an idle machine, which proved in 15 s and 14 s. During the two series other runs of
+ours were pinned to CPUs 8 to 14, away from the tool's: short targets and a build of the top bench in
+Verilator.
 
 Attempts 6 and 8 are the layouts with 9 ps more setup on the west inputs of run record "The tiles against
 the top's registers", whose proofs had ended undecided: S3 repeats the work folder of attempt 6's record run,

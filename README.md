@@ -46,9 +46,11 @@ figures are from its sign-off with `--record` in the working build of
 993ab57, and the release runs on fresh clones of f4942b4, a89ad18 and
 339b668 repeated every one (release-2.3). Later commits change only documents,
 records, signoff/pending, a script in tools/ with its run tables that
-`make signoff` does not run, and the steps that run the top's RTL at M = 12
+`make signoff` does not run, the steps that run the top's RTL at M = 12
 (`make bench-top-m12` and its plant), which `make ci` and `make signoff` now
-run and which read no layout. No script
+run and which read no layout, the first line of that plant, which now makes
+the build folder, and two steps of `make ci` that run the plant in a copy of
+the project without one (`make fresh-tree` and its plant). No script
 or patch of an ECO or metal-only change of an earlier layout is left unused:
 the metal-only stage's rehearsal patch runs on the new base in
 `make signoff`.
@@ -168,6 +170,16 @@ Open, and known weaknesses:
   4 `clk` periods tighter than the specification's at M = 12. In CI on 0e2e8e6
   seven runs passed and five failed only that limit, at 130 cycles; each of
   the two planted faults of the path memory failed all twelve runs.
+- `make fresh-tree` runs one target, the M = 12 plant, in a copy of the
+  project without a build folder; every listed target ran so once
+  (runs/fresh-tree-first.rst). The targets that check the results of
+  synthesis, layout or sign-off never rebuild them, so in a clean checkout
+  they fail and name the missing input (doc/build.rst). `make sim-top`'s
+  four-state runs fail without `SIM_TOP_PROBED=1`, on STATUS reads of X.
+- The plant targets of tests/plant, tests/m12 and the period check filter
+  patch's report in lower case only, so they would not see its notice that
+  it took a patch as reversed; a patch that no longer fits then fails only
+  by its run's outcome.
 - The ECO stage's retry on a pin without access points has never run
   (runs/eco-rehearsal-first.rst).
 - STATUS.list_emptied drops an event whose edge comes before 5 ns into a bus
@@ -203,13 +215,16 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs sign-off's function checks of both levels, the top's probed bench
 with its reset, race and bus reset runs and the plants that their checks
-must fail on, its design runs at M = 12 and their plants, the four-state
-checks, the model's tests,
+must fail on, its design runs at M = 12 and their plants, the M = 12 plant
+again in a copy of the project without a build folder, where a version that
+writes there before making it must fail, the four-state checks, the model's
+tests,
 the tile's flow through placement, the top's through its first placement
 with its chain and floorplan check, the scan shift, reset, `scan_en` and
 period checks and the mutant proofs, and ends with a count of passed, failed
-and skipped steps. `.ci/run` on a clean clone of 0e2e8e6 with an empty home
-folder passed all 27 steps in 18 minutes on an otherwise idle machine.
+and skipped steps. `.ci/run` on a clean clone of 4873198 with an empty home
+folder passed all 29 steps in 17 minutes, with another run of ours beside it
+for its first minutes.
 
 `make signoff` builds both levels to GDS and the metal-only stage's
 rehearsal, signs off the tile and the top with the release bars, judges the
